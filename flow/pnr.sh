@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Full place and route of bedrock_top: synthesis, nextpnr for each seed, ecppack and the reports.
 # Usage: flow/pnr.sh [seed ...], the committed seed in flow/seed by default. nextpnr runs on one
-# core, so at most four seeds are routed side by side.
+# core, so at most four seeds are routed side by side. PNR_ROUTER=router2 routes with the second
+# router into seed-N-router2.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -23,20 +24,23 @@ echo "netlist sha256 $netlist_sha"
 
 # Place and route, no allow-fail and no allow-unconstrained option
 nextpnr_version=$(nextpnr-ecp5 --version 2>&1 | head -1)
+router=${PNR_ROUTER:-router1}
+suffix=
+[ "$router" = router1 ] || suffix=-$router
 route() {
-    local seed=$1 dir=$out/seed-$1
+    local seed=$1 dir=$out/seed-$1$suffix
     mkdir -p "$dir"
     # A route that misses timing still writes its results, so the stage keeps them with the
     # exit status of nextpnr and the summary decides the verdict from the log
-    python3 flow/stage.py "route seed $seed" --stamp "$dir/route.stamp" --key "$nextpnr_version" \
+    python3 flow/stage.py "route seed $seed" --stamp "$dir/route.stamp" --key "$nextpnr_version $router" \
         --inputs "$out/bedrock_top.json" constraints/bedrock.lpf \
         --outputs "$dir/bedrock_top.config" "$dir/routed.json" "$dir/routed.sdf" "$dir/report.json" \
         -- bash -c '/usr/bin/time -f "nextpnr wall %e s, peak %M kB" -o "$1/time.txt" \
             nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/bedrock.lpf \
-                --json "$2" --placer static --seed "$3" --threads 1 \
+                --json "$2" --placer static --router "$4" --seed "$3" --threads 1 \
                 --report "$1/report.json" --detailed-timing-report --sdf "$1/routed.sdf" \
                 --write "$1/routed.json" --textcfg "$1/bedrock_top.config" \
-                --log "$1/nextpnr.log" --quiet; echo $? > "$1/status"' route "$dir" "$out/bedrock_top.json" "$seed" \
+                --log "$1/nextpnr.log" --quiet; echo $? > "$1/status"' route "$dir" "$out/bedrock_top.json" "$seed" "$router" \
         > "$dir/stage.txt" 2>&1
     echo "seed $seed: $(tail -1 "$dir/stage.txt"), nextpnr status $(cat "$dir/status" 2>/dev/null || echo none)"
 }
@@ -55,7 +59,7 @@ wait
 # Bitstream and reports of every seed that wrote a routed design
 status=0
 for seed in $seeds; do
-    dir=$out/seed-$seed
+    dir=$out/seed-$seed$suffix
     if [ ! -f "$dir/route.stamp" ]; then
         echo "seed $seed: no routed design, see $dir/nextpnr.log"
         status=1
