@@ -12,10 +12,10 @@ module derotator #(
     input  wire         [2:0] phase,
     input  wire signed [31:0] frequency,
 
-    input  wire               valid_c4,
-    input  wire               valid_c5,
-    input  wire               valid_c11,
-    input  wire               valid_c12,
+    input  wire               valid_c7,
+    input  wire               valid_c8,
+    input  wire               valid_c14,
+    input  wire               valid_c15,
 
     input  wire signed [15:0] g_re,
     input  wire signed [15:0] g_im,
@@ -43,11 +43,11 @@ module derotator #(
     always @(posedge clk)
         if (rst)
             phase_a <= 32'd0;
-        else if (ph2 && valid_c5)
+        else if (ph2 && valid_c8)
             phase_a <= phase_b + frequency;
 
     always @(posedge clk)
-        if (ph1 && valid_c4) begin
+        if (ph1 && valid_c7) begin
             phase_b <= phase_a + frequency;
             phase_a_use <= phase_a;
         end
@@ -128,7 +128,7 @@ module derotator #(
         if (rst) begin
             old_re <= 16'sd0;
             old_im <= 16'sd0;
-        end else if (ph2 && valid_c11) begin
+        end else if (ph2 && valid_c14) begin
             old_re <= zr;
             old_im <= zi;
         end
@@ -149,14 +149,14 @@ module derotator #(
         gardner_im <= dsp_gardner_im[32:0];
     end
 
-    // outputs, the mid output at c0+12 and the on-time output at c0+13
+    // outputs, the mid output at c0+15 and the on-time output at c0+16
     always @(posedge clk)
         if (rst) begin
             z_valid <= 1'b0;
             z_strobe <= 1'b0;
         end else begin
-            z_valid <= (ph2 && valid_c11) || (ph0 && valid_c12);
-            z_strobe <= ph0 && valid_c12;
+            z_valid <= (ph2 && valid_c14) || (ph0 && valid_c15);
+            z_strobe <= ph0 && valid_c15;
             if (ph2) begin
                 z_re <= rot_re;
                 z_im <= rot_im;

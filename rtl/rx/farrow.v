@@ -1,8 +1,9 @@
 // Cubic Farrow interpolator of one branch: sample buffer, sub-filters and two Horner chains.
-// The sub-filter sums C0..C3 of a window are formed by one shift-and-add unit, the on-time
-// window in phase 1 and the mid window in phase 2 of the grid. Each output then has its own
-// Horner chain on two multipliers (real and imaginary), which alternate between a product
-// and a rounded, saturated addition. The on-time chain runs one cycle ahead of the mid one.
+// The windows are read as the timing loop commits a slot and wait one grid, until the slot's
+// pass starts. The sub-filter sums C0..C3 of a window are formed by one shift-and-add unit,
+// the on-time window in phase 1 and the mid window in phase 2 of the grid. Each output then
+// has its own Horner chain on two multipliers (real and imaginary), which alternate between
+// a product and a rounded, saturated addition. The on-time chain runs one cycle ahead.
 
 module farrow (
     input  wire               clk,
@@ -14,9 +15,8 @@ module farrow (
     input  wire signed  [9:0] sample_im,
     input  wire         [2:0] window_base,
 
-    input  wire        [15:0] mu_b_next,
-    input  wire        [15:0] rec_mu_a,
-    input  wire        [15:0] pass1_mu_a,
+    input  wire        [15:0] mu_b,
+    input  wire        [15:0] mu_a,
 
     output wire signed [17:0] v_b_re,
     output wire signed [17:0] v_b_im,
@@ -38,19 +38,21 @@ module farrow (
             buffer_im[write_address] <= sample_im;
         end
 
-    // window a(k-1) .. a(k+2)
+    // window a(k-1) .. a(k+2), read and then delayed by one grid
+    reg [79:0] window_read;
+    reg [79:0] window_wait [0:1];
     reg signed [9:0] window_re [0:3];
     reg signed [9:0] window_im [0:3];
 
     always @(posedge clk) begin
-        window_re[0] <= buffer_re[window_base];
-        window_re[1] <= buffer_re[window_base + 3'd1];
-        window_re[2] <= buffer_re[window_base + 3'd2];
-        window_re[3] <= buffer_re[window_base + 3'd3];
-        window_im[0] <= buffer_im[window_base];
-        window_im[1] <= buffer_im[window_base + 3'd1];
-        window_im[2] <= buffer_im[window_base + 3'd2];
-        window_im[3] <= buffer_im[window_base + 3'd3];
+        window_read <= {buffer_im[window_base + 3'd3], buffer_im[window_base + 3'd2],
+                        buffer_im[window_base + 3'd1], buffer_im[window_base],
+                        buffer_re[window_base + 3'd3], buffer_re[window_base + 3'd2],
+                        buffer_re[window_base + 3'd1], buffer_re[window_base]};
+        window_wait[0] <= window_read;
+        window_wait[1] <= window_wait[0];
+        {window_im[3], window_im[2], window_im[1], window_im[0],
+         window_re[3], window_re[2], window_re[1], window_re[0]} <= window_wait[1];
     end
 
     // sub-filters
@@ -106,8 +108,6 @@ module farrow (
     // Mid chain: product at phases 2, 1, 0 and addition at 0, 2, 1.
     wire signed [17:0] sum_b_re, sum_b_im, sum_a_re, sum_a_im;
 
-    wire [15:0] mu_b = mu_b_next;
-    wire [15:0] mu_a = ph2 ? pass1_mu_a : rec_mu_a;
     wire signed [18:0] cb_re = ph1 ? cb0[2] : ph0 ? cb0[1] : cb1_c0;
     wire signed [18:0] cb_im = ph1 ? cbi0[2] : ph0 ? cbi0[1] : cbi1_c0;
     wire signed [18:0] ca_re = ph2 ? ca0[2] : ph1 ? ca0[1] : ca1_c0;

@@ -51,8 +51,8 @@ module timing_frontend #(
     wire write_enable;
     wire [2:0] write_address;
     wire [2:0] window_base;
-    wire [15:0] mu_b_next, rec_mu_a, pass1_mu_a;
-    wire valid_c4, valid_c5, valid_c11, valid_c12;
+    wire [15:0] mu_b, mu_a;
+    wire valid_c7, valid_c8, valid_c14, valid_c15;
     wire [1:0] ring_b, ring_a, ring_y;
     wire agc_hold_y, agc_settle_y;
     wire signed [32:0] gardner_re [0:1];
@@ -77,13 +77,12 @@ module timing_frontend #(
         .write_address(write_address),
         .phase(phase),
         .window_base(window_base),
-        .mu_b_next(mu_b_next),
-        .rec_mu_a(rec_mu_a),
-        .pass1_mu_a(pass1_mu_a),
-        .valid_c4(valid_c4),
-        .valid_c5(valid_c5),
-        .valid_c11(valid_c11),
-        .valid_c12(valid_c12),
+        .mu_b(mu_b),
+        .mu_a(mu_a),
+        .valid_c7(valid_c7),
+        .valid_c8(valid_c8),
+        .valid_c14(valid_c14),
+        .valid_c15(valid_c15),
         .ring_b(ring_b),
         .ring_a(ring_a),
         .ring_y(ring_y),
@@ -129,9 +128,8 @@ module timing_frontend #(
                 .sample_re(sample_re[b]),
                 .sample_im(sample_im[b]),
                 .window_base(window_base),
-                .mu_b_next(mu_b_next),
-                .rec_mu_a(rec_mu_a),
-                .pass1_mu_a(pass1_mu_a),
+                .mu_b(mu_b),
+                .mu_a(mu_a),
                 .v_b_re(v_b_re),
                 .v_b_im(v_b_im),
                 .v_a_re(v_a_re),
@@ -153,8 +151,8 @@ module timing_frontend #(
                 .ring_b(ring_b),
                 .ring_a(ring_a),
                 .ring_y(ring_y),
-                .valid_s(valid_c11),
-                .valid_y(valid_c12),
+                .valid_s(valid_c14),
+                .valid_y(valid_c15),
                 .hold_y(agc_hold_y),
                 .settle_y(agc_settle_y),
                 .square_re(gardner_re[b]),
@@ -172,10 +170,10 @@ module timing_frontend #(
                 .rst(rst),
                 .phase(phase),
                 .frequency(frequency[b]),
-                .valid_c4(valid_c4),
-                .valid_c5(valid_c5),
-                .valid_c11(valid_c11),
-                .valid_c12(valid_c12),
+                .valid_c7(valid_c7),
+                .valid_c8(valid_c8),
+                .valid_c14(valid_c14),
+                .valid_c15(valid_c15),
                 .g_re(g_re),
                 .g_im(g_im),
                 .g_hold_re(g_hold_re),

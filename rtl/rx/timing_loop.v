@@ -1,10 +1,11 @@
 // Shared symbol timing of both branches: sample pair reads, NCO, Gardner loop filter.
 // Work runs on a grid of three cycles. A slot (one mid and one on-time output) commits its
-// NCO step in phase 0 and enters the datapath, which has its on-time output's loop update
-// ready exactly five slots later, the step that the document's 8-output delay gives it.
-// The sample windows of a slot are prepared before its step is known, on the guess that
-// each output moves one sample on; when a phase wrap proves the guess wrong, the datapath
-// pass is dropped and the slot is issued again one grid later from the committed step.
+// NCO step in phase 0 and enters the datapath one grid later, with both mu from registers.
+// Its on-time output's loop update is ready exactly six slots after the commit, the step that
+// the document's 10-output delay gives it. The sample windows of a slot are read before its
+// step is known, on the guess that each output moves one sample on; when a phase wrap proves
+// the guess wrong, the datapath pass is dropped and the slot is issued again from the
+// committed step.
 
 module timing_loop #(
     parameter KP_ACQUIRE = 4,
@@ -32,16 +33,15 @@ module timing_loop #(
     output reg          [2:0] phase,
     output wire         [2:0] window_base,
 
-    // steps for the interpolators: the on-time chain's next mu, and the slot's record
-    output wire        [15:0] mu_b_next,
-    output reg         [15:0] rec_mu_a,
-    output reg         [15:0] pass1_mu_a,
+    // mu for the interpolators' multipliers, valid the cycle before each product
+    output reg         [15:0] mu_b,
+    output reg         [15:0] mu_a,
 
     // pass pipeline for the branch units
-    output wire               valid_c4,
-    output wire               valid_c5,
-    output wire               valid_c11,
-    output wire               valid_c12,
+    output wire               valid_c7,
+    output wire               valid_c8,
+    output wire               valid_c14,
+    output wire               valid_c15,
     output wire         [1:0] ring_b,
     output wire         [1:0] ring_a,
     output wire         [1:0] ring_y,
@@ -49,7 +49,7 @@ module timing_loop #(
     output wire               agc_settle_y,
     output reg         [15:0] out_mu,
 
-    // Gardner products of both branches, registered at c0+12
+    // Gardner products of both branches, registered at c0+15
     input  wire signed [32:0] gardner0_re,
     input  wire signed [32:0] gardner0_im,
     input  wire signed [32:0] gardner1_re,
@@ -78,6 +78,7 @@ module timing_loop #(
     reg  [5:0] rec_pos_a;
     reg  [1:0] rec_ca /* verilator public_flat_rd */;
     reg  [1:0] rec_cab /* verilator public_flat_rd */;
+    reg [15:0] rec_mu_a;
     reg [15:0] rec_mu_b;
     reg  [3:0] slot;
     reg  [3:0] rec_slot;
@@ -89,6 +90,7 @@ module timing_loop #(
     reg        committed_r;
     reg        issued_r;
     reg        replay_pending;
+    reg        valid_c2;
     wire       issue;
     wire       commit /* verilator public_flat_rd */;
 
@@ -175,10 +177,10 @@ module timing_loop #(
         if (rst) base_b_r <= 3'd1;
         else if (ph0) base_b_r <= replay_pending && !issue ? pos_b[2:0] - 3'd1 : commit ? pos_b[2:0] + 3'd3 : pos_b[2:0] + 3'd1;
 
-    // unheld strobes, per slot number mod 8, and the last four for the step that is due
+    // unheld strobes, per slot number mod 8, and the last five for the step that is due
     reg [7:0] pend_mem;
-    reg [3:0] pend_hist;
-    wire pend5 = pend_hist[3];
+    reg [4:0] pend_hist;
+    wire pend6 = pend_hist[4];
     reg [3:0] inflight;
 
     // Loop error of the newest pass, and what is known of its strobe's hold
@@ -240,7 +242,7 @@ module timing_loop #(
     reg        arriving;
     wire [3:0] arriving_age = slot - pass_slot4;
     wire arriving_known = arriving_age != 4'd0 && arriving_age != 4'd1;
-    wire arriving_due = arriving && arriving_known && pend_mem[pass_slot4[2:0]] && pass_slot4 == slot - 4'd5;
+    wire arriving_due = arriving && arriving_known && pend_mem[pass_slot4[2:0]] && pass_slot4 == slot - 4'd6;
 
     always @(*) begin
         n_choice = N_NONE;
@@ -249,11 +251,11 @@ module timing_loop #(
             if (cand_replay)
                 n_choice = N_ZERO;
             else if (hold) begin
-                if (inflight == 4'd0 && (!pend5 || head_ready)) begin
+                if (inflight == 4'd0 && (!pend6 || head_ready)) begin
                     n_choice = N_TI;
-                    pop_choice = pend5;
+                    pop_choice = pend6;
                 end
-            end else if (pend5) begin
+            end else if (pend6) begin
                 if (head_ready) begin
                     n_choice = N_RESTORE;
                     pop_choice = 1'b1;
@@ -396,17 +398,6 @@ module timing_loop #(
     wire [33:0] sa = d_high ? sa_high : d_low ? sa_low : sa_sum;
     wire [33:0] sb = d_high ? sb_high : d_low ? sb_low : sb_sum;
 
-    // The on-time chain takes mu from the NCO in phase 0 and from the record otherwise; the
-    // record value stands in for the high candidate so that one level of selection is left.
-    reg [15:0] mu_high, mu_low;
-    always @(posedge clk) begin
-        mu_high <= ph2 ? sb_high[31:16] : rec_mu_b;
-        mu_low <= sb_low[31:16];
-    end
-    wire pick_sum = ph0 && !d_high && !d_low;
-    wire pick_high = !ph0 || d_high;
-    assign mu_b_next = pick_sum ? sb_sum[31:16] : pick_high ? mu_high : mu_low;
-
     assign issue = ph0 && avail_r && n_valid;
     assign commit = issue && !cand_replay_r;
 
@@ -426,7 +417,7 @@ module timing_loop #(
             started <= 1'b0;
             step <= 26'sd0;
             pend_mem <= 8'd0;
-            pend_hist <= 4'd0;
+            pend_hist <= 5'd0;
         end else if (commit) begin
             tph <= sb[31:0];
             rec_ca <= sa[33:32];
@@ -442,7 +433,7 @@ module timing_loop #(
             started <= 1'b1;
             step <= d_step;
             pend_mem[slot[2:0] - 3'd1] <= started && !hold_r;
-            pend_hist <= {pend_hist[2:0], started && !hold_r};
+            pend_hist <= {pend_hist[3:0], started && !hold_r};
         end
 
     always @(posedge clk)
@@ -462,69 +453,91 @@ module timing_loop #(
         if (rst) inflight <= 4'd0;
         else inflight <= inflight + {3'd0, commit && started && !hold_r} - {3'd0, eager};
 
-    // pass pipeline, stage k is cycle c0+k of the pass issued in phase 0
-    reg [12:2] valid_pipe;
+    // Pass pipeline. The datapath pass of a slot starts at c0+3, one grid after its commit,
+    // and stage k of the pipeline holds the slot from c0+3k+4 to c0+3k+6.
+    reg [15:3] valid_pipe;
     wire valid_c1 = issued_r && !mismatch;
-    reg  [3:0] pass_slot [1:3];
-    reg [15:0] pass_mu_a [2:3];
-    reg [15:0] pass_mu_b [1:3];
-    reg        pass_both [1:4];
-    reg        pass_track [1:4];
-    reg        pass_agc_hold [1:3];
-    reg        pass_agc_settle [1:3];
+    reg  [3:0] pass_slot [0:3];
+    reg [15:0] pass_mu_a [0:3];
+    reg [15:0] pass_mu_b [0:3];
+    reg        pass_both [0:4];
+    reg        pass_track [0:4];
+    reg        pass_agc_hold [0:3];
+    reg        pass_agc_settle [0:3];
 
     always @(posedge clk)
-        if (rst) valid_pipe <= 11'd0;
-        else valid_pipe <= {valid_pipe[11:2], valid_c1};
+        if (rst) begin
+            valid_c2 <= 1'b0;
+            valid_pipe <= 13'd0;
+        end else begin
+            valid_c2 <= valid_c1;
+            valid_pipe <= {valid_pipe[14:3], valid_c2};
+        end
 
     always @(posedge clk)
         if (ph0) begin
-            pass_slot[1] <= rec_slot;
+            pass_slot[0] <= rec_slot;
+            pass_slot[1] <= pass_slot[0];
             pass_slot[2] <= pass_slot[1];
             pass_slot[3] <= pass_slot[2];
             pass_slot4 <= pass_slot[3];
-            pass1_mu_a <= rec_mu_a;
-            pass_mu_b[1] <= rec_mu_b;
-            pass_mu_a[2] <= pass1_mu_a;
+            pass_mu_a[0] <= rec_mu_a;
+            pass_mu_b[0] <= rec_mu_b;
+            pass_mu_a[1] <= pass_mu_a[0];
+            pass_mu_b[1] <= pass_mu_b[0];
+            pass_mu_a[2] <= pass_mu_a[1];
             pass_mu_b[2] <= pass_mu_b[1];
             pass_mu_a[3] <= pass_mu_a[2];
             pass_mu_b[3] <= pass_mu_b[2];
-            pass_both[1] <= rec_both;
+            pass_both[0] <= rec_both;
+            pass_both[1] <= pass_both[0];
             pass_both[2] <= pass_both[1];
             pass_both[3] <= pass_both[2];
             pass_both[4] <= pass_both[3];
-            pass_track[1] <= rec_track;
+            pass_track[0] <= rec_track;
+            pass_track[1] <= pass_track[0];
             pass_track[2] <= pass_track[1];
             pass_track[3] <= pass_track[2];
             pass_track[4] <= pass_track[3];
-            pass_agc_hold[1] <= rec_agc_hold;
+            pass_agc_hold[0] <= rec_agc_hold;
+            pass_agc_hold[1] <= pass_agc_hold[0];
             pass_agc_hold[2] <= pass_agc_hold[1];
             pass_agc_hold[3] <= pass_agc_hold[2];
-            pass_agc_settle[1] <= rec_agc_settle;
+            pass_agc_settle[0] <= rec_agc_settle;
+            pass_agc_settle[1] <= pass_agc_settle[0];
             pass_agc_settle[2] <= pass_agc_settle[1];
             pass_agc_settle[3] <= pass_agc_settle[2];
         end
 
+    // Both mu are registered right at the multipliers. The on-time chain multiplies at
+    // c0+4, c0+6 and c0+8 and the mid chain at c0+5, c0+7 and c0+9, so each register takes
+    // the value of the chain's next product, which is always the newest record or stage 0
+    // or 1 of the pipeline.
+    always @(posedge clk) begin
+        mu_b <= ph2 ? rec_mu_b : pass_mu_b[0];
+        mu_a <= ph0 ? rec_mu_a : ph2 ? pass_mu_a[0] : pass_mu_a[1];
+    end
+
     always @(posedge clk)
         if (rst) arriving <= 1'b0;
-        else arriving <= valid_pipe[12] && ph0;
+        else arriving <= valid_pipe[15] && ph0;
 
-    assign valid_c4 = valid_pipe[4];
-    assign valid_c5 = valid_pipe[5];
-    assign valid_c11 = valid_pipe[11];
-    assign valid_c12 = valid_pipe[12];
+    assign valid_c7 = valid_pipe[7];
+    assign valid_c8 = valid_pipe[8];
+    assign valid_c14 = valid_pipe[14];
+    assign valid_c15 = valid_pipe[15];
     assign ring_b = pass_slot[1][1:0] - 2'd2;
     assign ring_a = pass_slot[2][1:0] - 2'd3;
     assign ring_y = pass_slot[3][1:0];
     assign agc_hold_y = pass_agc_hold[3];
     assign agc_settle_y = pass_agc_settle[3];
 
-    // mu of the outputs, A leaves at c0+12 and B at c0+13
+    // mu of the outputs, A leaves at c0+15 and B at c0+16
     always @(posedge clk)
         if (ph2) out_mu <= pass_mu_a[3];
         else if (ph0) out_mu <= pass_mu_b[3];
 
-    // loop error at c0+13, and whether its strobe's hold is already known
+    // loop error at c0+16, and whether its strobe's hold is already known
     // e = e0 + e1 with both branches, 2 e0 before branch alignment
     wire [34:0] g0r = {{2{gardner0_re[32]}}, gardner0_re};
     wire [34:0] g0i = {{2{gardner0_im[32]}}, gardner0_im};

@@ -351,9 +351,9 @@ private:
 #define T(x) r->rx_frontend__DOT__resampler__DOT__timing__DOT__##x
             if (segment_ == "channel-full-rate" && T(phase) == 2 && trace_ < 60 && cycle_ > 110000) {
                 ++trace_;
-                std::printf("c%lu choice%d qc%d wp%d eager%d due%d head%d pend5%d have%d mism%d rp%d hold%d infl%d ek%d ev%d eu%d high%d low%d\n",
+                std::printf("c%lu choice%d qc%d wp%d eager%d due%d head%d pend6%d have%d mism%d rp%d hold%d infl%d ek%d ev%d eu%d high%d low%d\n",
                             (unsigned long)cycle_, T(n_choice), T(queue_count), T(write_pending), T(eager), T(arriving_due),
-                            T(head_ready), T(pend5), T(have_samples), T(mismatch), T(replay_pending), T(hold_r), T(inflight),
+                            T(head_ready), T(pend6), T(have_samples), T(mismatch), T(replay_pending), T(hold_r), T(inflight),
                             T(e_known), T(e_valid), T(e_unheld), T(f1_high), T(f1_low));
             }
         }
@@ -425,7 +425,7 @@ public:
             "nco input 1",  // bypass of the step just computed
             "nco input 2",  // step restored from the queue
             "nco input 3",  // integrator while held
-            "nco input 4",  // previous step, the strobe five slots back held
+            "nco input 4",  // previous step, the strobe six slots back held
             "nco input 5",  // slot issued again
             "integrator clamp", "step clamp high", "step clamp low",
             "interpolator saturation", "agc saturation", "derotator saturation",

@@ -12,7 +12,7 @@ namespace bedrock {
 // Farrow constants in units of 2^-7, row = power of mu, column = x(k-1), x(k), x(k+1), x(k+2)
 extern const int kFarrowCoeff[4][4];
 
-constexpr int kTimingLoopDelay = 8;  // T/2 outputs from a strobe to the step it changes
+constexpr int kTimingLoopDelay = 10;  // T/2 outputs from a strobe to the step it changes
 constexpr int64_t kTimingStepLimit = int64_t(1) << 24;
 
 class FarrowInterpolator {
