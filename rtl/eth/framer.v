@@ -5,7 +5,9 @@
 // s (its stamp converted by the phase tracker, plus DELAY_U to cover the crossing). An
 // engine works the bytes out up to AHEAD_U early into a small ring, and the output stage
 // hands each pair position on OUT_DELAY_U after its take time. Times are 32-bit counts of
-// 125 ps: 80 per clk_dac cycle, 64 per byte at 8 ns, 200 per symbol.
+// 125 ps: 80 per clk_dac cycle, 64 per byte at 8 ns, 200 per symbol. The wait of a first
+// chunk is kept ready as a base plus 40 wait units per symbol of the engine, so a frame
+// queued behind another costs the engine no cycles for its wait.
 module framer #(
     parameter DELAY_U = 1600,
     parameter AHEAD_U = 480,
@@ -92,18 +94,17 @@ module framer #(
     reg [17:0] head_ready_age;
 
     // Frame start for the wait: the delimiter, or the time the previous frame left
-    reg [31:0] wait_origin;
+    reg use_start;
     always @(posedge clk)
-        wait_origin <= head_ready_age[17] || after(head_start, head_ready) ? head_start : head_ready;
+        use_start <= head_ready_age[17] || after(head_start, head_ready);
 
     // Engine position
     localparam ST_HEAD = 3'd0;
     localparam ST_CONVERT = 3'd1;
     localparam ST_SETTLE = 3'd2;
     localparam ST_DECIDE = 3'd3;
-    localparam ST_WAIT = 3'd4;
-    localparam ST_WAIT_BYTES = 3'd5;
-    localparam ST_DATA = 3'd6;
+    localparam ST_WAIT_BYTES = 3'd4;
+    localparam ST_DATA = 3'd5;
 
     reg [2:0]  state;
     reg [31:0] engine_frame;
@@ -163,45 +164,59 @@ module framer #(
     // Symbols from this byte's position to that of byte p + 3
     wire [1:0]  third_step = engine_byte[0] ? (engine_third == 2'd0 ? 2'd2 : 2'd3)
                                             : (engine_third == 2'd2 ? 2'd2 : 2'd1);
-    reg [31:0] first_take;
-    always @(*)
-        case (third_step)
-            2'd1: first_take = engine_time + SYMBOL_U;
-            2'd2: first_take = engine_time + 2 * SYMBOL_U;
-            default: first_take = engine_time + 3 * SYMBOL_U;
-        endcase
 
-    // Wait = floor((first take - origin) / 5), saturating: x / 5 as x * 0x66667 >> 21
-    reg        wait_start;
-    reg [4:0]  wait_stage;
-    reg [31:0] wait_take;
-    reg [31:0] wait_difference;
-    reg        wait_saturate1;
-    reg [18:0] wait_x1;
-    reg        wait_saturate2;
-    reg [18:0] wait_x2;
-    reg [21:0] wait_six2;
-    reg        wait_saturate3;
-    reg [38:0] wait_low3;
-    reg [38:0] wait_high3;
-    reg [15:0] wait_value;
-    wire [38:0] wait_sum = wait_low3 + wait_high3;
+    // Waits in units of 5, all modulo 2^24. Take times lie on symbols of 200 units, so the
+    // wait from an origin to any take is the wait to the engine's symbol plus 40 per symbol:
+    // engine_wait counts 40 per symbol, ready_base is minus its value at the last take of the
+    // frame that left before, and start_base is the delimiter's floor((t - s) / 5) less the
+    // engine_wait of its reference take t. The division runs once per record, as x * 0x66667
+    // >> 21, exact for x below 699,050, on t - s biased by 64 symbols to keep it positive.
+    localparam BIAS_U = 64 * SYMBOL_U;
+    localparam BIAS_W = BIAS_U / 5;
+    localparam LAST_SYMBOL = 16 + 4 * 238 / 3;
+    localparam WRAP_WAIT = 40 * ((FRAME_U + PILOT_U) / SYMBOL_U - LAST_SYMBOL);
+
+    reg [23:0] engine_wait;
+    reg [23:0] ready_base;
+    reg [23:0] start_base;
+    reg        start_saturated;
+    reg        start_pending;
+    reg [23:0] origin_wait;
+    reg        origin_saturated;
+
+    reg [4:0]  divide_stage;
+    reg [23:0] divide_reference;
+    reg [31:0] divide_difference;
+    reg        divide_saturate1;
+    reg [18:0] divide_x1;
+    reg        divide_saturate2;
+    reg [18:0] divide_x2;
+    reg [21:0] divide_six2;
+    reg        divide_saturate3;
+    reg [38:0] divide_low3;
+    reg [38:0] divide_high3;
+    reg        divide_saturate4;
+    reg [15:0] divide_quotient;
+    wire [38:0] divide_sum = divide_low3 + divide_high3;
 
     always @(posedge clk) begin
-        wait_stage <= {wait_stage[3:0], wait_start};
-        if (state == ST_DECIDE) wait_take <= first_take;
-        wait_difference <= wait_take - wait_origin;
-        wait_saturate1 <= !wait_difference[31] && wait_difference >= 32'd327680;
-        wait_x1 <= wait_difference[31] ? 19'd0 : wait_difference[18:0];
-        wait_saturate2 <= wait_saturate1;
-        wait_x2 <= wait_x1;
-        wait_six2 <= {1'b0, wait_x1, 2'b00} + {2'b00, wait_x1, 1'b0};
-        wait_saturate3 <= wait_saturate2;
-        wait_low3 <= {17'd0, wait_six2} + {13'd0, wait_six2, 4'd0} + {20'd0, wait_x2};
-        wait_high3 <= {9'd0, wait_six2, 8'd0} + {5'd0, wait_six2, 12'd0} + {1'b0, wait_six2, 16'd0};
-        if (wait_stage[3])
-            wait_value <= wait_saturate3 ? 16'hFFFF : wait_sum[36:21];
+        divide_saturate1 <= !divide_difference[31] && divide_difference >= 32'd327680 + BIAS_U;
+        divide_x1 <= divide_difference[31] ? 19'd0 : divide_difference[18:0];
+        divide_saturate2 <= divide_saturate1;
+        divide_x2 <= divide_x1;
+        divide_six2 <= {1'b0, divide_x1, 2'b00} + {2'b00, divide_x1, 1'b0};
+        divide_saturate3 <= divide_saturate2;
+        divide_low3 <= {17'd0, divide_six2} + {13'd0, divide_six2, 4'd0} + {20'd0, divide_x2};
+        divide_high3 <= {9'd0, divide_six2, 8'd0} + {5'd0, divide_six2, 12'd0} + {1'b0, divide_six2, 16'd0};
+        divide_saturate4 <= divide_saturate3;
+        divide_quotient <= divide_sum[36:21];
+        origin_wait <= (use_start ? start_base : ready_base) + engine_wait;
+        origin_saturated <= use_start && start_saturated;
     end
+
+    // Wait of the first chunk's first byte, three pair bytes on
+    wire [23:0] wait_sum = origin_wait + {17'd0, third_step, 5'd0} + {19'd0, third_step, 3'd0};
+    reg  [15:0] wait_value;
 
     // Byte writes into the ring four cycles after the engine acts, when a FIFO byte has arrived
     reg        write_valid;
@@ -254,6 +269,7 @@ module framer #(
                 engine_third <= 2'd0;
                 engine_frame <= engine_frame + FRAME_U;
                 engine_time <= engine_frame + FRAME_U + PILOT_U;
+                engine_wait <= engine_wait + WRAP_WAIT;
                 room <= PAIR_BYTES;
                 room_plain <= 7'd127;
                 room_first <= 7'd127;
@@ -265,6 +281,7 @@ module framer #(
                 if (engine_byte[0]) begin
                     engine_third <= engine_third == 2'd2 ? 2'd0 : engine_third + 2'd1;
                     engine_time <= engine_time + (engine_third == 2'd2 ? 2 * SYMBOL_U : SYMBOL_U);
+                    engine_wait <= engine_wait + (engine_third == 2'd2 ? 24'd80 : 24'd40);
                 end
             end
         end
@@ -307,7 +324,15 @@ module framer #(
             chunk_left <= 7'd0;
             chunk_last <= 1'b0;
             wait_bytes <= 2'd0;
-            wait_start <= 1'b0;
+            wait_value <= 16'd0;
+            engine_wait <= 24'd0;
+            ready_base <= 24'd0;
+            start_base <= 24'd0;
+            start_saturated <= 1'b0;
+            start_pending <= 1'b0;
+            divide_stage <= 5'd0;
+            divide_reference <= 24'd0;
+            divide_difference <= 32'd0;
             record_pop <= 1'b0;
             data_read <= 1'b0;
             write_valid <= 1'b0;
@@ -324,8 +349,13 @@ module framer #(
             record_pop <= 1'b0;
             data_read <= 1'b0;
             write_valid <= 1'b0;
-            wait_start <= 1'b0;
             start_valid <= 1'b0;
+            divide_stage <= {divide_stage[3:0], 1'b0};
+            if (divide_stage[4]) begin
+                start_base <= {8'd0, divide_quotient} - BIAS_W - divide_reference;
+                start_saturated <= divide_saturate4;
+                start_pending <= 1'b0;
+            end
             if (!head_ready_age[17]) head_ready_age <= head_ready_age + 18'd1;
             if (fifo_in_reset && head_valid) abandon <= 1'b1;
 
@@ -357,7 +387,7 @@ module framer #(
                         head_length <= record_data[13:0];
                         head_cut <= record_data[14];
                         state <= ST_SETTLE;
-                    end else if (gate_open) begin
+                    end else if (gate_open && !(head_valid && !head_started && use_start && start_pending)) begin
                         end_known <= head_end_seen && after(engine_time, t_end);
                         present_full <= full_possible && after(engine_time, t_full);
                         state <= ST_DECIDE;
@@ -365,6 +395,10 @@ module framer #(
                 ST_CONVERT: begin
                     head_valid <= 1'b1;
                     head_start <= convert_now - {10'd0, convert_age};
+                    divide_difference <= engine_time - convert_now + {10'd0, convert_age} + BIAS_U;
+                    divide_reference <= engine_wait;
+                    divide_stage <= 5'd1;
+                    start_pending <= 1'b1;
                     start_valid <= 1'b1;
                     start_time <= convert_now - {10'd0, convert_age};
                     state <= ST_SETTLE;
@@ -379,6 +413,7 @@ module framer #(
                         head_valid <= 1'b0;
                         abandon <= 1'b0;
                         head_ready <= engine_time;
+                        ready_base <= -engine_wait;
                         head_ready_age <= 18'd0;
                         state <= ST_HEAD;
                     end else if (!head_valid || abandon) begin
@@ -392,6 +427,7 @@ module framer #(
                             forwarded <= forwarded + 32'd1;
                             head_valid <= 1'b0;
                             head_ready <= engine_time;
+                            ready_base <= -engine_wait;
                             head_ready_age <= 18'd0;
                             state <= ST_HEAD;
                         end else begin
@@ -414,15 +450,13 @@ module framer #(
                         head_sent <= head_sent + {7'd0, length_end};
                         if (first) begin
                             head_started <= 1'b1;
-                            wait_start <= 1'b1;
+                            wait_value <= origin_saturated || wait_sum >= 24'd65535 ? 16'hFFFF : wait_sum[15:0];
                             wait_bytes <= 2'd2;
-                            state <= ST_WAIT;
+                            state <= ST_WAIT_BYTES;
                         end else begin
                             state <= ST_DATA;
                         end
                     end
-                ST_WAIT:
-                    if (wait_stage[4]) state <= ST_WAIT_BYTES;
                 ST_WAIT_BYTES:
                     if (gate_open) begin
                         emit(wait_bytes == 2'd2 ? wait_value[15:8] : wait_value[7:0]);
@@ -443,6 +477,7 @@ module framer #(
                                 forwarded <= forwarded + 32'd1;
                                 head_valid <= 1'b0;
                                 head_ready <= engine_time;
+                                ready_base <= -engine_wait;
                                 head_ready_age <= 18'd0;
                             end
                         end

@@ -2,7 +2,7 @@
 // the yosys ECP5 black boxes stand in for IDDRX1F and ODDRX1F
 lint_off -file "/usr/local/share/yosys/ecp5/cells_bb.v"
 // only the middle bits of these products and differences are used
-lint_off -rule UNUSEDSIGNAL -file "*rtl/eth/framer.v" -match "*'wait_sum'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/eth/framer.v" -match "*'divide_sum'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/eth/phase_tracker.v" -match "*'integral'*"
 // flops without a reset start from their configuration value
 lint_off -rule PROCASSINIT -file "*rtl/eth/*.v"

@@ -1,6 +1,6 @@
 // Testbenches of the Ethernet payload path against the bit-exact payload model
 //
-// Usage: eth_tb ingress|egress|link|reset [--plant] [--nominal] [--rx-phase FS] [--seed N]
+// Usage: eth_tb ingress|egress|link|reset|queue [--plant] [--nominal] [--rx-phase FS] [--seed N]
 // --plant corrupts one expected value, so that the testbench must fail.
 
 #include <algorithm>
@@ -285,6 +285,7 @@ int test_ingress(const Options &options) {
 }
 
 
+
 // Port frames of the RTL against the model's, delimiter cycle for cycle
 struct PortCompare {
     int frames = 0;
@@ -517,6 +518,168 @@ void send_at(Bench &bench, const std::vector<uint8_t> &bytes, int64_t sfd_fs) {
     while (!bench.rx_idle()) bench.run_for(1 * kUs);
     const int64_t cycles = (sfd_fs - bench.now()) / bench.rx_period() - 8;
     bench.send(bytes, int(std::max<int64_t>(12, cycles)));
+}
+
+// A frame as the framer's pairs carry it, with the take times of its first and last bytes
+struct FramedFrame {
+    int wait = 0;
+    int64_t first_take = 0;    // clk_dac units
+    int64_t last_take = 0;
+    int length = 0;
+    bool ended = false;
+};
+
+std::vector<FramedFrame> parse_pairs(const std::vector<Pair> &pairs, size_t first_pair) {
+    std::vector<FramedFrame> frames;
+    bool open = false;
+    auto take = [](const Pair &pair, int p) {
+        return int64_t(pair.frame_time) + 200 * (16 + 4 * (p / 2) / 3);
+    };
+    for (size_t f = first_pair; f < pairs.size(); ++f) {
+        const Pair &pair = pairs[f];
+        int p = 0;
+        while (p < kPairBytes) {
+            const uint8_t header = pair.bytes[p];
+            if (header == 0x00) {
+                ++p;
+                continue;
+            }
+            if (header == 0x80) {
+                if (open) frames.back().ended = true;
+                open = false;
+                ++p;
+                continue;
+            }
+            const int length = header & 0x7F;
+            int data = p + 1;
+            if (!open) {
+                FramedFrame frame;
+                frame.wait = (pair.bytes[p + 1] << 8) | pair.bytes[p + 2];
+                frame.first_take = take(pair, p + 3);
+                frames.push_back(frame);
+                open = true;
+                data = p + 3;
+            }
+            frames.back().length += length;
+            frames.back().last_take = take(pair, data + length - 1);
+            if (header & 0x80) {
+                frames.back().ended = true;
+                open = false;
+            }
+            p = data + length;
+        }
+    }
+    return frames;
+}
+
+// Queue: back-to-back frames of lengths from 64 to 9,216 bytes at line rate, in bursts that
+// the FIFO holds. Each frame's wait must run from its own delimiter, or from the last take of
+// the frame before it when it queued behind that frame, judged on the true delimiter times.
+int test_queue(const Options &options) {
+    Tally tally{"eth_queue"};
+    std::mt19937_64 rng(options.seed);
+    const double rx_ppm = options.nominal ? 0 : 100, dac_ppm = options.nominal ? 0 : -60;
+    std::printf("eth_queue: seed %" PRIu64 ", clk_eth_rx %+.0f ppm, clk_dac %+.0f ppm\n", options.seed, rx_ppm,
+                dac_ppm);
+    Bench bench(rx_ppm, dac_ppm, 0, options.rx_phase_fs, 2730 * kFs, 0);
+    start_all(bench);
+
+    // Lengths: every one from 64 to 300, the chunk and pair boundaries, then spread to 9,216
+    std::vector<int> lengths;
+    for (int n = 64; n <= 300; ++n) lengths.push_back(n);
+    for (int n : {380, 381, 382, 473, 474, 475, 476, 477, 478, 508, 635, 954, 1000, 1518, 2000, 4096, 9216})
+        lengths.push_back(n);
+    for (int i = 0; i < 40; ++i) lengths.push_back(301 + int(rng() % 8916));
+    std::shuffle(lengths.begin() + 237, lengths.end(), rng);
+    std::shuffle(lengths.begin(), lengths.end(), rng);
+
+    // The frame of the top-level mixed set that queued behind a 128-byte frame
+    const int mixed[] = {64, 1518, 65, 300, 128, 127, 129, 64, 66, 1000, 70, 255, 256, 511, 64, 200};
+    bench.send(make_frame(64, rng, false), 12);
+    bench.send_idle(4000);
+    for (int n : mixed) bench.send(make_frame(n, rng, false), 12);
+    bench.send_idle(60000);
+
+    // Pairs of frames whose second queues right behind the first, with the first delimiter
+    // stepping through the air frame, so that the second frame's header meets every position
+    const int64_t air_fs = bedrock::kAirFramePs * kFs;
+    const int pair_steps = 178;
+    const int leading[] = {128, 129, 130, 254, 255, 256};
+    while (!bench.rx_idle()) bench.run_for(10 * kUs);
+    int64_t t = bench.now() + 10 * kUs;
+    for (int i = 0; i < pair_steps; ++i) {
+        send_at(bench, make_frame(leading[i % 6], rng, false), t);
+        bench.send(make_frame(127 + int(rng() % 3), rng, false), 12);
+        t += 2 * air_fs + air_fs / pair_steps;
+    }
+    bench.run_until(t);
+
+    // A burst ends before the FIFO could refuse a frame; the next starts once it has drained
+    int burst = 0;
+    for (int n : lengths) {
+        if (burst > 0 && burst + n > 6500) {
+            bench.send_idle(burst * 19 / 8 + 3000);
+            burst = 0;
+        }
+        bench.send(make_frame(n, rng, false), 12);
+        burst += n;
+    }
+    while (!bench.rx_idle()) bench.run_for(10 * kUs);
+    bench.run_for(300 * kUs);
+
+    // Delimiter times of frames that did not queue give the mean offset of the start records
+    IngressResult result = compare_ingress(bench, tally, options.plant);
+    const auto framed = parse_pairs(bench.pairs, 0);
+    size_t forwarded = 0;
+    for (const auto &r : result.records) forwarded += r.fate == bedrock::IngressFate::forwarded;
+    tally.check(framed.size() == forwarded && forwarded == bench.in_frames.size(),
+                "every frame framed (" + std::to_string(framed.size()) + " of " +
+                std::to_string(bench.in_frames.size()) + ")");
+
+    // Each wait against the true delimiter and the take of the frame before
+    int wrong = 0, from_head = 0, from_sfd = 0, close = 0;
+    double worst_sfd = 0, worst_head = 0;
+    const size_t n = std::min(framed.size(), bench.in_frames.size());
+    for (size_t i = 0; i < n; ++i) {
+        const double sfd = bench.in_frames[i].sfd_dac + result.mean_offset;
+        const double head = i > 0 ? double(framed[i - 1].last_take) : -1e18;
+        const double wait_units = 5.0 * framed[i].wait;
+        const double by_sfd = double(framed[i].first_take) - sfd - wait_units;       // in [0, 5) plus the tracker
+        const double by_head = double(framed[i].first_take) - head - wait_units;     // in [0, 5)
+        const bool sfd_ok = by_sfd > -8 && by_sfd < 13;
+        const bool head_ok = by_head > -0.5 && by_head < 5.5;
+        bool ok;
+        if (std::fabs(sfd - head) < 16) {
+            ok = sfd_ok || head_ok;
+            ++close;
+        } else if (head > sfd) {
+            ok = head_ok;
+            ++from_head;
+            worst_head = std::max(worst_head, std::fabs(by_head - 2.5));
+        } else {
+            ok = sfd_ok;
+            ++from_sfd;
+            worst_sfd = std::max(worst_sfd, std::fabs(by_sfd - 2.5));
+        }
+        if (std::getenv("ETH_TB_TRACE"))
+            std::printf("    frame %zu: %zu bytes, sfd %.0f, first take %" PRId64 ", last take %" PRId64 ", wait %d\n", i,
+                        bench.in_frames[i].bytes.size(), sfd, framed[i].first_take, framed[i].last_take, framed[i].wait);
+        if (!ok) {
+            if (wrong < 8)
+                std::printf("  frame %zu (%zu bytes): wait %d (%.3f ns), %.3f ns from the delimiter, %.3f ns from "
+                            "the frame before\n", i, bench.in_frames[i].bytes.size(), framed[i].wait,
+                            wait_units * 0.125, (framed[i].first_take - sfd) * 0.125,
+                            (framed[i].first_take - head) * 0.125);
+            ++wrong;
+        }
+    }
+    std::printf("  %zu frames: %d waits from the delimiter (worst %.2f ns off), %d from the frame before (worst "
+                "%.2f ns off), %d within 2 ns of both\n", n, from_sfd, worst_sfd * 0.125, from_head,
+                worst_head * 0.125, close);
+    tally.check(wrong == 0, "every wait from the true delimiter or the FIFO head (" +
+                std::to_string(wrong) + " wrong)");
+    tally.check(from_head > 100, "frames queued behind another (" + std::to_string(from_head) + ")");
+    return tally.close();
 }
 
 // Latency of every frame that reached the far port, less its queueing at the ingress
@@ -839,6 +1002,7 @@ int main(int argc, char **argv) {
     if (test == "egress") return test_egress(options);
     if (test == "link") return test_link(options);
     if (test == "reset") return test_reset(options);
-    std::fprintf(stderr, "usage: eth_tb ingress|egress|link|reset [--plant] [--seed N]\n");
+    if (test == "queue") return test_queue(options);
+    std::fprintf(stderr, "usage: eth_tb ingress|egress|link|reset|queue [--plant] [--seed N]\n");
     return 2;
 }
