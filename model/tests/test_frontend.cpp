@@ -9,6 +9,7 @@
 #include <vector>
 
 #include "bedrock/frontend.h"
+#include "bedrock/rx_testsignal.h"
 #include "bedrock/timing.h"
 #include "check.h"
 
@@ -358,6 +359,91 @@ int main() {
         }
         suite.expect(bad == 0, "derotator output and phase step at -860 kHz (" + std::to_string(bad) + " wrong)");
         suite.expect(std::fabs(-46170898 / 4294967296.0 * 80e6 + 860e3) < 1, "RF unit 0.0186 Hz: -46,170,898 is -860 kHz");
+    }
+
+    // Timing loop on the test signal at +-100 ppm: acquisition within the timing lock stage and
+    // the sampling jitter in tracking, from the far end's time at each strobe's instant
+    for (double ppm : {100.0, -100.0}) {
+        bedrock::TestSignalConfig signal_config;
+        signal_config.seed = 12;
+        signal_config.clock_ppm = ppm;
+        bedrock::TestSignal signal(signal_config);
+        bedrock::FrontEnd front_end;
+        std::vector<double> sample_time;
+        std::vector<double> strobe_error;
+        const int settle = 512, lock = 4096, track = 16384;
+        // The test signal gives branch 1 one sample late at skew 0, which branch alignment removes
+        front_end.fifo().slip(1);
+
+        auto configure = [&](int64_t strobes) {
+            bedrock::TimingConfig timing;
+            const bool tracking = strobes >= settle + lock;
+            timing.kp = tracking ? 6 : 4;
+            timing.ki = tracking ? 17 : 13;
+            timing.both_branches = tracking;
+            timing.hold = strobes < settle;
+            front_end.timing().set_config(timing);
+            bedrock::AgcConfig agc;
+            agc.shift = strobes < settle ? 18 : 24;
+            front_end.agc(0).set_config(agc);
+            front_end.agc(1).set_config(agc);
+        };
+
+        // The instant lies between taps a(k) and a(k+1), where a(k+2) is the last pair read
+        while (front_end.strobe_count() < settle + lock + track) {
+            configure(front_end.strobe_count());
+            const uint32_t mu = front_end.timing().mu();
+            bedrock::HalfSample half;
+            while (!front_end.next(half)) {
+                Cx pair[2];
+                sample_time.push_back(signal.time_symbols());
+                signal.next(pair);
+                front_end.push(pair);
+            }
+            if (!half.strobe) continue;
+            const int64_t taken = static_cast<int64_t>(sample_time.size()) - static_cast<int64_t>(front_end.fifo().fill(0));
+            const double instant = static_cast<double>(taken - 3) + mu / 65536.0;
+            const size_t k = static_cast<size_t>(instant);
+            const double t = sample_time[k] + (instant - k) * (sample_time[k + 1] - sample_time[k]);
+            strobe_error.push_back(t - std::floor(t));
+        }
+
+        // Errors about the circular mean of the tracking half, in symbols
+        const size_t first_track = settle + lock + track / 2;
+        double c = 0, s = 0;
+        for (size_t n = first_track; n < strobe_error.size(); ++n) {
+            c += std::cos(2 * M_PI * strobe_error[n]);
+            s += std::sin(2 * M_PI * strobe_error[n]);
+        }
+        const double centre = std::atan2(s, c) / (2 * M_PI);
+        auto deviation = [&](size_t n) {
+            double d = strobe_error[n] - centre;
+            return d - std::round(d);
+        };
+        auto rms = [&](size_t first, size_t last) {
+            double square = 0;
+            for (size_t n = first; n < last; ++n) square += deviation(n) * deviation(n);
+            return std::sqrt(square / static_cast<double>(last - first));
+        };
+        const double jitter_acquire = rms(settle + lock / 2, settle + lock);
+        const double jitter = rms(first_track, strobe_error.size());
+
+        // Acquired from the first 64-strobe block after which every block stays within 0.05 symbol
+        size_t acquired = strobe_error.size();
+        for (size_t block = strobe_error.size() / 64; block-- > settle / 64;) {
+            double sum = 0;
+            for (size_t n = block * 64; n < block * 64 + 64; ++n) sum += std::fabs(deviation(n));
+            if (sum / 64 > 0.05) break;
+            acquired = block * 64;
+        }
+        const double expected = std::ldexp(1.0, 32) * (1.0 / (1.0 + ppm * 1e-6) - 1.0) * -1.0;
+        const double step = static_cast<double>(front_end.timing().integrator());
+        std::printf("timing loop at %+.0f ppm: acquired %zu strobes after the hold, jitter %.5f symbol rms with the "
+                    "acquire gains and %.5f in tracking, TI %.0f against %.0f\n",
+                    ppm, acquired - settle, jitter_acquire, jitter, step, expected);
+        suite.expect(acquired < static_cast<size_t>(settle + lock),
+                     "timing loop acquires within the 4,096 strobes of timing lock at " + std::to_string(ppm) + " ppm");
+        suite.expect(std::fabs(step / expected - 1) < 0.01, "TI settles at the clock offset within 1%");
     }
 
     return suite.finish();

@@ -19,7 +19,6 @@ module agc #(
     input  wire signed [17:0] v_a_im,
 
     input  wire         [1:0] ring_b,
-    input  wire         [1:0] ring_a,
     input  wire         [1:0] ring_y,
     input  wire               valid_s,
     input  wire               valid_y,
@@ -38,8 +37,20 @@ module agc #(
     output reg         [18:0] latest
 );
 
-    wire ph0 = phase[0];
-    wire ph2 = phase[2];
+    // local reset copy, asserted at once and released on the clock
+    (* keep *) reg reset;
+    always @(posedge clk or posedge rst)
+        if (rst) reset <= 1'b1;
+        else reset <= 1'b0;
+
+    // local copy of the grid phase, in step with the timing loop's
+    (* keep *) reg [2:0] grid;
+    always @(posedge clk)
+        if (reset) grid <= 3'b001;
+        else grid <= {phase[1:0], phase[2]};
+
+    wire ph0 = grid[0];
+    wire ph2 = grid[2];
 
     // gain after each slot's update
     reg [18:0] ring [0:3];
@@ -57,13 +68,26 @@ module agc #(
     wire [18:0] clamped = next[20] ? 19'd0 : next[19] ? 19'h7FFFF : next[18:0];
     wire [18:0] updated = hold_y ? latest : clamped;
 
+    // The ring entries of both products are read a cycle ahead into registers: in phase 2 the
+    // on-time output's, and in phase 0 the mid output's, whose slot ring_b - 1 becomes ring_a
+    // at that edge. The entry written at the same edge is never that one, because ring_y lags
+    // ring_b by at most two slots.
     reg bypass;
+    reg [17:0] y_ring;
+    reg [2:0] code_ring;
     wire [18:0] gain_b = ring[ring_b];
-    wire [2:0] code_b = bypass ? updated[18:16] : gain_b[18:16];
-    wire [18:0] gain_a = ring[ring_a];
+    wire [18:0] gain_a_next = ring[ring_b - 2'd1];
+    wire [2:0] code_b = bypass ? updated[18:16] : code_ring;
 
     always @(posedge clk)
-        if (ph2) bypass <= valid_s && ring_y == ring_b;
+        if (ph2) begin
+            bypass <= valid_s && ring_y == ring_b;
+            y_ring <= mantissa(gain_b);
+            code_ring <= gain_b[18:16];
+        end else if (ph0) begin
+            y_ring <= mantissa(gain_a_next);
+            code_ring <= gain_a_next[18:16];
+        end
 
     // Multiplier operands, the on-time output's in phase 0 and the mid output's in phase 1,
     // taken into the DSP's input registers. The update goes into the last select, because it
@@ -72,12 +96,11 @@ module agc #(
     wire signed [15:0] post_re, post_im;
     wire signed [17:0] x_re = ph0 ? v_b_re : v_a_re;
     wire signed [17:0] x_im = ph0 ? v_b_im : v_a_im;
-    wire [17:0] y_ring = ph0 ? mantissa(gain_b) : mantissa(gain_a);
     wire [17:0] y = ph0 && bypass ? mantissa(updated) : y_ring;
 
     // pick of the product in the DSP in the next cycle, and of the registered window after it
     always @(posedge clk) begin
-        if (!ph2) pick_now <= 8'd1 << (ph0 ? code_b : gain_a[18:16]);
+        if (!ph2) pick_now <= 8'd1 << (ph0 ? code_b : code_ring);
         pick <= pick_now;
     end
 
@@ -121,7 +144,7 @@ module agc #(
 
     integer k;
     always @(posedge clk)
-        if (rst) begin
+        if (reset) begin
             latest <= INITIAL;
             for (k = 0; k < 4; k = k + 1) ring[k] <= INITIAL;
         end else if (ph0 && valid_y) begin

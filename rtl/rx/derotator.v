@@ -30,25 +30,41 @@ module derotator #(
     output reg  signed [32:0] gardner_im
 );
 
-    wire ph0 = phase[0];
-    wire ph1 = phase[1];
-    wire ph2 = phase[2];
+    // local reset copy, asserted at once and released on the clock
+    (* keep *) reg reset;
+    always @(posedge clk or posedge rst)
+        if (rst) reset <= 1'b1;
+        else reset <= 1'b0;
+
+    // local copy of the grid phase, in step with the timing loop's
+    (* keep *) reg [2:0] grid;
+    always @(posedge clk)
+        if (reset) grid <= 3'b001;
+        else grid <= {phase[1:0], phase[2]};
+
+    wire ph0 = grid[0];
+    wire ph1 = grid[1];
+    wire ph2 = grid[2];
+
+    // local copy of the frequency setting
+    reg signed [31:0] frequency_local;
+    always @(posedge clk) frequency_local <= frequency;
 
     // Phase of the next mid output. The step after each output takes the frequency
-    // present eight cycles before that output leaves z.
+    // present nine cycles before that output leaves z.
     reg [31:0] phase_a;
     reg [31:0] phase_b;
     reg [31:0] phase_a_use;
 
     always @(posedge clk)
-        if (rst)
+        if (reset)
             phase_a <= 32'd0;
         else if (ph2 && valid_c8)
-            phase_a <= phase_b + frequency;
+            phase_a <= phase_b + frequency_local;
 
     always @(posedge clk)
         if (ph1 && valid_c7) begin
-            phase_b <= phase_a + frequency;
+            phase_b <= phase_a + frequency_local;
             phase_a_use <= phase_a;
         end
 
@@ -125,7 +141,7 @@ module derotator #(
     reg signed [15:0] old_re, old_im;
 
     always @(posedge clk)
-        if (rst) begin
+        if (reset) begin
             old_re <= 16'sd0;
             old_im <= 16'sd0;
         end else if (ph2 && valid_c14) begin
@@ -151,7 +167,7 @@ module derotator #(
 
     // outputs, the mid output at c0+15 and the on-time output at c0+16
     always @(posedge clk)
-        if (rst) begin
+        if (reset) begin
             z_valid <= 1'b0;
             z_strobe <= 1'b0;
         end else begin

@@ -7,6 +7,7 @@
 
 module farrow (
     input  wire               clk,
+    input  wire               rst,
     input  wire         [2:0] phase,
 
     input  wire               write_enable,
@@ -24,9 +25,21 @@ module farrow (
     output wire signed [17:0] v_a_im
 );
 
-    wire ph0 = phase[0];
-    wire ph1 = phase[1];
-    wire ph2 = phase[2];
+    // local reset copy, asserted at once and released on the clock
+    (* keep *) reg reset;
+    always @(posedge clk or posedge rst)
+        if (rst) reset <= 1'b1;
+        else reset <= 1'b0;
+
+    // local copy of the grid phase, in step with the timing loop's
+    (* keep *) reg [2:0] grid;
+    always @(posedge clk)
+        if (reset) grid <= 3'b001;
+        else grid <= {phase[1:0], phase[2]};
+
+    wire ph0 = grid[0];
+    wire ph1 = grid[1];
+    wire ph2 = grid[2];
 
     // sample buffer, eight pairs
     reg signed [9:0] buffer_re [0:7];

@@ -36,8 +36,24 @@ module fir #(
     genvar i;
     integer line_k, init_k, coef_k, tree_k, kind_k;
 
-    wire sample = z_valid && !z_strobe && !rst;
-    wire strobe = z_valid && z_strobe && !rst;
+    // local reset copies, asserted at once and released on the clock
+    (* keep *) reg reset;
+    (* keep *) reg reset_power_on;
+    always @(posedge clk or posedge rst)
+        if (rst) reset <= 1'b1;
+        else reset <= 1'b0;
+    always @(posedge clk or posedge rst_power_on)
+        if (rst_power_on) reset_power_on <= 1'b1;
+        else reset_power_on <= 1'b0;
+
+    // Local copy of the bank setting, read only at swap_latch. The register block changes the
+    // bank at the last strobe of a swap and latches the next swap on a later strobe, so the bank
+    // is steady for at least three cycles before any latch (checked by the FIR bench).
+    reg active_local;
+    always @(posedge clk) active_local <= active_bank;
+
+    wire sample = z_valid && !z_strobe && !reset;
+    wire strobe = z_valid && z_strobe && !reset;
 
     // delay line, shifted by two at each strobe (on-time sample and the mid sample before it)
     reg signed [15:0] mid_re, mid_im;
@@ -47,7 +63,7 @@ module fir #(
     reg signed [16:0] line_sum [0:TAPS-1];
 
     always @(posedge clk)
-        if (rst) begin
+        if (reset) begin
             mid_re <= 16'sd0;
             mid_im <= 16'sd0;
             mid_sum <= 17'sd0;
@@ -58,7 +74,7 @@ module fir #(
         end
 
     always @(posedge clk)
-        if (rst) begin
+        if (reset) begin
             for (line_k = 0; line_k < TAPS; line_k = line_k + 1) begin
                 line_re[line_k] <= 16'sd0;
                 line_im[line_k] <= 16'sd0;
@@ -129,7 +145,7 @@ module fir #(
         read_address = copying ? {copy_bank, copy_tap} : host_word;
 
     always @(posedge clk)
-        if (rst_power_on) begin
+        if (reset_power_on) begin
             copy_bank <= 1'b0;
             copying <= 1'b0;
             copy_tap <= 4'd0;
@@ -140,7 +156,7 @@ module fir #(
         end else begin
             copy_delay <= {copy_delay[1:0], copying};
             if (swap_latch) begin
-                copy_bank <= !active_bank;
+                copy_bank <= !active_local;
                 copying <= 1'b1;
                 copy_tap <= 4'd0;
                 swap_wait <= 1'b1;
@@ -171,7 +187,7 @@ module fir #(
     wire signed [15:0] copy_im = copy_word[31:16];
 
     always @(posedge clk)
-        if (rst_power_on) begin
+        if (reset_power_on) begin
             for (coef_k = 0; coef_k < TAPS; coef_k = coef_k + 1) begin
                 use_r[coef_k] <= coef_k == 8 ? 16'sd16384 : 16'sd0;
                 use_s[coef_k] <= coef_k == 8 ? 17'sd16384 : 17'sd0;
@@ -202,7 +218,7 @@ module fir #(
     // product phases after each strobe
     reg [2:0] run;
     always @(posedge clk)
-        if (rst) run <= 3'd0;
+        if (reset) run <= 3'd0;
         else run <= {run[1:0], strobe};
 
     // each tap's operands are selected into its DSP's input registers
@@ -242,7 +258,7 @@ module fir #(
     // sums reach level4 six cycles after their operand phase
     reg [2:0] kind [1:6];
     always @(posedge clk)
-        if (rst)
+        if (reset)
             for (kind_k = 1; kind_k <= 6; kind_k = kind_k + 1) kind[kind_k] <= 3'd0;
         else begin
             kind[1] <= run;
@@ -275,7 +291,7 @@ module fir #(
     end
 
     always @(posedge clk)
-        if (rst) begin
+        if (reset) begin
             ready <= 1'b0;
             round_ready <= 1'b0;
             test_ready <= 1'b0;
@@ -286,7 +302,7 @@ module fir #(
         end
 
     always @(posedge clk)
-        if (rst)
+        if (reset)
             x_valid <= 1'b0;
         else begin
             x_valid <= test_ready;

@@ -53,7 +53,7 @@ module timing_frontend #(
     wire [2:0] window_base;
     wire [15:0] mu_b, mu_a;
     wire valid_c7, valid_c8, valid_c14, valid_c15;
-    wire [1:0] ring_b, ring_a, ring_y;
+    wire [1:0] ring_b, ring_y;
     wire agc_hold_y, agc_settle_y;
     wire signed [32:0] gardner_re [0:1];
     wire signed [32:0] gardner_im [0:1];
@@ -84,7 +84,6 @@ module timing_frontend #(
         .valid_c14(valid_c14),
         .valid_c15(valid_c15),
         .ring_b(ring_b),
-        .ring_a(ring_a),
         .ring_y(ring_y),
         .agc_hold_y(agc_hold_y),
         .agc_settle_y(agc_settle_y),
@@ -122,6 +121,7 @@ module timing_frontend #(
 
             farrow interpolator (
                 .clk(clk),
+                .rst(rst),
                 .phase(phase),
                 .write_enable(write_enable),
                 .write_address(write_address),
@@ -149,7 +149,6 @@ module timing_frontend #(
                 .v_a_re(v_a_re),
                 .v_a_im(v_a_im),
                 .ring_b(ring_b),
-                .ring_a(ring_a),
                 .ring_y(ring_y),
                 .valid_s(valid_c14),
                 .valid_y(valid_c15),

@@ -16,7 +16,7 @@ module timing_loop #(
     input  wire               clk,
     input  wire               rst,
 
-    // controls, sampled once per slot in the phase-1 cycle two cycles before its commit
+    // controls, registered on entry and sampled once per slot two cycles before its commit
     input  wire               hold,
     input  wire               track,
     input  wire               both_branches,
@@ -43,7 +43,6 @@ module timing_loop #(
     output wire               valid_c14,
     output wire               valid_c15,
     output wire         [1:0] ring_b,
-    output wire         [1:0] ring_a,
     output wire         [1:0] ring_y,
     output wire               agc_hold_y,
     output wire               agc_settle_y,
@@ -62,9 +61,25 @@ module timing_loop #(
 
     localparam signed [25:0] LIMIT = 26'sd16777216;
 
+    // local reset copy, asserted at once and released on the clock
+    (* keep *) reg reset;
+    always @(posedge clk or posedge rst)
+        if (rst) reset <= 1'b1;
+        else reset <= 1'b0;
+
+    // local copies of the controls
+    reg hold_local, track_local, both_local, agc_hold_local, agc_settle_local;
+    always @(posedge clk) begin
+        hold_local <= hold;
+        track_local <= track;
+        both_local <= both_branches;
+        agc_hold_local <= agc_hold;
+        agc_settle_local <= agc_settle;
+    end
+
     // grid phase, one-hot
     always @(posedge clk)
-        if (rst) phase <= 3'b001;
+        if (reset) phase <= 3'b001;
         else phase <= {phase[1:0], phase[2]};
 
     wire ph0 = phase[0];
@@ -101,7 +116,7 @@ module timing_loop #(
     wire cand_replay = replay_pending;
 
     always @(posedge clk)
-        if (rst) begin
+        if (reset) begin
             pos_b <= 6'd0;
             rec_pos_a <= 6'd1;
         end else if (ph1 && committed_r) begin
@@ -115,7 +130,7 @@ module timing_loop #(
     reg [5:0] write_count;
     reg [5:0] oldest;
     reg       space;
-    assign pair_ready = !rst && space;
+    assign pair_ready = !reset && space;
     assign write_enable = pair_valid && pair_ready;
     assign write_address = write_count[2:0];
     // After a commit without a mismatch the oldest needed sample moves to pos_B - 1 in
@@ -133,7 +148,7 @@ module timing_loop #(
     wire [5:0] fill_next = write_count_next - oldest_next;
 
     always @(posedge clk)
-        if (rst) begin
+        if (reset) begin
             write_count <= 6'd0;
             oldest <= 6'd63;
             space <= 1'b1;
@@ -161,7 +176,7 @@ module timing_loop #(
     reg [5:0] ahead;
     wire [5:0] ahead_step = ph1 && committed_r ? {4'd0, rec_cab} : 6'd0;
     always @(posedge clk)
-        if (rst) ahead <= 6'd0;
+        if (reset) ahead <= 6'd0;
         else ahead <= ahead + {5'd0, write_enable} - ahead_step;
 
     wire ahead3 = ahead >= 6'd3 && !ahead[5];
@@ -174,7 +189,7 @@ module timing_loop #(
     assign window_base = ph1 ? base_b_r : base_a_r;
 
     always @(posedge clk)
-        if (rst) base_b_r <= 3'd1;
+        if (reset) base_b_r <= 3'd1;
         else if (ph0) base_b_r <= replay_pending && !issue ? pos_b[2:0] - 3'd1 : commit ? pos_b[2:0] + 3'd3 : pos_b[2:0] + 3'd1;
 
     // unheld strobes, per slot number mod 8, and the last five for the step that is due
@@ -212,7 +227,7 @@ module timing_loop #(
     wire signed [25:0] f1_clamped = f1_high ? LIMIT : f1_low ? -LIMIT : f1_sum;
 
     always @(posedge clk)
-        if (rst) integrator <= 26'sd0;
+        if (reset) integrator <= 26'sd0;
         else if (eager) integrator <= f1_clamped;
 
     // Steps of unheld strobes not yet due: integrator after the update and proportional part
@@ -250,7 +265,7 @@ module timing_loop #(
         if (have_samples && !mismatch) begin
             if (cand_replay)
                 n_choice = N_ZERO;
-            else if (hold) begin
+            else if (hold_local) begin
                 if (inflight == 4'd0 && (!pend6 || head_ready)) begin
                     n_choice = N_TI;
                     pop_choice = pend6;
@@ -275,7 +290,7 @@ module timing_loop #(
     reg agc_settle_r;
 
     always @(posedge clk)
-        if (rst) begin
+        if (reset) begin
             cand_replay_r <= 1'b0;
             avail_r <= 1'b0;
             base_a_r <= 3'd0;
@@ -290,11 +305,11 @@ module timing_loop #(
             cand_replay_r <= cand_replay;
             avail_r <= have_samples && !mismatch;
             base_a_r <= base_a_now[2:0];
-            hold_r <= hold;
-            track_r <= track;
-            both_r <= both_branches;
-            agc_hold_r <= agc_hold;
-            agc_settle_r <= agc_settle;
+            hold_r <= hold_local;
+            track_r <= track_local;
+            both_r <= both_local;
+            agc_hold_r <= agc_hold_local;
+            agc_settle_r <= agc_settle_local;
             n_select <= n_choice;
             n_pop <= pop_choice;
         end else begin
@@ -310,7 +325,7 @@ module timing_loop #(
     wire queue_pop = n_pop || (commit && n_bypassed);
 
     always @(posedge clk)
-        if (rst) n_bypassed <= 1'b0;
+        if (reset) n_bypassed <= 1'b0;
         else if (ph2) n_bypassed <= n_select == N_BYPASS;
 
     always @(posedge clk) begin
@@ -330,7 +345,7 @@ module timing_loop #(
 
     reg n_any, n_is_bypass;
     always @(posedge clk)
-        if (rst) begin
+        if (reset) begin
             n_any <= 1'b0;
             n_is_bypass <= 1'b0;
         end else begin
@@ -339,7 +354,7 @@ module timing_loop #(
         end
 
     always @(posedge clk)
-        if (rst) n_valid <= 1'b0;
+        if (reset) n_valid <= 1'b0;
         else n_valid <= n_any && !(n_is_bypass && (!eager || f1_high || f1_low));
 
     // queue writes go through a register, the queue is read two cycles later at the earliest
@@ -362,7 +377,7 @@ module timing_loop #(
     end
 
     always @(posedge clk)
-        if (rst) begin
+        if (reset) begin
             write_pending <= 1'b0;
             queue_write <= 3'd0;
             queue_read <= 3'd0;
@@ -402,7 +417,7 @@ module timing_loop #(
     assign commit = issue && !cand_replay_r;
 
     always @(posedge clk)
-        if (rst) begin
+        if (reset) begin
             tph <= 32'd0;
             rec_ca <= 2'd1;
             rec_cab <= 2'd2;
@@ -437,7 +452,7 @@ module timing_loop #(
         end
 
     always @(posedge clk)
-        if (rst) begin
+        if (reset) begin
             committed_r <= 1'b0;
             issued_r <= 1'b0;
             replay_pending <= 1'b0;
@@ -450,7 +465,7 @@ module timing_loop #(
 
     // unheld strobes whose update has not run
     always @(posedge clk)
-        if (rst) inflight <= 4'd0;
+        if (reset) inflight <= 4'd0;
         else inflight <= inflight + {3'd0, commit && started && !hold_r} - {3'd0, eager};
 
     // Pass pipeline. The datapath pass of a slot starts at c0+3, one grid after its commit,
@@ -466,7 +481,7 @@ module timing_loop #(
     reg        pass_agc_settle [0:3];
 
     always @(posedge clk)
-        if (rst) begin
+        if (reset) begin
             valid_c2 <= 1'b0;
             valid_pipe <= 13'd0;
         end else begin
@@ -519,7 +534,7 @@ module timing_loop #(
     end
 
     always @(posedge clk)
-        if (rst) arriving <= 1'b0;
+        if (reset) arriving <= 1'b0;
         else arriving <= valid_pipe[15] && ph0;
 
     assign valid_c7 = valid_pipe[7];
@@ -527,7 +542,6 @@ module timing_loop #(
     assign valid_c14 = valid_pipe[14];
     assign valid_c15 = valid_pipe[15];
     assign ring_b = pass_slot[1][1:0] - 2'd2;
-    assign ring_a = pass_slot[2][1:0] - 2'd3;
     assign ring_y = pass_slot[3][1:0];
     assign agc_hold_y = pass_agc_hold[3];
     assign agc_settle_y = pass_agc_settle[3];
@@ -572,7 +586,7 @@ module timing_loop #(
     wire [3:0] e_age_next = slot + 4'd1 - e_slot;
 
     always @(posedge clk)
-        if (rst) begin
+        if (reset) begin
             e_valid <= 1'b0;
             e_known <= 1'b0;
             e_unheld <= 1'b0;

@@ -4,6 +4,7 @@
 
 #include <bedrock/fir.h>
 
+#include <algorithm>
 #include <cinttypes>
 #include <cstdio>
 #include <cstdlib>
@@ -41,6 +42,7 @@ public:
         for (int k = 0; k < 4; ++k) tick(true);
         top_->rst = 0;
         top_->rst_power_on = 0;
+        tick(true);
     }
 
     // Strobe spacing: fixed (3 is the closest) or drawn from 3..7
@@ -139,11 +141,13 @@ public:
         check(!swap_pending(), "swap did not complete");
     }
 
-    // Reset of clk_sys in mid-traffic, then a strobe in the first cycle after it
+    // Reset of clk_sys in mid-traffic, then a strobe in the first cycle after the FIR leaves
+    // reset, which its own reset copy does one cycle after rst
     void reset(int cycles) {
         top_->rst = 1;
         for (int n = 0; n < cycles; ++n) tick(true);
         top_->rst = 0;
+        tick(true);
         rtl_x_[0].clear();
         rtl_x_[1].clear();
         strobe_cycles_.clear();
@@ -172,6 +176,7 @@ public:
         else fail(what);
     }
 
+    uint64_t closest_latch() const { return closest_latch_; }
     int passed() const { return passed_; }
     int failed() const { return failed_; }
     uint64_t outputs() const { return compared_; }
@@ -226,8 +231,15 @@ private:
 
         // The port latches a swap on a strobe and pulses swap_latch in the cycle after, so the
         // model steps each sample one cycle late and requests the swap before the latched strobe.
+        // Each FIR reads its registered copy of the bank at swap_latch, one cycle late
+        if (t.active_bank != last_bank_) {
+            last_bank_ = t.active_bank;
+            bank_changed_ = cycle_;
+        }
         if (t.swap_latch) {
             check(held_valid_ && held_strobe_, "swap_latch not after a strobe");
+            check(cycle_ - bank_changed_ >= 1, "active_bank changed with swap_latch, before the FIRs' copies followed");
+            closest_latch_ = std::min(closest_latch_, cycle_ - bank_changed_);
             for (int b = 0; b < 2; ++b) model_[b]->request_swap();
             for (int b = 0; b < 2; ++b) staged_[b] = 0;
             latched_strobes_ = 0;
@@ -310,7 +322,8 @@ private:
     int next_strobe_ = 1, mid_at_ = 1, spacing_ = 3, amplitude_ = 32768;
     int latched_strobes_ = -1;
     int address_ = 0, active_ = 0, mirror_ = 0;
-    uint64_t cycle_ = 0, compared_ = 0, fed_ = 0, fault_count_ = 0;
+    uint64_t cycle_ = 0, compared_ = 0, fed_ = 0, fault_count_ = 0, bank_changed_ = 0, closest_latch_ = ~0ull;
+    int last_bank_ = 0;
     int passed_ = 0, failed_ = 0;
 };
 
@@ -388,6 +401,16 @@ int main(int argc, char **argv) {
     bench.swap();
     bench.wait_swap();
     bench.check(bench.active() == 1, "bank B not active after two more swaps");
+
+    // Back-to-back swaps at the closest strobe spacing, the next one written as soon as one ends,
+    // so that the latch comes as close to the bank change as the register block allows
+    bench.set_spacing(3);
+    bench.swap();
+    bench.wait_swap();
+    bench.swap();
+    bench.wait_swap();
+    bench.check(bench.active() == 1, "bank B not active after two back-to-back swaps");
+    bench.set_spacing(0);
     bench.run(cycles(10000));
 
     // moderate amplitudes, so that the outputs do not saturate
@@ -404,7 +427,8 @@ int main(int argc, char **argv) {
     bench.run(cycles(20000));
 
     bench.check(bench.outputs() > static_cast<uint64_t>(60000 * scale), "too few outputs compared");
-    std::printf("rxfe-fir: %" PRIu64 " outputs compared per branch pair\n", bench.outputs());
+    std::printf("rxfe-fir: %" PRIu64 " outputs compared per branch pair, closest swap_latch %" PRIu64
+                " cycles after a bank change\n", bench.outputs(), bench.closest_latch());
     std::printf("rxfe-fir: %d passed, %d failed\n", bench.passed(), bench.failed());
     return bench.failed() == 0 ? 0 : 1;
 }

@@ -88,7 +88,7 @@ private:
     std::deque<Pair> ready_;
 };
 
-// Two-stream test signal with a sample clock far off the far end's, beyond the step limit
+// Two-stream test signal with a sample clock off the far end's beyond the step limit
 class TestSource : public Source {
 public:
     TestSource(uint64_t seed, double ppm) : signal_(config(seed, ppm)) {}
@@ -265,7 +265,7 @@ public:
             for (int bank = 0; bank < 2; ++bank)
                 for (int t = 0; t < bedrock::kFirTaps; ++t) fir_model_[b]->write(bank ^ mirror_, t, banks_[bank][b][t]);
         }
-        after_reset_ = true;
+        after_reset_ = 2;
     }
 
     void check(bool ok, const std::string &what) {
@@ -334,13 +334,13 @@ private:
 
         history_[cycle_ % kHistory] = controls_;
         const bool take = offer && t.pair_ready;
-        if (after_reset_) {
-            check(!offer || t.pair_ready, "pair refused in the first cycle after reset");
-            after_reset_ = false;
-        }
+        // The front end's own reset copies release a cycle after rst, and a pair offered then must wait
+        if (after_reset_ == 2) check(!t.pair_ready, "pair taken while the reset copies still hold the front end");
+        if (after_reset_ == 1) check(!offer || t.pair_ready, "pair refused in the first cycle after the front end leaves reset");
+        if (after_reset_ > 0) --after_reset_;
         const bool commit = t.rootp->rx_frontend__DOT__resampler__DOT__timing__DOT__commit;
         if (commit) {
-            slot_controls_.push_back(history_[(cycle_ + kHistory - 2) % kHistory]);
+            slot_controls_.push_back(history_[(cycle_ + kHistory - 3) % kHistory]);
             ++commits_;
         }
         if (t.rootp->rx_frontend__DOT__resampler__DOT__timing__DOT__mismatch) ++replays_;
@@ -365,7 +365,7 @@ private:
             o.z[1] = {static_cast<int16_t>(t.z1_re), static_cast<int16_t>(t.z1_im)};
             o.strobe = t.z_strobe;
             o.mu = t.mu;
-            const Controls &c = history_[(cycle_ + kHistory - 8) % kHistory];
+            const Controls &c = history_[(cycle_ + kHistory - 9) % kHistory];
             o.rf[0] = c.rf[0];
             o.rf[1] = c.rf[1];
             o.power[0] = t.agc_power0;
@@ -569,7 +569,7 @@ private:
     int passed_ = 0;
     int failed_ = 0;
     bool rst_ = true;
-    bool after_reset_ = false;
+    int after_reset_ = 0;
     bool swap_request_ = false;
     bool swap_latch_next_ = false;
     int swap_strobes_ = -1;
@@ -638,7 +638,7 @@ int main(int argc, char **argv) {
     bench.check(readback, "coefficient read-back");
 
     ChannelSource channel(seed * 7 + 1, 40.0, 30.0, 0.6);
-    TestSource fast_clock(seed * 7 + 5, 8000.0);
+    TestSource fast_clock(seed * 7 + 5, 4000.0);
     RandomSource random(seed * 7 + 2, 512);
     RandomSource quiet(seed * 7 + 3, 6);
     ExtremeSource extreme(seed * 7 + 4);
@@ -739,7 +739,8 @@ int main(int argc, char **argv) {
     s.start = settle;
     bench.run(s);
 
-    // a clock offset beyond the step limit drives the integrator into its clamp
+    // A clock offset just beyond the step limit (3,906 ppm) drives the integrator into its
+    // clamp. Far beyond it the phase slips too fast for the error to keep one sign.
     s.name = "clock-offset";
     s.source = &fast_clock;
     s.cycles = cycles(60000);

@@ -11,7 +11,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/rx/farrow_chain.v" -match "*'dsp_product
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rx/farrow.v" -match "*'c3_*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rx/agc.v" -match "*'step_*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rx/agc.v" -match "*'gain'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/rx/agc.v" -match "*'phase'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/rx/agc.v" -match "*'grid'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rx/agc_post.v" -match "*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rx/derotator.v" -match "*'sum_*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rx/derotator.v" -match "*'dsp_*"
@@ -21,6 +21,8 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/rx/fir.v" -match "*_round'*"
 // Both branches flag their outputs in the same cycles, so branch 0's flags stand for both
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rx/rx_frontend.v" -match "*'branch_x_valid'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rx/timing_frontend.v" -match "*'branch_*"
+// The reset copies take the resets asynchronously and the FIR's RAM write gate synchronously
+lint_off -rule SYNCASYNCNET -file "*rtl/rx/rx_frontend.v" -match "*"
 // The benches read the Horner chains' overflow flags by their flattened names
 inline -module "farrow"
 inline -module "farrow_chain"
