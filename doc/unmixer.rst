@@ -43,7 +43,10 @@ Quantity               Format                       Real value
 Stream ``i`` uses the weight vector ``w_i = (w_i1, w_i2)`` and its output is
 ``y_i = w_i^H x``. A constellation level ``L`` sits at ``L * 2^11``.
 
-Control values come from registers and stay constant while updates run.
+Control values come from registers. A value must not change while an update is
+in progress, and it must be on its input two ``clk_sys`` cycles before the
+init, the end of the reset or the update strobe that is to use it, because the
+RTL takes a registered copy of every control value in each part of the unit.
 
 ==============  =======  =========================================================
 Name            Default  Meaning
@@ -62,8 +65,8 @@ output SNR falls 0.65 dB short of the double-precision reference (run record
 needs a longer memory, and receive phase noise favours a short one, so the
 default is ``k = 6``.
 
-The fixed constants are ``E_MIN = -16``, ``REF_DELAY = 8`` symbols and
-``WEIGHT_DELAY = 5`` symbols.
+The fixed constants are ``E_MIN = -16``, ``REF_DELAY = 8`` symbols,
+``WEIGHT_DELAY = 5`` symbols and ``BOOST = 4``.
 
 Symbol schedule
 ---------------
@@ -77,9 +80,10 @@ loop supplies either the stream's pilot (training) or its decision
 (decision-directed), rotated back by the stream's carrier phase. The unmixer
 does not distinguish the two modes.
 
-An update starts at strobe ``n`` when ``enable`` is set, the reference is valid
-and ``upd[n - REF_DELAY]`` is set. It uses ``x[n - REF_DELAY]``, the reference,
-the newest weights ``W`` and the current ``P``. The weights it produces are
+An update starts at strobe ``n`` when ``enable`` is set, the reference is valid,
+``upd[n - REF_DELAY]`` is set and the recovery rule below does not hold it. It
+uses ``x[n - REF_DELAY]``, the reference, the newest weights ``W`` and the
+current ``P``. The weights it produces are
 applied to the outputs from strobe ``n + WEIGHT_DELAY`` on. Because update
 symbols are four strobes apart, the next update uses both the new ``P`` and the
 new weights.
@@ -93,8 +97,10 @@ with the products and their sum exact.
 
 Reset and the ``init`` pulse set ``P`` to ``delta I`` (``A = B = 2^16``,
 ``C = 0``, ``E = e_delta``) and both the newest and the applied weights to
-the identity (``w11 = w22 = 2^14``, ``w12 = w21 = 0``). An update in progress
-is discarded. Reset also clears the delay line and the counters.
+the identity (``w11 = w22 = 2^14``, ``w12 = w21 = 0``). They also clear the
+state of the recovery rule. An update in progress is discarded. Reset also
+clears the delay line and the counters. A strobe during reset is lost, and a
+strobe in the first cycle after ``rst`` falls is taken.
 
 Precomputation
 --------------
@@ -220,7 +226,9 @@ Double-precision reference
 --------------------------
 
 The reference runs the same schedule with the same ``REF_DELAY``,
-``WEIGHT_DELAY``, floor test, initialization and freeze, in double precision::
+``WEIGHT_DELAY``, floor test, initialization, freeze and recovery rule, in
+double precision. Where the rule raises ``E``, the reference multiplies
+``P`` by ``2^BOOST``::
 
     pi = P x,  d = lambda + x^H pi,  k = pi / d
     P' = (P - k pi^H) / lambda
@@ -235,6 +243,59 @@ During loss of signal ``enable`` is cleared, so ``P`` and ``W`` are frozen.
 At acquisition the controller pulses ``init`` before pilot training starts.
 A dropout shorter than loss-of-signal detection brings ``|x|^2`` below the
 floor, so the updates in it are held and ``P`` does not grow.
+
+Recovery after a fade
+---------------------
+
+The receiver's fade flag clears ``enable`` for the length of a fade, so ``P``
+and ``W`` come out of it as they went in. The channel has moved meanwhile.
+After 100 us of oscillator drift and sway the streams come back turned by a
+median 0.22 rad and up to 0.56 rad, while decision-directed tracking of 64-QAM
+loses its pull between 0.15 and 0.20 rad (run record *Recovery after a short
+dropout*).
+Decisions are then wrong often enough that neither the carriers nor the RLS
+find their way back. We therefore hold the updates until the next whole pilot
+block brings correct references, and we raise ``P`` by ``2^BOOST`` so that the
+first updates on the pilots move quickly.
+
+The unit samples the fade flag ``fade[n]`` and the frame marker ``first[n]``
+(symbol ``n`` is at frame position 0) with every strobe. The rule keeps two
+flags, ``wait`` and ``hold``, and a mark bit for every symbol in the delay
+line:
+
+1. A strobe with ``fade`` set clears every mark and sets ``wait`` and
+   ``hold``.
+2. A strobe with ``fade`` clear and ``wait`` set marks its symbol if ``first``
+   is set, and then clears ``wait``. This is position 0 of the first pilot
+   block that starts after the fade.
+3. At a strobe with ``fade`` clear whose symbol four strobes back
+   (``x[n - 4]``) is marked, ``P`` is boosted::
+
+       E' = min(E + BOOST, e_limit)
+
+   ``A``, ``B``, ``Cr``, ``Ci`` and ``W`` are left as they are. Every entry
+   of ``P`` is scaled by the same power of two, so ``P`` stays positive
+   definite. No update can be in progress then, because updates are held
+   from the fade on.
+4. An update can start at strobe ``n`` only when ``fade[n]`` is clear and
+   either ``hold`` is clear or ``x[n - REF_DELAY]`` is marked. The strobe that
+   finds the marked symbol at the end of the delay line clears ``hold``,
+   whether or not its update runs.
+
+Updates kept from starting by the rule are not counted, as with ``enable``
+low. For example, if the flag clears at frame position 200, the updates stay
+held for the 156 strobes up to the next position 0 and the 8 after it.
+``E`` is raised at the strobe that takes position 4, and the first update
+runs at the strobe that brings the pilot reference of position 0. The updates
+of positions 0, 4, 8 and 12 then train on pilots with a memory of about
+``2^(k - BOOST)`` updates, which grows back to ``2^k`` as ``P`` shrinks.
+
+The rule is armed only by the fade flag, so steady state and acquisition
+are exactly as without it, and a channel that did not move during the fade
+costs only the wait for the pilot block. If the frame position slips during
+a fade, the first updates train on wrong pilots. The decoder's failed
+codewords should then restart acquisition, which pulses ``init``, but no run
+has shown that case yet.
 
 RTL ports
 ---------
@@ -254,6 +315,8 @@ Port                                 Dir    Bits    Meaning
 ``cfg_floor``                        in     16      energy floor
 ``sym_valid``                        in     1       symbol strobe
 ``sym_upd``                          in     1       this symbol is an update symbol
+``sym_first``                        in     1       this symbol is at frame position 0
+``fade``                             in     1       the receiver's fade flag, sampled with ``sym_valid``
 ``x1r x1i x2r x2i``                  in     16      FIR outputs of this symbol
 ``ref_valid``                        in     1       reference of the symbol ``REF_DELAY`` strobes back
 ``ref1r ref1i ref2r ref2i``          in     16      references, sampled with ``sym_valid``
@@ -268,6 +331,8 @@ Port                                 Dir    Bits    Meaning
 ``cnt_limit``                        out    16      updates that hit the P limit
 ===================================  =====  ======  =============================================
 
-``Y_LATENCY`` is a parameter of at most 6 cycles. ``init`` and the ``cfg_``
-inputs change only while no update is in progress. ``upd_done`` and the state
-outputs let a testbench compare every update with the model.
+``sym_first`` and ``fade`` read as zero when they are left unconnected, and
+the recovery rule is then never armed. ``Y_LATENCY`` is a parameter of at most
+6 cycles. ``upd_done`` and the state outputs let a testbench compare every
+update with the model. A boost changes ``E`` in ``p_state`` two cycles after
+its strobe, without ``upd_done``.
