@@ -51,6 +51,9 @@ void Unmixer::init() {
     set_identity(state_.w);
     set_identity(applied_);
     for (Stage &stage : stage_) stage.valid = false;
+    for (bool &mark : line_mark_) mark = false;
+    wait_ = false;
+    hold_ = false;
 }
 
 void Unmixer::reset() {
@@ -59,12 +62,17 @@ void Unmixer::reset() {
         line_x_[slot][0] = {0, 0};
         line_x_[slot][1] = {0, 0};
         line_upd_[slot] = false;
+        line_mark_[slot] = false;
     }
     line_pos_ = 0;
     counters_ = {};
 }
 
 Unmixer::Out Unmixer::strobe(const Cx x[2], bool upd, bool ref_valid, const Cx ref[2]) {
+    return strobe(x, upd, ref_valid, ref, false, false);
+}
+
+Unmixer::Out Unmixer::strobe(const Cx x[2], bool upd, bool ref_valid, const Cx ref[2], bool first, bool fade) {
     Out out{};
 
     // weights due at this strobe
@@ -78,12 +86,33 @@ Unmixer::Out Unmixer::strobe(const Cx x[2], bool upd, bool ref_valid, const Cx r
     // delay line
     const Cx old_x[2] = {line_x_[line_pos_][0], line_x_[line_pos_][1]};
     const bool old_upd = line_upd_[line_pos_];
+    const bool old_mark = line_mark_[line_pos_] && !fade;
+    const bool boost = line_mark_[(line_pos_ + kRefDelay / 2) % kRefDelay] && !fade;
+    const bool allowed = !fade && (!hold_ || old_mark);
+
+    // recovery after a fade
+    if (fade) {
+        for (bool &mark : line_mark_) mark = false;
+        wait_ = true;
+        hold_ = true;
+    } else if (old_mark) {
+        hold_ = false;
+    }
+    const bool mark = first && wait_ && !fade;
+    if (mark) wait_ = false;
+
     line_x_[line_pos_][0] = x[0];
     line_x_[line_pos_][1] = x[1];
     line_upd_[line_pos_] = upd;
+    line_mark_[line_pos_] = mark;
     line_pos_ = (line_pos_ + 1) % kRefDelay;
 
-    if (ref_valid && config_.enable && old_upd) {
+    if (boost) {
+        state_.E = std::min(state_.E + kBoost, config_.e_limit);
+        out.boosted = true;
+    }
+
+    if (ref_valid && config_.enable && old_upd && allowed) {
         const Update result = update(old_x, ref);
         out.updated = !result.held;
         out.held = result.held;

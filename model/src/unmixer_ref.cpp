@@ -43,6 +43,9 @@ void UnmixerRef::init() {
     set_identity(state_.w);
     set_identity(applied_);
     for (Stage &stage : stage_) stage.valid = false;
+    for (bool &mark : line_mark_) mark = false;
+    wait_ = false;
+    hold_ = false;
 }
 
 void UnmixerRef::reset() {
@@ -51,12 +54,17 @@ void UnmixerRef::reset() {
         line_x_[slot][0] = 0.0;
         line_x_[slot][1] = 0.0;
         line_upd_[slot] = false;
+        line_mark_[slot] = false;
     }
     line_pos_ = 0;
     counters_ = {};
 }
 
 UnmixerRef::Out UnmixerRef::strobe(const Cd x[2], bool upd, bool ref_valid, const Cd ref[2]) {
+    return strobe(x, upd, ref_valid, ref, false, false);
+}
+
+UnmixerRef::Out UnmixerRef::strobe(const Cd x[2], bool upd, bool ref_valid, const Cd ref[2], bool first, bool fade) {
     Out out{};
 
     if (stage_[0].valid) copy_weights(applied_, stage_[0].w);
@@ -68,12 +76,34 @@ UnmixerRef::Out UnmixerRef::strobe(const Cd x[2], bool upd, bool ref_valid, cons
 
     const Cd old_x[2] = {line_x_[line_pos_][0], line_x_[line_pos_][1]};
     const bool old_upd = line_upd_[line_pos_];
+    const bool old_mark = line_mark_[line_pos_] && !fade;
+    const bool boost = line_mark_[(line_pos_ + kRefDelay / 2) % kRefDelay] && !fade;
+    const bool allowed = !fade && (!hold_ || old_mark);
+
+    if (fade) {
+        for (bool &mark : line_mark_) mark = false;
+        wait_ = true;
+        hold_ = true;
+    } else if (old_mark) {
+        hold_ = false;
+    }
+    const bool mark = first && wait_ && !fade;
+    if (mark) wait_ = false;
+
     line_x_[line_pos_][0] = x[0];
     line_x_[line_pos_][1] = x[1];
     line_upd_[line_pos_] = upd;
+    line_mark_[line_pos_] = mark;
     line_pos_ = (line_pos_ + 1) % kRefDelay;
 
-    if (ref_valid && config_.enable && old_upd) {
+    if (boost) {
+        const double scale = std::ldexp(1.0, kBoost);
+        state_.p11 *= scale;
+        state_.p22 *= scale;
+        state_.p12 *= scale;
+    }
+
+    if (ref_valid && config_.enable && old_upd && allowed) {
         out.held = !update(old_x, ref);
         out.updated = !out.held;
     }

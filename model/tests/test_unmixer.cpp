@@ -886,5 +886,70 @@ int main() {
         suite.expect(worst_y < 1e-6, "UnmixerRef: y equals the sent symbols after convergence");
     }
 
+    // Recovery after a fade, on a frame of 356 strobes: the fade ends at position 200, position 0
+    // of the next frame is marked, P is boosted four strobes later and the marked update is the
+    // first one after the fade
+    {
+        UnmixerConfig config;
+        config.enable = true;
+        Unmixer fixed(config);
+        bedrock::UnmixerRef ref(config);
+        std::mt19937_64 rng(23);
+        const Cx one[2] = {{8192, 0}, {0, 8192}};
+        using bedrock::Cd;
+        const Cd one_d[2] = {Cd(0.25, 0.0), Cd(0.0, 0.25)};
+        const long fade_from = 3 * 356 + 100, fade_to = 3 * 356 + 200, pilot = 4 * 356;
+        long first_after = -1, boost_at = -1, boost_ref_at = -1, held_updates = 0;
+        int e_before = 0, e_after = 0;
+        double p11_before = 0, p11_after = 0;
+        for (long n = 0; n < 5 * 356; ++n) {
+            Cx x[2] = {one[0], one[1]};
+            x[0].re += static_cast<int32_t>(rng() % 2048) - 1024;
+            x[1].im += static_cast<int32_t>(rng() % 2048) - 1024;
+            const Cd xd[2] = {Cd(x[0].re, x[0].im) / 32768.0, Cd(x[1].re, x[1].im) / 32768.0};
+            const bool fade = n >= fade_from && n < fade_to;
+            const bool first = n % 356 == 0;
+            const int e_now = fixed.state().E;
+            const double p11_now = ref.state().p11;
+            const Unmixer::Out out = fixed.strobe(x, n % 4 == 0, n >= 8, one, first, fade);
+            const auto out_ref = ref.strobe(xd, n % 4 == 0, n >= 8, one_d, first, fade);
+            if (n >= fade_from && first_after < 0 && (out.updated || out.held)) {
+                if (n < pilot + bedrock::kRefDelay) ++held_updates;
+                else first_after = n;
+            }
+            if (n >= fade_from && first_after < 0 && out_ref.updated && n < pilot + bedrock::kRefDelay) ++held_updates;
+            if (out.boosted) {
+                boost_at = n;
+                e_before = e_now;
+                e_after = fixed.state().E;
+            }
+            if (boost_ref_at < 0 && n >= fade_to && ref.state().p11 > 8.0 * p11_now) {
+                boost_ref_at = n;
+                p11_before = p11_now;
+                p11_after = ref.state().p11;
+            }
+        }
+        std::printf("recovery: boost at strobe %ld, E %d to %d, first update at strobe %ld\n", boost_at, e_before,
+                    e_after, first_after);
+        suite.expect(held_updates == 0, "recovery: no update from the fade to the marked update");
+        suite.expect(boost_at == pilot + 4, "recovery: P boosted four strobes after the marked position 0");
+        suite.expect(e_after == std::min(e_before + bedrock::kBoost, config.e_limit), "recovery: E' = min(E + 4, e_limit)");
+        suite.expect(first_after == pilot + bedrock::kRefDelay, "recovery: first update is the marked one");
+        suite.expect(boost_ref_at == pilot + 4 && std::fabs(p11_after / p11_before - 16.0) < 1e-12,
+                     "recovery: the reference multiplies P by 2^4 at the same strobe");
+
+        // without a fade, the new strobe gives the same bits as the old one
+        Unmixer plain(config), marked(config);
+        bool same = true;
+        for (long n = 0; n < 2000; ++n) {
+            const Cx x[2] = {{static_cast<int32_t>(rng() % 16384) - 8192, 0}, {0, static_cast<int32_t>(rng() % 16384) - 8192}};
+            const Unmixer::Out a = plain.strobe(x, n % 4 == 0, n >= 8, one);
+            const Unmixer::Out b = marked.strobe(x, n % 4 == 0, n >= 8, one, n % 356 == 0, false);
+            same = same && a.y[0] == b.y[0] && a.y[1] == b.y[1] && !b.boosted;
+        }
+        same = same && plain.state().E == marked.state().E && plain.state().A == marked.state().A;
+        suite.expect(same, "recovery: pilot markers alone change nothing");
+    }
+
     return suite.finish();
 }

@@ -10,6 +10,7 @@ namespace bedrock {
 constexpr int kRefDelay = 8;      // a reference belongs to the symbol 8 strobes back
 constexpr int kWeightDelay = 5;   // new weights apply from strobe n + 5
 constexpr int kExponentMin = -16;
+constexpr int kBoost = 4;        // P exponent raised by this when a fade has ended
 
 struct UnmixerConfig {
     int k = 6;
@@ -41,11 +42,19 @@ public:
         bool held;
         bool psd_fix;
         bool limit;
+        bool boosted;
     };
 
     // One symbol strobe n: y[n] from the applied weights, then x[n] enters the delay line,
     // then an update with x[n - kRefDelay] if ref_valid, enable and upd[n - kRefDelay]
     Out strobe(const Cx x[2], bool upd, bool ref_valid, const Cx ref[2]);
+
+    // The same with the recovery rule: first marks frame position 0, fade is the receiver's
+    // fade flag at this strobe
+    Out strobe(const Cx x[2], bool upd, bool ref_valid, const Cx ref[2], bool first, bool fade);
+
+    // Updates are held from a fade until the first pilot block after it
+    bool recovery_hold() const { return hold_; }
 
     const UnmixerState &state() const { return state_; }
     const UnmixerCounters &counters() const { return counters_; }
@@ -68,7 +77,12 @@ private:
     // delay line of x and upd, indexed by strobe modulo kRefDelay
     Cx line_x_[kRefDelay][2];
     bool line_upd_[kRefDelay];
+    bool line_mark_[kRefDelay];
     int line_pos_ = 0;
+
+    // recovery after a fade: waiting for frame position 0, updates held
+    bool wait_ = false;
+    bool hold_ = false;
 
     // newest weights on their way to the output, one stage per strobe
     struct Stage {

@@ -34,6 +34,9 @@ public:
     // x, ref and y in real units (Q0.15 full scale is 1.0)
     Out strobe(const Cd x[2], bool upd, bool ref_valid, const Cd ref[2]);
 
+    // With the recovery rule of Unmixer, P multiplied by 2^kBoost where Unmixer raises E
+    Out strobe(const Cd x[2], bool upd, bool ref_valid, const Cd ref[2], bool first, bool fade);
+
     const UnmixerRefState &state() const { return state_; }
     const UnmixerCounters &counters() const { return counters_; }
 
@@ -47,7 +50,10 @@ private:
 
     Cd line_x_[kRefDelay][2];
     bool line_upd_[kRefDelay];
+    bool line_mark_[kRefDelay];
     int line_pos_ = 0;
+    bool wait_ = false;
+    bool hold_ = false;
 
     struct Stage {
         bool valid = false;
