@@ -21,6 +21,8 @@ module unmixer #(
     input  wire        [15:0]  cfg_floor,
     input  wire                sym_valid,
     input  wire                sym_upd,
+    input  wire                sym_first = 1'b0,
+    input  wire                fade = 1'b0,
     input  wire signed [15:0]  x1r,
     input  wire signed [15:0]  x1i,
     input  wire signed [15:0]  x2r,
@@ -56,8 +58,31 @@ module unmixer #(
     localparam [143:0] IDENTITY = {18'sd16384, 18'sd0, 18'sd0, 18'sd0,
                                    18'sd0, 18'sd0, 18'sd16384, 18'sd0};
 
-    // A strobe in the reset cycle is dropped
-    wire strobe = sym_valid && !rst;
+    // Reset and settings copies, one per part of the unit. A copy follows rst a cycle late, so
+    // each part clears its control state in the cycle after every reset cycle, and in the first
+    // cycle out of reset it clears the state again and takes that cycle's strobe on top.
+    // A strobe in a reset cycle is therefore lost by the time the reset ends. Only upd_done
+    // takes rst itself, so that an update discarded by the reset never reports.
+    (* keep *) reg rst_line, rst_pre, rst_start, rst_apply, rst_out, rst_count;
+
+    always @(posedge clk) begin
+        rst_line <= rst;
+        rst_pre <= rst;
+        rst_start <= rst;
+        rst_apply <= rst;
+        rst_out <= rst;
+        rst_count <= rst;
+    end
+
+    (* keep *) reg        enable_start;
+    (* keep *) reg [15:0] floor_pre;
+
+    always @(posedge clk) begin
+        enable_start <= cfg_enable;
+        floor_pre <= cfg_floor;
+    end
+
+    wire strobe = sym_valid;
 
     // ------------------------------------------------------------------
     // Delay line, 8 strobes
@@ -65,30 +90,61 @@ module unmixer #(
     reg [63:0] line_x [0:7];
     reg  [7:0] line_upd;
 
+    // x needs no reset, because a stage is only used while its upd bit is set
     always @(posedge clk) begin
-        if (rst)
-            line_upd <= 8'd0;
+        if (rst_line)
+            line_upd <= {7'd0, strobe && sym_upd};
         else if (strobe)
             line_upd <= {line_upd[6:0], sym_upd};
     end
 
-    always @(posedge clk) begin
-        if (rst)
-            line_x[0] <= 64'd0;
-        else if (strobe)
+    always @(posedge clk)
+        if (strobe)
             line_x[0] <= {x1r, x1i, x2r, x2i};
-    end
 
     generate
         for (g = 1; g < 8; g = g + 1) begin : gen_line
-            always @(posedge clk) begin
-                if (rst)
-                    line_x[g] <= 64'd0;
-                else if (strobe)
+            always @(posedge clk)
+                if (strobe)
                     line_x[g] <= line_x[g - 1];
-            end
         end
     endgenerate
+
+    // ------------------------------------------------------------------
+    // Recovery after a fade
+    // ------------------------------------------------------------------
+    // A strobe with fade set holds the updates and clears the marks. The first strobe at frame
+    // position 0 after it marks its symbol, P is boosted when the mark is four strobes back,
+    // and the marked update is the first one allowed again.
+    reg [7:0] line_mark;
+    reg       wait_first, hold;
+
+    always @(posedge clk) begin
+        if (init) begin
+            line_mark <= 8'd0;
+            wait_first <= 1'b0;
+            hold <= 1'b0;
+        end else if (rst_line) begin
+            line_mark <= 8'd0;
+            wait_first <= strobe && fade;
+            hold <= strobe && fade;
+        end else if (strobe) begin
+            line_mark <= fade ? 8'd0 : {line_mark[6:0], sym_first && wait_first};
+            if (fade)
+                wait_first <= 1'b1;
+            else if (sym_first)
+                wait_first <= 1'b0;
+            if (fade)
+                hold <= 1'b1;
+            else if (line_mark[7])
+                hold <= 1'b0;
+        end
+    end
+
+    reg boost;
+
+    always @(posedge clk)
+        boost <= strobe && line_mark[3] && !fade && !init && !rst_line;
 
     // ------------------------------------------------------------------
     // Precomputation, started three strobes before the update can start
@@ -100,7 +156,7 @@ module unmixer #(
     reg         [8:1] pre_step;
 
     always @(posedge clk) begin
-        if (rst)
+        if (rst_pre)
             pre_step <= 8'd0;
         else
             pre_step <= {pre_step[7:1], strobe && line_upd[4]};
@@ -190,7 +246,7 @@ module unmixer #(
 
     always @(posedge clk) begin
         if (pre_step[2])
-            floor_scaled <= {30'd0, cfg_floor} << {pre_s, 1'b0} << 14;
+            floor_scaled <= {30'd0, floor_pre} << {pre_s, 1'b0} << 14;
         if (pre_step[5]) begin
             energy1 <= pre_hold0 + pre_p0;
             energy2 <= pre_hold1 + pre_p1;
@@ -216,7 +272,8 @@ module unmixer #(
     // ------------------------------------------------------------------
     // Update symbols must be four or more strobes apart, and a start during an update is not
     // taken. A held update writes nothing, so it gives no upd_done and no viol or limit count.
-    wire wanted = strobe && ref_valid && cfg_enable && line_upd[7];
+    wire wanted = strobe && !rst_start && ref_valid && enable_start && line_upd[7] && !fade
+                && (!hold || line_mark[7]);
     wire held_now = wanted && pre_held;
     wire rls_busy;
     wire rls_start = wanted && !pre_held && !rls_busy;
@@ -235,6 +292,7 @@ module unmixer #(
         .cfg_e_delta(cfg_e_delta),
         .cfg_e_limit(cfg_e_limit),
         .start(rls_start),
+        .boost(boost),
         .s(pre_s),
         .x1r(pre_x1r), .x1i(pre_x1i), .x2r(pre_x2r), .x2i(pre_x2i),
         .xn1r(xn1r), .xn1i(xn1i), .xn2r(xn2r), .xn2i(xn2i),
@@ -263,7 +321,7 @@ module unmixer #(
     reg [143:0] applied;
 
     always @(posedge clk) begin
-        if (rst || init) begin
+        if (rst_apply || init) begin
             started <= {3'd0, rls_start};
             apply_now <= 1'b0;
             applied <= IDENTITY;
@@ -285,11 +343,11 @@ module unmixer #(
     reg [143:0] y_w;
     reg   [5:1] y_step;
 
-    wire [143:0] y_w_next = strobe ? (init ? IDENTITY : applied) : y_w;
+    wire [143:0] y_w_next = strobe ? (init || rst_apply ? IDENTITY : applied) : y_w;
 
     always @(posedge clk) begin
-        if (rst)
-            y_step <= 5'd0;
+        if (rst_out)
+            y_step <= {4'd0, strobe};
         else
             y_step <= {y_step[4:1], strobe};
         y_w <= y_w_next;
@@ -361,14 +419,14 @@ module unmixer #(
             y1i <= round_output(y_im1);
             y2i <= round_output(y_im2);
         end
-        y_valid <= y_step[5] && !rst;
+        y_valid <= y_step[5] && !rst_out;
     end
 
     // ------------------------------------------------------------------
     // Counters
     // ------------------------------------------------------------------
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_count) begin
             cnt_update <= 16'd0;
             cnt_held <= 16'd0;
             cnt_psd_fix <= 16'd0;

@@ -19,6 +19,7 @@ module unmixer_rls #(
     input  wire signed  [5:0]  cfg_e_limit,
 
     input  wire                start,
+    input  wire                boost,
     input  wire         [3:0]  s,
     input  wire signed [15:0]  x1r, x1i, x2r, x2i,
     input  wire signed [15:0]  xn1r, xn1i, xn2r, xn2i,
@@ -36,13 +37,34 @@ module unmixer_rls #(
 
     genvar g;
 
+    // P exponent step at the end of a fade
+    localparam signed [6:0] BOOST = 7'sd4;
+
+    // Reset and settings copies for each part, as in unmixer. The reset copies clear a cycle
+    // after rst, and no update can start in that cycle, so only done takes rst itself.
+    (* keep *) reg rst_step, rst_p, rst_w;
+    (* keep *) reg [3:0] k_l, k_h, k_m;
+    (* keep *) reg signed [5:0] e_delta_p, e_limit_rel_in, e_limit_p;
+
+    always @(posedge clk) begin
+        rst_step <= rst;
+        rst_p <= rst;
+        rst_w <= rst;
+        k_l <= cfg_k;
+        k_h <= cfg_k;
+        k_m <= cfg_k;
+        e_delta_p <= cfg_e_delta;
+        e_limit_rel_in <= cfg_e_limit;
+        e_limit_p <= cfg_e_limit;
+    end
+
     // init discards an update in progress. A start in the same cycle comes after it and
     // runs from the initial P and W.
     reg [12:1] step;
     assign busy = |step[11:1];
 
     always @(posedge clk) begin
-        if (rst)
+        if (rst_step)
             step <= 12'd0;
         else if (init)
             step <= {11'd0, start};
@@ -59,7 +81,8 @@ module unmixer_rls #(
     assign p_state = {p_a, p_b, p_cr, p_ci, p_e};
     assign w_latest = {w11r, w11i, w12r, w12i, w21r, w21i, w22r, w22i};
 
-    wire clear = rst || init;
+    wire clear = rst_p || init;
+    wire clear_w = rst_w || init;
 
     // Inputs widened to the multiplier width
     wire signed [17:0] xn1r_w = {{2{xn1r[15]}}, xn1r};
@@ -236,7 +259,7 @@ module unmixer_rls #(
     reg [6:0] l_end, l_start;
 
     always @(posedge clk) begin
-        k_offset <= 7'd33 - {3'b000, cfg_k};
+        k_offset <= 7'd33 - {3'b000, k_l};
         l_end <= {2'b00, u_s, 1'b0} + 7'd33 - {p_e[5], p_e};
         l_start <= {2'b00, u_s, 1'b0} + k_offset - {p_e[5], p_e};
     end
@@ -448,14 +471,14 @@ module unmixer_rls #(
         hu22 <= ht22;
         hu12r <= ht12r;
         hu12i <= ht12i;
-        hk11 <= shift_by(ht11, {1'b0, cfg_k});
-        hk22 <= shift_by(ht22, {1'b0, cfg_k});
-        hk12r <= shift_by(ht12r, {1'b0, cfg_k});
-        hk12i <= shift_by(ht12i, {1'b0, cfg_k});
-        h2k11 <= shift_by(ht11, {cfg_k, 1'b0});
-        h2k22 <= shift_by(ht22, {cfg_k, 1'b0});
-        h2k12r <= shift_by(ht12r, {cfg_k, 1'b0});
-        h2k12i <= shift_by(ht12i, {cfg_k, 1'b0});
+        hk11 <= shift_by(ht11, {1'b0, k_h});
+        hk22 <= shift_by(ht22, {1'b0, k_h});
+        hk12r <= shift_by(ht12r, {1'b0, k_h});
+        hk12i <= shift_by(ht12i, {1'b0, k_h});
+        h2k11 <= shift_by(ht11, {k_h, 1'b0});
+        h2k22 <= shift_by(ht22, {k_h, 1'b0});
+        h2k12r <= shift_by(ht12r, {k_h, 1'b0});
+        h2k12i <= shift_by(ht12i, {k_h, 1'b0});
     end
 
     // Step 8: Htl, straight into the Z multipliers
@@ -516,14 +539,14 @@ module unmixer_rls #(
             mw_b <= mw_b_next;
             mw_cr <= mw_cr_next;
             mw_ci <= mw_ci_next;
-            mk_a <= mw_a_next >>> cfg_k;
-            mk_b <= mw_b_next >>> cfg_k;
-            mk_cr <= mw_cr_next >>> cfg_k;
-            mk_ci <= mw_ci_next >>> cfg_k;
-            m2k_a <= mw_a_next >>> {cfg_k, 1'b0};
-            m2k_b <= mw_b_next >>> {cfg_k, 1'b0};
-            m2k_cr <= mw_cr_next >>> {cfg_k, 1'b0};
-            m2k_ci <= mw_ci_next >>> {cfg_k, 1'b0};
+            mk_a <= mw_a_next >>> k_m;
+            mk_b <= mw_b_next >>> k_m;
+            mk_cr <= mw_cr_next >>> k_m;
+            mk_ci <= mw_ci_next >>> k_m;
+            m2k_a <= mw_a_next >>> {k_m, 1'b0};
+            m2k_b <= mw_b_next >>> {k_m, 1'b0};
+            m2k_cr <= mw_cr_next >>> {k_m, 1'b0};
+            m2k_ci <= mw_ci_next >>> {k_m, 1'b0};
         end
         if (step[7]) begin
             tm_a <= sum3_34(mw_a, mk_a, m2k_a);
@@ -583,7 +606,7 @@ module unmixer_rls #(
     reg        [7:0] floor_fixed;
 
     always @(posedge clk)
-        e_limit_rel <= $signed({cfg_e_limit[5], cfg_e_limit}) - $signed({p_e[5], p_e});
+        e_limit_rel <= $signed({e_limit_rel_in[5], e_limit_rel_in}) - $signed({p_e[5], p_e});
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : gen_floor_fixed
@@ -677,6 +700,10 @@ module unmixer_rls #(
         end
     endgenerate
 
+    // A boost comes only while updates are held, so it never meets step 12
+    wire signed [6:0] raised_e = $signed({p_e[5], p_e}) + BOOST;
+    wire signed [5:0] boosted_e = raised_e > $signed({e_limit_p[5], e_limit_p}) ? e_limit_p : raised_e[5:0];
+
     // Step 12: write P
     assign new_a = new_a_q;
     assign new_b = new_b_q;
@@ -689,18 +716,20 @@ module unmixer_rls #(
             p_b <= 18'd65536;
             p_cr <= 18'sd0;
             p_ci <= 18'sd0;
-            p_e <= cfg_e_delta;
+            p_e <= e_delta_p;
         end else if (step[12]) begin
             p_a <= new_a;
             p_b <= new_b;
             p_cr <= new_cr;
             p_ci <= new_ci;
-            p_e <= limit_hit ? cfg_e_limit : new_u_e;
+            p_e <= limit_hit ? e_limit_p : new_u_e;
+        end else if (boost) begin
+            p_e <= boosted_e;
         end
     end
 
     always @(posedge clk) begin
-        done <= step[12] && !clear;
+        done <= step[12] && !clear && !rst;
         if (step[12]) begin
             done_viol <= viol;
             done_limit <= limit_hit;
@@ -812,10 +841,10 @@ module unmixer_rls #(
     wire  [71:0] a_weight = {4{recip_weight}};
 
     // Next-cycle versions of the step bits: step 1, 5, 6 and 8 or 9
-    wire next_1 = start && !rst;
-    wire next_5 = step[4] && !clear;
-    wire next_6 = step[5] && !clear;
-    wire next_8_9 = (step[7] || step[8]) && !clear;
+    wire next_1 = start && !rst_w;
+    wire next_5 = step[4] && !clear_w;
+    wire next_6 = step[5] && !clear_w;
+    wire next_8_9 = (step[7] || step[8]) && !clear_w;
 
     reg [7:0] on_idle, on_second, on_gain, on_first_error, on_second_error, on_weight;
 
@@ -910,7 +939,7 @@ module unmixer_rls #(
     endgenerate
 
     always @(posedge clk) begin
-        if (clear) begin
+        if (clear_w) begin
             w11r <= 18'sd16384; w11i <= 18'sd0; w12r <= 18'sd0; w12i <= 18'sd0;
             w21r <= 18'sd0; w21i <= 18'sd0; w22r <= 18'sd16384; w22i <= 18'sd0;
         end else if (step[11]) begin

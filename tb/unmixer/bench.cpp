@@ -19,6 +19,10 @@ constexpr uint64_t kUpdateTimeout = 32;
 // Cycles after a reset or an init pulse before the state outputs are held to the model
 constexpr uint64_t kSettle = 4;
 
+// The unit takes registered copies of the cfg_ inputs, so a setting must be on the pins this
+// many cycles before an init, the end of a reset or a strobe that starts an update
+constexpr uint64_t kConfigLead = 2;
+
 constexpr int kPrintLimit = 25;
 constexpr uint64_t kFaultStrobe = 100;
 constexpr uint64_t kFaultUpdate = 3;
@@ -79,6 +83,21 @@ void Bench::configure(const bedrock::UnmixerConfig &config) {
     dut_->cfg_e_delta = config.e_delta & 0x3f;
     dut_->cfg_e_limit = config.e_limit & 0x3f;
     dut_->cfg_floor = config.floor & 0xffff;
+    config_cycle_ = cycle_;
+    idle(static_cast<int>(kConfigLead));
+}
+
+// The settings rule that the unit's copies rely on: no setting changes while an update is
+// outstanding, and none within kConfigLead cycles before an init, a reset's end or an update
+void Bench::check_config_lead(const Drive &drive, bool started) {
+    const bool reset_ends = last_rst_ && !drive.rst;
+    if ((drive.init || reset_ends || started) && cycle_ < config_cycle_ + kConfigLead) {
+        std::printf("unmixer %s: settings changed %llu cycles before %s (cycle %llu)\n", name_.c_str(),
+                    static_cast<unsigned long long>(cycle_ - config_cycle_),
+                    drive.init ? "an init" : reset_ends ? "the end of a reset" : "an update", static_cast<unsigned long long>(cycle_));
+        ++failed_;
+    }
+    last_rst_ = drive.rst;
 }
 
 bedrock::Unmixer::Out Bench::strobe(const Symbol &symbol) {
@@ -115,6 +134,8 @@ void Bench::tick(const Drive &drive) {
     const Symbol &s = drive.symbol;
     auto data = [&](int32_t value) { return drive.sym ? pin16(value) : static_cast<uint16_t>(junk_()); };
     dut_->sym_upd = drive.sym ? s.upd : (junk_() & 1);
+    dut_->sym_first = drive.sym ? s.first : (junk_() & 1);
+    dut_->fade = drive.sym ? s.fade : (junk_() & 1);
     dut_->ref_valid = drive.sym ? s.ref_valid : (junk_() & 1);
     dut_->x1r = data(s.x[0].re);
     dut_->x1i = data(s.x[0].im);
@@ -131,7 +152,7 @@ void Bench::tick(const Drive &drive) {
     if (drive.sym) {
         number = strobe_count_++;
         last_strobe_ = number;
-        last_out_ = model_.strobe(s.x, s.upd, s.ref_valid, s.ref);
+        last_out_ = model_.strobe(s.x, s.upd, s.ref_valid, s.ref, s.first, s.fade);
         YExpect expect{cycle_ + static_cast<uint64_t>(latency_), number, {last_out_.y[0], last_out_.y[1]}, false};
         if (fault_ == Fault::y_bit && number == kFaultStrobe) expect.y[0].re ^= 1;
         ys_.push_back(expect);
@@ -158,6 +179,20 @@ void Bench::tick(const Drive &drive) {
         }
         pending_.clear();
         after_reset_or_init();
+    }
+    check_config_lead(drive, drive.sym && (last_out_.updated || last_out_.held));
+    if (drive.sym && last_out_.boosted) {
+        // A boost writes E with no upd_done, and no update is outstanding then
+        if (!pending_.empty()) {
+            std::printf("unmixer %s: strobe %llu boost with an update outstanding\n", name_.c_str(),
+                        static_cast<unsigned long long>(number));
+            ++failed_;
+        }
+        ++boosts_;
+        committed_ = model_.state();
+        if (fault_ == Fault::boost && boosts_ == 1) committed_.E ^= 1;
+        settle_until_ = cycle_ + kSettle;
+        quiet_reported_ = false;
     }
     if (drive.sym && last_out_.updated) {
         Pending entry{number, cycle_, {model_.state(), {}}, minus(model_.counters(), before)};

@@ -15,13 +15,15 @@ namespace unmixer_tb {
 
 using bedrock::Cx;
 
-enum class Fault { none, latency, y_bit, w_bit, p_bit, counter, held, pd };
+enum class Fault { none, latency, y_bit, w_bit, p_bit, counter, held, pd, boost };
 
 struct Symbol {
     Cx x[2];
     bool upd = false;
     bool ref_valid = false;
     Cx ref[2];
+    bool first = false;
+    bool fade = false;
 };
 
 struct Snapshot {
@@ -47,6 +49,7 @@ public:
 
     bool update_outstanding() const { return !pending_.empty(); }
     uint64_t strobes() const { return strobe_count_; }
+    uint64_t boosts() const { return boosts_; }
     uint64_t cycles() const { return cycle_; }
     int latency() const { return latency_; }
     const bedrock::Unmixer &model() const { return model_; }
@@ -92,6 +95,7 @@ private:
                   const char *context);
     bedrock::UnmixerCounters expected_counters() const;
     void after_reset_or_init();
+    void check_config_lead(const Drive &drive, bool started);
 
     std::string name_;
     Fault fault_;
@@ -107,6 +111,9 @@ private:
     uint64_t update_count_ = 0;
     uint64_t compared_updates_ = 0;
     uint64_t settle_until_ = ~uint64_t{0};
+    uint64_t config_cycle_ = 0;
+    uint64_t boosts_ = 0;
+    bool last_rst_ = false;
     bool pd_check_ = false;
     bool quiet_reported_ = false;
 

@@ -23,6 +23,7 @@ checks=(
     "counter|channel|cnt_update rtl"
     "held|channel|cnt_held rtl"
     "pd|dropout|A\*B - Cr^2 - Ci^2 rtl"
+    "boost|recovery| E rtl"
 )
 for check in "${checks[@]}"; do
     IFS='|' read -r fault name pattern <<<"$check"

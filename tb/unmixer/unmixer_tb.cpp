@@ -2,6 +2,8 @@
 #include "bench.h"
 #include "stimulus.h"
 
+#include <bedrock/carrier.h>
+
 #include <algorithm>
 #include <cmath>
 #include <cstdio>
@@ -318,6 +320,73 @@ void case_dropout(Bench &bench, std::mt19937_64 &rng, double scale) {
     }
 }
 
+// Fades of 1 to 4,000 strobes ending at every frame position, with fades again, init pulses and
+// resets while the updates wait for the pilot block. The references stay the sent symbols.
+void case_recovery(Bench &bench, std::mt19937_64 &rng, double scale) {
+    bench.set_pd_check(true);
+    int fades = 0, waits_cut = 0, blocked = 0, boosted_to_limit = 0;
+    uint64_t boosts_before = bench.boosts();
+    for (int run = 0; run < 2; ++run) {
+        bedrock::UnmixerConfig config;
+        config.enable = true;
+        config.k = run == 0 ? 6 : 8;
+        config.e_limit = run == 0 ? 10 : -2;
+        restart(bench, config, rng);
+        Training source(rng(), ChannelConfig{});
+        Spacing spacing(Spacing::nominal, rng);
+        Driver driver(bench, spacing);
+        long n = 0;
+        auto send = [&](bool fade, bool dark) {
+            Symbol symbol = source.next(dark ? 0.0 : 1.0);
+            symbol.first = n % bedrock::kFrameSymbols == 0;
+            symbol.fade = fade;
+            const bool holding = bench.model().recovery_hold();
+            const bedrock::Unmixer::Out out = driver.strobe(symbol);
+            if (holding && bench.model().recovery_hold() && (out.updated || out.held)) ++blocked;
+            if (out.boosted && bench.model().state().E == config.e_limit) ++boosted_to_limit;
+            ++n;
+            return out;
+        };
+        const int repeats = std::max(4, static_cast<int>(30 * scale));
+        for (int i = 0; i < length(scale, 8000); ++i) send(false, false);
+        for (int repeat = 0; repeat < repeats; ++repeat) {
+            const int lengths[4] = {pick(rng, 1, 6), pick(rng, 7, 60), pick(rng, 1000, 2000), pick(rng, 3000, 4000)};
+            const int fade_length = lengths[rng() % 4];
+            for (int i = 0; i < fade_length; ++i) send(true, i >= 2);
+            ++fades;
+            // end at a random frame position, then wait up to two frames with possible cuts
+            const int wait = pick(rng, 0, 2 * bedrock::kFrameSymbols);
+            const int cut = chance(rng, 0.25) ? pick(rng, 0, wait) : -1;
+            for (int i = 0; i < wait; ++i) {
+                if (i == cut) {
+                    ++waits_cut;
+                    const int kind = static_cast<int>(rng() % 3);
+                    if (kind == 0) {
+                        for (int j = pick(rng, 1, 5); j > 0; --j) send(true, false);
+                    } else if (kind == 1) {
+                        bench.idle(pick(rng, 0, 2));
+                        bench.init();
+                        driver.restart_at(bench.cycles() + pick(rng, 0, 3));
+                    } else {
+                        bench.reset(pick(rng, 1, 2));
+                        driver.restart_at(bench.cycles() + pick(rng, 0, 3));
+                    }
+                }
+                send(false, false);
+            }
+            for (int i = 0; i < length(scale, 2000); ++i) send(false, false);
+        }
+    }
+    bench.drain_and_compare();
+    const uint64_t boosts = bench.boosts() - boosts_before;
+    std::printf("unmixer recovery: %d fades, %d waits cut by a fade, init or reset, %llu boosts, %d at the P limit\n",
+                fades, waits_cut, static_cast<unsigned long long>(boosts), boosted_to_limit);
+    bench.expect(boosts > 0 && boosts <= static_cast<uint64_t>(fades), "boosts taken, at most one per fade");
+    bench.expect(boosted_to_limit > 0, "a boost limited by e_limit");
+    bench.expect(waits_cut > 0, "waits cut by a fade, init or reset");
+    bench.expect(blocked == 0, "no update while the model holds (" + std::to_string(blocked) + ")");
+}
+
 void case_reset(Bench &bench, std::mt19937_64 &rng, double scale) {
     bench.set_pd_check(true);
     bedrock::UnmixerConfig config;
@@ -466,6 +535,7 @@ const Case kCases[] = {
     {"dropout", 0x9b05688c2b3e6c1fu, case_dropout},
     {"reset", 0x1f83d9abfb41bd6bu, case_reset},
     {"init_config", 0x5be0cd19137e2179u, case_init_config},
+    {"recovery", 0x6a09e667f3bcc908u, case_recovery},
 };
 
 Fault parse_fault(const std::string &name) {
@@ -476,6 +546,7 @@ Fault parse_fault(const std::string &name) {
     if (name == "counter") return Fault::counter;
     if (name == "held") return Fault::held;
     if (name == "pd") return Fault::pd;
+    if (name == "boost") return Fault::boost;
     std::fprintf(stderr, "unmixer_tb: unknown fault %s\n", name.c_str());
     std::exit(2);
 }
