@@ -30,14 +30,17 @@ module derotator #(
     output reg  signed [32:0] gardner_im
 );
 
-    // local reset copy, asserted at once and released on the clock
+    // Local reset copy, asserted at once and released on the clock. Keep on the process, not
+    // only on the register, stops synthesis from merging the copies of all parts into one flop.
     (* keep *) reg reset;
+    (* keep *)
     always @(posedge clk or posedge rst)
         if (rst) reset <= 1'b1;
         else reset <= 1'b0;
 
     // local copy of the grid phase, in step with the timing loop's
     (* keep *) reg [2:0] grid;
+    (* keep *)
     always @(posedge clk)
         if (reset) grid <= 3'b001;
         else grid <= {phase[1:0], phase[2]};

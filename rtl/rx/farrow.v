@@ -25,14 +25,17 @@ module farrow (
     output wire signed [17:0] v_a_im
 );
 
-    // local reset copy, asserted at once and released on the clock
+    // Local reset copy, asserted at once and released on the clock. Keep on the process, not
+    // only on the register, stops synthesis from merging the copies of all parts into one flop.
     (* keep *) reg reset;
+    (* keep *)
     always @(posedge clk or posedge rst)
         if (rst) reset <= 1'b1;
         else reset <= 1'b0;
 
     // local copy of the grid phase, in step with the timing loop's
     (* keep *) reg [2:0] grid;
+    (* keep *)
     always @(posedge clk)
         if (reset) grid <= 3'b001;
         else grid <= {phase[1:0], phase[2]};
@@ -51,9 +54,10 @@ module farrow (
             buffer_im[write_address] <= sample_im;
         end
 
-    // window a(k-1) .. a(k+2), read and then delayed by one grid
+    // window a(k-1) .. a(k+2), read and then delayed by one grid, of which the sub-filters
+    // take one cycle for a second register stage
     reg [79:0] window_read;
-    reg [79:0] window_wait [0:1];
+    reg [79:0] window_wait;
     reg signed [9:0] window_re [0:3];
     reg signed [9:0] window_im [0:3];
 
@@ -62,10 +66,9 @@ module farrow (
                         buffer_im[window_base + 3'd1], buffer_im[window_base],
                         buffer_re[window_base + 3'd3], buffer_re[window_base + 3'd2],
                         buffer_re[window_base + 3'd1], buffer_re[window_base]};
-        window_wait[0] <= window_read;
-        window_wait[1] <= window_wait[0];
+        window_wait <= window_read;
         {window_im[3], window_im[2], window_im[1], window_im[0],
-         window_re[3], window_re[2], window_re[1], window_re[0]} <= window_wait[1];
+         window_re[3], window_re[2], window_re[1], window_re[0]} <= window_wait;
     end
 
     // sub-filters

@@ -36,12 +36,15 @@ module fir #(
     genvar i;
     integer line_k, init_k, coef_k, tree_k, kind_k;
 
-    // local reset copies, asserted at once and released on the clock
+    // Local reset copies, asserted at once and released on the clock. Keep on the process, not
+    // only on the register, stops synthesis from merging them with the other parts' copies.
     (* keep *) reg reset;
     (* keep *) reg reset_power_on;
+    (* keep *)
     always @(posedge clk or posedge rst)
         if (rst) reset <= 1'b1;
         else reset <= 1'b0;
+    (* keep *)
     always @(posedge clk or posedge rst_power_on)
         if (rst_power_on) reset_power_on <= 1'b1;
         else reset_power_on <= 1'b0;
@@ -49,7 +52,8 @@ module fir #(
     // Local copy of the bank setting, read only at swap_latch. The register block changes the
     // bank at the last strobe of a swap and latches the next swap on a later strobe, so the bank
     // is steady for at least three cycles before any latch (checked by the FIR bench).
-    reg active_local;
+    (* keep *) reg active_local;
+    (* keep *)
     always @(posedge clk) active_local <= active_bank;
 
     wire sample = z_valid && !z_strobe && !reset;

@@ -61,8 +61,10 @@ module timing_loop #(
 
     localparam signed [25:0] LIMIT = 26'sd16777216;
 
-    // local reset copy, asserted at once and released on the clock
+    // Local reset copy, asserted at once and released on the clock. Keep on the process, not
+    // only on the register, stops synthesis from merging the copies of all parts into one flop.
     (* keep *) reg reset;
+    (* keep *)
     always @(posedge clk or posedge rst)
         if (rst) reset <= 1'b1;
         else reset <= 1'b0;
