@@ -14,6 +14,7 @@ module eth_ingress #(
     // clk_dac domain
     input  wire        clk_dac,
     input  wire        rst_dac,
+    input  wire        rst_framer,
     output wire        out_valid,
     output wire [7:0]  out_data0,
     output wire [7:0]  out_data1,
@@ -56,6 +57,7 @@ module eth_ingress #(
         .event_gray(event_gray),
         .clk_dac(clk_dac),
         .rst_dac(rst_dac),
+        .rst_framer(rst_framer),
         .out_valid(out_valid),
         .out_data0(out_data0),
         .out_data1(out_data1),

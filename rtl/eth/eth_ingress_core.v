@@ -15,6 +15,7 @@ module eth_ingress_core #(
     // clk_dac domain
     input  wire        clk_dac,
     input  wire        rst_dac,
+    input  wire        rst_framer,
     output wire        out_valid,
     output wire [7:0]  out_data0,
     output wire [7:0]  out_data1,
@@ -54,6 +55,18 @@ module eth_ingress_core #(
         .status(rgmii_status)
     );
 
+    // The read side follows the domain reset, so frames are taken while the framer waits
+    // for its start after the reset. A framer restart on its own flushes the read side too,
+    // since the framer forgets the frame it was reading. The framer also takes the domain
+    // reset, so a top level that ties rst_framer low and gives rst_dac the framer's reset
+    // keeps both sides of the old wiring.
+    reg framer_ran;
+    always @(posedge clk_dac or posedge rst_dac)
+        if (rst_dac) framer_ran <= 1'b0;
+        else if (!rst_framer) framer_ran <= 1'b1;
+    wire read_side_reset = rst_dac | (rst_framer & framer_ran);
+    wire framer_reset = rst_dac | rst_framer;
+
     // FIFO
     wire [15:0] rx_count_gray;
     wire        read_reset;
@@ -78,7 +91,7 @@ module eth_ingress_core #(
         .bad_fcs_gray(event_gray[15:12]),
         .dropped_gray(event_gray[19:16]),
         .dac_clk(clk_dac),
-        .dac_rst(rst_dac),
+        .dac_rst(read_side_reset),
         .read_reset(read_reset),
         .record_valid(record_valid),
         .record_data(record_data),
@@ -100,7 +113,7 @@ module eth_ingress_core #(
 
     framer #(.DELAY_U(DELAY_U)) framing (
         .clk(clk_dac),
-        .rst(rst_dac),
+        .rst(framer_reset),
         .fifo_reset(read_reset),
         .record_valid(record_valid),
         .record_data(record_data),

@@ -466,7 +466,9 @@ module framer #(
                     end
                 ST_DATA:
                     if (gate_open) begin
-                        data_read <= 1'b1;
+                        // no reads once the FIFO was reset under the chunk, so that a short
+                        // reset cannot leave the read address inside the next frame
+                        data_read <= !abandon;
                         write_valid <= 1'b1;
                         write_from_ram <= 1'b1;
                         advance;

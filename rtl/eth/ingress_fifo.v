@@ -71,27 +71,34 @@ module ingress_fifo #(
             record_bin[i] = ^(value >> i);
     endfunction
 
-    // Resets, held while either side is in reset
-    wire write_reset;
-    eth_reset_sync write_reset_sync (
-        .clk(rx_clk),
-        .reset_in(rx_rst | dac_rst),
-        .reset_out(write_reset)
-    );
-
-    eth_reset_sync read_reset_sync (
+    // Resets. Either domain's reset puts both sides in reset at once. Each side is released
+    // by its own reset, which comes already released on its clock, or two flops after the
+    // other domain's reset. After a clk_eth_rx reset the write side does not wait for the read
+    // side, which is out two clk_dac cycles later, long before a frame's first record, because
+    // waiting would lose the frames in the first cycles after the reset.
+    wire rx_rst_read;
+    eth_reset_sync rx_to_read (
         .clk(dac_clk),
-        .reset_in(dac_rst | rx_rst),
-        .reset_out(read_reset)
+        .reset_in(rx_rst),
+        .reset_out(rx_rst_read)
     );
+    assign read_reset = dac_rst | rx_rst_read;
 
-    wire [1:0] ready_seen;
-    eth_bit_sync #(.WIDTH(2)) ready_to_write (
+    wire dac_rst_write;
+    eth_reset_sync dac_to_write (
         .clk(rx_clk),
-        .in({!read_reset, !write_reset}),
-        .out(ready_seen)
+        .reset_in(dac_rst),
+        .reset_out(dac_rst_write)
     );
-    assign write_ready = ready_seen[1] && ready_seen[0];
+    wire write_reset = rx_rst | dac_rst_write;
+    assign write_ready = !write_reset;
+
+    // A delimiter reaches the FIFO three cycles after the pins. The admission looks as far
+    // back, so a frame is taken exactly when its delimiter came at the pins after the reset.
+    reg [2:0] ready_line;
+    always @(posedge rx_clk or posedge write_reset)
+        if (write_reset) ready_line <= 3'd0;
+        else ready_line <= {ready_line[1:0], 1'b1};
 
     // Storage
     (* ram_style = "distributed" *) reg [24:0] record_ram [0:RECORDS-1];
@@ -144,7 +151,7 @@ module ingress_fifo #(
     reg                  room;
     wire [ADDRESS_BITS:0] fill = write_address - read_address_seen;
     wire [RECORD_BITS:0]  records_used = record_write - record_read_seen;
-    wire admit = write_ready && room;
+    wire admit = ready_line[2] && room;
 
     always @(posedge rx_clk or posedge write_reset)
         if (write_reset) begin

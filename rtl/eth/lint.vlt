@@ -8,3 +8,5 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/eth/phase_tracker.v" -match "*'integral'
 lint_off -rule PROCASSINIT -file "*rtl/eth/*.v"
 // the framer samples the FIFO read reset through two flops
 lint_off -rule SYNCASYNCNET -file "*rtl/eth/eth_ingress_core.v" -match "*read_reset*"
+// the read side takes the framer's reset as data to tell a framer restart from a domain reset
+lint_off -rule SYNCASYNCNET -file "*rtl/eth/eth_ingress*.v" -match "*rst_framer*"

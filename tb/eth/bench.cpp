@@ -31,6 +31,7 @@ Bench::Bench(double rx_ppm, double dac_ppm, double sys_ppm, int64_t rx_phase_fs,
     top_->clk_sys = 0;
     top_->rst_eth_rx = 1;
     top_->rst_dac = 1;
+    top_->rst_framer = 1;
     top_->rst_sys = 1;
     top_->eth_rxd = 0xD;
     top_->eth_rx_ctl = 0;
@@ -57,9 +58,16 @@ void Bench::reset_rx(bool on) {
 void Bench::reset_dac(bool on) {
     if (on) {
         top_->rst_dac = 1;
+        top_->rst_framer = 1;
         top_->eval();
     }
     dac_release_ = !on;
+}
+
+void Bench::restart_framer() {
+    top_->rst_framer = 1;
+    top_->eval();
+    framer_countdown_ = framer_delay;
 }
 
 void Bench::reset_sys(bool on) {
@@ -83,6 +91,7 @@ int Bench::send(const std::vector<uint8_t> &bytes, int gap_cycles) {
 }
 
 int Bench::send_when_ready(const std::vector<uint8_t> &bytes) {
+    for (int i = 0; i < 7; ++i) rx_queue_.push_back({true, false, 0x55, -1});
     InFrame frame;
     frame.bytes = bytes;
     in_frames.push_back(frame);
@@ -142,7 +151,10 @@ void Bench::rx_edge(bool rising) {
     top_->clk_eth_rx = rising;
     top_->eval();
     if (rising) {
-        if (rx_release_ && top_->rst_eth_rx) top_->rst_eth_rx = 0;
+        if (rx_release_ && top_->rst_eth_rx) {
+            top_->rst_eth_rx = 0;
+            rx_release_fs = t_;
+        }
         top_->eth_rxd = rx_now_.data >> 4;
         top_->eth_rx_ctl = rx_now_.dv ^ rx_now_.er;
     } else {
@@ -201,8 +213,14 @@ void Bench::dac_edge(bool rising) {
         }
     }
     if (top_->start_valid) starts.push_back({top_->start_time, t_});
+    if (top_->rst_framer && !top_->rst_dac && framer_countdown_ >= 0 && framer_countdown_-- == 0) {
+        top_->rst_framer = 0;
+        pair_fill_ = -1;
+    }
     if (dac_release_ && top_->rst_dac) {
         top_->rst_dac = 0;
+        dac_release_fs = t_;
+        framer_countdown_ = framer_delay;
         pair_fill_ = -1;
     }
     if (on_dac_cycle) on_dac_cycle();

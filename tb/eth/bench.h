@@ -84,17 +84,24 @@ public:
     void send_idle(int cycles);
     bool rx_idle() const { return rx_queue_.empty(); }
     void rx_flush() { rx_queue_.clear(); }
-    // Preamble until the ingress FIFO is out of reset, then the delimiter in the next cycle
+    // Preamble of at least seven bytes and until the ingress FIFO is out of reset, then the
+    // delimiter in the next cycle
     int send_when_ready(const std::vector<uint8_t> &bytes);
     bool tx_busy() const { return tx_in_frame_; }
     bool noise_in_reset = false;   // offer decoded bytes to the egress while clk_sys is in reset
     int64_t ready_seen_fs = -1;    // RXC rising edge after which the waiting delimiter went out
     std::vector<InFrame> in_frames;
 
-    // Domain resets, asserted at once and released on the domain's next rising edge
+    // Domain resets, asserted at once and released on the domain's next rising edge. The
+    // framer's reset follows the clk_dac reset and is released framer_delay cycles after it,
+    // as the transmit chain releases it on the gearbox phase, or restarts on its own.
     void reset_rx(bool on);
     void reset_dac(bool on);
     void reset_sys(bool on);
+    void restart_framer();
+    int framer_delay = 11;
+    int64_t dac_release_fs = -1;     // clk_dac edge that released its reset
+    int64_t rx_release_fs = -1;      // and the same for clk_eth_rx
 
     // Periods, for mapping times between domains
     int64_t rx_period() const { return rx_.period; }
@@ -152,6 +159,7 @@ private:
     std::vector<uint8_t> waiting_bytes_;
     std::mt19937_64 noise_{7};
     bool rx_release_ = false, dac_release_ = false, sys_release_ = false;
+    int framer_countdown_ = -1;
 
     int64_t dac_edge_fs_ = 0;
     int64_t dac_edge_units_ = 0;

@@ -1,6 +1,6 @@
 // Testbenches of the Ethernet payload path against the bit-exact payload model
 //
-// Usage: eth_tb ingress|egress|link|reset|queue [--plant] [--nominal] [--rx-phase FS] [--seed N]
+// Usage: eth_tb ingress|egress|link|reset|queue|release [--plant] [--nominal] [--rx-phase FS] [--seed N]
 // --plant corrupts one expected value, so that the testbench must fail.
 
 #include <algorithm>
@@ -522,6 +522,7 @@ void send_at(Bench &bench, const std::vector<uint8_t> &bytes, int64_t sfd_fs) {
 
 // A frame as the framer's pairs carry it, with the take times of its first and last bytes
 struct FramedFrame {
+    std::vector<uint8_t> bytes;
     int wait = 0;
     int64_t first_take = 0;    // clk_dac units
     int64_t last_take = 0;
@@ -561,6 +562,7 @@ std::vector<FramedFrame> parse_pairs(const std::vector<Pair> &pairs, size_t firs
                 data = p + 3;
             }
             frames.back().length += length;
+            frames.back().bytes.insert(frames.back().bytes.end(), pair.bytes + data, pair.bytes + data + length);
             frames.back().last_take = take(pair, data + length - 1);
             if (header & 0x80) {
                 frames.back().ended = true;
@@ -679,6 +681,107 @@ int test_queue(const Options &options) {
     tally.check(wrong == 0, "every wait from the true delimiter or the FIFO head (" +
                 std::to_string(wrong) + " wrong)");
     tally.check(from_head > 100, "frames queued behind another (" + std::to_string(from_head) + ")");
+    return tally.close();
+}
+
+
+// Release: a reset of clk_eth_rx or clk_dac alone, with one 64-byte frame whose delimiter
+// is placed from 3 cycles before to 9 after the reset ends. The clk_sys view of a domain
+// shows the release two or three clk_sys cycles after it, so every frame with its delimiter
+// 16 ns or more after the release must be framed, and none before it may be taken. Then a
+// framer restart on its own in mid-frame must flush the FIFO, so the next frame is whole.
+int test_release(const Options &options) {
+    Tally tally{"eth_release"};
+    std::mt19937_64 rng(options.seed);
+    std::printf("eth_release: seed %" PRIu64 "\n", options.seed);
+    Bench bench(+100, -60, +20, 1900 * kFs, 3300 * kFs, 600 * kFs);
+    start_all(bench);
+    bench.send(make_frame(64, rng, false), 12);
+    bench.run_for(40 * kUs);
+
+    for (int domain = 0; domain < 2; ++domain) {
+        const char *name = domain == 0 ? "clk_eth_rx" : "clk_dac";
+        int late_lost = 0, early_taken = 0, first_cycle = 0, trials = 0;
+        for (int step = 0; step < 26; ++step) {
+            const int64_t span = 40 * kUs;
+            bench.run_for(span);
+            const uint32_t taken = bench.dut().in_taken, dropped = bench.dut().in_dropped;
+            const uint32_t forwarded = bench.dut().forwarded;
+            if (domain == 0) bench.reset_rx(true); else bench.reset_dac(true);
+            bench.run_for(1 * kUs + int64_t(rng() % 8000) * kFs);
+
+            // The preamble starts in reset, the delimiter 20 cycles on, the release about
+            // 3 cycles before it to 9 after it
+            const int id = bench.send(make_frame(64, rng, false), 12);
+            bench.run_for(int64_t(20 * 2 + 3 - step) * bench.rx_period() / 2);
+            if (domain == 0) bench.reset_rx(false); else bench.reset_dac(false);
+            bench.run_for(span);
+            const int64_t release = domain == 0 ? bench.rx_release_fs : bench.dac_release_fs;
+            const double after_ns = double(bench.in_frames[id].sfd_fs - release) / kNs;
+            const bool was_taken = bench.dut().in_taken == taken + 1;
+            const bool was_framed = bench.dut().forwarded == (domain == 0 ? forwarded : 0) + 1;
+            const bool was_dropped = bench.dut().in_dropped == dropped + 1;
+            if (std::getenv("ETH_TB_TRACE"))
+                std::printf("    %s step %d: delimiter %+.1f ns from the release, taken %d framed %d dropped %d\n",
+                            name, step, after_ns, was_taken, was_framed, was_dropped);
+            ++trials;
+            if (after_ns >= 16 && !(was_taken && was_framed)) {
+                std::printf("  %s: frame with its delimiter %.1f ns after the release not framed\n", name, after_ns);
+                ++late_lost;
+            }
+            if (after_ns < 0 && (was_taken || was_framed)) {
+                std::printf("  %s: frame with its delimiter %.1f ns before the release taken\n", name, -after_ns);
+                ++early_taken;
+            }
+            if (after_ns >= 16 && after_ns < 24 && was_taken && was_framed) ++first_cycle;
+        }
+        std::printf("  %s: %d releases, %d frames in the first clk_sys cycle of the release framed\n", name, trials,
+                    first_cycle);
+        tally.check(late_lost == 0, std::string(name) + ": every frame 16 ns or more after the release framed (" +
+                    std::to_string(late_lost) + " lost)");
+        tally.check(early_taken == 0, std::string(name) + ": no frame before the release taken");
+        tally.check(first_cycle > 0, std::string(name) + ": frames in the first cycle seen from clk_sys framed");
+    }
+
+    // Framer restart on its own under a long frame
+    bench.run_for(40 * kUs);
+    const size_t pairs_before = bench.pairs.size();
+    auto long_frame = make_frame(3000, rng, false);
+    bench.send(long_frame, 12);
+    bench.run_for(10 * kUs);
+    const uint32_t forwarded = bench.dut().forwarded;
+    bench.restart_framer();
+    bench.run_for(2 * kUs);
+    auto after = make_frame(300, rng, false);
+    bench.send(after, 12);
+    bench.run_for(60 * kUs);
+    size_t first_pair = pairs_before;
+    for (size_t p = pairs_before; p < bench.pairs.size(); ++p)
+        if (bench.pairs[p].frame_time == 0) first_pair = p;
+    const auto framed = parse_pairs(bench.pairs, first_pair);
+    bool whole = false;
+    for (const auto &f : framed) whole = whole || (f.bytes == after && f.ended);
+    if (options.plant) whole = false;
+    tally.check(first_pair > pairs_before && bench.dut().forwarded == 1 && whole,
+                "framer restart: the FIFO is flushed and the next frame is framed whole (forwarded " +
+                std::to_string(bench.dut().forwarded) + ", " + std::to_string(forwarded) + " before)");
+
+    // A clk_eth_rx reset of 300 ns under a first chunk that is still being read
+    const size_t pairs_short = bench.pairs.size();
+    bench.send(make_frame(2000, rng, false), 12);
+    const uint32_t chunks_before = bench.dut().chunks;
+    while (bench.dut().chunks == chunks_before) bench.run_for(10 * kNs);
+    bench.run_for(300 * kNs);
+    bench.reset_rx(true);
+    bench.rx_flush();
+    bench.run_for(300 * kNs);
+    auto after_short = make_frame(200, rng, false);
+    bench.send_when_ready(after_short);
+    bench.reset_rx(false);
+    bench.run_for(40 * kUs);
+    whole = false;
+    for (const auto &f : parse_pairs(bench.pairs, pairs_short)) whole = whole || (f.bytes == after_short && f.ended);
+    tally.check(whole, "short clk_eth_rx reset under a chunk: the next frame is framed whole");
     return tally.close();
 }
 
@@ -852,10 +955,15 @@ int test_reset(const Options &options) {
     bench.run_for(200 * kNs);
     bench.send(make_frame(64, rng, false), 12);   // on the wire during the reset
     bench.run_for(2 * kUs);
-    bench.reset_rx(false);
     auto after_rx = make_frame(200, rng, false);
     bench.send_when_ready(after_rx);
+    bench.run_for(200 * kNs);
+    bench.reset_rx(false);
     bench.run_for(250 * kUs);
+    if (std::getenv("ETH_TB_TRACE"))
+        std::printf("    clk_eth_rx released at %.3f us, delimiter %.3f us, taken %u dropped %u\n",
+                    bench.rx_release_fs * 1e-9, bench.in_frames.back().sfd_fs * 1e-9, bench.dut().in_taken,
+                    bench.dut().in_dropped);
     tally.check(bench.dut().in_taken == taken_before + 1,
                 "clk_eth_rx reset: only the frame after the reset is taken (" +
                 std::to_string(bench.dut().in_taken - taken_before) + ")");
@@ -878,11 +986,12 @@ int test_reset(const Options &options) {
     far.deliver(false);
     while (!bench.rx_idle()) bench.run_for(100 * kNs);
     bench.run_for(1 * kUs);
-    const int64_t dac_release_at = bench.now();
-    bench.reset_dac(false);
     const size_t first_frame_after = bench.in_frames.size();
     auto after_dac = make_frame(400, rng, false);
     bench.send_when_ready(after_dac);
+    bench.run_for(200 * kNs);
+    const int64_t dac_release_at = bench.now();
+    bench.reset_dac(false);
     bench.run_for(20 * kUs);
     if (std::getenv("ETH_TB_TRACE"))
         std::printf("    clk_dac released at %.3f us, ready seen %.3f us, delimiter %.3f us, taken %u dropped %u\n",
@@ -1003,6 +1112,7 @@ int main(int argc, char **argv) {
     if (test == "link") return test_link(options);
     if (test == "reset") return test_reset(options);
     if (test == "queue") return test_queue(options);
-    std::fprintf(stderr, "usage: eth_tb ingress|egress|link|reset|queue [--plant] [--seed N]\n");
+    if (test == "release") return test_release(options);
+    std::fprintf(stderr, "usage: eth_tb ingress|egress|link|reset|queue|release [--plant] [--seed N]\n");
     return 2;
 }

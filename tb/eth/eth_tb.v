@@ -11,6 +11,7 @@ module eth_tb #(
 
     input  wire        clk_dac,
     input  wire        rst_dac,
+    input  wire        rst_framer,
     output wire        out_valid,
     output wire [7:0]  out_data0,
     output wire [7:0]  out_data1,
@@ -70,6 +71,7 @@ module eth_tb #(
         .event_gray(event_gray),
         .clk_dac(clk_dac),
         .rst_dac(rst_dac),
+        .rst_framer(rst_framer),
         .out_valid(out_valid),
         .out_data0(out_data0),
         .out_data1(out_data1),
