@@ -49,9 +49,11 @@ RX_DV falls, so after a reset the ingress never starts in the middle of a
 frame. The byte history that finds the delimiter is not reset, so a delimiter
 in the first cycle after a reset is taken when the preamble came during it.
 
-At the delimiter the FIFO's write side admits the frame if both sides of the
-FIFO are out of reset and it holds at most 16,384 - 9,216 = 7,168 bytes, so
-every admitted frame fits. Otherwise the frame is refused and counted as
+At the delimiter the FIFO's write side admits the frame if the write side was
+out of reset when the delimiter was at the pins and the FIFO holds at most
+16,384 - 9,216 = 7,168 bytes, so every admitted frame fits. The delimiter flag
+reaches the FIFO three ``clk_eth_rx`` cycles after its low nibble is taken at
+the pins, and the admission looks back over those three cycles. Otherwise the frame is refused and counted as
 dropped. The fill is the write address less the read address that comes back
 in Gray code, and the admission flag is registered, so the fill it uses is up
 to four ``clk_eth_rx`` cycles old. The read address moves as the framer reads
@@ -124,15 +126,40 @@ and take move together.
 
 The wait of a first chunk is ``min(0xFFFF, floor((T(p + 3) - a) / 5))``, with
 ``a`` the later of ``s`` and the take time of the last byte of the frame that
-left the head before. The division by 5 is a multiply by 0x66667 and a shift
-by 21, exact for every difference below 699,050 units, and differences of
-327,680 or more saturate.
+left the head before. The framer keeps the wait ready before the decision, so
+that a first chunk costs the engine no more cycles than another chunk. Every
+take time lies on a symbol (200 units), and a symbol is exactly 40 wait units,
+so the wait to any take is the wait to the engine's current symbol plus 40 for
+each symbol on. The engine counts 40 per symbol in ``engine_wait``. When a
+frame leaves the head, its last take becomes the origin ``ready_base``, which
+is minus ``engine_wait`` at that take, so a queued frame's wait needs no
+division. For a delimiter time ``s``, the division by 5 runs once, when the
+record is converted, on the distance from the engine's take time to ``s``. It
+is a multiply by 0x66667 and a shift by 21, exact for every value below
+699,050 units, over five registered steps, and the distance is biased by 64
+symbols because ``s`` can lie up to ``DELAY_U`` ahead of the engine. A
+distance of 327,680 units or more saturates. The engine does not decide a
+first chunk from ``s`` until the division is done, which could only hold it up
+when a frame's first decision came within six cycles of its record.
+
+As an example, take a frame queued behind a 128-byte frame whose one-byte
+second chunk is taken at symbol 100 of the engine's count. The queued frame's
+header goes to the next pair position, and its first byte, three pair bytes
+on, is taken at symbol 103. Its wait is 3 x 40 = 120 (75 ns), whatever its
+delimiter time was.
 
 An engine walks the pair bytes in order, one decision or one byte per cycle,
 and may work on a byte from ``AHEAD_U`` (480 units) before its take time. An
-idle position costs three cycles, a chunk one cycle per byte and a first chunk
-six more for the wait. A pair's positions are on average 3.33 cycles apart
-outside the parity and pilot gap, so the engine keeps up. It writes the bytes
+idle position costs three cycles, a chunk one cycle per byte and a record
+three. A pair's positions are on average 3.33 cycles apart outside the parity
+and pilot gap, so the engine keeps up on average. The tight case is a frame
+queued behind another whose end record comes late. The end record, a one-byte
+last chunk, the next start record and the first chunk's header and wait take
+about 12 cycles for two pair positions. When the framer still divided inside
+the first chunk, that took six cycles more, the engine fell further behind
+than the ring allows, and the output stage sent the byte of 16 positions
+earlier as the wait's high byte (1.6 us of wait too much at the top level, run
+record *Ethernet ingress fixes*). It writes the bytes
 into a 32-byte ring, and the output stage hands pair position ``k`` to the
 encoders in the first cycle at or after ``T + OUT_DELAY_U`` (960 units). The
 ``underruns`` count of positions not ready in time stays zero in every test.
@@ -152,7 +179,9 @@ Framer output          Dir    Bits   Meaning
 
 When the FIFO's read side is reset under a frame that has its first chunk on
 the air (a reset of ``clk_eth_rx``), the framer finishes the chunk in progress
-and sends the cut marker 0x80 at its next decision. The far egress takes it
+without reading the FIFO any more and sends the cut marker 0x80 at its next
+decision. The reads stop because a reset shorter than the chunk would
+otherwise leave the read address inside the next frame. The far egress takes it
 as a format error and drops or aborts the frame, so it never leaves the far
 port as a good frame. A frame not yet on the air is forgotten.
 
@@ -216,11 +245,15 @@ Ports
 ====================  =====  =====  ============  ==============================================
 Port                  Dir    Bits   Domain        Meaning
 ====================  =====  =====  ============  ==============================================
+``rst_eth_rx``        in     1      clk_eth_rx    domain reset, released on the clock
+``rst_dac``           in     1      clk_dac       domain reset: FIFO read side and tracker
+``rst_framer``        in     1      clk_dac       ``framer_reset`` of the transmit chain
+``rst_sys``           in     1      clk_sys       domain reset: egress and MAC transmit
 ``eth_rxd``           in     4      RXC           RGMII receive data
 ``eth_rx_ctl``        in     1      RXC           RGMII receive control
 ``rgmii_status``      out    4      clk_eth_rx    in-band status: [0] link, [2:1] speed,
                                                   [3] duplex
-``write_ready``       out    1      clk_eth_rx    both sides of the FIFO are out of reset
+``write_ready``       out    1      clk_eth_rx    the FIFO's write side is out of reset
 ``event_gray``        out    20     clk_eth_rx    Gray counts of taken, runt, cut, bad-FCS and
                                                   dropped frames, 4 bits each
 ``time_now``          out    32     clk_dac       framer time in units
@@ -274,8 +307,7 @@ From and to                   Signal                          Synchronizer
 ``clk_eth_rx`` to             frame events                    4-bit Gray count per kind through two flops, never
 ``clk_sys``                                                   reset, ``clk_sys`` adds the difference
 either to the other           reset of the FIFO               the other domain's reset asserted at once and
-                                                              released through two flops, and the released state
-                                                              back through two flops
+                                                              released through two flops
 ============================  ==============================  ===================================================
 
 The specification's crossing table gives a 3-bit Gray counter for the
@@ -303,11 +335,34 @@ transmit buffer     8 w         three-cycle reads and one word per cycle
 Resets
 ------
 
+The ingress takes two resets in ``clk_dac``. ``rst_dac`` is the domain reset
+as the reset controller releases it, and it holds the FIFO's read side and the
+tracker. ``rst_framer`` is the transmit chain's ``framer_reset``, which stays
+asserted after the domain reset until the gearbox phase comes round (*Transmit
+chain RTL*, section Frame timing), 7 to 20 cycles later. The framer takes
+both. Frames admitted in that time wait in the FIFO, and their waits count
+from their delimiters as usual. A ``framer_reset`` on its own, after a fault
+of the transmit chain, also holds the read side, because the framer forgets
+the frame it was reading. The read side tells the two apart by whether the
+framer has run since the last domain reset.
+
+Either domain's reset puts both sides of the FIFO in reset at once. Each side
+is released by its own domain reset, with no synchronizer on its own clock,
+because the reset controller already releases the domain on that clock and
+every flop more would refuse frames after the reset. The other domain's reset
+is released through two flops. After a ``clk_eth_rx`` reset the write side
+does not wait for the read side, which is out two ``clk_dac`` cycles later and
+reads nothing before a frame's first record, 64 bytes after its delimiter.
+
 A reset of ``clk_eth_rx`` resets the MAC receive and the FIFO on both sides.
-Frames on the pins are ignored, and the first frame taken is the first whose
-delimiter comes after ``write_ready`` rises. A reset of ``clk_dac`` resets the
+Frames on the pins are ignored, those whose delimiter came in the reset are
+counted as dropped, and the first frame taken is the first whose delimiter at
+the pins comes at or after the release. A reset of ``clk_dac`` resets the
 framer and the tracker and holds the FIFO, so frames are dropped and counted
-until both sides are out, and the framer starts air frame 0 afresh. A reset of
+until the write side sees the read side out, 8 to 16 ns after the release, and
+the framer starts air frame 0 afresh. The reset state that the register bus
+sees comes 16 to 24 ns after either release, so a frame in the first
+``clk_sys`` cycle after it is always taken. A reset of
 ``clk_sys`` resets the egress and MAC transmit. Its counters restart, TX_CTL is
 low and TXD zero at once (the data ODDRX1F cells take the reset), TXC keeps
 running, and after the reset the egress drops up to the first last chunk. No
@@ -350,7 +405,7 @@ Verification
 ------------
 
 ``make test-eth`` builds one Verilator harness (``tb/eth``) around both cores
-and runs four testbenches against the payload model. Each prints its
+and runs six testbenches against the payload model. Each prints its
 ``<name>: N passed, N failed`` line, and ``make test-eth-selfcheck`` runs each
 with ``--plant``, which corrupts one expected value, and requires it to fail.
 ``make lint-eth`` runs Verilator lint on the three tops. The RGMII lines are
@@ -380,6 +435,17 @@ Testbench       What it checks
                 cycle after: nothing taken in reset, the cut frame never good at the far port,
                 dropped frames counted, the frame on the port cut short, TX_CTL and TXD quiet
                 with TXC running, counters restarted, and the model from reset after it
+``queue``       667 frames at line rate in bursts the FIFO holds: every length from 64 to 300,
+                the chunk and pair boundaries, 40 random lengths to 9,216, and 178 pairs whose
+                second frame queues behind the first while the first delimiter steps through
+                the air frame. Every wait within 1.6 ns of its take less the true delimiter,
+                or within 0.7 ns of its take less the last take of the frame before when it
+                queued, and the pairs and counters (no underrun) against the model
+``release``     26 releases each of ``clk_eth_rx`` and ``clk_dac`` with a 64-byte frame whose
+                delimiter lies from 3 cycles before to 9 after the release: none taken before
+                it, every one framed from 16 ns after it. A framer restart on its own under a
+                frame, and a 300 ns ``clk_eth_rx`` reset under a chunk, each followed by a
+                frame that must be framed whole
 ==============  ================================================================================
 
 The figures below come from ``build/eth/obj/eth_tb`` at commit ``6b6bea4``.

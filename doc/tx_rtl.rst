@@ -13,9 +13,11 @@ with the model's ``FrameTransmitter`` and ``Shaper``. The sources are in
 ``rtl/tx`` and the testbenches in ``tb/tx``.
 
 The chain owns the framer's reset. The framer sits in the ingress next to the
-ingress FIFO and its phase tracker, so the top level drives the ``rst_dac``
-input of ``eth_ingress`` from ``framer_reset`` and connects the framer's pair
-outputs to the chain.
+ingress FIFO and its phase tracker, so the top level drives the ``rst_framer``
+input of ``eth_ingress`` from ``framer_reset``, gives its ``rst_dac`` the
+``clk_dac`` domain reset and connects the framer's pair outputs to the chain.
+The FIFO's read side follows the domain reset, so frames are taken while the
+framer waits for the gearbox phase (*Ethernet payload RTL*, section Resets).
 
 Frame timing
 ------------
@@ -167,8 +169,8 @@ Ports
 Port                Dir    Bits   Meaning
 ==================  =====  =====  ==============================================================
 ``clk``, ``rst``    in     1, 1   ``clk_dac`` and its domain reset
-``framer_reset``    out    1      reset of the framer and the ingress read side (``rst_dac`` of
-                                  ``eth_ingress``), released on the gearbox phase
+``framer_reset``    out    1      reset of the framer (``rst_framer`` of ``eth_ingress``),
+                                  released on the gearbox phase
 ``pair_valid``      in     1      pair from the framer (``out_valid``), never refused
 ``pair_data0``      in     8      pair byte ``2k``, message byte ``k`` of stream 0
 ``pair_data1``      in     8      pair byte ``2k + 1``, message byte ``k`` of stream 1
