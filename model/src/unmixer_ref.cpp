@@ -236,8 +236,21 @@ struct ChainRecorder {
     }
 };
 
+bool fading(const RlsRunConfig &config, long n) { return n >= config.fade_begin && n < config.fade_end; }
+
 CarrierMode mode_at(const RlsRunConfig &config, long n) {
+    if (fading(config, n)) return CarrierMode::hold;
     return n < config.train_symbols ? CarrierMode::pilot : CarrierMode::decision;
+}
+
+// Without the recovery rule a fade clears enable, as the receiver's controller does
+template <typename Unit>
+void follow_fade(Unit &unmixer, UnmixerConfig &unmixer_config, const RlsRunConfig &config, long n) {
+    const bool enable = config.recovery || !fading(config, n);
+    if (enable != unmixer_config.enable) {
+        unmixer_config.enable = enable;
+        unmixer.set_config(unmixer_config);
+    }
 }
 
 RlsChainResult run_fixed(const RlsTrace &trace, const RlsRunConfig &config) {
@@ -261,7 +274,9 @@ RlsChainResult run_fixed(const RlsTrace &trace, const RlsRunConfig &config) {
         Cx x[2];
         for (int c = 0; c < 2; ++c) x[c] = trace.x_fixed.empty() ? quantize_q15(trace.x[n][c]) : trace.x_fixed[n][c];
 
-        const Unmixer::Out out = unmixer.strobe(x, position % 4 == 0, line_valid[slot], line_ref[slot]);
+        follow_fade(unmixer, unmixer_config, config, n);
+        const Unmixer::Out out = unmixer.strobe(x, position % 4 == 0, line_valid[slot], line_ref[slot], position == 0,
+                                                config.recovery && fading(config, n));
         if (out.updated || out.held) {
             const UnmixerState &st = unmixer.state();
             const double unit = std::ldexp(1.0, st.E - 17);
@@ -306,7 +321,9 @@ RlsChainResult run_ref(const RlsTrace &trace, const RlsRunConfig &config) {
         const int slot = static_cast<int>(n % kRefDelay);
         const Cd x[2] = {trace.x[n][0], trace.x[n][1]};
 
-        const UnmixerRef::Out out = unmixer.strobe(x, position % 4 == 0, line_valid[slot], line_ref[slot]);
+        follow_fade(unmixer, unmixer_config, config, n);
+        const UnmixerRef::Out out = unmixer.strobe(x, position % 4 == 0, line_valid[slot], line_ref[slot],
+                                                   position == 0, config.recovery && fading(config, n));
         if (out.updated || out.held) {
             const UnmixerRefState &st = unmixer.state();
             const double low = min_eigenvalue(st.p11, st.p22, st.p12);

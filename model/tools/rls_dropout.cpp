@@ -16,7 +16,8 @@ void usage() {
     std::fprintf(stderr,
                  "usage: rls_dropout [--dropout LIST_US] [--seed N] [--seeds N] [--snr DB] [--k N]\n"
                  "                   [--linewidth HZ] [--tx-linewidth HZ] [--rx-linewidth HZ] [--gain G]\n"
-                 "                   [--recovery UPDATES] [--kp N] [--ki N] [--floor N]\n");
+                 "                   [--recovery UPDATES] [--kp N] [--ki N] [--floor N]\n"
+                 "                   [--fade-delay SYMBOLS] [--rule 0|1] [--ends N]\n");
     std::exit(2);
 }
 
@@ -106,6 +107,8 @@ int main(int argc, char **argv) {
     uint64_t seed = 1;
     int seeds = 100;
     int recovery_limit = 8;
+    long fade_delay = -1;
+    int ends = 1;
     SymbolChannelConfig channel;
     RlsRunConfig run;
     std::string command = argv[0];
@@ -128,9 +131,12 @@ int main(int argc, char **argv) {
         else if (arg == "--floor") run.unmixer.floor = static_cast<uint32_t>(std::strtoul(value, nullptr, 0));
         else if (arg == "--kp") run.carrier.kp = std::atoi(value);
         else if (arg == "--ki") run.carrier.ki = std::atoi(value);
+        else if (arg == "--fade-delay") fade_delay = std::atol(value);
+        else if (arg == "--rule") run.recovery = std::atoi(value) != 0;
+        else if (arg == "--ends") ends = std::atoi(value);
         else usage();
     }
-    if (dropouts.empty() || seeds < 1) usage();
+    if (dropouts.empty() || seeds < 1 || ends < 1 || (run.recovery && fade_delay < 0)) usage();
 
     // dropout from frame 100, after pilot training to frame 30 and decision-directed tracking
     const long start_frame = 100;
@@ -147,8 +153,14 @@ int main(int argc, char **argv) {
                 static_cast<unsigned long long>(seed), static_cast<unsigned long long>(seed + seeds - 1),
                 channel.snr_db, run.unmixer.k, run.carrier.kp, run.carrier.ki, channel.tx_linewidth_hz,
                 channel.rx_linewidth_hz, channel.dropout_gain, run.unmixer.floor);
-    std::printf("# dropout starts at symbol %ld (frame %ld); each realization also runs without the dropout\n",
-                start_frame * kFrameSymbols, start_frame);
+    std::printf("# dropout starts at symbol %ld (frame %ld) plus %d end positions a 1/%d frame apart; each "
+                "realization also runs without the dropout\n",
+                start_frame * kFrameSymbols, start_frame, ends, ends);
+    if (fade_delay >= 0)
+        std::printf("# fade flag from %ld symbols after the dropout begins to %ld after it ends, carriers held; %s\n",
+                    fade_delay, fade_delay,
+                    run.recovery ? "recovery rule: updates held to the first pilot block, P times 2^4"
+                                 : "unmixer disabled during the flag");
 
     int failures = 0, passes = 0;
     const auto verdict = [&](bool ok, const char *what, double us) {
@@ -158,24 +170,33 @@ int main(int argc, char **argv) {
 
     for (const double us : dropouts) {
         channel.dropout_us = us;
-        const long drop_begin = start_frame * kFrameSymbols;
-        const long drop_end = drop_begin + std::lround(us * 1e-6 * channel.symbol_rate);
-        const long symbols = drop_end + after_span + 4 * kFrameSymbols;
+        const long length_symbols = std::lround(us * 1e-6 * channel.symbol_rate);
 
         Ensemble drop_fixed(after_span), drop_ref(after_span), clean_fixed(after_span), clean_ref(after_span);
         Ensemble base_fixed(baseline_span), base_ref(baseline_span);
         Checks checks_fixed, checks_ref;
         long lock_lost = 0;
         std::vector<int> each_fixed, each_ref;
-        for (int r = 0; r < seeds; ++r) {
-            const uint64_t run_seed = seed + r;
+        long drop_begin = 0, drop_end = 0, first_update_max = 0;
+        for (int realization = 0; realization < seeds * ends; ++realization) {
+            const uint64_t run_seed = seed + realization / ends;
+            drop_begin = start_frame * kFrameSymbols + (realization % ends) * kFrameSymbols / ends;
+            drop_end = drop_begin + length_symbols;
+            const long symbols = drop_end + after_span + 4 * kFrameSymbols;
+            channel.dropout_start_us = drop_begin / channel.symbol_rate * 1e6;
+            if (fade_delay >= 0) {
+                run.fade_begin = drop_begin + fade_delay;
+                run.fade_end = drop_end + fade_delay;
+            }
             const RlsTrace trace = make_symbol_channel(channel, symbols, run_seed);
             SymbolChannelConfig steady = channel;
             steady.dropout_start_us = -1.0;
             const RlsTrace clean = make_symbol_channel(steady, symbols, run_seed);
 
             const RlsComparison with_drop = compare_rls(trace, run);
-            const RlsComparison without = compare_rls(clean, run);
+            RlsRunConfig steady_run = run;
+            steady_run.fade_begin = steady_run.fade_end = -1;
+            const RlsComparison without = compare_rls(clean, steady_run);
             drop_fixed.add(trace, with_drop.fixed, drop_end);
             drop_ref.add(trace, with_drop.ref, drop_end);
             clean_fixed.add(clean, without.fixed, drop_end);
@@ -185,11 +206,17 @@ int main(int argc, char **argv) {
             checks_fixed.add(with_drop.fixed, drop_begin, drop_end);
             checks_ref.add(with_drop.ref, drop_begin, drop_end);
             if (!with_drop.fixed.locked[0] || !with_drop.fixed.locked[1]) ++lock_lost;
+            for (const RlsUpdateRecord &u : with_drop.fixed.updates) {
+                if (u.strobe >= drop_end && u.updated) {
+                    first_update_max = std::max(first_update_max, (u.strobe - drop_end) / 4);
+                    break;
+                }
+            }
             each_fixed.push_back(realization_recovery(trace, with_drop.fixed, without.fixed, drop_end, after_span));
             each_ref.push_back(realization_recovery(trace, with_drop.ref, without.ref, drop_end, after_span));
         }
 
-        std::printf("\ndropout %.0f us, symbols %ld..%ld\n", us, drop_begin, drop_end - 1);
+        std::printf("\ndropout %.0f us, %ld symbols, %d realizations\n", us, length_symbols, seeds * ends);
         std::printf("  %-8s %10s %10s %10s %12s %12s\n", "chain", "updates", "held", "done_in", "not_definite",
                     "lowest_eig");
         std::printf("  %-8s %10ld %10ld %10ld %12ld %12.3e\n", "fixed", checks_fixed.updates,
@@ -201,6 +228,7 @@ int main(int argc, char **argv) {
         const double base_f = base_fixed.snr_db(0, baseline_span), base_r = base_ref.snr_db(0, baseline_span);
         std::printf("  SNR over the 20 frames before the dropout: fixed %.2f dB, double %.2f dB\n", base_f, base_r);
         std::printf("  realizations not locked at the end (fixed): %ld\n", lock_lost);
+        std::printf("  first completed update after the return: at most %ld updates later (fixed)\n", first_update_max);
 
         // recovery: windows of 8 symbols, one update apart, against the same realizations without dropout
         std::printf("  %8s %10s %10s %10s %10s\n", "updates", "fix_drop", "fix_clean", "ref_drop", "ref_clean");
@@ -229,9 +257,11 @@ int main(int argc, char **argv) {
 
         verdict(checks_fixed.not_definite == 0 && checks_ref.not_definite == 0, "P positive definite at every update",
                 us);
+        // with the fade flag the updates are not started at all, so none is held by the floor
+        const bool signalled = fade_delay >= 0;
         verdict(checks_fixed.updated_in_dropout == 0 && checks_ref.updated_in_dropout == 0 &&
-                    checks_fixed.held_in_dropout > 0 && checks_ref.held_in_dropout > 0,
-                "every update in the dropout held", us);
+                    (signalled || (checks_fixed.held_in_dropout > 0 && checks_ref.held_in_dropout > 0)),
+                signalled ? "no update completed in the dropout" : "every update in the dropout held", us);
         verdict(recovered_fixed <= recovery_limit && recovered_ref <= recovery_limit, "recovery within the limit", us);
     }
     std::printf("rls_dropout: %d passed, %d failed\n", passes, failures);

@@ -101,6 +101,11 @@ struct RlsRunConfig {
     CarrierConfig carrier;               // stream is set per carrier
     long train_symbols = 30 * kFrameSymbols;   // pilot-only before, decision-directed after
     long measure_begin = 60 * kFrameSymbols;
+    // Fade flag over [fade_begin, fade_end): carriers in hold, and the unmixer either disabled
+    // or, with recovery, given the flag and the frame marker for its recovery rule
+    long fade_begin = -1;
+    long fade_end = -1;
+    bool recovery = false;
 };
 
 struct RlsUpdateRecord {
