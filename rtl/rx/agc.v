@@ -1,8 +1,8 @@
 // AGC of one branch on two multipliers: on-time gain in phase 1 and mid gain in phase 2. The
 // power of the on-time output is squared on the branch's Gardner multipliers in phase 1.
 // Every update is kept per slot (mod 4), so that the on-time output of slot s uses the gain
-// after slot s-2 and the mid output the gain after slot s-3, whatever the spacing of the
-// slots; at the closest spacing the update of slot s-2 goes straight into the operand.
+// after slot s-3 and the mid output the gain after slot s-4, whatever the spacing of the
+// slots. Even at the closest spacing an update is in the ring before its first product.
 
 module agc #(
     parameter [18:0] INITIAL = 19'd360448,
@@ -20,7 +20,6 @@ module agc #(
 
     input  wire         [1:0] ring_b,
     input  wire         [1:0] ring_y,
-    input  wire               valid_s,
     input  wire               valid_y,
     input  wire               hold_y,
     input  wire               settle_y,
@@ -72,19 +71,16 @@ module agc #(
     wire [18:0] updated = hold_y ? latest : clamped;
 
     // The ring entries of both products are read a cycle ahead into registers: in phase 2 the
-    // on-time output's, and in phase 0 the mid output's, whose slot ring_b - 1 becomes ring_a
-    // at that edge. The entry written at the same edge is never that one, because ring_y lags
-    // ring_b by at most two slots.
-    reg bypass;
+    // on-time output's, and in phase 0 the mid output's (ring_b - 1). The entry written at
+    // that phase-0 edge is never the mid one of a valid pass, because ring_y lags ring_b by
+    // at most two slots and an equal slot number there is a dropped pass.
     reg [17:0] y_ring;
     reg [2:0] code_ring;
     wire [18:0] gain_b = ring[ring_b];
     wire [18:0] gain_a_next = ring[ring_b - 2'd1];
-    wire [2:0] code_b = bypass ? updated[18:16] : code_ring;
 
     always @(posedge clk)
         if (ph2) begin
-            bypass <= valid_s && ring_y == ring_b;
             y_ring <= mantissa(gain_b);
             code_ring <= gain_b[18:16];
         end else if (ph0) begin
@@ -93,17 +89,16 @@ module agc #(
         end
 
     // Multiplier operands, the on-time output's in phase 0 and the mid output's in phase 1,
-    // taken into the DSP's input registers. The update goes into the last select, because it
-    // arrives late.
+    // taken into the DSP's input registers
     reg [7:0] pick_now, pick;
     wire signed [15:0] post_re, post_im;
     wire signed [17:0] x_re = ph0 ? v_b_re : v_a_re;
     wire signed [17:0] x_im = ph0 ? v_b_im : v_a_im;
-    wire [17:0] y = ph0 && bypass ? mantissa(updated) : y_ring;
+    wire [17:0] y = y_ring;
 
     // pick of the product in the DSP in the next cycle, and of the registered window after it
     always @(posedge clk) begin
-        if (!ph2) pick_now <= 8'd1 << (ph0 ? code_b : code_ring);
+        if (!ph2) pick_now <= 8'd1 << code_ring;
         pick <= pick_now;
     end
 

@@ -150,7 +150,6 @@ module timing_frontend #(
                 .v_a_im(v_a_im),
                 .ring_b(ring_b),
                 .ring_y(ring_y),
-                .valid_s(valid_c14),
                 .valid_y(valid_c15),
                 .hold_y(agc_hold_y),
                 .settle_y(agc_settle_y),

@@ -543,7 +543,7 @@ module timing_loop #(
     assign valid_c8 = valid_pipe[8];
     assign valid_c14 = valid_pipe[14];
     assign valid_c15 = valid_pipe[15];
-    assign ring_b = pass_slot[1][1:0] - 2'd2;
+    assign ring_b = pass_slot[1][1:0] - 2'd3;
     assign ring_y = pass_slot[3][1:0];
     assign agc_hold_y = pass_agc_hold[3];
     assign agc_settle_y = pass_agc_settle[3];

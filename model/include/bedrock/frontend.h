@@ -12,7 +12,7 @@
 namespace bedrock {
 
 constexpr int kSampleFifoDepth = 512;
-constexpr int kAgcLoopDelay = 4;               // T/2 outputs from a strobe to the gain it changes
+constexpr int kAgcLoopDelay = 6;               // T/2 outputs from a strobe to the gain it changes
 constexpr int64_t kAgcTarget = int64_t(1) << 27;  // |z|^2 at 0.25 RMS per component
 constexpr uint32_t kAgcGainMax = (1u << 19) - 1;
 
