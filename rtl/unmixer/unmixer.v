@@ -63,24 +63,19 @@ module unmixer #(
     // cycle out of reset it clears the state again and takes that cycle's strobe on top.
     // A strobe in a reset cycle is therefore lost by the time the reset ends. Only upd_done
     // takes rst itself, so that an update discarded by the reset never reports.
-    (* keep *) reg rst_line, rst_pre, rst_start, rst_apply, rst_out, rst_count;
+    // The keep attribute on each block stops synthesis from merging the copies.
+    reg        rst_line, rst_pre, rst_start, rst_apply, rst_out, rst_count;
+    reg        enable_start;
+    reg [15:0] floor_pre;
 
-    always @(posedge clk) begin
-        rst_line <= rst;
-        rst_pre <= rst;
-        rst_start <= rst;
-        rst_apply <= rst;
-        rst_out <= rst;
-        rst_count <= rst;
-    end
-
-    (* keep *) reg        enable_start;
-    (* keep *) reg [15:0] floor_pre;
-
-    always @(posedge clk) begin
-        enable_start <= cfg_enable;
-        floor_pre <= cfg_floor;
-    end
+    (* keep *) always @(posedge clk) rst_line <= rst;
+    (* keep *) always @(posedge clk) rst_pre <= rst;
+    (* keep *) always @(posedge clk) rst_start <= rst;
+    (* keep *) always @(posedge clk) rst_apply <= rst;
+    (* keep *) always @(posedge clk) rst_out <= rst;
+    (* keep *) always @(posedge clk) rst_count <= rst;
+    (* keep *) always @(posedge clk) enable_start <= cfg_enable;
+    (* keep *) always @(posedge clk) floor_pre <= cfg_floor;
 
     wire strobe = sym_valid;
 

@@ -42,21 +42,19 @@ module unmixer_rls #(
 
     // Reset and settings copies for each part, as in unmixer. The reset copies clear a cycle
     // after rst, and no update can start in that cycle, so only done takes rst itself.
-    (* keep *) reg rst_step, rst_p, rst_w;
-    (* keep *) reg [3:0] k_l, k_h, k_m;
-    (* keep *) reg signed [5:0] e_delta_p, e_limit_rel_in, e_limit_p;
+    reg               rst_step, rst_p, rst_w;
+    reg         [3:0] k_l, k_h, k_m;
+    reg signed  [5:0] e_delta_p, e_limit_rel_in, e_limit_p;
 
-    always @(posedge clk) begin
-        rst_step <= rst;
-        rst_p <= rst;
-        rst_w <= rst;
-        k_l <= cfg_k;
-        k_h <= cfg_k;
-        k_m <= cfg_k;
-        e_delta_p <= cfg_e_delta;
-        e_limit_rel_in <= cfg_e_limit;
-        e_limit_p <= cfg_e_limit;
-    end
+    (* keep *) always @(posedge clk) rst_step <= rst;
+    (* keep *) always @(posedge clk) rst_p <= rst;
+    (* keep *) always @(posedge clk) rst_w <= rst;
+    (* keep *) always @(posedge clk) k_l <= cfg_k;
+    (* keep *) always @(posedge clk) k_h <= cfg_k;
+    (* keep *) always @(posedge clk) k_m <= cfg_k;
+    (* keep *) always @(posedge clk) e_delta_p <= cfg_e_delta;
+    (* keep *) always @(posedge clk) e_limit_rel_in <= cfg_e_limit;
+    (* keep *) always @(posedge clk) e_limit_p <= cfg_e_limit;
 
     // init discards an update in progress. A start in the same cycle comes after it and
     // runs from the initial P and W.
