@@ -390,9 +390,15 @@ fade.
 56.2 kHz wraps in the fine stage. One wrapped path of branch ``b`` leaves
 ``RF_b`` off by ``2^32 / 1424`` and ``SF`` off by the same number. Training
 attempt ``i`` assumes the wraps ``(k00, k01, k10, k11)`` of candidate ``i``
-(none, each path +1 or -1 alone, then one path of each branch) and applies
+(none, each path +1 or -1 alone, then one path of each branch). The
+controller saves ``RF_b`` and ``SF`` when the fine stage ends, and each
+carrier-lock timeout restores them before it applies the next candidate,
 ``RF_b += (k_b0 + k_b1) 3016129`` and ``SF_0 += (k00 - k01 + k10 - k11)
-3016129``, after undoing the previous candidate.
+3016129``. Restoring matters because the frame-to-frame tracking moves
+``RF_b`` during every failed attempt. Undoing only the last candidate kept
+that drift, and in one recorded run the right candidate came with both
+derotators 22.7 kHz off and never locked. After the 25th candidate the saved
+values are restored and the controller restarts.
 
 **Fade and loss of signal.** Each branch averages the power of its on-time AGC
 output, ``F_b += (P - F_b) >> 4`` per strobe (time constant 16 symbols). From

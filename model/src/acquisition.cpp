@@ -309,6 +309,7 @@ void RxChain::frame_end() {
         fine_count_ = 0;
         skip_frames_ = 1;
         if (close) {
+            save_frequencies();
             enter(RxState::Training);
         } else if (++fine_round_ >= config_.fine_rounds) {
             enter(RxState::CoarseFrequency);
@@ -327,9 +328,10 @@ void RxChain::frame_end() {
     }
     if (state_ == RxState::Training && state_frames_ >= config_.training_frames) enter(RxState::CarrierLock);
     if (state_ == RxState::CarrierLock && state_frames_ >= config_.carrier_timeout) {
-        apply_alias(training_attempts_ % kAliasCandidates, -1);
+        // every candidate starts from the fine stage's result, not from the tracking of the attempts before
+        restore_frequencies();
         if (++training_attempts_ < config_.training_attempts) {
-            apply_alias(training_attempts_ % kAliasCandidates, 1);
+            apply_alias(training_attempts_ % kAliasCandidates);
             enter(RxState::Training);
         } else {
             restart();
@@ -337,11 +339,21 @@ void RxChain::frame_end() {
     }
 }
 
-void RxChain::apply_alias(int candidate, int sign) {
+void RxChain::save_frequencies() {
+    for (int b = 0; b < 2; ++b) saved_derotator_[b] = front_end_.derotator(b).frequency();
+    for (int t = 0; t < 2; ++t) saved_stream_[t] = stream_frequency_[t];
+}
+
+void RxChain::restore_frequencies() {
+    for (int b = 0; b < 2; ++b) front_end_.derotator(b).set_frequency(saved_derotator_[b]);
+    for (int t = 0; t < 2; ++t) stream_frequency_[t] = saved_stream_[t];
+    estimator_.set_stream_prediction(stream_frequency_[0], stream_frequency_[1]);
+}
+
+void RxChain::apply_alias(int candidate) {
     const int *k = kAliasWraps[candidate];
-    for (int b = 0; b < 2; ++b)
-        front_end_.derotator(b).add_frequency(int64_t(sign) * (k[2 * b] + k[2 * b + 1]) * kAliasStep);
-    const int64_t stream = int64_t(sign) * (k[0] - k[1] + k[2] - k[3]) * kAliasStep;
+    for (int b = 0; b < 2; ++b) front_end_.derotator(b).add_frequency(int64_t(k[2 * b] + k[2 * b + 1]) * kAliasStep);
+    const int64_t stream = int64_t(k[0] - k[1] + k[2] - k[3]) * kAliasStep;
     stream_frequency_[0] += stream;
     stream_frequency_[1] -= stream;
     estimator_.set_stream_prediction(stream_frequency_[0], stream_frequency_[1]);

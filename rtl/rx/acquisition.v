@@ -1,9 +1,11 @@
 // Acquisition and loss-of-signal controller of the receiver
 //
 // The controller takes, in T/2 output order, the frame sync's steps that carry events and every
-// strobe, and runs the controller of the receive model on them: events in one cycle, a strobe in
-// two (fades, restarts and state exits, then the frame position, the frame-end step and the
-// strobe's outputs). Clock loss, restart requests and decoder reports are taken between items. The
+// strobe, and runs the controller of the receive model on them. An item is decided in one cycle,
+// which writes the state, the counters and the fade, and acted on in the next, which clears the
+// stage registers of a state entered and sends the events. A strobe's second cycle, the same as
+// the act cycle, runs the frame position, the frame-end step and the strobe's outputs. Clock loss,
+// restart requests and decoder reports are decided and acted on the same way between items. The
 // frame-end step runs FRAME_END_DELAY strobes after the estimator completes a pilot block, and a
 // small sequencer prepares its frequency words in the cycles before, so that the step itself only
 // selects. The frame sync is armed ahead of its start and stopped at every restart; steps it makes
@@ -226,27 +228,32 @@ module acquisition #(
     endfunction
 
     // ------------------------------------------------------------------
-    // Frame-end preparation: one adder, saturating or wrapping, a step every two cycles
+    // Frame-end preparation: one adder, saturating or wrapping, a step every three cycles
     // ------------------------------------------------------------------
-    // Each step selects its operands in one cycle and adds them in the next, the second operand
-    // negated by a flag whose carry-in rides on an extra low bit.
+    // Each step selects its operands in one cycle, adds them in the next and saturates the
+    // registered sum into its result in the third. The second operand is negated by a flag whose
+    // carry-in rides on an extra low bit.
     reg  [4:0] prep_step;
-    reg        prep_run, prep_ready, prep_add, prep_go;
+    reg  [1:0] prep_phase;
+    reg [47:0] prep_hot;
+    reg        prep_run, prep_ready, prep_go;
     reg  [3:0] prep_state;
     reg signed [33:0] op_a, op_b;
     reg        op_negate, op_saturate;
     reg signed [33:0] alu_a, alu_b;
     reg        alu_negate, alu_saturate;
     reg signed [33:0] t0, t1, t2, t3;
-    reg signed [31:0] cand_rf0, cand_rf1, cand_rf0_plain, cand_rf1_plain, cand_rf0_alias, cand_rf1_alias, cand_sf;
+    reg signed [31:0] cand_rf0, cand_rf1, cand_rf0_alias, cand_rf1_alias, cand_sf;
+    reg signed [31:0] saved_rf0, saved_rf1, saved_sf;     // frequencies at the end of the fine stage
     reg signed [21:0] cand_sum0, cand_sum1;
     reg signed [22:0] cand_stream_sum;
     reg        cand_close;
 
     wire        [34:0] sum_alu = {alu_a, 1'b1} + {alu_b ^ {34{alu_negate}}, alu_negate};
-    wire signed [33:0] alu_sum = sum_alu[34:1];
+    reg  signed [33:0] alu_sum;
+    reg                sum_saturate;
     wire               overflow = alu_sum[33:31] != 3'b000 && alu_sum[33:31] != 3'b111;
-    wire signed [31:0] alu_out = alu_saturate && overflow ? {alu_sum[33], {31{!alu_sum[33]}}} : alu_sum[31:0];
+    wire signed [31:0] alu_out = sum_saturate && overflow ? {alu_sum[33], {31{!alu_sum[33]}}} : alu_sum[31:0];
 
     wire signed [15:0] angle00 = est_coarse_angles[15:0];
     wire signed [15:0] angle01 = est_coarse_angles[31:16];
@@ -273,25 +280,17 @@ module acquisition #(
         e18 = {{16{x[17]}}, x};
     endfunction
 
-    // alias wraps of the last and the next training attempt, registered off the operand selects
-    wire [7:0] old_wraps = wraps(training_attempts);
+    // alias wraps of the next training attempt, none after the last, registered off the operand selects
     wire [7:0] new_wraps = training_attempts + 5'd1 < TRAINING_ATTEMPTS ? wraps(training_attempts + 5'd1) : 8'd0;
-    reg signed [3:0] old_d0, old_d1, old_ds, new_d0, new_d1, new_ds;
+    reg signed [3:0] new_d0, new_d1, new_ds;
 
     always @(posedge clk) begin
-        old_d0 <= wrap_value(old_wraps[7:6]) + wrap_value(old_wraps[5:4]);
-        old_d1 <= wrap_value(old_wraps[3:2]) + wrap_value(old_wraps[1:0]);
-        old_ds <= wrap_value(old_wraps[7:6]) - wrap_value(old_wraps[5:4]) +
-                  wrap_value(old_wraps[3:2]) - wrap_value(old_wraps[1:0]);
         new_d0 <= wrap_value(new_wraps[7:6]) + wrap_value(new_wraps[5:4]);
         new_d1 <= wrap_value(new_wraps[3:2]) + wrap_value(new_wraps[1:0]);
         new_ds <= wrap_value(new_wraps[7:6]) - wrap_value(new_wraps[5:4]) +
                   wrap_value(new_wraps[3:2]) - wrap_value(new_wraps[1:0]);
     end
 
-    wire [2:0] old_m0 = old_d0[3] ? -old_d0[2:0] : old_d0[2:0];
-    wire [2:0] old_m1 = old_d1[3] ? -old_d1[2:0] : old_d1[2:0];
-    wire [2:0] old_ms = old_ds[3] ? -old_ds[2:0] : old_ds[2:0];
     wire [2:0] new_m0 = new_d0[3] ? -new_d0[2:0] : new_d0[2:0];
     wire [2:0] new_m1 = new_d1[3] ? -new_d1[2:0] : new_d1[2:0];
     wire [2:0] new_ms = new_ds[3] ? -new_ds[2:0] : new_ds[2:0];
@@ -306,59 +305,44 @@ module acquisition #(
     wire signed [16:0] mean1 = sum1_shifted[16:0];
     wire signed [17:0] mean_stream = stream_shifted[17:0];
 
-    // The sequence depends on the state when the estimator finishes; the step itself selects.
+    // The sequence depends on the state when the estimator finishes, and a one-hot step count
+    // (steps of the coarse state from bit 0, of the fine state from bit 16, others from bit 32)
+    // selects the operands.
     always @(*) begin
         op_a = 34'sd0;
         op_b = 34'sd0;
         op_negate = 1'b0;
         op_saturate = 1'b0;
-        case (prep_state)
-            COARSE:
-                case (prep_step)
-                    5'd0: begin op_a = e16(angle00); op_b = e16(angle01); end
-                    5'd1: begin op_a = e16(angle10); op_b = e16(angle11); end
-                    5'd2: begin op_a = e16(angle00); op_b = e16(angle01); op_negate = 1'b1; end
-                    5'd3: begin op_a = e16(angle10); op_b = e16(angle11); op_negate = 1'b1; end
-                    5'd4: begin op_a = t2; op_b = t3; end
-                    5'd5: begin op_a = w34(rf0); op_b = t0 <<< 11; op_saturate = 1'b1; end
-                    5'd6: begin op_a = w34(rf1); op_b = t1 <<< 11; op_saturate = 1'b1; end
-                    default: ;
-                endcase
-            FINE:
-                case (prep_step)
-                    5'd0: begin op_a = e17(mean0) <<< 5; op_b = e17(mean0) <<< 4; end
-                    5'd1: begin op_a = t0; op_b = e17(mean0) <<< 1; op_negate = 1'b1; end
-                    5'd2: begin op_a = w34(rf0); op_b = t0; op_saturate = 1'b1; end
-                    5'd3: begin op_a = e17(mean1) <<< 5; op_b = e17(mean1) <<< 4; end
-                    5'd4: begin op_a = t1; op_b = e17(mean1) <<< 1; op_negate = 1'b1; end
-                    5'd5: begin op_a = w34(rf1); op_b = t1; op_saturate = 1'b1; end
-                    5'd6: begin op_a = e18(mean_stream) <<< 5; op_b = e18(mean_stream) <<< 4; end
-                    5'd7: begin op_a = t2; op_b = e18(mean_stream) <<< 1; op_negate = 1'b1; end
-                    5'd8: begin op_a = w34(stream_freq); op_b = t2; end
-                    default: ;
-                endcase
-            default:
-                case (prep_step)
-                    // tracking: rf_b + asr(D_b 46, shift)
-                    5'd0: begin op_a = e17(est_fine_step0) <<< 5; op_b = e17(est_fine_step0) <<< 4; end
-                    5'd1: begin op_a = t0; op_b = e17(est_fine_step0) <<< 1; op_negate = 1'b1; end
-                    5'd2: begin op_a = w34(rf0); op_b = t0 >>> FINE_SHIFT_TRACK; op_saturate = 1'b1; end
-                    5'd3: begin op_a = e17(est_fine_step1) <<< 5; op_b = e17(est_fine_step1) <<< 4; end
-                    5'd4: begin op_a = t1; op_b = e17(est_fine_step1) <<< 1; op_negate = 1'b1; end
-                    5'd5: begin op_a = w34(rf1); op_b = t1 >>> FINE_SHIFT_TRACK; op_saturate = 1'b1; end
-                    // alias candidates, undo then apply, with and without the tracking step
-                    5'd6: begin op_a = w34(cand_rf0); op_b = alias_multiple(old_m0); op_negate = !old_d0[3]; op_saturate = 1'b1; end
-                    5'd7: begin op_a = t0; op_b = alias_multiple(new_m0); op_negate = new_d0[3]; op_saturate = 1'b1; end
-                    5'd8: begin op_a = w34(cand_rf1); op_b = alias_multiple(old_m1); op_negate = !old_d1[3]; op_saturate = 1'b1; end
-                    5'd9: begin op_a = t1; op_b = alias_multiple(new_m1); op_negate = new_d1[3]; op_saturate = 1'b1; end
-                    5'd10: begin op_a = w34(rf0); op_b = alias_multiple(old_m0); op_negate = !old_d0[3]; op_saturate = 1'b1; end
-                    5'd11: begin op_a = t2; op_b = alias_multiple(new_m0); op_negate = new_d0[3]; op_saturate = 1'b1; end
-                    5'd12: begin op_a = w34(rf1); op_b = alias_multiple(old_m1); op_negate = !old_d1[3]; op_saturate = 1'b1; end
-                    5'd13: begin op_a = t3; op_b = alias_multiple(new_m1); op_negate = new_d1[3]; op_saturate = 1'b1; end
-                    5'd14: begin op_a = w34(stream_freq); op_b = alias_multiple(old_ms); op_negate = !old_ds[3]; end
-                    5'd15: begin op_a = t0; op_b = alias_multiple(new_ms); op_negate = new_ds[3]; end
-                    default: ;
-                endcase
+        (* parallel_case *)
+        case (1'b1)
+            prep_hot[0]: begin op_a = e16(angle00); op_b = e16(angle01); end
+            prep_hot[1]: begin op_a = e16(angle10); op_b = e16(angle11); end
+            prep_hot[2]: begin op_a = e16(angle00); op_b = e16(angle01); op_negate = 1'b1; end
+            prep_hot[3]: begin op_a = e16(angle10); op_b = e16(angle11); op_negate = 1'b1; end
+            prep_hot[4]: begin op_a = t2; op_b = t3; end
+            prep_hot[5]: begin op_a = w34(rf0); op_b = t0 <<< 11; op_saturate = 1'b1; end
+            prep_hot[6]: begin op_a = w34(rf1); op_b = t1 <<< 11; op_saturate = 1'b1; end
+            prep_hot[16]: begin op_a = e17(mean0) <<< 5; op_b = e17(mean0) <<< 4; end
+            prep_hot[17]: begin op_a = t0; op_b = e17(mean0) <<< 1; op_negate = 1'b1; end
+            prep_hot[18]: begin op_a = w34(rf0); op_b = t0; op_saturate = 1'b1; end
+            prep_hot[19]: begin op_a = e17(mean1) <<< 5; op_b = e17(mean1) <<< 4; end
+            prep_hot[20]: begin op_a = t1; op_b = e17(mean1) <<< 1; op_negate = 1'b1; end
+            prep_hot[21]: begin op_a = w34(rf1); op_b = t1; op_saturate = 1'b1; end
+            prep_hot[22]: begin op_a = e18(mean_stream) <<< 5; op_b = e18(mean_stream) <<< 4; end
+            prep_hot[23]: begin op_a = t2; op_b = e18(mean_stream) <<< 1; op_negate = 1'b1; end
+            prep_hot[24]: begin op_a = w34(stream_freq); op_b = t2; end
+            // tracking: rf_b + asr(D_b 46, shift)
+            prep_hot[32]: begin op_a = e17(est_fine_step0) <<< 5; op_b = e17(est_fine_step0) <<< 4; end
+            prep_hot[33]: begin op_a = t0; op_b = e17(est_fine_step0) <<< 1; op_negate = 1'b1; end
+            prep_hot[34]: begin op_a = w34(rf0); op_b = t0 >>> FINE_SHIFT_TRACK; op_saturate = 1'b1; end
+            prep_hot[35]: begin op_a = e17(est_fine_step1) <<< 5; op_b = e17(est_fine_step1) <<< 4; end
+            prep_hot[36]: begin op_a = t1; op_b = e17(est_fine_step1) <<< 1; op_negate = 1'b1; end
+            prep_hot[37]: begin op_a = w34(rf1); op_b = t1 >>> FINE_SHIFT_TRACK; op_saturate = 1'b1; end
+            // the next alias candidate on the frequencies that the fine stage left
+            prep_hot[38]: begin op_a = w34(saved_rf0); op_b = alias_multiple(new_m0); op_negate = new_d0[3]; op_saturate = 1'b1; end
+            prep_hot[39]: begin op_a = w34(saved_rf1); op_b = alias_multiple(new_m1); op_negate = new_d1[3]; op_saturate = 1'b1; end
+            prep_hot[40]: begin op_a = w34(saved_sf); op_b = alias_multiple(new_ms); op_negate = new_ds[3]; end
+            default: ;
         endcase
     end
 
@@ -368,29 +352,33 @@ module acquisition #(
         alu_b <= op_b;
         alu_negate <= op_negate;
         alu_saturate <= op_saturate;
+        alu_sum <= sum_alu[34:1];
+        sum_saturate <= alu_saturate;
         // the start is decided a cycle ahead, off the paths into the results
         prep_go <= !rst && !prep_go && !prep_run && !prep_ready && pending != 8'd0 && !est_busy && !est_block_end;
         if (rst) begin
             prep_run <= 1'b0;
             prep_ready <= 1'b0;
-            prep_add <= 1'b0;
+            prep_phase <= 2'd0;
             prep_step <= 5'd0;
         end else begin
             if (pending == 8'd0)
                 prep_ready <= 1'b0;
             if (prep_go) begin
                 prep_run <= 1'b1;
-                prep_add <= 1'b0;
+                prep_phase <= 2'd0;
                 prep_step <= 5'd0;
+                prep_hot <= state == COARSE ? 48'd1 : state == FINE ? 48'd1 << 16 : 48'd1 << 32;
                 prep_state <= state;
                 cand_sum0 <= next_sum0;
                 cand_sum1 <= next_sum1;
                 cand_stream_sum <= next_stream_sum;
-            end else if (prep_run && !prep_add) begin
-                prep_add <= 1'b1;
+            end else if (prep_run && prep_phase != 2'd2) begin
+                prep_phase <= prep_phase + 2'd1;
             end else if (prep_run) begin
-                prep_add <= 1'b0;
+                prep_phase <= 2'd0;
                 prep_step <= prep_step + 5'd1;
+                prep_hot <= prep_hot << 1;
                 case (prep_state)
                     COARSE:
                         case (prep_step)
@@ -425,16 +413,9 @@ module acquisition #(
                             5'd2: cand_rf0 <= alu_out;
                             5'd3, 5'd4: t1 <= alu_sum;
                             5'd5: cand_rf1 <= alu_out;
-                            5'd6: t0 <= w34(alu_out);
-                            5'd7: cand_rf0_alias <= alu_out;
-                            5'd8: t1 <= w34(alu_out);
-                            5'd9: cand_rf1_alias <= alu_out;
-                            5'd10: t2 <= w34(alu_out);
-                            5'd11: cand_rf0_plain <= alu_out;
-                            5'd12: t3 <= w34(alu_out);
-                            5'd13: cand_rf1_plain <= alu_out;
-                            5'd14: t0 <= alu_sum;
-                            5'd15: begin cand_sf <= alu_out; prep_run <= 1'b0; prep_ready <= 1'b1; end
+                            5'd6: cand_rf0_alias <= alu_out;
+                            5'd7: cand_rf1_alias <= alu_out;
+                            5'd8: begin cand_sf <= alu_out; prep_run <= 1'b0; prep_ready <= 1'b1; end
                             default: ;
                         endcase
                 endcase
@@ -446,9 +427,14 @@ module acquisition #(
     // ------------------------------------------------------------------
     // Sequencing of items and requests
     // ------------------------------------------------------------------
-    // A step without a strobe takes one cycle, a strobe two. Strobes leave at least three cycles
-    // apart, as the unmixer needs, and requests between items are taken first.
+    // A step without a strobe is decided in one cycle, a strobe in one plus its second cycle.
+    // Strobes leave at least three cycles apart, as the unmixer needs, and requests between items
+    // are decided first.
     reg        second;                 // second cycle of a strobe
+    reg        act;                    // the cycle after a decision
+    reg  [6:0] act_events;
+    reg  [1:0] act_strobes, act_present, act_fade_count;
+    reg        act_frames_zero, act_align, act_coarse, act_timing;
     reg        emit;                   // the cycle after it, when its outputs are formed
     reg  [1:0] since_strobe;
     reg        restart_request, report_request;
@@ -458,26 +444,57 @@ module acquisition #(
     wire report_restart = report_request && state == LOCKED && !fade && grace == 4'd0 && !(&report_good) &&
                           bad_pairs + 5'd1 >= DECODER_LOSS;
     wire strobe_ready = x_valid && since_strobe >= 2'd1;
+    wire take_request = !second && requests;
     wire take_item = !second && !requests && item_valid && (!item_strobe || strobe_ready);
     assign item_take = take_item;
-    assign idle = !second && !item_valid && !requests;
+    assign idle = !act && !second && !item_valid && !requests;
+
+    // host settings, registered here so that no setting net leaves the controller
+    (* keep *) reg manual_decide;
+    (* keep *) reg manual_step;
+    reg [1:0] setting_mode;
+    reg       setting_enable, setting_init;
+
+    always @(posedge clk) begin
+        manual_decide <= manual;
+        manual_step <= manual;
+        setting_mode <= manual_mode;
+        setting_enable <= manual_enable;
+        setting_init <= manual_init;
+    end
 
     // ------------------------------------------------------------------
-    // One item: the step's events, then the first half of its strobe
+    // Decision of one item: the step's events, then its strobe
     // ------------------------------------------------------------------
     // The events are applied in the model's order, a failure (which may restart) first, then the
     // confirmation, the alignment and the peak check, each against the state the one before left.
     // The strobe's fade detector, restarts and state exits follow on that state. Every threshold
-    // is a flag of a registered counter, taken as the counter's value before the item plus one,
-    // so the decisions are a few levels of logic and the counters' adders run beside them.
+    // is a flag of a registered counter, taken as the counter's value before the item plus one.
     wire attempts_last = attempts >= SEARCH_ATTEMPTS - 1;
     wire miss0_last = misses0 >= FRAME_LOSS - 1;
     wire miss1_last = misses1 >= FRAME_LOSS - 1;
-    wire settle_last = state_strobes >= AGC_SETTLE - 1;
-    wire timing_last = state_strobes >= TIMING_SETTLE - 1;
-    wire decoder_last = state_strobes >= DECODER_TIMEOUT - 1;
-    wire present_last = present_run >= PRESENT_RUN - 1;
-    wire fade_last = fade_strobes >= LOS_STROBES;
+
+    // The wide thresholds are flags that follow their counters: cleared with the counter, set to
+    // the flag of 1 when the counter restarts at 1, and set on a step from the value just below,
+    // so that no comparator stands in the decision.
+    localparam [1:0] KEEP = 2'd0, ZERO = 2'd1, ONE = 2'd2, PLUS = 2'd3;
+    reg settle_flag, timing_flag, decoder_flag, present_flag, fade_flag;
+    wire settle_below = state_strobes == AGC_SETTLE - 2;
+    wire timing_below = state_strobes == TIMING_SETTLE - 2;
+    wire decoder_below = state_strobes == DECODER_TIMEOUT - 2;
+    wire present_below = present_run == PRESENT_RUN - 2;
+    wire fade_below = fade_strobes == LOS_STROBES - 1;
+
+    function flag_next;
+        input [1:0] select;
+        input flag, below, at_zero, at_one;
+        case (select)
+            ZERO: flag_next = at_zero;
+            ONE: flag_next = at_one;
+            PLUS: flag_next = flag || below;
+            default: flag_next = flag;
+        endcase
+    endfunction
 
     wire [14:0] strobes_plus = state_strobes == 15'h7FFF ? state_strobes : state_strobes + 15'd1;
     wire  [8:0] present_plus = present_run == 9'h1FF ? present_run : present_run + 9'd1;
@@ -485,46 +502,68 @@ module acquisition #(
     wire  [3:0] misses0_plus = misses0 == 4'd15 ? misses0 : misses0 + 4'd1;
     wire  [3:0] misses1_plus = misses1 == 4'd15 ? misses1 : misses1 + 4'd1;
 
-    wire events_on = sync_active && !manual;
-    wire strobe_on = item_strobe && !manual;
+    // The counters take an item's step in its act cycle, where a decision in that same cycle
+    // sees a counter being cleared through its flag. The frame sync's events are enabled a cycle
+    // late, because the enable changes only at a strobe's decision, two cycles before the next,
+    // or at a restart, after which no event has an effect.
+    wire settle_last = settle_flag && act_strobes != ZERO;
+    wire timing_last = timing_flag && act_strobes != ZERO;
+    wire decoder_last = decoder_flag && act_strobes != ZERO;
+    wire present_last = present_flag && act_present != ZERO;
+    wire fade_last = fade_flag && act_fade_count != ZERO;
+    reg  events_on;
+    wire strobe_on = item_strobe && !manual_decide;
 
-    // events
-    wire search_fail = events_on && item_failed && (state == FRAME_SEARCH || state == BRANCH_ALIGN);
+    always @(posedge clk)
+        events_on <= sync_active && !manual_decide;
+
+    // state flags
+    wire in_agc = state == AGC_SETTLING;
+    wire in_timing = state == TIMING_LOCK;
+    wire in_search = state == FRAME_SEARCH;
+    wire in_align = state == BRANCH_ALIGN;
+    wire in_carrier = state == CARRIER_LOCK;
+    wire in_decision = state == DECISION;
+    wire below_training = state < TRAINING;
+    wire from_coarse = state >= COARSE;
+
+    // Events. Each event depends on the state only through the one before it, so the chain is
+    // written out per state: a failure restarts only in the search states, the confirmation acts
+    // only in the search and the alignment only in the alignment, and the peak check counts from
+    // the coarse state on, including the one the alignment enters.
+    wire search_fail = events_on && item_failed && (in_search || in_align);
     wire restart_search = search_fail && attempts_last;
-    wire enter_align = !restart_search && events_on && item_confirmed && state == FRAME_SEARCH && !item_failed;
-    wire enter_coarse = !restart_search && !enter_align && events_on && item_aligned && state == BRANCH_ALIGN;
-    wire [3:0] state_events = restart_search ? AGC_SETTLING : enter_align ? BRANCH_ALIGN : enter_coarse ? COARSE : state;
-    wire check = events_on && item_check && state_events >= COARSE && !fade;
+    wire enter_align = events_on && item_confirmed && !item_failed && in_search;
+    wire enter_coarse = events_on && item_aligned && in_align && !(item_failed && attempts_last);
+    wire check = events_on && item_check && !fade && (from_coarse || item_aligned && in_align && !(item_failed && attempts_last));
     wire frame_loss = check && (!item_hit[0] && miss0_last || !item_hit[1] && miss1_last);
     wire restart_events = restart_search || frame_loss;
-    wire [3:0] pre_state = frame_loss ? AGC_SETTLING : state_events;
+    wire [3:0] state_events = enter_align ? BRANCH_ALIGN : enter_coarse ? COARSE : state;
+    wire [3:0] pre_state = restart_events ? AGC_SETTLING : state_events;
     wire strobes_zero = restart_events || enter_align || enter_coarse;
-    wire fade_events = fade && !restart_events;
 
-    // fade detector of the strobe
-    wire active = strobe_on && pre_state != AGC_SETTLING;
-    wire fade_start = active && !fade_events && fade_low;
-    wire fade_end = active && fade_events && fade_high;
-    wire fade_strobe = fade_start || fade_events && !fade_end;
-    wire los_restart = active && fade_strobe && (pre_state < TRAINING || !fade_start && fade_last);
+    // Fade detector of the strobe. A fade exists only from training on, where no event restarts
+    // and no fade starts, and below training a fade start is a restart.
+    wire active = strobe_on && !in_agc && !restart_events;
+    wire fade_start = active && !fade && fade_low;
+    wire fade_end = strobe_on && fade && fade_high;
+    wire fade_strobe = fade_start || fade && !fade_end;
+    wire los_restart = fade_start && below_training || strobe_on && fade && !fade_high && fade_last;
 
     // state exits of the strobe
     wire [3:0] exit_state = los_restart ? AGC_SETTLING : pre_state;
     wire present_zero = restart_events || los_restart;
-    wire enter_timing = strobe_on && exit_state == AGC_SETTLING && !los_restart && !strobes_zero && settle_last &&
-                        present && (present_zero ? PRESENT_RUN <= 1 : present_last);
-    wire enter_search = strobe_on && exit_state == TIMING_LOCK && !strobes_zero && timing_last;
-    wire enter_decision = strobe_on && exit_state == CARRIER_LOCK && carrier_locked;
-    wire decoder_timeout = strobe_on && exit_state == DECISION && !strobes_zero && decoder_last;
+    wire enter_timing = strobe_on && in_agc && settle_last && present && (PRESENT_RUN <= 1 || present_last);
+    wire enter_search = strobe_on && in_timing && timing_last && !fade_low;
+    wire enter_decision = strobe_on && in_carrier && carrier_locked && !frame_loss && !los_restart;
+    wire decoder_timeout = strobe_on && in_decision && decoder_last && !frame_loss && !los_restart;
     wire restart_strobe = los_restart || decoder_timeout;
     wire any_restart = restart_events || restart_strobe;
 
     reg  [3:0] n_state;
-    reg [14:0] n_state_strobes;
-    reg  [8:0] n_present_run;
+    reg  [1:0] strobes_select, present_select, fade_select;
     reg  [3:0] n_attempts, n_misses0, n_misses1;
     reg        n_fade;
-    reg [12:0] n_fade_strobes;
     reg        n_restart, n_los, n_fade_start, n_fade_end, n_search_failure, n_frame_loss;
     reg        n_enter_align, n_enter_coarse, n_enter_timing, n_enter_search, n_enter_decision;
 
@@ -550,26 +589,27 @@ module acquisition #(
 
         // the counters as the model leaves them
         if (!strobe_on)
-            n_state_strobes = strobes_zero ? 15'd0 : state_strobes;
+            strobes_select = strobes_zero ? ZERO : KEEP;
         else if (los_restart || enter_timing || enter_search || enter_decision || decoder_timeout)
-            n_state_strobes = 15'd0;
+            strobes_select = ZERO;
         else
-            n_state_strobes = strobes_zero ? 15'd1 : strobes_plus;
+            strobes_select = strobes_zero ? ONE : PLUS;
 
         if (decoder_timeout || !strobe_on && present_zero)
-            n_present_run = 9'd0;
+            present_select = ZERO;
         else if (strobe_on && exit_state == AGC_SETTLING)
-            n_present_run = !present ? 9'd0 : present_zero ? 9'd1 : present_plus;
+            present_select = !present ? ZERO : present_zero ? ONE : PLUS;
         else
-            n_present_run = present_zero ? 9'd0 : present_run;
+            present_select = present_zero ? ZERO : KEEP;
 
         n_fade = fade_strobe && !restart_strobe;
         if (restart_strobe)
-            n_fade_strobes = 13'd0;
+            fade_select = ZERO;
         else if (active && fade_strobe)
-            n_fade_strobes = fade_start ? 13'd1 : fade_plus;
+            fade_select = fade_start ? ONE : PLUS;
         else
-            n_fade_strobes = restart_events ? 13'd0 : fade_strobes;
+            fade_select = restart_events ? ZERO : KEEP;
+
     end
 
     // ------------------------------------------------------------------
@@ -577,9 +617,17 @@ module acquisition #(
     // ------------------------------------------------------------------
     reg        held_pos_valid;
     reg  [8:0] held_pos;
-    reg signed [15:0] held_x0r, held_x0i, held_x1r, held_x1i;
 
-    wire [7:0] frames_next = state_frames == 8'hFF ? state_frames : state_frames + 8'd1;
+    // the step's position, held from its decision; the FIR outputs stay at the head of their
+    // queue until the second cycle ends
+    always @(posedge clk)
+        if (!second) begin
+            held_pos_valid <= item_pos_valid;
+            held_pos <= item_pos;
+        end
+
+    // a state entered by the strobe's decision has its frame count cleared in this same cycle
+    wire [7:0] frames_next = act_frames_zero ? 8'd1 : state_frames == 8'hFF ? state_frames : state_frames + 8'd1;
     wire       tracking = state >= TRAINING && !fade && est_fine_valid;
 
     // Thresholds of the frame-end step, registered from the counters a cycle late. The counters
@@ -597,6 +645,21 @@ module acquisition #(
     end
     wire       position_valid = held_pos_valid && sync_active && state >= COARSE;
 
+    // The frame-end step's decisions, made on the state before the strobe's decision and used in
+    // the strobe's second cycle. When that decision enters a state, the step in the new state is
+    // the coarse stage's skip or the tracking, which the second cycle forms itself.
+    reg end_coarse_skip, end_coarse_apply, end_fine_skip, end_fine_add, end_fine_apply, end_training, end_timeout;
+
+    always @(posedge clk) begin
+        end_coarse_skip <= state == COARSE && skip;
+        end_coarse_apply <= state == COARSE && !skip && coarse_ready;
+        end_fine_skip <= state == FINE && skip;
+        end_fine_add <= state == FINE && !skip && est_fine_valid && !fine_finish;
+        end_fine_apply <= state == FINE && !skip && est_fine_valid && fine_finish;
+        end_training <= state == TRAINING && train_due;
+        end_timeout <= state == CARRIER_LOCK && timeout_due;
+    end
+
     // ------------------------------------------------------------------
     // Registers
     // ------------------------------------------------------------------
@@ -605,12 +668,16 @@ module acquisition #(
         begin
             state <= next;
             state_strobes <= 15'd0;
+            settle_flag <= 1'b0;
+            timing_flag <= 1'b0;
+            decoder_flag <= 1'b0;
             state_frames <= 8'd0;
             case (next)
                 AGC_SETTLING: begin
                     sync_active <= 1'b0;
                     sync_stop <= 1'b1;
                     present_run <= 9'd0;
+                    present_flag <= 1'b0;
                     attempts <= 4'd0;
                 end
                 TIMING_LOCK: begin
@@ -653,6 +720,7 @@ module acquisition #(
             restart_state <= state;
             fade <= 1'b0;
             fade_strobes <= 13'd0;
+            fade_flag <= 1'b0;
             grace <= 4'd0;
             enter(AGC_SETTLING);
         end
@@ -672,8 +740,13 @@ module acquisition #(
         if (rst) begin
             state <= AGC_SETTLING;
             state_strobes <= 15'd0;
+            settle_flag <= 1'b0;
+            timing_flag <= 1'b0;
+            decoder_flag <= 1'b0;
             state_frames <= 8'd0;
             present_run <= 9'd0;
+            present_flag <= 1'b0;
+            fade_flag <= 1'b0;
             attempts <= 4'd0;
             training_attempts <= 5'd0;
             skip <= 1'b0;
@@ -699,6 +772,14 @@ module acquisition #(
             second <= 1'b0;
             emit <= 1'b0;
             since_strobe <= 2'd3;
+            act <= 1'b0;
+            act_strobes <= KEEP;
+            act_present <= KEEP;
+            act_fade_count <= KEEP;
+            act_frames_zero <= 1'b0;
+            act_align <= 1'b0;
+            act_coarse <= 1'b0;
+            act_timing <= 1'b0;
             restart_request <= 1'b0;
             report_request <= 1'b0;
             rf0 <= 32'sd0;
@@ -727,92 +808,148 @@ module acquisition #(
                 pending_one <= FRAME_END_DELAY == 1;
             end
 
-            if (!second && requests) begin
-                if (restart_request) begin
-                    restart_request <= 1'b0;
-                    if (!manual) restart();
-                end else begin
-                    report_request <= 1'b0;
-                    if (!manual) begin
-                        if (state == DECISION) begin
-                            good_pairs <= &report_good ? good_pairs + 3'd1 : 3'd0;
-                            if (&report_good && good_pairs + 3'd1 >= DECODER_LOCK)
-                                enter(LOCKED);
-                        end else if (state == LOCKED && !fade && grace == 4'd0) begin
-                            bad_pairs <= &report_good ? 5'd0 : bad_pairs + 5'd1;
-                            if (!(&report_good) && bad_pairs + 5'd1 >= DECODER_LOSS) begin
-                                events[6] <= 1'b1;
-                                restart();
-                            end
-                        end
-                    end
-                end
-            end else if (take_item) begin
-                // the step's events (the slip only while the model's frame sync runs)
-                if (events_on && item_confirmed && !item_failed && item_slip != 5'sd0) begin
-                    slip_valid <= 1'b1;
-                    slip <= item_slip;
-                end
-                if (n_search_failure) events[4] <= 1'b1;
-                if (n_frame_loss) events[5] <= 1'b1;
-                if (n_fade_start) events[3] <= 1'b1;
-                if (n_los) begin
-                    events[0] <= 1'b1;
+            // Act on the last decision: the events, and the stage registers of a state entered.
+            // These are read only by the frame-end step, which takes the cleared values in this
+            // same cycle.
+            act <= 1'b0;
+            case (act_strobes)
+                ZERO: state_strobes <= 15'd0;
+                ONE: state_strobes <= 15'd1;
+                PLUS: state_strobes <= strobes_plus;
+                default: ;
+            endcase
+            settle_flag <= flag_next(act_strobes, settle_flag, settle_below, AGC_SETTLE <= 1, AGC_SETTLE <= 2);
+            timing_flag <= flag_next(act_strobes, timing_flag, timing_below, TIMING_SETTLE <= 1, TIMING_SETTLE <= 2);
+            decoder_flag <= flag_next(act_strobes, decoder_flag, decoder_below, DECODER_TIMEOUT <= 1, DECODER_TIMEOUT <= 2);
+            case (act_present)
+                ZERO: present_run <= 9'd0;
+                ONE: present_run <= 9'd1;
+                PLUS: present_run <= present_plus;
+                default: ;
+            endcase
+            present_flag <= flag_next(act_present, present_flag, present_below, PRESENT_RUN <= 1, PRESENT_RUN <= 2);
+            case (act_fade_count)
+                ZERO: fade_strobes <= 13'd0;
+                ONE: fade_strobes <= 13'd1;
+                PLUS: fade_strobes <= fade_plus;
+                default: ;
+            endcase
+            fade_flag <= flag_next(act_fade_count, fade_flag, fade_below, LOS_STROBES <= 0, LOS_STROBES <= 1);
+            if (act) begin
+                events <= act_events;
+                if (act_events[2])
+                    restarted <= 1'b1;
+                if (act_events[0])
                     loss_of_signal <= 1'b1;
-                end
-                if (n_fade_start || n_fade_end)
-                    est_invalidate <= 1'b1;
-                if (n_fade_end)
-                    grace <= FADE_GRACE;
-                attempts <= n_attempts;
-                misses0 <= n_misses0;
-                misses1 <= n_misses1;
-                present_run <= n_present_run;
-                fade <= n_fade;
-                fade_strobes <= n_fade_strobes;
-                state <= n_state;
-                state_strobes <= n_state_strobes;
-                // A state entered and left again by a restart within the item keeps the entry's
-                // settings, as in the model, so they need not wait for the restart decision.
-                if (n_restart || n_enter_align || n_enter_coarse || n_enter_timing || n_enter_search || n_enter_decision)
+                if (act_frames_zero)
                     state_frames <= 8'd0;
-                if (n_enter_align)
+                if (act_align)
                     training_attempts <= 5'd0;
-                if (n_enter_coarse) begin
+                if (act_coarse) begin
                     skip <= 1'b1;
                     fine_count <= 6'd0;
                     fine_round <= 4'd0;
                     fine_sum0 <= 22'sd0;
                     fine_sum1 <= 22'sd0;
                     fine_stream_sum <= 23'sd0;
-                    est_invalidate <= 1'b1;
                 end
-                if (n_enter_timing) begin
+                if (act_timing) begin
                     sync_arm <= 1'b1;
                     sync_arm_strobe <= strobe_index + TIMING_SETTLE;
                     loss_of_signal <= 1'b0;
                 end
+            end
+
+            // Decide a request or an item: the state, its counters and the fade now, the rest in
+            // the act cycle
+            act_events <= 7'd0;
+            act_strobes <= KEEP;
+            act_present <= KEEP;
+            act_fade_count <= KEEP;
+            act_frames_zero <= 1'b0;
+            act_align <= 1'b0;
+            act_coarse <= 1'b0;
+            act_timing <= 1'b0;
+            if (take_request) begin
+                act <= 1'b1;
+                if (restart_request)
+                    restart_request <= 1'b0;
+                else
+                    report_request <= 1'b0;
+                if (!manual_decide && (restart_request || report_restart)) begin
+                    act_events[2] <= 1'b1;
+                    act_events[6] <= !restart_request;
+                    act_frames_zero <= 1'b1;
+                    restart_state <= state;
+                    state <= AGC_SETTLING;
+                    state_strobes <= 15'd0;
+                    settle_flag <= 1'b0;
+                    timing_flag <= 1'b0;
+                    decoder_flag <= 1'b0;
+                    present_run <= 9'd0;
+                    present_flag <= 1'b0;
+                    attempts <= 4'd0;
+                    fade <= 1'b0;
+                    fade_strobes <= 13'd0;
+                    fade_flag <= 1'b0;
+                    grace <= 4'd0;
+                    sync_active <= 1'b0;
+                    sync_stop <= 1'b1;
+                end
+                if (!manual_decide && !restart_request && in_decision) begin
+                    good_pairs <= &report_good ? good_pairs + 3'd1 : 3'd0;
+                    if (&report_good && good_pairs + 3'd1 >= DECODER_LOCK) begin
+                        act_events[1] <= 1'b1;
+                        act_frames_zero <= 1'b1;
+                        state <= LOCKED;
+                        state_strobes <= 15'd0;
+                        settle_flag <= 1'b0;
+                        timing_flag <= 1'b0;
+                        decoder_flag <= 1'b0;
+                        bad_pairs <= 5'd0;
+                        misses0 <= 4'd0;
+                        misses1 <= 4'd0;
+                    end
+                end
+                if (!manual_decide && !restart_request && state == LOCKED && !fade && grace == 4'd0)
+                    bad_pairs <= &report_good ? 5'd0 : bad_pairs + 5'd1;
+            end else if (take_item) begin
+                act <= 1'b1;
+                // the slip only while the model's frame sync runs
+                if (sync_active && !manual_decide && item_confirmed && !item_failed && item_slip != 5'sd0) begin
+                    slip_valid <= 1'b1;
+                    slip <= item_slip;
+                end
+                act_events <= {1'b0, n_frame_loss, n_search_failure, n_fade_start, n_restart, 1'b0, n_los};
+                act_frames_zero <= n_restart || n_enter_align || n_enter_coarse || n_enter_timing || n_enter_search ||
+                                   n_enter_decision;
+                act_align <= n_enter_align;
+                act_coarse <= n_enter_coarse;
+                act_timing <= n_enter_timing;
+                if (n_fade_start || n_fade_end || n_enter_coarse)
+                    est_invalidate <= 1'b1;
+                if (n_fade_end)
+                    grace <= FADE_GRACE;
+                attempts <= n_attempts;
+                misses0 <= n_misses0;
+                misses1 <= n_misses1;
+                act_present <= present_select;
+                fade <= n_fade;
+                act_fade_count <= fade_select;
+                state <= n_state;
+                act_strobes <= strobes_select;
                 if (n_enter_search)
                     sync_active <= 1'b1;
                 if (n_enter_decision)
                     good_pairs <= 3'd0;
                 if (n_restart) begin
-                    events[2] <= 1'b1;
-                    restarted <= 1'b1;
                     restart_state <= state;
                     grace <= 4'd0;
                     sync_active <= 1'b0;
                     sync_stop <= 1'b1;
                 end
-                if (item_strobe) begin
+                if (item_strobe)
                     second <= 1'b1;
-                    held_pos_valid <= item_pos_valid;
-                    held_pos <= item_pos;
-                    held_x0r <= x0r;
-                    held_x0i <= x0i;
-                    held_x1r <= x1r;
-                    held_x1i <= x1i;
-                end
             end else if (second) begin
                 second <= 1'b0;
                 since_strobe <= 2'd0;
@@ -821,10 +958,10 @@ module acquisition #(
                 est_strobe <= 1'b1;
                 est_pos_valid <= position_valid;
                 est_pos <= held_pos;
-                est_x0r <= held_x0r;
-                est_x0i <= held_x0i;
-                est_x1r <= held_x1r;
-                est_x1i <= held_x1i;
+                est_x0r <= x0r;
+                est_x0i <= x0i;
+                est_x1r <= x1r;
+                est_x1i <= x1i;
 
                 // frame-end step
                 if (pending > 8'd1) begin
@@ -832,77 +969,79 @@ module acquisition #(
                     pending_one <= pending == 8'd2;
                 end
                 late <= pending_one && !prep_ready;
-                if (pending_one && !manual) begin
+                if (pending_one && !manual_step) begin
                     pending <= 8'd0;
                     pending_one <= 1'b0;
                     state_frames <= frames_next;
                     if (grace != 4'd0 && !fade)
                         grace <= grace - 4'd1;
-                    case (state)
-                        COARSE:
-                            if (skip) begin
-                                skip <= 1'b0;
-                                est_start_coarse <= 1'b1;
-                            end else if (coarse_ready) begin
-                                rf0 <= cand_rf0;
-                                rf1 <= cand_rf1;
-                                stream_freq <= cand_sf;
-                                enter(FINE);
-                            end
-                        FINE:
-                            if (skip) begin
-                                skip <= 1'b0;
-                            end else if (est_fine_valid) begin
-                                if (!fine_finish) begin
-                                    fine_sum0 <= cand_sum0;
-                                    fine_sum1 <= cand_sum1;
-                                    fine_stream_sum <= cand_stream_sum;
-                                    fine_count <= fine_count + 6'd1;
-                                end else begin
-                                    rf0 <= cand_rf0;
-                                    rf1 <= cand_rf1;
-                                    stream_freq <= cand_sf;
-                                    fine_sum0 <= 22'sd0;
-                                    fine_sum1 <= 22'sd0;
-                                    fine_stream_sum <= 23'sd0;
-                                    fine_count <= 6'd0;
-                                    skip <= 1'b1;
-                                    if (cand_close)
-                                        enter(TRAINING);
-                                    else if (round_last)
-                                        enter(COARSE);
-                                    else
-                                        fine_round <= fine_round + 4'd1;
-                                end
-                            end
-                        default: begin
-                            if (tracking) begin
-                                rf0 <= cand_rf0;
-                                rf1 <= cand_rf1;
-                            end
-                            if (state == TRAINING && train_due)
-                                enter(CARRIER_LOCK);
-                            if (state == CARRIER_LOCK && timeout_due) begin
-                                rf0 <= tracking ? cand_rf0_alias : cand_rf0_plain;
-                                rf1 <= tracking ? cand_rf1_alias : cand_rf1_plain;
-                                stream_freq <= cand_sf;
-                                if (attempts_more) begin
-                                    training_attempts <= training_attempts + 5'd1;
-                                    enter(TRAINING);
-                                end else begin
-                                    restart();
-                                end
+                    // a state that this strobe's decision entered, then the decisions made on
+                    // the state before it
+                    if (tracking) begin
+                        rf0 <= cand_rf0;
+                        rf1 <= cand_rf1;
+                    end
+                    if (act_coarse || !act_frames_zero && end_coarse_skip) begin
+                        skip <= 1'b0;
+                        est_start_coarse <= 1'b1;
+                    end
+                    if (!act_frames_zero) begin
+                        if (end_coarse_apply) begin
+                            rf0 <= cand_rf0;
+                            rf1 <= cand_rf1;
+                            stream_freq <= cand_sf;
+                            enter(FINE);
+                        end
+                        if (end_fine_skip)
+                            skip <= 1'b0;
+                        if (end_fine_add) begin
+                            fine_sum0 <= cand_sum0;
+                            fine_sum1 <= cand_sum1;
+                            fine_stream_sum <= cand_stream_sum;
+                            fine_count <= fine_count + 6'd1;
+                        end
+                        if (end_fine_apply) begin
+                            rf0 <= cand_rf0;
+                            rf1 <= cand_rf1;
+                            stream_freq <= cand_sf;
+                            fine_sum0 <= 22'sd0;
+                            fine_sum1 <= 22'sd0;
+                            fine_stream_sum <= 23'sd0;
+                            fine_count <= 6'd0;
+                            skip <= 1'b1;
+                            if (cand_close) begin
+                                saved_rf0 <= cand_rf0;
+                                saved_rf1 <= cand_rf1;
+                                saved_sf <= cand_sf;
+                                enter(TRAINING);
+                            end else if (round_last) begin
+                                enter(COARSE);
+                            end else begin
+                                fine_round <= fine_round + 4'd1;
                             end
                         end
-                    endcase
+                        if (end_training)
+                            enter(CARRIER_LOCK);
+                        if (end_timeout) begin
+                            rf0 <= cand_rf0_alias;
+                            rf1 <= cand_rf1_alias;
+                            stream_freq <= cand_sf;
+                            if (attempts_more) begin
+                                training_attempts <= training_attempts + 5'd1;
+                                enter(TRAINING);
+                            end else begin
+                                restart();
+                            end
+                        end
+                    end
                 end
 
                 // the strobe's outputs, the state-dependent ones in the next cycle
                 emit <= 1'b1;
-                sym_x0r <= held_x0r;
-                sym_x0i <= held_x0i;
-                sym_x1r <= held_x1r;
-                sym_x1i <= held_x1i;
+                sym_x0r <= x0r;
+                sym_x0i <= x0i;
+                sym_x1r <= x1r;
+                sym_x1i <= x1i;
                 sym_pos_valid <= position_valid;
                 sym_pos <= held_pos;
                 sym_upd <= position_valid && held_pos[1:0] == 2'b00;
@@ -911,19 +1050,18 @@ module acquisition #(
             end
 
             // Outputs of the strobe whose second half ended: state, reference mode and the unmixer
-            // controls after its frame-end step. A restart taken in this same cycle belongs to the
-            // next strobe, so the flag is cleared only where no restart sets it.
+            // controls after its frame-end step. A restart decided in this same cycle acts in the
+            // next and belongs to the next strobe.
             if (emit) begin
                 sym_valid <= 1'b1;
-                sym_init <= manual ? manual_init : init_pending && state >= TRAINING;
-                sym_enable <= manual ? manual_enable : state >= TRAINING && !fade;
-                sym_mode <= manual ? manual_mode : state < TRAINING || fade ? 2'd0 : state >= CARRIER_LOCK ? 2'd2 : 2'd1;
-                sym_clear <= restarted || !manual && init_pending && state >= TRAINING;
+                sym_init <= manual_step ? setting_init : init_pending && state >= TRAINING;
+                sym_enable <= manual_step ? setting_enable : state >= TRAINING && !fade;
+                sym_mode <= manual_step ? setting_mode : state < TRAINING || fade ? 2'd0 : state >= CARRIER_LOCK ? 2'd2 : 2'd1;
+                sym_clear <= restarted || !manual_step && init_pending && state >= TRAINING;
                 sym_decode <= state >= DECISION;
-                if (init_pending && state >= TRAINING && !manual)
+                if (init_pending && state >= TRAINING && !manual_step)
                     init_pending <= 1'b0;
-                if (!(take_item && n_restart) && !(!second && requests && !manual && (restart_request || report_restart)))
-                    restarted <= 1'b0;
+                restarted <= 1'b0;
             end
         end
     end

@@ -100,6 +100,33 @@ module rx_backend #(
 );
 
     // ------------------------------------------------------------------
+    // Reset copies
+    // ------------------------------------------------------------------
+    // Each part of the back end takes its own registered copy of the reset, so that no reset net
+    // crosses the unit. Every part leaves reset in the same cycle, one after the port.
+    (* keep *) reg rst_sync;
+    (* keep *) reg rst_fade;
+    (* keep *) reg rst_control;
+    (* keep *) reg rst_estimator;
+    (* keep *) reg rst_ring;
+    (* keep *) reg rst_rotate0;
+    (* keep *) reg rst_rotate1;
+    (* keep *) reg rst_carrier0;
+    (* keep *) reg rst_carrier1;
+
+    always @(posedge clk) begin
+        rst_sync <= rst;
+        rst_fade <= rst;
+        rst_control <= rst;
+        rst_estimator <= rst;
+        rst_ring <= rst;
+        rst_rotate0 <= rst;
+        rst_rotate1 <= rst;
+        rst_carrier0 <= rst;
+        rst_carrier1 <= rst;
+    end
+
+    // ------------------------------------------------------------------
     // Frame sync and its queue of steps with events or strobes
     // ------------------------------------------------------------------
     wire               arm, stop;
@@ -111,7 +138,7 @@ module rx_backend #(
     wire        [2:0]  sync_phase;
 
     frame_sync sync (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst_sync),
         .in_valid(fe_valid), .in_strobe(fe_strobe),
         .z0r(fe_z0r), .z0i(fe_z0i), .z1r(fe_z1r), .z1i(fe_z1i),
         .arm(arm), .arm_strobe(arm_strobe), .stop(stop),
@@ -124,7 +151,7 @@ module rx_backend #(
     reg  [4:0] in_flight;
 
     always @(posedge clk)
-        if (rst)
+        if (rst_sync)
             in_flight <= 5'd0;
         else if (fe_valid != step_valid)
             in_flight <= fe_valid ? in_flight + 5'd1 : in_flight - 5'd1;
@@ -134,7 +161,7 @@ module rx_backend #(
     wire        step_events = failed || confirmed || aligned || check_done;
 
     acquisition_queue #(.WIDTH(22), .DEPTH_BITS(4)) items (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst_sync),
         .push(step_valid && (step_strobe || step_events)),
         .push_data({step_strobe, failed, confirmed, slip, aligned, check_done, check_hit, step_pos_valid, step_pos}),
         .take(item_take), .valid(item_valid), .data(item), .overflow(item_overflow));
@@ -156,14 +183,14 @@ module rx_backend #(
     wire        [31:0] next_average1 = average1 + fade_step1[31:0];
 
     always @(posedge clk) begin
-        fade_step <= fe_valid && fe_strobe && !rst;
-        fade_add <= fade_step && !rst;
+        fade_step <= fe_valid && fe_strobe && !rst_fade;
+        fade_add <= fade_step && !rst_fade;
         if (fe_valid && fe_strobe) begin
             fade_delta0 <= delta0;
             fade_delta1 <= delta1;
             gain_low <= fe_gain0 < AGC_PRESENT && fe_gain1 < AGC_PRESENT;
         end
-        if (rst) begin
+        if (rst_fade) begin
             average0 <= 32'd0;
             average1 <= 32'd0;
         end else if (fade_step) begin
@@ -177,7 +204,7 @@ module rx_backend #(
     wire       strobe_take;
 
     acquisition_queue #(.WIDTH(3), .DEPTH_BITS(4)) fade_flags (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst_fade),
         .push(fade_add),
         .push_data({average0 < FADE_ON || average1 < FADE_ON, average0 >= FADE_OFF && average1 >= FADE_OFF, gain_low}),
         .take(strobe_take), .valid(flags_valid), .data(flags), .overflow(flags_overflow));
@@ -186,7 +213,7 @@ module rx_backend #(
     wire [63:0] x_head;
 
     acquisition_queue #(.WIDTH(64), .DEPTH_BITS(3)) fir_outputs (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst_fade),
         .push(fir_valid), .push_data({fir_x0r, fir_x0i, fir_x1r, fir_x1i}),
         .take(strobe_take), .valid(x_valid), .data(x_head), .overflow(x_overflow));
 
@@ -196,7 +223,7 @@ module rx_backend #(
     reg strobe_taken;
 
     always @(posedge clk)
-        strobe_taken <= item_take && item[21] && !rst;
+        strobe_taken <= item_take && item[21] && !rst_fade;
 
     assign strobe_take = strobe_taken;
 
@@ -221,7 +248,7 @@ module rx_backend #(
     wire               locked_for_controller, control_idle, late;
 
     acquisition #(.FRAME_END_DELAY(FRAME_END_DELAY)) control (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst_control),
         .item_valid(item_valid), .item_take(item_take),
         .item_strobe(item[21]), .item_failed(item[20]), .item_confirmed(item[19]), .item_slip(item[18:14]),
         .item_aligned(item[13]), .item_check(item[12]), .item_hit(item[11:10]),
@@ -255,7 +282,7 @@ module rx_backend #(
     assign idle = control_idle && in_flight == 5'd0;
 
     freq_est estimator (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst_estimator),
         .strobe(est_strobe), .pos_valid(est_pos_valid), .pos(est_pos),
         .x0r(est_x0r), .x0i(est_x0i), .x1r(est_x1r), .x1i(est_x1i),
         .start_coarse(est_start_coarse), .invalidate(est_invalidate), .prediction(stream_freq),
@@ -280,7 +307,7 @@ module rx_backend #(
     reg         primed;
 
     always @(posedge clk) begin
-        um_valid_q <= sym_valid && !rst;
+        um_valid_q <= sym_valid && !rst_ring;
         if (sym_valid) begin
             um_upd_q <= sym_upd;
             um_init_q <= sym_init;
@@ -290,11 +317,11 @@ module rx_backend #(
             um_ref_valid_q <= ref_ring_valid[read_slot] && ref_blocked == 4'd0 && !strobe_clear && (sym_index[3] || primed);
         end
         // eight strobes taken since reset, which the 16-bit strobe index cannot tell after it wraps
-        if (rst)
+        if (rst_ring)
             primed <= 1'b0;
         else if (next_index[3])
             primed <= 1'b1;
-        if (rst)
+        if (rst_ring)
             ref_blocked <= 4'd0;
         else if (sym_valid)
             ref_blocked <= strobe_clear ? 4'd7 : ref_blocked != 4'd0 ? ref_blocked - 4'd1 : 4'd0;
@@ -317,7 +344,7 @@ module rx_backend #(
     wire [45:0] info;
 
     acquisition_queue #(.WIDTH(46), .DEPTH_BITS(3)) carrier_info (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst_ring),
         .push(sym_valid),
         .push_data({sym_mode, sym_pos_valid_c, sym_pos_c, sym_clear, strobe_decode, stream_freq}),
         .take(um_y_valid), .valid(info_valid), .data(info), .overflow(info_overflow));
@@ -347,13 +374,13 @@ module rx_backend #(
     wire       [15:0]  c_phase0, c_phase1;
 
     stream_rot #(.TAG_BITS(1)) rotate0 (
-        .clk(clk), .rst(rst), .sym_valid(um_y_valid), .sym_clear(info[33]), .sym_freq(freq0),
+        .clk(clk), .rst(rst_rotate0), .sym_valid(um_y_valid), .sym_clear(info[33]), .sym_freq(freq0),
         .yr(um_y1r), .yi(um_y1i), .out_valid(rot_valid0), .outr(rot0r), .outi(rot0i),
         .ref_valid(c_valid0), .ref_tag(c_ref_valid0), .refr(c_ref0r), .refi(c_ref0i),
         .ref_out_valid(ref_back0), .ref_out_tag(ref_tag0), .ref_outr(back0r), .ref_outi(back0i));
 
     stream_rot #(.TAG_BITS(1)) rotate1 (
-        .clk(clk), .rst(rst), .sym_valid(um_y_valid), .sym_clear(info[33]), .sym_freq(freq1),
+        .clk(clk), .rst(rst_rotate1), .sym_valid(um_y_valid), .sym_clear(info[33]), .sym_freq(freq1),
         .yr(um_y2r), .yi(um_y2i), .out_valid(rot_valid1), .outr(rot1r), .outi(rot1i),
         .ref_valid(c_valid1), .ref_tag(c_ref_valid1), .refr(c_ref1r), .refi(c_ref1i),
         .ref_out_valid(ref_back1), .ref_out_tag(ref_tag1), .ref_outr(back1r), .ref_outi(back1i));
@@ -364,36 +391,46 @@ module rx_backend #(
     wire       rot_clear = rotate_info[5][1];
 
     // Carrier gains are taken at a carrier strobe in hold mode behind two more, so that no active
-    // symbol still in a loop's pipeline sees the change.
-    reg [15:0] carrier_gain;
-    reg [15:0] lock_on, lock_off;
+    // symbol still in a loop's pipeline sees the change. Each carrier keeps its own copy.
+    (* keep *) reg [15:0] carrier_gain0;
+    (* keep *) reg [15:0] lock_on0;
+    (* keep *) reg [15:0] lock_off0;
+    (* keep *) reg [15:0] carrier_gain1;
+    (* keep *) reg [15:0] lock_on1;
+    (* keep *) reg [15:0] lock_off1;
     reg  [1:0] held_before;
+    wire       settings_due = rot_valid0 && rot_mode == 2'd0 && held_before == 2'b11;
 
     always @(posedge clk) begin
-        if (rst)
+        if (rst_carrier0)
             held_before <= 2'b00;
         else if (rot_valid0)
             held_before <= {held_before[0], rot_mode == 2'd0};
-        if (rst || rot_valid0 && rot_mode == 2'd0 && held_before == 2'b11) begin
-            carrier_gain <= cfg_carrier_gain;
-            lock_on <= cfg_lock_on;
-            lock_off <= cfg_lock_off;
+        if (rst_carrier0 || settings_due) begin
+            carrier_gain0 <= cfg_carrier_gain;
+            lock_on0 <= cfg_lock_on;
+            lock_off0 <= cfg_lock_off;
+        end
+        if (rst_carrier1 || settings_due) begin
+            carrier_gain1 <= cfg_carrier_gain;
+            lock_on1 <= cfg_lock_on;
+            lock_off1 <= cfg_lock_off;
         end
     end
 
     carrier #(.STREAM(0)) carrier0 (
-        .clk(clk), .rst(rst), .cfg_mode(rot_mode),
-        .cfg_kp(carrier_gain[3:0]), .cfg_ki(carrier_gain[7:4]), .cfg_kp_pilot(carrier_gain[11:8]),
-        .cfg_ki_pilot(carrier_gain[15:12]), .cfg_lock_on(lock_on), .cfg_lock_off(lock_off),
+        .clk(clk), .rst(rst_carrier0), .cfg_mode(rot_mode),
+        .cfg_kp(carrier_gain0[3:0]), .cfg_ki(carrier_gain0[7:4]), .cfg_kp_pilot(carrier_gain0[11:8]),
+        .cfg_ki_pilot(carrier_gain0[15:12]), .cfg_lock_on(lock_on0), .cfg_lock_off(lock_off0),
         .sym_valid(rot_valid0), .sym_clear(rot_clear), .yr(rot0r), .yi(rot0i),
         .pos_valid(rot_pos_valid), .pos(rot_pos),
         .out_valid(c_valid0), .zr(c_z0r), .zi(c_z0i), .bits(c_bits0), .ref_valid(c_ref_valid0),
         .refr(c_ref0r), .refi(c_ref0i), .phase(c_phase0), .locked(c_locked0));
 
     carrier #(.STREAM(1)) carrier1 (
-        .clk(clk), .rst(rst), .cfg_mode(rot_mode),
-        .cfg_kp(carrier_gain[3:0]), .cfg_ki(carrier_gain[7:4]), .cfg_kp_pilot(carrier_gain[11:8]),
-        .cfg_ki_pilot(carrier_gain[15:12]), .cfg_lock_on(lock_on), .cfg_lock_off(lock_off),
+        .clk(clk), .rst(rst_carrier1), .cfg_mode(rot_mode),
+        .cfg_kp(carrier_gain1[3:0]), .cfg_ki(carrier_gain1[7:4]), .cfg_kp_pilot(carrier_gain1[11:8]),
+        .cfg_ki_pilot(carrier_gain1[15:12]), .cfg_lock_on(lock_on1), .cfg_lock_off(lock_off1),
         .sym_valid(rot_valid1), .sym_clear(rot_clear), .yr(rot1r), .yi(rot1i),
         .pos_valid(rot_pos_valid), .pos(rot_pos),
         .out_valid(c_valid1), .zr(c_z1r), .zi(c_z1i), .bits(c_bits1), .ref_valid(c_ref_valid1),
@@ -405,10 +442,10 @@ module rx_backend #(
     reg  [1:0] lock_due;
 
     always @(posedge clk) begin
-        lock_due <= {lock_due[0], c_valid0 && !rst};
+        lock_due <= {lock_due[0], c_valid0 && !rst_ring};
         lock_slot[1] <= carrier_count;
         lock_slot[2] <= lock_slot[1];
-        if (rst) begin
+        if (rst_ring) begin
             carrier_count <= 4'd0;
             back_count <= 4'd0;
             ref_ring_valid <= 16'd0;
@@ -448,7 +485,7 @@ module rx_backend #(
     reg error_held;
 
     always @(posedge clk)
-        if (rst)
+        if (rst_ring)
             error_held <= 1'b0;
         else if (item_overflow || flags_overflow || x_overflow || info_overflow || !info_valid && um_y_valid || late)
             error_held <= 1'b1;

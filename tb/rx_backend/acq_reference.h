@@ -353,6 +353,7 @@ private:
             fine_count_ = 0;
             skip_frames_ = 1;
             if (close) {
+                save_frequencies();
                 enter(RxState::Training);
             } else if (++fine_round_ >= config_.fine_rounds) {
                 enter(RxState::CoarseFrequency);
@@ -370,9 +371,10 @@ private:
         }
         if (state_ == RxState::Training && state_frames_ >= config_.training_frames) enter(RxState::CarrierLock);
         if (state_ == RxState::CarrierLock && state_frames_ >= config_.carrier_timeout) {
-            apply_alias(training_attempts_ % kAliasCandidates, -1);
+            // every candidate starts from the fine stage's result, not from the tracking of the attempts before
+            restore_frequencies();
             if (++training_attempts_ < config_.training_attempts) {
-                apply_alias(training_attempts_ % kAliasCandidates, 1);
+                apply_alias(training_attempts_ % kAliasCandidates);
                 enter(RxState::Training);
             } else {
                 restart();
@@ -380,11 +382,22 @@ private:
         }
     }
 
-    void apply_alias(int candidate, int sign) {
+    void save_frequencies() {
+        for (int b = 0; b < 2; ++b) saved_derotator_[b] = front_end_.derotator(b).frequency();
+        for (int t = 0; t < 2; ++t) saved_stream_[t] = stream_frequency_[t];
+    }
+
+    void restore_frequencies() {
+        for (int b = 0; b < 2; ++b) front_end_.derotator(b).set_frequency(saved_derotator_[b]);
+        for (int t = 0; t < 2; ++t) stream_frequency_[t] = saved_stream_[t];
+        estimator_.set_stream_prediction(stream_frequency_[0], stream_frequency_[1]);
+    }
+
+    void apply_alias(int candidate) {
         const int *k = kAliasWraps[candidate];
         for (int b = 0; b < 2; ++b)
-            front_end_.derotator(b).add_frequency(int64_t(sign) * (k[2 * b] + k[2 * b + 1]) * kAliasStep);
-        const int64_t stream = int64_t(sign) * (k[0] - k[1] + k[2] - k[3]) * kAliasStep;
+            front_end_.derotator(b).add_frequency(int64_t(k[2 * b] + k[2 * b + 1]) * kAliasStep);
+        const int64_t stream = int64_t(k[0] - k[1] + k[2] - k[3]) * kAliasStep;
         stream_frequency_[0] += stream;
         stream_frequency_[1] -= stream;
         estimator_.set_stream_prediction(stream_frequency_[0], stream_frequency_[1]);
@@ -426,6 +439,8 @@ private:
     bool carrier_locked_ = false;
     bool clock_lost_ = false;
     int64_t stream_frequency_[2] = {0, 0};
+    int32_t saved_derotator_[2] = {0, 0};
+    int64_t saved_stream_[2] = {0, 0};
     int pending_frame_end_ = 0;
     int64_t strobe_index_ = 0;
     int entries_locked_ = 0;

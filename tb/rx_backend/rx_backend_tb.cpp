@@ -269,6 +269,8 @@ public:
         top_->rst = 1;
         for (int i = 0; i < 4; ++i) tick();
         top_->rst = 0;
+        // the parts of the back end leave reset one cycle after the port
+        tick();
         unmixer_config_.enable = false;
         unmixer_ = Unmixer(unmixer_config_);
         y_due_.clear();

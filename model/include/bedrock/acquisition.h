@@ -30,7 +30,8 @@ enum class ReferenceMode { None, Pilot, Decision };
 // A path whose residual exceeds half the frame rate (56.18 kHz) wraps in the frame-to-frame estimate.
 // One wrapped path of branch b leaves the derotator of b and the stream estimate off by a multiple of
 // 2^32 / 1424 (56.18 kHz per T/2 output on the derotator, 28.09 kHz per symbol on the stream).
-// Training attempt i assumes the wraps kAliasWraps[i] = {k00, k01, k10, k11}.
+// Training attempt i assumes the wraps kAliasWraps[i] = {k00, k01, k10, k11}, applied to the
+// derotator and stream frequencies that the fine stage left.
 constexpr int32_t kAliasStep = 3016129;
 constexpr int kAliasCandidates = 25;
 extern const int kAliasWraps[kAliasCandidates][4];
@@ -140,7 +141,9 @@ private:
     void enter(RxState state);
     void restart();
     void configure();
-    void apply_alias(int candidate, int sign);
+    void save_frequencies();
+    void restore_frequencies();
+    void apply_alias(int candidate);
 
     AcquisitionConfig config_;
     FrontEnd front_end_;
@@ -174,6 +177,8 @@ private:
     bool carrier_locked_ = false;
     bool clock_lost_ = false;
     int64_t stream_frequency_[2] = {0, 0};
+    int32_t saved_derotator_[2] = {0, 0};    // derotators and streams at the end of the fine stage
+    int64_t saved_stream_[2] = {0, 0};
 };
 
 }  // namespace bedrock
