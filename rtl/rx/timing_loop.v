@@ -132,7 +132,7 @@ module timing_loop #(
     reg [5:0] write_count;
     reg [5:0] oldest;
     reg       space;
-    assign pair_ready = !reset && space;
+    assign pair_ready = space;
     assign write_enable = pair_valid && pair_ready;
     assign write_address = write_count[2:0];
     // After a commit without a mismatch the oldest needed sample moves to pos_B - 1 in
@@ -153,16 +153,21 @@ module timing_loop #(
         if (reset) begin
             write_count <= 6'd0;
             oldest <= 6'd63;
-            space <= 1'b1;
             mismatch_r <= 1'b0;
             replay_issued_r <= 1'b0;
         end else begin
             write_count <= write_count_next;
             oldest <= oldest_next;
-            space <= fill_next[5:3] == 3'd0;
             mismatch_r <= mismatch;
             replay_issued_r <= issue && cand_replay_r;
         end
+
+    // Ready is cleared by rst itself, at once, and taken up again from the cycle after rst
+    // falls, when the reset copy releases. Gating it with the copy instead put the copy's
+    // net in front of the sample buffers' write enables.
+    always @(posedge clk or posedge rst)
+        if (rst) space <= 1'b0;
+        else space <= fill_next[5:3] == 3'd0;
 
     always @(posedge clk) begin
         pos_b_plus <= pos_b + 6'd1;
