@@ -280,6 +280,34 @@ Case                   Stimulus                                                 
                        reset; 80 us dropout                                        the stop and the SYS reset tracking again within 10 ms
                                                                                    and the same latency to 8 ns; the dropout ridden
                                                                                    through without a restart (R1, R2, R5, R8, R10)
+``top-lengths``        Power-on, FIR load and acquisition, then back-to-back       Every frame carried and delivered intact in order, none
+                       frames at line rate in shuffled order, every length from    refused, each wait within its tolerance, more than half of
+                       64 to 9,216 bytes (the quick variant: 64 to 127 and 28      them queued behind another, every latency within 8 ns of
+                       lengths up to 9,216), in bursts that the FIFO admits whole  the run's mean and below 200 us
+``top-link-resets``    A tracking link with reference traffic, then each domain    The rows of the specification's reset table, as in the
+                       reset alone in its traffic with an access in the first      table below, tracking again within 10 ms where the row
+                       cycle after it: QSPI commands cut by CS_n, then the         reacquires, and the latency of new traffic within 8 ns of
+                       ETH_RX, DAC, ADC0, ADC1 and SYS host bits                   the reference mean
+``top-link-fade``      A tracking link, a fade at the antennas of 400 us (2 ms),   Loss of signal in IRQ_STATUS, LOS_EVENTS and ``led[1]``,
+                       the ADC0 clock stopped as long, then ADC1 clock restarts    FADES for the fade and CLOCK_LOSS_ADC0 for the stop,
+                       on successive bits of the word until all five bit slips     ETH_IN_FRAMES counting and the transmitter sending through
+                       have shown, at most 10 (20)                                 it, no frame leaving ``eth_tx`` without TX_ER while it
+                                                                                   lasts, tracking within 10 ms of the return, FIR bank B and
+                                                                                   control registers kept, the latency after every return and
+                                                                                   every slip within 8 ns of the reference (R2, R8)
+``top-counters``       A tracking link and the stimuli of the counter table        Every counter of the *Interface* document answers and
+                       below, one after another                                    counts under at least one stimulus
+``top-soak``           Long only: reference traffic, then 12 re-acquisitions       Tracking within 10 ms after every event, every frame
+                       (fades, ADC0 and ADC1 clock stops, ADC0 and ADC1 host-bit   within 8 ns of the reference mean, and the mean after each
+                       resets, SYS resets), each followed by single frames at all  event reported against it
+                       89 offsets and a burst of mixed lengths, with a 9,216-byte
+                       frame after every second one
+``top-rates``          Long only: 20 ms of 1,518-byte frames offered back to back  Sample FIFOs read at the ADC rate (40 MBd per stream), 40
+                       at line rate, then single frames                            MBd per stream at the DAC pins, the RS data field at
+                                                                                   429.66 Mb/s within 0.1, the 1,518-byte frame rate at
+                                                                                   ``eth_tx`` at 425.31 Mb/s within 1.0 (*Payload path*,
+                                                                                   section Measured figures), refusals at the ingress, and
+                                                                                   the latency after it
 =====================  ==========================================================  ==========================================================
 
 ``top-link`` prints one closing line for each of its parts (``top-link``,
@@ -287,14 +315,106 @@ Case                   Stimulus                                                 
 ``top-link-dropout``), and a part that cannot run because an earlier one
 failed reports itself as not run.
 
+Link cases
+~~~~~~~~~~
+
+The link cases after ``top-link`` share one procedure. After power-on the FIR
+taps are loaded into bank B and swapped in, and the receiver acquires. Single
+frames at stepped offsets in the air frame and a burst then give the
+reference, the mean latency of that traffic. After every event the case
+waits until every frame sent has left the far port (the ingress FIFO empty
+and one latency and one longest frame more), sends new traffic and checks
+each of its frames against the reference, so a mean that moves shows as
+frames outside the 8 ns. Where the receiver must reacquire, the case first
+waits until it has left tracking, because after a DAC reset the far end only
+notices when the frames no longer fit, and then gives it 10 ms from the end of
+the event. The first frame after decoder lock may be lost, as the *Payload
+path* document says. Each part prints its own closing line
+(``top-link-resets-dac``, ``top-link-fade-slips`` and so on).
+
+``top-link-resets`` checks the rows of the reset table as below. The
+accesses in the first cycle after each release use the sweeps of the
+sections above, so a reset is repeated within the same outage and the
+receiver reacquires once.
+
+==========================  =============================================  ================================================================
+Domain                      Traffic at the reset                           Checked
+==========================  =============================================  ================================================================
+``clk_host``                Eight reads of ID cut by CS_n in their data    ``qspi_io`` at the pull-up level in every sample over the 20 ns
+                            phase and eight writes cut before their hand-  after CS_n rises, the cut writes without effect and no write
+                            over, in traffic                               error, a read with CS_n falling tSHSL after the cut and SCK tCSS
+                                                                           after that reading ID at eight phases, no restart, the traffic's
+                                                                           latency unchanged
+``clk_eth_rx``              A 1,000-byte frame whose first chunk is on     RGMII_STATUS refused with code 1, the frame in the reset not
+                            the air, a frame behind it arriving wholly in  carried, the cut frame leaving the far port with a wrong FCS,
+                            the reset, then frames swept across the        ETH_OUT_CUT counting it, a frame with its SFD in the first cycle
+                            release                                        after the release carried, no restart
+``clk_dac``                 A frame decoded and waiting in the egress, a   DAC_STATUS refused with code 1, zero words and running bit
+                            4,000-byte frame partly on the air, two        clocks in reset, the two frames dropped and counted in
+                            frames arriving in the 18 us reset, then       ETH_IN_DROPPED, the decoded frame leaving at its time, the
+                            frames swept across the release                partial frame lost at the far end, one DAC segment per reset,
+                                                                           the far end leaving tracking and tracking again within 10 ms, a
+                                                                           frame in the first cycle after the release carried
+``clk_adc0``, ``clk_adc1``  A 1,500-byte frame on ``eth_tx`` and a         ADCn_STATUS refused with code 1, IRQ_STATUS bit 0 at once,
+                            decoded frame waiting behind it, frames        LOS_EVENTS, the frame on the port ended with TX_ER and counted
+                            arriving in the reset, then reads swept        in ETH_OUT_ABORTED, the waiting frame dropped and counted in
+                            across the release                             ETH_OUT_DROPPED, ETH_IN_FRAMES counting every arrival, the
+                                                                           frames in the reset on the air, the read in the first cycle
+                                                                           after the release accepted, tracking within 10 ms
+``clk_sys``                 A 4,000-byte frame on ``eth_tx``, an MDIO      From two cycles after ``rst_sys`` rises to its fall, in every
+                            write of zeros in its data bits and an         evaluation: ``eth_tx_ctl`` low, ``eth_txd`` zero, ``host_irq_n``
+                            enabled interrupt pending, then reads swept    high, ``led`` zero, ``eth_mdc`` low and ``eth_mdio`` released,
+                            across the end of further pulses               with ``eth_txc`` running. The frame on the port cut short with a
+                                                                           wrong FCS, reads refused until the first cycle after the pulse,
+                                                                           ETH_IN_FRAMES from zero at the last pulse, the receive counters
+                                                                           at zero, RESET_SEEN, control registers and FIR bank B kept, the
+                                                                           frames sent around the pulses on the air, tracking within 10 ms
+==========================  =============================================  ================================================================
+
+The far end is the design itself, so "receive and egress go on" during a DAC
+reset is checked only on the frame that had been decoded before it. That the
+ADC samples are dropped at the sample FIFOs during a SYS reset is not
+checked.
+
+``top-counters`` applies the stimuli below in turn and records which one made
+each counter count. A counter that no stimulus moved fails, and FORMAT_ERRORS,
+which the *Payload path* document ties to a wrongly decoded codeword, fails
+as not run unless the ETH_RX stimulus moves it.
+
+=================================================  ================================================================
+Stimulus                                           Counters expected to move
+=================================================  ================================================================
+Ingress errors and a burst beyond the FIFO         ETH_IN_FRAMES, ETH_IN_RUNTS, ETH_IN_CUT, ETH_IN_BAD_FCS,
+                                                   ETH_IN_DROPPED, ETH_OUT_FRAMES, ETH_OUT_BAD_FCS, ETH_OUT_CUT,
+                                                   CHUNKS_DROPPED, RS_CODEWORDS, RLS_UPDATES
+SNR lowered to 21 dB for 20 frames                 RS_CORRECTED_0, RS_CORRECTED_1
+A 60 us dropout under a 9,216-byte frame on the    ETH_OUT_ABORTED, ETH_OUT_DROPPED, RS_UNCORRECTABLE_0,
+port                                               RS_UNCORRECTABLE_1, RLS_HELD
+A 400 us fade                                      LOS_EVENTS, ACQUISITIONS, ACQ_RESTARTS, FADES
+A 20 us DAC reset, which moves the far end's       FRAME_LOSSES, SEARCH_FAILURES
+frames
+An ETH_RX reset under a frame on the air           ETH_OUT_CUT
+Stream 1 muted at the far end for 2 ms             RS_UNCORRECTABLE_1, DECODER_LOSSES, RLS_P_LIMIT, RLS_PSD_FIX
+A 3 us stop of each watched clock                  CLOCK_LOSS_ADC0, CLOCK_LOSS_ADC1, CLOCK_LOSS_DAC,
+                                                   CLOCK_LOSS_ETH_RX
+60 holds of the ADC1 bit clock for 150 ns, below   SAMPLE_OVERFLOWS
+the loss detection, so ADC0's FIFO gains about 12
+samples each time
+=================================================  ================================================================
+
 Make targets
 ------------
 
 ===========================  ====================================================================
 Target                       Runs
 ===========================  ====================================================================
-``test-top``                 CI: all seven cases with ``--quick``, two at a time
-``test-top-long``            ``top-link`` and the full variants of the other cases
+``test-top``                 CI: the eleven cases above but the soak and the rates, with
+                             ``--quick``, four at a time and the longest first
+``test-top-long``            ``top-link`` and the full variants of the other cases, but
+                             ``top-lengths``
+``test-top-lengths``         ``top-lengths`` with every length from 64 to 9,216 bytes
+``test-top-soak``            ``top-soak``
+``test-top-rates``           ``top-rates``
 ``test-top-selfcheck``       the planted faults below, each of which must fail its case
 ``test-top-selfcheck-long``  the planted latency fault, which needs an acquisition first
 ``coverage-top``             the long cases on a build with line coverage, reported per RTL
@@ -306,6 +426,24 @@ The planted faults are ``--plant host-id`` (``top-host`` expects another ID),
 ``--plant frame`` (``top-tx`` changes a byte of its own copy of a frame sent).
 ``test-top-selfcheck-long`` runs ``top-link --plant latency``, which adds
 20 ns to the largest measured latency and must fail the latency check.
+
+Any copy of the RTL builds with ``TOP_TB_RTL=path`` (and its own
+``TOP_TB_BUILD``), which is how defects planted in the RTL are run. Every
+check of the link cases has failed at least once, either on a defect of the
+design as it stands (the listed misses below) or on one of the planted
+defects in the table, each run once on a copy of the RTL of commit 61c7a6e
+with the quick variant of its case.
+
+==============================================  ==========================================  ==========================================================
+Defect planted                                  Where                                       Case and checks that failed
+==============================================  ==========================================  ==========================================================
+every frame's wait taken from its own SFD       ``rtl/eth/framer.v``, ``wait_origin``       ``top-lengths``: 86 of 86 frames more than 8 ns from the
+                                                                                            mean, queued waits up to 41 us off (116 passed, 17 failed)
+``led`` not cleared by the ``clk_sys`` reset    ``rtl/host/sys_registers.v``                ``top-link-resets-sys``: 375 of 375 samples in reset with
+                                                                                            a port off its level (``led`` 5)
+RS_CORRECTED_1 never incremented                ``rtl/top/bedrock_top.v``,                  ``top-counters``: RS_CORRECTED_1 did not count under any
+                                                ``rs_corrected_1``                          stimulus
+==============================================  ==========================================  ==========================================================
 
 Results
 -------

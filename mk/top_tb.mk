@@ -1,11 +1,13 @@
 # Self-checking top-level testbench: bedrock_top in Verilator with the board, the channel and the model
 
 TOP_TB_BUILD := $(BUILD)/top-tb
+# Another copy of the RTL, for example one with a planted defect, builds with TOP_TB_RTL=path
+TOP_TB_RTL := rtl
 TOP_TB_SRC := $(sort $(wildcard tb/top/*.cpp))
 TOP_TB_DEPS := $(wildcard tb/top/*.h) tb/top/top_tb.v tb/top/probes.vlt $(wildcard tb/top/cells/*.v) \
-	$(wildcard sim/ecp5/*.v) $(wildcard rtl/*/*.v rtl/*/*.vh rtl/*/*.mem) $(wildcard model/include/bedrock/*.h) \
+	$(wildcard sim/ecp5/*.v) $(wildcard $(TOP_TB_RTL)/*/*.v $(TOP_TB_RTL)/*/*.vh $(TOP_TB_RTL)/*/*.mem) $(wildcard model/include/bedrock/*.h) \
 	mk/top_tb.mk
-TOP_TB_RTL_DIRS := $(sort $(dir $(wildcard rtl/*/*.v)))
+TOP_TB_RTL_DIRS := $(sort $(dir $(wildcard $(TOP_TB_RTL)/*/*.v)))
 TOP_TB_VERILATOR = verilator --cc --exe --build --timing --vpi -j 2 --quiet-build --timescale 1ns/1fs \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module top_tb \
 	$(addprefix -I,$(TOP_TB_RTL_DIRS)) -y sim/ecp5 -y tb/top/cells -y tb/host $(addprefix -y ,$(TOP_TB_RTL_DIRS)) \
@@ -15,7 +17,7 @@ TOP_TB_VERILATOR = verilator --cc --exe --build --timing --vpi -j 2 --quiet-buil
 
 $(TOP_TB_BUILD)/obj/top_tb: $(TOP_TB_SRC) $(TOP_TB_DEPS) $(MODEL_LIB)
 	@mkdir -p $(TOP_TB_BUILD)
-	@test -f rtl/top/bedrock_top.v || { echo "top-tb: rtl/top/bedrock_top.v missing"; exit 1; }
+	@test -f $(TOP_TB_RTL)/top/bedrock_top.v || { echo "top-tb: $(TOP_TB_RTL)/top/bedrock_top.v missing"; exit 1; }
 	$(TOP_TB_VERILATOR) -Mdir $(TOP_TB_BUILD)/obj -o top_tb > $(TOP_TB_BUILD)/verilate.log 2>&1 || \
 		{ tail -40 $(TOP_TB_BUILD)/verilate.log; echo "top-tb: build failed"; exit 1; }
 
@@ -25,13 +27,15 @@ $(TOP_TB_BUILD)/coverage/top_tb: $(TOP_TB_SRC) $(TOP_TB_DEPS) $(MODEL_LIB)
 		> $(TOP_TB_BUILD)/coverage/verilate.log 2>&1 || \
 		{ tail -40 $(TOP_TB_BUILD)/coverage/verilate.log; echo "top-tb: coverage build failed"; exit 1; }
 
-# Cases run two at a time; each prints its own closing line and the log keeps the rest
-TOP_TB_CI := top-link top-host top-host-first top-r9 top-adc top-tx top-resets
-TOP_TB_LONG := top-link top-tx top-resets top-r9 top-adc top-host-first
+# Cases run four at a time, the longest first; each prints its own closing line and the log keeps the rest
+TOP_TB_JOBS := 4
+TOP_TB_CI := top-link-fade top-link-resets top-counters top-link top-lengths top-tx top-r9 top-resets top-host \
+	top-host-first top-adc
+TOP_TB_LONG := top-link-fade top-link-resets top-counters top-link top-tx top-resets top-r9 top-adc top-host-first
 
 define top_tb_run
 	@mkdir -p $(TOP_TB_BUILD)/logs
-	@printf '%s\n' $(2) | xargs -P 2 -I{} sh -c '$(1) {} $(3) > $(TOP_TB_BUILD)/logs/{}$(4).log 2>&1; \
+	@printf '%s\n' $(2) | xargs -P $(TOP_TB_JOBS) -I{} sh -c '$(1) {} $(3) > $(TOP_TB_BUILD)/logs/{}$(4).log 2>&1; \
 		echo $$? > $(TOP_TB_BUILD)/logs/{}$(4).rc'
 	@fail=0; for c in $(2); do \
 		grep -E "FAIL|NOT RUN" $(TOP_TB_BUILD)/logs/$$c$(4).log | head -12; \
@@ -41,13 +45,26 @@ define top_tb_run
 	done; test $$fail = 0
 endef
 
-.PHONY: test-top test-top-long test-top-selfcheck test-top-selfcheck-long coverage-top
+.PHONY: test-top test-top-long test-top-lengths test-top-soak test-top-rates test-top-selfcheck \
+	test-top-selfcheck-long coverage-top
 
 test-top: $(TOP_TB_BUILD)/obj/top_tb
 	$(call top_tb_run,$(TOP_TB_BUILD)/obj/top_tb,$(TOP_TB_CI),--quick,)
 
 test-top-long: $(TOP_TB_BUILD)/obj/top_tb
 	$(call top_tb_run,$(TOP_TB_BUILD)/obj/top_tb,$(TOP_TB_LONG),,-long)
+
+# Outside CI: every frame length from 64 to 9,216 bytes in one run (hours), the soak through
+# re-acquisitions of mixed causes, and the rates at the ports
+TOP_TB_LENGTHS := 64:9216
+test-top-lengths: $(TOP_TB_BUILD)/obj/top_tb
+	$(call top_tb_run,$(TOP_TB_BUILD)/obj/top_tb,top-lengths,--part $(TOP_TB_LENGTHS),-long)
+
+test-top-soak: $(TOP_TB_BUILD)/obj/top_tb
+	$(call top_tb_run,$(TOP_TB_BUILD)/obj/top_tb,top-soak,,-long)
+
+test-top-rates: $(TOP_TB_BUILD)/obj/top_tb
+	$(call top_tb_run,$(TOP_TB_BUILD)/obj/top_tb,top-rates,,-long)
 
 # Each planted fault must make its case fail
 TOP_TB_PLANTS := top-host:host-id top-tx:tx-word top-tx:frame

@@ -433,7 +433,7 @@ void Air::fire(Time now) {
         std::complex<double> in[2] = {0.0, 0.0};
         if (config_.connected)
             for (int s = 0; s < 2; ++s)
-                if (const DacWord *word = dac_.word_at(s, step_slot_)) in[s] = bedrock::dac_output(word->sample);
+                if (const DacWord *word = dac_.word_at(s, step_slot_); word && !mute[s]) in[s] = bedrock::dac_output(word->sample);
         bedrock::ChannelOutput out[2];
         const int count = channel_->step(in, out);
         for (int i = 0; i < count; ++i) {
@@ -550,7 +550,7 @@ HostResult Qspi::command(uint8_t opcode, uint16_t address, uint32_t data) {
         sim_.settle();
         last_rise = sim_.now();
         if (edge == handover) result.handover = last_rise;
-        if (edge == edges) break;
+        if (edge == edges || edge == cut_after) break;
         sim_.run_for(half_period);
         p->qspi_sck = 0;
         if (edge < static_cast<int>(nibbles.size())) p->qspi_value = nibbles[edge];

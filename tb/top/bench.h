@@ -276,6 +276,7 @@ public:
     Time air_delay() const;
     // First bit of the next ADC word on the lanes at or after t
     Time next_word_start(Time t) const;
+    bool mute[2] = {false, false};   // a transmit stream that sends nothing into the channel
     int64_t underruns = 0;
     int64_t samples_sent = 0;
     bool keep_history = false;
@@ -335,6 +336,7 @@ public:
     Time hold = 10 * kNs;     // tCSH, last rising SCK edge to CS_n rising
     Time gap = 20 * kNs;      // tSHSL
     bool stop_sck_after = false;   // SCK stays high after the last edge (CS_n test)
+    int cut_after = 0;             // CS_n rises after this rising edge, cutting the command short
     std::function<void(int edge)> on_edge;   // called before each rising edge, for mid-command events
     uint64_t commands = 0;
     uint64_t driven_early = 0;    // device drove the bus before its launch edge

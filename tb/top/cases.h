@@ -25,6 +25,12 @@ int case_adc(const CaseOptions &options);
 int case_tx(const CaseOptions &options);
 int case_resets(const CaseOptions &options);
 int case_link(const CaseOptions &options);
+int case_lengths(const CaseOptions &options);
+int case_link_resets(const CaseOptions &options);
+int case_fade(const CaseOptions &options);
+int case_counters(const CaseOptions &options);
+int case_soak(const CaseOptions &options);
+int case_rates(const CaseOptions &options);
 
 // Board settings of every case, with the seed applied
 BoardConfig board_config(const CaseOptions &options);

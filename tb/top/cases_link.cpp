@@ -9,42 +9,30 @@
 #include "bedrock/fir.h"
 #include "bedrock/payload.h"
 #include "cases.h"
+#include "link.h"
 #include "rxprobe.h"
 
 namespace top {
 
-std::vector<int> frame_lengths(Checks &checks, const std::string &set);
-
-namespace {
-
-constexpr int kTracking = 9;
-const char *const kStateNames[] = {"AGC settling", "timing lock", "frame search", "branch alignment",
+static const char *const kStateNames[] = {"AGC settling", "timing lock", "frame search", "branch alignment",
                                    "coarse frequency", "fine frequency", "training", "carrier lock",
                                    "decision-directed", "tracking"};
 
 const char *state_name(uint32_t state) { return state < 10 ? kStateNames[state] : "?"; }
 
-// The model's receive chain on the same ADC samples, to tell a bench whose air is wrong from a design
-// that does not acquire. It has no carrier loops or decoders, so it stops in carrier lock.
-struct ModelTwin {
-    bedrock::RxChain chain;
-    bedrock::RxState state = bedrock::RxState::AgcSettle;
-    int64_t samples = 0;
-    std::vector<std::pair<int64_t, bedrock::RxState>> states;
-    void push(const bedrock::Cx *pair, const bool *running) {
-        chain.push(pair, running);
-        ++samples;
-        for (const bedrock::RxSymbol &symbol : chain.symbols())
-            if (symbol.state != state) {
-                state = symbol.state;
-                states.push_back({samples, state});
-            }
-        chain.symbols().clear();
-    }
-};
+void ModelTwin::push(const bedrock::Cx *pair, const bool *running) {
+    chain.push(pair, running);
+    ++samples;
+    for (const bedrock::RxSymbol &symbol : chain.symbols())
+        if (symbol.state != state) {
+            state = symbol.state;
+            states.push_back({samples, state});
+        }
+    chain.symbols().clear();
+}
 
 // Host procedure of the receive document: taps for the power-weighted mean of each branch's paths
-void load_fir(Board &board, Checks &checks, double design_snr_db, ModelTwin *twin = nullptr) {
+std::vector<uint32_t> load_fir(Board &board, Checks &checks, double design_snr_db, ModelTwin *twin) {
     const bedrock::Channel &channel = board.air.channel();
     std::vector<uint32_t> words;
     for (int b = 0; b < 2; ++b) {
@@ -91,13 +79,8 @@ void load_fir(Board &board, Checks &checks, double design_snr_db, ModelTwin *twi
                  to_us(board.sim.now() - asked));
     board.expect_value(checks, reg::IRQ_STATUS, 1u << 6, 1u << 6, "IRQ_STATUS FIR swap done");
     board.write(reg::IRQ_STATUS, 1u << 6);
+    return words;
 }
-
-struct Acquisition {
-    bool tracking = false;
-    Time entered = 0;
-    std::vector<std::pair<Time, uint32_t>> states;
-};
 
 // Polls ACQ_STATUS until tracking, and reports every state with its time
 Acquisition acquire(Board &board, Checks &checks, const char *label, Time from, Time limit) {
@@ -123,12 +106,6 @@ Acquisition acquire(Board &board, Checks &checks, const char *label, Time from, 
     if (result.tracking) checks.note("%s: tracking %.3f ms after the signal", label, to_us(result.entered - from) / 1000);
     return result;
 }
-
-struct Delivery {
-    std::vector<double> latency_ns;   // per delivered frame, less the air delay
-    std::vector<size_t> latency_frame;   // the frame sent that each latency belongs to
-    int delivered = 0, missing = 0, broken = 0, aborted = 0, cut = 0;
-};
 
 // Frames at eth_tx against the frames sent, with the latency of each from the transmit decode
 Delivery check_delivery(Board &board, Checks &checks, const TxResult &tx, size_t first_sent, size_t end_sent,
@@ -210,9 +187,8 @@ Delivery check_delivery(Board &board, Checks &checks, const TxResult &tx, size_t
     return result;
 }
 
-void check_latency(Checks &checks, const char *label, const std::vector<double> &latency, double reference_ns = -1,
-                   Board *board = nullptr, const std::vector<size_t> *frames = nullptr,
-                   const TxResult *tx = nullptr) {
+void check_latency(Checks &checks, const char *label, const std::vector<double> &latency, double reference_ns,
+                   Board *board, const std::vector<size_t> *frames, const TxResult *tx) {
     if (latency.empty()) {
         checks.fail("%s: no latency measured", label);
         return;
@@ -259,8 +235,6 @@ double mean_of(const std::vector<double> &values) {
     for (double v : values) sum += v;
     return values.empty() ? -1 : sum / values.size();
 }
-
-}  // namespace
 
 int case_link(const CaseOptions &options) {
     Checks checks("top-link");
