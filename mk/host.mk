@@ -2,8 +2,8 @@
 
 HOST_BUILD := $(BUILD)/host
 HOST_RTL := $(sort $(wildcard rtl/host/*.v)) rtl/io/reset_sync.v
-# behavioural DP16KD for Verilator, synthesis takes the device's own
-HOST_SIM := tb/host/DP16KD.v
+# behavioural DP16KD and I/O input register for Verilator, synthesis takes the device's own
+HOST_SIM := tb/host/DP16KD.v tb/host/IFS1P3DX.v
 HOST_TB_SRC := tb/host/host_tb.cpp tb/host/bench.cpp
 HOST_TB_DEPS := tb/host/bench.h tb/host/host_bench.v tb/host/bench.vlt tb/host/lint.vlt $(HOST_SIM) mk/host.mk
 HOST_TB_BIN := $(HOST_BUILD)/tb/host_tb

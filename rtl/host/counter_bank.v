@@ -1,6 +1,7 @@
 // Event counters with latched copies for the host
 module counter_bank #(
-    parameter COUNT = 30
+    parameter COUNT = 36,
+    parameter GROUPS = (COUNT + 7) / 8
 ) (
     input  wire               clk,
     input  wire               rst,
@@ -8,9 +9,9 @@ module counter_bank #(
     input  wire               latch,
     input  wire               latch_clear,
     input  wire [2:0]         read_index,
-    output reg  [127:0]       read_data
+    output reg  [32*GROUPS-1:0] read_data
 );
-    wire [32*32-1:0] copies;
+    wire [256*GROUPS-1:0] copies;
 
     // An event in the latch cycle goes into the running count after the copy
     // is taken, so it shows in the next copy, and LATCH_CLEAR starts the new
@@ -37,7 +38,7 @@ module counter_bank #(
     endgenerate
 
     generate
-        for (i = COUNT; i < 32; i = i + 1) begin : unused
+        for (i = COUNT; i < 8 * GROUPS; i = i + 1) begin : unused
             assign copies[32*i +: 32] = 32'h0;
         end
     endgenerate
@@ -45,7 +46,7 @@ module counter_bank #(
     // Counter k of each group of eight is registered for the read, and the
     // group is picked in the next cycle to keep the read mux shallow.
     generate
-        for (i = 0; i < 4; i = i + 1) begin : read
+        for (i = 0; i < GROUPS; i = i + 1) begin : read
             wire [255:0] eight = copies[256*i +: 256];
 
             always @(posedge clk)

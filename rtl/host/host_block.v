@@ -102,13 +102,15 @@ module host_block #(
 
     // counter events
     input  wire [19:0] ingress_gray,
-    input  wire [4:0]  egress_events,
+    input  wire [6:0]  egress_events,
     input  wire        rs_codeword,
     input  wire [3:0]  rs_corrected_0,
     input  wire [3:0]  rs_corrected_1,
     input  wire [1:0]  rs_uncorrectable,
     input  wire [63:0] rls_counts,
     input  wire [6:0]  acq_events,
+    input  wire [3:0]  sample_overflows,
+    input  wire [11:0] transmit_gray,
 
     // deskew taps in the ADC domains
     output wire [34:0] adc0_deskew,
@@ -278,6 +280,7 @@ module host_block #(
     wire [1:0] deskew_write;
     wire [34:0] deskew_adc0;
     wire [34:0] deskew_adc1;
+    wire los_entry;
 
     sys_registers #(
         .STARTUP_CYCLES(STARTUP_CYCLES),
@@ -367,7 +370,10 @@ module host_block #(
         .rs_corrected_1(rs_corrected_1),
         .rs_uncorrectable(rs_uncorrectable),
         .rls_counts(rls_counts),
-        .acq_events(acq_events)
+        .acq_events(acq_events),
+        .sample_overflows(sample_overflows),
+        .transmit_gray(transmit_gray),
+        .los_entry(los_entry)
     );
 
     // snapshot buffer
@@ -384,7 +390,7 @@ module host_block #(
         .host_trigger(snap_trigger),
         .source(snap_source),
         .post(snap_post),
-        .los_entry(acq_events[0]),
+        .los_entry(los_entry),
         .uncorrectable(|rs_uncorrectable),
         .frame_found(frame_found),
         .armed(snap_armed_inside),

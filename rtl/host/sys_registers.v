@@ -106,13 +106,16 @@ module sys_registers #(
 
     // counter events
     input  wire [19:0] ingress_gray,
-    input  wire [4:0]  egress_events,
+    input  wire [6:0]  egress_events,
     input  wire        rs_codeword,
     input  wire [3:0]  rs_corrected_0,
     input  wire [3:0]  rs_corrected_1,
     input  wire [1:0]  rs_uncorrectable,
     input  wire [63:0] rls_counts,
-    input  wire [6:0]  acq_events
+    input  wire [6:0]  acq_events,
+    input  wire [3:0]  sample_overflows,
+    input  wire [11:0] transmit_gray,
+    output wire        los_entry
 );
     localparam [2:0] CODE_NONE = 3'd0;
     localparam [2:0] CODE_UNMAPPED = 3'd3;
@@ -182,8 +185,8 @@ module sys_registers #(
     // counters
     reg counter_latch;
     reg counter_latch_clear;
-    wire [127:0] counter_data;
-    wire [119:0] increment;
+    wire [159:0] counter_data;
+    wire [143:0] increment;
 
     // Mapped addresses of 0x0000 to 0x00FF outside the FIR registers, as a
     // table so that the decode is a single lookup on the address
@@ -195,7 +198,7 @@ module sys_registers #(
             for (a = 0; a < 256; a = a + 1)
                 mapped_table[a] = (a <= 'h0D && a != 'h03) || a == 'h10 || (a >= 'h20 && a <= 'h26) ||
                                   (a >= 'h40 && a <= 'h44) || (a >= 'h48 && a <= 'h4C) ||
-                                  (a >= 'h80 && a <= 'h9D) || (a >= 'hC0 && a <= 'hC2);
+                                  (a >= 'h80 && a <= 'hA3) || (a >= 'hC0 && a <= 'hC2);
         end
     endfunction
 
@@ -308,7 +311,7 @@ module sys_registers #(
     reg [31:0] acq_early;
     reg [31:0] deskew_early;
     reg [31:0] snap_early;
-    reg [1:0] counter_group;
+    reg [2:0] counter_group;
 
     always @(posedge clk) begin
         mapped_early <= mapped;
@@ -319,7 +322,7 @@ module sys_registers #(
         acq_early <= acq_value;
         deskew_early <= deskew_value;
         snap_early <= snap_value;
-        counter_group <= register[4:3];
+        counter_group <= register[5:3];
     end
 
     reg [31:0] read_value;
@@ -329,7 +332,7 @@ module sys_registers #(
             4'h0: read_value = system_early;
             4'h2: read_value = acq_early;
             4'h4: read_value = deskew_early;
-            4'h8, 4'h9: read_value = counter_data[32*counter_group +: 32];
+            4'h8, 4'h9, 4'hA: read_value = counter_data[32*counter_group +: 32];
             4'hC: read_value = snap_early;
             default: read_value = 32'h0;
         endcase
@@ -441,9 +444,19 @@ module sys_registers #(
     reg snap_done_last;
     wire [7:0] irq_events = {host_write_failed, fir_swap_done, snap_done && !snap_done_last,
                              egress_events[2], |rs_uncorrectable, |clock_lost,
-                             acq_events[1], acq_events[0]};
+                             acq_events[1], los_entry};
     wire [7:0] irq_clear = write_ok && register == IRQ_STATUS ? held_data[7:0] : 8'h00;
     wire [3:0] loss_clear = write_ok && register == CLOCK_LOSS ? held_data[3:0] : 4'h0;
+
+    // Loss of signal is entered on the controller's own decision or at once on an ADC clock loss,
+    // which sets the status without an event, so the entry is taken from the status itself.
+    reg los_last;
+
+    always @(posedge clk)
+        if (rst) los_last <= 1'b0;
+        else los_last <= loss_of_signal;
+
+    assign los_entry = loss_of_signal && !los_last;
 
     always @(posedge clk)
         if (rst) begin
@@ -528,11 +541,43 @@ module sys_registers #(
                                   rs_corrected_1, rs_corrected_0, 3'd0, rs_codeword};
     assign increment[76 +: 28] = {3'd0, acq_events[6], 3'd0, acq_events[5], 3'd0, acq_events[4],
                                   3'd0, acq_events[3], 3'd0, acq_events[2], 3'd0, acq_events[1],
-                                  3'd0, acq_events[0]};
+                                  3'd0, los_entry};
     assign increment[104 +: 16] = {3'd0, clock_lost[3], 3'd0, clock_lost[2], 3'd0, clock_lost[1],
                                    3'd0, clock_lost[0]};
 
-    counter_bank #(.COUNT(30)) counters (
+    // The sample FIFOs' drop count is extended by its differences like the RLS counts, and the
+    // egress's cut frames and format errors step like its other counts.
+    reg [3:0] overflows_last;
+
+    always @(posedge clk)
+        overflows_last <= sample_overflows;
+
+    assign increment[120 +: 4] = sample_overflows - overflows_last;
+    assign increment[124 +: 8] = {3'd0, egress_events[6], 3'd0, egress_events[5]};
+
+    // transmit chain restarts and errors, 4-bit Gray counts from clk_dac that are never reset
+    wire [11:0] transmit_gray_sys;
+    reg [11:0] transmit_last;
+    wire [11:0] transmit_count;
+
+    host_sync #(.WIDTH(12)) transmit_sync (
+        .clk(clk),
+        .in(transmit_gray),
+        .out(transmit_gray_sys)
+    );
+
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : transmit
+            wire [3:0] gray = transmit_gray_sys[4*k +: 4];
+            assign transmit_count[4*k +: 4] = {gray[3], ^gray[3:2], ^gray[3:1], ^gray[3:0]};
+            assign increment[132 + 4*k +: 4] = transmit_count[4*k +: 4] - transmit_last[4*k +: 4];
+        end
+    endgenerate
+
+    always @(posedge clk)
+        transmit_last <= transmit_count;
+
+    counter_bank #(.COUNT(36)) counters (
         .clk(clk),
         .rst(rst),
         .increment(increment),

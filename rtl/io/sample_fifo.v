@@ -96,25 +96,28 @@ module sample_fifo #(
 
     wire write0 = adc0_valid & run0 & ~wr_rst0;
     wire write1 = adc1_valid & run1 & ~wr_rst1;
+    // The drop counts are never reset, because clk_sys takes their differences and a count
+    // going back to zero in an ADC domain reset would read as a burst of drops.
     reg [3:0] drops0_bin;
     reg [3:0] drops1_bin;
     reg [3:0] drops0;
     reg [3:0] drops1;
 
-    always @(posedge clk_adc0 or posedge wr_rst0)
-        if (wr_rst0) begin
-            drops0_bin <= 4'd0;
-            drops0 <= 4'd0;
-        end else if (write0 && full0) begin
+    initial begin
+        drops0_bin = 4'd0;
+        drops1_bin = 4'd0;
+        drops0 = 4'd0;
+        drops1 = 4'd0;
+    end
+
+    always @(posedge clk_adc0)
+        if (write0 && full0) begin
             drops0_bin <= drops0_bin + 4'd1;
             drops0 <= (drops0_bin + 4'd1) ^ ((drops0_bin + 4'd1) >> 1);
         end
 
-    always @(posedge clk_adc1 or posedge wr_rst1)
-        if (wr_rst1) begin
-            drops1_bin <= 4'd0;
-            drops1 <= 4'd0;
-        end else if (write1 && full1) begin
+    always @(posedge clk_adc1)
+        if (write1 && full1) begin
             drops1_bin <= drops1_bin + 4'd1;
             drops1 <= (drops1_bin + 4'd1) ^ ((drops1_bin + 4'd1) >> 1);
         end
@@ -144,16 +147,19 @@ module sample_fifo #(
     wire [3:0] count0 = gray_to_binary(drops_sys[3:0]);
     wire [3:0] count1 = gray_to_binary(drops_sys[7:4]);
 
+    initial begin
+        seen0 = 4'd0;
+        seen1 = 4'd0;
+    end
+
+    always @(posedge clk_sys) begin
+        seen0 <= count0;
+        seen1 <= count1;
+    end
+
     always @(posedge clk_sys)
-        if (rst_sys) begin
-            seen0 <= 4'd0;
-            seen1 <= 4'd0;
-            overflows <= 16'd0;
-        end else begin
-            seen0 <= count0;
-            seen1 <= count1;
-            overflows <= overflows + {12'd0, count0 - seen0} + {12'd0, count1 - seen1};
-        end
+        if (rst_sys) overflows <= 16'd0;
+        else overflows <= overflows + {12'd0, count0 - seen0} + {12'd0, count1 - seen1};
 
     // The clk_adc0 cycle count runs free, so that a phase tracker can follow
     // its low bits as a Gray count, and tags every branch-0 write.

@@ -132,13 +132,15 @@ module bedrock_top (
 
 
     wire [19:0] ingress_gray;
-    wire [4:0] egress_events;
+    wire [6:0] egress_events;
     wire rs_codeword;
     wire [3:0] rs_corrected_0;
     wire [3:0] rs_corrected_1;
     wire [1:0] rs_uncorrectable;
     wire [63:0] rls_counts;
     wire [6:0] acq_events;
+    wire [15:0] sample_overflows;
+    wire [11:0] transmit_gray;
 
     wire [34:0] adc0_deskew;
     wire [34:0] adc1_deskew;
@@ -250,6 +252,8 @@ module bedrock_top (
         .rs_uncorrectable(rs_uncorrectable),
         .rls_counts(rls_counts),
         .acq_events(acq_events),
+        .sample_overflows(sample_overflows[3:0]),
+        .transmit_gray(transmit_gray),
         .adc0_deskew(adc0_deskew),
         .adc0_deskew_load(),
         .adc1_deskew(adc1_deskew),
@@ -291,10 +295,11 @@ module bedrock_top (
     // Each clk_sys unit outside the host block takes its reset from a registered copy of
     // rst_sys, a cycle after the host block, because the one reset net reached more than
     // 9,000 flops across the device and set the longest clk_sys paths. The settings for the
-    // back end and the unmixer pass one register stage for the same reason.
-    wire [6:0] rst_unit;
+    // back end and the unmixer, and the ADC clock loss that the back end takes from the reset
+    // controller, pass one register stage for the same reason.
+    wire [7:0] rst_unit;
 
-    reset_copies #(.COPIES(7)) sys_resets (
+    reset_copies #(.COPIES(8)) sys_resets (
         .clk(clk_sys),
         .rst(rst_sys),
         .copy(rst_unit)
@@ -312,24 +317,27 @@ module bedrock_top (
     wire [5:0] staged_e_delta;
     wire [5:0] staged_e_limit;
     wire [15:0] staged_floor;
+    wire staged_clock_lost;
 
-    control_stage #(.WIDTH(86)) settings (
+    control_stage #(.WIDTH(87)) settings (
         .clk(clk_sys),
         .in({carrier_gain, carrier_lock_on, carrier_lock_off, acq_manual, acq_carrier_mode, acq_rls_enable,
-             acq_rls_init, acq_restart, rls_k, rls_e_delta, rls_e_limit, rls_floor}),
+             acq_rls_init, acq_restart, rls_k, rls_e_delta, rls_e_limit, rls_floor,
+             domain_in_reset[0] || domain_in_reset[1]}),
         .out({staged_carrier_gain, staged_lock_on, staged_lock_off, staged_manual, staged_carrier_mode,
               staged_rls_enable, staged_rls_init, staged_restart, staged_rls_k, staged_e_delta, staged_e_limit,
-              staged_floor})
+              staged_floor, staged_clock_lost})
     );
 
-    // QSPI pads. The inputs are delayed by 64 taps (1.6 ns) so that data launched by the
-    // host on an SCK edge is held past the late SCK tree of the capture registers.
+    // QSPI pads. The inputs are delayed by 127 taps (about 3.2 ns) in front of the input registers
+    // of their I/O cells, so that data launched by the host on an SCK edge is held past the late
+    // SCK tree, which reaches those registers 2.5 to 4.5 ns after the pin.
     genvar lane;
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : qspi_pad
             assign qspi_io[lane] = qspi_io_oe ? qspi_io_out[lane] : 1'bz;
 
-            DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(64)) hold_delay (
+            DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(127)) hold_delay (
                 .A(qspi_io[lane]),
                 .Z(qspi_io_in[lane])
             );
@@ -449,7 +457,7 @@ module bedrock_top (
         .slip(slip),
         .slip_busy(),
         .running(fifo_running),
-        .overflows(),
+        .overflows(sample_overflows),
         .flush_count()
     );
 
@@ -562,7 +570,8 @@ module bedrock_top (
         .write_ready(),
         .event_gray(ingress_gray),
         .clk_dac(clk_dac),
-        .rst_dac(framer_reset),
+        .rst_dac(rst_dac),
+        .rst_framer(framer_reset),
         .out_valid(tx_pair_valid),
         .out_data0(tx_pair_data0),
         .out_data1(tx_pair_data1),
@@ -587,6 +596,9 @@ module bedrock_top (
     // takes a copy of the DAC domain reset of its own, since the DAC output's synchronizer sits
     // at the right edge beside bank 3 and its net took 10.7 ns to the chain in the third route
     wire rst_transmit;
+    wire transmit_running;
+    wire [7:0] transmit_phase_errors;
+    wire [7:0] transmit_byte_errors;
 
     reset_copies #(.COPIES(1)) dac_resets (
         .clk(clk_dac),
@@ -610,10 +622,19 @@ module bedrock_top (
         .q0(dac_q0),
         .i1(dac_i1),
         .q1(dac_q1),
-        .running(),
+        .running(transmit_running),
         .restarts(),
-        .phase_errors(),
-        .byte_errors()
+        .phase_errors(transmit_phase_errors),
+        .byte_errors(transmit_byte_errors)
+    );
+
+    transmit_events transmit_counts (
+        .clk(clk_dac),
+        .rst(rst_transmit),
+        .running(transmit_running),
+        .phase_errors(transmit_phase_errors),
+        .byte_errors(transmit_byte_errors),
+        .event_gray(transmit_gray)
     );
 
     // DAC and RGMII receive register windows
@@ -677,6 +698,8 @@ module bedrock_top (
     wire [31:0] out_aborted;
     wire [31:0] out_dropped;
     wire [31:0] out_chunks_dropped;
+    wire [31:0] out_cut;
+    wire [31:0] out_format_errors;
 
     eth_egress egress (
         .clk_sys(clk_sys),
@@ -697,9 +720,9 @@ module bedrock_top (
         .fcs_errors(out_fcs_errors),
         .aborted(out_aborted),
         .dropped(out_dropped),
-        .cut(),
+        .cut(out_cut),
         .chunks_dropped(out_chunks_dropped),
-        .format_errors(),
+        .format_errors(out_format_errors),
         .late()
     );
 
@@ -709,7 +732,8 @@ module bedrock_top (
         .rst(rst_unit[3]),
         .acq_state(acq_state),
         .decoding(decoding),
-        .counter_low({out_chunks_dropped[0], out_dropped[0], out_aborted[0], out_fcs_errors[0], out_frames[0]}),
+        .counter_low({out_format_errors[0], out_cut[0], out_chunks_dropped[0], out_dropped[0], out_aborted[0],
+                      out_fcs_errors[0], out_frames[0]}),
         .frame_found(frame_found),
         .fec_reset(fec_reset),
         .lock_lost(decoder_lock_lost),
@@ -878,7 +902,7 @@ module bedrock_top (
         .manual_enable(staged_rls_enable),
         .manual_init(staged_rls_init),
         .host_restart(staged_restart),
-        .clock_lost(domain_in_reset[0] || domain_in_reset[1]),
+        .clock_lost(staged_clock_lost),
         .decoder_report(decoder_report),
         .decoder_good(decoder_good),
         .sym_out_valid(symbol_valid),
@@ -955,7 +979,7 @@ module bedrock_top (
     // ------------------------------------------------------------------
     pilot_stamp stamps (
         .clk(clk_sys),
-        .rst(rst_unit[5]),
+        .rst(rst_unit[7]),
         .cycle_gray(adc0_cycle_gray),
         .clock_present(clock_present[0]),
         .fifo_running(fifo_running),

@@ -6,18 +6,18 @@ module decode_control (
     input  wire       rst,
     input  wire [3:0] acq_state,
     input  wire       decoding,
-    input  wire [4:0] counter_low,
+    input  wire [6:0] counter_low,
     output reg        frame_found,
     output reg        fec_reset,
     output reg        lock_lost,
-    output wire [4:0] counter_events
+    output wire [6:0] counter_events
 );
     localparam [3:0] FRAME_SEARCH = 4'd2;
     localparam [3:0] BRANCH_ALIGNMENT = 4'd3;
 
     reg [3:0] state_last;
     reg decoding_last;
-    reg [4:0] low_last;
+    reg [6:0] low_last;
 
     always @(posedge clk) begin
         state_last <= acq_state;

@@ -7,6 +7,8 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/*"
 lint_off -rule DECLFILENAME -file "*rtl/rx/*"
 // the power-on count starts from the configuration value of its flops
 lint_off -rule PROCASSINIT -file "*rtl/top/power_on.v" -match "*count*"
+// the transmit event counts start from the configuration value of their flops and are never reset
+lint_off -rule PROCASSINIT -file "*rtl/top/transmit_events.v"
 // power-on clears the reset controller at once, because clk_sys may not run yet, and the control registers on the clock
 lint_off -rule SYNCASYNCNET -file "*rtl/top/bedrock_top.v" -match "*rst_power_on*"
 // the transmit chain's reset holds the ingress FIFO's read side at once and the framer on its clock
@@ -18,6 +20,7 @@ lint_off -rule SYNCASYNCNET -file "*rtl/top/bedrock_top.v" -match "*rst_adc*"
 // only the low bit of each egress counter is followed, and only the ADC domains' reset states
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/bedrock_top.v" -match "*'out_*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/bedrock_top.v" -match "*'domain_in_reset'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/bedrock_top.v" -match "*'sample_overflows'*"
 // unused bits inside the units are for their own lint, the top level lints its connections
 lint_off -rule UNUSEDSIGNAL -file "*rtl/eth/*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/fec/*"
@@ -29,3 +32,5 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/unmixer/*"
 // the reset copies assert at once from rst_sys and the DAC domain reset, which other flops take on the clock
 lint_off -rule SYNCASYNCNET -file "*rtl/top/bedrock_top.v" -match "*rst_sys*"
 lint_off -rule SYNCASYNCNET -file "*rtl/top/bedrock_top.v" -match "*rst_dac_logic*"
+// the front end's own reset copies assert at once from its unit copy, and the rest of the unit takes that copy on the clock
+lint_off -rule SYNCASYNCNET -file "*rtl/top/reset_copies.v" -match "*sys_resets.unit?0?.held*"

@@ -85,6 +85,8 @@ Bench::Bench(uint64_t seed) : random(seed) {
     top->rs_uncorrectable = 0;
     top->rls_counts = 0;
     top->acq_events = 0;
+    top->sample_overflows = 0;
+    top->transmit_toggle = 0;
     top->eval();
 }
 

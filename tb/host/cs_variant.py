@@ -10,8 +10,10 @@ RESET_BY_CS = """    always @(posedge qspi_sck or posedge qspi_cs_n)
         if (qspi_cs_n) begin
             request_toggle <= 1'b0;
             request_write <= 1'b0;
-            request_address <= 16'h0000;
-            request_data <= 32'h0;
+            address_high <= 12'h000;
+            address_low <= 4'h0;
+            low_held <= 1'b0;
+            data_high <= 28'h0;
         end else if (read_done || write_done) begin"""
 
 

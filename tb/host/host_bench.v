@@ -85,13 +85,17 @@ module host_bench #(
 
     // a change of bit k is one ingress event of kind k
     input  wire [4:0]  ingress_toggle,
-    input  wire [4:0]  egress_events,
+    input  wire [6:0]  egress_events,
     input  wire        rs_codeword,
     input  wire [3:0]  rs_corrected_0,
     input  wire [3:0]  rs_corrected_1,
     input  wire [1:0]  rs_uncorrectable,
     input  wire [63:0] rls_counts,
     input  wire [6:0]  acq_events,
+    input  wire [3:0]  sample_overflows,
+
+    // a change of bit k is one transmit chain event of kind k in clk_dac
+    input  wire [2:0]  transmit_toggle,
 
     // accesses seen by the domain models out of reset
     output reg  [15:0] adc0_requests,
@@ -178,6 +182,26 @@ module host_bench #(
 
     always @(posedge clk_eth_rx)
         ingress_gray_out <= ingress_gray;
+
+    // transmit chain event counts in clk_dac, never reset, as the top level makes them
+    reg [2:0] transmit_last = 3'b000;
+    reg [11:0] transmit_binary = 12'h000;
+    reg [11:0] transmit_gray = 12'h000;
+    wire [11:0] transmit_next;
+
+    generate
+        for (d = 0; d < 3; d = d + 1) begin : transmit
+            assign transmit_next[4*d +: 4] = transmit_binary[4*d +: 4] +
+                                             {3'd0, transmit_toggle[d] != transmit_last[d]};
+        end
+    endgenerate
+
+    always @(posedge clk_dac) begin
+        transmit_last <= transmit_toggle;
+        transmit_binary <= transmit_next;
+        transmit_gray <= transmit_next ^ {1'b0, transmit_next[11:9], 1'b0, transmit_next[7:5],
+                                          1'b0, transmit_next[3:1]};
+    end
 
     // domain register files
     wire rst_adc0, rst_adc1, rst_dac;
@@ -351,6 +375,8 @@ module host_bench #(
         .rs_uncorrectable(rs_uncorrectable),
         .rls_counts(rls_counts),
         .acq_events(acq_events),
+        .sample_overflows(sample_overflows),
+        .transmit_gray(transmit_gray),
         .adc0_deskew(adc0_deskew),
         .adc0_deskew_load(adc0_deskew_load),
         .adc1_deskew(adc1_deskew),

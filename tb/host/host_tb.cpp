@@ -50,7 +50,14 @@ constexpr uint16_t ETH_IN_FRAMES = 0x0080;
 constexpr uint16_t ETH_OUT_FRAMES = 0x0085;
 constexpr uint16_t RS_CORRECTED_0 = 0x008B;
 constexpr uint16_t RLS_UPDATES = 0x008F;
+constexpr uint16_t LOS_EVENTS = 0x0093;
 constexpr uint16_t CLOCK_LOSS_ADC0 = 0x009A;
+constexpr uint16_t SAMPLE_OVERFLOWS = 0x009E;
+constexpr uint16_t ETH_OUT_CUT = 0x009F;
+constexpr uint16_t FORMAT_ERRORS = 0x00A0;
+constexpr uint16_t TX_RESTARTS = 0x00A1;
+constexpr uint16_t TX_PHASE_ERRORS = 0x00A2;
+constexpr uint16_t TX_BYTE_ERRORS = 0x00A3;
 constexpr uint16_t SNAP_CTRL = 0x00C0;
 constexpr uint16_t SNAP_POST = 0x00C1;
 constexpr uint16_t SNAP_STATUS = 0x00C2;
@@ -143,7 +150,7 @@ int test_registers(uint64_t seed) {
         expect_read(c, b, DESKEW_ADC0 + i, 0, "DESKEW_ADC0 after power-on");
         expect_read(c, b, DESKEW_ADC1 + i, 0, "DESKEW_ADC1 after power-on");
     }
-    for (uint16_t a = 0x80; a <= 0x9D; ++a) expect_read(c, b, a, 0, "counter after power-on");
+    for (uint16_t a = 0x80; a <= 0xA3; ++a) expect_read(c, b, a, 0, "counter after power-on");
     c.check(b.top->dac_txen == 1 && b.top->adc_pdn == 0, "converter lines do not follow CONTROL_LINES after power-on");
     b.run_sys(2000);
     c.check(b.top->dac_reset_n == 1 && b.top->eth_rst_n == 1, "dac_reset_n or eth_rst_n still low after the start-up time");
@@ -261,12 +268,15 @@ int test_registers(uint64_t seed) {
     expect_read(c, b, ACQ_STATUS, 0x609, "ACQ_STATUS");
     expect_read(c, b, SNAP_STATUS, 3, "SNAP_STATUS after the ARM and TRIGGER pulses, no pairs yet");
     c.check(b.top->led == 0x7, "led 0x%x, expected 0x7", b.top->led);
+    b.top->loss_of_signal = 0;
+    b.run_sys(3);
 
-    // W1C, with an event in the clearing cycle kept
-    expect_read(c, b, IRQ_STATUS, 0x80, "IRQ_STATUS after a failed write");
-    b.write(IRQ_STATUS, 0x80);
+    // W1C, with an event in the clearing cycle kept; the loss-of-signal bit follows the status
+    expect_read(c, b, IRQ_STATUS, 0x81, "IRQ_STATUS after a failed write and an entry into loss of signal");
+    b.write(IRQ_STATUS, 0x81);
     expect_write(c, b, IRQ_ENABLE, 0x01, 0, "IRQ_ENABLE");
-    b.pulse(b.top->acq_events, 0x03);
+    b.top->loss_of_signal = 1;
+    b.pulse(b.top->acq_events, 0x02);
     b.run_sys(3);
     expect_read(c, b, IRQ_STATUS, 0x03, "IRQ_STATUS after events");
     c.check(b.top->host_irq_n == 0, "host_irq_n not asserted for an enabled bit");
@@ -288,7 +298,7 @@ int test_registers(uint64_t seed) {
     expect_read(c, b, RESET_CAUSE, 0, "RESET_CAUSE after clearing power-on");
 
     // unmapped addresses
-    const uint16_t unmapped[] = {0x000E, 0x0011, 0x0027, 0x0034, 0x0045, 0x004D, 0x009E, 0x00FF,
+    const uint16_t unmapped[] = {0x000E, 0x0011, 0x0027, 0x0034, 0x0045, 0x004D, 0x00A4, 0x00FF,
                                  0x0107, 0x010F, 0x0117, 0x0124, 0x0131, 0x013F, 0x0140, 0x4000, 0x7FFF};
     for (uint16_t address : unmapped) expect_refused(c, b, address, kCodeUnmapped, "unmapped read");
     expect_write(c, b, 0x0140, 1, kCodeUnmapped, "unmapped write");
@@ -1027,6 +1037,58 @@ int test_counters(uint64_t seed) {
     b.write(COUNTER_CTRL, 1);
     expect_read(c, b, ETH_IN_FRAMES, 10, "ETH_IN_FRAMES across an RGMII receive reset");
 
+    // the sample FIFOs' 16-bit drop count, two drops in some cycles, across a wrap of its low bits
+    uint32_t drops = 0;
+    for (int i = 0; i < 24; ++i) {
+        drops += 1 + (i % 3 == 0);
+        b.top->sample_overflows = drops & 0xF;
+        b.run_sys(1);
+    }
+    b.write(COUNTER_CTRL, 1);
+    expect_read(c, b, SAMPLE_OVERFLOWS, drops, "SAMPLE_OVERFLOWS");
+
+    // the egress's cut frames and format errors
+    for (int i = 0; i < 4; ++i) {
+        b.pulse(b.top->egress_events, 0x20);
+        b.run_sys(2);
+    }
+    for (int i = 0; i < 6; ++i) {
+        b.pulse(b.top->egress_events, 0x40);
+        b.run_sys(2);
+    }
+    b.write(COUNTER_CTRL, 1);
+    expect_read(c, b, ETH_OUT_CUT, 4, "ETH_OUT_CUT");
+    expect_read(c, b, FORMAT_ERRORS, 6, "FORMAT_ERRORS");
+
+    // the transmit chain's events from clk_dac, and across a DAC domain reset
+    for (int round = 0; round < 2; ++round) {
+        for (int k = 0; k < 3; ++k)
+            for (int i = 0; i < 5 + k; ++i) {
+                b.top->transmit_toggle ^= 1u << k;
+                b.run_sys(6);
+            }
+        if (round == 0) {
+            b.write(RESET_CTRL, 0x10);
+            b.run_sys(20);
+            b.write(RESET_CTRL, 0);
+            c.check(b.run_until([&] { return b.top->domain_in_reset == 0; }, 2000), "clk_dac not released");
+        }
+    }
+    b.write(COUNTER_CTRL, 1);
+    expect_read(c, b, TX_RESTARTS, 10, "TX_RESTARTS");
+    expect_read(c, b, TX_PHASE_ERRORS, 12, "TX_PHASE_ERRORS");
+    expect_read(c, b, TX_BYTE_ERRORS, 14, "TX_BYTE_ERRORS");
+
+    // entries into loss of signal: a long loss counts once
+    for (int i = 0; i < 3; ++i) {
+        b.top->loss_of_signal = 1;
+        b.run_sys(i == 0 ? 50 : 2);
+        b.top->loss_of_signal = 0;
+        b.run_sys(2);
+    }
+    b.write(COUNTER_CTRL, 1);
+    expect_read(c, b, LOS_EVENTS, 3, "LOS_EVENTS");
+
     // a clk_sys reset clears the counters and keeps the control registers
     expect_write(c, b, RLS_K, 5, 0, "RLS_K");
     b.write(RESET_CAUSE, 0xFFF);
@@ -1131,12 +1193,12 @@ struct SnapshotModel {
 
     void hook(Bench &b) {
         auto *top = b.top.get();
-        if (set[kLos]) top->acq_events &= ~1u;
+        if (set[kLos]) top->loss_of_signal = 0;
         if (set[kUncorrectable]) top->rs_uncorrectable = 0;
         if (set[kFrameFound]) top->frame_found = 0;
         bool event[4] = {false, want[kLos], want[kUncorrectable], want[kFrameFound]};
         for (int i = 0; i < 4; ++i) set[i] = want[i], want[i] = false;
-        if (event[kLos]) top->acq_events |= 1u;
+        if (event[kLos]) top->loss_of_signal = 1;
         if (event[kUncorrectable]) top->rs_uncorrectable = 1;
         if (event[kFrameFound]) top->frame_found = 1;
 

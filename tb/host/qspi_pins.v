@@ -13,8 +13,18 @@ module qspi_pins (
     wire [15:0] request_address;
     wire [31:0] request_data;
 
-    assign qspi_io = io_oe ? io_out : 4'bzzzz;
-    assign io_in = qspi_io;
+    // the pads as the top level has them, with the input delay in front of the I/O registers
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : pad
+            assign qspi_io[lane] = io_oe ? io_out[lane] : 1'bz;
+
+            DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(127)) hold_delay (
+                .A(qspi_io[lane]),
+                .Z(io_in[lane])
+            );
+        end
+    endgenerate
 
     // stands in for the clk_sys side, which samples the hand-over registers and holds the answer
     reg [53:0] held;
