@@ -449,15 +449,16 @@ module acquisition #(
     assign item_take = take_item;
     assign idle = !act && !second && !item_valid && !requests;
 
-    // host settings, registered here so that no setting net leaves the controller
-    (* keep *) reg manual_decide;
-    (* keep *) reg manual_step;
+    // host settings, registered here so that no setting net leaves the controller; the keep
+    // attribute stops synthesis from merging the two copies of the manual bit
+    reg       manual_decide, manual_step;
     reg [1:0] setting_mode;
     reg       setting_enable, setting_init;
 
+    (* keep *) always @(posedge clk) manual_decide <= manual;
+    (* keep *) always @(posedge clk) manual_step <= manual;
+
     always @(posedge clk) begin
-        manual_decide <= manual;
-        manual_step <= manual;
         setting_mode <= manual_mode;
         setting_enable <= manual_enable;
         setting_init <= manual_init;
@@ -660,6 +661,20 @@ module acquisition #(
         end_timeout <= state == CARRIER_LOCK && timeout_due;
     end
 
+    // The estimator's step of a strobe, in the second cycle. These registers are kept apart from
+    // the strobe's outputs of the same values, so that each copy can sit by the unit it feeds.
+    (* keep *) always @(posedge clk) begin
+        est_strobe <= second && !rst;
+        if (second) begin
+            est_pos_valid <= position_valid;
+            est_pos <= held_pos;
+            est_x0r <= x0r;
+            est_x0i <= x0i;
+            est_x1r <= x1r;
+            est_x1i <= x1i;
+        end
+    end
+
     // ------------------------------------------------------------------
     // Registers
     // ------------------------------------------------------------------
@@ -730,7 +745,6 @@ module acquisition #(
         sync_arm <= 1'b0;
         sync_stop <= 1'b0;
         slip_valid <= 1'b0;
-        est_strobe <= 1'b0;
         est_start_coarse <= 1'b0;
         est_invalidate <= 1'b0;
         sym_valid <= 1'b0;
@@ -953,15 +967,6 @@ module acquisition #(
             end else if (second) begin
                 second <= 1'b0;
                 since_strobe <= 2'd0;
-
-                // position and the estimator's step
-                est_strobe <= 1'b1;
-                est_pos_valid <= position_valid;
-                est_pos <= held_pos;
-                est_x0r <= x0r;
-                est_x0i <= x0i;
-                est_x1r <= x1r;
-                est_x1i <= x1i;
 
                 // frame-end step
                 if (pending > 8'd1) begin

@@ -42,7 +42,7 @@ module freq_est (
     // ------------------------------------------------------------------
     reg  [63:0] pilots [0:15];
     reg   [4:0] filled;
-    wire        pilot_in = strobe && pos_valid && pos < 9'd16;
+    wire        pilot_in = strobe && pos_valid && pos[8:4] == 5'd0;
     wire        complete = pilot_in && pos[3:0] == 4'd15 && filled == 5'd15;
 
     always @(posedge clk) begin

@@ -103,28 +103,19 @@ module rx_backend #(
     // Reset copies
     // ------------------------------------------------------------------
     // Each part of the back end takes its own registered copy of the reset, so that no reset net
-    // crosses the unit. Every part leaves reset in the same cycle, one after the port.
-    (* keep *) reg rst_sync;
-    (* keep *) reg rst_fade;
-    (* keep *) reg rst_control;
-    (* keep *) reg rst_estimator;
-    (* keep *) reg rst_ring;
-    (* keep *) reg rst_rotate0;
-    (* keep *) reg rst_rotate1;
-    (* keep *) reg rst_carrier0;
-    (* keep *) reg rst_carrier1;
+    // crosses the unit. Every part leaves reset in the same cycle, one after the port. The keep
+    // attribute on each process stops synthesis from merging the copies.
+    reg rst_sync, rst_fade, rst_control, rst_estimator, rst_ring, rst_rotate0, rst_rotate1, rst_carrier0, rst_carrier1;
 
-    always @(posedge clk) begin
-        rst_sync <= rst;
-        rst_fade <= rst;
-        rst_control <= rst;
-        rst_estimator <= rst;
-        rst_ring <= rst;
-        rst_rotate0 <= rst;
-        rst_rotate1 <= rst;
-        rst_carrier0 <= rst;
-        rst_carrier1 <= rst;
-    end
+    (* keep *) always @(posedge clk) rst_sync <= rst;
+    (* keep *) always @(posedge clk) rst_fade <= rst;
+    (* keep *) always @(posedge clk) rst_control <= rst;
+    (* keep *) always @(posedge clk) rst_estimator <= rst;
+    (* keep *) always @(posedge clk) rst_ring <= rst;
+    (* keep *) always @(posedge clk) rst_rotate0 <= rst;
+    (* keep *) always @(posedge clk) rst_rotate1 <= rst;
+    (* keep *) always @(posedge clk) rst_carrier0 <= rst;
+    (* keep *) always @(posedge clk) rst_carrier1 <= rst;
 
     // ------------------------------------------------------------------
     // Frame sync and its queue of steps with events or strobes
@@ -392,31 +383,29 @@ module rx_backend #(
 
     // Carrier gains are taken at a carrier strobe in hold mode behind two more, so that no active
     // symbol still in a loop's pipeline sees the change. Each carrier keeps its own copy.
-    (* keep *) reg [15:0] carrier_gain0;
-    (* keep *) reg [15:0] lock_on0;
-    (* keep *) reg [15:0] lock_off0;
-    (* keep *) reg [15:0] carrier_gain1;
-    (* keep *) reg [15:0] lock_on1;
-    (* keep *) reg [15:0] lock_off1;
+    reg [15:0] carrier_gain0, lock_on0, lock_off0, carrier_gain1, lock_on1, lock_off1;
     reg  [1:0] held_before;
     wire       settings_due = rot_valid0 && rot_mode == 2'd0 && held_before == 2'b11;
 
-    always @(posedge clk) begin
+    always @(posedge clk)
         if (rst_carrier0)
             held_before <= 2'b00;
         else if (rot_valid0)
             held_before <= {held_before[0], rot_mode == 2'd0};
+
+    (* keep *) always @(posedge clk)
         if (rst_carrier0 || settings_due) begin
             carrier_gain0 <= cfg_carrier_gain;
             lock_on0 <= cfg_lock_on;
             lock_off0 <= cfg_lock_off;
         end
+
+    (* keep *) always @(posedge clk)
         if (rst_carrier1 || settings_due) begin
             carrier_gain1 <= cfg_carrier_gain;
             lock_on1 <= cfg_lock_on;
             lock_off1 <= cfg_lock_off;
         end
-    end
 
     carrier #(.STREAM(0)) carrier0 (
         .clk(clk), .rst(rst_carrier0), .cfg_mode(rot_mode),
