@@ -197,6 +197,7 @@ const CounterName kCounters[] = {
     {0x98, "FRAME_LOSSES"},       {0x99, "DECODER_LOSSES"},     {0x9A, "CLOCK_LOSS_ADC0"},
     {0x9B, "CLOCK_LOSS_ADC1"},    {0x9C, "CLOCK_LOSS_DAC"},     {0x9D, "CLOCK_LOSS_ETH_RX"},
     {0x9E, "SAMPLE_OVERFLOWS"},   {0x9F, "ETH_OUT_CUT"},        {0xA0, "FORMAT_ERRORS"},
+    {0xA1, "TX_RESTARTS"},        {0xA2, "TX_PHASE_ERRORS"},    {0xA3, "TX_BYTE_ERRORS"},
 };
 
 // Latches and reads every counter; `latched` is the time of the latch. Only the counter case judges
@@ -928,9 +929,9 @@ int case_counters(const CaseOptions &options) {
 
     // every counter that moves under a stimulus is credited to the first stimulus that moved it
     std::map<uint16_t, std::string> cause;
-    Counters before = read_counters(board, checks, nullptr, true);
+    Counters before = read_counters(board, checks);
     auto record = [&](const char *stimulus) {
-        const Counters after = read_counters(board, checks, nullptr, true);
+        const Counters after = read_counters(board, checks);
         std::string moved;
         for (const CounterName &counter : kCounters) {
             if (after[counter.address] == before[counter.address]) continue;
@@ -943,7 +944,7 @@ int case_counters(const CaseOptions &options) {
     auto settle = [&]() {
         link.drain();
         ensure_tracking(link, checks);
-        before = read_counters(board, checks, nullptr, true);
+        before = read_counters(board, checks);
     };
 
     // ingress errors, a cut frame and a burst beyond the FIFO
@@ -1049,6 +1050,17 @@ int case_counters(const CaseOptions &options) {
     ++link.dac_resets;
     record("3 us stop of each watched clock");
 
+    // dac_clk held for 100 ns at a time, below the clock-loss detection, so the DAC gearbox falls out
+    // of its pattern against the marker and the transmit chain restarts
+    for (int i = 0; i < 10; ++i) {
+        board.dac_clk.stop(true);
+        board.sim.run_for(100 * kNs);
+        board.dac_clk.stop(false);
+        board.sim.run_for(20 * kUs);
+    }
+    ++link.dac_resets;
+    record("10 dac_clk holds of 100 ns");
+
     // ADC1 bit clock held for 150 ns at a time, below the clock-loss detection, so ADC0's FIFO gains
     // about a dozen samples each time until it overflows
     for (int i = 0; i < 60; ++i) {
@@ -1060,6 +1072,7 @@ int case_counters(const CaseOptions &options) {
     board.sim.run_for(20 * kUs);
     record("60 ADC1 clock holds of 150 ns");
 
+    read_counters(board, checks, nullptr, true);
     int silent = 0;
     for (const CounterName &counter : kCounters) {
         const auto it = cause.find(counter.address);
