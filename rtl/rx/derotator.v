@@ -108,25 +108,23 @@ module derotator #(
     dsp_mult18 mult_ir (.clk(clk), .ce(!ph1), .a(gi), .b(wr), .p(dsp_ir));
     dsp_mult18 mult_ri (.clk(clk), .ce(!ph1), .a(gr), .b(wi), .p(dsp_ri));
 
-    // The products and the rounding half are taken as carry-save rows straight from the
-    // multipliers, so that only the carry chain lies between the registers and z.
-    wire [33:0] a_rr = {{2{dsp_rr[31]}}, dsp_rr[31:0]};
-    wire [33:0] a_ii = {{2{dsp_ii[31]}}, dsp_ii[31:0]};
-    wire [33:0] a_ir = {{2{dsp_ir[31]}}, dsp_ir[31:0]};
-    wire [33:0] a_ri = ~{{2{dsp_ri[31]}}, dsp_ri[31:0]};
-    wire [33:0] half = 34'd16384;
-    wire [33:0] half_minus = 34'd16385;
-    reg  [33:0] row_re, carry_re, row_im, carry_im;
-
+    reg signed [31:0] p_rr, p_ii, p_ir, p_ri;
     always @(posedge clk) begin
-        row_re <= a_rr ^ a_ii ^ half;
-        carry_re <= {(a_rr[32:0] & a_ii[32:0]) | (a_rr[32:0] & half[32:0]) | (a_ii[32:0] & half[32:0]), 1'b0};
-        row_im <= a_ir ^ a_ri ^ half_minus;
-        carry_im <= {(a_ir[32:0] & a_ri[32:0]) | (a_ir[32:0] & half_minus[32:0]) | (a_ri[32:0] & half_minus[32:0]), 1'b0};
+        p_rr <= dsp_rr[31:0];
+        p_ii <= dsp_ii[31:0];
+        p_ir <= dsp_ir[31:0];
+        p_ri <= dsp_ri[31:0];
     end
 
-    wire signed [33:0] sum_re = row_re + carry_re;
-    wire signed [33:0] sum_im = row_im + carry_im;
+    wire [33:0] a_rr = {{2{p_rr[31]}}, p_rr};
+    wire [33:0] a_ii = {{2{p_ii[31]}}, p_ii};
+    wire [33:0] a_ir = {{2{p_ir[31]}}, p_ir};
+    wire [33:0] a_ri = ~{{2{p_ri[31]}}, p_ri};
+    wire [33:0] half = 34'd16384;
+    wire [33:0] half_minus = 34'd16385;
+    wire signed [33:0] sum_re = (a_rr ^ a_ii ^ half) + {(a_rr[32:0] & a_ii[32:0]) | (a_rr[32:0] & half[32:0]) | (a_ii[32:0] & half[32:0]), 1'b0};
+    wire signed [33:0] sum_im = (a_ir ^ a_ri ^ half_minus) +
+                                {(a_ir[32:0] & a_ri[32:0]) | (a_ir[32:0] & half_minus[32:0]) | (a_ri[32:0] & half_minus[32:0]), 1'b0};
     wire signed [18:0] round_re = sum_re[33:15];
     wire signed [18:0] round_im = sum_im[33:15];
     wire over_re /* verilator public_flat_rd */ = round_re[18:15] != {4{round_re[18]}};
