@@ -119,10 +119,19 @@ The loop error is ``e = e_0 + e_1`` when both branches are used and
     TI  = clamp(TI + (e >> ki), -2^24, 2^24)
     TST = clamp(TI + (e >> kp), -2^24, 2^24)
 
-and the new ``TST`` is used for the phase steps after outputs ``j + 8`` and
-later (``kTimingLoopDelay`` = 8 outputs, four symbols, which covers the
-interpolator, AGC and derotator pipeline). While the loop is held, the error
-is ignored and ``TST = TI``, so the NCO keeps the far end's rate.
+and the new ``TST`` is used for the phase steps after outputs ``j + 10`` and
+later (``kTimingLoopDelay`` = 10 outputs, five symbols). The delay covers the
+interpolator, AGC and derotator pipeline and one symbol in which the
+interpolator's operands wait in registers after the NCO has formed them. While
+the loop is held, the error is ignored and ``TST = TI``, so the NCO keeps the
+far end's rate.
+
+The loop tolerates the delay because its bandwidth is narrow. The acquire
+gains cross over near 0.0055 radians per symbol, so five symbols of delay take
+about 1.6 degrees of phase margin, and the track gains about 0.4 degrees. With
+8 and with 10 outputs of delay the loop acquires in the same number of
+strobes and tracks ±100 ppm with the jitter within 1% (run record *Receive
+front end loop delays: timing 10 outputs, AGC 6*).
 
 The detector slope at the AGC target is about ``-9.4e7`` per T/2 sample of
 timing error for each branch (``rx_acquire --scurve 1 --snr 40``), so the
@@ -152,7 +161,10 @@ component)::
     P = gr^2 + gi^2
     A = clamp(A + rnd(P_T - P, s), 0, 2^19 - 1)
 
-The new gain applies to outputs ``j + 4`` and later (``kAgcLoopDelay``). The
+The new gain applies to outputs ``j + 6`` and later (``kAgcLoopDelay``, three
+symbols). Against a time constant of 45 symbols or more the delay moves the
+settled level by no more than 0.01% of the target (run record *Receive front
+end loop delays: timing 10 outputs, AGC 6*). The
 register starts at ``11 << 15`` (gain 1 to 2). ``s`` is 18 during AGC settling
 (time constant about 45 symbols) and 24 afterwards (about 2,900 symbols).
 While the AGC is held the register does not change. One unit of ``A`` is a
@@ -458,8 +470,8 @@ That is 25 per branch, 50 for both, with the stream rotators 4 more. The
 frame-rate estimates need 16 products and 4 CORDIC runs per frame (712 or
 more cycles) and use the derotators' spare slot. The correlators are adders
 only (4 correlators of 32 additions each per output). The timing and AGC
-loops close within their stated output delays (8 and 4 outputs, at least 12
-and 6 cycles).
+loops close within their stated output delays (10 and 6 outputs, at least 15
+and 9 cycles).
 
 Measured figures
 ----------------

@@ -7,10 +7,10 @@ branch's FIR output ``x`` once per symbol. It is built from
 interpolator, the AGC and the derotator) and one ``fir`` per branch, joined
 in ``rx_frontend``. All of it runs on ``clk_sys`` and is bit-exact with the
 model units ``FrontEnd`` and ``DispersionFir`` of *Receive front end and
-acquisition*, whose arithmetic it follows to the bit. Every block has a
-synchronous reset ``rst``, active high. The FIR coefficient banks, the
-coefficient registers and the swap state are cleared only by
-``rst_power_on``.
+acquisition*, whose arithmetic it follows to the bit. The reset ``rst`` is
+active high, and every part takes its own copy of it (see Copies of the reset
+and the settings below). The FIR coefficient banks, the coefficient registers
+and the swap state are cleared only by ``rst_power_on``.
 
 Grid and slots
 --------------
@@ -25,20 +25,35 @@ otherwise the grid position stays empty. At full rate a slot is committed in
 every grid, three cycles per symbol, against the 3.125 cycles that 80 MS/s
 needs at 125 MHz.
 
+The datapath pass of a slot starts at ``c0 + 3``, one grid after its
+commit. The NCO forms both steps in the commit cycle, and the record of the
+commit then feeds the interpolators' ``mu`` registers, which sit right at the
+Horner multipliers. The NCO's sums thus end in registers beside the NCO. When
+they went straight into the on-time chain's multipliers in the commit cycle,
+that path held the front end at about 136 MHz out of context.
+
 The document's loop delays fix the critical path. The step taken after
-output ``j + 8`` uses the timing update of on-time output ``j``, so the update
-of slot ``s`` must reach the NCO of slot ``s + 5``: fifteen cycles from one
-commit to the other at full rate. The chain through the Horner steps, the
-AGC, the derotator, the Gardner product and the loop filter is exactly fifteen
-stages long. The AGC update of slot ``s`` must reach the on-time gain product
-of slot ``s + 2``, six cycles later.
+output ``j + 10`` uses the timing update of on-time output ``j``, so the
+update of slot ``s`` must reach the NCO of slot ``s + 6``: eighteen cycles
+from one commit to the other at full rate. Three of them are the wait before
+the pass, and the chain through the Horner steps, the AGC, the derotator, the
+Gardner product and the loop filter takes exactly the other fifteen. The AGC
+update of slot ``s`` must reach the on-time gain product of slot ``s + 3``,
+whose operand is read from the ring two cycles after the update is written at
+full rate.
+
+For example, slot 7 commits at cycle 100. Its pass starts at 103, its
+on-time output leaves ``z`` at 116 and its loop update is the NCO's input at
+117. Slot 13 commits at 118 at full rate and takes that update, and slot 12,
+committed at 115, still steps with the update of slot 6.
 
 The windows of a slot are read before its step is known, on the guess that
-both steps move one sample on. When the count of a step proves the guess
-wrong, which happens only when the phase wraps, the datapath pass of the slot
-is dropped in the cycle after the commit and the slot is issued again from
-its committed step two grids later. Such a repeat costs two grids, and at
-100 ppm it comes about once per 10,000 outputs.
+both steps move one sample on, and wait in registers until the pass starts.
+When the count of a step proves the guess wrong, which happens only when the
+phase wraps, the datapath pass of the slot is dropped in the cycle after the
+commit and the slot is issued again from its committed step two grids later.
+Such a repeat costs two grids, and at 100 ppm it comes about once per 10,000
+outputs.
 
 Each update, gain and phase is kept per slot, not per cycle, so the results
 do not depend on the spacing of the slots. The timing updates of unheld
@@ -53,41 +68,59 @@ Pipeline
 Cycle       Phase  On-time output              Mid output                   Shared
 ==========  =====  ==========================  ===========================  ==================================
 c0 - 2      1      window read                                              controls sampled, NCO input chosen
-c0 - 1      2      sub-filter sums, stage 1    window read                  NCO input loaded
-c0          0      sub-filter sums             sub-filter sums, stage 1     NCO steps, commit
-c0 + 1      1      ``C3 mu``                   sub-filter sums              step counts checked
-c0 + 2      2      ``V2``                      ``C3 mu``
-c0 + 3      0      ``V2 mu``                   ``V2``
-c0 + 4      1      ``V1``                      ``V2 mu``                    phase step after the mid output
-c0 + 5      2      ``V1 mu``                   ``V1``                       phase step after the on-time output
-c0 + 6      0      ``v``                       ``V1 mu``                    AGC gains read
-c0 + 7      1      gain product                ``v``
-c0 + 8      2      ``g``                       gain product
-c0 + 9      0      derotation product          ``g``
-c0 + 10     1      ``z``                       derotation product           squares of the on-time ``g``
-c0 + 11     2      Gardner difference          ``z``                        AGC step
-c0 + 12     0      Gardner products            ``z`` leaves                 AGC update
-c0 + 13     1      ``z`` leaves, strobe                                     loop error as carry-save rows
-c0 + 14     2                                                               integrator update, NCO input of s+5
+c0 - 1      2      window waits                window read                  NCO input loaded
+c0          0      window waits                window waits                 NCO steps, commit
+c0 + 1      1      sub-filter multiples        window waits                 step counts checked
+c0 + 2      2      sub-filter pair sums        sub-filter multiples         on-time ``mu`` registered
+c0 + 3      0      sub-filter sums             sub-filter pair sums         pass starts
+c0 + 4      1      ``C3 mu``                   sub-filter sums
+c0 + 5      2      ``V2``                      ``C3 mu``
+c0 + 6      0      ``V2 mu``                   ``V2``
+c0 + 7      1      ``V1``                      ``V2 mu``                    phase step after the mid output
+c0 + 8      2      ``V1 mu``                   ``V1``                       phase step after the on-time
+                                                                            output, on-time AGC gain read
+c0 + 9      0      ``v``                       ``V1 mu``                    mid AGC gain read
+c0 + 10     1      gain product                ``v``
+c0 + 11     2      ``g``                       gain product
+c0 + 12     0      derotation product          ``g``
+c0 + 13     1      ``z``                       derotation product           squares of the on-time ``g``
+c0 + 14     2      Gardner difference          ``z``                        AGC step
+c0 + 15     0      Gardner products            ``z`` leaves                 AGC update
+c0 + 16     1      ``z`` leaves, strobe                                     loop error as carry-save rows
+c0 + 17     2                                                               integrator update, NCO input of s+6
 ==========  =====  ==========================  ===========================  ==================================
 
+Each ``mu`` register takes in the cycle before every product the value that
+product needs, so the Horner multipliers' B inputs see nothing but a
+register. The on-time chain multiplies at ``c0 + 4``, ``c0 + 6`` and
+``c0 + 8``, and its register loads the newest record in phase 2 and stage 0
+of the pass pipeline otherwise. The mid chain multiplies a cycle later, and
+its register loads the newest record in phase 0, stage 0 in phase 2 and
+stage 1 in phase 1. The other pass signals (slot number, controls, ``mu`` of
+the outputs) follow the same pipeline, in which stage ``k`` holds the slot
+from ``c0 + 3k + 4`` to ``c0 + 3k + 6``.
+
 The sub-filter sums ``C0`` to ``C3`` are shift-and-add sums on shared
-multiples of the window samples. The AGC shift ``26 - E`` is split: ``E[0]``
+multiples of the window samples, in two register stages (the multiples, then
+the pair sums) that take one of the window's waiting cycles. The AGC shift ``26 - E`` is split: ``E[0]``
 shifts the mantissa operand, and the remaining even shift picks a 17-bit
 window of the product. The window is picked from the multiplier's output and
 registered beside a copy of the whole product, whose bit tests give the
 overflow in the next cycle, so that only the rounding and the saturation lie
-in front of the derotator's DSP inputs. The derotator phasor comes from a
-257-word quarter-wave table in one DP16KD, with the negated words at a second offset so that no
-sign logic is needed. At ``c0 + 12`` the AGC update of slot ``s`` goes
-straight into the gain operand of slot ``s + 2`` when that slot is already
-reading it.
+in front of the derotator's DSP inputs. The AGC reads the ring entry of each gain product a
+cycle ahead into a register, the on-time output's in phase 2 and the mid
+output's in phase 0, so that its multipliers' gain inputs see nothing but
+that register. The entry written at that phase-0 edge is never the one a
+valid pass reads, because the written slot lags the read one by at most two
+and an equal slot number there belongs to a dropped pass. The derotator
+phasor comes from a 257-word quarter-wave table in one DP16KD, with the
+negated words at a second offset so that no sign logic is needed.
 
-The loop error ``e`` is not added up in one stage. At ``c0 + 13`` the four
+The loop error ``e`` is not added up in one stage. At ``c0 + 16`` the four
 Gardner products and the integrator form carry-save rows of
 ``TI 2^17 + e 2^(17 - ki)`` and ``e 2^(6 - kp)``, so that in the next cycle one
 carry chain gives ``TI + (e >> ki)`` and another ``e >> kp``, beside the clamp
-tests. When the slot five on is due at once, this result is the NCO's input
+tests. When the slot six on is due at once, this result is the NCO's input
 directly; a result that needs the integrator clamp, or whose slot comes later,
 reaches the NCO from the queue. The NCO forms both steps of a slot from
 ``D = clamp(n_x + n_y)`` with the two clamped outcomes prepared a cycle early.
@@ -120,11 +153,11 @@ phase of the front end.
 
 The receive document plans 4, 2 and 3 multipliers per branch for the
 interpolator, the AGC and the derotator, 9 in all. This design uses 12. The
-derotation of the on-time output must start at ``c0 + 9`` and its Gardner
-product at ``c0 + 12``, both in phase 0, and the on-time power must be squared
-at ``c0 + 9`` or ``c0 + 10`` for the AGC loop. Those products and the
-four-multiplier derotation cannot share fewer multipliers within the
-fifteen-cycle loop. The free phases (AGC phase 0, derotator and Gardner
+derotation of the on-time output must start at ``c0 + 12`` and its Gardner
+product at ``c0 + 15``, both in phase 0, and the on-time power must be squared
+at ``c0 + 12`` or ``c0 + 13`` for the AGC loop. Those products and the
+four-multiplier derotation cannot share fewer multipliers within the fifteen
+cycles from the start of a pass to the NCO. The free phases (AGC phase 0, derotator and Gardner
 phase 2) are not offered to the frequency estimator.
 
 Ports
@@ -137,7 +170,8 @@ Port                    Dir    Bits   Meaning
 ``rst_power_on``        in     1      power-on reset, clears the coefficient banks and the swap state
 ``i0`` .. ``q1``        in     10     sample pair, two's complement, from the sample FIFO pair
 ``pair_valid``          in     1      a pair is offered
-``pair_ready``          out    1      the pair is taken this cycle if ``pair_valid``; low in reset
+``pair_ready``          out    1      the pair is taken this cycle if ``pair_valid``; low in reset and
+                                      in the cycle after ``rst`` falls
 ``timing_hold``         in     1      timing loop held: error ignored, steps at ``TI``
 ``timing_track``        in     1      track gains ``kp = 6``, ``ki = 17``, else acquire gains 4 and 13
 ``timing_both``         in     1      loop error from both branches, else ``2 e_0``
@@ -168,16 +202,56 @@ Port                    Dir    Bits   Meaning
 The register block's ``symbol_strobe`` input must be ``symbol_strobe``, so
 that its count of 32 strobes and the FIR's are the same strobes.
 
-The controls are sampled in the phase-1 cycle two cycles before a slot's
-commit, 14 cycles before the slot's mid output leaves ``z`` (20 when the slot
-is issued again). ``timing_hold`` taken with slot ``s`` applies to the
+The controls pass one register on entry and are sampled in the phase-1
+cycle two cycles before a slot's commit, so a slot takes the values present
+at the port three cycles before its commit, 18 cycles before its mid output
+leaves ``z`` (24 when the slot is issued again). ``timing_hold`` taken with slot ``s`` applies to the
 on-time output of slot ``s - 1`` and to the steps after it and after the mid
 output of slot ``s``. ``timing_track``, ``timing_both``, ``agc_hold`` and
 ``agc_settle`` taken with slot ``s`` apply to its own on-time output. The
-step after each output uses the ``frequency`` present eight cycles before
+step after each output uses the ``frequency`` present nine cycles before
 that output leaves ``z``. When ``timing_hold`` rises, the slot waits until
 every unheld update already in the pipeline has reached ``TI``, so that it
 steps at the same ``TI`` as the model.
+
+Copies of the reset and the settings
+------------------------------------
+
+Every part of the front end takes its own registered copy of the reset, of
+the grid phase and of each setting it uses, so that no net from outside
+spans the unit. The reset copies assert together with ``rst`` and release on
+the clock edge after it falls, so the whole front end leaves reset one cycle
+after ``rst``. The phase copies are reset with them and stay in step with the
+timing loop's phase. Yosys merges identical flops, and a ``keep`` on the
+register alone did not stop it, so every copy carries ``keep`` on its process
+as well.
+
+==================================  ==============================  ==============  ====================================
+Copy                                Parts                           Delay (cycles)  Why one register is enough
+==================================  ==============================  ==============  ====================================
+``rst``                             timing loop, each               1 on release    ``pair_ready`` stays low until the
+                                    interpolator, AGC, derotator                    copies release, and no ``z`` comes
+                                    and FIR                                         before
+``rst_power_on``                    each FIR                        1 on release    the swap state needs a host write
+                                                                                    and a strobe after it
+grid phase                          each interpolator, AGC and      0               reset with the copies, then rotated
+                                    derotator                                       from the timing loop's phase
+``timing_hold`` .. ``agc_settle``   timing loop                     1               sampled once per slot, as above
+``frequency0``, ``1``               each branch's derotator         1               used by every phase step
+``fir_active_bank``                 each FIR                        1               read only at ``fir_swap_latch``
+==================================  ==============================  ==============  ====================================
+
+The bank copy is the only one that rests on a multicycle argument. The
+register block changes ``fir_active_bank`` at the last strobe of a swap and
+latches the next swap on a later strobe, so the bank is steady for at least
+three cycles before any ``fir_swap_latch``. The FIR bench checks that the
+bank did not change in the cycle of any latch, and runs two swaps back to
+back at the closest strobe spacing, where the latch came three cycles after
+the bank change.
+
+The FIR's coefficient RAM write gate still takes ``rst`` and ``rst_power_on``
+from the ports, because the register block's ``coef_write`` comes from its
+own reset.
 
 Latency
 -------
@@ -185,8 +259,8 @@ Latency
 ================================================  ===========
 From, to                                          Cycles
 ================================================  ===========
-commit of a slot to its mid output on ``z``        12
-commit of a slot to its on-time output on ``z``    13
+commit of a slot to its mid output on ``z``        15
+commit of a slot to its on-time output on ``z``    16
 strobe on ``z`` to ``x`` on ``x_valid``            13
 ================================================  ===========
 
@@ -221,49 +295,55 @@ register block refuses the request.
 Resources
 ---------
 
-From ``make ooc-rxfe RXFE_SEED=1`` at commit bef7e7e for the front end and
-64034a0 for the FIR (``synth_ecp5``, out of context):
+From the out-of-context synthesis at commit b7c25d5 (``synth_ecp5``, the
+commands of ``make ooc-rxfe``):
 
 ====================  ============  ==========  =====  ==========  =====================================
 Design                LUTs (COMB)   FF          RAM    MULT        Estimate
 ====================  ============  ==========  =====  ==========  =====================================
-``timing_frontend``   8,693         3,566       2      24          2 x 2,500 LUTs, 1 RAM, 6 + 3 MULT
-``fir`` (one branch)  2,048         3,884       1      16          4,000 LUTs, 4 RAM, 16 MULT (plan)
+``timing_frontend``   8,216         4,788       2      24          2 x 2,500 LUTs, 1 RAM, 6 + 3 MULT
+``fir`` (one branch)  2,048         3,887       1      16          4,000 LUTs, 4 RAM, 16 MULT (plan)
 ====================  ============  ==========  =====  ==========  =====================================
 
-The front end's LUTs are 74% above the estimate. The sub-filter sums take
+The front end's LUTs are 64% above the estimate. The sub-filter sums take
 about 470 LUTs per component and branch, the loop update's carry-save rows
 and the NCO's clamp candidates about 2,000 for both branches, and the
 delay-driven mapping widens the derotator's sums. Its 24 multipliers are 6
 more than planned, as explained above, and 63 LUT RAM cells hold the sample
-buffers and the step queue. Each FIR uses half the estimated LUTs and one
-block RAM instead of four, because its 32 coefficient words fit one DP16KD
-and the taps in use are registers. The operand registers in the DSPs save
-about 650 flip-flops in the front end and 540 in each FIR.
+buffers and the step queue. About 1,200 of its flip-flops come from the
+schedule of this document: the windows' wait and the sub-filters' second
+stage, the ``mu`` registers and the longer pass pipeline. Each FIR uses half
+the estimated LUTs and one block RAM instead of four, because its 32
+coefficient words fit one DP16KD and the taps in use are registers. The
+operand registers in the DSPs save about 650 flip-flops in the front end and
+540 in each FIR.
 
 Timing
 ------
 
-Out of context at 166 MHz the front end reaches 136.2 and 136.4 MHz on seeds 1
-and 2 (``make ooc-rxfe``, commit bef7e7e), and the FIR 167.7 and 170.7 MHz
-(commit 64034a0). The FIR meets 166 MHz with 0.06 to 0.17 ns to spare. Its
-worst path is the block RAM's read port into ``read_data``, about 4.2 ns of
-clock to output and a 1.7 ns route. The swap copy takes the word from a
-further register, so that ``read_data`` has only that register and the host's
-read data as loads. The bank RAM is read without a collision check
-(``no_rw_check``), which is safe because a host write reads the word it writes
-and discards it, and ``coef_write`` and ``coef_read`` never come in the same
-cycle.
+Out of context at 166 MHz the front end reaches 147.9 and 144.0 MHz on seeds
+1 and 2 at commit b7c25d5, and the FIR 194.4 and 190.4 MHz (run record
+*Receive front end out of context, fifth runs*). The FIR meets 166 MHz with
+0.88 ns to spare. Its worst path is the block RAM's read port into
+``read_data``, about 4.3 ns of clock to output and a 0.9 to 1.0 ns route. The
+swap copy takes the word from a further register, so that ``read_data`` has
+only that register and the host's read data as loads. The bank RAM is read
+without a collision check (``no_rw_check``), which is safe because a host
+write reads the word it writes and discards it, and ``coef_write`` and
+``coef_read`` never come in the same cycle.
 
-The front end misses 166 MHz by 18%. With the multipliers' input registers
-in use, no stage from a multiplier's output fails, and the worst paths now
-end at the DSP inputs: the NCO's clamp tests and the next ``mu`` of the
-on-time chains run 2.1 to 2.4 ns of logic and 4.9 to 5.2 ns of routes into
-the Horner multipliers' B inputs, which sit in a DSP row about ten rows away.
-Because ``mu`` must be at the DSP at the commit's edge, this path cannot be
-registered again without moving the NCO a cycle earlier. The run records
-*Receive front end out of context* (first to fourth runs) give the critical
-paths and the changes that led here.
+The front end misses 166 MHz by 0.74 and 0.92 ns. The NCO no longer drives a
+multiplier, and the remaining failures are all fixed-phase operands into
+multipliers with more than half of each path in routing. The worst is the
+mid output's ``z``, which must enter the Gardner multipliers in the cycle it
+is rounded and saturated (2.3 to 2.7 ns of logic, 4.2 to 4.5 ns of routes).
+The AGC output into the derotation multipliers, the AGC's window pick from
+its own multipliers and the loop update's clamp tests follow within 0.8 ns.
+Placement constraints that keep each branch's derotator and AGC beside their
+multiplier columns, or a Gardner stage one grid later with 12 outputs of
+timing loop delay, would be the next steps. The run records *Receive front
+end out of context* (first to fifth runs) give the critical paths and the
+changes that led here.
 
 Verification
 ------------
@@ -283,8 +363,9 @@ Bench               What it checks
                     the model channel through settling, acquisition and tracking, random,
                     full-scale, small and zero inputs, a clock offset beyond the step limit,
                     random control and frequency changes, full rate and random gaps with a
-                    512-pair FIFO, two resets in mid-traffic with a pair offered in the first
-                    cycle after, a bank swap in mid-traffic, the derotator table against the
+                    512-pair FIFO, two resets in mid-traffic with a pair offered from the
+                    first cycle after ``rst`` (refused while the reset copies hold, taken in
+                    the cycle after), a bank swap in mid-traffic, the derotator table against the
                     model's phasor for all 1,024 phases, the throughput at full rate, and
                     that every NCO input source, clamp, saturation, AGC gain limit and
                     several kinds of repeated slot occurred
@@ -293,13 +374,25 @@ Bench               What it checks
                     swap in mid-traffic at the closest spacing, ``FIR_DATA`` and a second swap
                     refused with code 4 during a swap and the bank unchanged after it,
                     ``FIR_ADDR`` written during a swap, a write to the bank in use, status and
-                    read-back, resets in mid-traffic with a strobe and a register read in the
-                    first cycle after, and the 13-cycle latency of every ``x``
+                    read-back, resets in mid-traffic with a strobe in the first cycle after
+                    the FIR leaves reset and a register read in the first cycle after ``rst``,
+                    two swaps back to back at the closest spacing, ``fir_active_bank``
+                    unchanged in the cycle of every ``fir_swap_latch``, and the 13-cycle
+                    latency of every ``x``
 ==================  ==========================================================================
 
 The self-check feeds one wrong sample, one wrong frequency and one wrong table
 word to the front-end bench and one wrong coefficient and one wrong FIR input
-to the FIR bench, and requires each to fail.
+to the FIR bench, and requires each to fail. The bank check was seen to fail
+once, with its bound raised from one cycle to four against the three cycles
+that the back-to-back swaps reach.
+
+The model test ``test_frontend`` also runs the model's front end on the
+two-stream test signal at ±100 ppm and requires the timing loop to acquire
+within the 4,096 strobes of timing lock and ``TI`` to settle within 1% of the
+clock offset. It prints the acquisition time and the jitter with both gain
+sets, which the run record *Receive front end loop delays: timing 10 outputs,
+AGC 6* compares for the old and the new loop delays.
 
 The benches compare the RTL with the model units, not with the model's
 ``RxChain``: the slip of the sample FIFO pair, the control changes made by the
