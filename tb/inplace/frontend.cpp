@@ -12,7 +12,7 @@ constexpr int kWindow = 24;        // outputs after a control change in which th
 constexpr size_t kMostForks = 512;
 // The port table's eight cycles count rising edges: the step is taken on the edge eight before the
 // one that puts the output on z, so it registers the value read at the falling edge nine before.
-constexpr int kFrequencyLead = 9;
+constexpr int kFrequencyAhead = 9;
 
 Cx pair_of(const Signal &re, const Signal &im) {
     return {static_cast<int32_t>(re.value()), static_cast<int32_t>(im.value())};
@@ -155,7 +155,7 @@ void FrontEndCheck::cycle(uint64_t index, Time) {
     // The frequencies follow the port table's own rule, since a fork over them would live for
     // thousands of outputs: the step after an output uses the value present eight cycles before it
     // leaves z.
-    const int32_t *frequency = frequency_history_[(index + 16 - kFrequencyLead) % 16];
+    const int32_t *frequency = frequency_history_[(index + 16 - kFrequencyAhead) % 16];
 
     static const bool debug = std::getenv("INPLACE_DEBUG") != nullptr;
     std::vector<Candidate> saved;
@@ -203,8 +203,8 @@ void FrontEndCheck::cycle(uint64_t index, Time) {
             result_.mismatch("z, strobe and mu of every T/2 output", "output %lld: the model had no samples for it",
                              static_cast<long long>(j));
         if (debug) {
-            for (int lead = 2; lead <= 15; ++lead) {
-                const int32_t *f = frequency_history_[(index + 16 - lead) % 16];
+            for (int ahead = 2; ahead <= 15; ++ahead) {
+                const int32_t *f = frequency_history_[(index + 16 - ahead) % 16];
                 int matches = 0;
                 for (Candidate c : saved) {
                     c.applied.frequency[0] = f[0];
@@ -213,7 +213,7 @@ void FrontEndCheck::cycle(uint64_t index, Time) {
                     bedrock::HalfSample half;
                     if (c.model.next(half) && half.z[0] == z[0] && half.z[1] == z[1]) ++matches;
                 }
-                result_.note("lead %d: %d of %zu forks match; frequency %d %d", lead, matches, saved.size(), f[0], f[1]);
+                result_.note("%d cycles ahead: %d of %zu forks match, frequency %d %d", ahead, matches, saved.size(), f[0], f[1]);
             }
             for (int back = 0; back < 16; ++back) {
                 const int32_t *f = frequency_history_[(index + 16 - back) % 16];
