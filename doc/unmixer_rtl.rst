@@ -104,6 +104,38 @@ of stream 1 and x, so that these are in place when an update starts without
 the start itself selecting them. An ``init`` in the start cycle gives the
 identity weights through the same select.
 
+Resets and settings
+-------------------
+
+Each part of the unit (delay line, precomputation, update start, applied
+weights, output path, counters, step register, P state and weight loop) takes
+its own registered copy of ``rst``, and every part that reads a setting takes
+its own copy of it (``enable`` at the start, ``floor`` in the precomputation,
+``k`` for L, the Mw terms and the Ht shifts, ``e_delta`` and ``e_limit`` at
+the P state). The copies are kept in separate processes with the keep
+attribute, because synthesis merges identical flops and had folded the nine
+reset copies into one. In the third full place and route that one reset net
+spanned the unit and set 64 failing endpoints at 9.99 ns.
+
+A reset copy follows ``rst`` by one cycle, so a part clears its control state
+in the cycle after each reset cycle. In the first cycle after ``rst`` falls
+the parts clear again and take that cycle's strobe on top of the cleared
+state: the delay line's upd bits load only the new one, the output pipeline
+starts from that strobe, and the applied weights given to the output
+multipliers are the identity. An update cannot start in that cycle, because
+the delay line holds no update symbol yet. Only ``upd_done`` takes ``rst``
+itself, so that an update in step 12 during the first reset cycle never
+reports. No multicycle path is involved. Every copy is an ordinary one-cycle
+path, and the settings rule of the *RLS unmixer* document (no change during
+an update, two cycles of lead) is what the copies rely on. The testbench
+checks that rule on every cycle.
+
+The recovery rule keeps its mark bits beside the upd bits of the delay line,
+with ``wait`` and ``hold`` next to them. The start condition gains ``fade``
+and the term ``hold`` or mark, both from registers or inputs of the start
+cycle. A boost is registered from the strobe and writes ``E`` one cycle
+later, through the same write port as step 12, which it can never meet.
+
 Multipliers
 -----------
 
@@ -128,31 +160,39 @@ Verification
 
 ``make test-unmixer`` runs the Verilator testbench against the bit-exact
 model with the MULT18X18D simulation model of the *DSP multiplier wrapper*
-document, and ``make test-unmixer-selfcheck`` plants seven faults in the
-testbench's expectations. At commit b8eba60 the testbench passed 1,212,950
-checks and failed none, and all seven planted faults were caught.
+document, and ``make test-unmixer-selfcheck`` plants eight faults in the
+testbench's expectations. The case ``recovery`` runs fades of 1 to 4,000
+strobes that end at every frame position, with a fade, an init or a reset
+cut into a quarter of the waits for the pilot block, and a boost limited by
+``e_limit``. At commit 99f5cdf the testbench passed 1,536,770 checks and
+failed none, and all eight planted faults were caught.
 ``make lint-unmixer`` runs Verilator's lint with all warnings on.
 
 Timing
 ------
 
 ``make ooc-unmixer`` (``flow/ooc/run_ooc.sh``) places and routes the unit
-alone against 166 MHz. The netlist of commit b8eba60 uses 11,113 LUT and
-carry cells, 5,479 flip-flops, 39 MULT18X18D and 5 DP16KD, and reaches the
-following (run record *Unmixer out of context, eleventh placement*):
+alone against 166 MHz, optionally with a floorplan of
+``flow/ooc/unmixer_floorplan.py``. The netlist of commit 99f5cdf uses 11,038
+LUT and carry cells, 5,546 flip-flops, 39 MULT18X18D and 5 DP16KD, and
+reaches the following (run record *Unmixer out of context, twelfth
+placement*):
 
-=======  ====  ==========
-Placer   Seed  Fmax
-=======  ====  ==========
-static   1     147.10 MHz
-heap     1     146.63 MHz
-static   2     149.97 MHz
-heap     2     152.11 MHz
-=======  ====  ==========
+=======  ====  =========  ==========
+Placer   Seed  Floorplan  Fmax
+=======  ====  =========  ==========
+static   1     none       143.66 MHz
+heap     1     none       153.85 MHz
+heap     2     none       147.10 MHz
+heap     1     box        125.49 MHz
+heap     1     groups     131.25 MHz
+=======  ====  =========  ==========
 
-The 166 MHz target is not met. The best placement is 0.55 ns short and the
-recorded one (static, seed 1) 0.77 ns. Every plain multiplier stage passes, and the
-failing paths are spread over steps 3 to 11, each at most 0.8 ns short, with
-most of their delay in routing (5.3 of 6.8 ns on the recorded run's worst
-path). The DP16KD count is one above the unit's estimate of four, because
-the two reciprocal tables take five blocks.
+The 166 MHz target is not met. The best placement is 0.48 ns short and the
+recorded one (static, seed 1) 0.94 ns. The worst group in every run is the
+PRt shift into the H multipliers (five LUT levels, each component feeding
+three multipliers), followed by the H sums, the range tests of V, the
+weight loop's coarse rounding shift and the nibble flags of Dsum, with 70 to
+80% of their delay in routing. None of the floorplans helped. The DP16KD
+count is one above the unit's estimate of four, because the two reciprocal
+tables take five blocks.

@@ -1,12 +1,14 @@
 #!/bin/sh
 # Out-of-context synthesis, placement and routing of the unmixer against the 166 MHz target.
-# Usage: flow/ooc/run_ooc.sh [seed] [placer]; the defaults are those of the recorded run.
+# Usage: flow/ooc/run_ooc.sh [seed] [placer] [floorplan]; the defaults are those of the recorded run,
+# and a floorplan is a variant of flow/ooc/unmixer_floorplan.py.
 set -eu
 cd "$(dirname "$0")/../.."
 
 seed=${1:-1}
 placer=${2:-static}
-out=build/unmixer-rtl/ooc/$placer-$seed
+floorplan=${3:-}
+out=build/unmixer-rtl/ooc/$placer-$seed${floorplan:+-$floorplan}
 mkdir -p "$out"
 rm -f "$out"/*.json "$out"/*.log "$out"/*.sdf "$out"/*.svg "$out"/*.png
 
@@ -17,8 +19,12 @@ yosys -q -l "$out/synth.log" \
 echo "netlist sha256 $(sha256sum "$out/unmixer.json" | cut -c1-64)"
 
 # Placement and routing
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
-    --json "$out/unmixer.json" --freq 166 --seed "$seed" --placer "$placer" \
+regions=
+if [ -n "$floorplan" ]; then
+    regions="--pre-place flow/ooc/unmixer_floorplan.py"
+fi
+UNMIXER_FLOORPLAN=$floorplan nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+    --json "$out/unmixer.json" --freq 166 --seed "$seed" --placer "$placer" $regions \
     --report "$out/report.json" --placed-svg "$out/placed.svg" --sdf "$out/routed.sdf" \
     --log "$out/nextpnr.log" --quiet || status=$?
 
