@@ -127,8 +127,8 @@ the delay line holds no update symbol yet. Only ``upd_done`` takes ``rst``
 itself, so that an update in step 12 during the first reset cycle never
 reports. No multicycle path is involved. Every copy is an ordinary one-cycle
 path, and the settings rule of the *RLS unmixer* document (no change during
-an update, two cycles of lead) is what the copies rely on. The testbench
-checks that rule on every cycle.
+an update, a new value two cycles ahead of its use) is what the copies rely
+on. The testbench checks that rule on every cycle.
 
 The recovery rule keeps its mark bits beside the upd bits of the delay line,
 with ``wait`` and ``hold`` next to them. The start condition gains ``fade``

@@ -21,7 +21,7 @@ constexpr uint64_t kSettle = 4;
 
 // The unit takes registered copies of the cfg_ inputs, so a setting must be on the pins this
 // many cycles before an init, the end of a reset or a strobe that starts an update
-constexpr uint64_t kConfigLead = 2;
+constexpr uint64_t kConfigAhead = 2;
 
 constexpr int kPrintLimit = 25;
 constexpr uint64_t kFaultStrobe = 100;
@@ -84,14 +84,14 @@ void Bench::configure(const bedrock::UnmixerConfig &config) {
     dut_->cfg_e_limit = config.e_limit & 0x3f;
     dut_->cfg_floor = config.floor & 0xffff;
     config_cycle_ = cycle_;
-    idle(static_cast<int>(kConfigLead));
+    idle(static_cast<int>(kConfigAhead));
 }
 
 // The settings rule that the unit's copies rely on: no setting changes while an update is
-// outstanding, and none within kConfigLead cycles before an init, a reset's end or an update
-void Bench::check_config_lead(const Drive &drive, bool started) {
+// outstanding, and none within kConfigAhead cycles before an init, a reset's end or an update
+void Bench::check_config_ahead(const Drive &drive, bool started) {
     const bool reset_ends = last_rst_ && !drive.rst;
-    if ((drive.init || reset_ends || started) && cycle_ < config_cycle_ + kConfigLead) {
+    if ((drive.init || reset_ends || started) && cycle_ < config_cycle_ + kConfigAhead) {
         std::printf("unmixer %s: settings changed %llu cycles before %s (cycle %llu)\n", name_.c_str(),
                     static_cast<unsigned long long>(cycle_ - config_cycle_),
                     drive.init ? "an init" : reset_ends ? "the end of a reset" : "an update", static_cast<unsigned long long>(cycle_));
@@ -180,7 +180,7 @@ void Bench::tick(const Drive &drive) {
         pending_.clear();
         after_reset_or_init();
     }
-    check_config_lead(drive, drive.sym && (last_out_.updated || last_out_.held));
+    check_config_ahead(drive, drive.sym && (last_out_.updated || last_out_.held));
     if (drive.sym && last_out_.boosted) {
         // A boost writes E with no upd_done, and no update is outstanding then
         if (!pending_.empty()) {

@@ -95,7 +95,7 @@ private:
                   const char *context);
     bedrock::UnmixerCounters expected_counters() const;
     void after_reset_or_init();
-    void check_config_lead(const Drive &drive, bool started);
+    void check_config_ahead(const Drive &drive, bool started);
 
     std::string name_;
     Fault fault_;

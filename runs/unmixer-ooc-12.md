@@ -43,11 +43,12 @@ to spare and the worst from a setting copy 724 ps (static, seed 1):
 99f5cdf   1517 ps  gen_y_product\[6\].mult.mult from rst_apply      into multiplier, 2 LUT outputs
 ```
 
-The input side of the copies, from the top level's reset copy to the twelve flops that copy it, is
-not timed out of context. No multicycle path is taken. The copies rely on the settings rule of the
-*RLS unmixer* document (no change during an update, two cycles of lead before an init, the end of a
-reset or an update), which the testbench checks on every cycle and was seen to catch a harness with
-no lead (`settings changed 0 cycles before an init`, with E mismatching the model).
+The input side of the copies, from the top level's reset copy to the nine flops that copy it and the
+gate of `upd_done`, is not timed out of context. No multicycle path is taken. The copies rely on the
+settings rule of the *RLS unmixer* document (no change during an update, and a new value on its
+input two cycles before an init, the end of a reset or an update), which the testbench checks on
+every cycle. The check was seen to fail on a harness that gave no such gap (`settings changed 0
+cycles before an init`, with E mismatching the model).
 
 ## The 12-cycle loop
 
