@@ -28,12 +28,27 @@ $(ETH_TB_BIN): $(ETH_RTL) $(ETH_TB_SRC) $(ETH_TB_DEPS) $(MODEL_LIB)
 		tb/eth/eth_tb.v $(ETH_DDR_MODELS) $(ETH_RTL) $(abspath $(ETH_TB_SRC)) $(abspath $(MODEL_LIB)) \
 		> $(ETH_BUILD)/verilate.log 2>&1 || { cat $(ETH_BUILD)/verilate.log; exit 1; }
 
-test-eth: $(ETH_TB_BIN)
-	@fail=0; for t in $(ETH_TESTS); do $(ETH_TB_BIN) $$t || fail=1; done; exit $$fail
+# Pilot time stamps of the egress's pairs, a bench of its own around rtl/top/pilot_stamp.v
+STAMP_TB_BIN := $(ETH_BUILD)/stamp/stamp_tb
+$(STAMP_TB_BIN): rtl/top/pilot_stamp.v tb/eth/stamp_tb.cpp mk/eth.mk
+	@mkdir -p $(ETH_BUILD)/stamp
+	verilator --cc --exe --build -j 2 --quiet-build -Wno-fatal --top-module pilot_stamp -Mdir $(ETH_BUILD)/stamp \
+		-o stamp_tb -CFLAGS "-std=c++17 -O2" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
+		rtl/top/pilot_stamp.v $(abspath tb/eth/stamp_tb.cpp) > $(ETH_BUILD)/stamp.log 2>&1 || \
+		{ cat $(ETH_BUILD)/stamp.log; exit 1; }
+
+test-eth: $(ETH_TB_BIN) $(STAMP_TB_BIN)
+	@fail=0; for t in $(ETH_TESTS); do $(ETH_TB_BIN) $$t || fail=1; done; $(STAMP_TB_BIN) || fail=1; exit $$fail
 
 # Each testbench must fail once on a planted bad expectation
-test-eth-selfcheck: $(ETH_TB_BIN)
-	@pass=0; fail=0; for t in $(ETH_TESTS); do \
+test-eth-selfcheck: $(ETH_TB_BIN) $(STAMP_TB_BIN)
+	@pass=0; fail=0; \
+	if $(STAMP_TB_BIN) --plant > $(ETH_BUILD)/plant-stamp.log 2>&1; then \
+		echo "  stamp passed with a planted fault"; fail=$$((fail + 1)); \
+	elif grep -q "^stamp_tb: [0-9]* passed, [1-9][0-9]* failed" $(ETH_BUILD)/plant-stamp.log; then \
+		pass=$$((pass + 1)); \
+	else echo "  stamp did not report the planted fault"; fail=$$((fail + 1)); fi; \
+	for t in $(ETH_TESTS); do \
 		if $(ETH_TB_BIN) $$t --plant > $(ETH_BUILD)/plant-$$t.log 2>&1; then \
 			echo "  $$t passed with a planted fault"; fail=$$((fail + 1)); \
 		elif grep -q "^eth_.*: [0-9]* passed, [1-9][0-9]* failed" $(ETH_BUILD)/plant-$$t.log; then \

@@ -125,8 +125,8 @@ module pilot_stamp (
     // Write time of each pair: now less (estimate - write cycle) cycles of 80 units, less the
     // lag in bit periods of 20 units, in four steps. The pop is registered first, which moves
     // the estimate and the time together and so changes no write time.
-    reg [4:0] pop_index;
-    reg [4:0] age_index;
+    reg [6:0] pop_index;
+    reg [6:0] age_index;
     reg age_valid;
     reg [27:0] age;
     reg [31:0] age_now;
@@ -135,16 +135,20 @@ module pilot_stamp (
     // soon after its write can be a fraction of a cycle younger than the estimate
     wire [31:0] age_cycles = {{20{age[27]}}, age[27:FRACTION]};
     wire [31:0] age_fraction = {16'd0, age[FRACTION-1:0]};
-    reg [4:0] part_index;
+    reg [6:0] part_index;
     reg part_valid;
     reg [31:0] part_cycles;
     reg [31:0] part_rest;
     reg [31:0] part_now;
-    reg [4:0] delay_index;
+    reg [6:0] delay_index;
     reg delay_valid;
     reg [31:0] delay_units;
     reg [31:0] delay_now;
-    reg [31:0] written [0:31];
+    // The stamp reads its pair 27 to 39 pairs after the write at the top level, because the
+    // time from a strobe to its demapped symbol varies with the back end's queues. With 32
+    // entries most reads found the pair 32 on and a few found their own, so single stamps
+    // jumped by 400 ns; 128 entries keep every read on its own pair.
+    reg [31:0] written [0:127];
 
     always @(posedge clk) begin
         pop_held <= pop && !rst;
@@ -173,26 +177,26 @@ module pilot_stamp (
     end
 
     always @(posedge clk)
-        if (rst) pop_index <= 5'd0;
-        else if (pop_held) pop_index <= pop_index + 5'd1;
+        if (rst) pop_index <= 7'd0;
+        else if (pop_held) pop_index <= pop_index + 7'd1;
 
     // Pair index of each output: one pair per output, two when mu wraps forward, none when it
     // wraps back. The first output after reset interpolates from pair 1 with mu zero.
     reg [15:0] mu_last;
-    reg [4:0] output_index;
+    reg [6:0] output_index;
     reg [4:0] strobe_count;
-    reg [4:0] strobe_pair [0:31];
+    reg [6:0] strobe_pair [0:31];
     reg [15:0] strobe_mu [0:31];
 
     wire [15:0] mu_step = mu - mu_last;
     wire forward = mu < mu_last && mu_step < 16'h8000;
     wire back = mu > mu_last && mu_step >= 16'h8000;
-    wire [4:0] this_index = output_index + (forward ? 5'd2 : back ? 5'd0 : 5'd1);
+    wire [6:0] this_index = output_index + (forward ? 7'd2 : back ? 7'd0 : 7'd1);
 
     always @(posedge clk)
         if (rst) begin
             mu_last <= 16'd0;
-            output_index <= 5'd0;
+            output_index <= 7'd0;
             strobe_count <= 5'd0;
         end else if (z_valid) begin
             mu_last <= mu;
@@ -208,7 +212,7 @@ module pilot_stamp (
     // demapped symbol n belongs to strobe n
     reg [4:0] symbol_count;
     reg take;
-    reg [4:0] take_pair;
+    reg [6:0] take_pair;
     reg [15:0] take_mu;
 
     always @(posedge clk)
@@ -231,12 +235,17 @@ module pilot_stamp (
     reg measured_valid;
     reg [31:0] measured;
 
+    // Each step holds its value from the take on, because the loop below reads the measured
+    // stamp two cycles after it is valid and the back end can deliver the next symbol before
     always @(posedge clk) begin
         read_valid <= take && !rst;
-        read_time <= written[take_pair];
-        read_fraction <= ({16'd0, take_mu} * 32'd100) >> FRACTION;
+        if (take) begin
+            read_time <= written[take_pair];
+            read_fraction <= ({16'd0, take_mu} * 32'd100) >> FRACTION;
+        end
         measured_valid <= read_valid && !rst;
-        measured <= read_time + read_fraction;
+        if (read_valid)
+            measured <= read_time + read_fraction;
     end
 
     // Smoothing loop per frame: prediction from the last stamp and the frame period, whose
