@@ -405,7 +405,8 @@ Verification
 ------------
 
 ``make test-eth`` builds one Verilator harness (``tb/eth``) around both cores
-and runs six testbenches against the payload model. Each prints its
+and runs six testbenches against the payload model, and a seventh bench around
+the top level's pilot stamps. Each prints its
 ``<name>: N passed, N failed`` line, and ``make test-eth-selfcheck`` runs each
 with ``--plant``, which corrupts one expected value, and requires it to fail.
 ``make lint-eth`` runs Verilator lint on the three tops. The RGMII lines are
@@ -446,6 +447,12 @@ Testbench       What it checks
                 it, every one framed from 16 ns after it. A framer restart on its own under a
                 frame, and a 300 ns ``clk_eth_rx`` reset under a chunk, each followed by a
                 frame that must be framed whole
+``stamp``       ``pilot_stamp`` of the top level on its own (bench ``stamp_tb``): pairs written
+                at 80 MS/s on ``clk_adc0`` at +70 ppm, a stand-in front end whose ``mu``
+                drifts by 100 ppm of a pair per output and dithers across its wraps, and
+                demapped symbols 33 to 50 cycles after their strobes, so a pair is looked up
+                27 to 39 pairs after its write. Every stamp within 1.5 ns of its frame's true
+                pilot time plus a constant, over 1,283 frames after lock
 ==============  ================================================================================
 
 The figures below come from ``build/eth/obj/eth_tb`` at commit ``6b6bea4``.
@@ -478,5 +485,6 @@ covered there.
 
 The testbenches do not cover the FEC RTL between the framer and the egress,
 the tracker against a real clock-domain crossing with metastable samples, or
-the top-level pilot stamp, whose definition the egress's input timing depends
+the top-level pilot stamp in place (``stamp_tb`` checks it alone against a
+stand-in front end and back end), whose definition the egress's input timing depends
 on.
