@@ -43,10 +43,12 @@ Quantity               Format                       Real value
 Stream ``i`` uses the weight vector ``w_i = (w_i1, w_i2)`` and its output is
 ``y_i = w_i^H x``. A constellation level ``L`` sits at ``L * 2^11``.
 
-Control values come from registers. A value must not change while an update is
-in progress, and it must be on its input two ``clk_sys`` cycles before the
-init, the end of the reset or the update strobe that is to use it, because the
-RTL takes a registered copy of every control value in each part of the unit.
+Control values come from registers, except ``enable``, which the receiver's
+controller sets per strobe and which is read with the strobe. The others must
+not change while an update is in progress, and a new value must be on its
+input two ``clk_sys`` cycles before the init, the end of the reset or the
+update strobe that is to use it, because the RTL takes a registered copy of
+each of them in every part of the unit that reads it.
 
 ==============  =======  =========================================================
 Name            Default  Meaning

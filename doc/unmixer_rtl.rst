@@ -110,9 +110,10 @@ Resets and settings
 Each part of the unit (delay line, precomputation, update start, applied
 weights, output path, counters, step register, P state and weight loop) takes
 its own registered copy of ``rst``, and every part that reads a setting takes
-its own copy of it (``enable`` at the start, ``floor`` in the precomputation,
-``k`` for L, the Mw terms and the Ht shifts, ``e_delta`` and ``e_limit`` at
-the P state). The copies are kept in separate processes with the keep
+its own copy of it (``floor`` in the precomputation, ``k`` for L, the Mw terms
+and the Ht shifts, ``e_delta`` and ``e_limit`` at the P state). ``enable`` is
+not copied, because the controller changes it from strobe to strobe, and it
+is read at the start with the strobe. The copies are kept in separate processes with the keep
 attribute, because synthesis merges identical flops and had folded the nine
 reset copies into one. In the third full place and route that one reset net
 spanned the unit and set 64 failing endpoints at 9.99 ns.

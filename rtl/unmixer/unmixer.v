@@ -63,9 +63,10 @@ module unmixer #(
     // cycle out of reset it clears the state again and takes that cycle's strobe on top.
     // A strobe in a reset cycle is therefore lost by the time the reset ends. Only upd_done
     // takes rst itself, so that an update discarded by the reset never reports.
-    // The keep attribute on each block stops synthesis from merging the copies.
+    // The keep attribute on each block stops synthesis from merging the copies. cfg_enable is
+    // read straight at the strobe like sym_upd, because the receiver's controller changes it
+    // from one strobe to the next.
     reg        rst_line, rst_pre, rst_start, rst_apply, rst_out, rst_count;
-    reg        enable_start;
     reg [15:0] floor_pre;
 
     (* keep *) always @(posedge clk) rst_line <= rst;
@@ -74,7 +75,6 @@ module unmixer #(
     (* keep *) always @(posedge clk) rst_apply <= rst;
     (* keep *) always @(posedge clk) rst_out <= rst;
     (* keep *) always @(posedge clk) rst_count <= rst;
-    (* keep *) always @(posedge clk) enable_start <= cfg_enable;
     (* keep *) always @(posedge clk) floor_pre <= cfg_floor;
 
     wire strobe = sym_valid;
@@ -267,7 +267,7 @@ module unmixer #(
     // ------------------------------------------------------------------
     // Update symbols must be four or more strobes apart, and a start during an update is not
     // taken. A held update writes nothing, so it gives no upd_done and no viol or limit count.
-    wire wanted = strobe && !rst_start && ref_valid && enable_start && line_upd[7] && !fade
+    wire wanted = strobe && !rst_start && ref_valid && cfg_enable && line_upd[7] && !fade
                 && (!hold || line_mark[7]);
     wire held_now = wanted && pre_held;
     wire rls_busy;

@@ -19,8 +19,9 @@ constexpr uint64_t kUpdateTimeout = 32;
 // Cycles after a reset or an init pulse before the state outputs are held to the model
 constexpr uint64_t kSettle = 4;
 
-// The unit takes registered copies of the cfg_ inputs, so a setting must be on the pins this
-// many cycles before an init, the end of a reset or a strobe that starts an update
+// The unit takes registered copies of k, e_delta, e_limit and floor, so a new value must be on
+// the pins this many cycles before an init, the end of a reset or a strobe that starts an update.
+// cfg_enable is read at the strobe.
 constexpr uint64_t kConfigAhead = 2;
 
 constexpr int kPrintLimit = 25;
@@ -76,6 +77,8 @@ void Bench::configure(const bedrock::UnmixerConfig &config) {
         std::printf("unmixer %s: harness error, configuration changed during an update\n", name_.c_str());
         std::exit(2);
     }
+    const bool settings_change = config.k != config_.k || config.e_delta != config_.e_delta ||
+                                 config.e_limit != config_.e_limit || config.floor != config_.floor;
     config_ = config;
     model_.set_config(config);
     dut_->cfg_enable = config.enable;
@@ -83,7 +86,7 @@ void Bench::configure(const bedrock::UnmixerConfig &config) {
     dut_->cfg_e_delta = config.e_delta & 0x3f;
     dut_->cfg_e_limit = config.e_limit & 0x3f;
     dut_->cfg_floor = config.floor & 0xffff;
-    config_cycle_ = cycle_;
+    if (settings_change) config_cycle_ = cycle_;
     idle(static_cast<int>(kConfigAhead));
 }
 

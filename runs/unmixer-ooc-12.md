@@ -113,6 +113,10 @@ step that the 12-cycle loop does not have. We have not built either.
 
 ## Not checked
 
+The commit after these runs takes `cfg_enable` straight at the strobe again instead of through a copy,
+because the receiver's controller changes it from one strobe to the next and a copy would apply it
+one strobe late at the top level. That netlist differs by one flop and was not placed.
+
 The start condition now also takes `fade` and the hold term of the recovery rule. Its select of the P
 operand lists is timed here only from the unit's own registers (-1,011 ps from `line_upd` in the
 `box` run, -233 ps in the static run and not failing in the heap runs without a floorplan), and in
