@@ -55,6 +55,33 @@ level wires it. The top level must wire the new input for the clk_dac part to ta
 (`.rst_dac(rst_dac)`, `.rst_framer(framer_reset)` on `eth_ingress`). Without it, the core behaves as
 before, which the run on the unchanged top level shows.
 
+## Latency to one clock: the pilot stamps
+
+A long `top-link` on the wired tree with the two fixes above still had 20 of 152 frames 8 to 13 ns
+early, in clusters, and the mean moved by up to 12.4 ns after ADC restarts. A trace of `pilot_stamp`
+showed single measured stamps 3,198 units (400 ns) early, and a count of the pairs read between a
+pair's write and its stamp's lookup gave 37 to 39 pairs, 27 and 32 at the two glitches. The write times
+were kept for 32 pairs only, so most stamps read the pair 32 on (a constant 400 ns, absorbed in the
+latency) and a few read their own, and each such stamp moved the smoothed stamp by 400 / 32 = 12.5 ns
+for the frames that followed. The new bench `stamp_tb` found a second fault: the smoothing loop reads
+the measured stamp two cycles after it is valid, and a demapped symbol that came within two cycles
+replaced it with the next strobe's (25 ns, 6 ns after smoothing). The ring now holds 128 pairs and the
+measured stamp is held from the take. Both are needed: with the ring alone the bench's worst stamp was
+13.2 ns off, with the hold alone 312 ns.
+
+```
+old: 1283 stamps after lock, constant 1767.9 ns, worst 103.25 ns about it
+new: 1283 stamps after lock, constant 1642.6 ns, worst 0.24 ns about it
+top, old: FAIL top-link-traffic: all frames: 20 of 152 frames more than 8 ns from the mean latency 157.586 us
+top, new (quick): top-link-traffic: all frames: 87 frames, latency less air delay 157.1884 us mean, 157.1848 to 157.1927 us (spread 7.9 ns)
+top, new (long):  top-link-traffic: all frames: 152 frames, latency less air delay 157.1887 us mean, 157.1842 to 157.1929 us (spread 8.6 ns)
+top, new (long):  top-link-adc-stop: restart 1: ADC1 bit slip 3, divider phase 0
+top, new (long):  top-link-adc-stop: after the restart: 23 frames, latency less air delay 157.1890 us mean, 157.1837 to 157.1926 us (spread 8.9 ns)
+```
+
+The mean latency is 400 ns lower than before (157.188 us against 157.589 us), because the stamps no
+longer carry the 32 pairs of the old read.
+
 ## Results
 
 | Check | Before | After |
@@ -66,7 +93,13 @@ before, which the run on the unchanged top level shows.
 | `top-tx --quick` | 40 passed, 2 failed (frame 16, wait 1.6 us too long) | 41 passed, 0 failed |
 | `top-resets --quick`, top level as committed | 100 passed, 18 failed | 100 passed, 18 failed (same) |
 | `top-resets --quick`, `rst_framer` wired | not run | 100 passed, 17 failed |
-| `top-link --quick` latency of 87 frames | not run on the old RTL | 157.5890 us mean, spread 8.8 ns, none beyond 8 ns |
+| `stamp_tb` (1,283 frames) | 1 passed, 1 failed: worst stamp 103 ns off | 2 passed, 0 failed: 0.24 ns |
+| `top-link --quick`, traffic | 157.5890 us mean, spread 8.8 ns (with the ingress fixes) | 157.1884 us, spread 7.9 ns |
+| `top-link --quick`, after the ADC restart | 157.5895 us mean | 157.1895 us mean, spread 6.5 ns |
+| `top-link` long, traffic, `rst_framer` wired | 20 of 152 frames beyond 8 ns, spread 24.9 ns | 157.1887 us mean, spread 8.6 ns, none beyond 8 ns |
+| `top-link` long, six ADC restarts (slips 2, 3, 1, 0, 1, 4) | means 157.5765 to 157.5906 us, 21 frames beyond 8 ns | means 157.1872 to 157.1890 us, none beyond 8 ns |
+| `top-link` long, after the clk_sys reset | 157.5874 us mean | 157.1874 us mean, spread 7.9 ns |
+| `make ooc-eth`, seed 1 | `clk_dac` 154.15, `clk_eth_rx` 189.14 MHz (run record *Ethernet payload path, out-of-context timing*) | 149.77 and 189.61 MHz, `clk_sys` 181.42 MHz, all pass |
 
 ## What still fails at the top level, and why
 
@@ -87,6 +120,10 @@ side out (it lay before the clk_sys release and is not judged). The last DAC tri
   arrival. The framer keeps running through the clk_sys pulse (records popped at 387.9, 393.7 and 415.8 us
   and on), and the INGRESS_LEVEL of 0x374 at the end is that backlog.
 
-Not run: the long top-level cases with these changes (a long `top-link` on the wired tree is recorded below if
-it finished in time), place and route of the ingress core after the change, and the
-top-level cases with a different seed.
+The long `top-link` above ran on the tree of 67d6a13 with `rst_framer` wired and the stamp fix of
+ea4b569 (a private build, since the wiring is not in the top level yet). Its other failures are not
+in these units: LOS_EVENTS and IRQ_STATUS after an ADC clock stop, FORMAT_ERRORS and ETH_OUT_CUT not
+mapped, and first bytes on 9 of the 10 stream and branch combinations in the traffic. The long run was
+not repeated on the top level as committed, and no case ran with another seed. Place and route of the
+ingress core ran on seed 1 only, and `pilot_stamp` has not been placed and routed after the change (its
+128-entry ring is 4 Kbit).
