@@ -655,7 +655,7 @@ module bedrock_top (
 
     fec_receive #(.SEED(15'h4A80)) decode0 (
         .clk(clk_sys),
-        .rst(fec_reset),
+        .rst(fec_reset[0]),
         .in_valid(demap_valid[0]),
         .in_start(demap_start[0]),
         .in_data(demap_data[7:0]),
@@ -669,7 +669,7 @@ module bedrock_top (
 
     fec_receive #(.SEED(15'h1C35)) decode1 (
         .clk(clk_sys),
-        .rst(fec_reset),
+        .rst(fec_reset[1]),
         .in_valid(demap_valid[1]),
         .in_start(demap_start[1]),
         .in_data(demap_data[15:8]),
@@ -732,6 +732,7 @@ module bedrock_top (
         .rst(rst_unit[3]),
         .acq_state(acq_state),
         .decoding(decoding),
+        .clock_lost(staged_clock_lost),
         .counter_low({out_format_errors[0], out_cut[0], out_chunks_dropped[0], out_dropped[0], out_aborted[0],
                       out_fcs_errors[0], out_frames[0]}),
         .frame_found(frame_found),
@@ -771,7 +772,7 @@ module bedrock_top (
     wire [1:0] demap_start;
     wire [15:0] demap_data;
     wire decoder_lock_lost;
-    wire fec_reset;
+    wire [1:0] fec_reset;
 
     rx_frontend receive (
         .clk(clk_sys),

@@ -529,6 +529,21 @@ int test_cs(uint64_t seed) {
         c.check(ok(a) && a.data == first && ok(d) && d.data == second,
                 "back-to-back writes read 0x%08x 0x%08x, written 0x%08x 0x%08x", a.data, d.data, first, second);
     }
+
+    // SCK cycles after a write's last phase, with other nibbles on the lanes, must leave the
+    // write's last nibble in the I/O cells, since clk_sys copies it up to 24 ns after edge 14
+    for (int trial = 0; trial < 16; ++trial) {
+        const uint32_t value = static_cast<uint32_t>(b.random());
+        Timing longer;
+        longer.edges = 15 + trial % 4;
+        b.run_sys(3);
+        b.wait_sys_phase(trial * kSysPeriod / 16);
+        b.write(CARRIER_LOCK, value, longer);
+        const Answer back = b.read(CARRIER_LOCK);
+        c.check(ok(back) && back.data == value, "write with %d SCK edges reads 0x%08x, written 0x%08x", longer.edges,
+                back.data, value);
+    }
+
     const Answer status = b.read(HOST_STATUS);
     c.check(ok(status) && (status.data & 2) == 0, "a write failed, HOST_STATUS 0x%08x", status.data);
     return c.report();
