@@ -34,8 +34,8 @@ with both inputs on the DCO (parameter ``BRIDGE = 1``). nextpnr gives every
 edge clock the first free ECLK of its bank, so without the bridge both ADCs
 would land on ECLK0, while CLKDIV_L1 can only take ECLK1. With the bridge the
 placement check below puts ADC0 on bank 7 ECLK0 and ADC1 on bank 6 ECLK1. The
-bridge adds delay to the ADC1 bit clock only, which the timing budget below
-carries.
+bridge adds delay to the ADC1 bit clock only, which the ADC timing budget of
+the *Interface* document carries.
 
 Every lane passes a DELAYF and an IDDRX2F. The IDDRX2F hands over four bits
 per lane per ``clk`` cycle with the oldest bit on Q0. We register these
@@ -387,53 +387,17 @@ DDR cells                                                                       
 DAC marker to ``clk_dac``              gearbox start                            one flop, related clocks (above)
 =====================================  =======================================  =====================================
 
-Timing budget of the ADC LVDS inputs
-------------------------------------
+Timing budgets
+--------------
 
-The DCO is centred on the data, so at the IDDRX2F each bit has half a bit
-period (1,250 ps) on either side of its sampling edge before the budget
-items below. Figures marked *assumed* are not in a data sheet available to
-the project and must be replaced by the ADC's, the board's and measured
-values. The setup and hold of IDDRX2F come from the Trellis timing database
-for speed grade 8. nextpnr does not model the edge-clock insertion from the
-PCLK pin through ECLKSYNCB to the I/O cells, nor the ECLKBRIDGECS, and it
-does not time the pins, so the DELAYF taps must cancel the nominal insertion
-and the rest is margin by calculation.
-
-=============================================================  ===============  ===============
-Item                                                           ADC0 (ps)        ADC1 (ps)
-=============================================================  ===============  ===============
-half a bit period at 400 Mb/s                                  1,250            1,250
-ADC data to DCO skew (*assumed*)                               300              300
-board skew within the lane group (*assumed*)                   50               50
-clock and data jitter (*assumed*)                              50               50
-edge-clock insertion, uncertainty after the taps (*assumed*)   200              200
-ECLKBRIDGECS delay, uncertainty after the taps (*assumed*)     --               100
-tap quantization (half of 25 ps)                               13               13
-IDDRX2F setup                                                  284              284
-IDDRX2F hold                                                   98               98
-setup margin                                                   353              253
-hold margin                                                    539              439
-=============================================================  ===============  ===============
-
-The nominal insertion is taken as 600 ps for the edge clock (*assumed*) and
-300 ps more for the bridge (*assumed*), which the taps cancel with 24 taps on
-the ADC0 lanes and 36 on the ADC1 lanes. As a cross-check, the
-*ECP5 and ECP5-5G High-Speed I/O Interface* technical note, in its timing
-section, quotes 0.320 ns of setup and of hold at the pins for a centred
-GDDRX2 receive interface on the edge clock at its top speed (a 400 MHz edge
-clock). If that holds at 200 MHz it leaves 930 ps on each side for the ADC
-and the board, against the 400 ps used above. The taps are registers, so
-the real insertion can be measured on the board with a tap sweep against the
-FCO pattern and the frame error count, and the margins above then grow by
-the uncertainty rows.
-
-The DAC side is forwarded: data and bit clock leave through the same ODDRX2F
-(973 to 977 ps from the edge clock) and LVDS buffers (957 to 959 ps), on the
-two edge clocks of bank 3, so those delays cancel. With 50 ps of PLL phase
-error, 50 ps between the two edge clocks, 100 ps between pins and 50 ps on
-the board (all *assumed*) and a DAC setup and hold of 300 ps (*assumed*),
-each side keeps 700 ps.
+The margins of the ADC inputs and the DAC outputs are worked out in the
+*Interface* document, section Timing budgets, which also gives the tap
+counts that cancel the nominal edge-clock and bridge insertion (24 taps on
+the ADC0 lanes, 36 on the ADC1 lanes). nextpnr does not model the
+edge-clock insertion from the PCLK pin through ECLKSYNCB to the I/O cells,
+nor the ECLKBRIDGECS, and it does not time the pins, so those margins are
+by calculation. The taps are registers, so the real insertion can be found
+on the board by a tap sweep against the FCO pattern.
 
 Behavioral models
 -----------------

@@ -243,9 +243,12 @@ snapshot                      ``snap_arm``, ``snap_trigger``, ``snap_source``, `
                               ``snap_read``, ``snap_address``, ``snap_rdata``, ``snap_ready``, to
                               ``snapshot_buffer`` inside the block
 counter events                ``ingress_gray`` (five 4-bit Gray counts in ``clk_eth_rx``),
-                              ``egress_events``, ``rs_codeword``, ``rs_corrected_0/1``
-                              (bytes per codeword), ``rs_uncorrectable``, ``rls_counts``
-                              (the unmixer's four 16-bit counts), ``acq_events``
+                              ``egress_events`` (seven egress counts, cut frames and format
+                              errors last), ``rs_codeword``, ``rs_corrected_0/1`` (bytes per
+                              codeword), ``rs_uncorrectable``, ``rls_counts`` (the unmixer's
+                              four 16-bit counts), ``acq_events``, ``sample_overflows`` (low
+                              four bits of the sample FIFOs' drop count), ``transmit_gray``
+                              (three 4-bit Gray counts in ``clk_dac``)
 ============================  ===============================================================
 
 The ports below were added at the end of ``host_block``'s port list for the
@@ -345,7 +348,13 @@ successive values. While ``clk_eth_rx`` is in reset it follows the counts
 without adding, so the counts going back to zero are not taken as events.
 The unmixer's 16-bit counts are followed the same way, and the low four bits
 of each difference carry every step because they move by one at most per
-strobe. LATCH copies every running counter into its copy in one cycle, and
+strobe. The sample FIFOs' drop count (two at most per cycle) is followed
+like them. The transmit chain's restarts and errors arrive as Gray counts
+from ``clk_dac`` that no reset clears, so they need no following during a
+DAC domain reset. ``LOS_EVENTS`` and IRQ_STATUS bit 0 take the rising edge
+of ``loss_of_signal`` (``los_entry``), which the snapshot's loss-of-signal
+trigger uses too, because an ADC clock loss sets that status without the
+controller's event ``acq_events[0]``. LATCH copies every running counter into its copy in one cycle, and
 an event of that cycle goes into the running count after the copy.
 LATCH_CLEAR also starts the running count from that cycle's event.
 
@@ -457,62 +466,31 @@ CS_n to ``clk_host``            decoder reset                    asynchronous as
 QSPI timing budget
 ------------------
 
-The board controller samples each nibble on the rising edge after the one
-that launched it, so the device has one SCK period (20 ns) from its launch
-edge to the host's sampling edge. The fabric delays below come from
-``make ooc-host-pins``, which places ``qspi_port`` with its I/O buffers on
-the planned balls (A18, A19, B19 to E19). nextpnr does not model the input
-and output buffers or the insertion delay of the primary clock tree, so those
-figures are assumed and marked so. The ``clk_sys`` side is not in this
-budget.
+The pin side of the port has its budget in the *Interface* document,
+section Timing budgets. Each data lane passes a DELAYG of 127 taps into the
+input register of its own I/O cell (``IFS1P3DX`` in ``qspi_port``), so the
+path from the pin is the same in every placement, and the delay puts the
+data after the late SCK tree, which reaches the I/O cells 2.5 to 4.5 ns
+after the pin (assumed). ``make ooc-host-pins`` places the port with its I/O
+buffers on the planned balls (A18, A19, B19 to E19), and its routed netlist
+has each lane's delay and register in one SIOLOGIC cell (mode
+``IREG_OREG``, ``FF.INREGMODE`` FF, ``DELAY.DEL_VALUE`` 127), as the run
+record *QSPI port on its balls* shows. Before, the
+capture registers sat in the fabric and their routing from the pins took
+0.74 to 5.90 ns over the three full routes, against the 2.3 ns that the
+budget then allowed.
 
-Read data out (SCK rising at the pin to data valid at the pin):
-
-==========================================================  ========  ================
-Step                                                        ns        Source
-==========================================================  ========  ================
-SCK pin through PCLKT1_0 and the primary tree, max          4.5       assumed
-Register to pad, output enable through its inverter         1.9       nextpnr
-LVCMOS33 output buffer, 8 mA, fast slew, max                3.5       assumed
-Total                                                       9.9
-Allowed by the *Interface* document                         12.0
-==========================================================  ========  ================
-
-That leaves 2.1 ns, and 8 ns of the period remain for the board and the
-host's setup. The earliest change after the host's sampling edge is at
-least 2.5 + 0.6 + 1.5 = 4.6 ns (assumed minimum insertion, fabric and
-buffer), against a host hold that we assume below 2 ns.
-
-Host data in (host setup 3 ns and hold 2 ns at the pins, both assumed by the
-*Interface* document):
-
-==========================================================  ========  ================
-Step                                                        ns        Source
-==========================================================  ========  ================
-Data pin to register, max (input buffer 1.0 assumed)        3.3       nextpnr 2.3
-Data pin to register, min                                   1.5       assumed
-SCK pin to register clock, min and max                      2.5, 4.5  assumed
-Setup slack, 3 + 2.5 - 3.3                                  2.2
-Hold slack, 2 + 1.5 - 4.5                                   -1.0
-==========================================================  ========  ================
-
-With a fabric register and these figures the capture fails hold by 1 ns,
-because the clock reaches the registers later than the data. The top level
-must therefore delay the four ``qspi_io`` inputs by about 1.6 ns with a
-DELAYG in its user-defined mode, which gives 0.6 ns of setup and hold
-slack each. The registers cannot move into the I/O cells instead, because
-each data line feeds several registers and the last nibble of a write goes
-straight into the hand-over register on edge 14, when SCK may stop. The
-routed top-level design must confirm the delay against the real insertion
-delay.
-
-CS_n rising at least 5 ns after the last SCK edge must reach the decoder
-registers after that edge's clock. With the CS_n path at 1.5 ns at least
-(assumed, nextpnr gives 1.45 ns of routing) and the clock at 4.5 ns at most,
-CS_n arrives 2.0 ns after the clock. The skew between the CS_n net and the
-SCK tree is then 3.0 ns, inside the 4 ns that the *Baseband specification*
-allows. CS_n falling 10 ns before the first SCK edge leaves more than 7 ns of
-recovery time.
+The decoder runs one edge behind the input registers. The nibble of the
+edge that completes a command is not copied into the fabric on that edge,
+because SCK may stop there. The input registers stop taking nibbles instead
+(their clock enable ``capture`` is cleared on that edge and set again by
+CS_n), and the hand-over takes that nibble straight from them until the
+next command's first edge. A read's last address nibble is also copied into
+a fabric register on edge 7, so a read that waits behind a write to a slow
+domain finds its address even if the host starts a new command soon after.
+The decoder registers start from their reset values at configuration, so
+that the first command after configuration is decoded even if CS_n never
+rose before it.
 
 Handshake within the dummy cycles. The read is handed over on edge 6 and its
 answer toggle must reach the SCK flops before edge 20, 280 ns later.
@@ -555,8 +533,9 @@ port's ``clk_sys`` side  as ``clk_sys``, and HOST             as ``clk_sys``, or
                          the PLL lock, host bit               and the host bit clear
 ``clk_eth_rx``           power-on, loss of RXC, host bit      1,250 cycles of presence, host bit clear        accesses end with code 1, ingress counts
                                                                                                               followed without counting
-``clk_host``             CS_n high                            CS_n falls                                      decoder and ``qspi_io_oe`` cleared, hand-over
-                                                                                                              registers kept
+``clk_host``             CS_n high                            CS_n falls                                      decoder and ``qspi_io_oe`` cleared, the I/O
+                                                                                                              cells' clock enable set, hand-over registers
+                                                                                                              and the nibble in the I/O cells kept
 =======================  ===================================  ==============================================  ===============================================
 
 A domain counts as out of reset from the cycle in which ``domain_in_reset``
@@ -583,7 +562,7 @@ tSHSL 20 ns and tCSH 5 or 10 ns. Each test prints its own result line.
 =========================  ======================================================================  ==========
 Test                       Checks                                                                  Result
 =========================  ======================================================================  ==========
-``host-registers``         reset values, RW fields, range and busy refusals with ``HOST_STATUS``,  210 / 0
+``host-registers``         reset values, RW fields, range and busy refusals with ``HOST_STATUS``,  216 / 0
                            WO pulses, W1C with an event in the clearing cycle, status inputs,
                            lights, unmapped addresses, deskew taps read back from the ADC
                            domains, domain registers, window reads refused while armed
@@ -591,9 +570,12 @@ Test                       Checks                                               
                            first read after power-on, HOST, SYS and a PLL lock loss, swept in
                            2 ns steps across the release, succeeds from the first cycle out of
                            reset, cut commands and unknown opcodes
-``host-cs``                writes with CS_n 5 and 10 ns after the last SCK edge at 32 phases       138 / 0
+``host-cs``                writes with CS_n 5 and 10 ns after the last SCK edge at 32 phases       154 / 0
                            against ``clk_sys``, SCK then stopped, read back, each issued once,
-                           and back-to-back commands at the shortest tCSH and tSHSL
+                           back-to-back commands at the shortest tCSH and tSHSL, and writes
+                           followed by one to four SCK cycles with other nibbles on the lanes
+                           at 16 phases (8 of the 16 fail on a port whose I/O cells keep taking
+                           nibbles after edge 14)
 ``host-r9``                an ADC read whose clock stops on edge 6 or 8 ends with code 2, the      54 / 0
                            next accesses succeed, the loss resets the domain, the restart steps
                            are 16 cycles apart, the domain answers again with no request
@@ -611,10 +593,13 @@ Test                       Checks                                               
                            during a swap refused, SWAP while pending refused, FIR_ADDR written
                            during a swap, latch on the next strobe and bank change on the 32nd,
                            a write to the active bank, state kept through a SYS reset
-``host-counters``          latched copies, the event of the latch cycle in the next copy,          21 / 0
+``host-counters``          latched copies, the event of the latch cycle in the next copy,          29 / 0
                            LATCH_CLEAR with an event every cycle, 4-bit increments, the 16-bit
                            RLS count past its wrap, ingress Gray counts across an RGMII receive
-                           reset, counters cleared and controls kept by SYS
+                           reset, the drop count with two drops in some cycles across its 4-bit
+                           wrap, cut frames and format errors, the three transmit counts from
+                           ``clk_dac`` across a DAC domain reset, loss-of-signal entries with a
+                           long loss counted once, counters cleared and controls kept by SYS
 ``host-rls-k``             ``RLS_K`` 6 after power-on, 4 to 8 kept, 9 to 15 read back as 8         55 / 0
                            on the register and on ``rls_k``, 0 to 3 refused with code 5 and
                            nothing written, the value kept through SYS and 6 again after
@@ -649,12 +634,13 @@ Test                       Checks                                               
                            87.7 ns for a window word (88) and 175.8 ns for a timeout (176)
 =========================  ======================================================================  ==========
 
-The results are those of ``make test-host`` with seed 1 at commit 6c7dbb1,
-and seeds 1 to 16 pass as well. From a clean build on two cores, ``make -j2
+The results are those of ``make test-host`` with seed 1 on the tree of commit
+8644656 with the ``host-cs`` addition, and at 6c7dbb1 seeds 1 to 16 passed as
+well (not run again since). From a clean build on two cores, ``make -j2
 lint-host test-host test-host-selfcheck`` takes 70 s, of which the snapshot
 test runs about 27 s. ``make test-host-selfcheck`` builds the same
 bench on a port whose hand-over registers CS_n resets and requires
-``host-cs`` to fail there (13 passed, 125 failed). ``make host-mutants``,
+``host-cs`` to fail there. ``make host-mutants``,
 outside CI, plants 26 faults one at a time and requires the named test to
 fail on each. At 6c7dbb1 it catches all 26, among them a capture one pair
 too long, pairs taken while an ADC domain is in reset, ARM that keeps
@@ -675,16 +661,12 @@ the fixes that got there are in the run records *Host block out of context*.
 Known limits
 ------------
 
-* The input capture of ``qspi_io`` needs the DELAYG of the budget above, and
-  the budget rests on assumed buffer and clock insertion delays. Neither is
-  checked until the top level is routed.
-* The block takes 4,573 LUT cells, 4,258 flops and 40 DP16KD, most of the
-  logic in the 30 counters and their copies, against the estimate of 3,000
+* The input capture of ``qspi_io`` rests on assumed buffer, tap and clock
+  insertion delays, which nextpnr does not model. The read data still leave
+  from fabric registers, so their route to the pads depends on the placement.
+* The block took 4,573 LUT cells, 4,258 flops and 40 DP16KD at 6c7dbb1, most
+  of the logic in the 30 counters and their copies (36 now), against the estimate of 3,000
   LUTs and 40 RAMs for the snapshot, registers and host port together.
-* The counters ``SAMPLE_OVERFLOWS``, ``ETH_OUT_CUT`` and ``FORMAT_ERRORS``
-  (0x009E to 0x00A0) of the *Interface* document are not built. The block
-  has no input for their events, the addresses end with code 3, and
-  ``host-registers`` checks 0x009E as not mapped.
 * The snapshot buffer's RAM is simulated with our own DP16KD model of the
   16K x 1 shape with the output register. Its timing of one read latch and
   one output register follows the primitive's documented modes, but it has

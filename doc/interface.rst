@@ -72,7 +72,8 @@ Opcode      Name    Phases, in SCK cycles
 ``0x0B``    read    opcode 2, address 4, dummy 16, status 2, data 8, 32 in all
 ==========  ======  =============================================================
 
-The decoder takes each nibble from the host on a rising SCK edge. Numbering
+The decoder takes each nibble from the host on a rising SCK edge, in the
+input registers of the ``qspi_io`` I/O cells. Numbering
 the rising edges of a command from 1, the opcode is taken on edges 1 and 2
 and the address on edges 3 to 6. A write's data are taken on edges 7 to 14,
 and the write is handed to ``clk_sys`` on edge 14. A read is handed over on
@@ -82,6 +83,14 @@ nibbles on edges 24 to 31, and the host takes each nibble on the rising edge
 after the one that launched it. ``qspi_io`` is released when CS_n rises.
 SCK cycles after the last phase are ignored, and a command with another
 opcode is ignored until CS_n rises.
+
+The nibble taken on the edge that completes a command (edge 6 of a read,
+edge 14 of a write) stays in the I/O cells' input registers, which take no
+nibble after it, until the first SCK edge of the next command. ``clk_sys``
+copies the command within 24 ns of that edge, and the next command's first
+edge comes at least tCSH + tSHSL + tCSS = 35 ns later, so the copy always
+finds the nibble in place. A read's nibble is also copied into a fabric
+register on edge 7, for a read that waits behind a write to a slow domain.
 
 Writes are posted. A write's result is recorded in ``HOST_STATUS``, and a
 read returns its own result in the status byte ahead of the data.
@@ -166,7 +175,162 @@ tSHSL, CS_n high between commands               20 ns               assumed
 Host data setup to SCK rising                   3 ns                assumed
 Host data hold after SCK rising                 2 ns                assumed
 Device data, SCK rising to valid at the pins              12 ns     sampled one period later
+Last SCK rising of a command to the first of    35 ns               tCSH + tSHSL + tCSS
+the next
 ==============================================  ========  ========  =======================
+
+Timing budgets
+--------------
+
+nextpnr times no pins and does not model the edge-clock and primary-tree
+insertion from the clock pins, so every external interface gets its margins
+by calculation. Figures marked *assumed* are not in a data sheet available
+to the project and must be replaced by the converter, PHY, board controller
+and board figures, and by a measurement where the taps allow it. A margin is
+what is left at the sampling register after the listed items, so a positive
+figure on both sides is the pass.
+
+ADC capture
+~~~~~~~~~~~
+
+The DCO is centred on the data, so at the IDDRX2F each bit has half a bit
+period (1,250 ps) on either side of its sampling edge before the items
+below. The DCO reaches the IDDRX2F cells through the ECLKSYNCB and the edge
+clock (and for ADC1 the ECLKBRIDGECS as well), and the lanes through their
+DELAYF, whose taps cancel the nominal insertion: 600 ps of edge clock
+(*assumed*) with 24 taps on the ADC0 lanes, and 300 ps more of bridge
+(*assumed*) with 36 taps on the ADC1 lanes. The setup and hold of IDDRX2F
+are those of the Trellis timing database for speed grade 8.
+
+=============================================================  ==========  ==========
+Item                                                           ADC0 (ps)   ADC1 (ps)
+=============================================================  ==========  ==========
+Half a bit period at 400 Mb/s                                  1,250       1,250
+ADC data to DCO skew (*assumed*)                               300         300
+Board skew within the lane group (*assumed*)                   50          50
+Clock and data jitter (*assumed*)                              50          50
+Edge-clock insertion, uncertainty after the taps (*assumed*)   200         200
+ECLKBRIDGECS delay, uncertainty after the taps (*assumed*)     --          100
+Tap quantization, half of 25 ps                                13          13
+IDDRX2F setup                                                  284         284
+IDDRX2F hold                                                   98          98
+Setup margin                                                   353         253
+Hold margin                                                    539         439
+=============================================================  ==========  ==========
+
+As a cross-check, the *ECP5 and ECP5-5G High-Speed I/O Interface* technical
+note, in its timing section, quotes 0.320 ns of setup and of hold at the
+pins for a centred GDDRX2 receive interface at a 400 MHz edge clock, which
+at 200 MHz would leave 930 ps on each side for the ADC and the board against
+the 400 ps taken above. The taps are registers, so a tap sweep against the
+FCO pattern and ``ADC0_FRAME_ERRORS`` measures the real insertion on the
+board, and the margins then grow by the uncertainty rows.
+
+DAC output
+~~~~~~~~~~
+
+Data and bit clock leave through the same kind of ODDRX2F (973 to 977 ps
+from the edge clock in the Trellis database) and LVDS buffers (957 to
+959 ps), on the two edge clocks of bank 3, so those delays cancel. The bit
+clock is forwarded 90 degrees from the data, which puts each of its edges in
+the middle of a bit, 1,250 ps from either data edge.
+
+=============================================================  ==========
+Item                                                           ps
+=============================================================  ==========
+Half a bit period at 400 Mb/s                                  1,250
+DAC PLL phase error between the data and clock outputs         50
+(*assumed*)
+Skew between the two edge clocks of bank 3 (*assumed*)         50
+Skew between the output pins (*assumed*)                       100
+Board skew within the lane group (*assumed*)                   50
+DAC setup, and on the other side DAC hold (*assumed*)          300
+Setup margin                                                   700
+Hold margin                                                    700
+=============================================================  ==========
+
+RGMII
+~~~~~
+
+The PHY adds the 2 ns clock delay in both directions (RGMII version 2.0 with
+internal delay). The FPGA samples the receive data with RXC as it comes,
+through IDDRX1F cells, and sends TXC and the data edge-aligned through
+ODDRX1F cells. The two ECP5 figures are taken as the data sheet's external
+switching characteristics for a centred and an aligned generic DDR interface
+and must be checked for grade 8.
+
+=============================================================  ==========  ==========
+Receive, at the FPGA pins                                      Setup (ns)  Hold (ns)
+=============================================================  ==========  ==========
+PHY data valid before and after RXC (RGMII 2.0 TsetupR,        1.0         1.0
+TholdR)
+Board skew between RXC and the data (*assumed*)                0.1         0.1
+IDDRX1F setup and hold, RXC on a PCLK pin, centred input       0.52        0.52
+(*assumed*)
+Margin                                                         0.38        0.38
+=============================================================  ==========  ==========
+
+=============================================================  ==========  ==========
+Transmit, at the PHY pins                                      Setup (ns)  Hold (ns)
+=============================================================  ==========  ==========
+Data to TXC skew the PHY accepts (RGMII 2.0 TskewT)            0.5         0.5
+ODDRX1F data to forwarded clock (*assumed*)                    0.2         0.2
+Board skew between TXC and the data (*assumed*)                0.1         0.1
+Margin                                                         0.2         0.2
+=============================================================  ==========  ==========
+
+QSPI port
+~~~~~~~~~
+
+The host launches each nibble on the falling SCK edge and the decoder takes
+it on the next rising edge in the input register of its I/O cell, behind a
+DELAYG of 127 taps. Since the register sits in the I/O cell, the path from
+the pin no longer depends on the placement, and the delay is set so that
+the data arrive after the late SCK tree. The device launches status and
+data from fabric registers on a rising edge, and the host takes them one
+period later, so their route to the pads still depends on the placement
+and leaves 1.9 ns inside the 12 ns that the host is promised.
+
+=============================================================  ==========  ==========
+Host data in, at the input register                            Setup (ns)  Hold (ns)
+=============================================================  ==========  ==========
+Host data valid before and after SCK rising at the pins        3.0         2.0
+(*assumed*, above)
+SCK pin through PCLKT1_0, DCCA and the primary tree to the     +2.5 min    -4.5 max
+I/O cell (*assumed*)
+LVCMOS33 input buffer (*assumed*)                              -1.0 max    +0.6 min
+DELAYG, 127 taps of 25 ps, 20% spread (*assumed*)              -3.8 max    +2.5 min
+Input register setup and hold (*assumed*)                      -0.2        -0.2
+Margin                                                         0.5         0.4
+=============================================================  ==========  ==========
+
+With the nominal 3.2 ns of the DELAYG both margins are 1.1 ns. The third
+full route placed the port's capture registers in the fabric, 2.07 to
+3.90 ns of routing from their pins (*Top-level place and route 3*), which
+this budget could not hold, and an out-of-context place and route of the
+port on its balls (run record *QSPI port on its balls*) now puts each lane's
+DELAYG and input register in the same SIOLOGIC cell.
+
+=============================================================  ==========
+Device data out                                                ns
+=============================================================  ==========
+SCK pin to the launching register, max (*assumed*)             4.5
+Register to pad, through the output enable's inverter          2.1
+(nextpnr, run record *QSPI port on its balls*)
+LVCMOS33 output buffer, 8 mA, fast slew, max (*assumed*)       3.5
+SCK rising to valid at the pins                                10.1
+Allowed by the table above                                     12.0
+Host setup margin, 20 - 12 - 3 (host setup *assumed* 3 ns)     5.0
+Host hold margin, 2.5 + 0.6 + 1.5 - 2 (earliest change 4.6 ns  2.6
+after SCK, host hold *assumed* 2 ns)
+=============================================================  ==========
+
+CS_n rising at least 5 ns after the last SCK edge reaches the decoder, whose
+registers it resets, at least 1.5 ns after the pin (*assumed*), while the
+clock of that edge arrives at most 4.5 ns after it, so CS_n comes 2.0 ns
+after the edge's clock and the skew between the two nets stays below the
+4 ns of the *Baseband specification*, section Host port. The input
+registers of the I/O cells are not reset by CS_n.
 
 Register map
 ------------
@@ -346,7 +510,8 @@ Address  Name                        Counts
 0x0090   ``RLS_HELD``                updates held by the energy floor
 0x0091   ``RLS_PSD_FIX``             updates that found ``P`` indefinite and used ``p12 = 0``
 0x0092   ``RLS_P_LIMIT``             updates that hit the P limit
-0x0093   ``LOS_EVENTS``              entries into loss of signal
+0x0093   ``LOS_EVENTS``              entries into loss of signal, for a signal lost at the antennas and for an
+                                     ADC domain in reset (a stopped ADC clock or a host bit) alike
 0x0094   ``ACQUISITIONS``            entries into tracking
 0x0095   ``ACQ_RESTARTS``            restarts of the acquisition, for any cause
 0x0096   ``FADES``                   fades declared
@@ -359,10 +524,21 @@ Address  Name                        Counts
 0x009E   ``SAMPLE_OVERFLOWS``        samples dropped at a full sample FIFO, both branches
 0x009F   ``ETH_OUT_CUT``             cut frames ended with TX_ER on RGMII transmit
 0x00A0   ``FORMAT_ERRORS``           chunks that did not fit the egress frame state
+0x00A1   ``TX_RESTARTS``             restarts of the transmit chain after a fault, the start after a
+                                     ``clk_dac`` reset not counted
+0x00A2   ``TX_PHASE_ERRORS``         of those, faults on the DAC gearbox phase (gearbox not aligned, or
+                                     its phase or take out of the five-cycle pattern)
+0x00A3   ``TX_BYTE_ERRORS``          of those, faults on the bytes (a pair or message byte late or out of
+                                     place, the two streams out of step)
 =======  ==========================  ==================================================================
 
 The RLS counters follow the unmixer's 16-bit counts, which the register block
-extends to 32 bits.
+extends to 32 bits. ``TX_PHASE_ERRORS`` and ``TX_BYTE_ERRORS`` follow 8-bit
+counts of the transmit chain that stop at 255 and clear with the ``clk_dac``
+domain, so they miss the faults after the 255th of either kind between two
+``clk_dac`` resets. ``TX_RESTARTS`` has no such limit. The three transmit
+counters cross from ``clk_dac`` as 4-bit Gray counts that no reset clears,
+so a ``clk_dac`` reset counts nothing in them.
 
 Snapshot
 ~~~~~~~~
@@ -410,8 +586,8 @@ The reset values are those after a reset of the domain.
 =======  =====================  ======  =======  ============================================================
 Address  Name                   Type    Reset    Fields
 =======  =====================  ======  =======  ============================================================
-0x0100   ``ADC0_STATUS``        RO      0        [0] word lock on FCO, [3:1] bit slip 0 to 4, [4] divider
-                                                 phase, [5] deskew taps applied
+0x0100   ``ADC0_STATUS``        RO      0        [0] word lock on FCO, [3:1] bit slip 0 to 4, [5] deskew taps
+                                                 applied
 0x0101   ``ADC0_TAP_0``         RO      0        [6:0] delay taps in use on lane 0, likewise lanes 1 to 3
   to                                             and FCO at 0x0102 to 0x0105
 0x0105
@@ -427,6 +603,15 @@ Address  Name                   Type    Reset    Fields
 0x0130   ``RGMII_STATUS``       RO      0        [0] link, [2:1] speed (2 for 1000 Mb/s), [3] full duplex,
                                                  from the PHY's in-band status
 =======  =====================  ======  =======  ============================================================
+
+``ADC0_STATUS`` has no divider phase bit, because no logic can see the
+phase. The fabric sees the lanes only through the IDDRX2F words on the
+divided clock, and every combination of divider phase (which of two DCO
+edges starts ``clk_adc0``) and bit slip gives the same sample stream up to
+which chunk comes first, so the slip count is all that the capture can
+report. The latency does not depend on the phase either, because every
+sample carries its lag to the FIFO (*Converter I/O RTL*, section Constant
+pin-to-FIFO delay).
 
 Where requests meet
 -------------------
@@ -460,6 +645,31 @@ domain's clock is lost
 Counter read while the counter counts      The read returns the latched copy, which changes only on LATCH or
                                            LATCH_CLEAR. An event in the latch cycle is in the next copy. With
                                            LATCH_CLEAR it counts in the new period, so no event is lost.
+LATCH and LATCH_CLEAR in one write         As LATCH_CLEAR alone.
+Counter event during a reset of            Counted as usual, because the counters live in ``clk_sys``. Only
+its domain                                 the ingress counters stop while ``clk_eth_rx`` is in reset, since
+                                           their events happen there, and the reset of a domain never counts
+                                           as events of its own.
+Counter event during a reset of            Lost, because the counters are cleared until the release.
+``clk_sys``
+Entry into loss of signal while already    No event. ``LOS_EVENTS`` and IRQ_STATUS bit 0 count the change of
+in loss of signal (an ADC clock stops      the loss-of-signal status, once per loss whatever its causes.
+during a fade, or both ADCs)
+SYS and HOST in one write                  As SYS alone.
+RESTART with MANUAL set, in the same       RESTART is ignored, because the controller takes requests only in
+write or before                            automatic mode.
+Deskew tap written while the ADC domain    The DELAYF control follows the latest value, stepping up from its
+steps its taps                             present count or reloading from zero, and ``ADC0_STATUS`` bit 5
+                                           stays clear until all five lanes have reached it.
+CS_n raised before a command's last edge   The command is dropped, and a write has no effect. A read already
+                                           handed over on edge 6 still runs, so a read of ``FIR_DATA`` still
+                                           moves ``FIR_ADDR`` on. The one exception is a read cut on edge 6
+                                           itself while a write to a slow domain is still running: its last
+                                           address nibble lives only in the I/O cells, and a next command that
+                                           starts within about 15 ns of the shortest tCSH, tSHSL and tCSS
+                                           replaces it with that command's first nibble (0), so the read runs
+                                           on the address with its low nibble cleared. A ``FIR_DATA`` read cut
+                                           so does not move ``FIR_ADDR`` on.
 ARM during a snapshot readout              The capture restarts. Reads of the window while ARMED is set and DONE clear
                                            end with code 4.
 ARM while armed                            The capture restarts, and TRIGGERED clears.

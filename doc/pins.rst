@@ -48,7 +48,7 @@ Other interfaces
 
 RGMII is placed around PCLKT0_0 (C17), which carries RXC. The receive pins are next to it in columns 15 and 16 of the ball grid and the transmit pins follow towards column 14, all in rows A to F. The RGMII outputs use ``SLEWRATE=FAST`` and no DRIVE setting (see the notes on nextpnr below). MDIO has a weak pull-up, which only keeps the line defined, since the management bus needs its usual pull-up resistor on the board.
 
-The QSPI clock comes in on PCLKT1_0 (A18) with CS_n and the four data lines beside it. SCK has a weak pull-down and CS_n a weak pull-up, so a released bus holds the command decoder in reset. The 125 MHz reference goes to URC_GPLL1T_IN (B29) in bank 1, the input of the upper-right PLL that makes ``clk_sys``.
+The QSPI clock comes in on PCLKT1_0 (A18) with CS_n and the four data lines beside it. SCK has a weak pull-down and CS_n a weak pull-up, so a released bus holds the command decoder in reset. Each data line is taken in the input register of its own I/O cell behind a DELAYG, and the out-of-context route of the port on these balls puts both in the SIOLOGIC of each ball. The 125 MHz reference goes to URC_GPLL1T_IN (B29) in bank 1, the input of the upper-right PLL that makes ``clk_sys``.
 
 Bank 4 is the only user bank on the bottom edge and lies at its right end. The ADC power-down lines therefore cross the board to the ADC edge, which is harmless for static control lines.
 

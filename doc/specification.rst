@@ -310,6 +310,10 @@ From and to                      Signal                         Synchronizer
                                  time stamps
 ``clk_eth_rx`` to ``clk_sys``    ingress events for the         4-bit Gray event count per kind through two flops,
                                  counters                       ``clk_sys`` adds the difference
+``clk_adc0``, ``clk_adc1`` to    sample FIFO drops for the      4-bit Gray count per branch through two flops, never
+``clk_sys``                      counters                       reset, ``clk_sys`` adds the difference
+``clk_dac`` to ``clk_sys``       transmit chain restarts and    4-bit Gray event count per kind through two flops,
+                                 faults for the counters        never reset, ``clk_sys`` adds the difference
 ``clk_host`` to ``clk_sys``      command request                toggle through two flops, opcode, address and write data
                                                                 held in ``clk_host`` registers
 ``clk_sys`` to ``clk_host``      command response               toggle through two flops on SCK, status and read data
@@ -533,12 +537,13 @@ Domain             Reset sources                    Released
 =================  ===============================  ==========================================================
 ``clk_sys``        power-on, ``clk_sys`` PLL lock,  1,024 cycles after the PLL locks, or at the end of the
                    host bit ``SYS``                 host bit's 16-cycle pulse
-``clk_adc0/1``     power-on, loss of the clock,     when the clock has been present for 10 us, after the edge
-                   host bit                         clock and divider restart, and the host bit is clear
-``clk_dac``        power-on, DAC PLL lock, loss of  when the PLL is locked and the clock present for 10 us,
-                   the clock, host bit              and the host bit is clear
-``clk_eth_rx``     power-on, loss of RXC, host bit  when RXC has been present for 10 us and the host bit is
-                                                    clear
+``clk_adc0/1``     power-on, loss of the clock,     when the clock has been present for 10 us since the reset
+                   host bit                         began and the host bit is clear, after the edge clock and
+                                                    divider restart
+``clk_dac``        power-on, DAC PLL lock, loss of  when the PLL has been locked and the clock present for
+                   the clock, host bit              10 us since the reset began, and the host bit is clear
+``clk_eth_rx``     power-on, loss of RXC, host bit  when RXC has been present for 10 us since the reset began
+                                                    and the host bit is clear
 ``clk_host``       CS_n high                        when CS_n falls
 =================  ===============================  ==========================================================
 
@@ -583,38 +588,90 @@ the error codes and the outcome of every access that meets a reset.
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
 
-The table gives what a reset of each domain alone does to traffic and to the
-ports. A port not named for a domain is not affected.
+The tables give what a reset of each domain alone does. The first says what
+stops and what the ports and the far end of the link see while the domain is
+in reset, and the second how the domain comes back and what the first
+access after the release gets. A port or a counter not named for a domain is
+not affected, and the control registers, the deskew taps and the FIR banks
+keep their values through every row. Times after the release are counted
+from the ``clk_sys`` cycle in which ``RESET_STATUS`` (or, for ``clk_sys`` and
+the host port's ``clk_sys`` side, the end of the reset pulse) shows it.
 
-================  ================================================================  ================================================================
-Domain in reset   Traffic                                                           Ports
-================  ================================================================  ================================================================
-``clk_sys``       Receive stops, frames in the decoders and the egress are lost,    ``eth_tx_ctl`` low and ``eth_txd`` zero, ``eth_txc`` running.
-                  the frame being sent on RGMII is cut short, so its receiver sees  ``host_irq_n`` high, ``led`` low, ``eth_mdc`` low, ``eth_mdio``
-                  a wrong FCS. Transmit and ingress go on. Counters restart from    released. QSPI commands are refused. ADC samples are dropped
-                  zero and the receiver reacquires.                                 at the sample FIFOs.
-``clk_adc0`` or   Both sample FIFOs are held, so receive stops, loss of signal is   Both ADCs' inputs are ignored. Accesses to the ADC's registers
-``clk_adc1``      declared at once, and the egress aborts the frame on the port     end with an error.
-                  and drops the ones not started. Transmit and ingress go on and
-                  the counters count.
-``clk_dac``       Transmit stops, so the far end loses the signal. The ingress      ``dac0_d`` and ``dac1_d`` send zero words, the forwarded bit
-                  FIFO is held, so frames arriving at RGMII are dropped and         clocks keep running. Frames on ``eth_rx`` are dropped. Accesses
-                  counted, and a frame already partly on the air is lost there.     to the DAC registers end with an error.
-                  Receive and egress go on.
-``clk_eth_rx``    Incoming frames are ignored. A frame whose first chunk is         ``eth_rx`` is ignored. Accesses to the RGMII receive registers
-                  already on the air is ended by the framer as a cut frame, and     end with an error.
-                  leaves the far port with a wrong FCS. Everything else goes on.
-``clk_host``      None. Every CS_n high resets the command decoder.                 ``qspi_io`` released.
-================  ================================================================  ================================================================
+=================  ===========================================================  ===========================================================
+Reset              What stops                                                   What the ports and the far end see
+=================  ===========================================================  ===========================================================
+``clk_sys``        The whole receive chain, the decoders and the egress, so     ``eth_tx_ctl`` low and ``eth_txd`` zero with ``eth_txc``
+(SYS bit or        the frames in them are lost and the frame being sent on      running, so the frame that was on the port ends short and
+``clk_sys`` PLL    RGMII is cut short. The register bus, the bridges, the       its receiver sees a wrong FCS. QSPI commands get DONE 0 or
+lock)              snapshot capture and the MDIO station stop. Every counter    code 1. ``host_irq_n`` high, ``led`` low, ``eth_mdc`` low
+                   and status bit is cleared, and RESET_SEEN is set. The        and ``eth_mdio`` released. ``adc_pdn``, ``dac_reset_n``,
+                   sample FIFOs are held, so ADC samples are not written and    ``dac_txen`` and ``eth_rst_n`` keep their levels. The far
+                   not counted. Transmit, the ingress and its RGMII receive     end sees nothing, because our transmit goes on.
+                   counts go on.
+Host port's        The register bus and the host port's ``clk_sys`` side        QSPI commands handed over during the 16-cycle pulse get
+``clk_sys`` side   only. RESET_SEEN is set.                                     DONE 0 or code 1. Nothing else changes.
+(HOST bit)
+``clk_adc0`` or    That capture, and both sample FIFOs, so the whole receive    The ADC's lanes are ignored, and accesses to its window
+``clk_adc1``       chain stops. Loss of signal is declared at once, which       (0x0100 or 0x0110) end with code 1. ``eth_tx`` ends the frame
+(host bit or       sets IRQ_STATUS bit 0 and counts one LOS_EVENTS and one      in progress with TX_ER and a wrong FCS and sends no more.
+loss of the        ACQ_RESTARTS. The egress aborts the frame on the port,       The far end sees nothing, because our transmit goes on.
+ADC clock)         which counts in ETH_OUT_ABORTED, and drops the chunks in
+                   the decoders. Transmit, the ingress and every counter go
+                   on, and a clock loss also counts in CLOCK_LOSS_ADC0 or 1.
+``clk_dac``        The framer, the transmit chain, the DAC gearbox and the      ``dac0_d`` and ``dac1_d`` send zero words while the
+(host bit, loss    read side of the ingress FIFO. The frame partly on the air   forwarded bit clocks keep running, so the far end loses the
+of the DAC clock   is lost. The ingress FIFO is held, so frames that arrive     signal and declares loss of signal. Frames arriving on
+or of the DAC      on RGMII are dropped and counted in ETH_IN_DROPPED.          ``eth_rx`` are dropped. Accesses to 0x0120 to 0x0123 end with
+PLL lock)          Receive and egress go on.                                    code 1.
+``clk_eth_rx``     RGMII receive and the write side of the ingress FIFO, and    ``eth_rx`` is ignored and accesses to ``RGMII_STATUS``
+(host bit or       the ingress counters stop counting. A frame whose first      end with code 1. The cut frame leaves the far end's RGMII
+loss of RXC)       chunk is already on the air is ended by the framer as a      port with a wrong FCS.
+                   cut frame. Everything else goes on.
+``clk_host``       The QSPI command decoder only. A command cut before the      ``qspi_io`` is released at once. The hand-over registers
+(CS_n high)        edge that completes it (edge 6 of a read, edge 14 of a       keep the last completed command, so a command already
+                   write) is dropped. A read cut after its edge 6 is still      handed over is still carried out.
+                   carried out, and a read of ``FIR_DATA`` then still moves
+                   ``FIR_ADDR`` on.
+=================  ===========================================================  ===========================================================
 
-After the reset, the first frame accepted at the ingress is the first whose
-SFD comes after both sides of the ingress FIFO are out of reset, so the
-ingress never starts in the middle of a frame. After a reset of ``clk_dac``
-the interleaver's delay cells start at zero, the gearbox starts on the
-marker, and the far end reacquires. After a reset of an ADC domain the
-receiver reacquires within 10 ms of the clock's return, and the latency
-after it is the same to one clock, because of the gearbox padding and the
-rules of the latency section.
+=================  ===============================================================  ===============================================================
+Reset              Release and recovery                                             First access after the release
+=================  ===============================================================  ===============================================================
+``clk_sys``        The SYS pulse lasts 16 cycles (128 ns) after the write that      A command handed over in the first ``clk_sys`` cycle after the
+                   sets it, and a PLL lock loss ends 1,024 cycles (8.2 us) after    release is answered normally. The units behind the register
+                   the lock returns. The units leave reset one cycle after the      block leave reset one cycle later, which no access can reach
+                   register block. The receiver then acquires as from power-on,     sooner. The egress sends its first frame once the decoders
+                   within 10 ms, and the latency after it is the same to one        lock.
+                   clock.
+Host port's        16 cycles (128 ns) after the write that sets HOST.               As for ``clk_sys``.
+``clk_sys`` side
+``clk_adc0`` or    The clock must have been present for 10 us, counted from the     A register access in the first cycle after the release
+``clk_adc1``       start of the reset, and the host bit clear. The edge clock       completes normally. The capture then reloads its deskew taps
+                   stop, divider reset and their releases then take 64 cycles       (at most 127 steps of 40 ns, 5.1 us), finds its word
+                   (0.5 us). The receiver re-acquires within 10 ms of the           alignment and restarts the sample FIFOs, and the first sample
+                   clock's return, and the latency after it is the same to one      after that is written normally. The snapshot takes pairs
+                   clock.                                                           again from the release.
+``clk_dac``        The clock must have been present, and the DAC PLL locked, for    A register access in the first cycle after the release
+                   10 us counted from the start of the reset, and the host bit      completes normally. The gearbox starts on the next marker
+                   clear. After a loss of the clock or of the lock, the edge        (50 ns), and the transmit chain restarts on the five-cycle
+                   clocks and the divider are also restarted in 64 cycles before    pattern after it, with the interleaver's delay cells at zero.
+                   the release. The far end re-acquires within 10 ms of the         A frame is accepted at the ingress when its SFD comes after
+                   signal's return.                                                 both sides of the ingress FIFO are out of reset.
+``clk_eth_rx``     RXC must have been present for 10 us, counted from the start     A register access in the first cycle after the release
+                   of the reset, and the host bit clear.                            completes normally. The first frame accepted is the first
+                                                                                    whose SFD comes after both sides of the ingress FIFO are out
+                                                                                    of reset, so the ingress never starts in the middle of a
+                                                                                    frame.
+``clk_host``       At once when CS_n falls.                                         The first SCK rising edge after CS_n falls (at least tCSS
+                                                                                    later) is edge 1 of a new command.
+=================  ===============================================================  ===============================================================
+
+Since the 10 us of presence is counted from the start of every reset, a
+host bit holds an ADC, DAC or RGMII receive domain in reset for at least
+1,250 ``clk_sys`` cycles, however short the bit is set. The ADC and DAC rows
+hold for a loss of the clock too, once the clock has returned: the clock is
+declared lost after 32 ``clk_sys`` cycles (256 ns) without a change of its
+counter's top bit, and its domain is in reset from then on.
 
 The top-level testbench resets each domain alone, in the middle of traffic,
 and makes an access (a register access, a sample, a frame or a QSPI

@@ -84,7 +84,8 @@ Net               MHz    Made by                                             Dri
 ``clk_dac``       100    CLKDIVF /2 of ``eclk_dac``                          ingress read side, framer, transmit
                                                                              chain, DAC gearbox
 ``clk_eth_rx``    125    DCCA on ``eth_rxc`` (C17)                           RGMII receive, ingress write side
-``clk_host``      50     DCCA on ``qspi_sck`` (A18)                          QSPI command decoder
+``clk_host``      50     DCCA on ``qspi_sck`` (A18)                          QSPI command decoder and the input
+                                                                             registers of the ``qspi_io`` cells
 ================  =====  ==================================================  =====================================
 
 The DAC PLL also makes the 90-degree copy of ``eclk_dac`` for the forwarded
@@ -132,12 +133,18 @@ of flops in every part of the device, and nextpnr promotes only clock nets to
 the global network. One net from the controller gave the longest ``clk_sys``
 paths of the second full route, so ``reset_copies`` gives each ``clk_sys``
 unit outside the host block (front end, back end, unmixer, FEC control,
-egress, stamps and byte packing, sample FIFO read side) a registered copy of
-its own, which synthesis keeps apart. These units leave reset one cycle after
-the host block, which no access can notice, because a register access takes
-more cycles than that to reach them. The settings that the register block
-gives the back end and the unmixer pass one register stage
-(``control_stage``) for the same reason.
+egress, pilot stamps, byte packing, sample FIFO read side) a registered copy
+of its own, which synthesis keeps apart. These units leave reset one cycle
+after the host block, which no access can notice, because a register access
+takes more cycles than that to reach them. The settings that the register
+block gives the back end and the unmixer, and the ADC clock loss that the
+back end takes from the reset controller, pass one register stage
+(``control_stage``) for the same reason. No setting at the top level rests
+on a multicycle path: every one of them is timed as a single-cycle path
+into its stage and out of it, and the LPF holds no timing exception, so
+there is no multicycle argument for a testbench to assert. The copies inside
+each unit are the unit's own (the front end's and the unmixer's documents
+give theirs).
 
 The reset controller gives an edge-clock restart only to the two ADC domains.
 The DAC's edge clocks and divider are stepped by a ``clock_restart``
@@ -160,8 +167,7 @@ outputs of each domain.
 =======  ==================  ===================================================================
 Address  Register            Source in the domain
 =======  ==================  ===================================================================
-0x0100   ``ADC0_STATUS``     [0] ``capture0.aligned``, [3:1] ``slips``, [4] 0 (the divider phase is
-                             not visible to the fabric), [5] taps in place
+0x0100   ``ADC0_STATUS``     [0] ``capture0.aligned``, [3:1] ``slips``, [5] taps in place
 0x0101   ``ADC0_TAP_0``      ``tap_current`` of lane 0, likewise lanes 1 to 3 and FCO to 0x0105
 0x0106   ``ADC0_FRAME_ERR``  ``frame_errors``
 0x0110   ADC1 window         as ADC0
@@ -183,17 +189,54 @@ decoding was on from its first data symbol, so the decoders always see whole
 frames.
 
 The FEC receive chains are held in reset while the acquisition controller is
-not in decision-directed operation or tracking (``sym_decode`` low). Each
+not in decision-directed operation or tracking (``sym_decode`` low), each
+by a registered copy of its own in ``decode_control``. Each
 decoding period therefore starts the deinterleaver and the decoder on a
 frame's byte 0, and the first message leaves the decoders six frames later,
 as the *Forward error correction RTL* document gives. The end of decoding is
-the egress's loss of lock. Each codeword pair that leaves the decoders is
+the egress's loss of lock. An ADC domain in reset ends decoding at once in
+``decode_control``, until the controller's decode flag has fallen, because
+that flag rides with the symbol strobes, which stop with the samples. Without
+this the egress went on sending the frame in progress and the ones decoded
+behind it through an ADC clock loss, where the *Baseband specification*
+has it abort and drop them. Each codeword pair that leaves the decoders is
 reported to the controller with a good flag per stream, which counts the
 pairs for decoder lock and loss.
 
 The controller restarts on an ADC clock loss, which the top level gives as
-either ADC domain in reset, and it signals frame sync found to the snapshot
-trigger when it leaves the frame search for the branch alignment.
+either ADC domain in reset, through the settings stage, and it signals frame
+sync found to the snapshot trigger when it leaves the frame search for the
+branch alignment. The clock loss sets the loss-of-signal status without the
+controller's own loss-of-signal event, so the register block counts
+``LOS_EVENTS`` and sets IRQ_STATUS bit 0 on the status bit's rising edge,
+which covers both causes.
+
+Counters of the units
+---------------------
+
+The top level hands the register block the unit counts that the
+*Interface* document maps.
+
+==========================  ===============================================  ===================================
+Counter                     Source                                           Carried as
+==========================  ===============================================  ===================================
+``SAMPLE_OVERFLOWS``        ``samples.overflows``, drops at a full sample    its 16-bit count in ``clk_sys``,
+                            FIFO of either branch                            followed by the difference of its
+                                                                             low four bits
+``ETH_OUT_CUT``,            ``egress.cut`` and ``egress.format_errors``      a change of each count's low bit
+``FORMAT_ERRORS``                                                            (``decode_control``), like the
+                                                                             other egress counts
+``TX_RESTARTS``             ``transmit.running`` falling outside a reset     4-bit Gray counts in ``clk_dac``
+``TX_PHASE_ERRORS``,        a step of ``transmit.phase_errors`` or           (``transmit_events``), never reset,
+``TX_BYTE_ERRORS``          ``byte_errors`` outside a reset                  through two ``clk_sys`` flops
+==========================  ===============================================  ===================================
+
+The drop counts of the sample FIFOs and the transmit event counts are never
+reset in their own domains, because ``clk_sys`` follows their differences
+and a count cleared by an ADC or DAC domain reset would read as a burst of
+events. Before this, the sample FIFOs' drop counts were cleared by the
+shared FIFO reset while ``clk_sys`` kept its last value, so every ADC
+restart after a drop would have added up to 15 drops that never happened.
 
 Pilot time stamps
 -----------------
@@ -269,6 +312,10 @@ each domain to ``clk_sys``      register bridge answer               toggle thro
 ``clk_dac`` to ``clk_eth_rx``   ingress read pointers                Gray, two flops                       1.93
 ``clk_eth_rx`` to ``clk_sys``   ingress events, link                 4-bit Gray counts, level, two flops   1.14
 ``clk_dac`` to ``clk_sys``      gearbox started                      two flops                             4.08
+``clk_dac`` to ``clk_sys``      transmit chain restarts and faults   4-bit Gray counts never reset, two    --
+                                                                     flops
+``clk_adc*`` to ``clk_sys``     sample FIFO drops                    4-bit Gray counts never reset, two    --
+                                                                     flops
 ``clk_adc*``, ``clk_dac``,      clock presence                       top bit of a 3-bit counter, two       1.16
 ``clk_eth_rx`` to ``clk_sys``                                        flops
 every domain to ``clk_sys``     reset state                          two flops                             1.12
@@ -286,9 +333,11 @@ The last column is the longest datapath delay in ns of each kind in the
 routed design of the run record *Top-level place and route 1*, seed 1, from
 the launching flop's clock pin to the first flop of the synchronizer. Every
 bounded crossing is within its 8 ns. The full-FIFO drop counts of the sample
-FIFOs have no crossing in the netlist, because no register reads
-``SAMPLE_OVERFLOWS`` and synthesis removes them. The PLL lock outputs have no
-timing arc in nextpnr's model, so their route is not given.
+FIFOs (4-bit Gray counts from each ``clk_adc`` to ``clk_sys``) and the
+transmit chain's event counts (``clk_dac`` to ``clk_sys``) had no crossing
+in that netlist, since no register read them, so their routed delays come
+with the next full route. The PLL lock outputs have no timing arc in
+nextpnr's model, so their route is not given.
 
 The marker is the one path between related clocks. Its edges come 2.5 ns
 after the CLKOP edges of the DAC PLL, so each edge lies half an ``eclk_dac``
@@ -377,20 +426,20 @@ Known limits
   DAC domain needs a marker period for its gearbox and the transmit chain
   holds the framer until then, so frames that reach the ingress in the first
   cycles after a DAC release are dropped.
-* ``SAMPLE_OVERFLOWS``, ``ETH_OUT_CUT`` and ``FORMAT_ERRORS`` of the
-  *Interface* document have no counter in the register block, so the sample
-  FIFOs' drop count and the egress's cut and format-error counts are not
-  connected.
 * The hold figures take an assumed clock skew, and the marker margin an
   assumed insertion delay of ``clk_dac``, both of which need the device's
   figures.
-* Nothing constrains the fabric routing from the QSPI pins to the port's
-  capture registers, which nextpnr does not time. It was 0.74 to 1.99 ns in
-  the first full route, 2.81 to 5.90 ns in the second and 2.07 to 3.90 ns in
-  the third, against the 2.3 ns that the host port's budget in the *Host port
-  and register RTL* document takes. Above about 3 ns the host's write data
-  misses its setup, so the capture registers need a placement constraint
-  near their pins, or the budget a seed whose routing fits it.
+* The QSPI capture registers were fabric flops in the first three full
+  routes, 0.74 to 1.99, 2.81 to 5.90 and 2.07 to 3.90 ns of routing from
+  their pins. They are now the input registers of the ``qspi_io`` I/O cells
+  behind a DELAYG of 127 taps, which ``make ooc-host-pins`` confirms on the
+  planned balls, but no full route has been made with them yet.
+* After an ADC domain reset the egress neither aborts the frame on the port
+  nor drops the decoded frames behind it, although ``decode_control`` sends
+  the loss of lock at once, because the egress takes a loss of lock only
+  between codeword pairs and the held decoders leave it waiting in mid-pair
+  (run record *Top-level counters, loss of signal and resets on the host and
+  converter side*).
 * No full route has met ``clk_sys`` yet. The paths that remain are inside
   the back end, the front end and the unmixer (run records *Top-level place
   and route 2* and *3*).
