@@ -4,8 +4,11 @@
 Each tile of the LFE5U-85F grid (127 x 96) is a 5 x 5 pixel square, and a tile is painted in
 the colour of the unit that owns most of its cells. The unit of a cell is the first part of
 its hierarchical name, so the flattened instance names of bedrock_top give the colours.
+With --floorplan, the placement regions of that script are outlined.
 """
+import argparse
 import collections
+import importlib.util
 import json
 import re
 import struct
@@ -24,6 +27,7 @@ COLOURS = [
 OTHER = (200, 200, 200)
 BACKGROUND = (255, 255, 255)
 BLOCK_EDGE = (0, 0, 0)
+REGION_EDGE = (0, 0, 0)
 
 
 def unit_colour(name):
@@ -47,10 +51,21 @@ def write_png(path, width, height, pixels):
                   chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
+def load_regions(path):
+    spec = importlib.util.spec_from_file_location("floorplan", path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module.REGIONS
+
+
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: placement_png.py ROUTED_JSON OUT_PNG")
-    design = json.load(open(sys.argv[1]))
+    parser = argparse.ArgumentParser()
+    parser.add_argument("routed")
+    parser.add_argument("png")
+    parser.add_argument("--floorplan", default="none")
+    args = parser.parse_args()
+    regions = [] if args.floorplan == "none" else load_regions(args.floorplan)
+    design = json.load(open(args.routed))
     module = design["modules"][next(iter(design["modules"]))]
     tiles = collections.defaultdict(collections.Counter)
     blocks = set()
@@ -77,8 +92,16 @@ def main():
             for dx in range(SCALE):
                 edge = (x, y) in blocks and (dx in (0, SCALE - 1) or dy in (0, SCALE - 1))
                 pixels[(y * SCALE + dy) * width + x * SCALE + dx] = BLOCK_EDGE if edge else colour
-    write_png(sys.argv[2], width, height, pixels)
-    print(f"placement_png: {placed} cells on {len(tiles)} tiles written to {sys.argv[2]}")
+
+    # Region outlines on the outer pixels of their edge tiles
+    for _, x0, y0, x1, y1 in regions:
+        left, right, top, bottom = x0 * SCALE, (x1 + 1) * SCALE - 1, y0 * SCALE, (y1 + 1) * SCALE - 1
+        for px in range(left, right + 1):
+            pixels[top * width + px] = pixels[bottom * width + px] = REGION_EDGE
+        for py in range(top, bottom + 1):
+            pixels[py * width + left] = pixels[py * width + right] = REGION_EDGE
+    write_png(args.png, width, height, pixels)
+    print(f"placement_png: {placed} cells on {len(tiles)} tiles, {len(regions)} regions, written to {args.png}")
     return 0
 
 

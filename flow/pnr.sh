@@ -2,7 +2,8 @@
 # Full place and route of bedrock_top: synthesis, nextpnr for each seed, ecppack and the reports.
 # Usage: flow/pnr.sh [seed ...], the committed seed in flow/seed by default. nextpnr runs on one
 # core, so at most four seeds are routed side by side. PNR_ROUTER=router2 routes with the second
-# router into seed-N-router2.
+# router into seed-N-router2, PNR_FLOORPLAN=none places without the regions of flow/floorplan.py
+# into seed-N-no-floorplan.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -27,20 +28,27 @@ nextpnr_version=$(nextpnr-ecp5 --version 2>&1 | head -1)
 router=${PNR_ROUTER:-router1}
 suffix=
 [ "$router" = router1 ] || suffix=-$router
+floorplan=${PNR_FLOORPLAN:-flow/floorplan.py}
+if [ "$floorplan" = none ]; then
+    suffix=$suffix-no-floorplan
+    plan=()
+else
+    plan=(--pre-place "$floorplan")
+fi
 route() {
     local seed=$1 dir=$out/seed-$1$suffix
     mkdir -p "$dir"
     # A route that misses timing still writes its results, so the stage keeps them with the
     # exit status of nextpnr and the summary decides the verdict from the log
-    python3 flow/stage.py "route seed $seed" --stamp "$dir/route.stamp" --key "$nextpnr_version $router" \
-        --inputs "$out/bedrock_top.json" constraints/bedrock.lpf \
+    python3 flow/stage.py "route seed $seed" --stamp "$dir/route.stamp" --key "$nextpnr_version $router $floorplan" \
+        --inputs "$out/bedrock_top.json" constraints/bedrock.lpf "${plan[@]:1}" \
         --outputs "$dir/bedrock_top.config" "$dir/routed.json" "$dir/routed.sdf" "$dir/report.json" \
         -- bash -c '/usr/bin/time -f "nextpnr wall %e s, peak %M kB" -o "$1/time.txt" \
             nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/bedrock.lpf \
-                --json "$2" --placer static --router "$4" --seed "$3" --threads 1 \
+                --json "$2" "${@:5}" --placer static --router "$4" --seed "$3" --threads 1 \
                 --report "$1/report.json" --detailed-timing-report --sdf "$1/routed.sdf" \
                 --write "$1/routed.json" --textcfg "$1/bedrock_top.config" \
-                --log "$1/nextpnr.log" --quiet; echo $? > "$1/status"' route "$dir" "$out/bedrock_top.json" "$seed" "$router" \
+                --log "$1/nextpnr.log" --quiet; echo $? > "$1/status"' route "$dir" "$out/bedrock_top.json" "$seed" "$router" "${plan[@]}" \
         > "$dir/stage.txt" 2>&1
     echo "seed $seed: $(tail -1 "$dir/stage.txt"), nextpnr status $(cat "$dir/status" 2>/dev/null || echo none)"
 }
@@ -75,8 +83,8 @@ for seed in $seeds; do
     fi
     python3 flow/timing_report.py --log "$dir/nextpnr.log" --report "$dir/report.json" \
         --routed "$dir/routed.json" --sdf "$dir/routed.sdf" --units "$out/units_stat.txt" \
-        --seed "$seed" --netlist-sha "$netlist_sha" > "$dir/summary.md" || status=1
-    python3 flow/placement_png.py "$dir/routed.json" "$dir/placement.png" || status=1
-    grep -E "^(Timing|Hold|Crossings):" "$dir/summary.md" | sed "s/^/seed $seed: /"
+        --seed "$seed" --netlist-sha "$netlist_sha" --floorplan "$floorplan" > "$dir/summary.md" || status=1
+    python3 flow/placement_png.py "$dir/routed.json" "$dir/placement.png" --floorplan "$floorplan" || status=1
+    grep -E "^(Timing|Hold|Crossings|Floorplan):" "$dir/summary.md" | sed "s/^/seed $seed: /"
 done
 exit $status

@@ -4,13 +4,15 @@ the routed design and its SDF, and the hierarchical synthesis statistics.
 
 The summary gives the maximum frequency of every clock against its target in this route, the
 worst paths, the utilization per unit against the estimates, the datapath delay of
-every clock crossing against its bound, and hold margins by calculation. It ends with the lines
-Timing:, Hold: and Crossings:, which flow/pnr.sh prints, and exits non-zero when a clock misses
-its target, a crossing exceeds its bound or an input is missing.
+every clock crossing against its bound, hold margins by calculation and, with --floorplan, the
+cells of each placement region. It ends with the lines Timing:, Hold:, Crossings: and Floorplan:,
+which flow/pnr.sh prints, and exits non-zero when a clock misses its target, a crossing exceeds
+its bound, a constrained cell lies outside its region or an input is missing.
 """
 import argparse
 import collections
 import csv
+import importlib.util
 import json
 import os
 import re
@@ -133,6 +135,25 @@ def unit_table(path, top="bedrock_top"):
     return rows, whole
 
 
+def floorplan_table(design, path):
+    spec = importlib.util.spec_from_file_location("floorplan", path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    boxes = {box[0]: box[1:] for box in module.REGIONS}
+    cells = collections.Counter()
+    outside = collections.Counter()
+    for cell in design.cells.values():
+        region = cell.get("attributes", {}).get("BEDROCK_REGION")
+        if region is None:
+            continue
+        cells[region] += 1
+        here = location(cell)
+        x0, y0, x1, y1 = boxes.get(region, (0, 0, -1, -1))
+        if not here or not (x0 <= here[0] <= x1 and y0 <= here[1] <= y1):
+            outside[region] += 1
+    return boxes, cells, outside
+
+
 def final_fmax(log):
     """Last block of 'Max frequency' lines, clock name without nextpnr's global-net prefix."""
     found = {}
@@ -164,6 +185,7 @@ def main():
     parser.add_argument("--seed", required=True)
     parser.add_argument("--netlist-sha", required=True)
     parser.add_argument("--clocks", default="constraints/clocks.csv")
+    parser.add_argument("--floorplan", default="none")
     args = parser.parse_args()
 
     failures = []
@@ -238,9 +260,26 @@ def main():
     # crossings and hold
     crossings_line = "Crossings: not analysed"
     hold_line = "Hold: not analysed"
+    floorplan_line = "Floorplan: none"
     if args.routed and args.sdf and os.path.exists(args.routed) and os.path.exists(args.sdf):
         clocks = [row["name"] for row in csv.DictReader(open(args.clocks))]
         design = paths.Design(args.routed, args.sdf, clocks)
+
+        if args.floorplan != "none":
+            boxes, cells, outside = floorplan_table(design, args.floorplan)
+            print("## Floorplan\n")
+            print(f"Regions of {args.floorplan}, with the cells constrained to each and any placed outside it.\n")
+            print("| Region | Tiles | Cells | Outside |")
+            print("|---|---|---|---|")
+            for region, (x0, y0, x1, y1) in boxes.items():
+                print(f"| {region} | x {x0}-{x1}, y {y0}-{y1} | {cells[region]:,} | {outside[region]} |")
+            print()
+            floorplan_line = (f"Floorplan: {len(boxes)} regions, {sum(cells.values()):,} cells constrained, "
+                              f"{sum(outside.values())} outside their region")
+            if not cells:
+                failures.append("no cell carries a region, the floorplan did not run")
+            if sum(outside.values()):
+                failures.append(f"{sum(outside.values())} cells outside their region")
         unique = {}
         for end in design.analyse():
             key = (end["cell"], end["pin"], end["launch"])
@@ -375,6 +414,7 @@ def main():
     print(f"Timing: {'PASS' if passed == len(TARGETS) else 'FAIL'}, {passed} of {len(TARGETS)} clocks at target")
     print(hold_line)
     print(crossings_line)
+    print(floorplan_line)
     for failure in failures:
         print(f"- {failure}")
     return 1 if failures else 0
