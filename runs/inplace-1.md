@@ -10,9 +10,11 @@ engineers' jobs.
 | before | b735ed7 | 23803b4 | `inplace_tb --quick` | 47 passed, 1 failed | 74 s |
 | quick | 9a1a8dc | 9a1a8dc | `make test-inplace` | 48 passed, 0 failed, 4,328,639 samples | 101 s, after a 3.5 min build |
 | full | b735ed7 | b735ed7 | `inplace_tb` (`make test-inplace-long`) | 48 passed, 0 failed, 12,053,156 samples | 290 s |
+| later | 443976e | 07db8e4 | `inplace_tb --quick` | 48 passed, 0 failed, 4,328,639 samples | 111 s |
 | plants | 9a1a8dc | 9a1a8dc | `make test-inplace-plants` | 17 passed, 0 failed | 77 s and 100 s, after a 4 min build of the unmixer copy |
 
-Commit 9a1a8dc changed only the planted-defect target and the name of a constant, so the full run
+The later run took the RTL of 07db8e4, which has the unmixer's and the pilot stamps' changes made
+since, with the bench unchanged. Commit 9a1a8dc changed only the planted-defect target and the name of a constant, so the full run
 of b735ed7 stands for it. The quick run at b735ed7 gave the same figures, sample for sample, as the
 one at 9a1a8dc. Both link runs reach tracking 1.480 ms after the bank swap, and the quick run covers
 3.87 ms of board time (483,594 `clk_sys` cycles), the full run 10.25 ms.
