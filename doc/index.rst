@@ -29,6 +29,7 @@ and timing of each block.
    faults
    top_rtl
    top_tb
+   inplace_checks
    rx_frontend_rtl
    rx_backend_rtl
    design_review
