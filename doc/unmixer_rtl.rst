@@ -194,6 +194,8 @@ recorded one (static, seed 1) 0.94 ns. The worst group in every run is the
 PRt shift into the H multipliers (five LUT levels, each component feeding
 three multipliers), followed by the H sums, the range tests of V, the
 weight loop's coarse rounding shift and the nibble flags of Dsum, with 70 to
-80% of their delay in routing. None of the floorplans helped. The DP16KD
+80% of their delay in routing. None of the floorplans helped, and a second
+PRt shifter per component (421 LUTs) moved the worst group elsewhere
+without a gain over both placers, so it was not kept. The DP16KD
 count is one above the unit's estimate of four, because the two reciprocal
 tables take five blocks.

@@ -98,16 +98,36 @@ On the same uncommitted netlist the heap placer at seed 2 gave 145.43 MHz, and 1
 did not converge with the `groups` regions (its penalty still rising after 4,700
 iterations, stopped by hand), so that variant ran with the heap placer only.
 
+## Two shifters per PRt component
+
+As a third attempt, each PRt component got a second shifter with its own copy of PR and of the
+shift, so that no shifter feeds more than two H multipliers (the copies drive the imaginary part of
+H12). This was a working-tree change on top of a49d332, bit-exact in the testbench (1,536,770 checks
+passed) but not committed, netlist sha256 `937d830920e6251b1bec10d582fa80e07d50e97732820e94b30b25ca00566a4e`,
+11,459 TRELLIS_COMB and 5,709 TRELLIS_FF (421 LUTs and 163 flops more):
+
+| Placer | Seed | Without | With two shifters |
+|---|---|---|---|
+| static | 1 | 143.66 MHz, -937 ps | 153.80 MHz, -478 ps |
+| heap | 1 | 153.85 MHz, -476 ps | 148.92 MHz, -691 ps |
+
+The PRt shift is no longer the worst group in the static run, where the nibble flags of Dsum
+(-478 ps) and the pick of the new entries (-405 ps) now lead, but the heap run got worse. With one
+seed each and a spread of 10 MHz between placers on one netlist, this does not show a gain worth 421
+LUTs, so the change was not kept.
+
 ## What limits the loop
 
 The failing paths are 70 to 80% routing, spread over five groups in steps 3 to 10, and each group's
 slack moves by 0.5 ns or more between placements of the same netlist. A floorplan that fixes the
 multipliers without fixing the logic that feeds them moves the long routes to other steps, and the
 logic groups are too large and too interleaved to box by name without the placer failing to fit them.
-Closing the last 0.5 ns would take either fewer LUT levels in front of the H multipliers (a PRt
-shifter per H multiplier input, about 1,000 LUTs more, which the unit's 12,000 LUT share cannot take
-at 11,038), or the H sums and the weight loop's coarse shift moved behind a register, which needs a
-step that the 12-cycle loop does not have. We have not built either.
+Removing one group only brings the next one forward: the nibble flags of Dsum, the range tests and
+pick of V, the H sums and the weight loop's coarse shift all sit within 0.3 to 0.7 ns of each other.
+Closing the last 0.5 ns would take a step more in the loop for the H sums and the coarse shift, or
+the ALU54B adders of the DSP blocks for the H sums, which the flow does not use yet and which need a
+simulation model. A step more is not available at 12 cycles per update, and we have not tried the
+ALU54B.
 
 ![placement, heap seed 1, no floorplan](unmixer-ooc-12.png)
 
