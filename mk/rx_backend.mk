@@ -40,9 +40,10 @@ test-rxbe: $(foreach b,$(RXBE_BENCHES),$(RXBE_BUILD)/$(b)/bench)
 
 TEST_TARGETS += lint-rxbe test-rxbe
 
-# Out-of-context place and route, outside CI: make ooc-rxbe [RXBE_SEED=n] [RXBE_OOC_TOPS="..."]
+# Out-of-context place and route, outside CI: make ooc-rxbe [RXBE_SEED=n] [RXBE_PLACER=heap|static] [RXBE_OOC_TOPS="..."]
 RXBE_OOC := $(RXBE_BUILD)/ooc
 RXBE_SEED ?= 1
+RXBE_PLACER ?= heap
 RXBE_OOC_TOPS ?= frame_sync freq_est carrier stream_rot acquisition rx_backend
 # each design reads only its own files, so that its netlist does not change with the others
 RXBE_OOC_FILES_frame_sync := rtl/rx/frame_sync.v rtl/rx/frame_sync_correlator.v
@@ -60,9 +61,10 @@ $(RXBE_OOC)/%.json: $(RXBE_RTL) $(RXBE_MEM)
 ooc-rxbe: $(foreach design,$(RXBE_OOC_TOPS),$(RXBE_OOC)/$(design).json)
 	@status=0; for design in $(RXBE_OOC_TOPS); do \
 		echo "$$design netlist sha256 $$(sha256sum $(RXBE_OOC)/$$design.json | cut -c1-64)"; \
+		run=$(RXBE_OOC)/$$design-$(RXBE_PLACER)-$(RXBE_SEED); \
 		nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 166 --seed $(RXBE_SEED) \
-			--json $(RXBE_OOC)/$$design.json --report $(RXBE_OOC)/$$design-$(RXBE_SEED).json \
-			--log $(RXBE_OOC)/$$design-$(RXBE_SEED).log --quiet || status=1; \
-		grep -E "Max frequency for clock" $(RXBE_OOC)/$$design-$(RXBE_SEED).log | tail -1; \
-		grep -E "^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|MULT18X18D|DP16KD|TRELLIS_RAMW):" $(RXBE_OOC)/$$design-$(RXBE_SEED).log; \
+			--placer $(RXBE_PLACER) --json $(RXBE_OOC)/$$design.json --report $$run.json \
+			--log $$run.log --quiet || status=1; \
+		grep -E "Max frequency for clock" $$run.log | tail -1 || status=1; \
+		grep -E "^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|MULT18X18D|DP16KD|TRELLIS_RAMW):" $$run.log; \
 	done; exit $$status

@@ -260,7 +260,7 @@ public:
     std::vector<Controls> controls;              // control changes
     std::vector<int> slips;
     long events[7] = {0, 0, 0, 0, 0, 0, 0};
-    long checked_unmixer = 0, checked_carrier = 0;
+    long checked_unmixer = 0, checked_carrier = 0, frame_end_checks = 0;
     // latencies in cycles: strobe on the front-end port to the unmixer, unmixer output to the demapper
     int64_t strobe_latency[2] = {INT64_MAX, 0}, carrier_latency[2] = {INT64_MAX, 0};
     void strobe_fed() { fed_.push_back(cycle_); }
@@ -348,6 +348,38 @@ public:
                               static_cast<bool>(top_->fe_timing_both), static_cast<bool>(top_->acq_fade),
                               static_cast<bool>(top_->loss_of_signal), static_cast<uint8_t>(top_->acq_state)};
         if (controls.empty() || !(controls.back() == now)) controls.push_back(now);
+
+        // The controller uses two values a cycle late. Its frame sync enable may lag only where no
+        // event has an effect, and the frame-end choices registered at a strobe's decision must
+        // equal those of the registers the step reads in the strobe's second cycle.
+        auto &r = root_;
+        if (r.rx_backend__DOT__control__DOT__take_item &&
+            r.rx_backend__DOT__control__DOT__events_on !=
+                (r.rx_backend__DOT__control__DOT__sync_active && !r.rx_backend__DOT__control__DOT__manual_decide))
+            tally_.check(r.rx_backend__DOT__control__DOT__state == 0,
+                         "cycle %lld: frame sync enable late outside AGC settling (state %d)",
+                         static_cast<long long>(cycle_), r.rx_backend__DOT__control__DOT__state);
+        if (r.rx_backend__DOT__control__DOT__second && r.rx_backend__DOT__control__DOT__pending_one &&
+            !r.rx_backend__DOT__control__DOT__manual_step && !r.rx_backend__DOT__control__DOT__act_frames_zero) {
+            const int state = r.rx_backend__DOT__control__DOT__state;
+            const bool skip = r.rx_backend__DOT__control__DOT__skip;
+            const bool fine_valid = r.rx_backend__DOT__est_fine_valid;
+            const bool finish = r.rx_backend__DOT__control__DOT__fine_finish;
+            const bool same =
+                r.rx_backend__DOT__control__DOT__end_coarse_skip == (state == 4 && skip) &&
+                r.rx_backend__DOT__control__DOT__end_coarse_apply ==
+                    (state == 4 && !skip && r.rx_backend__DOT__control__DOT__coarse_ready) &&
+                r.rx_backend__DOT__control__DOT__end_fine_skip == (state == 5 && skip) &&
+                r.rx_backend__DOT__control__DOT__end_fine_add == (state == 5 && !skip && fine_valid && !finish) &&
+                r.rx_backend__DOT__control__DOT__end_fine_apply == (state == 5 && !skip && fine_valid && finish) &&
+                r.rx_backend__DOT__control__DOT__end_training ==
+                    (state == 6 && r.rx_backend__DOT__control__DOT__train_due) &&
+                r.rx_backend__DOT__control__DOT__end_timeout ==
+                    (state == 7 && r.rx_backend__DOT__control__DOT__timeout_due);
+            tally_.check(same, "cycle %lld: frame-end choices differ from the registers at the step (state %d)",
+                         static_cast<long long>(cycle_), state);
+            ++frame_end_checks;
+        }
 
         // the status that belongs to a strobe is that of its emit cycle, because a request taken in
         // that cycle changes the state before the strobe reaches the unmixer
@@ -682,6 +714,9 @@ void run_scenario(const Scenario &sc, const rxbe::Options &options, rxbe::Tally 
                 "%zu slips (model %ld), %zu control changes\n",
                 static_cast<long long>(outputs), dut.checked_unmixer, dut.checked_carrier, dut.slips.size(),
                 slips_expected, dut.controls.size());
+    std::printf("rx_backend_tb: closed loop: %ld frame-end steps with their registered choices checked\n",
+                dut.frame_end_checks);
+    tally.check(dut.frame_end_checks > 0 || options.scale < 1, "scenario %s: no frame-end step checked", sc.name);
     std::printf("rx_backend_tb: states (us):");
     for (const auto &t : transitions) std::printf(" %s;", t.c_str());
     std::printf("\n");
