@@ -507,3 +507,11 @@ alias candidates. Some have two wrapped paths on one branch, which the
 candidates do not cover, but even without noise and phase noise the per-path
 echoes at -15 dB hold the output SNR at 21.6 to 26.0 dB where the link locks
 at all, so one FIR per branch is the limit there.
+
+With the alias candidates applied to the saved frequencies (commit 1309aa3),
+``link_run acquire`` at the channel's defaults (radio-filter dispersion,
+-25 dB echoes, sway, 20 Hz linewidth) locked 216 of 216 runs within 10 ms:
+200 seeds with random offsets and 16 corners of ±860 kHz paths at ±100 ppm.
+The worst lock time was 2.552 ms, on the sixth candidate. Before the change
+the same runs locked 215 of 216 (run record *Link acquisition with the alias
+candidates on the saved frequencies*).

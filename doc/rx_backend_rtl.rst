@@ -20,11 +20,12 @@ Every T/2 output goes through both correlators and one step of the search
 machine, one output per cycle, and leaves the frame sync as a step 13 cycles
 later. Steps that carry an event or a strobe wait in a 16-entry queue. The FIR
 outputs and the fade detector's flags of each strobe wait in queues of their
-own. The controller takes the queued steps in output order, one without a
-strobe in one cycle and one with a strobe in two, and then forms the strobe's
-outputs in a third cycle that the next step may already use. A strobe can
-therefore follow the last one three cycles later, and a step with events fits
-between two strobes at that spacing.
+own. The controller takes the queued steps in output order. It decides a
+step in one cycle and acts on it in the next, and a step with a strobe also
+runs its second half in that next cycle. The strobe's outputs are formed in a
+third cycle, in which the next step or a request may already be decided. A
+strobe can therefore follow the last one three cycles later, and a step with
+events fits between two strobes at that spacing.
 
 For each strobe the controller gives the unmixer ``x``, ``upd``, ``init`` and
 ``enable``, and the back end adds the reference of the strobe eight before it
@@ -83,7 +84,8 @@ term is one carry chain, with the carry-in on an extra low bit.
 A block takes at most 357 cycles from its last strobe to the end of
 ``busy`` in the estimator bench, against 381 cycles that the bench allows.
 The controller's frame-end step comes 160 strobes (480 cycles or more) after
-the block, and its preparation needs at most 34 cycles after ``busy`` ends.
+the block, and its preparation takes nine steps of three cycles after
+``busy`` ends.
 A frame-end step that finds its preparation unfinished sets the back end's
 error flag.
 
@@ -95,9 +97,47 @@ acquisition*, section Acquisition controller, with the thresholds of that
 section as parameters (``AGC_SETTLE``, ``TIMING_SETTLE``, ``LOS_STROBES`` and
 the others, at the document's values). An item's events are applied in the
 model's order, failure first, then confirmation, alignment and the peak
-check. The strobe's fade detector, restarts and state exits follow. Every
-threshold is a flag of a registered counter taken as the counter before the
-item plus one, so the decisions are a few levels of logic.
+check. The strobe's fade detector, restarts and state exits follow.
+
+Each item and each request takes two cycles, a decision and an act:
+
+=========  ===================================================================
+Cycle      Work
+=========  ===================================================================
+decide     the state, the fade, the search attempts and frame misses, the
+           frame sync's enable, the slip and the estimator's invalidate are
+           written. The strobe, fade and present counters get a select
+           (keep, clear, set to one, count).
+act        the counters take their select, the events go out, and the stage
+           registers of a state just entered are cleared (frame count,
+           training attempts, fine sums, the arm of the frame sync). For a
+           strobe this is also its second half: position, estimator step and
+           frame-end step.
+emit       the strobe's outputs to the unmixer and the carriers. A request or
+           a step without a strobe can be decided here.
+=========  ===================================================================
+
+The decision is written out per state rather than as a chain, because an
+event depends on the state only through the one before it. For example a
+failure restarts only in the search states, and the peak check counts from
+the coarse state on, including the state that the alignment in the same item
+enters. A fade exists only from training on, where no event restarts,
+and a fade that starts below training is a restart. The wide thresholds
+(AGC settling, timing settling, decoder timeout, presence run, loss of
+signal) are flags that follow their counters, so no comparator stands in the
+decision. A flag is cleared with its counter and set on a step from the value
+just below the threshold. A decision in the act cycle of a step without a
+strobe sees a counter being cleared through its flag. The frame sync's
+enable is registered a cycle late, which is safe because it changes only at a
+strobe's decision, two or more cycles before the next decision, or at a
+restart, after which no event has an effect.
+
+The frame-end step's choices are registered in the decision cycle from the
+state before the decision. If the decision enters a state, the second cycle
+uses the step of the new state instead, which can only be the coarse stage's
+skip or the tracking. The estimator's outputs and the counters' flags that
+the step reads stay fixed from the decision to the step, because they change
+a frame or more apart.
 
 Two timings differ from the model, which applies them with no delay.
 
@@ -111,17 +151,27 @@ carrier lock of strobe     lock of strobe ``n - 8``, the carrier's result for th
 ``n - 1`` at strobe ``n``  the newest one the ring holds when strobe ``n`` is taken
 =========================  ====================================================================
 
-The frame-end step is prepared by a small sequencer with one 34-bit adder,
-each step selecting its operands in one cycle and adding them in the next:
-the coarse words from the four angles, the fine means and their words, the
-tracking steps, and the alias candidates before and after the next training
-attempt. At the step itself the controller only selects among prepared
-words. The alias multiples come from a table, so no multiplier is used.
+The frame-end step is prepared by a small sequencer with one 34-bit adder.
+Each step selects its operands in one cycle, adds them in the next and
+saturates the registered sum into its result in the third. A one-hot step
+count selects the operands. The sequencer forms the coarse words from the
+four angles, the fine means and their words, the tracking steps, and the next
+alias candidate. At the step itself the controller only selects among
+prepared words. The alias multiples come from a table, so no multiplier is
+used.
+
+The controller saves ``RF_0``, ``RF_1`` and ``SF`` when the fine stage ends
+and enters training. Each alias candidate is added to the saved values, so
+the tracking of a failed attempt does not carry into the next one. After the
+last candidate the saved values themselves are restored and the controller
+restarts, as in the model.
 
 Clock loss, a host restart and a decoder report are taken between items, a
 request before the next item, as the model takes them between two T/2
 outputs. In manual mode the controller stops, the unmixer and carrier
-controls come from the host, and no event is counted.
+controls come from the host, and no event is counted. The controller keeps
+its own registered copies of the manual settings, one for the decision and
+one for the frame-end step and the outputs.
 
 The front-end controls follow the state: ``fe_agc_settle`` in AGC settling,
 ``fe_agc_hold`` in a fade after it, ``fe_timing_track`` and
@@ -155,6 +205,20 @@ The carrier gains and lock thresholds from the register block are taken at
 a strobe in hold mode behind two more hold strobes, so that no active symbol
 in a loop's pipeline sees a change. A restart puts the loops in hold mode,
 so its change applies three strobes later.
+
+Resets and settings
+-------------------
+
+Each part of the back end takes its own registered copy of ``rst``: the
+frame sync with its step queue, the fade detector with the FIR and flag
+queues, the controller, the estimator, the rings with the carrier-side
+queue, each rotator and each carrier. Every part therefore leaves reset in
+the same cycle, one cycle after the port, and no reset net crosses the unit.
+The copies carry the ``keep`` attribute so that synthesis does not merge
+them. Each carrier has its own copy of the carrier gains and lock
+thresholds, loaded at the same strobe. All of these are plain one-cycle
+register paths, and no multicycle or false path is claimed inside the back
+end.
 
 Pipeline and latency
 --------------------
@@ -227,23 +291,23 @@ Resources
 ---------
 
 From ``make ooc-rxbe``, seed 1 (``synth_ecp5``, out of context, each unit
-from its own files), units at commit ad244b3 and the top at 74c7f91, whose
-units are the same:
+from its own files). The controller, the estimator and the top are at commit
+de01e98, the other units at ad244b3, whose files they still are:
 
 ===================  ======  ======  =====  =====  ======
 Design               LUTs    FF      RAM    MULT   LUTRAM
 ===================  ======  ======  =====  =====  ======
 ``frame_sync``       3,264   4,287   0      0      0
 ``freq_est``         3,611   1,832   0      0      16
-``acquisition``      2,289   1,045   0      0      0
+``acquisition``      1,996   1,191   0      0      0
 ``stream_rot``       1,168   596     1      2      13
 ``carrier``          1,758   1,282   2      4      0
-``rx_backend``       15,509  11,115  6      12     93
+``rx_backend``       15,213  11,405  6      12     93
 ===================  ======  ======  =====  =====  ======
 
 The estimate for pilot sync, carrier tracking and demapper is 3,000 LUTs,
 6 RAMs and 4 multipliers per stream, 6,000, 12 and 8 for both. The back end
-uses 2.6 times the LUTs, half the RAMs and 12 multipliers. The rotators'
+uses 2.5 times the LUTs, half the RAMs and 12 multipliers. The rotators'
 four multipliers are the ones *Receive front end and acquisition* adds to
 the plan. The LUTs exceed the estimate because the frequency estimator does
 its products by shift-add, where the document places them in the
@@ -255,31 +319,37 @@ padded.
 Timing
 ------
 
-Out of context at 166 MHz (``make ooc-rxbe RXBE_SEED=n``, commit ad244b3):
+Out of context at 166 MHz (``make ooc-rxbe RXBE_SEED=n``, heap placer):
 
-===================  ===========  ===========  ===========
-Design               Seed 1       Seed 2       Seed 3
-===================  ===========  ===========  ===========
-``frame_sync``       178.5 MHz    173.8 MHz    188.3 MHz
-``freq_est``         178.8 MHz    170.8 MHz    175.0 MHz
-``carrier``          173.7 MHz    167.9 MHz    171.0 MHz
-``stream_rot``       168.3 MHz    165.4 MHz    172.4 MHz
-``acquisition``      135.1 MHz    127.3 MHz    137.3 MHz
-``rx_backend``       115.0 MHz    not run      not run
-===================  ===========  ===========  ===========
+===================  ===========  ===========  ===========  ==========
+Design               Seed 1       Seed 2       Seed 3       Commit
+===================  ===========  ===========  ===========  ==========
+``frame_sync``       178.5 MHz    173.8 MHz    188.3 MHz    ad244b3
+``freq_est``         185.6 MHz    171.5 MHz    not run      de01e98
+``carrier``          173.7 MHz    167.9 MHz    171.0 MHz    ad244b3
+``stream_rot``       168.3 MHz    165.4 MHz    172.4 MHz    ad244b3
+``acquisition``      172.4 MHz    168.2 MHz    not run      de01e98
+``rx_backend``       108.8 MHz    128.5 MHz    123.3 MHz    de01e98
+===================  ===========  ===========  ===========  ==========
 
-Frame sync with the frequency estimator, and the carrier with its demapper,
-meet 166 MHz on every seed. The rotator misses it by 0.6 MHz on seed 2, where
-the only path that fails is its cosine table's DP16KD output (4.26 ns without
-the output register, which yosys does not infer) and a 1.78 ns route to the
-register behind it. The controller does not meet 166 MHz. Its critical path
-is the decision chain of one item (the events, the fade detector, the state
-exits and the restart) in the one cycle that an item without a strobe may
-take, about seven levels of logic. The whole back end reaches 115.0 MHz,
-below the 125 MHz of ``clk_sys``: the controller's take decision and the
-entry settings that hang on it reach registers across the back end through
-routes of 1.5 to 1.7 ns. The run records *Receive back end out of context*
-(first and second runs) give the paths and the changes that led here.
+Every unit meets 166 MHz on the seeds run, except the rotator on seed 2,
+where the only path that fails is its cosine table's DP16KD output (4.26 ns
+without the output register, which yosys does not infer) and a 1.78 ns route
+to the register behind it. The controller's decision now goes into about 60
+registers of state, fade and search counters, and everything else follows
+in the act cycle, so its worst paths are 5.8 to 6.0 ns.
+
+The whole back end does not meet 166 MHz. On seeds 4 and 5 it reaches
+137.95 and 131.48 MHz, and on seed 1 only 108.84 MHz, below the 125 MHz of
+``clk_sys``. Its worst paths are enables inside a unit whose registers the
+placer spreads over 40 to 60 columns once the unit sits in the whole back
+end: the frame sync's ``take`` into its best-metric registers (3.3 ns of
+route on seed 2), the estimator's block completion into its per-block
+registers (2.2 ns), the FIR output queue's refill into its head register
+(3.8 ns twice on seed 1) and the controller's frame-end step (seed 4). Each
+of these units alone meets 166 MHz. The run record *Receive back end
+out of context, third run* gives the paths, the other seeds and the steps
+that led here.
 
 Verification
 ------------
@@ -319,18 +389,20 @@ a search failure. The unmixer in the loop is the model's, six cycles behind
 the RTL.
 
 ==================  ===============================  ================
-Bench               Result at commit 74c7f91         Time
+Bench               Result at commit 31445ed         Time at 74c7f91
 ==================  ===============================  ================
 ``carrier_tb``      2,400,005 passed, 0 failed       1 s
 ``stream_rot_tb``   600,001 passed, 0 failed         0.2 s
 ``frame_sync_tb``   750,010 passed, 0 failed         3 s
 ``freq_est_tb``     135,124 passed, 0 failed         1.4 s
-``rx_backend_tb``   11,973,541 passed, 0 failed      about 90 s
+``rx_backend_tb``   11,977,181 passed, 0 failed      about 90 s
 self-check          6 passed, 0 failed               about 20 s
 ==================  ===============================  ================
 
 ``make -j2 test-rxbe`` took 2 min 39 s from a clean build directory, the
-builds included, and ``make lint-rxbe`` gave 12 passed, 0 failed.
+builds included, at commit 74c7f91. At 31445ed ``make -j4 test-rxbe`` took
+2 min 20 s on a shared machine with a load near 30, with only the closed-loop
+bench to build, and ``make lint-rxbe`` gave 12 passed, 0 failed.
 
 The self-check gives each bench one wrong input that the model does not see
 (a carrier input, a rotator input, a front-end output, an estimator input,
@@ -338,6 +410,16 @@ and a FIR output in the closed loop and in the replay only) and requires it
 to fail with the expected message. A ``FRAME_END_DELAY`` of 100 strobes,
 built by hand, raised the error flag at the first frame-end step of the
 replay. That build is not part of the target.
+
+The bench holds the inputs idle for one cycle after ``rst`` falls, because
+the parts of the back end leave reset one cycle after the port. It also
+asserts the two values that the controller uses a cycle late: at every item
+decision the frame sync's enable must equal its source unless the state is
+AGC settling, and at every frame-end step the choices registered at the
+strobe's decision must equal those of the registers the step reads (1,818
+steps over the three scenarios). Each assertion was seen to fail on a
+planted fault built by hand outside the target (the training choice taken
+from the timeout flag, the enable tied high).
 
 Not covered: the manual mode, the host restart and the reset values of the
 ``cfg_`` inputs are not exercised by a bench, and the queue overflow and

@@ -505,8 +505,8 @@ module acquisition #(
 
     // The counters take an item's step in its act cycle, where a decision in that same cycle
     // sees a counter being cleared through its flag. The frame sync's events are enabled a cycle
-    // late, because the enable changes only at a strobe's decision, two cycles before the next,
-    // or at a restart, after which no event has an effect.
+    // late, because the enable changes only at a strobe's decision, two or more cycles before the
+    // next decision, or at a restart, after which no event has an effect (the bench asserts it).
     wire settle_last = settle_flag && act_strobes != ZERO;
     wire timing_last = timing_flag && act_strobes != ZERO;
     wire decoder_last = decoder_flag && act_strobes != ZERO;
