@@ -320,6 +320,15 @@ void Egress::pair(const uint8_t bytes[kPairBytes], bool ok, int64_t stamp_ps) {
             continue;
         }
 
+        // The cut marker in a frame that has not reached 9,216 bytes: the ingress was reset under
+        // it, and the frame leaves cut, closed with TX_ER, as the reset table has it
+        if (!cut_marker_due_ && !first && in_frame_ && header == kCutHeader) {
+            finish(EgressEnd::cut);
+            after_end = true;
+            p = next;
+            continue;
+        }
+
         // Chunk against the frame state
         bool fits;
         if (cut_marker_due_) fits = header == kCutHeader;

@@ -223,6 +223,7 @@ module egress #(
     reg        decoded_past;
     reg        decoded_fits;
     reg        decoded_skip;
+    reg        decoded_marker;
     reg        loss_abort;
     reg        tx_holds;
     reg        rewind;
@@ -316,6 +317,7 @@ module egress #(
             decoded_past <= 1'b0;
             decoded_fits <= 1'b0;
             decoded_skip <= 1'b0;
+            decoded_marker <= 1'b0;
             loss_abort <= 1'b0;
             tx_holds <= 1'b0;
             rewind <= 1'b0;
@@ -395,6 +397,7 @@ module egress #(
                             decoded_past <= header_past;
                             decoded_fits <= header_fits;
                             decoded_skip <= header_first || header_length != 7'd0;
+                            decoded_marker <= current_data == 8'h80;
                             loss_time <= byte_time + LOSS_U;
                             parse_state <= PS_HEADER_ACT;
                         end
@@ -404,6 +407,12 @@ module egress #(
                         // a chunk past the end of the pair ends the pair
                         if (!dropping) count_format_errors <= 1'b1;
                         request_loss(loss_time, 1'b1, pair_end ? PS_SYNC : PS_SKIP_PAIR);
+                    end else if (!dropping && !cut_marker_due && !decoded_first && decoded_marker && in_frame) begin
+                        // the ingress was reset under this frame: it leaves cut, closed with TX_ER
+                        after_end <= 1'b1;
+                        finish_pair_end <= pair_end;
+                        finish_kind <= END_CUT;
+                        parse_state <= PS_FINISH;
                     end else if (dropping || !decoded_fits) begin
                         count_chunks_dropped <= 1'b1;
                         after_end <= chunk_last;

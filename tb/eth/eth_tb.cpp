@@ -950,6 +950,7 @@ int test_reset(const Options &options) {
     bench.run_for(20 * kUs);
     const uint32_t taken_before = bench.dut().in_taken;
     const uint32_t format_before = bench.dut().format_errors;
+    const uint32_t cut_before = bench.dut().out_cut;
     bench.reset_rx(true);
     bench.rx_flush();
     bench.run_for(200 * kNs);
@@ -968,13 +969,19 @@ int test_reset(const Options &options) {
                 "clk_eth_rx reset: only the frame after the reset is taken (" +
                 std::to_string(bench.dut().in_taken - taken_before) + ")");
     tally.check(find_out(bench, after_rx) >= 0, "clk_eth_rx reset: frame in the first cycle after it reaches the far port");
-    bool jumbo_partial_good = false;
-    for (const auto &out : bench.out_frames)
-        if (out.bytes.size() >= 64 && std::equal(out.bytes.begin(), out.bytes.begin() + 64, jumbo.begin()) &&
-            good_fcs(out.bytes) && std::none_of(out.error.begin(), out.error.end(), [](bool e) { return e; }))
-            jumbo_partial_good = true;
-    tally.check(!jumbo_partial_good && bench.dut().format_errors == format_before + 1,
-                "clk_eth_rx reset: the cut frame ends in a format error at the far end, never as a good frame");
+    // the reset table: the frame whose first chunk is on the air leaves the far port cut, with a
+    // wrong FCS and TX_ER on its last four bytes
+    bool jumbo_cut = false, jumbo_good = false;
+    for (const auto &out : bench.out_frames) {
+        if (out.bytes.size() < 68 || !std::equal(out.bytes.begin(), out.bytes.begin() + 64, jumbo.begin())) continue;
+        const bool error_tail = out.error.size() == out.bytes.size() &&
+                                std::all_of(out.error.end() - 4, out.error.end(), [](bool e) { return e; });
+        jumbo_cut = jumbo_cut || (out.bytes.size() < jumbo.size() && !good_fcs(out.bytes) && error_tail);
+        jumbo_good = jumbo_good || good_fcs(out.bytes);
+    }
+    tally.check(jumbo_cut && !jumbo_good && bench.dut().out_cut == cut_before + 1 &&
+                bench.dut().format_errors == format_before,
+                "clk_eth_rx reset: the cut frame leaves the far port cut, with a wrong FCS and TX_ER, counted as cut");
 
     // clk_dac: frames during the reset are dropped and counted, the air frames stop
     const uint32_t dropped_before = bench.dut().in_dropped;
