@@ -181,9 +181,10 @@ When the FIFO's read side is reset under a frame that has its first chunk on
 the air (a reset of ``clk_eth_rx``), the framer finishes the chunk in progress
 without reading the FIFO any more and sends the cut marker 0x80 at its next
 decision. The reads stop because a reset shorter than the chunk would
-otherwise leave the read address inside the next frame. The far egress takes it
-as a format error and drops or aborts the frame, so it never leaves the far
-port as a good frame. A frame not yet on the air is forgotten.
+otherwise leave the read address inside the next frame. The far egress ends
+the frame there as a cut frame (below), so it leaves the far port with the
+bytes that reached the air, a wrong FCS and TX_ER, as the specification's
+table of resets has it. A frame not yet on the air is forgotten.
 
 Egress
 ------
@@ -202,7 +203,11 @@ The parser follows the payload document's egress rules: idle bytes, first and
 continuation chunks told apart by the placement rules, dropping after reset,
 after a lost pair, after a loss of lock (``lock_lost``, a pulse) and after a
 format error up to and including the next last chunk, and the cut marker.
-An idle byte takes one cycle and a header two. A first chunk's frame gets its
+The payload document counts a cut marker where no cut frame has ended as a
+format error. A cut marker inside a frame that is still in progress is the
+one exception: it comes from an ingress reset under the frame, and the egress
+ends the frame at once as a cut frame and counts it in ``cut``. The model's
+``Egress`` does the same. An idle byte takes one cycle and a header two. A first chunk's frame gets its
 delimiter cycle ``ceil((r(p + 3) - 5 W + RELEASE_U) / 64)``, where
 ``RELEASE_U`` is 964,800 units (120.6 us), or the cycle at which the port is
 free again if that is later (counted as late). The frame goes into the ring
@@ -433,7 +438,8 @@ Testbench       What it checks
                 every latency less its queueing within 8 ns of the mean, first bytes on every
                 interleaver branch, single frames in all 89 100-ns places of the air frame
 ``reset``       each domain reset alone in mid-traffic, then a frame or a pair in the first
-                cycle after: nothing taken in reset, the cut frame never good at the far port,
+                cycle after: nothing taken in reset, the cut frame at the far port cut with
+                TX_ER and counted,
                 dropped frames counted, the frame on the port cut short, TX_CTL and TXD quiet
                 with TXC running, counters restarted, and the model from reset after it
 ``queue``       667 frames at line rate in bursts the FIFO holds: every length from 64 to 300,
