@@ -174,10 +174,11 @@ Timing
 
 ``make ooc-unmixer`` (``flow/ooc/run_ooc.sh``) places and routes the unit
 alone against 166 MHz, optionally with a floorplan of
-``flow/ooc/unmixer_floorplan.py``. The netlist of commit 99f5cdf uses 11,038
-LUT and carry cells, 5,546 flip-flops, 39 MULT18X18D and 5 DP16KD, and
-reaches the following (run record *Unmixer out of context, twelfth
-placement*):
+``flow/ooc/unmixer_floorplan.py``. The netlist of commit a49d332 uses 11,069
+LUT and carry cells, 5,545 flip-flops, 39 MULT18X18D and 5 DP16KD, and
+reaches 144.74 MHz (static, seed 1) and 155.23 MHz (heap, seed 1). That of
+commit 99f5cdf, one flop larger, reaches the following (run record *Unmixer
+out of context, twelfth placement*):
 
 =======  ====  =========  ==========
 Placer   Seed  Floorplan  Fmax
@@ -189,8 +190,8 @@ heap     1     box        125.49 MHz
 heap     1     groups     131.25 MHz
 =======  ====  =========  ==========
 
-The 166 MHz target is not met. The best placement is 0.48 ns short and the
-recorded one (static, seed 1) 0.94 ns. The worst group in every run is the
+The 166 MHz target is not met. The best placement is 0.42 ns short and the
+recorded one (static, seed 1) 0.93 ns. The worst group in every run is the
 PRt shift into the H multipliers (five LUT levels, each component feeding
 three multipliers), followed by the H sums, the range tests of V, the
 weight loop's coarse rounding shift and the nibble flags of Dsum, with 70 to

@@ -1,4 +1,4 @@
-# Unmixer out of context, twelfth placement: reset and settings copies, three floorplans, 166 MHz not met
+# Unmixer out of context, twelfth placement: reset and settings copies, 144.74 MHz recorded and 155.23 MHz best, three closure attempts, 166 MHz not met
 
 Commit 99f5cdf, which gives every part of the unit its own registered copy of the reset and of each
 setting, in separate processes so that synthesis keeps them, and adds the recovery rule after a fade.
@@ -21,9 +21,14 @@ reset comparison below.
 | 99f5cdf | 6fd8c155... | heap | 2 | none | 147.10 MHz | 20 of 310 | -774 ps |
 | 99f5cdf | 6fd8c155... | heap | 1 | box | 125.49 MHz | 41 of 310 | -1,945 ps |
 | 99f5cdf | 6fd8c155... | heap | 1 | groups | 131.25 MHz | 46 of 310 | -1,595 ps |
+| a49d332 | 471333ec... | static | 1 | none | 144.74 MHz | 26 of 310 | -885 ps |
+| a49d332 | 471333ec... | heap | 1 | none | 155.23 MHz | 13 of 310 | -418 ps |
 
-Utilization of 99f5cdf: 11,038 TRELLIS_COMB, 5,546 TRELLIS_FF, 39 MULT18X18D, 5 DP16KD (run 11:
-11,113, 5,479, 39, 5). Failing groups and worst slack at 6.024 ns from `flow/ooc/sdf_timing.py`.
+Utilization of 99f5cdf: 11,038 TRELLIS_COMB, 5,546 TRELLIS_FF, 39 MULT18X18D, 5 DP16KD, and of
+a49d332 (the enable copy removed, full sha256
+`471333ec3d6269f2106cb64418c728e98a48fd0de5b8c49799f5e109556c889c`): 11,069, 5,545, 39, 5 (run 11:
+11,113, 5,479, 39, 5). The a49d332 rows are `flow/ooc/run_ooc.sh 1 static` and
+`flow/ooc/run_ooc.sh 1 heap` as committed. Failing groups and worst slack at 6.024 ns from `flow/ooc/sdf_timing.py`.
 
 ## Reset and settings copies
 
@@ -52,12 +57,13 @@ cycles before an init`, with E mismatching the model).
 
 ## The 12-cycle loop
 
-The best placement (heap, seed 1) closes at 153.85 MHz, 0.48 ns short of 166 MHz, with 12 failing
-groups. The recorded default (static, seed 1) is at 143.66 MHz. As in run 11 the PRt shift into the
+The best placement (a49d332, heap, seed 1) closes at 155.23 MHz, 0.42 ns short of 166 MHz, with 13
+failing groups, the range tests of V worst. The recorded default (static, seed 1) is at 144.74 MHz.
+On 99f5cdf the same two runs gave 153.85 and 143.66 MHz. As in run 11 the PRt shift into the
 H multipliers is the worst group in every run, followed by the H sums out of them, the range tests
 of V, the coarse rounding shift of the weight loop and the nibble flags of Dsum. The shift has five
 LUT levels, and each PRt component feeds three H multipliers, which the placer puts up to 18
-columns apart in the best run. The worst path of the best run:
+columns apart in the best run. The worst path of the best run on 99f5cdf:
 
 ```
   clk-to-q  0.40  0.40 Source rls.ps2r_TRELLIS_FF_Q_28.Q
@@ -133,9 +139,10 @@ ALU54B.
 
 ## Not checked
 
-The commit after these runs takes `cfg_enable` straight at the strobe again instead of through a copy,
-because the receiver's controller changes it from one strobe to the next and a copy would apply it
-one strobe late at the top level. That netlist differs by one flop and was not placed.
+Commit a49d332 takes `cfg_enable` straight at the strobe again instead of through a copy, because
+the receiver's controller changes it from one strobe to the next and a copy would apply it one strobe
+late at the top level. Only its two default runs were made; the floorplans and the other seeds are on
+99f5cdf.
 
 The start condition now also takes `fade` and the hold term of the recovery rule. Its select of the P
 operand lists is timed here only from the unit's own registers (-1,011 ps from `line_upd` in the
