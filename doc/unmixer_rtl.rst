@@ -191,7 +191,7 @@ heap     1     groups     131.25 MHz
 =======  ====  =========  ==========
 
 The 166 MHz target is not met. The best placement is 0.42 ns short and the
-recorded one (static, seed 1) 0.89 ns. The worst group in every run is the
+recorded one (static, seed 1) 0.89 ns. The worst group in most runs is the
 PRt shift into the H multipliers (five LUT levels, each component feeding
 three multipliers), followed by the H sums, the range tests of V, the
 weight loop's coarse rounding shift and the nibble flags of Dsum, with 70 to
