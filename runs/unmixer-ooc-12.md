@@ -60,7 +60,7 @@ cycles before an init`, with E mismatching the model).
 The best placement (a49d332, heap, seed 1) closes at 155.23 MHz, 0.42 ns short of 166 MHz, with 13
 failing groups, the range tests of V worst. The recorded default (static, seed 1) is at 144.74 MHz.
 On 99f5cdf the same two runs gave 153.85 and 143.66 MHz. As in run 11 the PRt shift into the
-H multipliers is the worst group in all but the best run, followed by the H sums out of them, the range tests
+H multipliers is the worst group in most runs, followed by the H sums out of them, the range tests
 of V, the coarse rounding shift of the weight loop and the nibble flags of Dsum. The shift has five
 LUT levels, and each PRt component feeds three H multipliers, which the placer puts up to 18
 columns apart in the best run. The worst path of the best run on 99f5cdf:
