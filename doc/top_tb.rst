@@ -281,17 +281,19 @@ Case                   Stimulus                                                 
                                                                                    and the same latency to 8 ns; the dropout ridden
                                                                                    through without a restart (R1, R2, R5, R8, R10)
 ``top-lengths``        Power-on, FIR load and acquisition, then back-to-back       Every frame carried and delivered intact in order, none
-                       frames at line rate in shuffled order, every length from    refused, each wait within its tolerance, more than half of
-                       64 to 9,216 bytes (the quick variant: 64 to 127 and 28      them queued behind another, every latency within 8 ns of
-                       lengths up to 9,216), in bursts that the FIFO admits whole  the run's mean and below 200 us
+                       frames at line rate in bursts that the FIFO admits whole:   refused, each wait within its tolerance, more than half of
+                       the mixed set of ``top-tx`` in its order, then every        them queued behind another, every latency within 8 ns of
+                       length from 64 to 9,216 bytes in shuffled order (the quick  the run's mean and below 200 us
+                       variant: 64 to 127 and 28 lengths up to 9,216, the long
+                       target's range set by ``TOP_TB_LENGTHS``)
 ``top-link-resets``    A tracking link with reference traffic, then each domain    The rows of the specification's reset table, as in the
                        reset alone in its traffic with an access in the first      table below, tracking again within 10 ms where the row
                        cycle after it: QSPI commands cut by CS_n, then the         reacquires, and the latency of new traffic within 8 ns of
-                       ETH_RX, DAC, ADC0, ADC1 and SYS host bits                   the reference mean
+                       ETH_RX, DAC, ADC0, ADC1 (full variant) and SYS host bits    the reference mean
 ``top-link-fade``      A tracking link, a fade at the antennas of 400 us (2 ms),   Loss of signal in IRQ_STATUS, LOS_EVENTS and ``led[1]``,
                        the ADC0 clock stopped as long, then ADC1 clock restarts    FADES for the fade and CLOCK_LOSS_ADC0 for the stop,
                        on successive bits of the word until all five bit slips     ETH_IN_FRAMES counting and the transmitter sending through
-                       have shown, at most 10 (20)                                 it, no frame leaving ``eth_tx`` without TX_ER while it
+                       have shown, at most 3 (20)                                 it, no frame leaving ``eth_tx`` without TX_ER while it
                                                                                    lasts, tracking within 10 ms of the return, FIR bank B and
                                                                                    control registers kept, the latency after every return and
                                                                                    every slip within 8 ns of the reference (R2, R8)
@@ -376,10 +378,13 @@ reset is checked only on the frame that had been decoded before it. That the
 ADC samples are dropped at the sample FIFOs during a SYS reset is not
 checked.
 
-``top-counters`` applies the stimuli below in turn and records which one made
-each counter count. A counter that no stimulus moved fails, and FORMAT_ERRORS,
+``top-counters`` applies the stimuli below in turn, from a tracking link each
+time, and credits every counter that moved to the first stimulus that moved
+it. The table gives the counters each stimulus is meant for, and the log
+lists what moved. A counter that no stimulus moved fails. FORMAT_ERRORS,
 which the *Payload path* document ties to a wrongly decoded codeword, fails
-as not run unless the ETH_RX stimulus moves it.
+as not run when nothing moved it, because the board cannot make the decoder
+miscorrect on purpose.
 
 =================================================  ================================================================
 Stimulus                                           Counters expected to move
@@ -387,17 +392,22 @@ Stimulus                                           Counters expected to move
 Ingress errors and a burst beyond the FIFO         ETH_IN_FRAMES, ETH_IN_RUNTS, ETH_IN_CUT, ETH_IN_BAD_FCS,
                                                    ETH_IN_DROPPED, ETH_OUT_FRAMES, ETH_OUT_BAD_FCS, ETH_OUT_CUT,
                                                    CHUNKS_DROPPED, RS_CODEWORDS, RLS_UPDATES
-SNR lowered to 21 dB for 20 frames                 RS_CORRECTED_0, RS_CORRECTED_1
-A 60 us dropout under a 9,216-byte frame on the    ETH_OUT_ABORTED, ETH_OUT_DROPPED, RS_UNCORRECTABLE_0,
-port                                               RS_UNCORRECTABLE_1, RLS_HELD
+SNR lowered to 21 dB for 20 frames                 RS_CORRECTED_0, RS_CORRECTED_1, RS_UNCORRECTABLE_0,
+                                                   RS_UNCORRECTABLE_1, DECODER_LOSSES
+A 60 us dropout under a 9,000-byte frame on the    ETH_OUT_ABORTED, ETH_OUT_DROPPED, RLS_HELD
+port, with decoded frames behind it
 A 400 us fade                                      LOS_EVENTS, ACQUISITIONS, ACQ_RESTARTS, FADES
 A 20 us DAC reset, which moves the far end's       FRAME_LOSSES, SEARCH_FAILURES
 frames
 An ETH_RX reset under a frame on the air           ETH_OUT_CUT
-Stream 1 muted at the far end for 2 ms             RS_UNCORRECTABLE_1, DECODER_LOSSES, RLS_P_LIMIT, RLS_PSD_FIX
+RLS run by the host (MANUAL, decision-directed,    RLS_PSD_FIX, RLS_P_LIMIT
+RLS enabled) with stream 1 muted at the far end
+for 1.5 ms, ``e_limit`` 3 below ``e_delta`` and an
+init for the last 0.5 ms
 A 3 us stop of each watched clock                  CLOCK_LOSS_ADC0, CLOCK_LOSS_ADC1, CLOCK_LOSS_DAC,
                                                    CLOCK_LOSS_ETH_RX
-60 holds of the ADC1 bit clock for 150 ns, below   SAMPLE_OVERFLOWS
+Ten single missing edges of ``dac_clk``            TX_RESTARTS, TX_PHASE_ERRORS, TX_BYTE_ERRORS
+60 holds of the ADC1 bit clock for 150 ns, below   SAMPLE_OVERFLOWS, SEARCH_FAILURES
 the loss detection, so ADC0's FIFO gains about 12
 samples each time
 =================================================  ================================================================

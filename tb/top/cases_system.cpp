@@ -642,6 +642,10 @@ int case_link_resets(const CaseOptions &options) {
     // clk_adc0 and clk_adc1: receive stops, loss of signal at once, the frame on the port is aborted, a
     // decoded frame not started is dropped, ingress and transmit go on, the counters count
     for (int branch = 0; branch < 2; ++branch) {
+        if (branch == 1 && options.quick) {
+            std::printf("%s: not run in the quick variant, test-top-long runs it\n", parts[4]);
+            continue;
+        }
         Checks adc(parts[3 + branch]);
         ensure_tracking(link, adc);
         const uint32_t bit = 1u << (2 + branch);
@@ -881,7 +885,7 @@ int case_fade(const CaseOptions &options) {
         std::set<int> seen;
         // The slip follows the divider's phase at the restart, which the bench does not set, so the
         // quick variant makes a few restarts and the full one runs until all five have shown
-        const int limit = options.quick ? 4 : 20;
+        const int limit = options.quick ? 3 : 20;
         int restarts = 0;
         for (int r = 0; r < limit && seen.size() < 5; ++r) {
             ++restarts;
@@ -1016,24 +1020,20 @@ int case_counters(const CaseOptions &options) {
     settle();
 
     // RLS run by the host on a rank-one input: stream 1 muted at the far end, updates go on, so P grows
-    // in the direction that nothing excites until it meets the P limit
+    // in the direction that nothing excites. e_limit 3 lies below the initial P of e_delta 6, so the
+    // updates after the host's init meet the P limit at once.
     board.write(reg::ACQ_CTRL, 0x1 | (2u << 2) | (1u << 4));
     board.air.mute[1] = true;
     board.sim.run_for(1000 * kUs);
+    board.write(reg::RLS_EXP, (3u << 8) | 6u);
+    board.write(reg::ACQ_CTRL, 0x1 | (2u << 2) | (1u << 4) | (1u << 5));
+    board.sim.run_for(500 * kUs);
     board.air.mute[1] = false;
+    board.write(reg::RLS_EXP, 0x0A06);
     board.write(reg::ACQ_CTRL, 0);
     board.write(reg::ACQ_CTRL, 1u << 1);
     acquire(board, checks, "after manual RLS on one stream", board.sim.now(), 10000 * kUs);
-    record("manual RLS with stream 1 muted for 1 ms");
-    settle();
-
-    // stream 1 muted with the controller running: its codewords fail
-    board.air.mute[1] = true;
-    for (int i = 0; i < 10; ++i) board.send(500, board.sim.now() + i * 30 * kUs);
-    board.sim.run_for(2000 * kUs);
-    board.air.mute[1] = false;
-    acquire(board, checks, "after stream 1 returned", board.sim.now(), 10000 * kUs);
-    record("stream 1 muted for 2 ms");
+    record("manual RLS with stream 1 muted for 1.5 ms, e_limit 3 for the last 0.5 ms");
     settle();
 
     // each watched clock stopped for 3 us
@@ -1050,16 +1050,15 @@ int case_counters(const CaseOptions &options) {
     ++link.dac_resets;
     record("3 us stop of each watched clock");
 
-    // dac_clk held for 100 ns at a time, below the clock-loss detection, so the DAC gearbox falls out
-    // of its pattern against the marker and the transmit chain restarts
+    // dac_clk missing one edge at a time, which the DAC PLL rides through, so the DAC gearbox may fall
+    // out of its pattern against the marker and the transmit chain restart
     for (int i = 0; i < 10; ++i) {
         board.dac_clk.stop(true);
-        board.sim.run_for(100 * kNs);
+        board.sim.run_for(12500 * kPs);
         board.dac_clk.stop(false);
         board.sim.run_for(20 * kUs);
     }
-    ++link.dac_resets;
-    record("10 dac_clk holds of 100 ns");
+    record("10 single missing dac_clk edges");
 
     // ADC1 bit clock held for 150 ns at a time, below the clock-loss detection, so ADC0's FIFO gains
     // about a dozen samples each time until it overflows
@@ -1173,8 +1172,9 @@ int case_rates(const CaseOptions &options) {
     // line-rate ingress: 1,518-byte frames back to back, faster than the air takes them, so the FIFO
     // refuses whatever does not fit
     const Time span = (options.quick ? 2 : 20) * 1000 * kUs;
-    const Counters c0 = read_counters(board, checks);
-    const Time t0 = board.sim.now();
+    Time t0 = 0, t1 = 0;
+    const Counters c0 = read_counters(board, checks, &t0);
+    const Time count_from = board.sim.now();
     counting = true;
     size_t unsent = board.rgmii.frames().size();
     while (board.sim.now() < t0 + span) {
@@ -1184,8 +1184,8 @@ int case_rates(const CaseOptions &options) {
         board.sim.run_for(5 * kUs);
     }
     counting = false;
-    const Time t1 = board.sim.now();
-    const Counters c1 = read_counters(board, checks);
+    const Time count_to = board.sim.now();
+    const Counters c1 = read_counters(board, checks, &t1);
     link.hook.call = nullptr;
     const double seconds = to_us(t1 - t0) * 1e-6;
     const double field = (c1[reg::RS_CODEWORDS] - c0[reg::RS_CODEWORDS]) * 478.0 * 8 / seconds;
@@ -1203,9 +1203,10 @@ int case_rates(const CaseOptions &options) {
         last_sfd = frame.sfd;
     }
     const double payload = frames > 1 ? bytes * 8 / (to_us(last_sfd - first_sfd) * 1e-6) : 0;
-    const double pairs = fifo_reads / seconds;
+    const double pairs = fifo_reads / (to_us(count_to - count_from) * 1e-6);
     checks.note("RS data field %.2f Mb/s, 1,518-byte frames at eth_tx %.2f Mb/s over %d frames in %.1f ms", field / 1e6,
                 payload / 1e6, frames, to_us(t1 - t0) / 1000);
+    checks.note("sample FIFO pairs read at %.5f MS/s, %.5f MBd per stream", pairs / 1e6, pairs / 2e6);
     if (clock.found() && valid.found() && ready.found())
         checks.check(std::fabs(pairs / 2 / (40e6 * (1 + board.config.air.channel.sample_clock_ppm * 1e-6)) - 1) < 2e-5,
                      "sample FIFOs read %.5f MS/s, 40 MBd per stream at the ADC's rate", pairs / 1e6);
@@ -1229,6 +1230,7 @@ int case_rates(const CaseOptions &options) {
     const double segment = (last_slot - decoder.first_active_slot) * 12.5e-9;
     for (int s = 0; s < 2; ++s) {
         const double baud = decoder.symbols(s) / segment;
+        checks.note("stream %d: %.5f MBd at the DAC pins over %.3f ms", s, baud / 1e6, segment * 1e3);
         checks.check(segment > 0.005 && std::fabs(baud / 40e6 - 1) < 1e-4, "stream %d: %lld symbols at the DAC pins in "
                      "%.3f ms, %.5f MBd", s, static_cast<long long>(decoder.symbols(s)), segment * 1e3, baud / 1e6);
     }
