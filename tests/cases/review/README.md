@@ -1,0 +1,14 @@
+# Review cases of the receive and Ethernet changes
+
+Each case is run from the repository root and prints PASS or FAIL. The table of *Design review*
+names the finding that each one shows.
+
+| Case | Finding | Command |
+|---|---|---|
+| `unmixer_fade_wiring.py` | L1, the top level's unmixer leaves `sym_first` and `fade` unconnected, so the recovery rule is never armed | `python3 tests/cases/review/unmixer_fade_wiring.py` |
+| `acq_manual_event_tb.v` | L2, a frame-sync step decided in the first cycle of manual mode still counts a search failure and restarts the controller | `iverilog -g2012 -o acq_manual tests/cases/review/acq_manual_event_tb.v rtl/rx/acquisition.v && vvp -n acq_manual` |
+| `unmixer_init_fade_tb.v` | L3, an init that comes with the last strobe of a fade drops that strobe's fade, so the updates are not held for the pilot block | `iverilog -g2012 -o unmixer_init_fade tests/cases/review/unmixer_init_fade_tb.v rtl/unmixer/unmixer.v rtl/unmixer/unmixer_rls.v rtl/common/dsp_mult18.v sim/ecp5/MULT18X18D.v && vvp -n unmixer_init_fade` |
+| `unmixer_init_fade_model.cpp` | L3, the model with init applied first, as `link_run` applies it, holds the updates | `g++ -O2 -std=c++17 -Imodel/include tests/cases/review/unmixer_init_fade_model.cpp build/model/libbedrock.a -o unmixer_init_fade_model && ./unmixer_init_fade_model` |
+
+All four fail on the RTL of 2deb9f5 (the model case prints hold 1 where the RTL case holds 0).
+They are not part of `make test`.
