@@ -51,6 +51,6 @@ deliver. A private build with a display on the transmit chain showed no restart 
 
 At 8644656 `top-counters` reached `SAMPLE_OVERFLOWS` without a count, and at 2061fd7, with other
 stimuli, it counted. The transmit chain's three counters count only faults, which none of the
-bench's stimuli makes; a hold of the DAC clock shorter than the 256 ns of a clock loss should make a
-phase fault, and the host testbench counts all three from their Gray counts. Not run here: the long variants, other
+bench's stimuli makes. A hold of the DAC clock shorter than the 256 ns of a clock loss is a likely
+stimulus, not tried here. The host testbench counts all three from their Gray counts. Not run here: the long variants, other
 seeds, and a full place and route with these changes.
