@@ -82,6 +82,17 @@ top, new (long):  top-link-adc-stop: after the restart: 23 frames, latency less 
 The mean latency is 400 ns lower than before (157.188 us against 157.589 us), because the stamps no
 longer carry the 32 pairs of the old read.
 
+## A frame cut by a clk_eth_rx reset at the far port
+
+The specification's table of resets has a frame whose first chunk is on the air when clk_eth_rx is
+reset leave the far port with a wrong FCS. The framer ends such a frame with the cut marker, and the
+egress took the marker as a format error, which drops a frame whose delimiter is not yet due, so the
+frame never left (`top-link-resets-eth-rx`: "the frame on the air at the reset leaves the far port
+cut, with a wrong FCS (no frame, 0 of 1000 bytes)"). The egress and the model's `Egress` now end a
+frame in progress at a cut marker as a cut frame, with TX_ER on four complement FCS bytes, counted in
+ETH_OUT_CUT. The Ethernet reset testbench checks it and failed on the old egress ("the cut frame leaves
+the far port cut, with a wrong FCS and TX_ER, counted as cut").
+
 ## Results
 
 | Check | Before | After |
@@ -99,6 +110,12 @@ longer carry the 32 pairs of the old read.
 | `top-link` long, traffic, `rst_framer` wired | 20 of 152 frames beyond 8 ns, spread 24.9 ns | 157.1887 us mean, spread 8.6 ns, none beyond 8 ns |
 | `top-link` long, six ADC restarts (slips 2, 3, 1, 0, 1, 4) | means 157.5765 to 157.5906 us, 21 frames beyond 8 ns | means 157.1872 to 157.1890 us, none beyond 8 ns |
 | `top-link` long, after the clk_sys reset | 157.5874 us mean | 157.1874 us mean, spread 7.9 ns |
+| `eth_tb reset`, the frame cut by a clk_eth_rx reset | 17 passed, 1 failed | 18 passed, 0 failed |
+| `top-lengths --quick` at 0f8bb1a (every length, back to back) | listed as failing by its author | 185 passed, 0 failed, 151 frames, spread 8.1 ns |
+| `top-link-fade --quick` at 0f8bb1a | frames 8 to 17 ns early after re-acquisition (listed) | every sub-case passes (antenna, ADC clock, slips) |
+| `top-link-resets --quick` at 96ab058, eth-rx row | 45 passed, 2 failed | 47 passed, 0 failed |
+| `top-link-resets --quick` at 96ab058, dac row | frames up to 5 ns after the release lost (listed) | 104 passed, 4 failed: three trial frames, see below |
+| `top-resets --quick` at 96ab058 | 100 passed, 18 failed | 100 passed, 17 failed, see below |
 | `make ooc-eth`, seed 1 | `clk_dac` 154.15, `clk_eth_rx` 189.14 MHz (run record *Ethernet payload path, out-of-context timing*) | 149.77 and 189.61 MHz, `clk_sys` 181.42 MHz, all pass |
 
 ## What still fails at the top level, and why
@@ -108,10 +125,13 @@ sweeps admitted and framed, except one DAC trial whose delimiter came before the
 side out (it lay before the clk_sys release and is not judged). The last DAC trial's frame (frame 40, SFD
 291.852 us) now reaches the air. The remaining failures come from the case's timing:
 
-- The DAC trials are about 14 us apart, and each clk_dac reset clears the transmit interleaver, which
+- The DAC trials of `top-resets` and of `top-link-resets-dac` are 13 to 14 us apart (their DAC output
+  segments are cut every 1,006 to 1,176 slots), and each clk_dac reset clears the transmit interleaver, which
   holds message byte m for (m mod 5) air frames. A frame needs four air frames (35.6 us) after its pair to
-  be whole on the air, so only the last trial's frame can be seen there. The trace shows the others popped
-  4 us before the next reset (for example the frame popped at 219.131 us, reset at 223.134 us).
+  be whole on the air, so only the last trial's frame can be seen there. The `top-resets` trace shows the
+  others popped 4 us before the next reset (for example the frame popped at 219.131 us, reset at
+  223.134 us). The three frames that `top-link-resets-dac` reports lost fit the same spacing, but that
+  case was not traced.
 - The last ETH_RX trial's frame (SFD 159.530 us) is framed at 160.131 us, and the first clk_dac reset of
   the next sweep comes at 194.766 us, 34.6 us later, so its last bytes are still in the interleaver.
 - The background traffic offers about 571 Mb/s (64 to 763 bytes, 1 to 4 us apart) against the link's
@@ -121,7 +141,7 @@ side out (it lay before the clk_sys release and is not judged). The last DAC tri
   and on), and the INGRESS_LEVEL of 0x374 at the end is that backlog.
 
 The long `top-link` above ran on the tree of 67d6a13 with `rst_framer` wired and the stamp fix of
-ea4b569 (a private build, since the wiring is not in the top level yet). Its other failures are not
+ea4b569 (a private build with the wiring that the top level took in 8644656). Its other failures are not
 in these units: LOS_EVENTS and IRQ_STATUS after an ADC clock stop, FORMAT_ERRORS and ETH_OUT_CUT not
 mapped, and first bytes on 9 of the 10 stream and branch combinations in the traffic. The long run was
 not repeated on the top level as committed, and no case ran with another seed. Place and route of the
