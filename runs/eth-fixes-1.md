@@ -111,7 +111,7 @@ the far port cut, with a wrong FCS and TX_ER, counted as cut").
 | `top-link` long, six ADC restarts (slips 2, 3, 1, 0, 1, 4) | means 157.5765 to 157.5906 us, 21 frames beyond 8 ns | means 157.1872 to 157.1890 us, none beyond 8 ns |
 | `top-link` long, after the clk_sys reset | 157.5874 us mean | 157.1874 us mean, spread 7.9 ns |
 | `eth_tb reset`, the frame cut by a clk_eth_rx reset | 17 passed, 1 failed | 18 passed, 0 failed |
-| `top-lengths --quick` at 0f8bb1a (every length, back to back) | listed as failing by its author | 185 passed, 0 failed, 151 frames, spread 8.1 ns |
+| `top-lengths --quick` at 0f8bb1a (every length, back to back) | not run on the old RTL | 185 passed, 0 failed, 151 frames, spread 8.1 ns |
 | `top-link-fade --quick` at 0f8bb1a | frames 8 to 17 ns early after re-acquisition (listed) | every sub-case passes (antenna, ADC clock, slips) |
 | `top-link-resets --quick` at 96ab058, eth-rx row | 45 passed, 2 failed | 47 passed, 0 failed |
 | `top-link-resets --quick` at 96ab058, dac row | frames up to 5 ns after the release lost (listed) | 104 passed, 4 failed: three trial frames, see below |
