@@ -604,6 +604,11 @@ Test                       Checks                                               
                            on the register and on ``rls_k``, 0 to 3 refused with code 5 and
                            nothing written, the value kept through SYS and 6 again after
                            power-on
+``host-settings``          every setting output (MANUAL, carrier mode, RLS enable, ``k``,          3 / 0
+                           ``e_delta``, ``e_limit``, ``floor``, carrier gains and lock levels)
+                           watched every cycle through 24 random writes, SYS and domain resets
+                           and RESTART pulses: each change comes the cycle after a write of its
+                           register (fails with 7 stray changes when a SYS reset clears them)
 ``host-snapshot``          a hashed pair sequence at 64 pairs per 100 cycles against a model of    33,752 / 0
                            the capture rules, each trigger source with the other three pulsed
                            first and ignored: capture 1 with the host trigger, ``SNAP_POST``

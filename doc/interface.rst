@@ -86,11 +86,13 @@ opcode is ignored until CS_n rises.
 
 The nibble taken on the edge that completes a command (edge 6 of a read,
 edge 14 of a write) stays in the I/O cells' input registers, which take no
-nibble after it, until the first SCK edge of the next command. ``clk_sys``
-copies the command within 24 ns of that edge, and the next command's first
-edge comes at least tCSH + tSHSL + tCSS = 35 ns later, so the copy always
-finds the nibble in place. A read's nibble is also copied into a fabric
-register on edge 7, for a read that waits behind a write to a slow domain.
+nibble after it, until the first SCK edge of the next command. With the bus
+idle, ``clk_sys`` copies the command within 24 ns of that edge, and the next
+command's first edge comes at least tCSH + tSHSL + tCSS = 35 ns later, so the
+copy finds the nibble in place. A read that waits behind a write to a slow
+domain is copied up to about 50 ns after its edge 6, so its nibble is also
+copied into a fabric register on edge 7 (see Where requests meet for a read
+cut on edge 6 itself).
 
 Writes are posted. A write's result is recorded in ``HOST_STATUS``, and a
 read returns its own result in the status byte ahead of the data.

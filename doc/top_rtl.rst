@@ -142,7 +142,10 @@ back end takes from the reset controller, pass one register stage
 (``control_stage``) for the same reason. No setting at the top level rests
 on a multicycle path: every one of them is timed as a single-cycle path
 into its stage and out of it, and the LPF holds no timing exception, so
-there is no multicycle argument for a testbench to assert. The copies inside
+there is no multicycle argument for a testbench to assert. What a unit may
+assume is that a setting changes only the cycle after a host write to its
+register and never in a reset, which ``host-settings`` in the host
+testbench checks on every cycle. The copies inside
 each unit are the unit's own (the front end's and the unmixer's documents
 give theirs).
 

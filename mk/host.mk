@@ -8,7 +8,7 @@ HOST_TB_SRC := tb/host/host_tb.cpp tb/host/bench.cpp
 HOST_TB_DEPS := tb/host/bench.h tb/host/host_bench.v tb/host/bench.vlt tb/host/lint.vlt $(HOST_SIM) mk/host.mk
 HOST_TB_BIN := $(HOST_BUILD)/tb/host_tb
 HOST_VARIANT_BIN := $(HOST_BUILD)/variant/host_tb
-HOST_TESTS := registers first cs r9 domain-reset timeout fir counters rls-k snapshot snapshot-reset mdio budget
+HOST_TESTS := registers first cs r9 domain-reset timeout fir counters rls-k settings snapshot snapshot-reset mdio budget
 HOST_SEED ?= 1
 
 # Constructors and other code that runs once are built without optimization,

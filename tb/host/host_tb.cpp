@@ -1121,6 +1121,64 @@ int test_counters(uint64_t seed) {
 }
 
 // ---------------------------------------------------------------------------
+// settings: each one changes only in the cycle after a host write to its register, never
+// in a reset, so the units may take them as steady between writes
+
+int test_settings(uint64_t seed) {
+    Counter c("host-settings");
+    Bench bench(seed);
+    Bench &b = bench;
+    c.check(b.power_up(), "power-up did not finish");
+
+    struct Field { const char *name; uint16_t address; uint64_t value; };
+    auto fields = [&b]() {
+        const auto *t = b.top.get();
+        return std::vector<Field>{
+            {"MANUAL", ACQ_CTRL, t->acq_manual},         {"carrier mode", ACQ_CTRL, t->acq_carrier_mode},
+            {"RLS enable", ACQ_CTRL, t->acq_rls_enable}, {"k", RLS_K, t->rls_k},
+            {"e_delta", RLS_EXP, t->rls_e_delta},        {"e_limit", RLS_EXP, t->rls_e_limit},
+            {"floor", RLS_FLOOR, t->rls_floor},          {"carrier gains", CARRIER_GAIN, t->carrier_gain},
+            {"lock_on", CARRIER_LOCK, t->carrier_lock_on}, {"lock_off", CARRIER_LOCK, t->carrier_lock_off}};
+    };
+    std::vector<Field> last = fields();
+    int written = -1, changes = 0, stray = 0;
+    b.after_edge = [&](Bench &bench) {
+        const std::vector<Field> now = fields();
+        for (size_t i = 0; i < now.size(); ++i)
+            if (now[i].value != last[i].value) {
+                ++changes;
+                if (written != now[i].address && stray++ < 4)
+                    c.check(false, "%s changed from 0x%llx to 0x%llx without a write of 0x%04x in the cycle before",
+                            now[i].name, static_cast<unsigned long long>(last[i].value),
+                            static_cast<unsigned long long>(now[i].value), now[i].address);
+            }
+        last = now;
+        written = DUT(registers__DOT__write_ok) ? DUT(registers__DOT__register) : -1;
+    };
+
+    // writes of every setting between resets of every kind and writes elsewhere
+    for (int round = 0; round < 24; ++round) {
+        switch (b.random() % 9) {
+        case 0: b.write(ACQ_CTRL, static_cast<uint32_t>(b.random() % 64) & 0x1D); break;
+        case 1: b.write(RLS_K, 4 + static_cast<uint32_t>(b.random() % 5)); break;
+        case 2: b.write(RLS_EXP, (static_cast<uint32_t>(b.random() % 16) << 8) | (b.random() % 64)); break;
+        case 3: b.write(RLS_FLOOR, static_cast<uint32_t>(b.random()) & 0xFFFF); break;
+        case 4: b.write(CARRIER_GAIN, 0x1111u * static_cast<uint32_t>(b.random() % 13)); break;
+        case 5: b.write(CARRIER_LOCK, static_cast<uint32_t>(b.random())); break;
+        case 6: b.write(RESET_CTRL, 1); b.run_sys(40); break;
+        case 7: b.write(RESET_CTRL, 0x3C); b.run_sys(20); b.write(RESET_CTRL, 0); break;
+        default: b.write(ACQ_CTRL, static_cast<uint32_t>(b.top->acq_manual) | 2); break;
+        }
+        b.run_sys(5);
+    }
+    b.run_sys(3000);
+    b.after_edge = nullptr;
+    c.check(stray == 0, "%d setting changes without their write", stray);
+    c.check(changes > 10, "%d setting changes seen", changes);
+    return c.report();
+}
+
+// ---------------------------------------------------------------------------
 // RLS_K: reset value 6, 4 to 8, larger values read back as 8
 
 int test_rls_k(uint64_t seed) {
@@ -1861,7 +1919,8 @@ const Test kTests[] = {
     {"registers", test_registers}, {"first", test_first},     {"cs", test_cs},
     {"r9", test_r9},               {"domain-reset", test_domain_reset}, {"timeout", test_timeout},
     {"fir", test_fir},             {"counters", test_counters},
-    {"rls-k", test_rls_k},         {"snapshot", test_snapshot},        {"snapshot-reset", test_snapshot_reset},
+    {"rls-k", test_rls_k},         {"settings", test_settings},        {"snapshot", test_snapshot},
+    {"snapshot-reset", test_snapshot_reset},
     {"mdio", test_mdio},           {"budget", test_budget},
 };
 

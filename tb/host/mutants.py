@@ -115,6 +115,22 @@ MUTANTS = [
      "regbus #(.TIMEOUT(16)) bus",
      "regbus #(.TIMEOUT(17)) bus",
      "budget", "bus timeout of 17 cycles against the budget"),
+    ("rtl/host/qspi_port.v",
+     "            if (read_done || write_done)\n                capture <= 1'b0;",
+     "            if (1'b0)\n                capture <= 1'b0;",
+     "cs", "I/O cells keep taking nibbles after the edge that completes a command"),
+    ("rtl/host/sys_registers.v",
+     "assign los_entry = loss_of_signal && !los_last;",
+     "assign los_entry = loss_of_signal;",
+     "counters", "loss of signal counted every cycle it lasts"),
+    ("rtl/host/sys_registers.v",
+     "        transmit_last <= transmit_count;",
+     "        transmit_last <= 12'h000;",
+     "counters", "transmit counts taken whole each cycle instead of their differences"),
+    ("rtl/host/sys_registers.v",
+     "        if (rst_power_on) begin\n            reset_hold <= 4'h0;",
+     "        if (rst_power_on || rst) begin\n            reset_hold <= 4'h0;",
+     "settings", "settings cleared by a clk_sys reset"),
 ]
 
 VERILATE = ["verilator", "--cc", "--exe", "--build", "-j", "1", "--quiet-build", "--top-module", "host_bench",
@@ -163,7 +179,7 @@ def main():
             sources.append(str(copy))
         else:
             bench = [str(root / "tb/host/lint.vlt"), str(root / "tb/host/bench.vlt"), str(root / "tb/host/host_bench.v"),
-                     str(root / "tb/host/DP16KD.v")]
+                     str(root / "tb/host/DP16KD.v"), str(root / "tb/host/IFS1P3DX.v")]
             harness = [str(root / "tb/host/host_tb.cpp"), str(root / "tb/host/bench.cpp")]
             command = VERILATE + ["-Mdir", str(work / "obj"), "-o", "host_tb"] + bench + sources + harness
             built = subprocess.run(command, cwd=root, capture_output=True, text=True)
