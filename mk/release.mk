@@ -38,6 +38,7 @@ release-flow:
 
 # The checks run after the flow even when a seed fails, and the summary gives every verdict
 release:
+	@mkdir -p $(RELEASE_BUILD)
 	@$(MAKE) --no-print-directory release-flow; echo $$? > $(RELEASE_BUILD)/flow.rc
 	@$(MAKE) --no-print-directory release-coverage; echo $$? > $(RELEASE_BUILD)/coverage.rc
 	@$(MAKE) --no-print-directory release-smoke RELEASE_NETLIST=$(BUILD)/top/bedrock_top.json; \

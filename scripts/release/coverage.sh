@@ -18,6 +18,9 @@ export PATH=$here/scripts/release/bin:$PATH
 rm -rf "$out/data"
 mkdir -p "$out/data" "$out/logs"
 
+# The top-level bench writes its own coverage file under the working folder as well
+mkdir -p "$tree/build/top-tb/coverage/data"
+
 # Two targets at a time, each Verilator build on two cores at most
 status_file=$out/targets.txt
 : > "$status_file"

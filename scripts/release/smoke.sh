@@ -9,15 +9,16 @@ json=${3:+$(cd "$(dirname "$3")" && pwd)/$(basename "$3")}
 here=$(cd "$(dirname "$0")/../.." && pwd)
 name=release-smoke
 case_name=${SMOKE_CASE:-top-tx}
-cells=${YOSYS_ECP5:-/usr/local/share/yosys/ecp5}
+share=${YOSYS_SHARE:-/usr/local/share/yosys}
+cells=$share/ecp5
 fail() { echo "$name: $*"; echo "$name: 0 passed, 1 failed"; exit 1; }
 cd "$tree" || fail "no checkout at $tree"
-[ -f "$cells/cells_sim.v" ] || fail "no yosys ECP5 simulation models in $cells"
+[ -f "$cells/cells_sim.v" ] && [ -f "$share/simcells.v" ] || fail "no yosys simulation models in $share"
 
 # Netlist: the flow's own netlist when given, else synthesis with the flow's script
 if [ -n "$json" ]; then
     [ -f "$json" ] || fail "no netlist $json"
-    yosys -q -l "$out/netlist.log" -p "read_json $json; write_verilog -noattr $out/bedrock_top.v" ||
+    yosys -q -l "$out/write_verilog.log" -p "read_json $json; write_verilog -noattr $out/bedrock_top.v" ||
         fail "yosys could not write the netlist of $json"
 else
     python3 "$here/scripts/release/synth_script.py" flow/synth.ys "$out" > "$out/synth.ys" ||
@@ -31,7 +32,8 @@ echo "$name: netlist sha256 $(sha256sum "$out/bedrock_top.v" | cut -c1-64)"
 python3 "$here/scripts/release/netlist_plant.py" "$out/bedrock_top.v" "$out/bedrock_top_smoke.v" ||
     fail "cannot place the planted fault in the netlist"
 
-# The top-level bench on the netlist, the device's cells from yosys and the project's I/O and DSP models
+# The top-level bench on the netlist, the device's cells and the tri-state buffers from yosys, and the
+# project's models of the I/O, clocking and DSP cells
 model_lib=$out/rtl/model/libbedrock.a
 make --no-print-directory BUILD="$out/rtl" "$model_lib" > "$out/model.log" 2>&1 || { tail -5 "$out/model.log"; fail "model library failed"; }
 verilate() {
@@ -43,7 +45,7 @@ verilate() {
 }
 if [ ! -x "$out/netlist/top_tb" ] || [ "$out/bedrock_top_smoke.v" -nt "$out/netlist/top_tb" ]; then
     start=$(date +%s)
-    verilate -Mdir "$out/netlist" -o top_tb -I"$cells" -y sim/ecp5 -y tb/top/cells "$cells/cells_sim.v" \
+    verilate -Mdir "$out/netlist" -o top_tb -I"$cells" -y sim/ecp5 -y tb/top/cells -v "$share/simcells.v" "$cells/cells_sim.v" \
         "$out/bedrock_top_smoke.v" > "$out/netlist-build.log" 2>&1 ||
         { tail -20 "$out/netlist-build.log"; fail "netlist model build failed"; }
     echo "$name: netlist model built in $(( $(date +%s) - start )) s"

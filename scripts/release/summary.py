@@ -77,7 +77,7 @@ def main():
             "| Step | Verdict | Result |", "|---|---|---|"]
     text += [f"| {step} | {verdict} | {result} |" for step, verdict, result in rows]
     text.append("")
-    text.append(f"release: {len(rows) - failed} passed, {failed} failed")
+    text.append(f"release: {1 + len(checks) - failed} passed, {failed} failed")
     (build / "summary.md").write_text("\n".join(text) + "\n")
     print("\n".join(text))
     return 1 if failed else 0

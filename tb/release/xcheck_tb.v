@@ -121,25 +121,25 @@ module xcheck_tb;
         names[51] = "loss_of_signal";
     end
 
-    // Reset release: every domain reset low, held for HOLD_US
+    // Reset release: every domain reset low, and still low HOLD_US later. Samples taken before the
+    // resets rose again are dropped.
     wire released = dut.rst_sys === 1'b0 && dut.rst_adc0 === 1'b0 && dut.rst_adc1 === 1'b0 &&
         dut.rst_dac === 1'b0 && dut.rst_eth_rx === 1'b0 && dut.domain_in_reset === 4'd0;
-    realtime release_time = -1.0;
     realtime last_change = 0.0;
-    always @(released) last_change = $realtime;
-
     reg [COUNT-1:0] seen = {COUNT{1'b0}};
     realtime first_seen [0:COUNT-1];
     integer samples = 0;
     integer i;
 
-    // Sampled on every edge of either reference clock once the resets have stayed low
-    always @(posedge ref_clk or posedge dac_clk) begin
-        if (released && release_time < 0.0 && $realtime - last_change >= HOLD_US * 1000.0) begin
-            release_time = last_change;
-            $display("release-xcheck: every domain out of reset from %0.3f us", release_time / 1000.0);
-        end
-        if (release_time >= 0.0) begin
+    always @(released) begin
+        last_change = $realtime;
+        seen = {COUNT{1'b0}};
+        samples = 0;
+    end
+
+    // Sampled on every edge of either reference clock while the resets are low
+    always @(posedge ref_clk or posedge dac_clk)
+        if (released) begin
             samples = samples + 1;
             for (i = 0; i < COUNT; i = i + 1)
                 if (unknown[COUNT - 1 - i] && !seen[i]) begin
@@ -147,7 +147,6 @@ module xcheck_tb;
                     first_seen[i] = $realtime;
                 end
         end
-    end
 
     // Progress every 5 us
     initial
@@ -160,21 +159,22 @@ module xcheck_tb;
     initial begin
         #(RUN_US * 1000.0);
         failed = 0;
-        if (release_time < 0.0) begin
-            $display("  FAIL release-xcheck: the domain resets were not all low for %0.1f us within %0.1f us (rst_sys %b rst_adc0 %b rst_adc1 %b rst_dac %b rst_eth_rx %b domain_in_reset %b)",
+        if (!released || $realtime - last_change < HOLD_US * 1000.0) begin
+            $display("  FAIL release-xcheck: the domain resets were not all low for the last %0.1f us of %0.1f us (rst_sys %b rst_adc0 %b rst_adc1 %b rst_dac %b rst_eth_rx %b domain_in_reset %b)",
                      HOLD_US, RUN_US, dut.rst_sys, dut.rst_adc0, dut.rst_adc1, dut.rst_dac, dut.rst_eth_rx,
                      dut.domain_in_reset);
             $display("release-xcheck: 0 passed, %0d failed", COUNT);
             $finish;
         end
+        $display("release-xcheck: every domain out of reset from %0.3f us", last_change / 1000.0);
         for (i = 0; i < COUNT; i = i + 1)
             if (seen[i]) begin
                 failed = failed + 1;
                 $display("  FAIL release-xcheck: %0s unknown at %0.3f us, %0.3f us after the release", names[i],
-                         first_seen[i] / 1000.0, (first_seen[i] - release_time) / 1000.0);
+                         first_seen[i] / 1000.0, (first_seen[i] - last_change) / 1000.0);
             end
         $display("release-xcheck: %0d signals sampled %0d times from %0.3f to %0.1f us", COUNT, samples,
-                 release_time / 1000.0, RUN_US);
+                 last_change / 1000.0, RUN_US);
         $display("release-xcheck: %0d passed, %0d failed", COUNT - failed, failed);
         $finish;
     end
