@@ -13,5 +13,10 @@ names the finding that each one shows.
 | `eth_review_cases.patch`, case `review-tail` | L5, a `clk_eth_rx` reset while the framer sends a frame's last chunk lets the frame end whole with up to the rest of the chunk wrong, no TX_ER and no cut count | in a scratch export: `git apply tests/cases/review/eth_review_cases.patch`, `make BUILD=out out/eth/obj/eth_tb`, then `out/eth/obj/eth_tb review-tail --rx-phase 2` (bytes left in the chunk at the reset; `REVIEW_LEN` sets the frame length, 200 by default) |
 | `eth_review_cases.patch`, case `review-dac-queue` | L6, frames queued in the ingress FIFO at a `clk_dac` reset are lost without a count | as above, then `out/eth/obj/eth_tb review-dac-queue` |
 
-The first five fail on the RTL of 2deb9f5 (both controller cases pass with `events_on` registered from `manual` instead of `manual_decide`) (the model case prints hold 1 where the RTL case holds 0).
-The patch adds the cases `review-tail` and `review-dac-queue` to the Ethernet bench (built with `--public-flat-rw` to watch the framer). On 5962ba8 `review-tail` fails for 1 to 10 bytes left in the last chunk of a 200-byte frame and 20 left in a 100-byte frame, and `review-dac-queue` finds 3 of 6 taken frames (3,395 bytes queued) lost with no count. None of the cases is part of `make test`.
+The wiring check and the three RTL cases print FAIL on the RTL of 2deb9f5 and of 5962ba8. Both
+controller cases pass with `events_on` registered from `manual` instead of `manual_decide`. The
+model case prints hold 1, the value that the RTL case should reach. The patch adds the cases
+`review-tail` and `review-dac-queue` to the Ethernet bench, built with `--public-flat-rw` to watch
+the framer. On 5962ba8 `review-tail` fails for 1 to 10 bytes left in the last chunk of a 200-byte
+frame and for 20 left in a 100-byte frame, and `review-dac-queue` finds 3 of 6 taken frames (3,395
+bytes queued) lost with no count. None of the cases is part of `make test`.
