@@ -76,27 +76,33 @@ module freq_est (
     reg previous_valid;
     reg [15:0] block_predicted0, block_predicted1;
 
-    // the sequencer starts from the registered block end
+    // The sequencer and the block's registers start from the registered block end, which keeps
+    // them off the strobe's inputs. A command in the cycle of the completion still counts as
+    // before it: an invalidate by acting after the block's update, a coarse start by holding the
+    // count at zero.
+    reg coarse_started;
+
     always @(posedge clk) begin
         block_end <= complete && !rst;
+        coarse_started <= start_coarse;
         if (rst) begin
             previous_valid <= 1'b0;
             fine_valid <= 1'b0;
             coarse_count <= 7'd0;
         end else begin
-            if (invalidate) begin
-                previous_valid <= 1'b0;
-                fine_valid <= 1'b0;
-            end
-            if (complete) begin
-                fine_valid <= previous_valid && !invalidate;
+            if (block_end) begin
+                fine_valid <= previous_valid;
                 previous_valid <= 1'b1;
                 block_predicted0 <= predicted0;
                 block_predicted1 <= predicted1;
             end
+            if (invalidate) begin
+                previous_valid <= 1'b0;
+                fine_valid <= 1'b0;
+            end
             if (start_coarse)
                 coarse_count <= 7'd0;
-            else if (complete && coarse_count != 7'd127)
+            else if (block_end && !coarse_started && coarse_count != 7'd127)
                 coarse_count <= coarse_count + 7'd1;
         end
     end
@@ -334,7 +340,7 @@ module freq_est (
             end
             chain_step <= 1'b0;
             chain_jump <= 1'b0;
-            if (complete)
+            if (block_end)
                 busy <= 1'b1;
             if (chain_step) begin
                 for (k = 0; k < 3; k = k + 1) begin

@@ -142,8 +142,10 @@ int main(int argc, char **argv) {
         if (done) {
             ++blocks;
             busy_cycles = 0;
-            // results must be ready within 128 strobes at three cycles each
-            long waited = 0;
+            // results must be ready within 128 strobes at three cycles each; busy rises the cycle
+            // after the block end
+            tick();
+            long waited = 1;
             while (top->busy && waited < 2000) {
                 tick();
                 ++waited;
