@@ -459,49 +459,81 @@ Results
 -------
 
 The run records *Top-level testbench, first runs*, *Top-level testbench, link
-runs*, *Top-level testbench on the committed top level* and *Top-level
-testbench, frames through the whole link* have the runs so far. The last CI
-run was made on the working tree around commit 1916ec3 of ``bedrock_top``,
-which has the receive back end, with uncommitted front-end and register-bus
-changes in the tree. ``make -j2 test-top`` took 1 min 52 s to run after a
-build of about 90 s, on two cores. The simulator gives about 70 us of board
-time per second in the transmit cases and about 14 s per millisecond once the
-receive chain runs. The full ``top-link`` of ``test-top-long`` took 11 min.
+runs*, *Top-level testbench on the committed top level*, *Top-level
+testbench, frames through the whole link* and *Top-level testbench, every
+domain's reset, fades, counters and lengths on the link* have the CI runs so
+far, and *Top-level testbench, soak, rates and lengths* the long ones. The
+last CI run used the bench of 7ab1f8e on the RTL of 96ab058, with
+``TOP_TB_RTL`` pointing at a clean copy of that commit. ``test-top`` took
+8 min 44 s on a shared machine (load average about 30 on 15 cores), with the
+three longest cases at 7 to 9 min each. The simulator gives about 70 us of
+board time per second on a quiet machine.
 
-=======================  ========  ========  ==========  ==============================================
-Case (``--quick``)       Passed    Failed    Wall time   Failures
-=======================  ========  ========  ==========  ==============================================
-``top-host``             91        0         3.6 s
-``top-host-first``       30        0         2.5 s
-``top-r9``               65        0         28.5 s
-``top-adc``              17        1         1.9 s       SAMPLE_OVERFLOWS (0x009E) answers code 3
-``top-tx``               40        2         42.8 s      one ingress wait 1.6 us off
-``top-resets``           100       18        9.5 s       SYS reset stops the framer, frames just after
-                                                         an ingress-side release dropped
-``top-link``             13        0         111.8 s     tracking in 1.52 ms, unmixer bit-exact
-``top-link-traffic``     129       2                     FORMAT_ERRORS and ETH_OUT_CUT answer code 3
-``top-link-adc-stop``    49        3                     loss of signal not counted at a clock loss,
-                                                         latency 5 ns lower after the restart
-``top-link-dropout``     6         0
-=======================  ========  ========  ==========  ==============================================
+===========================  ========  ========  ==========  ==============================================
+Case (``--quick``)           Passed    Failed    Wall time   Failures
+===========================  ========  ========  ==========  ==============================================
+``top-host``                 91        0         6.6 s
+``top-host-first``           30        0         6.6 s
+``top-r9``                   65        0         65.2 s
+``top-adc``                  18        0         5.9 s
+``top-tx``                   41        0         102.0 s
+``top-resets``               100       17        20.1 s      SYS reset stops the framer, frames just after
+                                                             an ingress-side release dropped
+``top-link``                 13        0         201.0 s     tracking in 1.52 ms
+``top-link-traffic``         131       0
+``top-link-adc-stop``        52        0
+``top-link-dropout``         6         0
+``top-lengths``              185       0         145.0 s     152 frames, 8.1 ns spread
+``top-link-resets``          58        0         435.3 s
+``top-link-resets-host``     59        0
+``top-link-resets-eth-rx``   47        0
+``top-link-resets-dac``      104       4                     frames 3.6 to 7.6 ns after the release lost
+``top-link-resets-adc0``     107       4                     no TX_ER on the frame on the port, the decoded
+                                                             frame behind it not dropped
+``top-link-resets-sys``      118       1                     every frame 77 to 84 ns late after the
+                                                             re-acquisition
+``top-link-fade``            58        0         521.7 s
+``top-link-fade-antenna``    55        0
+``top-link-fade-adc-clock``  57        0
+``top-link-fade-slips``      96        0
+``top-counters``             105       8         500.4 s     ETH_OUT_ABORTED, ETH_OUT_DROPPED,
+                                                             SEARCH_FAILURES, the transmit counters and
+                                                             FORMAT_ERRORS never count
+===========================  ========  ========  ==========  ==============================================
 
-The link delivers every frame intact and in order, with a latency of
-157.589 us less the air delay and a spread of 8.8 ns over 87 frames in the CI
-run. The long run found a restart after which the latency was 80 ns higher,
-and an ingress wait 640 ns off that moves its frame by as much at the port.
+The link's latency less the air delay is 157.188 us with a spread of 7.9 ns
+over 87 frames in ``top-link`` and 8.1 ns over the 152 frames of
+``top-lengths``. The reference of the link cases lies within 1 ns of it.
 
-With every case at ``--quick`` on a build with line coverage, 5,192 of the
-5,401 coverable lines of ``rtl`` ran (96.1%), on the tree of the *link runs*
-record.
+Checks of the link cases that have not yet failed on any input are those of
+the ``clk_host`` row, the zero DAC words and running bit clocks, the
+registers kept through loss of signal, the frames on the air during an
+outage and the absence of frames at ``eth_tx`` during it.
+
+Line coverage was last measured on the tree of the *link runs* record, where
+5,192 of the 5,401 coverable lines of ``rtl`` ran (96.1%) with every case then
+in CI at ``--quick``. ``coverage-top`` has not been run with the new cases.
 
 Known limits
 ------------
 
-* R2 asks for ADC clock restarts until every bit-slip value has occurred. The
-  full link case restarts ADC1 up to twelve times, each on a later bit of the
-  word, and stops when all five slips have shown. The quick variant restarts
-  it once. The divider phase is not visible in ADC1_STATUS (the converter
-  I/O document says the fabric cannot see it), so it is only reported.
+* R2 asks for ADC clock restarts until every bit-slip value has occurred.
+  The slip follows the phase in which the divider restarts, which the bench
+  cannot set, so ``top-link-fade`` restarts ADC1 on successive bits of the
+  word until all five have shown, up to 20 times in the full variant. The
+  quick variant makes three restarts and only reports the slips it saw, and
+  ``top-link`` still makes its own twelve (one in CI). The *Interface*
+  document has no divider phase bit, and the bench reports none.
+* Every length from 64 to 9,216 bytes in one run takes about 0.8 s of board
+  time, several hours of simulation. CI runs 152 frames, and the long target
+  takes its range from ``TOP_TB_LENGTHS``.
+* FORMAT_ERRORS needs a codeword that the decoder corrects into another
+  valid codeword, which no stimulus at the pins produces on purpose, and no
+  stimulus of the board has made SEARCH_FAILURES or the three transmit
+  counters count yet (see ``top-counters``).
+* The stimulus for SAMPLE_OVERFLOWS, holds of the ADC1 bit clock shorter
+  than the loss detection, is a board fault that the specification does not
+  describe, and it upsets the receiver as well.
 * The model's ingress comparison is reported, not judged (see Ingress waits).
 * The bench's DACs and PHY ignore ``dac_reset_n``, ``dac_txen`` and
   ``eth_rst_n``, which the design holds low for 10 ms after power-on. The
