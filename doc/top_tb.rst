@@ -293,7 +293,7 @@ Case                   Stimulus                                                 
 ``top-link-fade``      A tracking link, a fade at the antennas of 400 us (2 ms),   Loss of signal in IRQ_STATUS, LOS_EVENTS and ``led[1]``,
                        the ADC0 clock stopped as long, then ADC1 clock restarts    FADES for the fade and CLOCK_LOSS_ADC0 for the stop,
                        on successive bits of the word until all five bit slips     ETH_IN_FRAMES counting and the transmitter sending through
-                       have shown, at most 3 (20)                                 it, no frame leaving ``eth_tx`` without TX_ER while it
+                       have shown, at most 3 (20)                                  it, no frame leaving ``eth_tx`` without TX_ER while it
                                                                                    lasts, tracking within 10 ms of the return, FIR bank B and
                                                                                    control registers kept, the latency after every return and
                                                                                    every slip within 8 ns of the reference (R2, R8)
@@ -402,8 +402,8 @@ frames
 An ETH_RX reset under a frame on the air           ETH_OUT_CUT
 RLS run by the host (MANUAL, decision-directed,    RLS_PSD_FIX, RLS_P_LIMIT
 RLS enabled) with stream 1 muted at the far end
-for 1.5 ms, ``e_limit`` 3 below ``e_delta`` and an
-init for the last 0.5 ms
+for 1.5 ms, ``e_limit`` 3 below ``e_delta`` and
+an init for the last 0.5 ms
 A 3 us stop of each watched clock                  CLOCK_LOSS_ADC0, CLOCK_LOSS_ADC1, CLOCK_LOSS_DAC,
                                                    CLOCK_LOSS_ETH_RX
 Ten single missing edges of ``dac_clk``            TX_RESTARTS, TX_PHASE_ERRORS, TX_BYTE_ERRORS
