@@ -104,6 +104,13 @@ state of the recovery rule. An update in progress is discarded. Reset also
 clears the delay line and the counters. A strobe during reset is lost, and a
 strobe in the first cycle after ``rst`` falls is taken.
 
+A strobe in the cycle of ``init`` is taken after the init, as in the model's
+``init()`` followed by ``strobe()``. It sees the identity weights, can start
+an update from the initial ``P`` and ``W``, and applies the recovery rule to
+the cleared state. The back end raises ``init`` with the strobe that enters
+training, which can be the last strobe of a fade, so that strobe's ``fade``
+sets ``wait`` and ``hold`` again.
+
 Precomputation
 --------------
 

@@ -136,6 +136,10 @@ with ``wait`` and ``hold`` next to them. The start condition gains ``fade``
 and the term ``hold`` or mark, both from registers or inputs of the start
 cycle. A boost is registered from the strobe and writes ``E`` one cycle
 later, through the same write port as step 12, which it can never meet.
+``init`` clears the rule the way a reset copy does, so a strobe in its cycle
+that carries ``fade`` sets ``wait`` and ``hold`` again, and the start term
+treats ``hold`` as clear under ``init``. This keeps the order of the model,
+which applies the init before the strobe.
 
 Multipliers
 -----------
@@ -164,8 +168,9 @@ model with the MULT18X18D simulation model of the *DSP multiplier wrapper*
 document, and ``make test-unmixer-selfcheck`` plants eight faults in the
 testbench's expectations. The case ``recovery`` runs fades of 1 to 4,000
 strobes that end at every frame position, with a fade, an init or a reset
-cut into a quarter of the waits for the pilot block, and a boost limited by
-``e_limit``. At commit 99f5cdf the testbench passed 1,536,770 checks and
+cut into a quarter of the waits for the pilot block, an init with the last
+strobe of a fifth of the fades and with a strobe in a fifth of the waits, and
+a boost limited by ``e_limit``. At commit 99f5cdf the testbench passed 1,536,770 checks and
 failed none, and all eight planted faults were caught.
 ``make lint-unmixer`` runs Verilator's lint with all warnings on.
 

@@ -114,12 +114,9 @@ module unmixer #(
     reg [7:0] line_mark;
     reg       wait_first, hold;
 
+    // init clears the rule ahead of the strobe in its cycle, so that strobe's fade still counts.
     always @(posedge clk) begin
-        if (init) begin
-            line_mark <= 8'd0;
-            wait_first <= 1'b0;
-            hold <= 1'b0;
-        end else if (rst_line) begin
+        if (init || rst_line) begin
             line_mark <= 8'd0;
             wait_first <= strobe && fade;
             hold <= strobe && fade;
@@ -268,7 +265,7 @@ module unmixer #(
     // Update symbols must be four or more strobes apart, and a start during an update is not
     // taken. A held update writes nothing, so it gives no upd_done and no viol or limit count.
     wire wanted = strobe && !rst_start && ref_valid && cfg_enable && line_upd[7] && !fade
-                && (!hold || line_mark[7]);
+                && (init || !hold || line_mark[7]);
     wire held_now = wanted && pre_held;
     wire rls_busy;
     wire rls_start = wanted && !pre_held && !rls_busy;

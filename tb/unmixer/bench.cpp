@@ -103,8 +103,9 @@ void Bench::check_config_ahead(const Drive &drive, bool started) {
     last_rst_ = drive.rst;
 }
 
-bedrock::Unmixer::Out Bench::strobe(const Symbol &symbol) {
+bedrock::Unmixer::Out Bench::strobe(const Symbol &symbol, bool init) {
     Drive drive;
+    drive.init = init;
     drive.sym = true;
     drive.symbol = symbol;
     tick(drive);
@@ -150,6 +151,10 @@ void Bench::tick(const Drive &drive) {
     dut_->ref2i = data(s.ref[1].im);
     dut_->eval();
 
+    // An init goes ahead of a strobe in its cycle, as the receiver's controller applies it
+    if (drive.init) model_.init();
+    const bedrock::UnmixerState after_init = model_.state();
+
     bedrock::UnmixerCounters before = model_.counters();
     uint64_t number = 0;
     if (drive.sym) {
@@ -174,7 +179,6 @@ void Bench::tick(const Drive &drive) {
     }
     if (drive.init) {
         // An update that has not reported upd_done by now is discarded and counts nowhere
-        model_.init();
         for (const Pending &entry : pending_) {
             offset_.update += entry.delta.update;
             offset_.psd_fix += entry.delta.psd_fix;
@@ -182,6 +186,7 @@ void Bench::tick(const Drive &drive) {
         }
         pending_.clear();
         after_reset_or_init();
+        committed_ = after_init;
     }
     check_config_ahead(drive, drive.sym && (last_out_.updated || last_out_.held));
     if (drive.sym && last_out_.boosted) {

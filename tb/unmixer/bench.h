@@ -37,7 +37,7 @@ public:
     ~Bench();
 
     void configure(const bedrock::UnmixerConfig &config);
-    bedrock::Unmixer::Out strobe(const Symbol &symbol);
+    bedrock::Unmixer::Out strobe(const Symbol &symbol, bool init = false);
     void idle(int cycles);
     void reset(int cycles);
     void init();

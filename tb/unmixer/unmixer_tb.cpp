@@ -86,9 +86,9 @@ void restart(Bench &bench, const bedrock::UnmixerConfig &config, std::mt19937_64
 class Driver {
 public:
     Driver(Bench &bench, Spacing &spacing) : bench_(bench), spacing_(spacing) {}
-    bedrock::Unmixer::Out strobe(const Symbol &symbol) {
+    bedrock::Unmixer::Out strobe(const Symbol &symbol, bool init = false) {
         while (bench_.cycles() < due_) bench_.idle(1);
-        const bedrock::Unmixer::Out out = bench_.strobe(symbol);
+        const bedrock::Unmixer::Out out = bench_.strobe(symbol, init);
         last_ = bench_.cycles() - 1;
         due_ = last_ + static_cast<uint64_t>(spacing_.next());
         return out;
@@ -325,6 +325,7 @@ void case_dropout(Bench &bench, std::mt19937_64 &rng, double scale) {
 void case_recovery(Bench &bench, std::mt19937_64 &rng, double scale) {
     bench.set_pd_check(true);
     int fades = 0, waits_cut = 0, blocked = 0, boosted_to_limit = 0;
+    int inits_with_strobe = 0, inits_ending_fade = 0;
     uint64_t boosts_before = bench.boosts();
     for (int run = 0; run < 2; ++run) {
         bedrock::UnmixerConfig config;
@@ -336,12 +337,12 @@ void case_recovery(Bench &bench, std::mt19937_64 &rng, double scale) {
         Spacing spacing(Spacing::nominal, rng);
         Driver driver(bench, spacing);
         long n = 0;
-        auto send = [&](bool fade, bool dark) {
+        auto send = [&](bool fade, bool dark, bool init = false) {
             Symbol symbol = source.next(dark ? 0.0 : 1.0);
             symbol.first = n % bedrock::kFrameSymbols == 0;
             symbol.fade = fade;
-            const bool holding = bench.model().recovery_hold();
-            const bedrock::Unmixer::Out out = driver.strobe(symbol);
+            const bool holding = bench.model().recovery_hold() && !init;
+            const bedrock::Unmixer::Out out = driver.strobe(symbol, init);
             if (holding && bench.model().recovery_hold() && (out.updated || out.held)) ++blocked;
             if (out.boosted && bench.model().state().E == config.e_limit) ++boosted_to_limit;
             ++n;
@@ -352,11 +353,15 @@ void case_recovery(Bench &bench, std::mt19937_64 &rng, double scale) {
         for (int repeat = 0; repeat < repeats; ++repeat) {
             const int lengths[4] = {pick(rng, 1, 6), pick(rng, 7, 60), pick(rng, 1000, 2000), pick(rng, 3000, 4000)};
             const int fade_length = lengths[rng() % 4];
-            for (int i = 0; i < fade_length; ++i) send(true, i >= 2);
+            // the back end can enter training, and pulse init, with the last strobe of a fade
+            const bool init_ends_fade = chance(rng, 0.2);
+            for (int i = 0; i < fade_length; ++i) send(true, i >= 2, init_ends_fade && i == fade_length - 1);
             ++fades;
+            if (init_ends_fade) ++inits_ending_fade;
             // end at a random frame position, then wait up to two frames with possible cuts
             const int wait = pick(rng, 0, 2 * bedrock::kFrameSymbols);
             const int cut = chance(rng, 0.25) ? pick(rng, 0, wait) : -1;
+            const int init_at = wait > 0 && chance(rng, 0.2) ? pick(rng, 0, wait - 1) : -1;
             for (int i = 0; i < wait; ++i) {
                 if (i == cut) {
                     ++waits_cut;
@@ -372,18 +377,23 @@ void case_recovery(Bench &bench, std::mt19937_64 &rng, double scale) {
                         driver.restart_at(bench.cycles() + pick(rng, 0, 3));
                     }
                 }
-                send(false, false);
+                send(false, false, i == init_at);
             }
+            if (init_at >= 0) ++inits_with_strobe;
             for (int i = 0; i < length(scale, 2000); ++i) send(false, false);
         }
     }
     bench.drain_and_compare();
     const uint64_t boosts = bench.boosts() - boosts_before;
-    std::printf("unmixer recovery: %d fades, %d waits cut by a fade, init or reset, %llu boosts, %d at the P limit\n",
-                fades, waits_cut, static_cast<unsigned long long>(boosts), boosted_to_limit);
+    std::printf("unmixer recovery: %d fades, %d waits cut by a fade, init or reset, "
+                "%d inits with a strobe in the wait and %d with a fade's last strobe, %llu boosts, %d at the P limit\n",
+                fades, waits_cut, inits_with_strobe, inits_ending_fade, static_cast<unsigned long long>(boosts),
+                boosted_to_limit);
     bench.expect(boosts > 0 && boosts <= static_cast<uint64_t>(fades), "boosts taken, at most one per fade");
     bench.expect(boosted_to_limit > 0, "a boost limited by e_limit");
     bench.expect(waits_cut > 0, "waits cut by a fade, init or reset");
+    bench.expect(inits_ending_fade > 0 && inits_with_strobe > 0,
+                 "init with the last strobe of a fade and with a strobe out of a fade");
     bench.expect(blocked == 0, "no update while the model holds (" + std::to_string(blocked) + ")");
 }
 
