@@ -73,7 +73,9 @@ path take 16 cycles and a four-stage pipeline. The fine angle then runs on
 the CORDIC while two shift-add multipliers add ``Sb conj(Sa)`` to the path's
 48-bit accumulator in 33 cycles, and the next path's sums run beside them.
 When the accumulators hold enough frames, the coarse angles follow, two paths
-per CORDIC run, and last the four fine steps ``psi``.
+per CORDIC run, and last the four fine steps ``psi``. The sequencer and the
+block's own registers (fine validity, predictions, coarse count) start from
+the registered block end, so ``busy`` rises the cycle after ``block_end``.
 
 The CORDIC normalizes by one or eight bits per cycle from flags of
 ``|X| | |Y|``, which is shifted with the vector. Each iteration takes a shift
@@ -291,23 +293,23 @@ Resources
 ---------
 
 From ``make ooc-rxbe``, seed 1 (``synth_ecp5``, out of context, each unit
-from its own files). The controller, the estimator and the top are at commit
-de01e98, the other units at ad244b3, whose files they still are:
+from its own files). The controller and the estimator are at commit de01e98,
+the top at 4365ec7, the other units at ad244b3, whose files they still are:
 
 ===================  ======  ======  =====  =====  ======
 Design               LUTs    FF      RAM    MULT   LUTRAM
 ===================  ======  ======  =====  =====  ======
 ``frame_sync``       3,264   4,287   0      0      0
-``freq_est``         3,611   1,832   0      0      16
+``freq_est``         3,630   1,832   0      0      16
 ``acquisition``      1,996   1,191   0      0      0
 ``stream_rot``       1,168   596     1      2      13
 ``carrier``          1,758   1,282   2      4      0
-``rx_backend``       15,213  11,405  6      12     93
+``rx_backend``       15,575  11,406  6      12     93
 ===================  ======  ======  =====  =====  ======
 
 The estimate for pilot sync, carrier tracking and demapper is 3,000 LUTs,
 6 RAMs and 4 multipliers per stream, 6,000, 12 and 8 for both. The back end
-uses 2.5 times the LUTs, half the RAMs and 12 multipliers. The rotators'
+uses 2.6 times the LUTs, half the RAMs and 12 multipliers. The rotators'
 four multipliers are the ones *Receive front end and acquisition* adds to
 the plan. The LUTs exceed the estimate because the frequency estimator does
 its products by shift-add, where the document places them in the
@@ -319,7 +321,9 @@ padded.
 Timing
 ------
 
-Out of context at 166 MHz (``make ooc-rxbe RXBE_SEED=n``, heap placer):
+Out of context at 166 MHz (``make ooc-rxbe RXBE_SEED=n``, heap placer). The
+estimator's figures are of de01e98, before its per-block registers moved to
+the registered block end, and it was not run again:
 
 ===================  ===========  ===========  ===========  ==========
 Design               Seed 1       Seed 2       Seed 3       Commit
@@ -329,7 +333,7 @@ Design               Seed 1       Seed 2       Seed 3       Commit
 ``carrier``          173.7 MHz    167.9 MHz    171.0 MHz    ad244b3
 ``stream_rot``       168.3 MHz    165.4 MHz    172.4 MHz    ad244b3
 ``acquisition``      172.4 MHz    168.2 MHz    not run      de01e98
-``rx_backend``       108.8 MHz    128.5 MHz    123.3 MHz    de01e98
+``rx_backend``       146.5 MHz    122.4 MHz    131.2 MHz    4365ec7
 ===================  ===========  ===========  ===========  ==========
 
 Every unit meets 166 MHz on the seeds run, except the rotator on seed 2,
@@ -339,17 +343,18 @@ to the register behind it. The controller's decision now goes into about 60
 registers of state, fade and search counters, and everything else follows
 in the act cycle, so its worst paths are 5.8 to 6.0 ns.
 
-The whole back end does not meet 166 MHz. On seeds 4 and 5 it reaches
-137.95 and 131.48 MHz, and on seed 1 only 108.84 MHz, below the 125 MHz of
-``clk_sys``. Its worst paths are enables inside a unit whose registers the
-placer spreads over 40 to 60 columns once the unit sits in the whole back
-end: the frame sync's ``take`` into its best-metric registers (3.3 ns of
-route on seed 2), the estimator's block completion into its per-block
-registers (2.2 ns), the FIR output queue's refill into its head register
-(3.8 ns twice on seed 1) and the controller's frame-end step (seed 4). Each
-of these units alone meets 166 MHz. The run record *Receive back end
-out of context, third run* gives the paths, the other seeds and the steps
-that led here.
+The whole back end does not meet 166 MHz. At 4365ec7 it reaches 146.5 MHz
+at best (seed 1) and 122.4 MHz at worst (seed 2, below the 125 MHz of
+``clk_sys``), and on each of the four seeds run the worst path is the frame
+sync's ``take`` into its best-metric registers, with 2.0 to 2.8 ns of route
+on that one net.
+The frame sync alone meets 166 MHz, but in the whole back end the placer
+spreads its registers over 40 to 60 columns. At de01e98 the estimator's
+block completion and the FIR output queue's refill were the worst paths on
+other seeds. The estimator's per-block registers now start from the
+registered block end, which took them off the list. The run record
+*Receive back end out of context, third run* gives the paths, the other
+seeds and the steps that led here.
 
 Verification
 ------------

@@ -1,8 +1,8 @@
 # Receive back end out of context, third run: the controller meets 166 MHz, the whole back end does not
 
 Commands `make ooc-rxbe RXBE_SEED=n RXBE_OOC_TOPS="..."` (heap placer unless stated,
-`RXBE_PLACER=static` for the static placer) at commit de01e98, two nextpnr processes at a time
-on a shared machine. Settings as in the earlier runs: `synth_ecp5 -top <design>` on the design's
+`RXBE_PLACER=static` for the static placer) at commit de01e98, and for the whole back end also at
+4365ec7, two nextpnr processes at a time on a shared machine. Settings as in the earlier runs: `synth_ecp5 -top <design>` on the design's
 own files, `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 166`. The
 make target now takes `RXBE_PLACER` (default `heap`, the placer of the earlier runs) and names each
 report and log by design, placer and seed.
@@ -13,6 +13,7 @@ report and log by design, placer and seed.
 | freq_est | bbc209db405d647b... | 185.60 | 171.53 | not run | not run | not run |
 | rx_backend | 58af23e845be2e15... | 108.84 | 128.50 | 123.29 | 137.95 | 131.48 |
 | rx_backend, static placer | 58af23e845be2e15... | 115.38 | not run | not run | not run | not run |
+| rx_backend at 4365ec7 | 27030a1558348861... | 146.48 | 122.43 | 131.22 | 128.68 | not run |
 
 Post-route Fmax in MHz against 166 MHz. The frame sync's netlist is unchanged
 (67f27bfcc0c9017a...), and the carrier and rotator files are those of ad244b3, so their figures in
@@ -22,6 +23,7 @@ the second run stand and they were not run again. Utilization, seed 1:
 |---|---|---|---|---|---|
 | acquisition | 1,996 | 1,191 | 0 | 0 | 0 |
 | rx_backend | 15,213 | 11,405 | 6 | 12 | 93 |
+| rx_backend at 4365ec7 | 15,575 | 11,406 | 6 | 12 | 93 |
 
 ## Before and after
 
@@ -29,7 +31,8 @@ the second run stand and they were not run again. Utilization, seed 1:
 |---|---|---|---|
 | acquisition | 135.14, 127.34, 137.29 (ad244b3) | 172.41, 168.18 | decision and act in two cycles, decision written out per state, thresholds as flags that follow their counters, frame-end choices registered in the decision cycle, preparation adder saturating in a third cycle |
 | freq_est | 178.76, 170.79 (ad244b3) | 185.60, 171.53 | pilot window from the position's upper bits |
-| rx_backend | 115.00, seed 1 (74c7f91) | 108.84 to 137.95 on seeds 1 to 5 | the above, reset and settings copies, separate estimator step registers |
+| rx_backend | 115.00, seed 1 (74c7f91) | 108.84 to 137.95 on seeds 1 to 5 (de01e98) | the above, reset and settings copies, separate estimator step registers |
+| rx_backend | | 122.43 to 146.48 on seeds 1 to 4 (4365ec7) | estimator's per-block registers from the registered block end |
 
 The controller took these working states on seed 1, in order. They come from the same command and
 are not reproducible from a commit, except the last, which is the RTL of 1309aa3 with the
@@ -124,16 +127,34 @@ Info:      setup  0.00  7.25 Source control.fine_count_TRELLIS_FF_Q_4.DI
 Info: 1.48 ns logic, 5.77 ns routing
 ```
 
-Routing is 75 to 90% of each. The static placer (115.38 MHz on seed 1) did not help. Two fixes
-were identified and not made. Placement regions for the back end's units in a `--pre-place`
-script would keep each unit as compact as it is alone, and belong with the device floorplan. The
-estimator's per-block registers could take the registered block end instead of the completion,
-which moves their enables off the estimator's input, but that changes the estimator bench's
-timing of `busy`. The frame sync's `take` closes its search loop in one cycle and cannot be
-delayed without a change of the model.
+Routing is 75 to 90% of each. The static placer (115.38 MHz on seed 1) did not help.
+
+At 4365ec7 the estimator's per-block registers (fine validity, block predictions, coarse count,
+busy) take the registered block end instead of the completion, so their enables no longer hang
+on the strobe's inputs. The estimator bench waits a cycle longer for `busy`, and every bench stays
+bit-exact. The whole back end then reached 146.48, 122.43, 131.22 and 128.68 MHz on seeds 1 to 4.
+It gained on seeds 1 and 3 and lost on seeds 2 and 4, and all four now end in the frame sync's
+`take` (routes of 2.0 to 2.8 ns on that net alone), so the estimator is no longer the limit but
+the figure still moves by 24 MHz with the seed:
+
+```
+seed 1 at 4365ec7, 6.83 ns
+Info:   clk-to-q  0.40  0.40 Source sync.phase_TRELLIS_FF_Q_1.Q
+Info:    routing  1.04  3.95 Net sync.rel0_is707~[3] (67,35) -> (51,35)
+Info:    routing  2.03  6.16 Net sync.take0 (51,35) -> (34,15)
+Info:      setup  0.00  6.83 Source sync.best0_TRELLIS_FF_Q_9.CE
+Info: 1.48 ns logic, 5.35 ns routing
+```
+
+The frame sync's `take` closes its search loop in one cycle and cannot be delayed without a change
+of the model. Its best-metric registers are spread because the correlators that feed them are
+large (about 3,300 LUTs). Placement regions for the back end's units in a `--pre-place` script
+would keep each unit as compact as it is alone, and belong with the device floorplan. That was not
+tried.
 
 ## Not checked
 
-Hold, the units inside the full device, seeds 3 to 5 of the controller and the estimator, and the
+Hold, the units inside the full device, seeds 3 to 5 of the controller, the estimator unit at
+4365ec7 (its figures above are of de01e98), seed 5 of the whole back end at 4365ec7, and the
 static placer on more than one seed. The reset and settings copies were not checked in a full
 route, where the third route's worst `clk_sys` path was the back end's manual bit.
