@@ -441,8 +441,8 @@ Any copy of the RTL builds with ``TOP_TB_RTL=path`` (and its own
 ``TOP_TB_BUILD``), which is how defects planted in the RTL are run. Every
 check of the link cases has failed at least once, either on a defect of the
 design as it stands (the listed misses below) or on one of the planted
-defects in the table, each run once on a copy of the RTL of commit 61c7a6e
-with the quick variant of its case.
+defects in the table, each run once on a copy of the RTL with the quick
+variant of its case (the first three on 61c7a6e, the last two on 96ab058).
 
 ==============================================  ==========================================  ==========================================================
 Defect planted                                  Where                                       Case and checks that failed
@@ -453,6 +453,9 @@ every frame's wait taken from its own SFD       ``rtl/eth/framer.v``, ``wait_ori
                                                                                             a port off its level (``led`` 5)
 RS_CORRECTED_1 never incremented                ``rtl/top/bedrock_top.v``,                  ``top-counters``: RS_CORRECTED_1 did not count under any
                                                 ``rs_corrected_1``                          stimulus
+``qspi_io`` enable not cleared by CS_n          ``rtl/host/qspi_port.v``                    ``top-link-resets-host``: ``qspi_io`` driven in 80 samples
+                                                                                            after CS_n rose
+DAC chunks not cleared by the ``clk_dac`` reset  ``rtl/io/dac_output.v``                     ``top-link-resets-dac``: 2,880 nonzero DAC words in reset
 ==============================================  ==========================================  ==========================================================
 
 Results
@@ -505,10 +508,11 @@ The link's latency less the air delay is 157.188 us with a spread of 7.9 ns
 over 87 frames in ``top-link`` and 8.1 ns over the 152 frames of
 ``top-lengths``. The reference of the link cases lies within 1 ns of it.
 
-Checks of the link cases that have not yet failed on any input are those of
-the ``clk_host`` row, the zero DAC words and running bit clocks, the
-registers kept through loss of signal, the frames on the air during an
-outage and the absence of frames at ``eth_tx`` during it.
+Checks of the link cases that have not yet failed on any input are the cut
+writes without effect, the running bit clocks and the frames dropped and
+counted in a DAC reset, the registers kept through loss of signal and
+resets, the frames on the air during an outage and the absence of frames at
+``eth_tx`` during it.
 
 Line coverage was last measured on the tree of the *link runs* record, where
 5,192 of the 5,401 coverable lines of ``rtl`` ran (96.1%) with every case then

@@ -75,11 +75,16 @@ kind the run record *Top-level testbench, frames through the whole link* saw aft
 
 ## Planted defects, each run once
 
+The first three on a copy of 61c7a6e, the last two on a copy of 96ab058.
+
+
 | Defect | RTL file | Case | Result |
 |---|---|---|---|
 | every frame's wait from its own SFD (`wait_origin <= head_start`) | `rtl/eth/framer.v` | `top-lengths` | 116 passed, 17 failed: waits up to 41 us off, 86 of 86 frames beyond 8 ns |
 | `led` not cleared by the `clk_sys` reset | `rtl/host/sys_registers.v` | `top-link-resets-sys` | 375 of 375 samples in reset with `led` 5 |
 | RS_CORRECTED_1 held at zero | `rtl/top/bedrock_top.v` | `top-counters` | RS_CORRECTED_1 did not count under any stimulus |
+| `qspi_io` enable not cleared by CS_n (on 96ab058) | `rtl/host/qspi_port.v` | `top-link-resets-host` | `qspi_io` driven in 80 samples within 20 ns after CS_n rose |
+| DAC chunks not cleared by the `clk_dac` reset (on 96ab058) | `rtl/io/dac_output.v` | `top-link-resets-dac` | 2,880 nonzero DAC words in reset, and the words after each release no shaper output |
 
 ## Not run or unchecked
 
