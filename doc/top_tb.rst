@@ -455,7 +455,7 @@ RS_CORRECTED_1 never incremented                ``rtl/top/bedrock_top.v``,      
                                                 ``rs_corrected_1``                          stimulus
 ``qspi_io`` enable not cleared by CS_n          ``rtl/host/qspi_port.v``                    ``top-link-resets-host``: ``qspi_io`` driven in 80 samples
                                                                                             after CS_n rose
-DAC chunks not cleared by the ``clk_dac`` reset  ``rtl/io/dac_output.v``                     ``top-link-resets-dac``: 2,880 nonzero DAC words in reset
+DAC chunks kept through a ``clk_dac`` reset     ``rtl/io/dac_output.v``                     ``top-link-resets-dac``: 2,880 nonzero DAC words in reset
 ==============================================  ==========================================  ==========================================================
 
 Results
