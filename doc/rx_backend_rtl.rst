@@ -132,7 +132,10 @@ just below the threshold. A decision in the act cycle of a step without a
 strobe sees a counter being cleared through its flag. The frame sync's
 enable is registered a cycle late, which is safe because it changes only at a
 strobe's decision, two or more cycles before the next decision, or at a
-restart, after which no event has an effect.
+restart, after which no event has an effect. It is registered from the
+manual input itself, so that it turns off and on in the same cycle as the
+decision's copy of the manual bit, and no step is acted on in the first
+cycle of manual mode or dropped in the first cycle after it.
 
 The frame-end step's choices are registered in the decision cycle from the
 state before the decision. If the decision enters a state, the second cycle

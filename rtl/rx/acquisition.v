@@ -515,8 +515,9 @@ module acquisition #(
     reg  events_on;
     wire strobe_on = item_strobe && !manual_decide;
 
+    // from the manual input itself, so that the enable changes with manual_decide
     always @(posedge clk)
-        events_on <= sync_active && !manual_decide;
+        events_on <= sync_active && !manual;
 
     // state flags
     wire in_agc = state == AGC_SETTLING;
