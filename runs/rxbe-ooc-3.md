@@ -10,12 +10,15 @@ report and log by design, placer and seed.
 | Design | Netlist sha256 | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 |
 |---|---|---|---|---|---|---|
 | acquisition | 619f4979eb61acde... | 172.41 | 168.18 | not run | not run | not run |
+| acquisition at 55f609e | 452c6f1be85627a7... | 167.73 | not run | not run | not run | not run |
 | freq_est | bbc209db405d647b... | 185.60 | 171.53 | not run | not run | not run |
 | rx_backend | 58af23e845be2e15... | 108.84 | 128.50 | 123.29 | 137.95 | 131.48 |
 | rx_backend, static placer | 58af23e845be2e15... | 115.38 | not run | not run | not run | not run |
 | rx_backend at 4365ec7 | 27030a1558348861... | 146.48 | 122.43 | 131.22 | 128.68 | not run |
 
-Post-route Fmax in MHz against 166 MHz. The frame sync's netlist is unchanged
+Post-route Fmax in MHz against 166 MHz. At 55f609e the controller's frame sync enable is
+registered from the manual input instead of the controller's copy of it, which a review case
+showed to be needed at the edges of manual mode. The frame sync's netlist is unchanged
 (67f27bfcc0c9017a...), and the carrier and rotator files are those of ad244b3, so their figures in
 the second run stand and they were not run again. Utilization, seed 1:
 
