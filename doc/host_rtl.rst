@@ -646,8 +646,13 @@ lint-host test-host test-host-selfcheck`` takes 70 s, of which the snapshot
 test runs about 27 s. ``make test-host-selfcheck`` builds the same
 bench on a port whose hand-over registers CS_n resets and requires
 ``host-cs`` to fail there. ``make host-mutants``,
-outside CI, plants 26 faults one at a time and requires the named test to
-fail on each. At 6c7dbb1 it catches all 26, among them a capture one pair
+outside CI, plants 30 faults one at a time and requires the named test to
+fail on each. On the tree of 2cbecd3 it caught the first 29 (the I/O cells
+taking nibbles after the last edge by ``host-cs``, 8 failures, loss of signal
+counted every cycle and transmit counts taken whole by ``host-counters``),
+and the 30th, settings cleared by SYS, failed ``host-settings`` with 7 stray
+changes in a build of its own. At 6c7dbb1 it caught all 26 of that time,
+among them a capture one pair
 too long, pairs taken while an ADC domain is in reset, ARM that keeps
 TRIGGERED, loss of signal triggering the uncorrectable source, swapped
 branches in the window, a window read answered during a capture, a write
