@@ -177,14 +177,24 @@ Framer output          Dir    Bits   Meaning
 ``frame_time``         out    32     that air frame's start ``F`` in units
 =====================  =====  =====  ==============================================
 
-When the FIFO's read side is reset under a frame that has its first chunk on
-the air (a reset of ``clk_eth_rx``), the framer finishes the chunk in progress
-without reading the FIFO any more and sends the cut marker 0x80 at its next
-decision. The reads stop because a reset shorter than the chunk would
-otherwise leave the read address inside the next frame. The far egress ends
-the frame there as a cut frame (below), so it leaves the far port with the
-bytes that reached the air, a wrong FCS and TX_ER, as the specification's
-table of resets has it. A frame not yet on the air is forgotten.
+When a reset of ``clk_eth_rx`` reaches the FIFO's read side while a frame has
+its first chunk on the air, the framer finishes the chunk in progress and
+sends the cut marker 0x80 at its next decision. The chunk's bytes are all in
+the RAM, because the framer decides a chunk only once its bytes have
+arrived, and the reset clears neither the RAM nor the fetch address, a
+second copy of the read address that addresses the RAM. During such a chunk
+the reads move only the fetch address, and between chunks it follows the
+read address again. A reset shorter than the chunk therefore cannot leave
+the read address inside the next frame. The far egress ends the frame after
+the chunk as a cut frame (below), so it leaves the far port with the bytes
+that reached the air, a wrong FCS and TX_ER, and counts in ``cut``. If the
+chunk in progress is the frame's last one, its header has already told the
+far end that the frame ends with it, and no cut marker can follow. That
+frame leaves the far port whole, with a good FCS, and counts as forwarded.
+For example, a 200-byte frame whose last chunk has 2 bytes left at the reset
+arrives whole, while a 300-byte frame reset with 3 bytes left in its first
+chunk arrives as 131 bytes with TX_ER. A frame not yet on the air is
+forgotten.
 
 Egress
 ------
@@ -309,6 +319,8 @@ From and to                   Signal                          Synchronizer
 ``clk_dac``                                                   only; it stays out of the first 64 bytes of a frame
 ``clk_dac`` to                read address, record read       Gray pointers through two flops
 ``clk_eth_rx``                pointer
+``clk_dac`` to                frames begun by the framer      8-bit Gray count through two flops, never reset,
+``clk_eth_rx``                                                read 16 cycles after a reset of the FIFO
 ``clk_eth_rx`` to             frame events                    4-bit Gray count per kind through two flops, never
 ``clk_sys``                                                   reset, ``clk_sys`` adds the difference
 either to the other           reset of the FIFO               the other domain's reset asserted at once and
@@ -356,8 +368,14 @@ is released by its own domain reset, with no synchronizer on its own clock,
 because the reset controller already releases the domain on that clock and
 every flop more would refuse frames after the reset. The other domain's reset
 is released through two flops. After a ``clk_eth_rx`` reset the write side
-does not wait for the read side, which is out two ``clk_dac`` cycles later and
-reads nothing before a frame's first record, 64 bytes after its delimiter.
+is the one exception to the rule that a side refuses transfers until both
+sides are out. It admits frames from its own release, while the read side
+leaves reset through two ``clk_dac`` flops 10 to 20 ns later. Waiting for the
+read side would refuse the frames in the first cycles after the release, and
+no data is lost without the wait, because the read side reads only after a
+record. The first record of a frame comes at its 64th byte at the earliest,
+512 ns after its delimiter, so the read side is out at least 490 ns before
+it.
 
 A reset of ``clk_eth_rx`` resets the MAC receive and the FIFO on both sides.
 Frames on the pins are ignored, those whose delimiter came in the reset are
@@ -365,7 +383,18 @@ counted as dropped, and the first frame taken is the first whose delimiter at
 the pins comes at or after the release. A reset of ``clk_dac`` resets the
 framer and the tracker and holds the FIFO, so frames are dropped and counted
 until the write side sees the read side out, 8 to 16 ns after the release, and
-the framer starts air frame 0 afresh. The reset state that the register bus
+the framer starts air frame 0 afresh. The frames that were already taken and
+still queued at the reset are lost as well, and they also count as dropped.
+The read side keeps a count of the frames that the framer has begun, which
+no reset clears, and the write side counts the frames that it queues. Sixteen
+``clk_eth_rx`` cycles after the write side sees the reset, every pop from
+before it has crossed, and the difference is the number of queued frames.
+The frame being written at the reset is counted by the write side already,
+so it is taken off when its start record is among them. The write side then
+adds the rest to ``dropped``, one per cycle. A reset of ``clk_eth_rx`` also
+empties the queue, and those frames are not counted, because
+``ETH_IN_DROPPED`` counts only frames dropped for lack of room or because the
+transmit side was in reset. The reset state that the register bus
 sees comes 16 to 24 ns after either release, so a frame in the first
 ``clk_sys`` cycle after it is always taken. A reset of
 ``clk_sys`` resets the egress and MAC transmit. Its counters restart, TX_CTL is
@@ -441,7 +470,12 @@ Testbench       What it checks
                 cycle after: nothing taken in reset, the cut frame at the far port cut with
                 TX_ER and counted,
                 dropped frames counted, the frame on the port cut short, TX_CTL and TXD quiet
-                with TXC running, counters restarted, and the model from reset after it
+                with TXC running, counters restarted, and the model from reset after it.
+                Then a ``clk_eth_rx`` reset with 2 and 10 bytes left in the last chunk of a
+                200-byte frame and 20 left in that of a 100-byte frame (whole at the far port,
+                forwarded), and with 3 left in the first chunk of a 300-byte frame (cut with
+                TX_ER after the chunk, counted as cut), and a ``clk_dac`` reset with three of
+                six 1,000-byte frames queued (each counted as dropped)
 ``queue``       667 frames at line rate in bursts the FIFO holds: every length from 64 to 300,
                 the chunk and pair boundaries, 40 random lengths to 9,216, and 178 pairs whose
                 second frame queues behind the first while the first delimiter steps through
@@ -487,7 +521,9 @@ Out-of-context place and route (``make ooc-eth``, runs/eth-ooc-1.md) meets
 seeds, with the least margins 175.3, 182.6 and 152.5 MHz. The cores take
 about 6,300 LUTs and 16 DP16KD, against the estimate of 3,000 LUTs and 16
 RAMs. Hold, the pin cells and the cross-domain delays as constraints are not
-covered there.
+covered there. With the reset handling of the fetch address and the count of
+queued frames (runs/review-fixes-1.md), seed 1 gives 174.7, 192.2 and
+144.8 MHz.
 
 The testbenches do not cover the FEC RTL between the framer and the egress,
 the tracker against a real clock-domain crossing with metastable samples, or

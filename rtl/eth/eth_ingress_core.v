@@ -74,6 +74,8 @@ module eth_ingress_core #(
     wire [24:0] record_data;
     wire        record_pop;
     wire        data_read;
+    wire        data_advance;
+    wire        fetch_follow;
     wire [7:0]  data_out;
     ingress_fifo fifo (
         .rx_clk(clk_eth_rx),
@@ -97,6 +99,8 @@ module eth_ingress_core #(
         .record_data(record_data),
         .record_pop(record_pop),
         .data_read(data_read),
+        .data_advance(data_advance),
+        .fetch_follow(fetch_follow),
         .data_out(data_out),
         .level(ingress_level)
     );
@@ -119,6 +123,8 @@ module eth_ingress_core #(
         .record_data(record_data),
         .record_pop(record_pop),
         .data_read(data_read),
+        .data_advance(data_advance),
+        .fetch_follow(fetch_follow),
         .data_in(data_out),
         .rx_phase(rx_phase),
         .out_valid(out_valid),

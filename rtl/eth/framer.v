@@ -22,6 +22,8 @@ module framer #(
     input  wire [24:0] record_data,
     output reg         record_pop,
     output reg         data_read,
+    output reg         data_advance,
+    output wire        fetch_follow,
     input  wire [7:0]  data_in,
 
     // phase of clk_eth_rx, 16.6 RX cycles
@@ -117,6 +119,16 @@ module framer #(
     reg [31:0] now_ahead;
     reg [31:0] now_delayed;
     wire       gate_open = after(now_ahead, engine_time);
+
+    // A FIFO reset seen here stops new chunks at once, one cycle ahead of abandon
+    wire dropping = abandon || (fifo_in_reset && head_valid);
+
+    // The chunk in progress keeps reading its bytes at the FIFO's fetch address after a
+    // reset of clk_eth_rx, because they are all in the RAM and its header has gone out.
+    // Those reads do not move the read address, and the fetch address follows it again
+    // once the chunk is over.
+    wire chunk_open = state == ST_WAIT_BYTES || state == ST_DATA;
+    assign fetch_follow = !chunk_open && (abandon || fifo_in_reset);
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -335,6 +347,7 @@ module framer #(
             divide_difference <= 32'd0;
             record_pop <= 1'b0;
             data_read <= 1'b0;
+            data_advance <= 1'b0;
             write_valid <= 1'b0;
             write_from_ram <= 1'b0;
             write_value <= 8'h00;
@@ -348,6 +361,7 @@ module framer #(
         end else begin
             record_pop <= 1'b0;
             data_read <= 1'b0;
+            data_advance <= 1'b0;
             write_valid <= 1'b0;
             start_valid <= 1'b0;
             divide_stage <= {divide_stage[3:0], 1'b0};
@@ -407,7 +421,7 @@ module framer #(
                     // the arrival thresholds follow the new head one cycle later
                     state <= ST_HEAD;
                 ST_DECIDE:
-                    if (abandon && head_valid && head_started) begin
+                    if (dropping && head_valid && head_started) begin
                         emit(8'h80);
                         chunks <= chunks + 32'd1;
                         head_valid <= 1'b0;
@@ -416,7 +430,7 @@ module framer #(
                         ready_base <= -engine_wait;
                         head_ready_age <= 18'd0;
                         state <= ST_HEAD;
-                    end else if (!head_valid || abandon) begin
+                    end else if (!head_valid || dropping) begin
                         emit(8'h00);
                         idle_bytes <= idle_bytes + 32'd1;
                         state <= engine_byte[0] ? ST_HEAD : ST_DECIDE;
@@ -466,9 +480,8 @@ module framer #(
                     end
                 ST_DATA:
                     if (gate_open) begin
-                        // no reads once the FIFO was reset under the chunk, so that a short
-                        // reset cannot leave the read address inside the next frame
-                        data_read <= !abandon;
+                        data_read <= 1'b1;
+                        data_advance <= !(abandon || fifo_in_reset);
                         write_valid <= 1'b1;
                         write_from_ram <= 1'b1;
                         advance;

@@ -33,6 +33,8 @@ module ingress_fifo #(
     output wire [24:0] record_data,
     input  wire        record_pop,
     input  wire        data_read,
+    input  wire        data_advance,
+    input  wire        fetch_follow,
     output reg  [7:0]  data_out,
     output wire [14:0] level
 );
@@ -178,10 +180,14 @@ module ingress_fifo #(
     reg event_cut;
     reg event_bad_fcs;
     reg event_dropped;
+    reg start_written;
+    reg dropped_with_start;
 
     always @(posedge rx_clk or posedge rx_rst)
         if (rx_rst) begin
             admitted <= 1'b0;
+            start_written <= 1'b0;
+            dropped_with_start <= 1'b0;
             cut <= 1'b0;
             count <= 14'd0;
             stamp <= 16'd0;
@@ -196,8 +202,10 @@ module ingress_fifo #(
             event_cut <= 1'b0;
             event_bad_fcs <= 1'b0;
             event_dropped <= 1'b0;
+            dropped_with_start <= 1'b0;
             if (sfd) begin
                 admitted <= admit;
+                start_written <= 1'b0;
                 cut <= 1'b0;
                 count <= 14'd0;
                 stamp <= rx_count;
@@ -206,6 +214,7 @@ module ingress_fifo #(
                 // the read side went into reset under the frame
                 admitted <= 1'b0;
                 event_dropped <= 1'b1;
+                dropped_with_start <= start_written;
             end else if (admitted && byte_valid && !cut) begin
                 if (count == FRAME_MAX) begin
                     cut <= 1'b1;
@@ -213,6 +222,7 @@ module ingress_fifo #(
                     event_taken <= 1'b1;
                 end else begin
                     count <= count + 14'd1;
+                    if (count == CHUNK_MAX - 1) start_written <= write_ready;
                 end
             end else if (admitted && frame_end) begin
                 admitted <= 1'b0;
@@ -230,7 +240,68 @@ module ingress_fifo #(
         if (event_runt) runts_gray <= runts_gray ^ gray_step(runts_gray);
         if (event_cut) cut_gray <= cut_gray ^ gray_step(cut_gray);
         if (event_bad_fcs) bad_fcs_gray <= bad_fcs_gray ^ gray_step(bad_fcs_gray);
-        if (event_dropped) dropped_gray <= dropped_gray ^ gray_step(dropped_gray);
+        if (event_dropped || drops_owed != 0) dropped_gray <= dropped_gray ^ gray_step(dropped_gray);
+    end
+
+    // Frames lost from the queue at a reset. The read side counts the frames that the framer
+    // begins (start and whole records popped) in a count that no reset clears, and the write
+    // side counts those it queues. A reset of either domain flushes the queue, and 16 cycles
+    // after the write side sees it, when every pop before it has crossed, the difference is
+    // the frames lost. After a clk_dac reset they count as dropped, one step per cycle, less
+    // the frame being written if its start record is among them, which the write side has
+    // already counted. The newest queued frame is that one whenever any is left.
+    reg [RECORD_BITS:0] frames_begun = 0;
+    reg [RECORD_BITS:0] frames_begun_gray = 0;
+
+    always @(posedge dac_clk)
+        if (record_pop && record_held && record_head[24:23] != RECORD_END) begin
+            frames_begun <= frames_begun + 1'b1;
+            frames_begun_gray <= record_gray(frames_begun + 1'b1);
+        end
+
+    wire [RECORD_BITS:0] frames_begun_gray_rx;
+    wire                 flush_seen;
+    wire                 dac_flush_seen;
+    eth_bit_sync #(.WIDTH(RECORD_BITS + 3)) flush_to_write (
+        .clk(rx_clk),
+        .in({frames_begun_gray, write_reset, dac_rst_write}),
+        .out({frames_begun_gray_rx, flush_seen, dac_flush_seen})
+    );
+
+    reg [RECORD_BITS:0] frames_queued = 0;
+    reg [RECORD_BITS:0] frames_flushed = 0;
+    reg [RECORD_BITS:0] frames_begun_rx = 0;
+    reg [RECORD_BITS:0] frames_left = 0;
+    reg [RECORD_BITS:0] frames_lost = 0;
+    reg [RECORD_BITS:0] drops_added = 0;
+    reg [RECORD_BITS:0] drops_owed = 0;
+    reg [4:0]           settle = 0;
+    reg                 flush_last = 1'b0;
+    reg                 flush_by_dac = 1'b0;
+    reg                 flush_with_start = 1'b0;
+    wire                settled = settle == 5'd16;
+    wire [RECORD_BITS:0] owed_step = {{RECORD_BITS{1'b0}}, !event_dropped && drops_owed != 0};
+
+    // Each step registered, since the operands hold still for the 16 cycles
+    always @(posedge rx_clk) begin
+        if (record_write_enable && record_write_data[24:23] != RECORD_END) frames_queued <= frames_queued + 1'b1;
+        frames_begun_rx <= record_bin(frames_begun_gray_rx);
+        frames_left <= frames_queued - frames_begun_rx - frames_flushed;
+        frames_lost <= frames_left - {{RECORD_BITS{1'b0}}, frames_left != 0 && flush_with_start};
+
+        flush_last <= flush_seen;
+        if (flush_seen && !flush_last) settle <= 5'd1;
+        else if (settle != 5'd0 && !settled) settle <= settle + 5'd1;
+        else settle <= 5'd0;
+
+        if (settled) flush_by_dac <= 1'b0;
+        else if (settle != 5'd0 && dac_flush_seen) flush_by_dac <= 1'b1;
+        if (settled) flush_with_start <= 1'b0;
+        else if (dropped_with_start) flush_with_start <= 1'b1;
+
+        if (settled) frames_flushed <= frames_flushed + frames_left;
+        drops_added <= settled && flush_by_dac ? frames_lost : {(RECORD_BITS + 1){1'b0}};
+        drops_owed <= drops_owed - owed_step + drops_added;
     end
 
     // Gray increment of a 4-bit count: the one bit to flip
@@ -301,7 +372,7 @@ module ingress_fifo #(
         .write_data(data_write_data),
         .read_clk(dac_clk),
         .read_enable(data_read),
-        .read_address(read_address[ADDRESS_BITS-1:0]),
+        .read_address(fetch_address[ADDRESS_BITS-1:0]),
         .read_data(data_ram_out)
     );
 
@@ -359,11 +430,21 @@ module ingress_fifo #(
                     record_read_gray <= record_gray(record_read + 1'b1);
                 end
             end
-            if (data_read) begin
+            if (data_advance) begin
                 read_address <= read_address + 1'b1;
                 read_gray <= to_gray(read_address + 1'b1);
             end
         end
+
+    // Fetch address of the RAM. It equals the read address, except that a clk_eth_rx reset
+    // under a chunk leaves it on that chunk's bytes until the framer has sent them. Only
+    // dac_rst resets it, and it always resets the framer too.
+    reg [ADDRESS_BITS:0] fetch_address;
+
+    always @(posedge dac_clk or posedge dac_rst)
+        if (dac_rst) fetch_address <= 0;
+        else if (fetch_follow) fetch_address <= read_address + {{ADDRESS_BITS{1'b0}}, data_advance};
+        else if (data_read) fetch_address <= fetch_address + 1'b1;
 
     // A byte is out three cycles after its read
     always @(*) data_out = data_ram_out;

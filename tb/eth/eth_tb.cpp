@@ -927,6 +927,96 @@ int find_out(const Bench &bench, const std::vector<uint8_t> &bytes, size_t from 
     return -1;
 }
 
+// A clk_eth_rx reset with a few bytes left in a chunk. The chunk's bytes are all in the RAM,
+// so it must go out whole: a last chunk ends its frame intact, and after any other chunk the
+// frame is cut with TX_ER and counted.
+void reset_under_chunk(const Options &options, Tally &tally, int length, int left, bool last) {
+    std::mt19937_64 rng(options.seed + uint64_t(length) * 131 + uint64_t(left));
+    Bench bench(+30, -20, +10, 700 * kFs, 2100 * kFs, 5300 * kFs);
+    FarEnd far(bench, 1 * kUs);
+    bool armed = false, fired = false;
+    bench.on_dac_cycle = [&]() {
+        far.poll();
+        if (armed && !fired && bench.dut().framer_in_data && bool(bench.dut().framer_chunk_last) == last &&
+            bench.dut().framer_chunk_left == left) {
+            bench.reset_rx(true);
+            fired = true;
+        }
+    };
+    start_all(bench);
+    bench.send(make_frame(64, rng, false), 12);
+    bench.run_for(300 * kUs);
+    auto frame = make_frame(length, rng, false);
+    const uint32_t forwarded_before = bench.dut().forwarded;
+    const uint32_t cut_before = bench.dut().out_cut;
+    armed = true;
+    bench.send(frame, 12);
+    while (!fired) bench.run_for(10 * kNs);
+    bench.rx_flush();
+    bench.run_for(2 * kUs);
+    bench.reset_rx(false);
+    bench.run_for(250 * kUs);
+
+    const int found = find_out(bench, frame);
+    int partial = -1;
+    for (size_t i = 0; i < bench.out_frames.size(); ++i) {
+        const auto &out = bench.out_frames[i];
+        if (out.bytes.size() >= 64 && std::equal(out.bytes.begin(), out.bytes.begin() + 64, frame.begin()))
+            partial = int(i);
+    }
+    bool tx_er = false, prefix = false;
+    size_t out_length = 0;
+    if (partial >= 0) {
+        const auto &out = bench.out_frames[size_t(partial)];
+        for (bool e : out.error) tx_er = tx_er || e;
+        out_length = out.bytes.size();
+        prefix = out_length <= frame.size() &&
+                 std::equal(out.bytes.begin(), out.bytes.begin() + std::ptrdiff_t(out_length - (tx_er ? 4 : 0)),
+                            frame.begin());
+    }
+    const uint32_t forwarded = bench.dut().forwarded - forwarded_before;
+    const uint32_t cut = bench.dut().out_cut - cut_before;
+    std::printf("  clk_eth_rx reset with %d bytes left in %s chunk of a %d-byte frame: %zu bytes at the far port, "
+                "TX_ER %s, forwarded %u, cut %u\n", left, last ? "the last" : "a first", length, out_length,
+                tx_er ? "set" : "clear", forwarded, cut);
+    const std::string name = "clk_eth_rx reset, " + std::to_string(left) + " bytes left in " +
+                             (last ? "the last" : "a first") + " chunk of " + std::to_string(length) + " bytes: ";
+    if (last)
+        tally.check(found >= 0 && !tx_er && forwarded == 1 && cut == 0,
+                    name + "the frame leaves the far port intact and counts as forwarded");
+    else
+        tally.check(partial >= 0 && found < 0 && tx_er && prefix && forwarded == 0 && cut == 1,
+                    name + "the frame leaves the far port cut with TX_ER after the chunk's bytes, counted as cut");
+}
+
+// A clk_dac reset with frames queued in the ingress FIFO: every queued frame counts as dropped
+void reset_with_queue(const Options &options, Tally &tally) {
+    std::mt19937_64 rng(options.seed + 7);
+    Bench bench(+30, -20, +10, 700 * kFs, 2100 * kFs, 5300 * kFs);
+    start_all(bench);
+    bench.send(make_frame(64, rng, false), 12);
+    bench.run_for(300 * kUs);
+    const uint32_t taken_before = bench.dut().in_taken, dropped_before = bench.dut().in_dropped;
+    const uint32_t forwarded_before = bench.dut().forwarded;
+    for (int i = 0; i < 6; ++i) bench.send(make_frame(1000, rng, false), 12);
+    while (!bench.rx_idle()) bench.run_for(100 * kNs);
+    bench.run_for(1 * kUs);
+    const uint32_t taken = bench.dut().in_taken - taken_before;
+    const uint32_t forwarded = bench.dut().forwarded - forwarded_before;
+    const uint32_t on_air = bench.dut().framer_on_air ? 1 : 0;
+    const unsigned level = bench.dut().ingress_level;
+    bench.reset_dac(true);
+    bench.run_for(2 * kUs);
+    bench.reset_dac(false);
+    bench.run_for(300 * kUs);
+    const uint32_t dropped = bench.dut().in_dropped - dropped_before;
+    const uint32_t queued = taken - forwarded - on_air;
+    std::printf("  clk_dac reset with %u frames taken, %u forwarded, %u on the air and %u bytes queued: %u dropped\n",
+                taken, forwarded, on_air, level, dropped);
+    tally.check(queued >= 2 && dropped == queued,
+                "clk_dac reset: each of the " + std::to_string(queued) + " frames queued at the reset counts as dropped");
+}
+
 // Resets of each domain alone in mid-traffic, each followed by a transfer in the first
 // cycle after the reset ends
 int test_reset(const Options &options) {
@@ -1101,6 +1191,12 @@ int test_reset(const Options &options) {
     tally.check(find_out(bench, later_sys) >= 0, "clk_sys reset: frames reach the port again");
     tally.check(bench.dut().in_taken == 2, "clk_sys reset: ingress counters restart (" +
                 std::to_string(bench.dut().in_taken) + " taken since)");
+
+    reset_under_chunk(options, tally, 200, 2, true);
+    reset_under_chunk(options, tally, 200, 10, true);
+    reset_under_chunk(options, tally, 100, 20, true);
+    reset_under_chunk(options, tally, 300, 3, false);
+    reset_with_queue(options, tally);
     return tally.close();
 }
 }  // namespace

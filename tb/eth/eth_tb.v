@@ -57,8 +57,19 @@ module eth_tb #(
     output wire [31:0] in_runts,
     output wire [31:0] in_cut,
     output wire [31:0] in_bad_fcs,
-    output wire [31:0] in_dropped
+    output wire [31:0] in_dropped,
+
+    // framer state, for resets placed inside a chunk
+    output wire [6:0]  framer_chunk_left,
+    output wire        framer_chunk_last,
+    output wire        framer_in_data,
+    output wire        framer_on_air
 );
+    assign framer_chunk_left = ingress.core.framing.chunk_left;
+    assign framer_chunk_last = ingress.core.framing.chunk_last;
+    assign framer_in_data = ingress.core.framing.state == 3'd5;
+    assign framer_on_air = ingress.core.framing.head_valid && ingress.core.framing.head_started;
+
     wire [19:0] event_gray;
 
     eth_ingress #(.DELAY_U(DELAY_U)) ingress (
