@@ -170,8 +170,8 @@ testbench's expectations. The case ``recovery`` runs fades of 1 to 4,000
 strobes that end at every frame position, with a fade, an init or a reset
 cut into a quarter of the waits for the pilot block, an init with the last
 strobe of a fifth of the fades and with a strobe in a fifth of the waits, and
-a boost limited by ``e_limit``. At commit 99f5cdf the testbench passed 1,536,770 checks and
-failed none, and all eight planted faults were caught.
+a boost limited by ``e_limit``. At commit b473343 the testbench passed 1,551,162 checks and
+failed none, and every planted fault was caught (run record *Review fixes*).
 ``make lint-unmixer`` runs Verilator's lint with all warnings on.
 
 Timing

@@ -54,7 +54,7 @@ FAIL for that reason. No fix in the framer can make it cut, because the last chu
 out. The specification's row needs the exception for a last chunk (text in the report of this change).
 The unit testbench case `reset` now checks the intended result for both kinds of chunk.
 
-| `review-tail`, bytes left | Before | After |
+| `review-tail`, bytes left | Before (25fccde) | After (9741704) |
 |---|---|---|
 | 1 of 200 | 2 bytes wrong, FCS wrong, no TX_ER, forwarded | whole, FCS good, forwarded |
 | 2 of 200 | 3 bytes wrong from byte 197 | whole, FCS good |
@@ -81,7 +81,7 @@ after:  after it: taken 6, forwarded before the reset 2, dropped 3, lost without
 
 | Case | Before | After |
 |---|---|---|
-| `review-dac-queue` | FAIL, 3 lost, 0 counted | PASS, 3 dropped |
+| `review-dac-queue` | FAIL, 3 lost, 0 counted | PASS, 3 dropped (9741704) |
 
 ## Unit testbench
 
@@ -90,7 +90,7 @@ after:  after it: taken 6, forwarded before the reset 2, dropped 3, lost without
 and the `clk_dac` reset with three of six 1,000-byte frames queued. `tb/eth/eth_tb.v` brings out the
 framer's chunk count, last flag, data state and on-air flag for them.
 
-| `eth_tb reset` | RTL of 25fccde | After |
+| `eth_tb reset` | RTL of 25fccde | After (9741704) |
 |---|---|---|
 | checks | 18 passed, 5 failed | 23 passed, 0 failed |
 
