@@ -497,7 +497,9 @@ Address  Name                        Counts
 0x0082   ``ETH_IN_CUT``              frames over 9,216 bytes, cut and marked bad
 0x0083   ``ETH_IN_BAD_FCS``          frames taken with a wrong FCS
 0x0084   ``ETH_IN_DROPPED``          frames dropped for lack of room, or because the transmit side was
-                                     in reset
+                                     in reset, including the frames queued in the ingress FIFO at a
+                                     ``clk_dac`` reset, which are added one per ``clk_eth_rx`` cycle
+                                     from 18 cycles after the reset reaches the FIFO
 0x0085   ``ETH_OUT_FRAMES``          frames ended normally on RGMII transmit
 0x0086   ``ETH_OUT_BAD_FCS``         of those, frames with a wrong FCS
 0x0087   ``ETH_OUT_ABORTED``         frames ended with TX_ER and a wrong FCS

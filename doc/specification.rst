@@ -572,7 +572,14 @@ kept by four rules.
   reset, asserted while either ADC domain or ``clk_sys`` is in reset, so the
   running branch cannot fill its FIFO while the other is down. Reading
   restarts when both writers are out, and the branch skew after a restart
-  stays within the alignment step's slip of 8 samples.
+  stays within the alignment step's slip of 8 samples. The ingress FIFO's
+  write side after a ``clk_eth_rx`` reset is the one exception. It admits
+  frames from its own release, while the read side leaves reset through two
+  ``clk_dac`` flops 10 to 20 ns later, because waiting for the read side would
+  refuse the frames of the first cycles after the release. No data is lost,
+  since the read side reads a frame only after its first record, which comes
+  at the 64th byte at the earliest, 512 ns after the SFD. The read side is
+  therefore out at least 490 ns before it.
 * A register access to a domain in reset ends at once with an error.
 * An access that is pending when its domain's reset asserts ends with an
   error.
@@ -618,15 +625,21 @@ loss of the        ACQ_RESTARTS. The egress aborts the frame on the port,       
 ADC clock)         which counts in ETH_OUT_ABORTED, and drops the chunks in
                    the decoders. Transmit, the ingress and every counter go
                    on, and a clock loss also counts in CLOCK_LOSS_ADC0 or 1.
-``clk_dac``        The framer, the transmit chain, the DAC gearbox and the      ``dac0_d`` and ``dac1_d`` send zero words while the
-(host bit, loss    read side of the ingress FIFO. The frame partly on the air   forwarded bit clocks keep running, so the far end loses the
-of the DAC clock   is lost. The ingress FIFO is held, so frames that arrive     signal and declares loss of signal. Frames arriving on
-or of the DAC      on RGMII are dropped and counted in ETH_IN_DROPPED.          ``eth_rx`` are dropped. Accesses to 0x0120 to 0x0123 end with
-PLL lock)          Receive and egress go on.                                    code 1.
-``clk_eth_rx``     RGMII receive and the write side of the ingress FIFO, and    ``eth_rx`` is ignored and accesses to ``RGMII_STATUS``
-(host bit or       the ingress counters stop counting. A frame whose first      end with code 1. The cut frame leaves the far end's RGMII
-loss of RXC)       chunk is already on the air is ended by the framer as a      port with a wrong FCS.
-                   cut frame. Everything else goes on.
+``clk_dac`` (host  The framer, the transmit chain, the DAC gearbox and the      ``dac0_d`` and ``dac1_d`` send zero words while the
+bit, loss of the   read side of the ingress FIFO. The frame partly on the air   forwarded bit clocks keep running, so the far end loses the
+DAC clock or of    is lost. The frames already taken and queued in the ingress  signal and declares loss of signal. Frames arriving on
+the DAC PLL lock)  FIFO are lost and counted in ETH_IN_DROPPED. The ingress     ``eth_rx`` are dropped. Accesses to 0x0120 to 0x0123 end
+                   FIFO is held, so frames that arrive on RGMII are dropped     with code 1.
+                   and counted in ETH_IN_DROPPED. Receive and egress go on.
+``clk_eth_rx``     RGMII receive and the write side of the ingress FIFO, and    ``eth_rx`` is ignored and accesses to ``RGMII_STATUS`` end
+(host bit or loss  the ingress counters stop counting. The frames queued in     with code 1. The cut frame leaves the far end's RGMII port
+of RXC)            the ingress FIFO are lost. The framer finishes the chunk it  with a wrong FCS and TX_ER, and counts in ETH_OUT_CUT
+                   is sending from the bytes already in the FIFO, and a frame   there. A frame whose last chunk was on the air leaves it
+                   whose first chunk is already on the air is then ended by     whole.
+                   the framer as a cut frame. A frame whose chunk in progress
+                   is its last is sent whole, because that chunk's header has
+                   already ended the frame at the far end. Everything else
+                   goes on.
 ``clk_host``       The QSPI command decoder only. A command cut before the      ``qspi_io`` is released at once. The hand-over registers
 (CS_n high)        edge that completes it (edge 6 of a read, edge 14 of a       keep the last completed command, so a command already
                    write) is dropped. A read cut after its edge 6 is still      handed over is still carried out.
@@ -657,11 +670,12 @@ Host port's        16 cycles (128 ns) after the write that sets HOST.           
                    clocks and the divider are also restarted in 64 cycles before    pattern after it, with the interleaver's delay cells at zero.
                    the release. The far end re-acquires within 10 ms of the         A frame is accepted at the ingress when its SFD comes after
                    signal's return.                                                 both sides of the ingress FIFO are out of reset.
-``clk_eth_rx``     RXC must have been present for 10 us, counted from the start     A register access in the first cycle after the release
-                   of the reset, and the host bit clear.                            completes normally. The first frame accepted is the first
-                                                                                    whose SFD comes after both sides of the ingress FIFO are out
-                                                                                    of reset, so the ingress never starts in the middle of a
-                                                                                    frame.
+``clk_eth_rx``     RXC must have been present for 10 us, counted from the start of  A register access in the first cycle after the release
+                   the reset, and the host bit clear.                               completes normally. The first frame accepted is the first whose
+                                                                                    SFD comes after the write side of the ingress FIFO is out of
+                                                                                    reset, so the ingress never starts in the middle of a frame.
+                                                                                    The read side follows 10 to 20 ns later (see the exception to
+                                                                                    the first rule above).
 ``clk_host``       At once when CS_n falls.                                         The first SCK rising edge after CS_n falls (at least tCSS
                                                                                     later) is edge 1 of a new command.
 =================  ===============================================================  ===============================================================
