@@ -3,6 +3,7 @@
 #include <cmath>
 #include <cstdio>
 #include <functional>
+#include <memory>
 #include <set>
 
 #include "Vtop_tb.h"
@@ -37,8 +38,9 @@ struct LinkRun {
     double reference_ns = -1;
     int dac_resets = 0;
     std::vector<std::pair<Time, Time>> drop_windows;
+    // The matches point into the decoder's frames, so the decoder lives as long as they do
+    std::unique_ptr<TxDecoder> decoder;
     TxResult last_tx;
-    std::vector<TxFrame> *sent() { return &board.rgmii.frames(); }
 
     // Decodes the air, matches the frames from `from` at eth_tx and checks their latency against the
     // reference, or sets the reference from their mean
@@ -103,10 +105,10 @@ Delivery LinkRun::window(Checks &checks, const char *label, size_t from, bool se
     const size_t end = frames.size();
     const Time last = end ? frames.back().sfd : board.sim.now();
     drain();
-    TxDecoder decoder(checks, board.dac, decode);
-    last_tx = board.check_tx(checks, decoder, last, expect_all, drop_windows);
+    decoder = std::make_unique<TxDecoder>(checks, board.dac, decode);
+    last_tx = board.check_tx(checks, *decoder, last, expect_all, drop_windows);
     board.check_waits(checks, last_tx);
-    checks.check(decoder.segments() == 1 + dac_resets, "%d DAC segments for %d DAC resets", decoder.segments(),
+    checks.check(decoder->segments() == 1 + dac_resets, "%d DAC segments for %d DAC resets", decoder->segments(),
                  dac_resets);
     if (constant_known) {
         last_tx.constant_ns = constant_ns;
@@ -1087,7 +1089,6 @@ int case_counters(const CaseOptions &options) {
             checks.fail("%s did not count under any stimulus (%u at the end)", counter.name, before[counter.address]);
     }
     checks.note("%d of %zu counters never counted", silent, sizeof kCounters / sizeof kCounters[0]);
-    (void)options;
     return checks.report();
 }
 
