@@ -83,6 +83,11 @@ frames in one run.
 | frames beyond 8 ns of the mean | 76 (8.8 to 15 ns early) | none |
 | result, wall time | 1,629 passed, 1 failed, 16 min | 1,630 passed, 0 failed, 12 min |
 
+In both runs the admission check of `top-lengths` read the frame matches after the transmit decoder
+that they point into had been freed, which 3767627 fixes. Its verdict (no frame refused, none
+admitted above the fill rule) agrees with every frame being delivered, but it was not a sound
+reading in these two runs.
+
 The run of every length from 64 to 9,216 bytes (9,213 frames with the mixed set) in one run was
 started at 16:33 on 7ab1f8e. Its 42.5 MB need about 0.8 s of board time, several hours at the
 simulator's 35 to 70 us per second on this machine, and it had not finished when this record was
