@@ -15,7 +15,8 @@ command -v verilator_coverage > /dev/null || { echo "$name: verilator_coverage n
 export RELEASE_VERILATOR=$real
 export RELEASE_COVERAGE_DIR=$out/data
 export PATH=$here/scripts/release/bin:$PATH
-rm -rf "$out/data"
+# Every build from scratch, because make does not know the wrapper or the dump hook
+rm -rf "$out/data" "$out/units" "$out/logs"
 mkdir -p "$out/data" "$out/logs"
 
 # The top-level bench writes its own coverage file under the working folder as well

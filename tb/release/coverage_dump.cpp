@@ -3,8 +3,9 @@
 // The unit testbenches have their own main() and delete their models without writing
 // coverage, so the coverage builds link this file with --wrap on the counter registration and
 // on operator delete. When a freed block holds registered counters, we write them first, to
-// $RELEASE_COVERAGE_DIR/<program>-<pid>-<n>.dat. Runs with a planted fault or bad input write
-// nothing, because their stimulus is not part of the testbench.
+// $RELEASE_COVERAGE_DIR/<program>-<pid>-<n>.dat. A model that is never deleted is written at
+// exit. Runs with a planted fault or bad input write nothing, because their stimulus is not part
+// of the testbench.
 #include <malloc.h>
 #include <unistd.h>
 
@@ -15,26 +16,23 @@
 #include <fstream>
 #include <new>
 #include <string>
+#include <map>
 #include <vector>
 
 #include "verilated_cov.h"
 
 namespace {
 
-struct Registered {
-    VerilatedCovContext *context;
-    const char *first;
-};
-
-std::vector<Registered> &registered() {
-    static std::vector<Registered> *list = new std::vector<Registered>;
-    return *list;
+// Every registered counter with its context, by address
+std::map<const char *, VerilatedCovContext *> &counters() {
+    static std::map<const char *, VerilatedCovContext *> *map = new std::map<const char *, VerilatedCovContext *>;
+    return *map;
 }
 
 thread_local bool busy = false;
 int written = 0;
 
-std::string program_and_arguments(bool &planted) {
+bool planted_run(std::string &program) {
     std::ifstream file("/proc/self/cmdline", std::ios::binary);
     std::string all((std::istreambuf_iterator<char>(file)), std::istreambuf_iterator<char>());
     std::vector<std::string> words;
@@ -45,46 +43,51 @@ std::string program_and_arguments(bool &planted) {
         if (end == std::string::npos) break;
         start = end + 1;
     }
-    planted = false;
+    bool planted = false;
     for (const std::string &word : words)
         if (word == "--fault" || word == "--plant" || word.rfind("+plant", 0) == 0) planted = true;
-    std::string name = words.empty() ? "model" : words[0];
-    const size_t slash = name.rfind('/');
-    return slash == std::string::npos ? name : name.substr(slash + 1);
+    program = words.empty() ? "model" : words[0];
+    const size_t slash = program.rfind('/');
+    if (slash != std::string::npos) program = program.substr(slash + 1);
+    return planted;
+}
+
+// Writes the context's counters, then drops its points, because the context would otherwise keep
+// pointers into the freed model and read them at the next write
+void dump(VerilatedCovContext *context) {
+    const char *directory = std::getenv("RELEASE_COVERAGE_DIR");
+    std::string program;
+    if (directory && !planted_run(program))
+        context->write(std::string(directory) + "/" + program + "-" + std::to_string(getpid()) + "-" +
+                       std::to_string(written++) + ".dat");
+    context->clear();
+    for (auto item = counters().begin(); item != counters().end();)
+        item = item->second == context ? counters().erase(item) : std::next(item);
 }
 
 void before_free(void *block) {
-    if (!block || busy || registered().empty()) return;
+    if (!block || busy || counters().empty()) return;
     const char *low = static_cast<const char *>(block);
-    const char *high = low + malloc_usable_size(block);
+    const auto item = counters().lower_bound(low);
+    if (item == counters().end() || item->first >= low + malloc_usable_size(block)) return;
     busy = true;
-    std::vector<Registered> &list = registered();
-    for (size_t i = 0; i < list.size();) {
-        if (list[i].first < low || list[i].first >= high) {
-            ++i;
-            continue;
-        }
-        const char *directory = std::getenv("RELEASE_COVERAGE_DIR");
-        bool planted = false;
-        const std::string program = program_and_arguments(planted);
-        if (directory && !planted) {
-            const std::string path = std::string(directory) + "/" + program + "-" + std::to_string(getpid()) + "-" +
-                                     std::to_string(written++) + ".dat";
-            list[i].context->write(path);
-        }
-        list.erase(list.begin() + static_cast<std::ptrdiff_t>(i));
-    }
+    dump(item->second);
     busy = false;
 }
 
-void remember(VerilatedCovContext *context, const void *item) {
-    const char *counter = static_cast<const char *>(item);
-    for (Registered &entry : registered())
-        if (entry.context == context) {
-            if (counter < entry.first) entry.first = counter;
-            return;
-        }
-    registered().push_back({context, counter});
+// Models that are never deleted
+void at_exit() {
+    busy = true;
+    while (!counters().empty()) dump(counters().begin()->second);
+    busy = false;
+}
+
+void remember(VerilatedCovContext *context, const void *counter) {
+    static const bool registered = std::atexit(at_exit) == 0;
+    (void)registered;
+    busy = true;
+    counters()[static_cast<const char *>(counter)] = context;
+    busy = false;
 }
 
 }  // namespace
