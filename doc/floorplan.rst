@@ -1,0 +1,177 @@
+Floorplan
+=========
+
+The full-device route fixes the multipliers and block RAMs of every
+multiplier-heavy unit, the captures and the transmit chain in a rectangle
+beside their own sites, and the placer pulls each unit's logic after them.
+Without regions the placer spreads each unit over the die. In the run
+record *Top-level place and route 2* the front end's timing loop sat in
+the bottom rows and the multipliers of one interpolator 70 rows higher,
+and unit paths that reach 115 to 152 MHz out of context fell to 87 MHz on
+the device, about 80% of it routing. The regions are set by
+``flow/floorplan.py``, which nextpnr-ecp5 runs with ``--pre-place`` before
+placement, and ``flow/pnr.sh`` uses it by default.
+
+Device geometry
+---------------
+
+The LFE5U-85F fabric is 123 columns (x 2 to 124) by 85 rows of tiles, with
+8 LUTs and 8 flops in every tile, 83,640 of each. Seven more rows hold hard
+blocks instead of logic. Each of them has 52 sites in 26 pairs at the same x
+positions (x 4 and 5, 8 and 9, and so on to 118 and 119, with the centre
+clock spine between x 63 and 69).
+
+==========  ===========  =====  ===================
+Resource    Rows (y)     Sites  Used by the design
+==========  ===========  =====  ===================
+MULT18X18D  10, 34, 58   156    109 (70%)
+DP16KD      22, 46, 70,  208    79 (38%)
+            82
+==========  ===========  =====  ===================
+
+No multiplier lies below row 58, so the lower quarter of the die (y 59 to
+93) can only hold units without multipliers. The pin plan puts the I/O on
+the four edges as follows (x 0 is the left edge, y 0 the top edge).
+
+=====================  ====  ======  ====================
+Interface              Bank  Edge    Tiles of the pads
+=====================  ====  ======  ====================
+ADC0                   7     left    x 0, y 35 to 44
+ADC1                   6     left    x 0, y 47 to 56
+DAC0, DAC1, DAC clock  3     right   x 126, y 59 to 92
+RGMII and MDIO         0     top     x 45 to 65, y 0
+QSPI and interrupt     1     top     x 71 to 80, y 0
+Reference clock        1     top     x 121, y 0
+Converter control      4     bottom  x 110 to 119, y 95
+=====================  ====  ======  ====================
+
+The multipliers decide the plan. At 80% of the sites in a region, a unit
+with *n* multipliers needs 1.25\ *n* sites, which in one multiplier row is
+0.63\ *n* pairs or about 2.9\ *n* columns. The unmixer's 39 multipliers
+would need 113 of the 123 columns of one row, so it takes two rows, and the
+front end and FIR of one branch (28 multipliers) cannot share one row
+either.
+
+Regions
+-------
+
+The receive chain runs from the ADC banks on the left towards the right,
+and the back end sits in the top band under the RGMII and QSPI banks. The
+front ends of the two branches lie against their ADC banks, branch 0 on
+row 34 and branch 1 on row 58, with the shared timing loop between them.
+The FIR of branch 0 takes row 10 above its front end and the FIR of branch
+1 the next five pairs of rows 34 and 58. The unmixer takes the right-hand 13
+pairs of rows 34 and 58, and the back end row 10 from x 38 to the right
+edge, with one stream's carrier loop and rotator on each half. The transmit
+chain sits at the lower right beside bank 3.
+
+Coordinates are tiles, inclusive. The sites are the multiplier and block
+RAM sites inside the region. The utilization counts every cell of the unit
+against the region, including the cells of any region inside it, although
+only the multipliers and block RAMs are held there. The figures are for the
+netlist of the run record *Floorplan 1*.
+
+==================================  ==========  ===========  ========  =========  =====  =====
+Unit (cell prefix)                  Region      x            y         Sites M/R  LUT    M/R
+==================================  ==========  ===========  ========  =========  =====  =====
+``receive.branch[0]`` (FIR 0)       fir0        2 to 46      2 to 22   20 / 20    29%    16 / 1
+``receive.resampler.branch[0]``     front_end0  2 to 37      22 to 45  16 / 16    42%    12 / 1
+``receive.resampler.timing``        timing      2 to 37      35 to 57  0 / 16     32%    0 / 0
+``receive.resampler.branch[1]``     front_end1  2 to 37      46 to 69  16 / 16    41%    12 / 1
+``receive.branch[1]`` (FIR 1)       fir1        38 to 60     34 to 69  20 / 10    33%    16 / 1
+``unmix``                           unmixer     61 to 124    34 to 69  52 / 26    67%    39 / 5
+``backend``                         back_end    38 to 124    2 to 33   36 / 36    76%    12 / 6
+``backend.carrier0``, ``rotate0``   back_end0   38 to 81     2 to 33   18 / 18    27%    6 / 3
+``backend.carrier1``, ``rotate1``   back_end1   82 to 124    2 to 33   18 / 18    26%    6 / 3
+``capture0``, ``samples.fifo0``     capture0    2 to 11      30 to 49  4 / 4      32%    0 / 1
+``capture1``, ``samples.fifo1``     capture1    2 to 11      40 to 61  4 / 4      26%    0 / 1
+``transmit``                        transmit    92 to 124    71 to 93  0 / 13     35%    0 / 2
+==================================  ==========  ===========  ========  =========  =====  =====
+
+Both FIRs fill 80% of their multiplier sites, the unmixer 75%. The whole
+back end, with its two stream regions inside, would fill 76% of the LUTs of
+its region. The decoders, the egress and ingress, the host block with the
+snapshot buffer, the pilot stamps and the byte packing have no region and
+take the lower band and whatever the units leave.
+
+How cells are assigned
+----------------------
+
+nextpnr names every cell by its flattened hierarchical path, so the script
+matches the prefixes of the table, the longest prefix first. Cells that
+synthesis named after a top-level net, and the carry cells that the packer
+makes (``$nextpnr_CCU2C_*``), count for the region that most of their nets
+name. Carry chains, wide multiplexers and distributed RAMs are placed as
+one cluster, so a cluster counts for the region that most of its cells
+have. Only the MULT18X18D and DP16KD cells are constrained, and each of
+them gets the attribute ``BEDROCK_REGION``. I/O cells, clock buffers and
+everything that the LPF already fixes are left alone.
+
+The script stops nextpnr with an error, before any placement, in three
+cases:
+
+* a cell prefix of the table matches no cell, which is how a renamed
+  instance shows up;
+* a region, counting the regions inside it, or a group of overlapping
+  regions is more than 80% full in LUTs, flops, distributed RAM,
+  multipliers or block RAMs;
+* a region has cells of a kind for which it holds no site.
+
+It prints the utilization of every region on standard output, which
+``flow/pnr.sh`` keeps in ``stage.txt`` of each seed. The seed summary of
+``flow/timing_report.py`` checks from the routed design that every cell
+with a region lies inside it and fails otherwise, and
+``flow/placement_png.py`` outlines the regions in black on the placement
+picture.
+
+Running without the floorplan
+-----------------------------
+
+``PNR_FLOORPLAN=none make pnr`` places with no regions into
+``seed-N-no-floorplan``, and ``PNR_FLOORPLAN=path`` takes another script.
+The stamp of a route includes the floorplan script, so a changed region
+reruns the route.
+
+Results
+-------
+
+The run record *Floorplan 1* compares placements of the netlist of commit
+61307d1 with and without the floorplan on the same seeds.
+
+============================  ============  ===============  ============  ===============
+Figure                        Seed 1, none  Seed 1, regions  Seed 2, none  Seed 2, regions
+============================  ============  ===============  ============  ===============
+Wire length after placement   464,819       366,799          462,440       376,201
+Estimated ``clk_sys`` (MHz)   61.41         70.72            61.77         65.81
+============================  ============  ===============  ============  ===============
+
+The route of seed 1 with the floorplan reaches 99.48 MHz on ``clk_sys``
+and meets every other clock, and router1 finished it in 1,667 s. The route
+of the same netlist and seed without regions, under a similar machine load,
+still had 45,605 arcs to route after 5,979 s. The worst ``clk_sys`` paths
+are now compact: ten LUT levels of the back end controller inside 9 by 9
+tiles, and the reset copies of the back end and the unmixer, which reach
+loads spread over the die.
+
+Known limits
+------------
+
+Logic cells are not constrained. The static placer does not see regions in
+its analytic phase, and only its legalizer keeps a cell inside its region,
+searching outward from the cell's unconstrained position. With the logic
+of every unit in its region, legalization had not finished after 39
+minutes, and with only the logic of the captures, RGMII, QSPI and DAC
+output in regions it had not finished after 20 minutes, against under
+three minutes with only the hard blocks constrained. The logic therefore
+follows its hard blocks only as far as the wire length pulls it. In the
+placement of *Floorplan 1*, 91%
+of the logic of front end 0 and 92% of back end stream 1 lie inside their
+regions, but only 32% of the back end's shared logic (frame sync,
+estimator and controller), which has no multiplier to hold it, and 42% to
+45% of the FIRs.
+
+The captures, the DAC output, RGMII and the QSPI port therefore have no
+logic region of their own. In the route of *Floorplan 1* the host block
+sits at the upper left around the snapshot buffer's block RAMs, and the
+QSPI pads reach their registers in 2.34 to 4.79 ns, beyond the 2.3 ns of
+the host port's budget.
