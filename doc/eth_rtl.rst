@@ -254,6 +254,41 @@ four ``clk_sys`` cycles after its delimiter cycle. ``rgmii_tx`` sends TXC
 through an ODDRX1F like the data, so clock and data leave together, and the
 PHY's 2 ns delay centres TXC.
 
+Receive stop
+~~~~~~~~~~~~
+
+An ADC domain reset stops the decoders wherever they are, usually in the
+middle of a pair, and the specification's reset table wants the frame on the
+port ended with TX_ER and every frame not yet started dropped. The loss of
+lock cannot do this. It is settled only between pairs, so a parser left
+waiting for the rest of a pair never sees it, and it would in any case spare
+the whole frames already in the ring. The top level therefore drives
+``receive_stop`` high while either ADC domain is in reset, and the egress
+handles it apart from every other loss.
+
+In the first cycle of ``receive_stop`` the parser stops wherever it is and
+enters its flush state. The input queues are emptied and the pair position
+goes back to byte 0, and both keep being cleared for as long as the flush
+lasts, so the pairs after the stop are parsed from their start bytes. The
+ring's read address jumps to its write address, which throws away every frame
+in it. A frame already started on the port, which means that ``tx_start`` came
+at least one cycle before the stop, gets an aborted end word in place of its
+next byte, so ``mac_tx`` closes it with the four complement FCS bytes and
+TX_ER and counts it in ``aborted``. A frame whose delimiter cycle is ``S`` and
+that sees the stop first in cycle ``F`` therefore sends ``F - S - 1`` bytes
+(none if the stop comes in its preamble) unless its end word was taken
+before. Every other frame is dropped. The egress keeps a count ``held`` of
+the frames begun in the ring and not yet started (one up at a delimiter word,
+one down at ``tx_start`` or at a rewind), and the flush adds them to
+``dropped`` one per cycle, because ``decode_control`` reads each counter step
+from the change of its low bit. For example, a stop 3 us into a 1,518-byte
+frame with two short frames queued behind it and a jumbo frame being parsed
+sends 375 bytes of the first with TX_ER, counts it as aborted, and counts three
+frames as dropped. The flush ends at least eight cycles after it began, once
+``receive_stop`` is low, the drops are counted and the transmitter is idle.
+The parser then drops chunks up to the next last chunk, as after reset. The
+model's ``Egress::stop`` applies the same rule to its frames.
+
 Ports
 -----
 
@@ -288,6 +323,7 @@ Port                  Dir    Bits   Domain        Meaning
 ``in_uncorrectable``  in     2      clk_sys       codeword flag, taken with ``in_start``
 ``in_stamp``          in     32     clk_sys       ``sigma`` in units, taken with stream 0's start
 ``lock_lost``         in     1      clk_sys       decoder lock lost, one-cycle pulse
+``receive_stop``      in     1      clk_sys       an ADC domain is in reset, a level
 ``time_now``          out    32     clk_sys       egress time in units, the base of ``in_stamp``
 ``eth_txc``,          out    1,4,1  clk_sys       RGMII transmit pins
 ``eth_txd``,
@@ -439,7 +475,7 @@ Verification
 ------------
 
 ``make test-eth`` builds one Verilator harness (``tb/eth``) around both cores
-and runs six testbenches against the payload model, and a seventh bench around
+and runs seven testbenches against the payload model, and an eighth bench around
 the top level's pilot stamps. Each prints its
 ``<name>: N passed, N failed`` line, and ``make test-eth-selfcheck`` runs each
 with ``--plant``, which corrupts one expected value, and requires it to fail.
@@ -487,6 +523,12 @@ Testbench       What it checks
                 it, every one framed from 16 ns after it. A framer restart on its own under a
                 frame, and a 300 ns ``clk_eth_rx`` reset under a chunk, each followed by a
                 frame that must be framed whole
+``stop``        a receive stop of 10 us in the middle of a pair inside a jumbo frame, 3 us into
+                a 1,518-byte frame on the port with a 300-byte and a 200-byte frame queued
+                behind it, then 20 frames after a gap: port frames, delimiter cycles, TX_ER
+                bytes and counters equal the model's, the frame on the port ends with TX_ER
+                after 375 bytes, one frame is aborted and three dropped, and all 20 later
+                frames leave whole
 ``stamp``       ``pilot_stamp`` of the top level on its own (bench ``stamp_tb``): pairs written
                 at 80 MS/s on ``clk_adc0`` at +70 ppm, a stand-in front end whose ``mu``
                 drifts by 100 ppm of a pair per output and dithers across its wraps, and

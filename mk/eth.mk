@@ -7,7 +7,7 @@ ETH_TB_SRC := tb/eth/eth_tb.cpp tb/eth/bench.cpp
 ETH_DDR_MODELS := sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v
 ETH_TB_DEPS := tb/eth/bench.h tb/eth/eth_tb.v $(ETH_DDR_MODELS) rtl/eth/eth_crc32.vh \
 	$(wildcard model/include/bedrock/*.h) mk/eth.mk
-ETH_TESTS := ingress egress link reset queue release
+ETH_TESTS := ingress egress link reset queue release stop
 
 .PHONY: lint-eth test-eth test-eth-selfcheck
 lint-eth:

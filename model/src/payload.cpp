@@ -281,6 +281,67 @@ void Egress::lose(int64_t time_ps) {
 
 void Egress::lose_lock(int64_t time_ps) { lose(time_ps); }
 
+void Egress::stop(int64_t time_ps) {
+    // Cycles from each delimiter to the stop. The MAC takes byte j in delimiter cycle + 2 + j and the
+    // aborted end one cycle after the stop, and a preamble starts 8 cycles ahead of its delimiter.
+    const int64_t phase = time_ps - config_.sys_phase_ps;
+    const int64_t stop_cycle = phase >= 0 ? phase / kSysCyclePs : -((kSysCyclePs - 1 - phase) / kSysCyclePs);
+    auto cycles_after = [&](const EgressFrame &frame) { return stop_cycle - (frame.sfd_ps - config_.sys_phase_ps) / kSysCyclePs; };
+    auto uncount = [&](const EgressFrame &frame) {
+        if (frame.end == EgressEnd::good) {
+            --counters_.frames;
+            if (!frame.fcs_good) --counters_.fcs_errors;
+        } else if (frame.end == EgressEnd::aborted) {
+            --counters_.aborted;
+        } else {
+            --counters_.cut;
+        }
+    };
+    auto abort_at = [&](EgressFrame &frame, int64_t sent) {
+        frame.bytes.resize(static_cast<size_t>(sent));
+        const uint32_t crc = ~crc32(frame.bytes.data(), frame.bytes.size());
+        frame.error_from = static_cast<int>(frame.bytes.size());
+        for (int i = 0; i < 4; ++i) frame.bytes.push_back(static_cast<uint8_t>(crc >> (8 * i)));
+        frame.end = EgressEnd::aborted;
+        frame.fcs_good = false;
+        ++counters_.aborted;
+    };
+
+    // Finished frames: those whose end word the MAC took before the stop go on as they were
+    std::vector<EgressFrame> kept;
+    for (EgressFrame &frame : done_) {
+        const int64_t after = cycles_after(frame);
+        const int64_t data = frame.error_from >= 0 ? frame.error_from : static_cast<int64_t>(frame.bytes.size());
+        if (after < -7) {
+            uncount(frame);
+            ++counters_.dropped;
+            continue;
+        }
+        const int64_t sent = std::max<int64_t>(0, after - 1);
+        if (sent <= data) {
+            uncount(frame);
+            abort_at(frame, sent);
+        }
+        kept.push_back(std::move(frame));
+    }
+    done_.swap(kept);
+
+    // The frame in progress, which the parser still writes
+    if (in_frame_) {
+        const int64_t after = cycles_after(frame_);
+        if (after < -7) {
+            ++counters_.dropped;
+        } else {
+            abort_at(frame_, std::min<int64_t>(std::max<int64_t>(0, after - 1), static_cast<int64_t>(frame_.bytes.size())));
+            done_.push_back(std::move(frame_));
+        }
+        frame_ = {};
+        in_frame_ = false;
+    }
+    cut_marker_due_ = false;
+    dropping_ = true;
+}
+
 void Egress::pair(const uint8_t bytes[kPairBytes], bool ok, int64_t stamp_ps) {
     ++counters_.pairs;
     const int64_t ready = stamp_ps + kDecoderDelayPs;

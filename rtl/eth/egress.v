@@ -3,8 +3,10 @@
 // The parser walks each pair by the chunk rules of the payload document and writes every
 // frame into a 16 KB ring as three words of delimiter cycle, its bytes and an end word.
 // A loss at time L aborts the frame in progress if its delimiter is due by L and drops it
-// otherwise, which needs the decoded bytes here before L. Times are 32-bit counts of
-// 125 ps, 64 per cycle, in the base of time_now, which the stamps must share.
+// otherwise, which needs the decoded bytes here before L. A receive stop (an ADC domain in
+// reset) ends the frame on the port at once and drops every frame not yet started, whatever
+// the parser was doing. Times are 32-bit counts of 125 ps, 64 per cycle, in the base of
+// time_now, which the stamps must share.
 module egress #(
     parameter RELEASE_U = 964800,
     parameter LOSS_U = 142400
@@ -19,6 +21,7 @@ module egress #(
     input  wire [1:0]  in_uncorrectable,
     input  wire [31:0] in_stamp,
     input  wire        lock_lost,
+    input  wire        receive_stop,
     output wire [31:0] time_now,
 
     // MAC transmit
@@ -103,6 +106,9 @@ module egress #(
     wire [9:0] queue0_head = queue0[queue0_read[2:0]];
     wire [9:0] queue1_head = queue1[queue1_read[2:0]];
 
+    // Receive stop: held from its first cycle until the drops are counted and the port is idle
+    wire       flush_now;
+
     // Current byte: pair byte current_index, loaded from its stream's queue. A pair starts
     // only on start bytes of both streams, and its lost flag is taken from both.
     reg        current_valid;
@@ -125,6 +131,12 @@ module egress #(
             next_index <= 9'd0;
             queue0_read <= 4'd0;
             queue1_read <= 4'd0;
+        end else if (flush_now) begin
+            // a pair cut by the stop is thrown away with whatever is queued behind it
+            current_valid <= 1'b0;
+            next_index <= 9'd0;
+            queue0_read <= queue0_write;
+            queue1_read <= queue1_write;
         end else begin
             if (take && !load) current_valid <= 1'b0;
             if (load) begin
@@ -187,6 +199,7 @@ module egress #(
     localparam PS_LOSS = 4'd9;
     localparam PS_LOSS_ACT = 4'd10;
     localparam PS_HEADER_ACT = 4'd11;
+    localparam PS_FLUSH = 4'd12;
 
     reg [3:0]  parse_state;
     reg [8:0]  parse_byte;      // index of the current byte
@@ -236,12 +249,26 @@ module egress #(
     reg        count_dropped;
     reg        count_chunks_dropped;
     reg        count_format_errors;
+    reg        frame_begun;
+    reg [8:0]  held;            // frames begun in the ring and not yet started on the port
+    reg [8:0]  drop_left;
+    reg [2:0]  flush_wait;
 
     // Transmitter state seen by the parser
     reg        tx_sending;
     reg        tx_late;
     reg [14:0] tx_frame_base;
     reg        cancel;
+    wire       tx_idle;
+
+    wire       stop_begin = receive_stop && parse_state != PS_FLUSH;
+    assign     flush_now = receive_stop || parse_state == PS_FLUSH;
+    wire [8:0] held_next = held + {8'd0, frame_begun} - {8'd0, tx_start} - {8'd0, count_dropped};
+
+    always @(posedge clk or posedge rst)
+        if (rst) held <= 9'd0;
+        else if (flush_now) held <= 9'd0;
+        else held <= held_next;
 
     wire       header_last = current_data[7];
     wire [6:0] header_length = current_data[6:0];
@@ -335,6 +362,9 @@ module egress #(
             count_dropped <= 1'b0;
             count_chunks_dropped <= 1'b0;
             count_format_errors <= 1'b0;
+            frame_begun <= 1'b0;
+            drop_left <= 9'd0;
+            flush_wait <= 3'd0;
         end else begin
             ring_write <= 1'b0;
             cancel <= 1'b0;
@@ -345,6 +375,7 @@ module egress #(
             count_dropped <= 1'b0;
             count_chunks_dropped <= 1'b0;
             count_format_errors <= 1'b0;
+            frame_begun <= 1'b0;
             if (!port_free_age[17]) port_free_age <= port_free_age + 18'd1;
             if (lock_lost) begin
                 lock_pending <= 1'b1;
@@ -363,7 +394,16 @@ module egress #(
                 end
             end
 
-            case (parse_state)
+            if (stop_begin) begin
+                // the ring's frames not yet started are counted one a cycle in PS_FLUSH
+                in_frame <= 1'b0;
+                cut_marker_due <= 1'b0;
+                dropping <= 1'b1;
+                lock_pending <= 1'b0;
+                drop_left <= held_next;
+                flush_wait <= 3'd7;
+                parse_state <= PS_FLUSH;
+            end else case (parse_state)
                 PS_SYNC:
                     if (lock_pending) begin
                         lock_pending <= 1'b0;
@@ -458,6 +498,7 @@ module egress #(
                         3'd2: begin_cycle <= begin_time[31:6] + (|begin_time[5:0] ? 26'd1 : 26'd0);
                         3'd3: begin
                             in_frame <= 1'b1;
+                            frame_begun <= 1'b1;
                             frame_length <= 14'd0;
                             frame_room <= FRAME_MAX;
                             frame_room_big <= 1'b1;
@@ -538,6 +579,15 @@ module egress #(
                     dropping <= loss_dropping;
                     parse_state <= loss_return;
                 end
+                PS_FLUSH: begin
+                    lock_pending <= 1'b0;
+                    if (drop_left != 9'd0) begin
+                        count_dropped <= 1'b1;
+                        drop_left <= drop_left - 9'd1;
+                    end
+                    if (flush_wait != 3'd0) flush_wait <= flush_wait - 3'd1;
+                    else if (!receive_stop && drop_left == 9'd0 && tx_idle) parse_state <= PS_SYNC;
+                end
                 PS_SKIP_CHUNK:
                     if (current_valid) begin
                         chunk_left <= chunk_left - 8'd1;
@@ -589,13 +639,16 @@ module egress #(
     reg [8:0]  buffer [0:7];
     reg [3:0]  buffer_write;
     reg [3:0]  buffer_read;
+    reg        tx_abort;
 
+    // On a stop the MAC's next word is an aborted end, whatever the buffer holds
     wire [3:0] buffer_count = buffer_write - buffer_read;
     wire [8:0] buffer_head = buffer[buffer_read[2:0]];
-    assign tx_valid = tx_state == TS_SEND && buffer_count != 4'd0;
+    assign tx_valid = tx_state == TS_SEND && (buffer_count != 4'd0 || tx_abort);
     assign tx_data = buffer_head[7:0];
-    assign tx_end = buffer_head[8];
-    assign tx_kind = buffer_head[1:0];
+    assign tx_end = buffer_head[8] || tx_abort;
+    assign tx_kind = tx_abort ? END_ABORTED : buffer_head[1:0];
+    assign tx_idle = tx_state == TS_IDLE;
     wire take_word = tx_valid && tx_ready;
 
     // A drop reaches the transmitter only before its preamble
@@ -612,7 +665,7 @@ module egress #(
     reg        behind_four;
     reg        rewind_seen;
     reg        slots_two;
-    wire fetch = fetching && !cancel_hit && !trailer_fetched && !returned_trailer && behind_two && slots_two;
+    wire fetch = fetching && !flush_now && !cancel_hit && !trailer_fetched && !returned_trailer && behind_two && slots_two;
 
     always @(*) read_index = read_address[13:0];
 
@@ -643,6 +696,7 @@ module egress #(
             buffer_write <= 4'd0;
             buffer_read <= 4'd0;
             tx_late <= 1'b0;
+            tx_abort <= 1'b0;
         end else begin
             slots_two <= buffer_count + {3'd0, issued1} + {3'd0, issued2} + {3'd0, issued3} <= 4'd6;
             tx_start <= 1'b0;
@@ -667,7 +721,7 @@ module egress #(
 
             case (tx_state)
                 TS_IDLE:
-                    if (behind_four && !rewind && !rewind_seen && !loss_busy) begin
+                    if (behind_four && !flush_now && !rewind && !rewind_seen && !loss_busy) begin
                         tx_frame_base <= read_address;
                         header_step <= 3'd0;
                         trailer_fetched <= 1'b0;
@@ -719,5 +773,25 @@ module egress #(
                         end
                     end
             endcase
+
+            // Receive stop: a frame on the port takes the aborted end next, anything else is dropped
+            if (flush_now) begin
+                read_address <= write_address;
+                issued1 <= 1'b0;
+                issued2 <= 1'b0;
+                issued3 <= 1'b0;
+                trailer_fetched <= 1'b0;
+                if (tx_state == TS_SEND && !(take_word && tx_end)) begin
+                    tx_abort <= 1'b1;
+                end else begin
+                    tx_abort <= 1'b0;
+                    tx_start <= 1'b0;
+                    tx_late <= 1'b0;
+                    tx_sending <= 1'b0;
+                    buffer_write <= 4'd0;
+                    buffer_read <= 4'd0;
+                    tx_state <= TS_IDLE;
+                end
+            end
         end
 endmodule

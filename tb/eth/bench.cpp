@@ -41,6 +41,7 @@ Bench::Bench(double rx_ppm, double dac_ppm, double sys_ppm, int64_t rx_phase_fs,
     top_->in_uncorrectable = 0;
     top_->in_stamp = 0;
     top_->lock_lost = 0;
+    top_->receive_stop = 0;
     rx_now_.data = 0xDD;
     top_->eval();
 }
@@ -295,6 +296,7 @@ void Bench::sys_edge(bool rising) {
         top_->in_start = 0;
     }
     top_->lock_lost = lock_loss.count(next_cycle) && !top_->rst_sys;
+    top_->receive_stop = next_cycle >= stop_first && next_cycle < stop_end && !top_->rst_sys;
     if (on_sys_cycle) on_sys_cycle();
 }
 

@@ -129,6 +129,7 @@ public:
     // Decoded input to the egress, by clk_sys cycle (value of sys_time / 64 at the edge that takes it)
     std::map<int64_t, DecodedInput> decoded;
     std::map<int64_t, bool> lock_loss;
+    int64_t stop_first = -1, stop_end = -1;   // receive stop over these cycles, end excluded
     std::function<void()> on_dac_cycle;
     std::function<void()> on_sys_cycle;
 

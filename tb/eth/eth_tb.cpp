@@ -1,6 +1,6 @@
 // Testbenches of the Ethernet payload path against the bit-exact payload model
 //
-// Usage: eth_tb ingress|egress|link|reset|queue|release [--plant] [--nominal] [--rx-phase FS] [--seed N]
+// Usage: eth_tb ingress|egress|link|reset|queue|release|stop [--plant] [--nominal] [--rx-phase FS] [--seed N]
 // --plant corrupts one expected value, so that the testbench must fail.
 
 #include <algorithm>
@@ -462,6 +462,112 @@ int test_egress(const Options &options) {
     std::printf("  aborted %" PRIu64 ", dropped %" PRIu64 ", cut %" PRIu64 ", format errors %" PRIu64 ", bad FCS %" PRIu64
                 ", chunks dropped %" PRIu64 ", least slack %.3f us\n", c.aborted, c.dropped, c.cut, c.format_errors,
                 c.fcs_errors, c.chunks_dropped, c.min_slack_ps * 1e-6);
+    return tally.close();
+}
+
+// Receive stop, as at an ADC domain reset, in the middle of a pair: the frame on the port ends
+// with TX_ER after the bytes it has sent, the two whole frames queued behind it and the jumbo frame
+// being parsed are dropped, and the pairs after the stop are parsed from their start again
+int test_stop(const Options &options) {
+    Tally tally{"eth_stop"};
+    std::mt19937_64 rng(options.seed);
+    Bench bench(0, 0, 0);
+    start_all(bench);
+
+    bedrock::Ingress ingress;
+    std::vector<std::vector<uint8_t>> sent;
+    int64_t t = 3 * kAirFramePsLocal;
+    auto add = [&](int length, int64_t gap_ps) {
+        bedrock::EthFrame frame;
+        frame.bytes = make_frame(length, rng, false);
+        frame.sfd_ps = t;
+        ingress.push(frame);
+        sent.push_back(frame.bytes);
+        t += (int64_t(length) + 20) * 8000 + gap_ps;
+    };
+    for (int i = 0; i < 12; ++i) add(64 + int(rng() % 1455), int64_t(rng() % 3) * 500000);
+    t += 200 * int64_t(1000000);
+    const size_t on_port = sent.size();
+    add(1518, 0);
+    add(300, 0);
+    add(200, 0);
+    const size_t jumbo = sent.size();
+    add(9216, 0);
+    t += 400 * int64_t(1000000);
+    const size_t after_first = sent.size();
+    for (int i = 0; i < 20; ++i) add(64 + int(rng() % 1455), 20000000);
+
+    const int64_t air_frames = t / kAirFramePsLocal + 40;
+    std::vector<std::array<uint8_t, kPairBytes>> pair_bytes(air_frames);
+    for (int64_t f = 0; f < air_frames; ++f) ingress.pair(pair_bytes[f].data());
+    const auto &records = ingress.records();
+    const int64_t front_end_ps = 1000000;
+    auto stamp_of = [&](int64_t f) { return (f + 4) * kAirFramePsLocal + front_end_ps; };
+    auto due_ps = [&](int64_t f, int k) {
+        return stamp_of(f) + bedrock::pair_byte_offset_ps(2 * k) + bedrock::kDecoderDelayPs;
+    };
+
+    // Delimiter of the frame that is to be on the port, from a run without the stop
+    int64_t on_port_sfd = -1;
+    {
+        bedrock::Egress probe;
+        for (int64_t f = 0; f < air_frames; ++f) probe.pair(pair_bytes[f].data(), true, stamp_of(f));
+        for (const auto &frame : probe.take_frames())
+            if (frame.bytes == sent[on_port]) on_port_sfd = frame.sfd_ps;
+    }
+    tally.check(on_port_sfd > 0, "the 1,518-byte frame leaves the port without the stop");
+
+    // The stop comes in the middle of the pair whose byte pair 120 is due 2 to 11 us into that frame
+    int64_t stop_pair = 0;
+    while (stop_pair < air_frames && due_ps(stop_pair, 120) < on_port_sfd + 2000000) ++stop_pair;
+    const int64_t stop_ps = due_ps(stop_pair, 120) / 8000 * 8000;
+    const int64_t stop_cycles = 1250;
+    const int64_t jumbo_pairs = records[jumbo].first_air_frame;
+    tally.check(stop_ps < on_port_sfd + 11000000 && stop_pair > jumbo_pairs && stop_pair + 2 < jumbo_pairs + 19,
+                "the stop falls on the port frame and inside the jumbo frame's pairs");
+    int64_t resume_pair = stop_pair + 1;
+    while (resume_pair < air_frames && due_ps(resume_pair, 0) < stop_ps + (stop_cycles + 100) * 8000) ++resume_pair;
+    std::printf("eth_stop: stop at %.3f us, %.3f us after the delimiter, in pair %" PRId64 ", pairs again from %" PRId64 "\n",
+                stop_ps * 1e-6, (stop_ps - on_port_sfd) * 1e-6, stop_pair, resume_pair);
+
+    const int64_t base_cycle = int64_t(bench.dut().sys_time) / 64 + 100;
+    const int64_t base_units = base_cycle * 64;
+    bench.stop_first = base_cycle + stop_ps / 8000 + 1;
+    bench.stop_end = bench.stop_first + stop_cycles;
+    bedrock::Egress egress;
+    for (int64_t f = 0; f < air_frames; ++f) {
+        if (f > stop_pair && f < resume_pair) continue;
+        egress.pair(pair_bytes[f].data(), true, stamp_of(f));
+        if (f == stop_pair) egress.stop(stop_ps);
+        schedule_pair(bench, pair_bytes[f].data(), true, true, base_units + stamp_of(f) / 125, 40);
+    }
+    // the stop cuts its pair: the bytes due from its first cycle never reach the egress
+    for (auto it = bench.decoded.lower_bound(bench.stop_first); it != bench.decoded.end() && it->first < bench.stop_end;)
+        it = bench.decoded.erase(it);
+    const auto expected = egress.take_frames();
+
+    const int64_t end_ps = (air_frames + 4) * kAirFramePsLocal + 200 * int64_t(1000000);
+    bench.run_until(bench.sys_time_of(base_units + end_ps / 125));
+
+    compare_port(bench, tally, expected, 0, base_cycle, options.plant);
+    check_egress_counters(bench, tally, egress.counters());
+    const auto &c = egress.counters();
+    tally.check(c.aborted == 1 && c.dropped == 3, "the model aborts one frame and drops three (" +
+                std::to_string(c.aborted) + " and " + std::to_string(c.dropped) + ")");
+    const bedrock::EgressFrame *cut_short = nullptr;
+    int behind = 0, later = 0;
+    for (const auto &frame : expected) {
+        if (frame.error_from >= 0 && std::equal(frame.bytes.begin(), frame.bytes.begin() + frame.error_from,
+                                                sent[on_port].begin()))
+            cut_short = &frame;
+        for (size_t i = on_port + 1; i <= jumbo; ++i) behind += frame.bytes == sent[i];
+        for (size_t i = after_first; i < sent.size(); ++i) later += frame.bytes == sent[i];
+    }
+    tally.check(cut_short && cut_short->error_from > 0 && cut_short->error_from < 1518,
+                "the frame on the port ends with TX_ER after " +
+                std::to_string(cut_short ? cut_short->error_from : -1) + " of its 1,518 bytes");
+    tally.check(behind == 0, "no frame queued behind it leaves the port");
+    tally.check(later == 20, std::to_string(later) + " of the 20 frames sent after the stop leave the port whole");
     return tally.close();
 }
 
@@ -1216,6 +1322,7 @@ int main(int argc, char **argv) {
     if (test == "reset") return test_reset(options);
     if (test == "queue") return test_queue(options);
     if (test == "release") return test_release(options);
-    std::fprintf(stderr, "usage: eth_tb ingress|egress|link|reset|queue|release [--plant] [--seed N]\n");
+    if (test == "stop") return test_stop(options);
+    std::fprintf(stderr, "usage: eth_tb ingress|egress|link|reset|queue|release|stop [--plant] [--seed N]\n");
     return 2;
 }

@@ -153,6 +153,10 @@ public:
     void pair(const uint8_t bytes[kPairBytes], bool ok, int64_t stamp_ps);
     // Decoder lock lost at this time: as an uncorrectable pair, and dropping goes on until a last chunk
     void lose_lock(int64_t time_ps);
+    // The decoders stopped by an ADC domain reset, seen in the clk_sys cycle that starts at this
+    // time: the frame on the port ends with TX_ER after the bytes it has sent, and every frame
+    // not yet started is dropped. Frames already taken are not changed, so call it before take_frames.
+    void stop(int64_t time_ps);
     std::vector<EgressFrame> take_frames();
     const EgressCounters &counters() const { return counters_; }
 private:
