@@ -264,7 +264,7 @@ public:
         }
         Out out;
         const int slot = static_cast<int>(s.strobe % kRefDelay);
-        out.unmixer = unmixer_.strobe(s.x, s.upd, line_valid_[slot], line_ref_[slot]);
+        out.unmixer = unmixer_.strobe(s.x, s.upd, line_valid_[slot], line_ref_[slot], s.position == 0, s.fade);
         bool valid = true;
         out.locked = true;
         for (int t = 0; t < 2; ++t) {
@@ -330,7 +330,7 @@ public:
         }
         Out out;
         const int slot = static_cast<int>(s.strobe % kRefDelay);
-        out.unmixer = unmixer_.strobe(x, s.upd, line_valid_[slot], line_ref_[slot]);
+        out.unmixer = unmixer_.strobe(x, s.upd, line_valid_[slot], line_ref_[slot], s.position == 0, s.fade);
         bool valid = true;
         for (int t = 0; t < 2; ++t) {
             const double turn = kTwoPi * phase_[t] / 4294967296.0;

@@ -322,7 +322,8 @@ int main(int argc, char **argv) {
                 unmixer.set_config(unmixer_config);
             }
             const int slot = static_cast<int>(symbol.strobe % kRefDelay);
-            const Unmixer::Out out = unmixer.strobe(symbol.x, symbol.upd, line_valid[slot], line_ref[slot]);
+            const Unmixer::Out out = unmixer.strobe(symbol.x, symbol.upd, line_valid[slot], line_ref[slot],
+                                                    symbol.position_valid && symbol.position == 0, symbol.fade);
 
             // Stream rotation, carrier loop, reference rotated back
             bool valid = true, locked = true;

@@ -107,6 +107,7 @@ module acquisition #(
     output reg                sym_upd,
     output reg                sym_init,
     output reg                sym_enable,
+    output reg                sym_fade,
     output reg         [1:0]  sym_mode,
     output reg                sym_pos_valid,
     output reg         [8:0]  sym_pos,
@@ -1062,6 +1063,7 @@ module acquisition #(
                 sym_valid <= 1'b1;
                 sym_init <= manual_step ? setting_init : init_pending && state >= TRAINING;
                 sym_enable <= manual_step ? setting_enable : state >= TRAINING && !fade;
+                sym_fade <= fade;
                 sym_mode <= manual_step ? setting_mode : state < TRAINING || fade ? 2'd0 : state >= CARRIER_LOCK ? 2'd2 : 2'd1;
                 sym_clear <= restarted || !manual_step && init_pending && state >= TRAINING;
                 sym_decode <= state >= DECISION;

@@ -55,6 +55,8 @@ module rx_backend #(
     output wire signed [15:0] um_x2i,
     output wire               um_init,
     output wire               um_enable,
+    output wire               um_sym_first,
+    output wire               um_fade,
     output wire               um_ref_valid,
     output wire signed [15:0] um_ref1r,
     output wire signed [15:0] um_ref1i,
@@ -230,7 +232,7 @@ module rx_backend #(
     wire signed [16:0] est_fine_step0, est_fine_step1;
     wire signed [17:0] est_fine_stream;
 
-    wire               sym_valid, sym_upd, sym_init, sym_enable, sym_pos_valid_c, sym_clear, strobe_decode;
+    wire               sym_valid, sym_upd, sym_init, sym_enable, sym_fade, sym_pos_valid_c, sym_clear, strobe_decode;
     wire        [1:0]  sym_mode;
     wire        [8:0]  sym_pos_c;
     wire       [15:0]  sym_index, next_index;
@@ -260,7 +262,7 @@ module rx_backend #(
         .est_coarse_angles(est_coarse_angles), .est_fine_valid(est_fine_valid),
         .est_fine_step0(est_fine_step0), .est_fine_step1(est_fine_step1), .est_fine_stream(est_fine_stream),
         .sym_valid(sym_valid), .sym_x0r(sym_x0r), .sym_x0i(sym_x0i), .sym_x1r(sym_x1r), .sym_x1i(sym_x1i),
-        .sym_upd(sym_upd), .sym_init(sym_init), .sym_enable(sym_enable), .sym_mode(sym_mode),
+        .sym_upd(sym_upd), .sym_init(sym_init), .sym_enable(sym_enable), .sym_fade(sym_fade), .sym_mode(sym_mode),
         .sym_pos_valid(sym_pos_valid_c), .sym_pos(sym_pos_c), .sym_clear(sym_clear), .sym_decode(strobe_decode),
         .sym_index(sym_index), .next_index(next_index),
         .stream_freq(stream_freq), .rf0(fe_rf0), .rf1(fe_rf1),
@@ -291,7 +293,7 @@ module rx_backend #(
     reg  [15:0] ref_ring_valid;
     reg  [15:0] lock_ring;
     reg   [3:0] ref_blocked;
-    reg         um_valid_q, um_upd_q, um_init_q, um_enable_q, um_ref_valid_q;
+    reg         um_valid_q, um_upd_q, um_init_q, um_enable_q, um_first_q, um_fade_q, um_ref_valid_q;
     reg  [63:0] um_x_q, um_ref_q;
     wire  [3:0] read_slot = sym_index[3:0] - 4'd8;
     wire        strobe_clear = sym_clear;
@@ -303,6 +305,8 @@ module rx_backend #(
             um_upd_q <= sym_upd;
             um_init_q <= sym_init;
             um_enable_q <= sym_enable;
+            um_first_q <= sym_pos_valid_c && sym_pos_c == 9'd0;
+            um_fade_q <= sym_fade;
             um_x_q <= {sym_x0r, sym_x0i, sym_x1r, sym_x1i};
             um_ref_q <= ref_ring[read_slot];
             um_ref_valid_q <= ref_ring_valid[read_slot] && ref_blocked == 4'd0 && !strobe_clear && (sym_index[3] || primed);
@@ -322,6 +326,8 @@ module rx_backend #(
     assign um_sym_upd = um_upd_q;
     assign um_init = um_init_q;
     assign um_enable = um_enable_q;
+    assign um_sym_first = um_first_q;
+    assign um_fade = um_fade_q;
     assign {um_x1r, um_x1i, um_x2r, um_x2i} = um_x_q;
     assign um_ref_valid = um_ref_valid_q;
     assign {um_ref1r, um_ref1i, um_ref2r, um_ref2i} = um_ref_q;

@@ -826,6 +826,8 @@ module bedrock_top (
     wire um_update;
     wire um_init;
     wire um_enable;
+    wire um_first;
+    wire um_fade;
     wire signed [15:0] um_x0_re;
     wire signed [15:0] um_x0_im;
     wire signed [15:0] um_x1_re;
@@ -885,6 +887,8 @@ module bedrock_top (
         .um_x2i(um_x1_im),
         .um_init(um_init),
         .um_enable(um_enable),
+        .um_sym_first(um_first),
+        .um_fade(um_fade),
         .um_ref_valid(reference_valid),
         .um_ref1r(reference0_re),
         .um_ref1i(reference0_im),
@@ -934,6 +938,8 @@ module bedrock_top (
         .cfg_floor(staged_floor),
         .sym_valid(um_valid),
         .sym_upd(um_update),
+        .sym_first(um_first),
+        .fade(um_fade),
         .x1r(um_x0_re),
         .x1i(um_x0_im),
         .x2r(um_x1_re),

@@ -237,6 +237,8 @@ public_flat_rd -module "unmixer" -var "cfg_e_limit"
 public_flat_rd -module "unmixer" -var "cfg_floor"
 public_flat_rd -module "unmixer" -var "sym_valid"
 public_flat_rd -module "unmixer" -var "sym_upd"
+public_flat_rd -module "unmixer" -var "sym_first"
+public_flat_rd -module "unmixer" -var "fade"
 public_flat_rd -module "unmixer" -var "x1r"
 public_flat_rd -module "unmixer" -var "x1i"
 public_flat_rd -module "unmixer" -var "x2r"

@@ -90,7 +90,8 @@ public:
         e.ref_valid = line_valid_[slot];
         e.ref[0] = line_ref_[slot][0];
         e.ref[1] = line_ref_[slot][1];
-        const Unmixer::Out out = unmixer_.strobe(symbol.x, symbol.upd, line_valid_[slot], line_ref_[slot]);
+        const Unmixer::Out out = unmixer_.strobe(symbol.x, symbol.upd, line_valid_[slot], line_ref_[slot],
+                                                 symbol.position_valid && symbol.position == 0, symbol.fade);
         e.y[0] = out.y[0];
         e.y[1] = out.y[1];
         bool valid = true;
@@ -426,8 +427,10 @@ private:
             strobe_latency[1] = std::max(strobe_latency[1], latency);
         }
         const char *state_name = rx_state_name(static_cast<RxState>(e.state));
+        const bool first = e.pos_valid && e.pos == 0;
         const bool ok = x[0] == e.x[0] && x[1] == e.x[1] && t.um_sym_upd == e.upd && t.um_init == e.init &&
-                        t.um_enable == e.enable && t.um_ref_valid == e.ref_valid &&
+                        t.um_enable == e.enable && t.um_sym_first == first && t.um_fade == e.fade &&
+                        t.um_ref_valid == e.ref_valid &&
                         (!e.ref_valid || (refs[0] == e.ref[0] && refs[1] == e.ref[1]));
         tally_.check(ok,
                      "strobe %lld (%s): rtl x (%d,%d)(%d,%d) upd %d init %d enable %d ref %d (%d,%d)(%d,%d); "
@@ -457,7 +460,7 @@ private:
             unmixer_config_.enable = t.um_enable;
             unmixer_.set_config(unmixer_config_);
         }
-        const Unmixer::Out out = unmixer_.strobe(x, t.um_sym_upd, t.um_ref_valid, refs);
+        const Unmixer::Out out = unmixer_.strobe(x, t.um_sym_upd, t.um_ref_valid, refs, t.um_sym_first, t.um_fade);
         tally_.check(out.y[0] == e.y[0] && out.y[1] == e.y[1], "strobe %lld: unmixer output differs",
                      static_cast<long long>(e.strobe));
         y_due_.push_back({cycle_ + kUnmixerLatency, {out.y[0], out.y[1]}});

@@ -57,6 +57,8 @@ UnmixerReplay::UnmixerReplay() {
     floor_ = unit_probe("cfg_floor", missing_);
     sym_valid_ = unit_probe("sym_valid", missing_);
     sym_upd_ = unit_probe("sym_upd", missing_);
+    sym_first_ = unit_probe("sym_first", missing_);
+    fade_ = unit_probe("fade", missing_);
     const char *x_names[4] = {"x1r", "x1i", "x2r", "x2i"};
     const char *ref_names[4] = {"ref1r", "ref1i", "ref2r", "ref2i"};
     const char *y_names[4] = {"y1r", "y1i", "y2r", "y2i"};
@@ -148,7 +150,8 @@ void UnmixerReplay::observe(Time) {
         x[1] = {signed_field(x_[2].read(), 16), signed_field(x_[3].read(), 16)};
         ref[0] = {signed_field(ref_[0].read(), 16), signed_field(ref_[1].read(), 16)};
         ref[1] = {signed_field(ref_[2].read(), 16), signed_field(ref_[3].read(), 16)};
-        const bedrock::Unmixer::Out out = model_.strobe(x, sym_upd_.read() != 0, ref_valid_.read() != 0, ref);
+        const bedrock::Unmixer::Out out = model_.strobe(x, sym_upd_.read() != 0, ref_valid_.read() != 0, ref,
+                                                              sym_first_.read() != 0, fade_.read() != 0);
         pending_.push_back({out.y[0], out.y[1]});
         if (out.updated) updated_.push_back(model_.state());
     }

@@ -25,7 +25,7 @@ public:
     std::vector<std::string> first_errors;
 
 private:
-    Probe clock_, rst_, init_, enable_, k_, e_delta_, e_limit_, floor_, sym_valid_, sym_upd_, x_[4], ref_valid_,
+    Probe clock_, rst_, init_, enable_, k_, e_delta_, e_limit_, floor_, sym_valid_, sym_upd_, sym_first_, fade_, x_[4], ref_valid_,
         ref_[4], y_valid_, y_[4], upd_done_, w_latest_;
     bool usable_ = false;
     std::string missing_;
