@@ -286,10 +286,11 @@ Case                   Stimulus                                                 
                        length from 64 to 9,216 bytes in shuffled order (the quick  the run's mean and below 200 us
                        variant: 64 to 127 and 28 lengths up to 9,216, the long
                        target's range set by ``TOP_TB_LENGTHS``)
-``top-link-resets``    A tracking link with reference traffic, then each domain    The rows of the specification's reset table, as in the
+``top-link-resets``    A tracking link with reference traffic, then each domain    The rows of the specification's reset tables, as in the
                        reset alone in its traffic with an access in the first      table below, tracking again within 10 ms where the row
                        cycle after it: QSPI commands cut by CS_n, then the         reacquires, and the latency of new traffic within 8 ns of
                        ETH_RX, DAC, ADC0, ADC1 (full variant) and SYS host bits    the reference mean
+                       and HOST pulses
 ``top-link-fade``      A tracking link, a fade at the antennas of 400 us (2 ms),   Loss of signal in IRQ_STATUS, LOS_EVENTS and ``led[1]``,
                        the ADC0 clock stopped as long, then ADC1 clock restarts    FADES for the fade and CLOCK_LOSS_ADC0 for the stop,
                        on successive bits of the word until all five bit slips     ETH_IN_FRAMES counting and the transmitter sending through
@@ -334,49 +335,60 @@ the event. The first frame after decoder lock may be lost, as the *Payload
 path* document says. Each part prints its own closing line
 (``top-link-resets-dac``, ``top-link-fade-slips`` and so on).
 
-``top-link-resets`` checks the rows of the reset table as below. The
-accesses in the first cycle after each release use the sweeps of the
-sections above, so a reset is repeated within the same outage and the
-receiver reacquires once.
+``top-link-resets`` checks the rows of the two reset tables of the
+specification as below, and in every row that the control registers and FIR
+bank B (with its words) are kept. The accesses in the first cycle after each
+release use the sweeps of the sections above, so a reset is repeated within
+the same outage and the receiver reacquires once.
 
 ==========================  =============================================  ================================================================
 Domain                      Traffic at the reset                           Checked
 ==========================  =============================================  ================================================================
 ``clk_host``                Eight reads of ID cut by CS_n in their data    ``qspi_io`` at the pull-up level in every sample over the 20 ns
-                            phase and eight writes cut before their hand-  after CS_n rises, the cut writes without effect and no write
-                            over, in traffic                               error, a read with CS_n falling tSHSL after the cut and SCK tCSS
-                                                                           after that reading ID at eight phases, no restart, the traffic's
-                                                                           latency unchanged
+                            phase, eight writes cut before their hand-     after CS_n rises, the cut writes without effect and no write
+                            over and a read of FIR_DATA cut after its      error, the cut FIR_DATA read still moving FIR_ADDR on, a read
+                            hand-over, in traffic                          with CS_n falling tSHSL after the cut and SCK tCSS after that
+                                                                           reading ID at eight phases, no restart, the traffic's latency
+                                                                           unchanged
+Host port's ``clk_sys``     HOST pulses with reads swept across their      Reads refused until the first cycle after the pulse and answered
+side                        end, in traffic                                from it, RESET_SEEN, ETH_IN_FRAMES counting every arrival, no
+                                                                           restart, the traffic's latency unchanged
 ``clk_eth_rx``              A 1,000-byte frame whose first chunk is on     RGMII_STATUS refused with code 1, the frame in the reset not
-                            the air, a frame behind it arriving wholly in  carried, the cut frame leaving the far port with a wrong FCS,
-                            the reset, then frames swept across the        ETH_OUT_CUT counting it, a frame with its SFD in the first cycle
-                            release                                        after the release carried, no restart
+                            the air, a frame behind it arriving wholly in  carried, the cut frame leaving the far port with TX_ER and a
+                            the reset, then frames swept across the        wrong FCS, ETH_OUT_CUT counting it, a frame with its SFD in the
+                            release                                        first cycle after the release carried, no restart
 ``clk_dac``                 A frame decoded and waiting in the egress, a   DAC_STATUS refused with code 1, zero words and running bit
-                            4,000-byte frame partly on the air, two        clocks in reset, the two frames dropped and counted in
-                            frames arriving in the 18 us reset, then       ETH_IN_DROPPED, the decoded frame leaving at its time, the
-                            frames swept across the release                partial frame lost at the far end, one DAC segment per reset,
-                                                                           the far end leaving tracking and tracking again within 10 ms, a
-                                                                           frame in the first cycle after the release carried
+                            4,000-byte frame partly on the air, two        clocks in reset, ETH_IN_DROPPED counting at least the two
+                            frames arriving in the 18 us reset, then       frames, the decoded frame leaving at its time, the partial frame
+                            frames swept across the release                lost at the far end, one DAC segment per reset, the far end
+                                                                           leaving tracking and tracking again within 10 ms, a frame in the
+                                                                           first cycle after the release carried
 ``clk_adc0``, ``clk_adc1``  A 1,500-byte frame on ``eth_tx`` and a         ADCn_STATUS refused with code 1, IRQ_STATUS bit 0 at once,
-                            decoded frame waiting behind it, frames        LOS_EVENTS, the frame on the port ended with TX_ER and counted
-                            arriving in the reset, then reads swept        in ETH_OUT_ABORTED, the waiting frame dropped and counted in
-                            across the release                             ETH_OUT_DROPPED, ETH_IN_FRAMES counting every arrival, the
-                                                                           frames in the reset on the air, the read in the first cycle
+                            decoded frame waiting behind it, frames        LOS_EVENTS and ACQ_RESTARTS, the frame on the port ended with
+                            arriving in the reset, then reads swept        TX_ER and counted in ETH_OUT_ABORTED, nothing sent after it (the
+                            across the release                             waiting frame dropped), ETH_IN_FRAMES counting every arrival,
+                                                                           the frames in the reset on the air, the read in the first cycle
                                                                            after the release accepted, tracking within 10 ms
 ``clk_sys``                 A 4,000-byte frame on ``eth_tx``, an MDIO      From two cycles after ``rst_sys`` rises to its fall, in every
                             write of zeros in its data bits and an         evaluation: ``eth_tx_ctl`` low, ``eth_txd`` zero, ``host_irq_n``
-                            enabled interrupt pending, then reads swept    high, ``led`` zero, ``eth_mdc`` low and ``eth_mdio`` released,
-                            across the end of further pulses               with ``eth_txc`` running. The frame on the port cut short with a
-                                                                           wrong FCS, reads refused until the first cycle after the pulse,
-                                                                           ETH_IN_FRAMES from zero at the last pulse, the receive counters
-                                                                           at zero, RESET_SEEN, control registers and FIR bank B kept, the
-                                                                           frames sent around the pulses on the air, tracking within 10 ms
+                            enabled interrupt pending, then reads swept    high, ``led`` zero, ``eth_mdc`` low, ``eth_mdio`` released,
+                            across the end of further pulses               ``adc_pdn``, ``dac_reset_n``, ``dac_txen`` and ``eth_rst_n`` at
+                                                                           their levels from before, with ``eth_txc`` running. The frame on
+                                                                           the port cut short with a wrong FCS, reads refused until the
+                                                                           first cycle after the pulse, ETH_IN_FRAMES from zero at the last
+                                                                           pulse, the receive counters at zero, RESET_SEEN, MDIO BUSY
+                                                                           clear, the frames sent around the pulses on the air, tracking
+                                                                           within 10 ms
 ==========================  =============================================  ================================================================
 
 The far end is the design itself, so "receive and egress go on" during a DAC
-reset is checked only on the frame that had been decoded before it. That the
-ADC samples are dropped at the sample FIFOs during a SYS reset is not
-checked.
+reset is checked only on the frame that had been decoded before it. A DAC
+reset of 18 us is shorter than the 150 us that loss of signal needs, so the
+far end is checked to leave tracking and reacquire, not to count a loss of
+signal. Not checked are the ADC samples held out of the sample FIFOs during a
+SYS reset, the first sample written after an ADC release, the snapshot
+taking pairs again from the release, and the frame sent whole when an
+ETH_RX reset comes during its last chunk.
 
 ``top-counters`` applies the stimuli below in turn, from a tracking link each
 time, and credits every counter that moved to the first stimulus that moved
@@ -466,43 +478,43 @@ runs*, *Top-level testbench on the committed top level*, *Top-level
 testbench, frames through the whole link* and *Top-level testbench, every
 domain's reset, fades, counters and lengths on the link* have the CI runs so
 far, and *Top-level testbench, soak, rates and lengths* the long ones. The
-last CI run used the bench of 7ab1f8e on the RTL of 96ab058, with
-``TOP_TB_RTL`` pointing at a clean copy of that commit. ``test-top`` took
-8 min 44 s on a shared machine (load average about 30 on 15 cores), with the
-three longest cases at 7 to 9 min each. The simulator gives about 70 us of
+last CI run used this bench on the RTL of 1dd6123, with ``TOP_TB_RTL``
+pointing at a clean copy of that commit. ``test-top`` took
+4 min 46 s on a shared machine (load average about 10 on 15 cores), with the
+three longest cases at 4 to 5 min each. The simulator gives about 70 us of
 board time per second on a quiet machine.
 
-===========================  ========  ========  ==========  ==============================================
-Case (``--quick``)           Passed    Failed    Wall time   Failures
-===========================  ========  ========  ==========  ==============================================
-``top-host``                 91        0         6.6 s
-``top-host-first``           30        0         6.6 s
-``top-r9``                   65        0         65.2 s
-``top-adc``                  18        0         5.9 s
-``top-tx``                   41        0         102.0 s
-``top-resets``               100       17        20.1 s      SYS reset stops the framer, frames just after
-                                                             an ingress-side release dropped
-``top-link``                 13        0         201.0 s     tracking in 1.52 ms
-``top-link-traffic``         131       0
-``top-link-adc-stop``        52        0
-``top-link-dropout``         6         0
-``top-lengths``              185       0         145.0 s     152 frames, 8.1 ns spread
-``top-link-resets``          58        0         435.3 s
-``top-link-resets-host``     59        0
-``top-link-resets-eth-rx``   47        0
-``top-link-resets-dac``      104       4                     frames 3.6 to 7.6 ns after the release lost
-``top-link-resets-adc0``     107       4                     no TX_ER on the frame on the port, the decoded
-                                                             frame behind it not dropped
-``top-link-resets-sys``      118       1                     every frame 77 to 84 ns late after the
-                                                             re-acquisition
-``top-link-fade``            58        0         521.7 s
-``top-link-fade-antenna``    55        0
-``top-link-fade-adc-clock``  57        0
-``top-link-fade-slips``      96        0
-``top-counters``             105       8         500.4 s     ETH_OUT_ABORTED, ETH_OUT_DROPPED,
-                                                             SEARCH_FAILURES, the transmit counters and
-                                                             FORMAT_ERRORS never count
-===========================  ========  ========  ==========  ==============================================
+===============================  ========  ========  ==========  ==============================================
+Case (``--quick``)               Passed    Failed    Wall time   Failures
+===============================  ========  ========  ==========  ==============================================
+``top-host``                     91        0         3.8 s
+``top-host-first``               30        0         3.2 s
+``top-r9``                       65        0         38.1 s
+``top-adc``                      18        0         2.7 s
+``top-tx``                       41        0         44.6 s
+``top-resets``                   100       17        10.3 s      SYS reset stops the framer, frames just after
+                                                                 an ingress-side release dropped
+``top-link``                     13        0         99.9 s      tracking in 1.52 ms
+``top-link-traffic``             131       0
+``top-link-adc-stop``            52        0
+``top-link-dropout``             6         0
+``top-lengths``                  185       0         74.3 s      152 frames, 8.1 ns spread
+``top-link-resets``              58        0         255.9 s
+``top-link-resets-host``         66        0
+``top-link-resets-eth-rx``       53        0
+``top-link-resets-dac``          109       4                     frames 3.4 and 9.7 ns after the release lost
+``top-link-resets-adc0``         114       3                     no TX_ER on the frame on the port, the decoded
+                                                                 frame behind it still sent
+``top-link-resets-sys``          119       0
+``top-link-resets-host-port``    115       0
+``top-link-fade``                58        0         282.7 s
+``top-link-fade-antenna``        55        0
+``top-link-fade-adc-clock``      57        0
+``top-link-fade-slips``          96        0
+``top-counters``                 105       8         268.8 s     ETH_OUT_ABORTED, ETH_OUT_DROPPED, RLS_PSD_FIX,
+                                                                 SEARCH_FAILURES, the transmit counters and
+                                                                 FORMAT_ERRORS never count
+===============================  ========  ========  ==========  ==============================================
 
 The link's latency less the air delay is 157.188 us with a spread of 7.9 ns
 over 87 frames in ``top-link`` and 8.1 ns over the 152 frames of

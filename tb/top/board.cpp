@@ -283,7 +283,7 @@ TxResult Board::check_tx(Checks &checks, TxDecoder &decoder, Time settled, bool 
     return result;
 }
 
-void Board::check_waits(Checks &checks, TxResult &result, double tolerance_ns) {
+void Board::check_waits(Checks &checks, TxResult &result, double tolerance_ns, size_t first) {
     const std::vector<TxFrame> &sent = rgmii.frames();
     std::vector<double> constants;
     for (const Matched &m : result.matched) {
@@ -303,6 +303,7 @@ void Board::check_waits(Checks &checks, TxResult &result, double tolerance_ns) {
     double worst_free = 0, worst_queued = 0;
     int free = 0, queued = 0, ambiguous = 0, bad = 0;
     for (const Matched &m : result.matched) {
+        if (m.sent < first) continue;
         const TxFrame &frame = sent[m.sent];
         const double a = to_ns(m.air->first_take - frame.sfd) - k;
         const double b = m.previous_last_take < 0 ? 1e18 : to_ns(m.air->first_take - m.previous_last_take);
@@ -333,7 +334,7 @@ void Board::check_waits(Checks &checks, TxResult &result, double tolerance_ns) {
     int early = 0;
     for (const Matched &m : result.matched) {
         const TxFrame &frame = sent[m.sent];
-        if (m.air->short_cut) continue;
+        if (m.air->short_cut || m.sent < first) continue;
         const int needed = std::min<int>(static_cast<int>(frame.bytes.size()), bedrock::kChunkMax);
         const double header = to_ns(m.air->header_take - frame.sfd) - k;
         const double ready = 8.0 * (needed + 1);

@@ -117,8 +117,8 @@ public:
     // Transmit side: decode the DAC words and match the frames on the air with the frames sent
     TxResult check_tx(Checks &checks, TxDecoder &decoder, Time settled, bool expect_all = true,
                       const std::vector<std::pair<Time, Time>> &drop_windows = {}, bool refusals = false);
-    // Ingress wait of every matched frame against the take times at the DAC pins
-    void check_waits(Checks &checks, TxResult &result, double tolerance_ns = 1.6);
+    // Ingress wait of every matched frame from `first` on against the take times at the DAC pins
+    void check_waits(Checks &checks, TxResult &result, double tolerance_ns = 1.6, size_t first = 0);
     // The model's ingress on the same arrivals: codeword pairs and waits against the design's
     void check_ingress_model(Checks &checks, const TxDecoder &decoder, const TxResult &result);
     // Frames refused at their SFD only while the FIFO held more than 7,168 bytes

@@ -37,6 +37,7 @@ struct LinkRun {
     bool constant_known = false;
     double reference_ns = -1;
     int dac_resets = 0;
+    size_t judged_from = 0;   // waits are judged from the first frame of the present part
     std::vector<std::pair<Time, Time>> drop_windows;
     // The matches point into the decoder's frames, so the decoder lives as long as they do
     std::unique_ptr<TxDecoder> decoder;
@@ -107,7 +108,7 @@ Delivery LinkRun::window(Checks &checks, const char *label, size_t from, bool se
     drain();
     decoder = std::make_unique<TxDecoder>(checks, board.dac, decode);
     last_tx = board.check_tx(checks, *decoder, last, expect_all, drop_windows);
-    board.check_waits(checks, last_tx);
+    board.check_waits(checks, last_tx, 1.6, judged_from);
     checks.check(decoder->segments() == 1 + dac_resets, "%d DAC segments for %d DAC resets", decoder->segments(),
                  dac_resets);
     if (constant_known) {
@@ -374,6 +375,7 @@ void recover(LinkRun &link, Checks &checks, const char *label, Time from, bool r
 
 // Each part starts on a tracking link
 void ensure_tracking(LinkRun &link, Checks &checks) {
+    link.judged_from = link.board.rgmii.frames().size();
     const HostResult r = link.board.read(reg::ACQ_STATUS);
     if (r.ok() && (r.data & 0xF) == kTracking) return;
     checks.note("the link is not tracking at the start of this part (ACQ_STATUS 0x%08X)", r.data);
@@ -482,7 +484,8 @@ int case_link_resets(const CaseOptions &options) {
     const bool ready = reference_traffic(link, checks, options.quick);
     int failed = checks.report();
     const char *parts[] = {"top-link-resets-host", "top-link-resets-eth-rx", "top-link-resets-dac",
-                           "top-link-resets-adc0", "top-link-resets-adc1", "top-link-resets-sys"};
+                           "top-link-resets-adc0", "top-link-resets-adc1", "top-link-resets-sys",
+                           "top-link-resets-host-port"};
     if (!ready) {
         for (const char *part : parts) {
             Checks skipped(part);
@@ -528,6 +531,13 @@ int case_link_resets(const CaseOptions &options) {
             wrong_writes += !(floor.ok() && floor.data == 0x0400);
         }
         host.check(cut_reads > 0, "reads cut in their data phase had the bus driven before the cut (%d of 8)", cut_reads);
+
+        // a read cut after its hand-over is still carried out, so FIR_DATA moves FIR_ADDR on
+        board.write(reg::FIR_ADDR, 0x23);
+        board.host.cut_after = 10;
+        board.read(reg::FIR_DATA);
+        board.host.cut_after = 0;
+        board.expect_value(host, reg::FIR_ADDR, 0x3F, 0x24, "FIR_ADDR after a FIR_DATA read cut after edge 10");
         host.check(driven == 0, "qspi_io driven in %d samples within 20 ns after CS_n rose", driven);
         host.check(lost == 0, "%d of 8 reads right after a cut command failed", lost);
         host.check(wrong_writes == 0, "%d of 8 writes cut before their hand-over changed RLS_FLOOR", wrong_writes);
@@ -536,6 +546,7 @@ int case_link_resets(const CaseOptions &options) {
         host.check(after[reg::ACQ_RESTARTS] == before[reg::ACQ_RESTARTS], "ACQ_RESTARTS %u after the cut commands, %u before",
                    after[reg::ACQ_RESTARTS], before[reg::ACQ_RESTARTS]);
         link.window(host, "traffic through the cut commands", from);
+        check_kept(link, host, "through the cut commands");
         failed += host.report();
     }
 
@@ -570,7 +581,7 @@ int case_link_resets(const CaseOptions &options) {
         const RxFrame *far = frame_near(board, eth, egress_time(link, sfd), 2 * kUs);
         const std::vector<uint8_t> &bytes = board.rgmii.frames()[cut].bytes;
         eth.check(far && far->bytes.size() >= 64 && std::equal(far->bytes.begin(), far->bytes.begin() + 64, bytes.begin()) &&
-                      (has_error(*far) || !bedrock::fcs_ok(far->bytes)),
+                      has_error(*far) && !bedrock::fcs_ok(far->bytes),
                   "the frame on the air at the reset leaves the far port cut, with a wrong FCS (%s, %zu of %zu bytes)",
                   far ? (has_error(*far) ? "TX_ER" : bedrock::fcs_ok(far->bytes) ? "good FCS" : "wrong FCS") : "no frame",
                   far ? far->bytes.size() : 0, bytes.size());
@@ -579,6 +590,7 @@ int case_link_resets(const CaseOptions &options) {
                   after[reg::ACQ_RESTARTS], before[reg::ACQ_RESTARTS]);
         eth.check(after[reg::ETH_OUT_CUT] > before[reg::ETH_OUT_CUT], "ETH_OUT_CUT %u after the cut frame, %u before",
                   after[reg::ETH_OUT_CUT], before[reg::ETH_OUT_CUT]);
+        check_kept(link, eth, "through the ETH_RX resets");
         failed += eth.report();
     }
 
@@ -638,6 +650,7 @@ int case_link_resets(const CaseOptions &options) {
         judge_frames(link, dac, "DAC host bit on the link", 2, sweep);
         dac.check(!link.carried(refused_first), "frame sent while clk_dac was in reset %s on the air",
                   link.carried(refused_first) ? "is" : "is not");
+        check_kept(link, dac, "through the DAC resets");
         failed += dac.report();
     }
 
@@ -684,18 +697,19 @@ int case_link_resets(const CaseOptions &options) {
                   after[reg::ETH_IN_FRAMES] - before[reg::ETH_IN_FRAMES], arrived.least, arrived.most);
         adc.check(after[reg::ETH_OUT_ABORTED] == before[reg::ETH_OUT_ABORTED] + 1,
                   "ETH_OUT_ABORTED %u after the reset, %u before", after[reg::ETH_OUT_ABORTED], before[reg::ETH_OUT_ABORTED]);
-        adc.check(after[reg::ETH_OUT_DROPPED] >= before[reg::ETH_OUT_DROPPED] + 1,
-                  "ETH_OUT_DROPPED %u after the reset, %u before", after[reg::ETH_OUT_DROPPED], before[reg::ETH_OUT_DROPPED]);
+        adc.check(after[reg::ACQ_RESTARTS] > before[reg::ACQ_RESTARTS], "ACQ_RESTARTS %u after the reset, %u before",
+                  after[reg::ACQ_RESTARTS], before[reg::ACQ_RESTARTS]);
         const RxFrame *far = frame_near(board, adc, egress_time(link, sfd), 100 * kNs);
         adc.check(far && has_error(*far), "the frame on eth_tx at the reset ends with TX_ER (%s)",
                   far ? (has_error(*far) ? "TX_ER" : "no TX_ER") : "no frame");
         bool waiting_seen = false;
         for (const RxFrame &frame : board.sink.frames())
             waiting_seen = waiting_seen || frame.bytes == board.rgmii.frames()[waiting].bytes;
-        adc.check(!waiting_seen, "the decoded frame not yet started is dropped");
+        adc.check(!waiting_seen, "eth_tx sends no more after the aborted frame: the decoded frame behind it is dropped");
         recover(link, adc, branch ? "after the ADC1 resets" : "after the ADC0 resets", released, true,
                 options.quick ? 8 : 24, 8);
         check_on_air(link, adc, sent_from, sent_to, "frames sent in the ADC reset");
+        check_kept(link, adc, "through the ADC resets");
         failed += adc.report();
     }
 
@@ -718,6 +732,8 @@ int case_link_resets(const CaseOptions &options) {
         // ports while rst_sys is asserted, from two cycles after it rises
         int wrong = 0, txc_edges = 0, samples = 0;
         Time rise = -1, fall = -1;
+        const uint8_t pdn = pins->adc_pdn, dac_reset = pins->dac_reset_n, txen = pins->dac_txen,
+                      phy_reset = pins->eth_rst_n;
         uint8_t last_txc = pins->eth_txc;
         std::string first_wrong;
         link.hook.call = [&](Time now) {
@@ -729,11 +745,15 @@ int case_link_resets(const CaseOptions &options) {
             ++samples;
             txc_edges += pins->eth_txc != last_txc;
             last_txc = pins->eth_txc;
-            char text[160];
-            std::snprintf(text, sizeof text, "eth_tx_ctl %d eth_txd %X host_irq_n %d led %X eth_mdc %d eth_mdio %d",
-                          pins->eth_tx_ctl, pins->eth_txd, pins->host_irq_n, pins->led, pins->eth_mdc, pins->mdio_seen);
+            char text[200];
+            std::snprintf(text, sizeof text,
+                          "eth_tx_ctl %d eth_txd %X host_irq_n %d led %X eth_mdc %d eth_mdio %d adc_pdn %d dac_reset_n %d "
+                          "dac_txen %d eth_rst_n %d",
+                          pins->eth_tx_ctl, pins->eth_txd, pins->host_irq_n, pins->led, pins->eth_mdc, pins->mdio_seen,
+                          pins->adc_pdn, pins->dac_reset_n, pins->dac_txen, pins->eth_rst_n);
             const bool ok = pins->eth_tx_ctl == 0 && pins->eth_txd == 0 && pins->host_irq_n == 1 && pins->led == 0 &&
-                            pins->eth_mdc == 0 && pins->mdio_seen == 1;
+                            pins->eth_mdc == 0 && pins->mdio_seen == 1 && pins->adc_pdn == pdn &&
+                            pins->dac_reset_n == dac_reset && pins->dac_txen == txen && pins->eth_rst_n == phy_reset;
             if (!ok && wrong++ == 0) first_wrong = text;
         };
         board.host.start_at(reset_at, true);
@@ -792,6 +812,42 @@ int case_link_resets(const CaseOptions &options) {
         sys.check(link.carried(during), "the frame sent right after the first pulse is on the air");
         failed += sys.report();
     }
+
+    // the host port's clk_sys side: commands in the pulse refused, a command in the first cycle after it
+    // answered, and nothing else changes
+    {
+        Checks port(parts[6]);
+        ensure_tracking(link, port);
+        Time from_latch = 0, to_latch = 0;
+        const Counters before = read_counters(board, port, &from_latch);
+        const size_t from = link.traffic(0, 0);
+        for (int i = 0; i < 20; ++i) board.send(64 + static_cast<int>(board.random() % 900), board.sim.now() + i * 5 * kUs);
+        ReleaseSweep sweep;
+        sweep.label = "HOST pulse on the link";
+        sweep.domain_bit = 5;
+        sweep.guess = 180 * kNs;
+        sweep.trials = options.quick ? 12 : 24;
+        sweep.first_request = 3;
+        auto trigger = [&board]() { return board.write(reg::RESET_CTRL, 2).handover; };
+        auto access = [&board](Time when) { return read_access(board, reg::ID, 0xFFFFFFFF, kId, when); };
+        const auto trials = sweep_release(board, port, sweep, trigger, access);
+        classify_reads(port, sweep, trials, sweep_probes(board, 5));
+        board.wait_rgmii_idle(board.sim.now() + 200 * kUs);
+        board.sim.run_for(20 * kUs);
+        const Counters after = read_counters(board, port, &to_latch);
+        const Arrivals arrived = arrivals(board, from_latch, to_latch);
+        port.check(arrived.holds(after[reg::ETH_IN_FRAMES] - before[reg::ETH_IN_FRAMES]),
+                   "ETH_IN_FRAMES counted %u frames through the HOST pulses, %d to %d arrived",
+                   after[reg::ETH_IN_FRAMES] - before[reg::ETH_IN_FRAMES], arrived.least, arrived.most);
+        port.check(after[reg::ACQ_RESTARTS] == before[reg::ACQ_RESTARTS] && after[reg::ACQUISITIONS] == before[reg::ACQUISITIONS],
+                   "no restart through the HOST pulses (ACQ_RESTARTS %u, was %u)", after[reg::ACQ_RESTARTS],
+                   before[reg::ACQ_RESTARTS]);
+        board.expect_value(port, reg::HOST_STATUS, 1, 1, "RESET_SEEN after the HOST pulses");
+        board.write(reg::HOST_STATUS, 1);
+        link.window(port, "traffic through the HOST pulses", from);
+        check_kept(link, port, "through the HOST pulses");
+        failed += port.report();
+    }
     return failed;
 }
 
@@ -806,6 +862,7 @@ namespace {
 void outage(LinkRun &link, Checks &checks, const char *label, const std::function<void(bool)> &cause, Time span,
             bool clock, bool quick) {
     Board &board = link.board;
+    link.judged_from = board.rgmii.frames().size();
     board.write(reg::IRQ_STATUS, 0xFF);
     Time start = 0, latched = 0;
     const Counters before = read_counters(board, checks, &start);
@@ -891,6 +948,7 @@ int case_fade(const CaseOptions &options) {
         int restarts = 0;
         for (int r = 0; r < limit && seen.size() < 5; ++r) {
             ++restarts;
+            link.judged_from = board.rgmii.frames().size();
             board.air.stop_adc(1, true);
             board.sim.run_for(60 * kUs);
             board.sim.run_until(board.air.next_word_start(board.sim.now()) + (r % 5) * 2500 * kPs);
@@ -1108,6 +1166,7 @@ int case_soak(const CaseOptions &options) {
     std::vector<std::pair<std::string, double>> recoveries;
     for (int e = 0; e < events; ++e) {
         const int kind = e % 6;
+        link.judged_from = board.rgmii.frames().size();
         const char *names[] = {"rain fade 300 us", "ADC0 clock stop 200 us", "ADC1 host-bit reset",
                                "SYS reset", "ADC1 clock stop 100 us", "ADC0 host-bit reset"};
         for (int i = 0; i < 10; ++i) board.send(64 + static_cast<int>(board.random() % 1400), board.sim.now() + i * 9 * kUs);

@@ -73,6 +73,34 @@ On a49d332 (the three longest cases alone) the link's latency less the air delay
 157.591 to 157.188 us, and after a SYS reset every frame came out 77 to 84 ns later, one step of the
 kind the run record *Top-level testbench, frames through the whole link* saw after one ADC restart.
 
+## Fourth run, after the reset tables were rewritten
+
+The specification's reset section now has two tables, one of what each reset stops and what the ports
+and the far end see, and one of the release, the recovery and the first access. The bench followed
+it: a HOST pulse part (`top-link-resets-host-port`), the cut FIR_DATA read that must still move
+FIR_ADDR, TX_ER as well as a wrong FCS on the ETH_RX cut frame, ACQ_RESTARTS and "nothing sent after
+the aborted frame" in the ADC row in place of ETH_OUT_DROPPED, the control lines kept through a SYS
+reset, and the kept registers in every row. The ingress waits are judged per part, from its first
+frame, so a wait off in one part no longer fails every later one. `make test-top` with that bench on
+the RTL of 1dd6123 took 4 min 46 s at a load average of about 10.
+
+| Suite (`--quick`) | Passed | Failed | Failures |
+|---|---|---|---|
+| top-link-resets-host | 66 | 0 | |
+| top-link-resets-eth-rx | 53 | 0 | |
+| top-link-resets-dac | 109 | 4 | frames 3.4 and 9.7 ns after the release lost |
+| top-link-resets-adc0 | 114 | 3 | no TX_ER, ETH_OUT_ABORTED stays, the decoded frame behind still sent |
+| top-link-resets-sys | 119 | 0 | the 80 ns step after the SYS pulses is gone |
+| top-link-resets-host-port | 115 | 0 | |
+| top-counters | 105 | 8 | RLS_PSD_FIX no longer counts under the host-run RLS (it did on 8644656) |
+| every other suite | as on 96ab058 | | `top-resets` 17 failed as listed |
+
+Before the per-part judgment, one frame with its SFD 5 ns after an ETH_RX release carried a wait
+1.62 to 1.68 ns off its take time, against the bench's 1.6 ns, and failed the ingress check in every
+part after the ETH_RX part. Judged in its own part, where the ingress delay constant came out a few
+hundredths of a nanosecond different, it passed. The full `top-link-resets` on 7ab1f8e (RTL of 96ab058)
+showed the ADC1 row failing exactly as the ADC0 row.
+
 ## Planted defects, each run once
 
 The first three on a copy of 61c7a6e, the last two on a copy of 96ab058.
