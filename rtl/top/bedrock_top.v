@@ -710,6 +710,7 @@ module bedrock_top (
         .in_uncorrectable(decoded_uncorrectable),
         .in_stamp(pair_stamp),
         .lock_lost(decoder_lock_lost),
+        .receive_stop(staged_clock_lost),
         .time_now(egress_time),
         .eth_txc(eth_txc),
         .eth_txd(eth_txd),
