@@ -339,6 +339,15 @@ bytes equal to the complement of the correct FCS over them, with ``TX_ER``
 asserted on those four. A frame whose SFD was not yet out is dropped without
 a trace on the port and counted.
 
+**Receive stop.** An ADC domain reset stops the decoders at once, usually in
+the middle of a pair. The egress then ends the frame on the port after the
+bytes it has sent by then, closes it with four bytes of the complement FCS
+under ``TX_ER``, and counts it as aborted. Every frame whose preamble has not
+started is dropped and counted, whether its pairs were decoded or not, and
+the cut pair is discarded. After the stop the egress drops chunks up to and
+including the next last chunk, as after reset. A loss of lock in a fade, with
+the ADC clocks running, follows the rule above instead.
+
 **Cut frames.** Only a cut frame reaches 9,216 bytes without a last chunk. The
 egress ends it at once like an aborted frame (four complement FCS bytes with
 ``TX_ER``) and counts it as cut. The cut marker that follows closes it.

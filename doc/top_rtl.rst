@@ -202,7 +202,10 @@ the egress's loss of lock. An ADC domain in reset ends decoding at once in
 that flag rides with the symbol strobes, which stop with the samples. Without
 this the egress went on sending the frame in progress and the ones decoded
 behind it through an ADC clock loss, where the *Baseband specification*
-has it abort and drop them. Each codeword pair that leaves the decoders is
+has it abort and drop them. Ending decoding alone leaves the egress waiting
+in the middle of a cut pair, so the egress also takes ``staged_clock_lost``
+(either ADC domain in reset) as its receive stop and flushes at once, as
+the *Payload path* document's receive-stop rule gives. Each codeword pair that leaves the decoders is
 reported to the controller with a good flag per stream, which counts the
 pairs for decoder lock and loss.
 
@@ -259,7 +262,7 @@ time base of 125 ps units. ``pilot_stamp`` makes it in four steps.
    to +3 cycles. Every pair read gets the
    time ``now - 80 (E - c) - 20 lag``, with ``E`` the tracker's count, ``c``
    the ``clk_adc0`` cycle of the branch-0 write and ``lag`` the sample's lag,
-   and the last 32 of these times are kept.
+   and the last 128 of these times are kept.
 2. **Pair of an output.** After reset the front end's first output
    interpolates from pair 1 at ``mu = 0``, and every later output moves one
    pair on, two when ``mu`` wraps forward and none when it wraps back. The
