@@ -518,8 +518,12 @@ active bank, and every control register keep their values through loss of
 signal and through any reset other than power-on.
 
 During loss of signal the Ethernet side stays up. The ingress keeps
-accepting frames and the transmitter keeps sending, the egress sends no
-frames and aborts the one in progress, and all counters keep counting.
+accepting frames and the transmitter keeps sending, and all counters keep
+counting. The egress sends no frame that was not whole in the decoders when
+the signal went. In a fade, frames already decoded still leave, and the one
+that a lost pair cuts is aborted, as the *Payload path* document gives. At
+an ADC domain reset the egress aborts the frame on the port and drops the
+rest at once, as the reset table below gives.
 
 Resets
 ------
