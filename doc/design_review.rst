@@ -126,8 +126,12 @@ Plan review
        updates holds without phase drift and is missed with it (listed in the
        known issues). Unmixer RTL testbench, dropout case: bit-exact and
        positive definite at every update, passes. A study of five rules
-       found none that recovers within a few updates; the best bounds it at
-       115 updates and is not built (*Recovery after a short dropout*).
+       found none that recovers within a few updates (*Recovery after a
+       short dropout*). Its best rule is now built in the unit and the model,
+       bit-exact (unmixer testbench, recovery case), and wired at the top
+       level. *Full-link dropouts with the recovery rule wired*: ensembles of
+       112, 27 and 45 updates at 50, 75 and 100 us (217, 188 and 167 before),
+       so "a few updates" is still missed and listed in the known issues.
    * - R11
      - Chunks carry no first flag, so after an uncorrectable codeword the
        egress takes a continuation as a new frame.
@@ -261,9 +265,13 @@ Found during design
        frame-to-frame tracking of the previous attempt is not undone, so the
        right candidate comes with both derotators 22.7 kHz off.
      - serious
-     - Restore the saved derotator and stream frequencies before each
-       candidate. Not applied yet.
-     - *Full-link acquisition*, seed 4. Listed in the known issues.
+     - The controller saves both derotator frequencies and the stream
+       frequency when the fine stage ends, and each carrier-lock timeout
+       restores them before the next candidate, in the model and the RTL.
+     - *Link acquisition with the alias candidates on the saved
+       frequencies*: 216 of 216 runs (200 random, 16 corners at +-860 kHz
+       and +-100 ppm) lock within 10 ms, worst 2.552 ms, against 215 before.
+       Back-end testbench bit-exact, passes.
    * - D7
      - One FIR per receive branch cannot equalize two different path
        responses, so strong path-specific echoes (-15 dB) leave 16 to 20 dB
@@ -284,3 +292,99 @@ Found during design
      - Out-of-context records of the unmixer (runs 6 to 11) and the receive
        front end (run 4). The unmixer still misses 166 MHz, listed in the
        known issues.
+
+Review of later changes
+-----------------------
+
+Four changes made while closing timing and the top level were reviewed by
+an engineer who had no part in them: the receive front end's loop
+reschedule (timing loop delay 8 to 10 outputs, AGC loop delay 4 to 6), the
+unmixer's recovery rule, the two-cycle acquisition controller with the
+saved-frequency restore, and the ingress reset release with the framer's
+queued-frame wait. The cases that failed are below. Cases worked through
+that held include full-rate slots, phase-wrap repeats, the hold rising with
+updates in flight, the step queue with six slots outstanding and the reset
+release of the front end, the phase margin of both loops with the added
+delay (71.4 degrees at the acquisition gains, of which the delay takes 1.7),
+fades ending at every frame position, back-to-back fades and a reset during
+the rule's hold, a strobe in the controller's act cycle, loss of signal
+during a candidate search, and delimiters in every cycle around each
+ingress reset release. Each failing case has its testbench under
+``tests/cases/review``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 25 30
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, status
+   * - L1
+     - The top level instantiated the unmixer without its frame-position-0
+       and fade inputs, which read zero when unconnected, so the recovery
+       rule never armed. ``link_run``, ``rx_link``, the back-end bench and
+       the unmixer replay also left them at zero.
+     - serious
+     - The controller emits each strobe's fade beside its enable, the back
+       end registers it with the position-0 flag, and the top level and
+       every model caller pass both.
+     - ``unmixer_fade_wiring.py`` fails before and passes after.
+       *Full-link dropouts with the recovery rule wired*. Fixed.
+   * - L2
+     - The frame sync's events followed MANUAL one cycle later than the
+       strobes. In the first cycle of manual mode a search failure was
+       still counted and could restart the controller, and in the first
+       automatic cycle after it a confirmation moved the frame sync but not
+       the controller, which then stayed in frame search until a fade.
+     - moderate
+     - The event enable is registered from the manual input itself, so it
+       changes in the same cycle as the decisions' copy of it.
+     - ``acq_manual_event_tb.v`` and ``acq_manual_clear_tb.v`` fail before
+       and pass after. Fixed.
+   * - L3
+     - An ``init`` on the last strobe of a fade cleared the rule's state
+       before the strobe was seen, so the RTL ended with its hold clear and
+       the model with it set, and ``E`` differed by 4 from then on.
+     - minor
+     - An ``init`` clears the rule as a reset does, and its own strobe's
+       fade sets the hold again.
+     - ``unmixer_init_fade_tb.v`` against the model case. Unmixer
+       testbench, recovery case with inits in the fades and the waits,
+       passes. Fixed.
+   * - L4
+     - After a ``clk_eth_rx`` reset the ingress FIFO's write side admits
+       frames 10 to 20 ns before its read side is out, against the rule that
+       each side waits for both.
+     - minor
+     - The specification states the exception and why no data is lost (the
+       first read comes at least 490 ns after the read side is out).
+     - Ethernet testbench, release case. Documented.
+   * - L5
+     - A ``clk_eth_rx`` reset under a frame's last chunk sent the frame on
+       with wrong bytes, a wrong FCS and no ``TX_ER``, and counted it as
+       forwarded.
+     - moderate
+     - The RAM is read through a second copy of the read address that only
+       ``clk_dac`` resets, so the chunk in progress ends from the bytes
+       already written. A first chunk is then cut as specified, and a last
+       chunk, whose header has already ended the frame at the far end,
+       arrives whole, as the specification now states.
+     - Ethernet testbench, reset case. ``review-tail`` still expects the
+       cut for a last chunk and reports the frame whole, which the
+       specification now requires.
+   * - L6
+     - A ``clk_dac`` reset lost the frames queued in the ingress FIFO, and
+       no counter saw them.
+     - minor
+     - The frames begun by the framer are counted in Gray code into
+       ``clk_eth_rx``, and after the reset the rest of the queued frames are
+       added to ETH_IN_DROPPED.
+     - ``review-dac-queue`` fails before and passes after. Fixed.
+   * - L7
+     - The D6 and R10 rows and the README still gave both changes as not
+       applied.
+     - minor
+     - Rows and README brought up to date.
+     - This table.
