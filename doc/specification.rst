@@ -308,6 +308,9 @@ From and to                      Signal                         Synchronizer
                                  tracker
 ``clk_adc0`` to ``clk_sys``      cycle count for the pilot      3-bit Gray counter through two flops
                                  time stamps
+``clk_dac`` to ``clk_eth_rx``    frames begun by the framer,    Gray count of the ingress FIFO's records through two
+                                 for the frames lost at a       flops, never reset, ``clk_eth_rx`` takes the difference
+                                 ``clk_dac`` reset              from the frames it queued
 ``clk_eth_rx`` to ``clk_sys``    ingress events for the         4-bit Gray event count per kind through two flops,
                                  counters                       ``clk_sys`` adds the difference
 ``clk_adc0``, ``clk_adc1`` to    sample FIFO drops for the      4-bit Gray count per branch through two flops, never
