@@ -13,7 +13,8 @@ import sys
 from pathlib import Path
 
 DECLARED = re.compile(r"^(\S+?):(\d+):\s+: A symbol with that name was declared here")
-SIMPLE = re.compile(r"^(\s*)(wire|reg)(\s+signed)?(\s*\[[0-9:\s]+\])?\s+(\w+)\s*(=\s*(.+?))?\s*;\s*(//.*)?$")
+SIMPLE = re.compile(r"^(\s*)(wire|reg)(\s+signed)?(\s*\[[^\]]+\])?\s+(\w+)\s*(=\s*(.+?))?\s*;\s*(//.*)?$")
+HEADER_PARAMETER = re.compile(r"\bparameter\s+(?:\[[^\]]*\]\s*)?(?:integer\s+|real\s+)?(\w+)")
 
 
 def move(path, numbers, log):
@@ -38,7 +39,15 @@ def move(path, numbers, log):
         if not ends:
             raise SystemExit(f"declare-first: {path}:{number}: no end of the port list above the declaration")
         end = ends[0]
-        inserts.append((end + 1, declaration))
+
+        # A width that names a localparam goes below the last localparam above the declaration
+        header = set(HEADER_PARAMETER.findall("\n".join(lines[start:end + 1])))
+        names = set(re.findall(r"[A-Za-z_]\w*", width or ""))
+        place = end + 1
+        if not names <= header:
+            body = [i for i in range(end + 1, number) if re.match(r"^\s*localparam\b", lines[i])]
+            place = body[-1] + 1 if body else end + 1
+        inserts.append((place, declaration))
         log.append(f"{path}: {name} from line {number}")
     for index, declaration in sorted(inserts, key=lambda item: item[0], reverse=True):
         lines.insert(index, declaration)
