@@ -34,3 +34,4 @@ and timing of each block.
    rx_backend_rtl
    design_review
    verification
+   release
