@@ -28,6 +28,7 @@ and timing of each block.
    tx_rtl
    faults
    top_rtl
+   floorplan
    top_tb
    inplace_checks
    rx_frontend_rtl
