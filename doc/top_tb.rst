@@ -403,11 +403,15 @@ Stimulus                                           Counters expected to move
 =================================================  ================================================================
 Ingress errors and a burst beyond the FIFO         ETH_IN_FRAMES, ETH_IN_RUNTS, ETH_IN_CUT, ETH_IN_BAD_FCS,
                                                    ETH_IN_DROPPED, ETH_OUT_FRAMES, ETH_OUT_BAD_FCS, ETH_OUT_CUT,
-                                                   CHUNKS_DROPPED, RS_CODEWORDS, RLS_UPDATES
+                                                   RS_CODEWORDS, RLS_UPDATES
 SNR lowered to 21 dB for 20 frames                 RS_CORRECTED_0, RS_CORRECTED_1, RS_UNCORRECTABLE_0,
                                                    RS_UNCORRECTABLE_1, DECODER_LOSSES
-A 60 us dropout under a 9,000-byte frame on the    ETH_OUT_ABORTED, ETH_OUT_DROPPED, RLS_HELD
-port, with decoded frames behind it
+A frame after each re-acquisition, which the       CHUNKS_DROPPED
+egress may drop after a lock
+A 60 us dropout under a 9,000-byte frame on the    ETH_OUT_ABORTED or ETH_OUT_DROPPED (checked whenever pairs were
+port, with decoded frames behind it                lost), RLS_HELD
+An ADC0 host-bit reset under a 1,500-byte frame    ETH_OUT_ABORTED, ETH_OUT_DROPPED
+on the port, with a decoded frame behind it
 A 400 us fade                                      LOS_EVENTS, ACQUISITIONS, ACQ_RESTARTS, FADES
 A 20 us DAC reset, which moves the far end's       FRAME_LOSSES, SEARCH_FAILURES
 frames
@@ -419,7 +423,7 @@ an init for the last 0.5 ms
 A 3 us stop of each watched clock                  CLOCK_LOSS_ADC0, CLOCK_LOSS_ADC1, CLOCK_LOSS_DAC,
                                                    CLOCK_LOSS_ETH_RX
 Ten single missing edges of ``dac_clk``            TX_RESTARTS, TX_PHASE_ERRORS, TX_BYTE_ERRORS
-60 holds of the ADC1 bit clock for 150 ns, below   SAMPLE_OVERFLOWS, SEARCH_FAILURES
+150 holds of the ADC1 bit clock for 150 ns, below  SAMPLE_OVERFLOWS, SEARCH_FAILURES
 the loss detection, so ADC0's FIFO gains about 12
 samples each time
 =================================================  ================================================================

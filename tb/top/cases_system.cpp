@@ -1005,10 +1005,13 @@ int case_counters(const CaseOptions &options) {
         checks.note("%s: %s", stimulus, moved.empty() ? "no counter moved" : moved.c_str());
         before = after;
     };
+    // after a re-acquisition the egress drops the first frame, so one goes ahead of the next stimulus
     auto settle = [&]() {
         link.drain();
         ensure_tracking(link, checks);
-        before = read_counters(board, checks);
+        board.send(64, board.sim.now());
+        link.drain();
+        record("the frame that follows, which the egress may drop after a lock");
     };
 
     // ingress errors, a cut frame and a burst beyond the FIFO
@@ -1044,7 +1047,33 @@ int case_counters(const CaseOptions &options) {
         board.air.set_fade(false);
         link.drain();
     }
-    record("60 us dropout under a frame on the port");
+    {
+        const Counters pre = before;
+        record("60 us dropout under a frame on the port");
+        const bool lost = before[reg::RS_UNCORRECTABLE_0] + before[reg::RS_UNCORRECTABLE_1] >
+                          pre[reg::RS_UNCORRECTABLE_0] + pre[reg::RS_UNCORRECTABLE_1];
+        checks.check(!lost || before[reg::ETH_OUT_ABORTED] > pre[reg::ETH_OUT_ABORTED] ||
+                         before[reg::ETH_OUT_DROPPED] > pre[reg::ETH_OUT_DROPPED],
+                     "pairs lost in the dropout abort the frame on the port or drop the ones behind it (ETH_OUT_ABORTED "
+                     "%u, ETH_OUT_DROPPED %u, both as before)",
+                     before[reg::ETH_OUT_ABORTED], before[reg::ETH_OUT_DROPPED]);
+    }
+    settle();
+
+    // an ADC0 reset under a frame on the port, with a decoded frame behind it
+    {
+        const uint64_t on_port = board.send(1500, board.sim.now() + 1 * kUs);
+        const Time sfd = sfd_of(board, on_port);
+        board.send(100, sfd + 60 * kUs);
+        board.host.start_at(egress_time(link, sfd) + 6 * kUs, true);
+        board.write(reg::RESET_CTRL, 1u << 2);
+        board.sim.run_for(10 * kUs);
+        board.write(reg::RESET_CTRL, 0);
+        const Time released = board.sim.now();
+        leave_tracking(board, checks, "after the ADC0 reset", released);
+        acquire(board, checks, "after the ADC0 reset", released, 10000 * kUs);
+    }
+    record("ADC0 reset under a frame on the port");
     settle();
 
     board.air.set_fade(true);
@@ -1122,14 +1151,14 @@ int case_counters(const CaseOptions &options) {
 
     // ADC1 bit clock held for 150 ns at a time, below the clock-loss detection, so ADC0's FIFO gains
     // about a dozen samples each time until it overflows
-    for (int i = 0; i < 60; ++i) {
+    for (int i = 0; i < 150; ++i) {
         board.air.stop_adc(1, true);
         board.sim.run_for(150 * kNs);
         board.air.stop_adc(1, false);
         board.sim.run_for(1 * kUs);
     }
     board.sim.run_for(20 * kUs);
-    record("60 ADC1 clock holds of 150 ns");
+    record("150 ADC1 clock holds of 150 ns");
 
     read_counters(board, checks, nullptr, true);
     int silent = 0;
