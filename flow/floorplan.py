@@ -17,6 +17,7 @@ REGIONS = [
     ("capture0", 2, 30, 11, 49),
     ("capture1", 2, 40, 11, 61),
     ("transmit", 92, 71, 124, 93),
+    ("qspi", 66, 2, 86, 7),
 ]
 
 # Cell name prefixes to regions, the longest matching prefix wins
@@ -37,13 +38,15 @@ UNITS = [
     ("capture1.", "capture1"),
     ("samples.fifo1.", "capture1"),
     ("transmit.", "transmit"),
+    ("host.port.", "qspi"),
 ]
 
-# Only the multipliers and block RAMs are constrained, and the placer pulls each unit's logic
-# after them. With the logic of the bank regions constrained as well, the static placer's
-# legalizer, which searches outward from each cell's unconstrained position, ran for over
-# 20 minutes without finishing.
+# The multipliers and block RAMs are constrained, and the placer pulls each unit's logic after
+# them. Logic is constrained only in the regions named here and for the registers that feed one
+# region, because with the logic of whole units in regions the static placer's legalizer, which
+# searches outward from each cell's unconstrained position, ran for over 20 minutes.
 CONSTRAINED = {"MULT", "EBR"}
+LOGIC_REGIONS = {"qspi"}
 
 # Highest share of any resource in a region, counting the regions inside it, and in every group
 # of overlapping regions
@@ -95,6 +98,23 @@ def assign(context):
             if len(ranked) == 1 or ranked[0][1] > ranked[1][1]:
                 chosen[name] = ranked[0][0]
 
+    # A top-level register whose loads nearly all sit in one region (a reset copy, a settings
+    # register) is held in that region, so that its long route is the one without logic after it
+    feeders = set()
+    for name, cell in names.items():
+        if chosen[name] is not None or cell.type != "TRELLIS_FF":
+            continue
+        loads = collections.Counter()
+        for port_name, port in cell.ports:
+            if port_name == "Q" and port.net is not None:
+                for user in port.net.users:
+                    loads[chosen.get(user.cell.name)] += 1
+        if loads:
+            region, count = loads.most_common(1)[0]
+            if region is not None and count >= 0.9 * sum(loads.values()):
+                chosen[name] = region
+                feeders.add(name)
+
     # A cluster is placed as one, so all its cells take the region most of them have
     parent = {}
 
@@ -121,7 +141,7 @@ def assign(context):
         region = votes.most_common(1)[0][0] if votes else None
         for member in members:
             chosen[member] = region
-    return names, chosen
+    return names, chosen, feeders
 
 
 def inside(inner, outer):
@@ -175,19 +195,21 @@ def check(label, demand, sites, problems):
 
 
 def apply(context):
-    names, chosen = assign(context)
+    names, chosen, feeders = assign(context)
     for box in REGIONS:
         context.createRectangularRegion(*box)
 
     own = collections.defaultdict(collections.Counter)
+    held = 0
     for name, region in chosen.items():
         if region is None:
             continue
         kind = KINDS[names[name].type]
         own[region][kind] += 1
-        if kind in CONSTRAINED:
+        if kind in CONSTRAINED or region in LOGIC_REGIONS or name in feeders:
             context.constrainCellToRegion(name, region)
             names[name].setAttr("BEDROCK_REGION", region)
+            held += 1
 
     # Each region must hold its own cells and those of the regions inside it, and every group of
     # overlapping regions all their cells
@@ -212,7 +234,7 @@ def apply(context):
         line = check("+".join(members), demand, group_sites[leader], problems)
         print(f"floorplan: {'+'.join(members)}: {line}")
     free = sum(1 for region in chosen.values() if region is None)
-    print(f"floorplan: {len(chosen) - free} cells assigned to a region, {free} free")
+    print(f"floorplan: {len(chosen) - free} cells assigned to a region, {held} of them held there, {free} free")
     if problems:
         raise RuntimeError(f"floorplan: over {LIMIT:.0%} or without sites: {', '.join(problems)}")
 
