@@ -4,6 +4,8 @@ Floorplan
 The full-device route fixes the multipliers and block RAMs of every
 multiplier-heavy unit, the captures and the transmit chain in a rectangle
 beside their own sites, and the placer pulls each unit's logic after them.
+The reset copies and settings registers are held in the region they feed,
+and the QSPI port under its bank.
 Without regions the placer spreads each unit over the die. In the run
 record *Top-level place and route 2* the front end's timing loop sat in
 the bottom rows and the multipliers of one interpolator 70 rows higher,
@@ -68,7 +70,7 @@ chain sits at the lower right beside bank 3.
 Coordinates are tiles, inclusive. The sites are the multiplier and block
 RAM sites inside the region. The utilization counts every cell of the unit
 against the region, including the cells of any region inside it, although
-only the multipliers and block RAMs are held there. The figures are for the
+most of the logic is not held there. The figures are for the
 netlist of the run record *Floorplan 1*.
 
 ==================================  ==========  ===========  ========  =========  =====  =====
@@ -86,6 +88,7 @@ Unit (cell prefix)                  Region      x            y         Sites M/R
 ``capture0``, ``samples.fifo0``     capture0    2 to 11      30 to 49  4 / 4      32%    0 / 1
 ``capture1``, ``samples.fifo1``     capture1    2 to 11      40 to 61  4 / 4      26%    0 / 1
 ``transmit``                        transmit    92 to 124    71 to 93  0 / 13     35%    0 / 2
+``host.port``                       qspi        66 to 86     2 to 7    0 / 0      9%     0 / 0
 ==================================  ==========  ===========  ========  =========  =====  =====
 
 Both FIRs fill 80% of their multiplier sites, the unmixer 75%. The whole
@@ -103,8 +106,16 @@ synthesis named after a top-level net, and the carry cells that the packer
 makes (``$nextpnr_CCU2C_*``), count for the region that most of their nets
 name. Carry chains, wide multiplexers and distributed RAMs are placed as
 one cluster, so a cluster counts for the region that most of its cells
-have. Only the MULT18X18D and DP16KD cells are constrained, and each of
-them gets the attribute ``BEDROCK_REGION``. I/O cells, clock buffers and
+have. Three kinds of cells are held in their region and get the attribute
+``BEDROCK_REGION``, 507 in this netlist:
+
+* every MULT18X18D and DP16KD of a unit with a region;
+* every top-level flop with at least 90% of its loads in one region, which
+  is what puts each reset copy and each settings register beside the unit
+  it serves (131 flops);
+* all cells of the QSPI port, so that its input registers sit under bank 1.
+
+Other logic is not held, see the known limits. I/O cells, clock buffers and
 everything that the LPF already fixes are left alone.
 
 The script stops nextpnr with an error, before any placement, in three
@@ -135,43 +146,48 @@ reruns the route.
 Results
 -------
 
-The run record *Floorplan 1* compares placements of the netlist of commit
-61307d1 with and without the floorplan on the same seeds.
+The run records *Floorplan 1* and *Floorplan 2* compare placements of the
+netlist of commit 61307d1 without regions, with the hard blocks alone held
+(the first floorplan, commit 2061fd7) and with the registers and the QSPI
+port held as well (the floorplan above, commit a56d22e).
 
-============================  ============  ===============  ============  ===============
-Figure                        Seed 1, none  Seed 1, regions  Seed 2, none  Seed 2, regions
-============================  ============  ===============  ============  ===============
-Wire length after placement   464,819       366,799          462,440       376,201
-Estimated ``clk_sys`` (MHz)   61.41         70.72            61.77         65.81
-============================  ============  ===============  ============  ===============
+=====================  ===========  ===========  ===========  ===========  ===========  ===========
+Seed                   1            1            1            2            2            2
+Floorplan              none         first        second       none         first        second
+=====================  ===========  ===========  ===========  ===========  ===========  ===========
+Wire length            464,819      366,799      402,535      462,440      376,201      391,855
+``clk_sys`` (MHz)      61.41        70.72        77.24        61.77        65.81        71.11
+``clk_host`` (MHz)     155.11       146.50       240.73       199.16       140.27       244.02
+=====================  ===========  ===========  ===========  ===========  ===========  ===========
 
-The route of seed 1 with the floorplan reaches 99.48 MHz on ``clk_sys``
-and meets every other clock, and router1 finished it in 1,667 s. The route
-of the same netlist and seed without regions, under a similar machine load,
-still had 45,605 arcs to route after 5,979 s. The worst ``clk_sys`` paths
-are now compact: ten LUT levels of the back end controller inside 9 by 9
-tiles, and the reset copies of the back end and the unmixer, which reach
-loads spread over the die.
+The frequencies are the placer's estimates. Only the first floorplan has
+been routed. On seed 1 it reaches 99.48 MHz on ``clk_sys`` and meets
+every other clock, and router1 finished it in 1,667 s. The route of the
+same netlist and seed without regions, under a similar machine load, still
+had 45,605 arcs to route after 5,979 s. The worst ``clk_sys`` paths of that
+route are the back end controller's ten LUT levels inside 9 by 9 tiles and
+the reset copies of the back end and the unmixer, which the second
+floorplan holds in their regions.
 
 Known limits
 ------------
 
-Logic cells are not constrained. The static placer does not see regions in
-its analytic phase, and only its legalizer keeps a cell inside its region,
-searching outward from the cell's unconstrained position. With the logic
-of every unit in its region, legalization had not finished after 39
-minutes, and with only the logic of the captures, RGMII, QSPI and DAC
-output in regions it had not finished after 20 minutes, against under
-three minutes with only the hard blocks constrained. The logic therefore
-follows its hard blocks only as far as the wire length pulls it. In the
-placement of *Floorplan 1*, 91%
-of the logic of front end 0 and 92% of back end stream 1 lie inside their
-regions, but only 32% of the back end's shared logic (frame sync,
-estimator and controller), which has no multiplier to hold it, and 42% to
-45% of the FIRs.
+The logic of whole units is not held. The static placer does not see
+regions in its analytic phase, and only its legalizer keeps a cell inside
+its region, searching outward from the cell's unconstrained position. With
+the logic of every unit in its region, legalization had not finished after
+39 minutes, and with only the logic of the captures, RGMII, QSPI and DAC
+output in regions it had not finished after 20 minutes, against under three
+minutes with only the hard blocks constrained. The logic therefore follows
+its hard blocks only as far as the wire length pulls it. In the placement
+of *Floorplan 1*, 91% of the logic of front end 0 and 92% of back end
+stream 1 lie inside their regions, but only 32% of the back end's shared
+logic (frame sync, estimator and controller), which has no multiplier to
+hold it, and 42% to 45% of the FIRs.
 
-The captures, the DAC output, RGMII and the QSPI port therefore have no
-logic region of their own. In the route of *Floorplan 1* the host block
-sits at the upper left around the snapshot buffer's block RAMs, and the
-QSPI pads reach their registers in 2.34 to 4.79 ns, beyond the 2.3 ns of
-the host port's budget.
+The captures, the DAC output and RGMII therefore have no logic region of
+their own. In the route of *Floorplan 1*, before the QSPI port had its
+region, the host block sat at the upper left around the snapshot buffer's
+block RAMs and the QSPI pads reached their registers in 2.34 to 4.79 ns,
+beyond the 2.3 ns of the host port's budget. The second floorplan places
+the port's registers under bank 1, but it has not been routed yet.
