@@ -482,41 +482,40 @@ runs*, *Top-level testbench on the committed top level*, *Top-level
 testbench, frames through the whole link* and *Top-level testbench, every
 domain's reset, fades, counters and lengths on the link* have the CI runs so
 far, and *Top-level testbench, soak, rates and lengths* the long ones. The
-last CI run used this bench on the RTL of 1dd6123, with ``TOP_TB_RTL``
-pointing at a clean copy of that commit. ``test-top`` took
-4 min 46 s on a shared machine (load average about 10 on 15 cores), with the
-three longest cases at 4 to 5 min each. The simulator gives about 70 us of
-board time per second on a quiet machine.
+last CI run used the bench of ecc4257 on the RTL of a2ec602, with
+``TOP_TB_RTL`` pointing at a clean copy of that commit. ``test-top`` took
+7 min 52 s on a shared machine (load average about 15 on 15 cores, five long
+runs of this bench among them), with the three longest cases at 6 to 8 min
+each. The run before, on 1dd6123 at a load of about 10, took 4 min 46 s. The
+simulator gives about 70 us of board time per second on a quiet machine.
 
 ===============================  ========  ========  ==========  ==============================================
 Case (``--quick``)               Passed    Failed    Wall time   Failures
 ===============================  ========  ========  ==========  ==============================================
-``top-host``                     91        0         3.8 s
-``top-host-first``               30        0         3.2 s
-``top-r9``                       65        0         38.1 s
-``top-adc``                      18        0         2.7 s
-``top-tx``                       41        0         44.6 s
-``top-resets``                   100       17        10.3 s      SYS reset stops the framer, frames just after
+``top-host``                     91        0         4.2 s
+``top-host-first``               30        0         3.1 s
+``top-r9``                       65        0         43.8 s
+``top-adc``                      18        0         3.3 s
+``top-tx``                       41        0         59.2 s
+``top-resets``                   100       17        17.4 s      SYS reset stops the framer, frames just after
                                                                  an ingress-side release dropped
-``top-link``                     13        0         99.9 s      tracking in 1.52 ms
+``top-link``                     13        0         139.2 s     tracking in 1.52 ms
 ``top-link-traffic``             131       0
 ``top-link-adc-stop``            52        0
 ``top-link-dropout``             6         0
-``top-lengths``                  185       0         74.3 s      152 frames, 8.1 ns spread
-``top-link-resets``              58        0         255.9 s
+``top-lengths``                  185       0         114.7 s     152 frames, 8.1 ns spread
+``top-link-resets``              58        0         344.2 s
 ``top-link-resets-host``         66        0
 ``top-link-resets-eth-rx``       53        0
 ``top-link-resets-dac``          109       4                     frames 3.4 and 9.7 ns after the release lost
-``top-link-resets-adc0``         114       3                     no TX_ER on the frame on the port, the decoded
-                                                                 frame behind it still sent
+``top-link-resets-adc0``         117       0
 ``top-link-resets-sys``          119       0
 ``top-link-resets-host-port``    115       0
-``top-link-fade``                58        0         282.7 s
+``top-link-fade``                58        0         398.6 s
 ``top-link-fade-antenna``        55        0
 ``top-link-fade-adc-clock``      57        0
 ``top-link-fade-slips``          96        0
-``top-counters``                 105       8         268.8 s     ETH_OUT_ABORTED, ETH_OUT_DROPPED, RLS_PSD_FIX,
-                                                                 SEARCH_FAILURES, the transmit counters and
+``top-counters``                 112       5         467.0 s     SEARCH_FAILURES, the transmit counters and
                                                                  FORMAT_ERRORS never count
 ===============================  ========  ========  ==========  ==============================================
 

@@ -101,6 +101,24 @@ part after the ETH_RX part. Judged in its own part, where the ingress delay cons
 hundredths of a nanosecond different, it passed. The full `top-link-resets` on 7ab1f8e (RTL of 96ab058)
 showed the ADC1 row failing exactly as the ADC0 row.
 
+## Fifth run, after the egress flush at an ADC reset
+
+With the bench of ecc4257 on the RTL of a2ec602 (the egress flush of ac64310) `make test-top` took
+7 min 52 s, with five long runs of the bench on the machine. Both ADC reset rows pass, in the quick
+variant and in the full `top-link-resets` (ADC0 175 and ADC1 175 passed). The counter case now sends
+a frame ahead of each stimulus that follows a re-acquisition, because the egress drops the first
+frame after a lock. Without it the 9,000-byte frame of the dropout stimulus was that first frame, and
+its abort never showed. With it the dropout aborts the frame on the port, and ETH_OUT_ABORTED,
+ETH_OUT_DROPPED, CHUNKS_DROPPED, RLS_PSD_FIX and SAMPLE_OVERFLOWS all count.
+
+| Suite (`--quick`) | Passed | Failed | Failures |
+|---|---|---|---|
+| top-link-resets-dac | 109 | 4 | frames 3.4 and 9.7 ns after the release lost (2.9 to 12.1 ns in the full variant) |
+| top-link-resets-adc0 | 117 | 0 | |
+| top-counters | 112 | 5 | SEARCH_FAILURES, TX_RESTARTS, TX_PHASE_ERRORS, TX_BYTE_ERRORS never count, FORMAT_ERRORS not run |
+| top-resets | 100 | 17 | as listed |
+| every other suite | all passed | 0 | |
+
 ## Planted defects, each run once
 
 The first three on a copy of 61c7a6e, the last two on a copy of 96ab058.
