@@ -154,12 +154,14 @@ Egress and transmit       ``pair_valid``, ``pair_ready``, ``tx_pair_valid``,
 ========================  ===========================================================
 
 Icarus refuses a net that is used before its declaration, which Verilator and
-yosys accept, and ``bedrock_top.v``, ``timing_loop.v`` and ``stream_rot.v``
-have such nets. ``scripts/release/declare_first.py`` therefore compiles a
-copy of the RTL in which each net that Icarus reports is declared at the end
-of its module's port list, with an initializer left behind as a continuous
-assignment. The check prints every declaration it moved. The logic is the
-same, and the RTL itself is not changed.
+yosys accept, and ``bedrock_top.v``, ``timing_loop.v``, ``stream_rot.v`` and
+``ingress_fifo.v`` have such nets. ``scripts/release/declare_first.py``
+therefore compiles a copy of the RTL in which each net that Icarus reports is
+declared at the end of its module's port list, or below the last
+``localparam`` above it when its width names one, with an initializer of a
+wire left behind as a continuous assignment. The check prints every
+declaration it moved. The logic is the same, and the RTL itself is not
+changed.
 
 The planted fault is a copy of the RTL in which ``clock_loss`` in
 ``sys_registers.v`` has lost its reset. It feeds ``led[3]``, and the check

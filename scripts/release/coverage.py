@@ -83,6 +83,7 @@ def main():
     parser.add_argument("--root", required=True, help="checkout that was measured")
     parser.add_argument("--lists", nargs="*", default=[], help="__verFiles.dat of every coverage build")
     parser.add_argument("--uncovered", help="file for the uncovered lines of every RTL file")
+    parser.add_argument("--broken", nargs="*", default=[], help="test targets that failed or printed no result")
     parser.add_argument("--name", default="release-coverage")
     args = parser.parse_args()
 
@@ -137,6 +138,9 @@ def main():
         print(f"{args.name}: missing from the coverage data: {line}")
     if missing:
         failed.append(f"{len(missing)} RTL files missing from the coverage data")
+    # A testbench that did not run leaves the figure short of what the release measures
+    for target in args.broken:
+        failed.append(f"{target} failed or printed no result, so its runs are missing from the figure")
     if share < TARGET:
         failed.append(f"line coverage {share:.1f}% below {TARGET:.0f}%")
 

@@ -28,8 +28,11 @@ status_file=$out/targets.txt
 printf '%s\n' "${targets[@]}" | xargs -P 2 -I{} sh -c 'make -C "$1" --no-print-directory BUILD="$2/units" TOP_TB_JOBS=2 {} \
     > "$2/logs/{}.log" 2>&1; echo "{} $?" >> "$3"' run "$tree" "$out" "$status_file"
 sort -o "$status_file" "$status_file"
+broken=()
 while read -r target code; do
-    echo "$name: $target exit $code, $(grep -cE '^[a-z0-9_-]+: [0-9]+ passed, [0-9]+ failed' "$out/logs/$target.log") result lines"
+    results=$(grep -cE '^[a-z0-9_-]+: [0-9]+ passed, [0-9]+ failed' "$out/logs/$target.log")
+    echo "$name: $target exit $code, $results result lines"
+    [ "$code" = 0 ] && [ "$results" -gt 0 ] || broken+=("$target")
 done < "$status_file"
 
 # Merge the runs and judge
@@ -45,4 +48,4 @@ echo "$name: ${#runs[@]} runs, ${#lists[@]} coverage builds"
 verilator_coverage --write-info "$out/coverage.info" "${runs[@]}" > "$out/logs/merge.log" 2>&1 || {
     tail -5 "$out/logs/merge.log"; echo "$name: 0 passed, 1 failed"; exit 1; }
 python3 "$here/scripts/release/coverage.py" --info "$out/coverage.info" --root "$tree" \
-    --lists "${lists[@]}" --uncovered "$out/uncovered.txt"
+    --lists "${lists[@]}" --uncovered "$out/uncovered.txt" --broken "${broken[@]}"

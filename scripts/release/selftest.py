@@ -41,13 +41,15 @@ def coverage_cases(root):
         ("a file that no build reads", info(full), [], 1, "read by no coverage build"),
         ("an unparsed line", info(full) + "XX:1\n", [listing], 1, "unparsed line"),
         ("no data file", None, [listing], 1, "cannot read"),
+        ("a testbench that did not run", info(full), [listing], 1, "test-tx failed or printed no result"),
     ]
     for number, (label, text, lists, expected, pattern) in enumerate(cases):
         path = root / f"case{number}.info"
         if text is not None:
             path.write_text(text)
+        broken = ["--broken", "test-tx"] if "did not run" in label else []
         status, output = run([sys.executable, str(HERE / "coverage.py"), "--info", str(path), "--root", str(root),
-                              "--lists", *[str(item) for item in lists]])
+                              "--lists", *[str(item) for item in lists], *broken])
         yield f"coverage: {label}", status == expected and pattern in output, output
 
 
