@@ -60,7 +60,9 @@ has none. The check fails when:
   ``__verFiles.dat``),
 * a file with an ``always`` or ``initial`` block has no line points in the
   data,
-* the data file is missing or holds a line that the script does not parse.
+* the data file is missing or holds a line that the script does not parse,
+* a test target exits non-zero or prints no result line, since its runs are
+  then missing from the figure.
 
 The check prints each file's share, lists the files that keep uncovered
 lines, and writes every uncovered line number to

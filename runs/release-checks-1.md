@@ -120,6 +120,25 @@ empty RAMs already broke the frames that it would have changed.
 The second run, with our model, was still building the bench against the netlist when this record
 was written, so the smoke test is not judged here.
 
+## Second tree
+
+Later commits of other engineers changed the RTL (ac64310 and the commits before it), so
+`make release-coverage` and `make release-xcheck` ran once more from the checkout, on a6ed004 and
+0ced09d. Their RTL is the same, that of ae81b11.
+
+| Check | 2061fd7 | a6ed004 / 0ced09d |
+|---|---|---|
+| line coverage | 5,519 of 5,612, 98.3%, pass | 5,576 of 5,712, 97.6%, no file missing, fails because `test-tx` did not build |
+| four-state run | 52 of 52, release at 19.004 us | 52 of 52, release at 19.004 us, plant caught |
+| late declarations moved for Icarus | 11 in 3 files | 15 in 4 files (`ingress_fifo.v` adds 4) |
+
+`test-tx` does not build on a6ed004: `tb/tx/tx_framer_bench.v` leaves out the framer's new pins
+`data_advance` and `fetch_follow`, and Verilator stops on the two PINMISSING warnings. The transmit
+chain's lines still ran in the top-level cases (`tx_chain.v` 51 of 57), but the check now fails
+when a test target exits non-zero or prints no result line, because the figure then lacks that
+bench. The first version of the four-state run could not move `drops_owed` in `ingress_fifo.v`,
+whose width names a parameter, and failed to compile. It now moves such a declaration too.
+
 ## Not run or not checked
 
 `make release` as a whole, and so `flow/pnr.sh 1 2 3 4`, the summary and the smoke test on the
