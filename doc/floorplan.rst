@@ -185,9 +185,16 @@ stream 1 lie inside their regions, but only 32% of the back end's shared
 logic (frame sync, estimator and controller), which has no multiplier to
 hold it, and 42% to 45% of the FIRs.
 
-The captures, the DAC output and RGMII therefore have no logic region of
-their own. In the route of *Floorplan 1*, before the QSPI port had its
-region, the host block sat at the upper left around the snapshot buffer's
-block RAMs and the QSPI pads reached their registers in 2.34 to 4.79 ns,
-beyond the 2.3 ns of the host port's budget. The second floorplan places
-the port's registers under bank 1, but it has not been routed yet.
+With the QSPI port and the RGMII pins' logic held, legalization takes the
+usual few minutes, but with the captures' logic held it again did not
+finish, so the capture regions at the left edge stall it (the DAC output's
+region was not tried alone). The RGMII pins' logic in a region at bank 0
+lowered the estimates of ``clk_sys`` and ``clk_eth_rx`` on seed 1 (run
+record *Floorplan 2*), so the captures, the DAC output and RGMII have no
+logic region of their own.
+
+In the route of *Floorplan 1*, before the QSPI port had its region, the
+host block sat at the upper left around the snapshot buffer's block RAMs
+and the QSPI pads reached their registers in 2.34 to 4.79 ns, beyond the
+2.3 ns of the host port's budget. The second floorplan places the port's
+registers under bank 1, but it has not been routed yet.

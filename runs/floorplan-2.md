@@ -32,8 +32,19 @@ placement the QSPI port's logic lies inside its region (x 66 to 71, y 2 to 5).
 
 A single change to the constrained cells moves the whole analytic placement, so the two seeds
 differ by up to 6 MHz in the estimate, and a difference of a few percent on one seed says little.
-One more variant ran on seed 1 and was dropped: the unmixer on rows 10 and 34 and the back end on
-row 58 with the lower band, which gave 69.53 MHz and a wire length of 392,106.
+Three more variants ran on seed 1 and were dropped:
+
+| Variant | Logic legalization | Wire length | Estimated `clk_sys` (MHz) |
+|---|---|---|---|
+| Unmixer on rows 10 and 34, back end on row 58 and the lower band | normal | 392,106 | 69.53 |
+| Floorplan 2 and the RGMII pins' logic (`egress.pins`, `ingress.pins`) at bank 0 | normal | 387,894 | 68.61 (`clk_eth_rx` 91.70) |
+| Floorplan 2 and the logic of both captures at banks 7 and 6 | not finished after 12 minutes | - | - |
+
+The last one points at the stall of *Floorplan 1*: the RGMII and QSPI logic legalizes normally in
+its regions, the captures' logic does not. Our reading, not checked in the placer, is that the
+front ends' `clk_sys` logic has already filled the capture regions at the left edge when the
+capture cells come to be legalized, and the legalizer rips up one cell at a time, which never
+frees a whole slice for a flop on an ADC clock.
 
 ## Not run or not checked
 
