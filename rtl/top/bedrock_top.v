@@ -684,10 +684,24 @@ module bedrock_top (
     // decoder counts, once per codeword
     wire [1:0] codeword_out = decoded_valid & decoded_start;
 
-    assign rs_codeword = codeword_out[0];
-    assign rs_corrected_0 = codeword_out[0] ? decoded_corrected[3:0] : 4'd0;
-    assign rs_corrected_1 = codeword_out[1] ? decoded_corrected[7:4] : 4'd0;
-    assign rs_uncorrectable = codeword_out & decoded_uncorrectable;
+    // The counter increments are registered here, a cycle before the register block takes them,
+    // since the decoders' output flags reach the host block across the die
+    reg        count_codeword;
+    reg  [3:0] count_corrected_0;
+    reg  [3:0] count_corrected_1;
+    reg  [1:0] count_uncorrectable;
+
+    always @(posedge clk_sys) begin
+        count_codeword <= codeword_out[0];
+        count_corrected_0 <= codeword_out[0] ? decoded_corrected[3:0] : 4'd0;
+        count_corrected_1 <= codeword_out[1] ? decoded_corrected[7:4] : 4'd0;
+        count_uncorrectable <= codeword_out & decoded_uncorrectable;
+    end
+
+    assign rs_codeword = count_codeword;
+    assign rs_corrected_0 = count_corrected_0;
+    assign rs_corrected_1 = count_corrected_1;
+    assign rs_uncorrectable = count_uncorrectable;
     assign decoder_report = codeword_out[0];
     assign decoder_good = ~decoded_uncorrectable;
 
@@ -701,6 +715,12 @@ module bedrock_top (
     wire [31:0] out_cut;
     wire [31:0] out_format_errors;
 
+    // A copy of its own for the egress, kept apart from the back end's identical register
+    reg egress_stop;
+
+    (* keep *) always @(posedge clk_sys)
+        egress_stop <= staged_clock_lost;
+
     eth_egress egress (
         .clk_sys(clk_sys),
         .rst_sys(rst_unit[4]),
@@ -710,7 +730,7 @@ module bedrock_top (
         .in_uncorrectable(decoded_uncorrectable),
         .in_stamp(pair_stamp),
         .lock_lost(decoder_lock_lost),
-        .receive_stop(staged_clock_lost),
+        .receive_stop(egress_stop),
         .time_now(egress_time),
         .eth_txc(eth_txc),
         .eth_txd(eth_txd),

@@ -21,8 +21,15 @@ module transmit_events (
         byte_last <= byte_errors;
     end
 
-    wire [2:0] events = {byte_errors != byte_last, phase_errors != phase_last, running_last && !running} &
-                        {3{!rst_last}};
+    // The events are registered beside their sources, because the counts sit near the register
+    // block that takes them and a full route put 6 ns of wire between the two
+    reg [2:0] events;
+
+    initial events = 3'd0;
+
+    always @(posedge clk)
+        events <= {byte_errors != byte_last, phase_errors != phase_last, running_last && !running} &
+                  {3{!rst_last}};
 
     // The counts are never reset, so that clk_sys can take their differences through any reset.
     genvar k;
