@@ -11,7 +11,7 @@ of their uncommitted edits is in these figures. `make release` and `flow/pnr.sh 
 | line coverage | 5,519 of 5,612 lines, 98.3%, 81 RTL files, none missing | 24 min (builds and runs) | pass |
 | four-state run | 52 signals free of X and Z from the release at 19.004 us to 40 us | 79 s per run | pass |
 | netlist smoke test, yosys DP16KD | 30 passed, 32 failed against 41 passed on the RTL | 342 s netlist, 46 s RTL | fail |
-| netlist smoke test, our DP16KD | not finished when this record was written | over 50 min to build | not judged |
+| netlist smoke test, our DP16KD | 41 passed, 0 failed, as on the RTL, planted fault caught (16 failed) | 360 s netlist, 47 s RTL | pass |
 
 ## Line coverage
 
@@ -117,8 +117,20 @@ them all with our `DP16KD` model. The FEC chain's netlist (six 9-bit RAMs) passe
 checks with the model too. The planted fault was not caught in that first run either, because the
 empty RAMs already broke the frames that it would have changed.
 
-The second run, with our model, was still building the bench against the netlist when this record
-was written, so the smoke test is not judged here.
+The second run used our `DP16KD` model on the same netlist, and the bench was built again in 2,270 s.
+The netlist gave the RTL's closing line with no failure line, and the planted fault on the
+`ODDRX2F` behind `dac0_d[0]` gave 16 failures:
+
+```
+release-smoke: RTL     top-tx: 41 passed, 0 failed
+release-smoke: netlist top-tx: 41 passed, 0 failed
+release-smoke: the netlist gives the RTL's 1 closing lines and 0 failure lines exactly
+release-smoke: planted fault caught, 16 new failure lines, first: FAIL top-tx: 0 idle codeword pairs carry the scrambler sequence
+release-smoke: 2 passed, 0 failed
+```
+
+The netlist ran 7.7 times slower than the RTL (360 s against 47 s for 2.34 ms simulated), so a
+link case with its 1.5 ms acquisition would take well over an hour on it.
 
 ## Second tree
 
@@ -142,7 +154,10 @@ whose width names a parameter, and failed to compile. It now moves such a declar
 ## Not run or not checked
 
 `make release` as a whole, and so `flow/pnr.sh 1 2 3 4`, the summary and the smoke test on the
-flow's own routed netlist, were not run. Only the dry run of `make -n release` and a syntax check
+flow's own netlist, were not run. The smoke test ran on a netlist from the flow's script lines
+run by hand into the check's folder and passed to `smoke.sh` as JSON, so the path in which
+`release-smoke` synthesizes by itself (`synth_script.py`) ran only as far as writing its script.
+The smoke test was not repeated on a6ed004. Only the dry run of `make -n release` and a syntax check
 of `flow/pnr.sh` were made. The smoke test ran `top-tx`, not a case through the receiver, because
 `top-link` needs an acquisition of 1.5 ms before its first frame. The DP16KD model's order of bits
 between ports of different widths (the five 4/18 and 9/18 read-only tables of the receive side) is
