@@ -186,8 +186,10 @@ Results
 
 The run record *release checks 1* holds the figures of commit 2061fd7:
 5,519 of 5,612 lines covered (98.3%) with no RTL file missing, 52 signals
-free of X and Z from the reset release at 19.0 us to 40 us, and the smoke
-test's outcome on the netlist.
+free of X and Z from the reset release at 19.0 us to 40 us, and ``top-tx``
+on the netlist with the RTL's 41 checks passed and the planted fault caught.
+The same record gives the coverage check failing on a later tree, where
+``test-tx`` does not build.
 
 What the checks leave out
 -------------------------
