@@ -34,6 +34,8 @@ module tx_framer_bench (
         .record_data(25'd0),
         .record_pop(),
         .data_read(),
+        .data_advance(),
+        .fetch_follow(),
         .data_in(8'd0),
         .rx_phase(22'd0),
         .out_valid(pair_valid),
