@@ -90,8 +90,25 @@ reading in these two runs.
 
 The run of every length from 64 to 9,216 bytes (9,213 frames with the mixed set) in one run was
 started at 16:33 on 7ab1f8e. Its 42.5 MB need about 0.8 s of board time, several hours at the
-simulator's 35 to 70 us per second on this machine, and it had not finished when this record was
-written.
+simulator's 35 to 70 us per second on this machine, and at 18:25 it had about 0.3 s behind it. It
+had not finished when this record was written, so the one-run requirement for the whole range is
+met only up to 1,600 bytes.
+
+To have every length through the link before then, the rest of the range ran in four slices at once
+on a2ec602 (the RTL of 96ab058 with the egress flush of ac64310, the bench of 1092c1c), each a
+fresh power-on with the mixed set ahead of its lengths, `top-lengths --part FROM:TO`:
+
+| Lengths | Frames, bursts | Latency mean, range | Spread | Result, wall time |
+|---|---|---|---|---|
+| 64 to 1,600 (7ab1f8e) | 1,597, 131 | 157.1890 us, 157.1849 to 157.1931 us | 8.2 ns | 1,630 passed, 0 failed, 12 min |
+| 1,601 to 4,812 | 3,272, 919 | 157.1890 us, 157.1849 to 157.1931 us | 8.2 ns | 3,305 passed, 0 failed, 57 min |
+| 4,813 to 6,615 | 1,863, 904 | 157.1889 us, 157.1849 to 157.1930 us | 8.1 ns | 1,896 passed, 0 failed, 55 min |
+| 6,616 to 8,022 | 1,467, 706 | 157.1891 us, 157.1849 to 157.1930 us | 8.1 ns | 1,500 passed, 0 failed, 55 min |
+| 8,023 to 9,216 | 1,254, 600 | 157.1889 us, 157.1849 to 157.1931 us | 8.1 ns | 1,287 passed, 0 failed, 56 min |
+
+Every frame of every slice was delivered intact (the first after lock excepted), none was refused,
+every one but the first of each run queued behind another with its wait exact to the take times, and
+every latency lay within 4.2 ns of 157.189 us. The five means differ by 0.2 ns.
 
 ## Bit slips at the top level
 
@@ -103,6 +120,6 @@ to 157.1887 us against 157.1886 us). 616 passed, 0 failed, 12 min 54 s.
 
 ## Not run
 
-`test-top-long` as a whole (the full variants of `top-link-resets`, `top-counters`, `top-link` and
-the transmit and host cases) was not run on these commits. The every-length run is incomplete as
-said above.
+`test-top-long` as a whole was not run on these commits. Of its cases the full `top-link-resets` ran
+on a2ec602 (only the DAC row failed, as listed), and the full `top-counters` and `top-link-fade` on
+7ab1f8e. The every-length run in one go is incomplete as said above.
