@@ -90,9 +90,9 @@ reading in these two runs.
 
 The run of every length from 64 to 9,216 bytes (9,213 frames with the mixed set) in one run was
 started at 16:33 on 7ab1f8e. Its 42.5 MB need about 0.8 s of board time, several hours at the
-simulator's 35 to 70 us per second on this machine, and at 18:25 it had about 0.3 s behind it. It
-had not finished when this record was written, so the one-run requirement for the whole range is
-met only up to 1,600 bytes.
+simulator's 35 to 70 us per second on this machine. It was stopped at 18:25, with about 0.3 s of
+board time behind it and no result, so the one-run requirement for the whole range is met only up
+to 1,600 bytes.
 
 To have every length through the link before then, the rest of the range ran in four slices at once
 on a2ec602 (the RTL of 96ab058 with the egress flush of ac64310, the bench of 1092c1c), each a
