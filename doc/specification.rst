@@ -633,11 +633,12 @@ ADC clock)         which counts in ETH_OUT_ABORTED, and drops the chunks in
                    the decoders. Transmit, the ingress and every counter go
                    on, and a clock loss also counts in CLOCK_LOSS_ADC0 or 1.
 ``clk_dac`` (host  The framer, the transmit chain, the DAC gearbox and the      ``dac0_d`` and ``dac1_d`` send zero words while the
-bit, loss of the   read side of the ingress FIFO. The frame partly on the air   forwarded bit clocks keep running, so the far end loses the
-DAC clock or of    is lost. The frames already taken and queued in the ingress  signal and declares loss of signal. Frames arriving on
-the DAC PLL lock)  FIFO are lost and counted in ETH_IN_DROPPED. The ingress     ``eth_rx`` are dropped. Accesses to 0x0120 to 0x0123 end
-                   FIFO is held, so frames that arrive on RGMII are dropped     with code 1.
-                   and counted in ETH_IN_DROPPED. Receive and egress go on.
+bit, loss of the   read side of the ingress FIFO. The frame partly on the air   forwarded bit clocks keep running, so the far end sees a
+DAC clock or of    is lost. The frames already taken and queued in the ingress  fade. It declares loss of signal if the reset lasts longer
+the DAC PLL lock)  FIFO are lost and counted in ETH_IN_DROPPED. The ingress     than its loss-of-signal detection (150 us), and otherwise
+                   FIFO is held, so frames that arrive on RGMII are dropped     rides through as in a short dropout. Frames arriving on
+                   and counted in ETH_IN_DROPPED. Receive and egress go on.     ``eth_rx`` are dropped. Accesses to 0x0120 to 0x0123 end
+                                                                                with code 1.
 ``clk_eth_rx``     RGMII receive and the write side of the ingress FIFO, and    ``eth_rx`` is ignored and accesses to ``RGMII_STATUS`` end
 (host bit or loss  the ingress counters stop counting. The frames queued in     with code 1. The cut frame leaves the far end's RGMII port
 of RXC)            the ingress FIFO are lost. The framer finishes the chunk it  with a wrong FCS and TX_ER, and counts in ETH_OUT_CUT
@@ -672,11 +673,15 @@ Host port's        16 cycles (128 ns) after the write that sets HOST.           
                    clock's return, and the latency after it is the same to one      after that is written normally. The snapshot takes pairs
                    clock.                                                           again from the release.
 ``clk_dac``        The clock must have been present, and the DAC PLL locked, for    A register access in the first cycle after the release
-                   10 us counted from the start of the reset, and the host bit      completes normally. The gearbox starts on the next marker
-                   clear. After a loss of the clock or of the lock, the edge        (50 ns), and the transmit chain restarts on the five-cycle
-                   clocks and the divider are also restarted in 64 cycles before    pattern after it, with the interleaver's delay cells at zero.
-                   the release. The far end re-acquires within 10 ms of the         A frame is accepted at the ingress when its SFD comes after
-                   signal's return.                                                 both sides of the ingress FIFO are out of reset.
+                   10 us counted from the start of the reset, and the host bit      completes normally. The gearbox starts on the next marker (50
+                   clear. After a loss of the clock or of the lock, the edge        ns), and the transmit chain restarts on the five-cycle pattern
+                   clocks and the divider are also restarted in 64 cycles before    after it, with the interleaver's delay cells at zero. A frame
+                   the release. The far end re-acquires within 10 ms of the         is accepted at the ingress when its SFD comes after both sides
+                   signal's return.                                                 of the ingress FIFO are out of reset. The write side leaves
+                                                                                    this reset through two ``clk_eth_rx`` flops, 8 to 16 ns after
+                                                                                    the read side, so a frame whose SFD comes within 16 ns of the
+                                                                                    release can still be refused, and a refused frame counts in
+                                                                                    ETH_IN_DROPPED.
 ``clk_eth_rx``     RXC must have been present for 10 us, counted from the start of  A register access in the first cycle after the release
                    the reset, and the host bit clear.                               completes normally. The first frame accepted is the first whose
                                                                                     SFD comes after the write side of the ingress FIFO is out of
