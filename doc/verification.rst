@@ -108,7 +108,14 @@ document. The planted-fault check (``test-faults``) plants the faults of its
 committed table in copies of the design and requires the covering test to
 fail for each.
 
-Not run yet: the netlist smoke test, the four-state Icarus run after reset,
-line coverage against the 90% target on the final tree, seeds beyond the
-committed one and one other, and full-length Verilator runs that measure
-the rates at the ports. The README lists them with the other known issues.
+The in-place checks (``test-inplace``) compare every unit inside
+``bedrock_top`` with its model during a short link run, written from the
+documents by an engineer who wrote none of those units (*In-place unit
+checks*). The release checks (``release-coverage``, ``release-smoke``,
+``release-xcheck`` and ``make release``, in the release checks document) run
+outside CI, and a self-test of each check's failure on bad input
+(``test-release-selfcheck``) runs in it. Their first run is the record
+*Release checks 1*. The long top-level runs (``test-top-soak``,
+``test-top-rates``, ``test-top-lengths``) are recorded in *Top-level
+testbench, soak, rates and lengths*. What is still open is in the README's
+known issues.
