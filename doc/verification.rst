@@ -112,10 +112,10 @@ The in-place checks (``test-inplace``) compare every unit inside
 ``bedrock_top`` with its model during a short link run, written from the
 documents by an engineer who wrote none of those units (*In-place unit
 checks*). The release checks (``release-coverage``, ``release-smoke``,
-``release-xcheck`` and ``make release``) run
-outside CI, as the *Release flow and checks* document gives, and a self-test of each check's failure on bad input
-(``test-release-selfcheck``) runs in it. Their first run is the record
-*Release checks 1*. The long top-level runs (``test-top-soak``,
+``release-xcheck`` and ``make release``) run outside CI, as the *Release
+flow and checks* document gives, and a self-test of each check's failure on
+bad input (``test-release-selfcheck``) runs in it. Their first run is the
+record *Release checks 1*. The long top-level runs (``test-top-soak``,
 ``test-top-rates``, ``test-top-lengths``) are recorded in *Top-level
 testbench, soak, rates and lengths*. What is still open is in the README's
 known issues.
