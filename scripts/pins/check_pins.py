@@ -178,7 +178,7 @@ class Lpf:
 def ports_from_top(path):
     with tempfile.TemporaryDirectory() as work:
         out = Path(work) / "top.json"
-        script = f"read_verilog -sv {path}; hierarchy -top bedrock_top; write_json {out}"
+        script = f"read_verilog -sv {path}; hierarchy -top bedrock_top; proc; write_json {out}"
         result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
         if result.returncode != 0 or not out.exists():
             raise RuntimeError(f"yosys could not read {path}: {result.stderr.strip() or result.stdout.strip()}")
