@@ -227,6 +227,20 @@ every read must end with the value, with code 1, or unanswered. For frames
 the sweep places SFDs at fixed offsets around the release, and every frame
 whose SFD comes after the release edge must be carried.
 
+A ``clk_dac`` release is judged differently, because the write side of the
+ingress FIFO leaves that reset 8 to 16 ns after the read side. Its sweep
+places eight (twelve) SFDs 6 ns apart, from two (four) steps before the
+expected release edge. Every frame whose SFD comes up to the release edge
+must be refused and counted in ETH_IN_DROPPED, and every frame more than
+16 ns after it must be carried and not counted. A frame in between may go
+either way, but it is counted exactly when it is not carried. The count is
+taken for each frame alone, from a latch in the reset (after the frame in
+flight has ended) to a latch 2 us after the SFD. Each DAC reset restarts the
+interleaver with its cells at zero, so a frame still in it is lost. The next
+trial therefore starts 48 us after the SFD, once the frame has left the
+interleaver (35.6 us), and the sweep must have frames on both sides of the
+16 ns window.
+
 Cases
 -----
 
@@ -267,12 +281,13 @@ Case                   Stimulus                                                 
                                                                                    INGRESS_LEVEL, LAST_WAIT, tracker locked, no broken DAC
                                                                                    word after start-up, no frame at ``eth_tx`` without a
                                                                                    receive lock (R5 and R1, ingress side)
-``top-resets``         Background traffic, and in it: ETH_RX and DAC host-bit      Register reads in reset end with code 1 and succeed
-                       resets with a frame in flight and frames swept across       after; one DAC segment per DAC reset, each starting
-                       the release, ADC0 and ADC1 host bits, a SYS pulse while a   with zero cells; frames with their SFD after each
-                       frame is on the air                                         release carried; the SYS pulse leaves transmit
-                                                                                   untouched, keeps control registers and restarts the
-                                                                                   counters
+``top-resets``         Background traffic of about 310 Mb/s, and in it: ETH_RX     Register reads in reset end with code 1 and succeed
+                       and DAC host-bit resets with a frame in flight and frames   after; one DAC segment per DAC reset, each starting
+                       swept across the release, each 48 us before the next        with zero cells; frames with their SFD after the ETH_RX
+                       reset, ADC0 and ADC1 host bits, a SYS pulse while a frame   release carried, and the DAC release judged as in
+                       is on the air, the ingress FIFO empty before it and at the  *Probes*; the SYS pulse leaves transmit untouched,
+                       end                                                         keeps control registers and restarts the counters,
+                                                                                   INGRESS_LEVEL zero at the end
 ``top-link``           Power-on, FIR taps designed by ``design_fir`` for the       Tracking within 10 ms with the states reported, then
                        channel and loaded into bank B through QSPI, swap, then     every frame delivered intact in order, every latency
                        acquisition; traffic (single frames at every offset,        within 8 ns of the mean and below 200 us, first bytes
@@ -360,9 +375,9 @@ side                        end, in traffic                                from 
 ``clk_dac``                 A frame decoded and waiting in the egress, a   DAC_STATUS refused with code 1, zero words and running bit
                             4,000-byte frame partly on the air, two        clocks in reset, ETH_IN_DROPPED counting at least the two
                             frames arriving in the 18 us reset, then       frames, the decoded frame leaving at its time, the partial frame
-                            frames swept across the release                lost at the far end, one DAC segment per reset, the far end
-                                                                           leaving tracking and tracking again within 10 ms, a frame in the
-                                                                           first cycle after the release carried
+                            frames swept across the release, each 48 us    lost at the far end, one DAC segment per reset, the far end
+                            before the next reset                          leaving tracking and tracking again within 10 ms, the frames
+                                                                           across the release judged as in *Probes*
 ``clk_adc0``, ``clk_adc1``  A 1,500-byte frame on ``eth_tx`` and a         ADCn_STATUS refused with code 1, IRQ_STATUS bit 0 at once,
                             decoded frame waiting behind it, frames        LOS_EVENTS and ACQ_RESTARTS, the frame on the port ended with
                             arriving in the reset, then reads swept        TX_ER and counted in ETH_OUT_ABORTED, nothing sent after it (the

@@ -43,6 +43,7 @@ struct AccessOutcome {
     bool valid = true;        // an outcome the Interface document allows
     Time reached = -1;        // clk_sys edge of the bus request, or the SFD, when known
     Time issued = 0;          // hand-over edge of the command, or the SFD
+    int dropped = -1;         // ETH_IN_DROPPED counted for a frame, when the case reads it
     std::string text;
 };
 struct ReleaseSweep {
@@ -68,6 +69,14 @@ std::vector<ReleaseTrial> sweep_release(Board &board, Checks &checks, const Rele
 void classify_reads(Checks &checks, const ReleaseSweep &sweep, const std::vector<ReleaseTrial> &trials, bool probes);
 // Frames: every SFD after the release accepted, one of them in the first cycle
 void classify_frames(Checks &checks, const ReleaseSweep &sweep, const std::vector<ReleaseTrial> &trials, bool probes);
+// Frames across a clk_dac release: refused and counted before it, carried from 16 ns after it, and
+// between the two either carried or refused and counted
+void classify_dac_frames(Checks &checks, const ReleaseSweep &sweep, const std::vector<ReleaseTrial> &trials,
+                         bool probes);
+// Latches the counters and reads ETH_IN_DROPPED
+uint32_t read_dropped(Board &board, Checks &checks);
+// Until INGRESS_LEVEL reads zero, at most `limit` from now
+void wait_ingress_empty(Board &board, Checks &checks, Time limit);
 
 // Register read meant to be decoded at `when`, expecting value under mask once the domain runs
 AccessOutcome read_access(Board &board, uint16_t address, uint32_t mask, uint32_t value, Time when);

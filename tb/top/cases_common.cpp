@@ -226,4 +226,72 @@ void classify_frames(Checks &checks, const ReleaseSweep &sweep, const std::vecto
                 trials.size(), first_cycle, early_kept);
 }
 
+void classify_dac_frames(Checks &checks, const ReleaseSweep &sweep, const std::vector<ReleaseTrial> &trials,
+                         bool probes) {
+    if (!probes) {
+        checks.not_run((std::string(sweep.label) + ": frames across the release").c_str(),
+                       "clk_sys or domain reset state probe not found");
+        return;
+    }
+
+    // The ingress FIFO's write side follows the read side out of a clk_dac reset by 8 to 16 ns
+    const Time write_lag = 16 * kNs;
+    int before = 0, between = 0, between_refused = 0, after = 0, wrong = 0, unjudged = 0;
+    std::string outcomes;
+    for (const ReleaseTrial &trial : trials) {
+        if (trial.release < 0 || trial.outcome.reached < 0 || trial.outcome.dropped < 0) {
+            ++unjudged;
+            continue;
+        }
+        const Time from = trial.outcome.reached - trial.release;
+        const bool carried = trial.outcome.accepted;
+        const int dropped = trial.outcome.dropped;
+        bool right;
+        if (from <= 0) {
+            ++before;
+            right = !carried && dropped == 1;
+        } else if (from <= write_lag) {
+            ++between;
+            between_refused += !carried;
+            right = dropped == (carried ? 0 : 1);
+        } else {
+            ++after;
+            right = carried && dropped == 0;
+        }
+        char entry[48];
+        std::snprintf(entry, sizeof entry, "%s%.1f ns %s", outcomes.empty() ? "" : ", ", to_ns(from),
+                      carried ? "carried" : dropped == 1 ? "refused" : "not carried");
+        outcomes += entry;
+        if (!right && wrong++ < 6)
+            checks.fail("%s: frame with its SFD %.1f ns after the release %s, ETH_IN_DROPPED up by %d", sweep.label,
+                        to_ns(from), carried ? "carried" : "not carried", dropped);
+    }
+    checks.check(unjudged == 0, "%s: %d frames without a release edge, an SFD or a dropped count", sweep.label,
+                 unjudged);
+    checks.check(wrong == 0, "%s: %d frames against the release rule (refused and counted up to the release, "
+                             "carried from 16 ns after it)",
+                 sweep.label, wrong);
+    checks.check(before > 0 && after > 0,
+                 "%s: frames on both sides of the window, %d up to the release and %d more than 16 ns after it",
+                 sweep.label, before, after);
+    checks.note("%s: %zu frames across the release, %d up to it, %d within 16 ns after it (%d not carried), %d later",
+                sweep.label, trials.size(), before, between, between_refused, after);
+    checks.note("%s: SFDs from the release %s", sweep.label, outcomes.c_str());
+}
+
+uint32_t read_dropped(Board &board, Checks &checks) {
+    board.latch_counters(checks);
+    return board.latched(checks, reg::ETH_IN_DROPPED, "ETH_IN_DROPPED");
+}
+
+void wait_ingress_empty(Board &board, Checks &checks, Time limit) {
+    const Time end = board.sim.now() + limit;
+    while (board.sim.now() < end) {
+        const HostResult level = board.read(reg::INGRESS_LEVEL);
+        if (level.ok() && (level.data & 0x7FFF) == 0) return;
+        board.sim.run_for(2 * kUs);
+    }
+    checks.fail("INGRESS_LEVEL not zero within %.0f us", to_us(limit));
+}
+
 }  // namespace top

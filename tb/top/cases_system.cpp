@@ -284,6 +284,7 @@ struct FrameSweep {
 FrameSweep sweep_frames(LinkRun &link, Checks &checks, const char *label, int domain, uint32_t bit, bool quick) {
     Board &board = link.board;
     FrameSweep result;
+    const bool dac = bit == (1u << 4);
     ReleaseSweep sweep;
     sweep.label = label;
     sweep.domain_bit = domain;
@@ -291,13 +292,21 @@ FrameSweep sweep_frames(LinkRun &link, Checks &checks, const char *label, int do
     sweep.trials = quick ? 6 : 12;
     sweep.step = 2 * kNs;
     sweep.adaptive = false;
+
+    // A clk_dac release must be judged up to 16 ns after it and beyond, so its SFDs are spread wider
+    if (dac) {
+        sweep.trials = quick ? 8 : 12;
+        sweep.step = 6 * kNs;
+    }
+    uint32_t dropped_before = 0;
     auto trigger = [&]() {
         board.wait_rgmii_idle(board.sim.now() + 100 * kUs);
         const HostResult set = board.write(reg::RESET_CTRL, bit);
         board.sim.run_for(2 * kUs);
+        if (dac) dropped_before = read_dropped(board, checks);
         const HostResult clear = board.write(reg::RESET_CTRL, 0);
         link.drop_windows.push_back({set.handover - 200 * kNs, clear.handover + 2 * kUs});
-        if (bit == (1u << 4)) ++link.dac_resets;
+        if (dac) ++link.dac_resets;
         return clear.handover;
     };
     auto access = [&](Time when) {
@@ -307,6 +316,12 @@ FrameSweep sweep_frames(LinkRun &link, Checks &checks, const char *label, int do
         AccessOutcome outcome;
         outcome.reached = board.rgmii.frames()[id].sfd;
         outcome.issued = outcome.reached;
+
+        // Every DAC reset restarts the interleaver, so the next one waits until this frame is through it
+        if (dac) {
+            outcome.dropped = static_cast<int>(read_dropped(board, checks) - dropped_before);
+            board.sim.run_until(when + 48 * kUs);
+        }
         return outcome;
     };
     result.trials = sweep_release(board, checks, sweep, trigger, access);
@@ -318,7 +333,8 @@ void judge_frames(LinkRun &link, Checks &checks, const char *label, int domain, 
         sweep.trials[i].outcome.accepted = link.carried(sweep.ids[i]);
     ReleaseSweep settings;
     settings.label = label;
-    classify_frames(checks, settings, sweep.trials, sweep_probes(link.board, domain));
+    if (domain == 2) classify_dac_frames(checks, settings, sweep.trials, sweep_probes(link.board, domain));
+    else classify_frames(checks, settings, sweep.trials, sweep_probes(link.board, domain));
 }
 
 // Register reads swept across the release of a host-bit reset

@@ -212,14 +212,14 @@ int case_resets(const CaseOptions &options) {
     std::vector<std::vector<uint64_t>> sweep_frames;
     int dac_resets = 0;
 
-    // background traffic: one frame every few microseconds
+    // background traffic at about 310 Mb/s, below the link's 426 Mb/s, so nothing backs up
     auto traffic = [&board](Time span) {
         const Time end = board.sim.now() + span;
         Time t = board.sim.now();
         while (t < end) {
             const int length = 64 + static_cast<int>(board.random() % 700);
             board.send(length, t);
-            t += static_cast<Time>(length) * 8 * kNs + (1 + board.random() % 4) * kUs;
+            t += static_cast<Time>(length) * 8 * kNs + (6 + board.random() % 4) * kUs;
         }
         board.sim.run_until(end);
     };
@@ -229,6 +229,7 @@ int case_resets(const CaseOptions &options) {
     for (const auto &[bit, label, domain, address] :
          {std::tuple<uint32_t, const char *, int, uint16_t>{1u << 5, "ETH_RX host bit", 3, reg::RGMII_STATUS},
           {1u << 4, "DAC host bit", 2, reg::DAC_STATUS}}) {
+        const bool dac = bit == (1u << 4);
         ReleaseSweep sweep;
         sweep.label = label;
         sweep.domain_bit = domain;
@@ -236,10 +237,17 @@ int case_resets(const CaseOptions &options) {
         sweep.trials = options.quick ? 6 : 12;
         sweep.step = 2 * kNs;
         sweep.adaptive = false;
+
+        // A clk_dac release must be judged up to 16 ns after it and beyond, so its SFDs are spread wider
+        if (dac) {
+            sweep.trials = options.quick ? 8 : 12;
+            sweep.step = 6 * kNs;
+        }
         std::vector<uint64_t> ids;
+        uint32_t dropped_before = 0;
         const uint32_t reset_bit = bit;
         const uint16_t domain_register = address;
-        auto trigger = [&, reset_bit, domain_register]() {
+        auto trigger = [&, reset_bit, domain_register, dac]() {
             board.wait_rgmii_idle(board.sim.now() + 100 * kUs);
             board.send(400, board.sim.now());
             board.sim.run_for(1 * kUs);
@@ -251,12 +259,15 @@ int case_resets(const CaseOptions &options) {
                          "%s: register read in reset ends with status 0x%02X, expected code 1", sweep.label,
                          during.status);
             board.sim.run_for(3 * kUs);
+
+            // the frame in flight has ended, so its drop is in this count
+            if (dac) dropped_before = read_dropped(board, checks);
             const HostResult clear = board.write(reg::RESET_CTRL, 0);
             windows.push_back({from - 200 * kNs, clear.handover + 2 * kUs});
-            if (reset_bit == (1u << 4)) ++dac_resets;
+            if (dac) ++dac_resets;
             return clear.handover;
         };
-        auto access = [&](Time when) {
+        auto access = [&, dac](Time when) {
             // the preamble and SFD take 8 bytes, the SFD edge is the eighth byte's rising edge
             const uint64_t id = board.send(64, when - 56 * kNs - 4 * kNs);
             ids.push_back(id);
@@ -264,6 +275,10 @@ int case_resets(const CaseOptions &options) {
             AccessOutcome outcome;
             outcome.reached = board.rgmii.frames()[id].sfd;
             outcome.issued = outcome.reached;
+            if (dac) outcome.dropped = static_cast<int>(read_dropped(board, checks) - dropped_before);
+
+            // The next reset waits until this frame is on the air, because a DAC reset restarts the interleaver
+            board.sim.run_until(when + 48 * kUs);
             return outcome;
         };
         auto trials = sweep_release(board, checks, sweep, trigger, access);
@@ -293,6 +308,7 @@ int case_resets(const CaseOptions &options) {
 
     // the SYS pulse comes while a long frame is on the air, after its last byte arrived
     board.expect_write(checks, reg::RLS_FLOOR, 0x0555, "RLS_FLOOR before the SYS pulse");
+    wait_ingress_empty(board, checks, 2000 * kUs);
     board.send(1500, board.sim.now());
     board.wait_rgmii_idle(board.sim.now() + 100 * kUs);
     board.sim.run_for(1 * kUs);
@@ -312,6 +328,8 @@ int case_resets(const CaseOptions &options) {
     board.write(reg::HOST_STATUS, 1);
     const size_t after_sys = board.rgmii.frames().size();
     traffic(30 * kUs);
+    board.wait_rgmii_idle(board.sim.now() + 2000 * kUs);
+    wait_ingress_empty(board, checks, 2000 * kUs);
     run_to_settle(board);
 
     // transmit side over everything
@@ -329,7 +347,8 @@ int case_resets(const CaseOptions &options) {
             trials[i].outcome.accepted = carried.count(sweep_frames[s][i]) > 0;
         ReleaseSweep sweep;
         sweep.label = frame_sweeps[s].first.c_str();
-        classify_frames(checks, sweep, trials, sweep_probes(board, s == 0 ? 3 : 2));
+        if (s == 0) classify_frames(checks, sweep, trials, sweep_probes(board, 3));
+        else classify_dac_frames(checks, sweep, trials, sweep_probes(board, 2));
     }
 
     // counters restart at the SYS reset: only frames after it
