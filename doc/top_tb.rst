@@ -497,7 +497,10 @@ runs*, *Top-level testbench on the committed top level*, *Top-level
 testbench, frames through the whole link* and *Top-level testbench, every
 domain's reset, fades, counters and lengths on the link* have the CI runs so
 far, and *Top-level testbench, soak, rates and lengths* the long ones. The
-last CI run used the bench of ecc4257 on the RTL of a2ec602, with
+last CI run is in *Top-level testbench, frames across a DAC release and the
+top-resets timing*, with the bench of ca01f6a on the RTL of 59fd5ed, and
+``test-top`` took 5 min 57 s at a load average of 6 to 8. The run before
+used the bench of ecc4257 on the RTL of a2ec602, with
 ``TOP_TB_RTL`` pointing at a clean copy of that commit. ``test-top`` took
 7 min 52 s on a shared machine (load average about 15 on 15 cores, five long
 runs of this bench among them), with the three longest cases at 6 to 8 min

@@ -81,7 +81,7 @@ trials came no closer than 12.2 ns before the release, so the CI run prints that
 now passes. The line stays, because the full variant fails. Frames accepted between about 12 ns
 before the release and the release itself agree with both sides of the FIFO being out a few
 cycles before RESET_STATUS shows it, with the RGMII receive pipeline delaying each SFD on its way
-to the FIFO, so the rule may need to allow this lead. No frame was refused in the 16 ns window in
+to the FIFO, so the rule may need to allow for those few nanoseconds. No frame was refused in the 16 ns window in
 these runs, so that side of the rule was not exercised.
 
 Not run after the change: other seeds and the rest of `test-top-long`. The far end's
