@@ -633,12 +633,13 @@ ADC clock)         which counts in ETH_OUT_ABORTED, and drops the chunks in
                    the decoders. Transmit, the ingress and every counter go
                    on, and a clock loss also counts in CLOCK_LOSS_ADC0 or 1.
 ``clk_dac`` (host  The framer, the transmit chain, the DAC gearbox and the      ``dac0_d`` and ``dac1_d`` send zero words while the
-bit, loss of the   read side of the ingress FIFO. The frame partly on the air   forwarded bit clocks keep running, so the far end sees a
-DAC clock or of    is lost. The frames already taken and queued in the ingress  fade. It declares loss of signal if the reset lasts longer
-the DAC PLL lock)  FIFO are lost and counted in ETH_IN_DROPPED. The ingress     than its loss-of-signal detection (150 us), and otherwise
-                   FIFO is held, so frames that arrive on RGMII are dropped     rides through as in a short dropout. Frames arriving on
-                   and counted in ETH_IN_DROPPED. Receive and egress go on.     ``eth_rx`` are dropped. Accesses to 0x0120 to 0x0123 end
-                                                                                with code 1.
+bit, loss of the   read side of the ingress FIFO. The frame partly on the air   forwarded bit clocks keep running, so the far end sees its
+DAC clock or of    is lost. The frames already taken and queued in the ingress  signal fade. The transmit chain restarts its air frames on
+the DAC PLL lock)  FIFO are lost and counted in ETH_IN_DROPPED. The ingress     a new gearbox phase after the release, so the far end then
+                   FIFO is held, so frames that arrive on RGMII are dropped     loses frame lock and re-acquires, and it also declares loss
+                   and counted in ETH_IN_DROPPED. Receive and egress go on.     of signal if the reset lasts longer than its detection (150
+                                                                                us). Frames arriving on ``eth_rx`` are dropped. Accesses to
+                                                                                0x0120 to 0x0123 end with code 1.
 ``clk_eth_rx``     RGMII receive and the write side of the ingress FIFO, and    ``eth_rx`` is ignored and accesses to ``RGMII_STATUS`` end
 (host bit or loss  the ingress counters stop counting. The frames queued in     with code 1. The cut frame leaves the far end's RGMII port
 of RXC)            the ingress FIFO are lost. The framer finishes the chunk it  with a wrong FCS and TX_ER, and counts in ETH_OUT_CUT
