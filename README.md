@@ -21,7 +21,7 @@ review table and the verification plan.
 | `sim/ecp5/` | behavioral models of the ECP5 primitives used, for simulation only |
 | `tb/` | testbenches by area, Verilator with C++ harnesses linking the model |
 | `constraints/` | pin plan (`ports.csv`) and the LPF generated from it |
-| `flow/` | synthesis, place-and-route and timing scripts |
+| `flow/` | synthesis, floorplan, place-and-route and timing scripts |
 | `scripts/` | generators (reciprocal and shaping tables, LPF) and checkers (pins, documents, planted faults) |
 | `tests/` | inputs the project writes (`cases/`) and the planted-fault table (`faults/`) |
 | `runs/` | run records with the tools' figures, and placement pictures |
@@ -35,20 +35,24 @@ The test command, which CI runs through `.ci/run`, is
 It needs yosys, nextpnr-ecp5, Verilator, Icarus Verilog, g++, python3 with
 numpy and docutils. `.ci/run` installs what is missing, runs `make test`
 through `scripts/run_tests.py` and closes with `total: N passed, N failed`.
-The stages are listed in `doc/verification.rst`: documents, pin plan, model
+The stages are listed in the *Verification plan*: documents, pin plan, model
 unit tests, lint and testbenches of every RTL area against the model, the
-short top-level testbench, synthesis of the whole design with `synth_ecp5`,
-the pin check on the top level, `nextpnr-ecp5 --pack-only`, and the
-planted-fault check.
+short top-level testbench, the in-place unit checks, the release checks'
+self-test, synthesis of the whole design with `synth_ecp5`, the pin check
+on the top level, `nextpnr-ecp5 --pack-only`, and the planted-fault check.
+A clean run takes about 10 minutes on 15 cores.
 
 Targets outside CI:
 
 | Target | What it does |
 |---|---|
 | `make model` | model library and run programs in `build/model/bin/` |
-| `make pnr` | full place and route of `bedrock_top` with the committed seed, hold and crossing figures, placement picture |
-| `make ooc-unmixer`, `ooc-fec`, `ooc-eth`, `ooc-host`, `ooc-tx`, `ooc-rxfe` | out-of-context timing of one unit |
-| `make test-top-long`, `coverage-top` | the long top-level cases and their line coverage |
+| `make pnr` | full place and route of `bedrock_top` with the floorplan and the committed seed (`PNR_SEEDS="1 2 3 4"` for more, `PNR_FLOORPLAN=none`, `PNR_ROUTER=router2`), seed summaries with clocks, worst paths, hold, crossings and floorplan, placement picture, bitstream when every clock meets |
+| `make release` | the full-size flow from a clean checkout: synthesis, four seeds, reports and bitstreams, then the release checks |
+| `make release-coverage`, `release-smoke`, `release-xcheck` | line coverage over every testbench against 90%, the netlist smoke test, the four-state Icarus run |
+| `make ooc-unmixer`, `ooc-fec`, `ooc-eth`, `ooc-host`, `ooc-tx`, `ooc-rxfe`, `ooc-rxbe` | out-of-context timing of one unit |
+| `make test-top-long`, `test-top-soak`, `test-top-rates`, `test-top-lengths`, `coverage-top` | the long top-level cases (`TOP_TB_RTL=path` runs them on another copy of the RTL) |
+| `make test-inplace-long`, `test-inplace-plants` | the longer in-place run and the check's planted defects |
 
 `build/` may be a link to a cache folder; every stage is redone when the
 content of its inputs changes.
@@ -56,15 +60,18 @@ content of its inputs changes.
 ## Status
 
 Every figure below names the run record in `runs/` that made it, and holds
-for the commit that record names. The page was written at commit 4e751a8.
+for the commit that record names. This page was written at commit
+11e491e. Release 1.0 is not cut, because `clk_sys` misses 125 MHz on the
+device (known issue 1).
 
 ### Documents
 
-The specification, interface (first version), pin plan, the unit documents of
-the model and the RTL documents of every area are written and pass the
-document check. `doc/design_review.rst` has the plan review (R1 to R12), the
-second review (S1 to S5) and the cases found during design (D1 to D8), each
-with its test or run and status.
+The specification, interface, pin plan, the unit documents of the model,
+the RTL documents of every area, the floorplan, the top-level testbench, the
+in-place checks and the release checks are written and pass the document
+check. *Design review* has the plan review (R1 to R12), the second review
+(S1 to S5), the cases found during design (D1 to D8) and the review of later
+changes (L1 to L7), each with its test or run and status.
 
 ### Model
 
@@ -74,148 +81,189 @@ with its test or run and status.
 | Fixed point against double-precision RLS, full chain with sway, phase noise, dispersion and offsets | worst loss 0.006 dB on the same `x`, 0.014 dB with a double front end (target 0.5 dB): met | *Full-link output SNR against double precision* |
 | Same, symbol level, `k` = 4 to 8 | within 0.04 dB: met; `k` = 10 misses (0.65 dB), so `k` is limited to 8 | *RLS output SNR, bit-exact against double precision* |
 | Pre- and post-RS error rates at 64-QAM | AWGN: post-RS 1e-7 at 22.85 dB Es/N0; full link: about 28 dB (bursts from sway, phase noise, echoes) | *Pre- and post-RS error rates of 64-QAM over AWGN*, *Full-link error rates at 64-QAM* |
-| Acquisition with every path up to +-860 kHz and +-100 ppm (R3) | 71 of 72 runs lock within 1.51 ms (budget 10 ms); seed 4 never locks | *Full-link acquisition* |
-| 50 to 100 us dropout (R10) | P positive definite at every update, every update on faded input held, no restart, fixed within 0.026 dB of double; recovery 24 to 271 updates against "a few" | *Full-link dropouts of 50 to 100 us*, *Recovery after a short dropout* |
-| Payload path | 429.66 Mb/s data field, 425.31 Mb/s for 1,518-byte frames, latency 157.2 us constant over interleaver branches and air-frame offsets | *Payload path rates, latency and losses* |
+| Acquisition with every path up to +-860 kHz and +-100 ppm, sway and phase noise (R3, D6) | 216 of 216 runs lock within 10 ms, worst 2.552 ms: met | *Link acquisition with the alias candidates on the saved frequencies* |
+| Front-end loop delays (timing 10 outputs, AGC 6) | acquisition, jitter and the 16-run link corners unchanged against the old delays | *Receive front end loop delays: timing 10 outputs, AGC 6* |
+| 50 to 100 us dropout (R10) | P positive definite, no restart, within 0.03 dB of double; with the recovery rule the ensembles recover in 112, 27 and 45 updates (217, 188 and 167 without) against "a few": missed | *Full-link dropouts with the recovery rule wired* |
+| Payload path | 429.66 Mb/s data field, 425.31 Mb/s for 1,518-byte frames, latency constant over interleaver branches and air-frame offsets | *Payload path rates, latency and losses* |
 
 ### RTL units
 
 Every area has lint, a bit-exact testbench against the model and a planted
 bad input that its testbench is seen to catch. The unmixer's testbench was
-written from its document by an engineer who did not write the RTL; the other
-unit testbenches were written by their RTL's authors, and the top-level
-testbench was written from the documents.
+written from its document by an engineer who did not write the RTL. The
+other unit testbenches were written by their RTL's authors, and the in-place
+checks compare every unit inside the top level with its model, written by
+an engineer who wrote none of them (48 checks over 12.1 million samples, all
+pass, *In-place unit checks, first runs*).
 
-| Unit | Out of context (target) | Use | Record |
-|---|---|---|---|
-| RLS unmixer | 147.10 MHz recorded (static, seed 1), 152.11 MHz best (166 MHz): missed | 11,113 LUT, 39 MULT, 5 RAM | *Unmixer out of context, eleventh placement* |
-| Interpolator, AGC, derotator, timing loop | 136.2 and 136.4 MHz, seeds 1 and 2 (166 MHz): missed | 8,693 LUT, 24 MULT, 2 RAM | *Receive front end out of context, fourth runs* |
-| Dispersion FIR, one branch | 167.7 and 170.7 MHz, seeds 1 and 2 (166 MHz): met by 0.06 to 0.17 ns | 2,048 LUT, 16 MULT, 1 RAM | *Receive front end out of context, fourth runs* |
-| Receive back end: frame sync, frequency estimation, controller, stream rotators, carriers | frame sync 173.8 to 188.3, estimator 170.8 to 178.8, carrier 167.9 to 173.7 MHz: met; rotator 165.4 to 172.4, controller 127.3 to 137.3, whole back end 115.0 MHz (166 MHz): missed | 15,509 LUT, 12 MULT, 6 RAM | *Receive back end out of context, second run* |
-| RS decoder / receive FEC chain | 174.1 to 180.5 / 178.5 to 187.6 MHz (166): met | 2,549 LUT, 2 RAM | *FEC out of context, final netlists* |
-| Transmit chain with FEC | 153.8 to 165.0 MHz (133): met | 2,235 LUT, 2 RAM, 0 MULT | *Transmit chain out of context* |
-| Ethernet egress / ingress | clk_sys 175.3, clk_eth_rx 182.6, clk_dac 152.5 MHz worst of four seeds (166/166/133): met | about 6,300 LUT, 16 RAM | *Ethernet payload path, out-of-context timing* |
-| Host block with snapshot and MDIO | 176.4 to 181.5 MHz, four seeds (166): met | snapshot 40 RAM | *Host block out of context, third runs* |
+| Unit | Out of context (target 166 MHz on `clk_sys`) | Record |
+|---|---|---|
+| RLS unmixer | 144.74 MHz recorded (static, seed 1), 155.23 MHz best: missed after three closure attempts | *Unmixer out of context, twelfth placement* |
+| Interpolator, AGC, derotator, timing loop | 147.95 and 144.05 MHz, seeds 1 and 2: missed | *Receive front end out of context, fifth runs* |
+| Dispersion FIR, one branch | 194.36 and 190.37 MHz: met | *Receive front end out of context, fifth runs* |
+| Receive back end | acquisition controller 172.41 and 168.18 MHz: met; whole back end 146.48, 122.43, 131.22 and 128.68 MHz, seeds 1 to 4: missed | *Receive back end out of context, third run* |
+| RS decoder / receive FEC chain | 174.1 to 180.5 / 178.5 to 187.6 MHz: met | *FEC out of context, final netlists* |
+| Transmit chain with FEC | 153.8 to 165.0 MHz (133 on `clk_dac`): met | *Transmit chain out of context* |
+| Ethernet ingress and egress | `clk_sys` 170.33 MHz (egress with its receive stop), ingress `clk_sys` 174.73, `clk_eth_rx` 192.23, `clk_dac` 144.76 MHz, seed 1: met | *Egress at an ADC domain reset*, *Review fixes* |
+| Host block with snapshot and MDIO | 176.4 to 181.5 MHz, four seeds: met; QSPI data lanes in their I/O registers | *Host block out of context, third runs*, *QSPI port on its balls* |
 
 ### Top level
 
-`rtl/top/bedrock_top.v` holds every port of the pin plan, the clk_sys PLL,
-both ADC captures, the DAC output, RGMII, QSPI, resets, clock detectors and
-the whole receive and transmit chains at full width. CI lints it, runs the
-short top-level testbench, synthesizes it with `synth_ecp5 -nowidelut`,
-checks its pins and packs it for the device. The long testbench carried 152
-frames intact and in order through the whole link (the modem talking to
-itself over the model's channel), latency 157.589 us less the air delay,
-and re-acquired after 12 ADC restarts (*Top-level testbench, frames through
-the whole link*).
+`bedrock_top` holds every port of the pin plan, the clk_sys PLL, both ADC
+captures, the DAC output, RGMII, QSPI, resets, clock detectors and the whole
+receive and transmit chains at full width. CI lints it, runs the short
+top-level testbench and the in-place checks, synthesizes it with
+`synth_ecp5 -nowidelut`, checks its pins and packs it for the device.
 
-The first full place and route (*Top-level place and route 1*, commit
-d6c0015, `make pnr`, static placer, seeds 1 and 2, no allow-fail option)
-used 57,478 LUT cells (68%; 54,693 LUT4 against the estimate of 54,400),
-111 MULT18X18D (71%) and 79 DP16KD (37%). In the same route `clk_adc0`,
-`clk_adc1`, `clk_dac`, `clk_eth_rx` and `clk_host` met their targets
-(182.7, 169.5, 113.6, 162.0 and 205.4 MHz on seed 1), and `clk_sys` missed
-at 34.0 MHz (32.5 MHz on seed 2) on one path in the acquisition controller,
-which has since been restructured out of context. No bitstream was packed,
-because the route failed.
+Top-level testbench, long runs (*Top-level testbench, soak, rates and
+lengths*): twelve re-acquisitions of six causes (fades, ADC clock stops,
+ADC and clk_sys resets) with 1,803 frames, every frame within 8 ns of a mean
+that moved 0.48 ns at most; 40.00002 MBd per stream at the DAC pins, 80.003
+MS/s read from the sample FIFOs, 429.72 Mb/s data field and 425.29 Mb/s of
+1,518-byte frames at line-rate ingress, latency 157.1888 us less the air
+delay; every length from 64 to 1,600 bytes in one run and 1,601 to 9,216 in
+four slices, each within 4.2 ns of the mean; all five bit-slip values with
+the latency after each. The short CI cases reset each domain alone in
+mid-traffic and check the specification's reset tables row by row
+(*Top-level testbench, every domain's reset, fades, counters and lengths on
+the link*).
 
+Full place and route, `make pnr` with the floorplan, static placer, no
+allow-fail or allow-unconstrained option:
+
+| Route | Commit | `clk_sys` (125) | `clk_dac` (100) | other clocks | Record |
+|---|---|---|---|---|---|
+| 3, seed 1 | a7f7421 | 87.37 | 93.41 | met | *Top-level place and route 3* |
+| 4, seeds 1 and 2, both routers, no floorplan | 61307d1 | not finished | not finished | | *Top-level place and route 4* |
+| floorplan 1, seed 1 | 61307d1 | 99.48 | 112.35 | met | *Floorplan 1* |
+| 5, seeds 1, 3, 4 | ac64310 | 92.80 to 99.63 | 85.81 to 98.01 | met | *Top-level place and route 5* |
+| 6, seeds 1 and 4 | 4b42d0b | 92.86, 89.02 | 114.05, 116.47 | met | *Top-level place and route 6* |
+
+In route 6 every clock but `clk_sys` met on both finished seeds, with hold
+positive under the assumed skew, all 91 crossing groups within their
+bounds and the QSPI data lanes in their I/O registers. Seed 2 had not
+finished and seed 3 stalled in the placer's legalization. Utilization is
+57,975 LUT cells (69%), 42,719 FF, 109 MULT18X18D and 80 DP16KD. No
+bitstream is packed, because no route met every clock; `pack-top` packs the
+design in CI. With the floorplan a route takes 18 to 34 minutes; without it
+no seed of either router finished in 1 h 50 min (route 4).
 
 ## Known issues
 
-Missed targets, failing tests and unbuilt parts, each with its reason. The
-first group comes from the specification's targets, the second from tests
-that stay in as listed misses (`tests/known_misses.txt`), the third from
-parts and checks not built or not run yet.
+Missed targets, failing tests and unbuilt parts, each with its reason.
 
 Targets missed:
 
-1. **Full place and route: `clk_sys` missed.** 34.0 MHz against 125 MHz
-   at commit d6c0015 (seeds 1 and 2), on the acquisition controller's
-   frame-end preparation, a 29.4 ns chain of which 18.9 ns is routing. That
-   unit reached about 36 MHz out of context at that commit; its
-   restructuring (127 to 137 MHz alone, 115.0 MHz for the whole back end)
-   came after the run, and no full route of it has been made yet. Since the unmixer and the front end
-   also miss their out-of-context margin (items 2 and 3), `clk_sys` may
-   still miss 125 MHz on the full device. The routes took 44 and 53
-   minutes. No bitstream was packed.
-2. **RLS unmixer out of context: 166 MHz missed.** Best 152.11 MHz (heap,
-   seed 2), recorded 147.10 MHz (static, seed 1), 0.55 to 0.77 ns short per
-   cycle. Eleven placements over five restructurings of the 12-cycle loop,
-   the last with the operands in the DSPs' own input registers, moved it
-   from 129.5 MHz. The remaining paths are a logic level or two with long
-   routes around the multiplier columns; closing them needs a floorplan
-   that the flow lacks, since an extra loop cycle is not available.
-3. **Receive front end out of context: 166 MHz missed.** 136.2 to 136.4 MHz,
-   limited by the NCO's next `mu` into the Horner multipliers' inputs,
-   which the 15-cycle loop cannot register again without rescheduling.
-   The receive back end misses as well: its acquisition controller reaches
-   127 to 137 MHz alone, and the whole back end 115.0 MHz, below the
-   125 MHz of `clk_sys`, because a step without a strobe is decided in one
-   cycle of about seven logic levels that fan out across the back end. A
-   two-cycle controller would fix it and is not built.
-4. **R10 recovery after a 50 to 100 us dropout.** 24 to 271 updates
-   against "a few", in fixed and double precision alike. The cause is the
-   capture range of decision-directed 64-QAM tracking after the phases
-   drift through the hold. Three approaches were tried: the energy-floor
-   hold, shorter memory (`k` = 5, 6), and a study of five rules. The best
-   rule (raise P by 2^4 at the fade's end and wait for the first pilot
-   block) bounds recovery at 115 updates and is not built
-   (*Recovery after a short dropout*).
-5. **Acquisition fails on 1 of 72 model runs** (seed 4): the controller
-   tries alias candidates without undoing the frequency tracking of the
-   previous attempt (design review D6). Fix identified, not applied in the
-   model or the RTL.
-6. **Post-RS error rate on the full link.** 1e-7 needs about 28 dB Es/N0
+1. **`clk_sys` misses 125 MHz on the device.** Best 99.63 MHz (route 5,
+   seed 4, commit ac64310), and 92.86 and 89.02 MHz in route 6 (4b42d0b),
+   where every other clock met in the same route. The worst paths are the
+   acquisition controller's decision, the frequency estimator's CORDIC and
+   the front end's AGC window pick into the derotator, 9 to 11 ns each, of
+   which about 80% is routing. Four full-route attempts (the reset and
+   settings fan-out, the floorplan of multipliers and RAMs, the restructured
+   units, and the second floorplan with the top-level path fixes) took it
+   from 34 to about 100 MHz. What limits it now is placement: only the
+   multipliers, RAMs, reset copies and settings registers are held in
+   regions, because the static placer's legalizer stalls when a unit's
+   logic is held (*Floorplan 1*), so logic without a hard block drifts (the
+   estimator's CORDIC was placed at the bottom of the die, far from the back
+   end's region, in route 6). Closing it needs two things: logic regions
+   that the placer can legalize (a placer run per unit with its placement
+   fixed at the top, or regions for HeAP, whose first iteration with them
+   did not finish in 19 minutes), and each unit at about 166 MHz alone,
+   which the front end (148 MHz), the back end (146 best) and the unmixer
+   (155 best) miss by 0.4 to 0.9 ns, by one more pipeline cycle in the
+   controller's decision, the frame sync's take and the AGC's window pick,
+   with the model taking the loop delays.
+2. **Unmixer out of context: 166 MHz missed.** Best 155.23 MHz, recorded
+   144.74 MHz, 0.42 to 0.89 ns short, after three closure attempts
+   (regions, multiplier rows, a second shifter). An extra loop cycle is not
+   available in the 12-cycle update.
+3. **Receive front end and back end out of context: 166 MHz missed.** Front
+   end 147.95 MHz (fixed-phase operands into the multipliers, more than half
+   routing); back end 146.48 MHz best and 122.43 worst (the frame sync's
+   take into its best-metric registers, spread over 40 to 60 columns).
+4. **R10 recovery after a 50 to 100 us dropout.** 27 to 112 updates on the
+   ensembles with the recovery rule built and wired, worst single run 123,
+   against "a few". The first updates wait for the next pilot block, and
+   the rest is the 64-QAM decision-directed capture range; the double chain
+   recovers alike.
+5. **Post-RS error rate on the full link.** 1e-7 needs about 28 dB Es/N0
    against 22.85 dB over AWGN, because sway, phase noise and path echoes
-   make the errors come in bursts (*Full-link error rates at 64-QAM*). No
-   target is set in the specification for this figure.
-7. **Receive phase noise.** The receiver is designed for oscillators of
+   make the errors come in bursts. No target is set in the specification
+   for this figure.
+6. **Receive phase noise.** The receiver is designed for oscillators of
    20 Hz Wiener linewidth (-95 dBc/Hz at 100 kHz). At 100 Hz the unmixer
    output falls to 14.3 dB with `k` = 8 (design review D3).
-8. **Path-specific dispersion.** Echoes that differ between the paths into
+7. **Path-specific dispersion.** Echoes that differ between the paths into
    one branch cannot be removed by one FIR per branch; above about -20 dB
    the link does not lock (design review D7).
-9. **First frame after each decoder lock is dropped** by the egress rule
+8. **First frame after each decoder lock is dropped** by the egress rule
    (design review D4).
+9. **Ingress wait error.** In the 20 ms rate run two waits were 1.80 and
+   1.93 ns off against the 1.6 ns the phase tracker and the wait's step
+   allow, after RXC at 50 ppm with wander and the FIFO full; the latency at
+   the port stayed within 8.8 ns.
 
-Tests that fail and stay in (listed misses):
+Tests that fail and stay in (listed misses, `tests/known_misses.txt`):
 
-10. `top-tx`: a frame queued behind another at the head of the ingress
-    FIFO gets its wait from its own delimiter, 1.6 us off.
-11. `top-resets`: frames whose delimiter comes 5 to 14 ns after an
-    RGMII-receive or DAC domain reset ends are lost, and a clk_sys reset
-    stops the framer.
-12. `top-adc`, `top-link-traffic`: the counters SAMPLE_OVERFLOWS,
-    FORMAT_ERRORS and ETH_OUT_CUT of the interface document are not mapped.
-13. `top-link-adc-stop`: a stopped ADC clock is not counted as loss of
-    signal, and after one ADC restart frames were 77 to 84 ns late (R2);
-    the pilot stamps were corrected for the latter at c4d9251, after the
-    last recorded run.
-    No single run has yet shown all five bit-slip values at the top level.
-14. In the long top-level run 4 of 152 frames were more than 8 ns from the
-    mean latency (spread 18.4 ns); the short CI run stayed within 8.8 ns.
+10. `top-resets` and `top-link-resets-dac`: frames whose SFD comes 0.6 to
+    11.8 ns before the clk_dac release shows in RESET_STATUS are carried and
+    not counted in ETH_IN_DROPPED, where the specification counts the
+    release from RESET_STATUS and drops and counts every frame that arrives
+    while the domain is in reset. The likely cause, not traced, is that the
+    ingress FIFO leaves reset on the DAC domain's own release, which
+    RESET_STATUS shows only a synchronizer later, in which case either the
+    rule's reference point or the admission has to move. The
+    quick variant of `top-link-resets-dac` passes on its seed and the full
+    variant fails, so the line stays listed.
+11. `top-counters`: no stimulus of the board model made SEARCH_FAILURES,
+    TX_RESTARTS, TX_PHASE_ERRORS, TX_BYTE_ERRORS or FORMAT_ERRORS count
+    (single missing `dac_clk` edges and ADC1 clock holds below the loss
+    detection move none of them, and the pins cannot make a decoder
+    miscorrect), so these counters are not seen to count at the top level.
 
-Not built or not run:
+Not built, not run or not checked:
 
-15. 256-QAM (the next release).
-16. Release checks: hold at the top level only by calculation from the
-    routed delays, the netlist smoke test, the four-state Icarus run,
-    three further seeds, and full-length Verilator runs measuring the rates
-    at the ports. Line coverage of the short top-level cases was 96.1% on
-    an earlier tree.
-17. Unit testbenches other than the unmixer's were written by their RTL's
-    authors; the top-level testbench, written from the documents, checks
-    the receive units only through the ports, the snapshot window and the
-    unmixer's outputs.
-18. The MULT18X18D simulation model is written from the ECP3 and ECP2
+12. 256-QAM (the next release).
+13. Frames of every length from 64 to 9,216 bytes in one run: 64 to 1,600
+    ran in one run and the rest in four slices, because one run needs
+    several hours of simulation.
+14. Release checks on the final tree: coverage (98.3%, 17 files with
+    uncovered lines), the four-state run and the netlist smoke test passed
+    at commit 2061fd7 (*Release checks 1*) and were not run again after the
+    later RTL changes. The smoke test runs the transmit case (`top-tx`)
+    only, because a case through the receiver needs 1.5 ms of acquisition
+    at about eight times the RTL's simulation time. It uses a DP16KD model
+    of our own, because the yosys cell library's DP16KD has no behaviour,
+    and that model's bit order between ports of different widths is our
+    reading of the device, which the transmit case does not exercise. The
+    four-state run compiles a copy of the RTL with 15 declarations moved
+    ahead of their first use, which Icarus requires.
+15. Floorplan: only multipliers, block RAMs, reset copies and settings
+    registers are held in regions. Holding a unit's logic stalls the static
+    placer's legalizer (over 39 minutes), and with the second floorplan one
+    of four seeds of the sixth route stalled in legalization as well. The
+    captures, the DAC output and RGMII have no logic region, and RGMII at its
+    bank lowered the estimates.
+16. The MULT18X18D simulation model is written from the ECP3 and ECP2
     sysDSP documents (no ECP5 guide was found) and is not compared with a
-    vendor library. The DP16KD model used at the top level is the host
-    bench's.
-19. Estimates exceeded, neither padded nor cut: Ethernet with FIFOs about
-    6,300 LUTs (3,000), front end 8,693 (5,000), host block over 3,000;
-    FIR 2,048 LUTs and 1 RAM (4,000 and 4), unmixer 5 RAMs (4).
-20. Interface points still open: ADC_STATUS bit 4 (divider phase) cannot be
-    observed from the fabric; the transmit chain's restart and error
-    counters have no registers; the QSPI data inputs' hold rests on an
-    input delay that is unverified until the route is checked.
-
+    vendor library.
+17. Estimates exceeded, neither padded nor cut (LUT4 per unit in the fifth
+    route): pilot sync, carrier tracking and demapper 13,850 (6,000),
+    interpolator and AGC 6,704 (5,000), Ethernet with FIFOs 4,020 (3,000),
+    host block 4,904 (3,000); unmixer 5 RAM (4). The total of 54,927 LUT4
+    is within 1% of the 54,400 estimate.
+18. Weaknesses found and not fixed: frames queued in the ingress FIFO at a
+    `clk_eth_rx` reset are lost without a count; a frame slip during a fade
+    would let the recovery rule train on wrong pilots, which no run covers;
+    a read cut by CS_n exactly on edge 6 behind a write to a slow domain can
+    run on the wrong address (documented in *Interface*); the QSPI outputs
+    launch from fabric registers with 1.9 ns of margin; TX_PHASE_ERRORS and
+    TX_BYTE_ERRORS stop at 255 between two DAC resets; the model's
+    two-stream test signal delays branch 1 by one sample more than asked;
+    the review case for a `clk_eth_rx` reset under a last chunk still
+    expects the cut that the specification no longer asks for.
+19. In-place checks leave out the acquisition controller's state sequence
+    (only its joins are checked), control latencies inside windows, resets,
+    clock stops and fades in mid-traffic, and the converters.
