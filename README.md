@@ -137,12 +137,12 @@ allow-fail or allow-unconstrained option:
 | 4, seeds 1 and 2, both routers, no floorplan | 61307d1 | not finished | not finished | | *Top-level place and route 4* |
 | floorplan 1, seed 1 | 61307d1 | 99.48 | 112.35 | met | *Floorplan 1* |
 | 5, seeds 1, 3, 4 | ac64310 | 92.80 to 99.63 | 85.81 to 98.01 | met | *Top-level place and route 5* |
-| 6, seeds 1 and 4 | 4b42d0b | 92.86, 89.02 | 114.05, 116.47 | met | *Top-level place and route 6* |
+| 6, seeds 1, 2, 4 | 4b42d0b | 89.02 to 102.80 | 110.90 to 116.47 | met | *Top-level place and route 6* |
 
-In route 6 every clock but `clk_sys` met on both finished seeds, with hold
-positive under the assumed skew, all 91 crossing groups within their
-bounds and the QSPI data lanes in their I/O registers. Seed 2 had not
-finished and seed 3 stalled in the placer's legalization. Utilization is
+In route 6 every clock but `clk_sys` met on all three finished seeds, with
+hold positive under the assumed skew, all 91 crossing groups within their
+bounds and the QSPI data lanes in their I/O registers. Seed 3 stalled in
+the placer's legalization. Utilization is
 57,975 LUT cells (69%), 42,719 FF, 109 MULT18X18D and 80 DP16KD. No
 bitstream is packed, because no route met every clock; `pack-top` packs the
 design in CI. With the floorplan a route takes 18 to 34 minutes; without it
@@ -154,27 +154,28 @@ Missed targets, failing tests and unbuilt parts, each with its reason.
 
 Targets missed:
 
-1. **`clk_sys` misses 125 MHz on the device.** Best 99.63 MHz (route 5,
-   seed 4, commit ac64310), and 92.86 and 89.02 MHz in route 6 (4b42d0b),
-   where every other clock met in the same route. The worst paths are the
-   acquisition controller's decision, the frequency estimator's CORDIC and
-   the front end's AGC window pick into the derotator, 9 to 11 ns each, of
-   which about 80% is routing. Four full-route attempts (the reset and
-   settings fan-out, the floorplan of multipliers and RAMs, the restructured
-   units, and the second floorplan with the top-level path fixes) took it
-   from 34 to about 100 MHz. What limits it now is placement: only the
-   multipliers, RAMs, reset copies and settings registers are held in
-   regions, because the static placer's legalizer stalls when a unit's
-   logic is held (*Floorplan 1*), so logic without a hard block drifts (the
-   estimator's CORDIC was placed at the bottom of the die, far from the back
-   end's region, in route 6). Closing it needs two things: logic regions
-   that the placer can legalize (a placer run per unit with its placement
-   fixed at the top, or regions for HeAP, whose first iteration with them
-   did not finish in 19 minutes), and each unit at about 166 MHz alone,
-   which the front end (148 MHz), the back end (146 best) and the unmixer
-   (155 best) miss by 0.4 to 0.9 ns, by one more pipeline cycle in the
-   controller's decision, the frame sync's take and the AGC's window pick,
-   with the model taking the loop delays.
+1. **`clk_sys` misses 125 MHz on the device.** Best 102.80 MHz (route 6, seed
+   2, commit 4b42d0b), 89.02 and 92.86 MHz on seeds 4 and 1, where every
+   other clock met in the same route, with hold and crossings. The worst
+   paths are the acquisition controller's decision, the frequency
+   estimator's CORDIC, the front end's AGC window pick into the derotator
+   and, on the best seed, the sample FIFO's read handshake, 9 to 11 ns
+   each, of which about 80% is routing. Four full-route attempts (the
+   reset and settings fan-out, the floorplan of multipliers and RAMs, the
+   restructured units, and the second floorplan with the top-level path
+   fixes) took it from 34 to 102.8 MHz. What limits it now is placement:
+   only the multipliers, RAMs, reset copies and settings registers are
+   held in regions, because the static placer's legalizer stalls when a
+   unit's logic is held (*Floorplan 1*), so logic without a hard block
+   drifts (the estimator's CORDIC was placed at the bottom of the die, far
+   from the back end's region, on seed 1 of route 6). Closing it needs two things:
+   logic regions that the placer can legalize (a placer run per unit with
+   its placement fixed at the top, or regions for HeAP, whose first
+   iteration with them did not finish in 19 minutes), and each unit at
+   about 166 MHz alone, which the front end (148 MHz), the back end (146
+   best) and the unmixer (155 best) miss by 0.4 to 0.9 ns, by one more
+   pipeline cycle in the controller's decision, the frame sync's take and
+   the AGC's window pick, with the model taking the loop delays.
 2. **Unmixer out of context: 166 MHz missed.** Best 155.23 MHz, recorded
    144.74 MHz, 0.42 to 0.89 ns short, after three closure attempts
    (regions, multiplier rows, a second shifter). An extra loop cycle is not
