@@ -62,7 +62,8 @@ the capture checks every FCO word, and on a mismatch it advances the phase
 counter by one extra step, which moves the word boundary by one bit, and
 ignores the next two words. After 16 good FCO words in a row it reports
 ``aligned``, and four bad words in a row start the search again. Every bad
-FCO word while aligned counts in ``frame_errors``. The search needs at most
+FCO word while aligned counts in ``frame_errors``, the fourth of a run of
+four included. The search needs at most
 five slips and locks in about 31 words (0.4 us).
 
 Constant pin-to-FIFO delay
@@ -430,7 +431,10 @@ EHXPLLL       PFD at CLKI / CLKI_DIV, VCO at PFD x CLKFB_DIV x CLKOP_DIV, output
 ============  ====================================================================  ================================================
 
 The plusargs ``+eclksync_delay`` and ``+eclkbridge_delay`` (ns) add insertion
-delays to every ECLKSYNCB and ECLKBRIDGECS. The models share a transport
+delays to every ECLKSYNCB and ECLKBRIDGECS. The EHXPLLL model takes its VCO
+period from a single CLKI period at lock and does not follow CLKI afterwards,
+so CLKOP stays on CLKI edges only while CLKI's period is constant (a 100 ppm
+clock rounded to whole picoseconds drifts against it). The models share a transport
 delay line (``ecp5_transport_delay``), because Verilator evaluates the
 right-hand side of an intra-assignment delay when the delay ends. The silicon
 latencies of IDDRX2F and ODDRX2F are not known, which is why ``D`` of the

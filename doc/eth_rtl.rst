@@ -414,9 +414,10 @@ record. The first record of a frame comes at its 64th byte at the earliest,
 it.
 
 A reset of ``clk_eth_rx`` resets the MAC receive and the FIFO on both sides.
-Frames on the pins are ignored, those whose delimiter came in the reset are
-counted as dropped, and the first frame taken is the first whose delimiter at
-the pins comes at or after the release. A reset of ``clk_dac`` resets the
+Frames on the pins are ignored, and those whose delimiter came in the reset
+are not counted, because the ingress counters stop while ``clk_eth_rx`` is in
+reset. The first frame taken is the first whose delimiter at the pins comes
+at or after the release. A reset of ``clk_dac`` resets the
 framer and the tracker and holds the FIFO, so frames are dropped and counted
 until the write side sees the read side out, 8 to 16 ns after the release, and
 the framer starts air frame 0 afresh. The frames that were already taken and

@@ -80,7 +80,9 @@ and the write is handed to ``clk_sys`` on edge 14. A read is handed over on
 edge 6. The device drives ``qspi_io`` from rising edge 22, the last dummy
 edge, launching the two status nibbles on edges 22 and 23 and the eight data
 nibbles on edges 24 to 31, and the host takes each nibble on the rising edge
-after the one that launched it. ``qspi_io`` is released when CS_n rises.
+after the one that launched it. The decoder ignores ``qspi_io`` on edges 7
+to 21 of a read, and the host must release the lines before edge 22.
+``qspi_io`` is released when CS_n rises.
 SCK cycles after the last phase are ignored, and a command with another
 opcode is ignored until CS_n rises.
 
@@ -306,7 +308,10 @@ Input register setup and hold (*assumed*)                      -0.2        -0.2
 Margin                                                         0.5         0.4
 =============================================================  ==========  ==========
 
-With the nominal 3.2 ns of the DELAYG both margins are 1.1 ns. The third
+With the nominal 3.2 ns of the DELAYG both margins are 1.1 ns. The
+behavioral cells have no SCK tree and no input buffer, so a simulation of
+the port needs the host's data more than the DELAYG's 3.2 ns ahead of SCK
+rising. The third
 full route placed the port's capture registers in the fabric, 2.07 to
 3.90 ns of routing from their pins (*Top-level place and route 3*), which
 this budget could not hold, and an out-of-context place and route of the
@@ -356,7 +361,10 @@ Addresses         Domain           Contents
 Every other address is not mapped. The access types are RO (read only,
 writes ignored), RW, W1C (a 1 written clears the bit, a 0 leaves it) and
 WO (write only, a 1 written makes a one-cycle pulse, reads return zero).
-Fields not listed read as zero. Reset values are those after power-on.
+Fields not listed read as zero, and a write ignores the bits outside the
+listed fields. A range check looks at the field's own bits only, so
+``SNAP_POST`` written with 0x10001 stores 1. Reset values are those after
+power-on.
 Control registers (RW) keep their values through every reset other than
 power-on. Status and counters are cleared with their domain.
 
@@ -403,6 +411,11 @@ last cleared the bit may have been lost. ``RESET_CAUSE`` lives in the reset
 controller, which only power-on resets, so it survives the resets it
 records. ``host_irq_n`` is low while any bit is set in both ``IRQ_STATUS``
 and ``IRQ_ENABLE``.
+
+When ``dac_clk`` stops, ``clk_dac`` runs on from the unlocked DAC PLL, so
+``CLOCK_STATUS`` bit 2 stays set and bit 4 clears. The lock loss counts as a
+loss of ``clk_dac`` in ``CLOCK_LOSS`` bit 2, ``CLOCK_LOSS_DAC``,
+IRQ_STATUS bit 2 and ``led[3]``.
 
 An MDIO transaction is a Clause 22 frame at 2.5 MHz, and writing START
 starts it with the fields of that write and the value of ``MDIO_DATA`` at
@@ -495,7 +508,9 @@ Address  Name                        Counts
 0x0080   ``ETH_IN_FRAMES``           frames taken by the ingress, bad FCS and cut ones included
 0x0081   ``ETH_IN_RUNTS``            frames under 64 bytes, dropped
 0x0082   ``ETH_IN_CUT``              frames over 9,216 bytes, cut and marked bad
-0x0083   ``ETH_IN_BAD_FCS``          frames taken with a wrong FCS
+0x0083   ``ETH_IN_BAD_FCS``          frames taken with a wrong FCS or with RX_ER during the frame, both sent on
+                                     unchanged, so a frame with RX_ER and a correct FCS leaves the far port
+                                     with that FCS
 0x0084   ``ETH_IN_DROPPED``          frames dropped for lack of room, or because the transmit side was
                                      in reset, including the frames queued in the ingress FIFO at a
                                      ``clk_dac`` reset, which are added one per ``clk_eth_rx`` cycle
@@ -521,7 +536,8 @@ Address  Name                        Counts
 0x0096   ``FADES``                   fades declared
 0x0097   ``SEARCH_FAILURES``         failed attempts of frame search and branch alignment
 0x0098   ``FRAME_LOSSES``            restarts after missed pilot checks
-0x0099   ``DECODER_LOSSES``          restarts after bad codeword pairs
+0x0099   ``DECODER_LOSSES``          restarts from tracking after 16 failed codeword pairs in a row (the
+                                     decision-directed timeout counts in ``ACQ_RESTARTS`` only)
 0x009A   ``CLOCK_LOSS_ADC0``         losses of ``clk_adc0``, likewise ``clk_adc1``, ``clk_dac`` and
   to                                 ``clk_eth_rx`` at 0x009B to 0x009D
 0x009D
@@ -537,7 +553,9 @@ Address  Name                        Counts
 =======  ==========================  ==================================================================
 
 The RLS counters follow the unmixer's 16-bit counts, which the register block
-extends to 32 bits. ``TX_PHASE_ERRORS`` and ``TX_BYTE_ERRORS`` follow 8-bit
+extends to 32 bits. The ADC domains' power-on reset counts as one entry into
+loss of signal, so after power-on ``LOS_EVENTS`` and ``ACQ_RESTARTS`` read 1
+and IRQ_STATUS bit 0 is set. ``TX_PHASE_ERRORS`` and ``TX_BYTE_ERRORS`` follow 8-bit
 counts of the transmit chain that stop at 255 and clear with the ``clk_dac``
 domain, so they miss the faults after the 255th of either kind between two
 ``clk_dac`` resets. ``TX_RESTARTS`` has no such limit. The three transmit
@@ -659,7 +677,7 @@ Counter event during a reset of            Lost, because the counters are cleare
 Entry into loss of signal while already    No event. ``LOS_EVENTS`` and IRQ_STATUS bit 0 count the change of
 in loss of signal (an ADC clock stops      the loss-of-signal status, once per loss whatever its causes.
 during a fade, or both ADCs)
-SYS and HOST in one write                  As SYS alone.
+SYS and HOST in one write                  As SYS alone, except that ``RESET_CAUSE`` records both bits 2 and 3.
 RESTART with MANUAL set, in the same       RESTART is ignored, because the controller takes requests only in
 write or before                            automatic mode.
 Deskew tap written while the ADC domain    The DELAYF control follows the latest value, stepping up from its

@@ -389,7 +389,8 @@ carrier lock          decision references, carrier decision mode       carrier l
 decision-directed     decoders fed from a frame start                  4 good codeword pairs: locked;
                                                                        64 frames of strobes: restart
 locked                normal operation                                 16 failed pairs in a row or 8 missed peak
-                                                                       checks on a branch: restart. Pairs are not
+                                                                       checks in a row on a branch (a hit clears the
+                                                                       branch's count): restart. Pairs are not
                                                                        counted in a fade or for 8 frames after it
 ====================  ===============================================  ==============================================
 
@@ -442,7 +443,8 @@ fine_lock         1536     ``|mean D_b|`` limit, about 1.3 kHz
 training_frames   8
 carrier_timeout   16       frames
 decoder_timeout   64       frames, counted as 356 strobes each from the first
-                           strobe of decision-directed operation
+                           strobe of decision-directed operation, and counting
+                           on through a fade
 decoder_lock      4        good codeword pairs
 decoder_loss      16       failed codeword pairs
 frame_loss        8        missed peak checks

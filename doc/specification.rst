@@ -548,7 +548,9 @@ Domain             Reset sources                    Released
                    host bit                         began and the host bit is clear, after the edge clock and
                                                     divider restart
 ``clk_dac``        power-on, DAC PLL lock, loss of  when the PLL has been locked and the clock present for
-                   the clock, host bit              10 us since the reset began, and the host bit is clear
+                   the clock, host bit              10 us since the reset began, and the host bit is clear,
+                                                    about 19.6 us after the clock returns from a loss of the
+                                                    clock or of the lock (Reset of one domain)
 ``clk_eth_rx``     power-on, loss of RXC, host bit  when RXC has been present for 10 us since the reset began
                                                     and the host bit is clear
 ``clk_host``       CS_n high                        when CS_n falls
@@ -609,7 +611,9 @@ access after the release gets. A port or a counter not named for a domain is
 not affected, and the control registers, the deskew taps and the FIR banks
 keep their values through every row. Times after the release are counted
 from the ``clk_sys`` cycle in which ``RESET_STATUS`` (or, for ``clk_sys`` and
-the host port's ``clk_sys`` side, the end of the reset pulse) shows it.
+the host port's ``clk_sys`` side, the end of the reset pulse) shows it. Frames
+at a ``clk_dac`` release are the exception, judged by the ingress FIFO's own
+release (below).
 
 =================  ===========================================================  ===========================================================
 Reset              What stops                                                   What the ports and the far end see
@@ -633,13 +637,14 @@ ADC clock)         which counts in ETH_OUT_ABORTED, and drops the chunks in
                    the decoders. Transmit, the ingress and every counter go
                    on, and a clock loss also counts in CLOCK_LOSS_ADC0 or 1.
 ``clk_dac`` (host  The framer, the transmit chain, the DAC gearbox and the      ``dac0_d`` and ``dac1_d`` send zero words while the
-bit, loss of the   read side of the ingress FIFO. The frame partly on the air   forwarded bit clocks keep running, so the far end sees its
-DAC clock or of    is lost. The frames already taken and queued in the ingress  signal fade. The transmit chain restarts its air frames on
-the DAC PLL lock)  FIFO are lost and counted in ETH_IN_DROPPED. The ingress     a new gearbox phase after the release, so the far end then
-                   FIFO is held, so frames that arrive on RGMII are dropped     loses frame lock and re-acquires, and it also declares loss
-                   and counted in ETH_IN_DROPPED. Receive and egress go on.     of signal if the reset lasts longer than its detection (150
-                                                                                us). Frames arriving on ``eth_rx`` are dropped. Accesses to
-                                                                                0x0120 to 0x0123 end with code 1.
+bit, loss of the   read side of the ingress FIFO. A codeword's bytes go out     forwarded bit clocks keep running, so the far end sees its
+DAC clock or of    over five air frames, so every frame whose bytes the framer  signal fade. The transmit chain restarts its air frames on
+the DAC PLL lock)  took in the last four air frames before the reset is lost    a new gearbox phase after the release, so the far end then
+                   without a count. The frames already taken and queued in the  loses frame lock and re-acquires, and it also declares loss
+                   ingress FIFO are lost and counted in ETH_IN_DROPPED. The     of signal if the reset lasts longer than its detection (150
+                   ingress FIFO is held, so frames that arrive on RGMII are     us). Frames arriving on ``eth_rx`` are dropped. Accesses to
+                   dropped and counted in ETH_IN_DROPPED. Receive and egress    0x0120 to 0x0123 end with code 1.
+                   go on.
 ``clk_eth_rx``     RGMII receive and the write side of the ingress FIFO, and    ``eth_rx`` is ignored and accesses to ``RGMII_STATUS`` end
 (host bit or loss  the ingress counters stop counting. The frames queued in     with code 1. The cut frame leaves the far end's RGMII port
 of RXC)            the ingress FIFO are lost. The framer finishes the chunk it  with a wrong FCS and TX_ER, and counts in ETH_OUT_CUT
@@ -673,16 +678,18 @@ Host port's        16 cycles (128 ns) after the write that sets HOST.           
                    (0.5 us). The receiver re-acquires within 10 ms of the           alignment and restarts the sample FIFOs, and the first sample
                    clock's return, and the latency after it is the same to one      after that is written normally. The snapshot takes pairs
                    clock.                                                           again from the release.
-``clk_dac``        The clock must have been present, and the DAC PLL locked, for    A register access in the first cycle after the release
-                   10 us counted from the start of the reset, and the host bit      completes normally. The gearbox starts on the next marker (50
-                   clear. After a loss of the clock or of the lock, the edge        ns), and the transmit chain restarts on the five-cycle pattern
-                   clocks and the divider are also restarted in 64 cycles before    after it, with the interleaver's delay cells at zero. A frame
-                   the release. The far end re-acquires within 10 ms of the         is accepted at the ingress when its SFD comes after both sides
-                   signal's return.                                                 of the ingress FIFO are out of reset. The write side leaves
-                                                                                    this reset through two ``clk_eth_rx`` flops, 8 to 16 ns after
-                                                                                    the read side, so a frame whose SFD comes within 16 ns of the
-                                                                                    release can still be refused, and a refused frame counts in
-                                                                                    ETH_IN_DROPPED.
+``clk_dac``        For the host bit, the clock must have been present, and the DAC  A register access in the first cycle after the release
+                   PLL locked, for 10 us counted from the start of the reset, and   completes normally. The gearbox starts on the next marker (50
+                   the bit clear. After a loss of the clock or of the PLL's lock,   ns), and the transmit chain restarts on the five-cycle pattern
+                   the DAC restart sequencer first qualifies the clock over 1,024   after it, with the interleaver's delay cells at zero. Frames
+                   cycles and restarts the edge clocks and the divider in 64        are judged by the ingress FIFO's release, when its write side
+                   cycles, and that stop of ``clk_dac`` starts the controller's     leaves reset through two ``clk_eth_rx`` flops, 8 to 16 ns
+                   1,250 cycles again, so the domain is released about 19.6 us      after the domain (the read side). A frame whose SFD comes while
+                   after the clock returns. The far end re-acquires within 10 ms    the write side is in reset is dropped and counted in
+                   of the signal's return.                                          ETH_IN_DROPPED, and a frame whose SFD comes after it is
+                                                                                    accepted. ``RESET_STATUS`` shows the release 16 to 24 ns after
+                                                                                    the domain, so a frame whose SFD comes in the 16 ns before that
+                                                                                    is either accepted or dropped and counted.
 ``clk_eth_rx``     RXC must have been present for 10 us, counted from the start of  A register access in the first cycle after the release
                    the reset, and the host bit clear.                               completes normally. The first frame accepted is the first whose
                                                                                     SFD comes after the write side of the ingress FIFO is out of
