@@ -227,19 +227,25 @@ every read must end with the value, with code 1, or unanswered. For frames
 the sweep places SFDs at fixed offsets around the release, and every frame
 whose SFD comes after the release edge must be carried.
 
-A ``clk_dac`` release is judged differently, because the write side of the
-ingress FIFO leaves that reset 8 to 16 ns after the read side. Its sweep
-places eight (twelve) SFDs 6 ns apart, from two (four) steps before the
-expected release edge. Every frame whose SFD comes up to the release edge
-must be refused and counted in ETH_IN_DROPPED, and every frame more than
-16 ns after it must be carried and not counted. A frame in between may go
-either way, but it is counted exactly when it is not carried. The count is
-taken for each frame alone, from a latch in the reset (after the frame in
-flight has ended) to a latch 2 us after the SFD. Each DAC reset restarts the
+A ``clk_dac`` release is judged against the ingress FIFO's own release,
+because its write side leaves that reset 8 to 16 ns after ``rst_dac``, a
+few nanoseconds before RESET_STATUS shows the release. The bench times
+``rst_dac`` and both sides' resets of the FIFO with probes, at every
+evaluation, and a missing probe makes the check fail as not run. The sweep
+places ten (sixteen) SFDs 4 ns apart, from 28 (36) ns before the expected
+release edge of RESET_STATUS. Every frame whose SFD comes before the
+``clk_eth_rx`` edge at which the write side leaves reset must be refused and
+counted in ETH_IN_DROPPED, and every frame from that edge on, with the read
+side out too, must be carried and not counted. Against RESET_STATUS, a frame
+up to 24 ns before the release edge may be either, a frame earlier must be
+refused and counted and a frame after it carried and not counted. The write
+side's release must lie within those 24 ns. The count is taken for each
+frame alone, from a latch in the reset (after the frame in flight has
+ended) to a latch 2 us after the SFD. Each DAC reset restarts the
 interleaver with its cells at zero, so a frame still in it is lost. The next
 trial therefore starts 48 us after the SFD, once the frame has left the
 interleaver (35.6 us), and the sweep must have frames on both sides of the
-16 ns window.
+write side's release.
 
 Cases
 -----

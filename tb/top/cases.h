@@ -9,6 +9,8 @@
 
 namespace top {
 
+class IngressResetWatch;
+
 struct CaseOptions {
     int argc = 0;
     char **argv = nullptr;
@@ -52,6 +54,8 @@ struct ReleaseSweep {
     Time guess = 0;           // release delay when the probes are missing
     int trials = 10;
     Time step = 2 * kNs;
+    int lead = -1;            // steps before the expected release of a fixed sweep's first trial, trials / 3 if negative
+    IngressResetWatch *fifo = nullptr;   // records the ingress FIFO's releases in each trial when set
     // Cycles from the release edge to the bus request of a read that arrives in the first cycle after it
     // (Host port and register RTL, Command path): a domain's state is sampled one cycle before the
     // request, the port's own reset two cycles before, when the command is taken over.
@@ -60,6 +64,9 @@ struct ReleaseSweep {
 };
 struct ReleaseTrial {
     Time release = -1;        // clk_sys edge after which the reset state shows the domain released
+    Time domain_release = -1; // rst_dac falling, and after it the ingress FIFO's write and read side resets
+    Time write_release = -1;
+    Time read_release = -1;
     AccessOutcome outcome;
 };
 std::vector<ReleaseTrial> sweep_release(Board &board, Checks &checks, const ReleaseSweep &sweep,
@@ -69,10 +76,10 @@ std::vector<ReleaseTrial> sweep_release(Board &board, Checks &checks, const Rele
 void classify_reads(Checks &checks, const ReleaseSweep &sweep, const std::vector<ReleaseTrial> &trials, bool probes);
 // Frames: every SFD after the release accepted, one of them in the first cycle
 void classify_frames(Checks &checks, const ReleaseSweep &sweep, const std::vector<ReleaseTrial> &trials, bool probes);
-// Frames across a clk_dac release: refused and counted before it, carried from 16 ns after it, and
-// between the two either carried or refused and counted
+// Frames across a clk_dac release: refused and counted before the ingress FIFO's write side leaves reset,
+// carried from then on, and against RESET_STATUS either of the two up to 24 ns before it shows the release
 void classify_dac_frames(Checks &checks, const ReleaseSweep &sweep, const std::vector<ReleaseTrial> &trials,
-                         bool probes);
+                         bool probes, const IngressResetWatch &fifo);
 // Latches the counters and reads ETH_IN_DROPPED
 uint32_t read_dropped(Board &board, Checks &checks);
 // Until INGRESS_LEVEL reads zero, at most `limit` from now

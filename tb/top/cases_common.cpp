@@ -4,6 +4,7 @@
 #include <cstdlib>
 
 #include "cases.h"
+#include "rxprobe.h"
 
 namespace top {
 
@@ -19,6 +20,20 @@ bool sweep_probes(const Board &board, int bit) {
     if (bit == 4) return board.watch.rst_sys_.found();
     if (bit == 5) return board.watch.rst_host_.found();
     return true;
+}
+
+// The last rst_dac release up to the RESET_STATUS edge, and the first release of each FIFO side after it
+static void ingress_releases(const IngressResetWatch &fifo, ReleaseTrial &trial) {
+    for (Time t : fifo.domain_releases)
+        if (t <= trial.release) trial.domain_release = t;
+    if (trial.domain_release < 0) return;
+    auto first_after = [&trial](const std::vector<Time> &times) {
+        for (Time t : times)
+            if (t >= trial.domain_release) return t;
+        return Time(-1);
+    };
+    trial.write_release = first_after(fifo.write_releases);
+    trial.read_release = first_after(fifo.read_releases);
 }
 
 static uint64_t state_bit(const SysEdge &edge, int bit) {
@@ -88,6 +103,10 @@ std::vector<ReleaseTrial> sweep_release(Board &board, Checks &checks, const Rele
     for (int trial = probes ? -1 : 0; trial < limit; ++trial) {
         board.watch.edges.clear();
         board.watch.enabled = probes;
+        if (sweep.fifo) {
+            sweep.fifo->clear();
+            sweep.fifo->enabled = true;
+        }
         const Time start = board.sim.now();
         const Time reference = trigger();
         if (trial < 0) {
@@ -101,6 +120,7 @@ std::vector<ReleaseTrial> sweep_release(Board &board, Checks &checks, const Rele
             if (release < 0) {
                 checks.fail("%s: no release within 200 us of the trigger", sweep.label);
                 board.watch.enabled = false;
+                if (sweep.fifo) sweep.fifo->enabled = false;
                 return trials;
             }
             delay = release - reference;
@@ -108,7 +128,7 @@ std::vector<ReleaseTrial> sweep_release(Board &board, Checks &checks, const Rele
             board.sim.run_for(2 * kUs);
             continue;
         }
-        Time offset = (trial - sweep.trials / 3) * sweep.step;
+        Time offset = (trial - (sweep.lead >= 0 ? sweep.lead : sweep.trials / 3)) * sweep.step;
         if (sweep.adaptive && probes) {
             int64_t aim = 0;
             if (first_accepted == INT64_MAX && last_refused == INT64_MIN) aim = 0;
@@ -123,6 +143,7 @@ std::vector<ReleaseTrial> sweep_release(Board &board, Checks &checks, const Rele
         record.outcome = access(reference + delay + offset);
         board.sim.run_for(300 * kNs);
         record.release = probes ? release_after(start) : -1;
+        if (sweep.fifo && record.release >= 0) ingress_releases(*sweep.fifo, record);
         if (record.release >= 0) {
             const Time d = record.outcome.issued - record.release;
             const int64_t cycles = d >= 0 ? (d + period / 2) / period : -((-d + period / 2) / period);
@@ -136,6 +157,7 @@ std::vector<ReleaseTrial> sweep_release(Board &board, Checks &checks, const Rele
         }
         trials.push_back(record);
         board.watch.enabled = false;
+        if (sweep.fifo) sweep.fifo->enabled = false;
         board.sim.run_for(1 * kUs);
     }
     return trials;
@@ -227,56 +249,87 @@ void classify_frames(Checks &checks, const ReleaseSweep &sweep, const std::vecto
 }
 
 void classify_dac_frames(Checks &checks, const ReleaseSweep &sweep, const std::vector<ReleaseTrial> &trials,
-                         bool probes) {
-    if (!probes) {
-        checks.not_run((std::string(sweep.label) + ": frames across the release").c_str(),
-                       "clk_sys or domain reset state probe not found");
+                         bool probes, const IngressResetWatch &fifo) {
+    if (!probes || !fifo.usable()) {
+        const std::string why = probes ? "ingress FIFO reset probe not found: " + fifo.missing()
+                                       : std::string("clk_sys or domain reset state probe not found");
+        checks.not_run((std::string(sweep.label) + ": frames across the release").c_str(), why.c_str());
         return;
     }
 
-    // The ingress FIFO's write side follows the read side out of a clk_dac reset by 8 to 16 ns
-    const Time write_lag = 16 * kNs;
-    int before = 0, between = 0, between_refused = 0, after = 0, wrong = 0, unjudged = 0;
+    // Each frame is judged against the ingress FIFO's own release, and against RESET_STATUS, which
+    // shows the release up to 24 ns after the write side leaves reset. An SFD on the clk_eth_rx edge
+    // at which the write side leaves reset is taken, as the admission looks back to the pins.
+    const Time window = 24 * kNs;
+    int in_reset = 0, out = 0, early = 0, fifo_wrong = 0, status_wrong = 0, unjudged = 0, misplaced = 0;
+    Time write_lag[2] = {INT64_MAX, INT64_MIN}, status_lag[2] = {INT64_MAX, INT64_MIN};
     std::string outcomes;
     for (const ReleaseTrial &trial : trials) {
-        if (trial.release < 0 || trial.outcome.reached < 0 || trial.outcome.dropped < 0) {
+        if (trial.release < 0 || trial.write_release < 0 || trial.read_release < 0 || trial.outcome.reached < 0 ||
+            trial.outcome.dropped < 0) {
             ++unjudged;
             continue;
         }
-        const Time from = trial.outcome.reached - trial.release;
+        const Time sfd = trial.outcome.reached;
         const bool carried = trial.outcome.accepted;
         const int dropped = trial.outcome.dropped;
-        bool right;
-        if (from <= 0) {
-            ++before;
-            right = !carried && dropped == 1;
-        } else if (from <= write_lag) {
-            ++between;
-            between_refused += !carried;
-            right = dropped == (carried ? 0 : 1);
-        } else {
-            ++after;
-            right = carried && dropped == 0;
+        const bool refused_counted = !carried && dropped == 1;
+        const bool carried_clean = carried && dropped == 0;
+        const char *what = carried ? "carried" : dropped == 1 ? "refused" : "not carried";
+
+        const Time from_write = sfd - trial.write_release;
+        bool right = refused_counted || carried_clean;
+        if (sfd < trial.write_release) {
+            ++in_reset;
+            right = refused_counted;
+        } else if (sfd >= trial.read_release) {
+            ++out;
+            right = carried_clean;
         }
-        char entry[48];
-        std::snprintf(entry, sizeof entry, "%s%.1f ns %s", outcomes.empty() ? "" : ", ", to_ns(from),
-                      carried ? "carried" : dropped == 1 ? "refused" : "not carried");
+        if (!right && fifo_wrong++ < 6)
+            checks.fail("%s: frame with its SFD %.1f ns after the ingress FIFO's write side left reset %s, "
+                        "ETH_IN_DROPPED up by %d",
+                        sweep.label, to_ns(from_write), what, dropped);
+
+        const Time from_status = sfd - trial.release;
+        right = refused_counted || carried_clean;
+        if (from_status <= -window) right = refused_counted;
+        else if (from_status > 0) right = carried_clean;
+        else ++early;
+        if (!right && status_wrong++ < 6)
+            checks.fail("%s: frame with its SFD %.1f ns after RESET_STATUS shows the release %s, ETH_IN_DROPPED up by %d",
+                        sweep.label, to_ns(from_status), what, dropped);
+
+        misplaced += trial.write_release > trial.release || trial.release - trial.write_release > window;
+        write_lag[0] = std::min(write_lag[0], trial.write_release - trial.domain_release);
+        write_lag[1] = std::max(write_lag[1], trial.write_release - trial.domain_release);
+        status_lag[0] = std::min(status_lag[0], trial.release - trial.domain_release);
+        status_lag[1] = std::max(status_lag[1], trial.release - trial.domain_release);
+        char entry[96];
+        std::snprintf(entry, sizeof entry, "%s%.1f ns (%.1f ns) %s", outcomes.empty() ? "" : ", ", to_ns(from_write),
+                      to_ns(from_status), what);
         outcomes += entry;
-        if (!right && wrong++ < 6)
-            checks.fail("%s: frame with its SFD %.1f ns after the release %s, ETH_IN_DROPPED up by %d", sweep.label,
-                        to_ns(from), carried ? "carried" : "not carried", dropped);
     }
-    checks.check(unjudged == 0, "%s: %d frames without a release edge, an SFD or a dropped count", sweep.label,
-                 unjudged);
-    checks.check(wrong == 0, "%s: %d frames against the release rule (refused and counted up to the release, "
-                             "carried from 16 ns after it)",
-                 sweep.label, wrong);
-    checks.check(before > 0 && after > 0,
-                 "%s: frames on both sides of the window, %d up to the release and %d more than 16 ns after it",
-                 sweep.label, before, after);
-    checks.note("%s: %zu frames across the release, %d up to it, %d within 16 ns after it (%d not carried), %d later",
-                sweep.label, trials.size(), before, between, between_refused, after);
-    checks.note("%s: SFDs from the release %s", sweep.label, outcomes.c_str());
+    checks.check(unjudged == 0, "%s: %d frames without a release edge, a FIFO release, an SFD or a dropped count",
+                 sweep.label, unjudged);
+    checks.check(fifo_wrong == 0, "%s: %d frames against the ingress FIFO's release (refused and counted before its "
+                                  "write side leaves reset, carried once both sides are out)",
+                 sweep.label, fifo_wrong);
+    checks.check(status_wrong == 0, "%s: %d frames against RESET_STATUS (refused and counted up to 24 ns before it "
+                                    "shows the release, carried after, either of the two in between)",
+                 sweep.label, status_wrong);
+    checks.check(misplaced == 0, "%s: %d trials with the write side released after RESET_STATUS shows it or more "
+                                 "than 24 ns before",
+                 sweep.label, misplaced);
+    checks.check(in_reset > 0 && out > 0, "%s: frames on both sides of the FIFO's release, %d in its reset and %d after it",
+                 sweep.label, in_reset, out);
+    checks.note("%s: %zu frames across the release, %d in the write side's reset, %d after both sides, %d up to 24 ns "
+                "before RESET_STATUS",
+                sweep.label, trials.size(), in_reset, out, early);
+    if (write_lag[0] <= write_lag[1])
+        checks.note("%s: from rst_dac released, write side out after %.1f to %.1f ns, RESET_STATUS after %.1f to %.1f ns",
+                    sweep.label, to_ns(write_lag[0]), to_ns(write_lag[1]), to_ns(status_lag[0]), to_ns(status_lag[1]));
+    checks.note("%s: SFDs from the write side's release (from RESET_STATUS) %s", sweep.label, outcomes.c_str());
 }
 
 uint32_t read_dropped(Board &board, Checks &checks) {

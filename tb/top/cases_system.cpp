@@ -9,6 +9,7 @@
 #include "Vtop_tb.h"
 #include "bedrock/payload.h"
 #include "cases.h"
+#include "rxprobe.h"
 #include "link.h"
 
 namespace top {
@@ -281,7 +282,8 @@ struct FrameSweep {
     std::vector<uint64_t> ids;
 };
 
-FrameSweep sweep_frames(LinkRun &link, Checks &checks, const char *label, int domain, uint32_t bit, bool quick) {
+FrameSweep sweep_frames(LinkRun &link, Checks &checks, const char *label, int domain, uint32_t bit, bool quick,
+                        IngressResetWatch &fifo) {
     Board &board = link.board;
     FrameSweep result;
     const bool dac = bit == (1u << 4);
@@ -293,10 +295,13 @@ FrameSweep sweep_frames(LinkRun &link, Checks &checks, const char *label, int do
     sweep.step = 2 * kNs;
     sweep.adaptive = false;
 
-    // A clk_dac release must be judged up to 16 ns after it and beyond, so its SFDs are spread wider
+    // A clk_dac sweep starts 28 (36) ns before RESET_STATUS shows the release, so its SFDs fall on every
+    // clk_eth_rx edge around the write side's release, which comes 0 to 16 ns before
     if (dac) {
-        sweep.trials = quick ? 8 : 12;
-        sweep.step = 6 * kNs;
+        sweep.trials = quick ? 10 : 16;
+        sweep.step = 4 * kNs;
+        sweep.lead = quick ? 7 : 9;
+        sweep.fifo = &fifo;
     }
     uint32_t dropped_before = 0;
     auto trigger = [&]() {
@@ -328,12 +333,13 @@ FrameSweep sweep_frames(LinkRun &link, Checks &checks, const char *label, int do
     return result;
 }
 
-void judge_frames(LinkRun &link, Checks &checks, const char *label, int domain, FrameSweep &sweep) {
+void judge_frames(LinkRun &link, Checks &checks, const char *label, int domain, FrameSweep &sweep,
+                  const IngressResetWatch &fifo) {
     for (size_t i = 0; i < sweep.trials.size() && i < sweep.ids.size(); ++i)
         sweep.trials[i].outcome.accepted = link.carried(sweep.ids[i]);
     ReleaseSweep settings;
     settings.label = label;
-    if (domain == 2) classify_dac_frames(checks, settings, sweep.trials, sweep_probes(link.board, domain));
+    if (domain == 2) classify_dac_frames(checks, settings, sweep.trials, sweep_probes(link.board, domain), fifo);
     else classify_frames(checks, settings, sweep.trials, sweep_probes(link.board, domain));
 }
 
@@ -512,6 +518,8 @@ int case_link_resets(const CaseOptions &options) {
     }
     Board &board = link.board;
     Vtop_tb *pins = board.sim.pins();
+    IngressResetWatch fifo;
+    board.sim.add(&fifo);
     const Probe in_reset = find_probe({"TOP.top_tb.dut.host.domain_in_reset", "top_tb.dut.host.domain_in_reset"});
     const Probe rst_sys = find_probe({"TOP.top_tb.dut.host.rst_sys", "top_tb.dut.host.rst_sys"});
 
@@ -585,13 +593,13 @@ int case_link_resets(const CaseOptions &options) {
         const HostResult clear = board.write(reg::RESET_CTRL, 0);
         link.drop_windows.push_back({set.handover - 200 * kNs, clear.handover + 2 * kUs});
         board.sim.run_for(5 * kUs);
-        FrameSweep sweep = sweep_frames(link, eth, "ETH_RX host bit on the link", 3, 1u << 5, options.quick);
+        FrameSweep sweep = sweep_frames(link, eth, "ETH_RX host bit on the link", 3, 1u << 5, options.quick, fifo);
         const HostResult after_read = board.read(reg::RGMII_STATUS);
         eth.check(after_read.ok(), "RGMII_STATUS read after the release ends with status 0x%02X", after_read.status);
         link.drain();
         const size_t from = link.traffic(options.quick ? 8 : 24, 8);
         link.window(eth, "after the ETH_RX resets", from);
-        judge_frames(link, eth, "ETH_RX host bit on the link", 3, sweep);
+        judge_frames(link, eth, "ETH_RX host bit on the link", 3, sweep, fifo);
         eth.check(!link.carried(ignored), "frame sent while clk_eth_rx was in reset %s on the air",
                   link.carried(ignored) ? "is" : "is not");
         const RxFrame *far = frame_near(board, eth, egress_time(link, sfd), 2 * kUs);
@@ -647,7 +655,7 @@ int case_link_resets(const CaseOptions &options) {
                   "forwarded bit clocks keep running in reset (%lld and %lld edges in 18 us)",
                   static_cast<long long>(board.dac.bclk_edges(0) - edges[0]),
                   static_cast<long long>(board.dac.bclk_edges(1) - edges[1]));
-        FrameSweep sweep = sweep_frames(link, dac, "DAC host bit on the link", 2, 1u << 4, options.quick);
+        FrameSweep sweep = sweep_frames(link, dac, "DAC host bit on the link", 2, 1u << 4, options.quick, fifo);
         const Time released = board.sim.now();
         const HostResult after_read = board.read(reg::DAC_STATUS);
         dac.check(after_read.ok(), "DAC_STATUS read after the release ends with status 0x%02X", after_read.status);
@@ -663,7 +671,7 @@ int case_link_resets(const CaseOptions &options) {
         for (const RxFrame &frame : board.sink.frames()) partial_seen = partial_seen || frame.bytes == board.rgmii.frames()[partial].bytes;
         dac.check(!partial_seen, "the frame partly on the air at the DAC reset is lost at the far end");
         recover(link, dac, "after the DAC resets", released, true, options.quick ? 8 : 24, 8);
-        judge_frames(link, dac, "DAC host bit on the link", 2, sweep);
+        judge_frames(link, dac, "DAC host bit on the link", 2, sweep, fifo);
         dac.check(!link.carried(refused_first), "frame sent while clk_dac was in reset %s on the air",
                   link.carried(refused_first) ? "is" : "is not");
         check_kept(link, dac, "through the DAC resets");

@@ -9,6 +9,7 @@
 #include "Vtop_tb.h"
 #include "bedrock/payload.h"
 #include "cases.h"
+#include "rxprobe.h"
 
 namespace top {
 
@@ -206,6 +207,8 @@ int case_tx(const CaseOptions &options) {
 int case_resets(const CaseOptions &options) {
     Checks checks("top-resets");
     Board board(options.argc, options.argv, board_config(options));
+    IngressResetWatch fifo;
+    board.sim.add(&fifo);
     board.bring_up(checks);
     std::vector<std::pair<Time, Time>> windows;
     std::vector<std::pair<std::string, std::vector<ReleaseTrial>>> frame_sweeps;
@@ -238,10 +241,13 @@ int case_resets(const CaseOptions &options) {
         sweep.step = 2 * kNs;
         sweep.adaptive = false;
 
-        // A clk_dac release must be judged up to 16 ns after it and beyond, so its SFDs are spread wider
+        // A clk_dac sweep starts 28 (36) ns before RESET_STATUS shows the release, so its SFDs fall on every
+        // clk_eth_rx edge around the write side's release, which comes 0 to 16 ns before
         if (dac) {
-            sweep.trials = options.quick ? 8 : 12;
-            sweep.step = 6 * kNs;
+            sweep.trials = options.quick ? 10 : 16;
+            sweep.step = 4 * kNs;
+            sweep.lead = options.quick ? 7 : 9;
+            sweep.fifo = &fifo;
         }
         std::vector<uint64_t> ids;
         uint32_t dropped_before = 0;
@@ -348,7 +354,7 @@ int case_resets(const CaseOptions &options) {
         ReleaseSweep sweep;
         sweep.label = frame_sweeps[s].first.c_str();
         if (s == 0) classify_frames(checks, sweep, trials, sweep_probes(board, 3));
-        else classify_dac_frames(checks, sweep, trials, sweep_probes(board, 2));
+        else classify_dac_frames(checks, sweep, trials, sweep_probes(board, 2), fifo);
     }
 
     // counters restart at the SYS reset: only frames after it

@@ -34,3 +34,6 @@ public_flat_rd -module "unmixer" -var "upd_done"
 public_flat_rd -module "unmixer" -var "w_latest"
 public_flat_rd -module "bedrock_top" -var "pair_valid"
 public_flat_rd -module "bedrock_top" -var "pair_ready"
+public_flat_rd -module "bedrock_top" -var "rst_dac"
+public_flat_rd -module "ingress_fifo" -var "write_reset"
+public_flat_rd -module "ingress_fifo" -var "read_reset"

@@ -2,6 +2,7 @@
 #include "rxprobe.h"
 
 #include <cstdio>
+#include <utility>
 
 #include "verilated_vpi.h"
 
@@ -154,6 +155,39 @@ void UnmixerReplay::observe(Time) {
                                                               sym_first_.read() != 0, fade_.read() != 0);
         pending_.push_back({out.y[0], out.y[1]});
         if (out.updated) updated_.push_back(model_.state());
+    }
+}
+
+// ---------------------------------------------------------------------------------------------
+// Ingress FIFO resets
+// ---------------------------------------------------------------------------------------------
+
+IngressResetWatch::IngressResetWatch() {
+    const std::pair<Probe *, const char *> probes[] = {
+        {&domain_, "rst_dac"}, {&write_, "ingress.core.fifo.write_reset"}, {&read_, "ingress.core.fifo.read_reset"}};
+    for (const auto &[probe, name] : probes) {
+        *probe = find_probe({std::string("TOP.top_tb.dut.") + name, std::string("top_tb.dut.") + name});
+        if (!probe->found()) missing_ += (missing_.empty() ? "" : ", ") + std::string(name);
+    }
+}
+
+void IngressResetWatch::clear() {
+    domain_releases.clear();
+    write_releases.clear();
+    read_releases.clear();
+    last_[0] = domain_.read();
+    last_[1] = write_.read();
+    last_[2] = read_.read();
+}
+
+void IngressResetWatch::observe(Time now) {
+    if (!enabled || !usable()) return;
+    const Probe *probes[3] = {&domain_, &write_, &read_};
+    std::vector<Time> *releases[3] = {&domain_releases, &write_releases, &read_releases};
+    for (int i = 0; i < 3; ++i) {
+        const uint64_t level = probes[i]->read();
+        if (last_[i] && !level) releases[i]->push_back(now);
+        last_[i] = level;
     }
 }
 

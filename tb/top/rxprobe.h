@@ -35,4 +35,22 @@ private:
     std::deque<bedrock::UnmixerState> updated_;   // model state after each update, until the RTL reports it
 };
 
+// Times at which rst_dac and the ingress FIFO's write and read side resets fell, seen at every
+// evaluation while enabled
+class IngressResetWatch : public Monitor {
+public:
+    IngressResetWatch();
+    bool usable() const { return missing_.empty(); }
+    const std::string &missing() const { return missing_; }
+    void observe(Time now) override;
+    void clear();
+    bool enabled = false;
+    std::vector<Time> domain_releases, write_releases, read_releases;
+
+private:
+    Probe domain_, write_, read_;
+    uint64_t last_[3] = {0, 0, 0};
+    std::string missing_;
+};
+
 }  // namespace top
