@@ -77,14 +77,37 @@ Known misses
 ------------
 
 A test that fails on the design as it stands stays in and runs in every CI
-run. Its suite is listed with the reason in ``tests/known_misses.txt``, and
-``scripts/known_misses.py`` passes a stage whose only failures are listed
-ones, printing each as a known miss. A failure of an unlisted suite, a
-missing closing line or a crash still fails the stage, and a listed suite
-that starts to pass is reported so that it can leave the list. The last
-lines of ``make test`` count the known misses apart from the failures.
-``test-scripts`` checks the judge on seven cases, and it was seen to fail
-on a wrong expectation. The README's known issues repeat the list.
+run. Each of its failures is waived only by a line of
+``tests/known_misses.txt`` that gives the suite, the most failures the line
+waives, the pattern of the failure messages it covers and the reason:
+
+.. code-block:: text
+
+   top-counters | 1 | TX_RESTARTS did not count under any stimulus \(0 at the end\) | no stimulus ...
+
+The pattern is a Python regular expression that must match the whole
+message of a failure line, which is the text after ``FAIL <suite>:``, or
+``not run:`` and the text after ``NOT RUN <suite>:`` for a check that could
+not run. ``scripts/known_misses.py`` reads each stage's log and passes it
+only when every failed check has its failure line, each failure line is
+waived by the first line of the list for its suite that matches it, and no
+line of the list waives more than its count. Anything else fails the stage:
+
+* a failure that no line of the list matches, or more failures than a line
+  waives,
+* a count of failed checks other than the count of failure lines (the
+  top-level bench prints at most 40 for each suite), or a failure line that
+  names no suite,
+* a missing closing line, or an exit status that disagrees with the checks,
+* a line of the list that does not read as four fields with a valid pattern
+  and a positive count.
+
+A line of the list that waived nothing in a run is reported so that it can
+leave the list. The last lines of ``make test`` count the waived failures
+apart from the others. ``test-scripts`` checks the judge on 21 logs and 8
+malformed lists and reads the committed list, and it was seen to fail on a
+judge that waives every failure of a listed suite (run record *Known misses
+judged by message and count*). The README's known issues repeat the list.
 
 Cases that every area must show
 -------------------------------

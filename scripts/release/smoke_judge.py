@@ -2,9 +2,14 @@
 """Judge a top-level case on the netlist against the same case on the RTL, and its planted fault."""
 import argparse
 import collections
+import contextlib
+import io
 import re
 import sys
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+import known_misses  # noqa: E402
 
 CLOSING = re.compile(r"^(\S+): (\d+) passed, (\d+) failed")
 FAIL = re.compile(r"^\s*(FAIL|NOT RUN) (.*)$")
@@ -70,16 +75,16 @@ def main():
         print(f"{name}: the netlist gives the RTL's {len(rtl)} closing lines and "
               f"{sum(rtl_failures.values())} failure lines exactly")
 
-    # Failing suites of the RTL must be known misses
+    # Failures of the RTL, judged against the known misses
     if args.known and any(bad for _, bad in rtl.values()):
-        known = set()
-        for line in Path(args.known).read_text().splitlines():
-            if line.strip() and not line.startswith("#") and "|" in line:
-                known.add(line.split("|")[0].strip())
-        for suite, (_, bad) in sorted(rtl.items()):
-            if bad:
-                state = "a known miss" if suite in known else "NOT a known miss"
-                print(f"{name}: {suite} fails {bad} checks on the RTL, {state}")
+        misses = known_misses.read_list(args.known)
+        judged = io.StringIO()
+        with contextlib.redirect_stdout(judged):
+            verdict = known_misses.judge(misses, known_misses.read_log(args.rtl), args.case, 1)
+        for line in judged.getvalue().splitlines():
+            print(f"{name}: {line.strip()}")
+        state = "known misses only" if verdict == 0 else "NOT known misses only"
+        print(f"{name}: {args.case} fails {sum(bad for _, bad in rtl.values())} checks on the RTL, {state}")
 
     # The planted fault in the netlist must be caught
     plant, plant_failures, error = read(args.plant)
