@@ -54,7 +54,7 @@ struct ReleaseSweep {
     Time guess = 0;           // release delay when the probes are missing
     int trials = 10;
     Time step = 2 * kNs;
-    int lead = -1;            // steps before the expected release of a fixed sweep's first trial, trials / 3 if negative
+    int steps_before = -1;    // steps from a fixed sweep's first trial to the expected release, trials / 3 if negative
     IngressResetWatch *fifo = nullptr;   // records the ingress FIFO's releases in each trial when set
     // Cycles from the release edge to the bus request of a read that arrives in the first cycle after it
     // (Host port and register RTL, Command path): a domain's state is sampled one cycle before the

@@ -128,7 +128,7 @@ std::vector<ReleaseTrial> sweep_release(Board &board, Checks &checks, const Rele
             board.sim.run_for(2 * kUs);
             continue;
         }
-        Time offset = (trial - (sweep.lead >= 0 ? sweep.lead : sweep.trials / 3)) * sweep.step;
+        Time offset = (trial - (sweep.steps_before >= 0 ? sweep.steps_before : sweep.trials / 3)) * sweep.step;
         if (sweep.adaptive && probes) {
             int64_t aim = 0;
             if (first_accepted == INT64_MAX && last_refused == INT64_MIN) aim = 0;

@@ -300,7 +300,7 @@ FrameSweep sweep_frames(LinkRun &link, Checks &checks, const char *label, int do
     if (dac) {
         sweep.trials = quick ? 10 : 16;
         sweep.step = 4 * kNs;
-        sweep.lead = quick ? 7 : 9;
+        sweep.steps_before = quick ? 7 : 9;
         sweep.fifo = &fifo;
     }
     uint32_t dropped_before = 0;

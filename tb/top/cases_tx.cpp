@@ -246,7 +246,7 @@ int case_resets(const CaseOptions &options) {
         if (dac) {
             sweep.trials = options.quick ? 10 : 16;
             sweep.step = 4 * kNs;
-            sweep.lead = options.quick ? 7 : 9;
+            sweep.steps_before = options.quick ? 7 : 9;
             sweep.fifo = &fifo;
         }
         std::vector<uint64_t> ids;
