@@ -237,9 +237,9 @@ release edge of RESET_STATUS. Every frame whose SFD comes before the
 ``clk_eth_rx`` edge at which the write side leaves reset must be refused and
 counted in ETH_IN_DROPPED, and every frame from that edge on, with the read
 side out too, must be carried and not counted. Against RESET_STATUS, a frame
-up to 24 ns before the release edge may be either, a frame earlier must be
+up to 16 ns before the release edge may be either, a frame earlier must be
 refused and counted and a frame after it carried and not counted. The write
-side's release must lie within those 24 ns. The count is taken for each
+side's release must lie within those 16 ns. The count is taken for each
 frame alone, from a latch in the reset (after the frame in flight has
 ended) to a latch 2 us after the SFD. Each DAC reset restarts the
 interleaver with its cells at zero, so a frame still in it is lost. The next

@@ -258,9 +258,9 @@ void classify_dac_frames(Checks &checks, const ReleaseSweep &sweep, const std::v
     }
 
     // Each frame is judged against the ingress FIFO's own release, and against RESET_STATUS, which
-    // shows the release up to 24 ns after the write side leaves reset. An SFD on the clk_eth_rx edge
+    // shows the release up to 16 ns after the write side leaves reset. An SFD on the clk_eth_rx edge
     // at which the write side leaves reset is taken, as the admission looks back to the pins.
-    const Time window = 24 * kNs;
+    const Time window = 16 * kNs;
     int in_reset = 0, out = 0, early = 0, fifo_wrong = 0, status_wrong = 0, unjudged = 0, misplaced = 0;
     Time write_lag[2] = {INT64_MAX, INT64_MIN}, status_lag[2] = {INT64_MAX, INT64_MIN};
     std::string outcomes;
@@ -315,15 +315,15 @@ void classify_dac_frames(Checks &checks, const ReleaseSweep &sweep, const std::v
     checks.check(fifo_wrong == 0, "%s: %d frames against the ingress FIFO's release (refused and counted before its "
                                   "write side leaves reset, carried once both sides are out)",
                  sweep.label, fifo_wrong);
-    checks.check(status_wrong == 0, "%s: %d frames against RESET_STATUS (refused and counted up to 24 ns before it "
+    checks.check(status_wrong == 0, "%s: %d frames against RESET_STATUS (refused and counted up to 16 ns before it "
                                     "shows the release, carried after, either of the two in between)",
                  sweep.label, status_wrong);
     checks.check(misplaced == 0, "%s: %d trials with the write side released after RESET_STATUS shows it or more "
-                                 "than 24 ns before",
+                                 "than 16 ns before",
                  sweep.label, misplaced);
     checks.check(in_reset > 0 && out > 0, "%s: frames on both sides of the FIFO's release, %d in its reset and %d after it",
                  sweep.label, in_reset, out);
-    checks.note("%s: %zu frames across the release, %d in the write side's reset, %d after both sides, %d up to 24 ns "
+    checks.note("%s: %zu frames across the release, %d in the write side's reset, %d after both sides, %d up to 16 ns "
                 "before RESET_STATUS",
                 sweep.label, trials.size(), in_reset, out, early);
     if (write_lag[0] <= write_lag[1])
