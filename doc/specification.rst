@@ -686,10 +686,11 @@ Host port's        16 cycles (128 ns) after the write that sets HOST.           
                    cycles, and that stop of ``clk_dac`` starts the controller's     leaves reset through two ``clk_eth_rx`` flops, 8 to 16 ns
                    1,250 cycles again, so the domain is released about 19.6 us      after the domain (the read side). A frame whose SFD comes while
                    after the clock returns. The far end re-acquires within 10 ms    the write side is in reset is dropped and counted in
-                   of the signal's return.                                          ETH_IN_DROPPED, and a frame whose SFD comes after it is
-                                                                                    accepted. ``RESET_STATUS`` shows the release 16 to 24 ns after
-                                                                                    the domain, so a frame whose SFD comes in the 16 ns before that
-                                                                                    is either accepted or dropped and counted.
+                   of the signal's return.                                          ETH_IN_DROPPED, and a frame whose SFD comes on the edge of its
+                                                                                    release or later is accepted. ``RESET_STATUS`` shows the
+                                                                                    release 16 to 24 ns after the domain, so a frame whose SFD comes
+                                                                                    in the 16 ns before that is either accepted or dropped and
+                                                                                    counted.
 ``clk_eth_rx``     RXC must have been present for 10 us, counted from the start of  A register access in the first cycle after the release
                    the reset, and the host bit clear.                               completes normally. The first frame accepted is the first whose
                                                                                     SFD comes after the write side of the ingress FIFO is out of
