@@ -118,6 +118,9 @@ module host_block #(
     output wire [34:0] adc1_deskew,
     output wire        adc1_deskew_load,
 
+    // DAC gearbox trim, quasi-static, taken by the DAC output through two flops
+    output wire [2:0]  dac_trim,
+
     // register ports in the converter and RGMII domains
     output wire        adc0_reg_request,
     output wire        adc0_reg_write,
@@ -337,6 +340,7 @@ module host_block #(
         .deskew_adc0(deskew_adc0),
         .deskew_adc1(deskew_adc1),
         .deskew_write(deskew_write),
+        .dac_trim(dac_trim),
         .adc_pdn(adc_pdn),
         .dac_reset_n(dac_reset_n),
         .dac_txen(dac_txen),

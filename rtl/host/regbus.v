@@ -40,6 +40,7 @@ module regbus #(
     localparam [2:0] CODE_UNMAPPED = 3'd3;
 
     localparam [15:0] HOST_STATUS = 16'h0003;
+    localparam [15:0] DAC_TRIM = 16'h0124;
 
     localparam [1:0] IDLE = 2'd0;
     localparam [1:0] DECODE = 2'd1;
@@ -56,9 +57,11 @@ module regbus #(
         .out(request_seen)
     );
 
-    // address map
-    wire sys_space = bus_address[15] || bus_address[15:8] == 8'h00;
-    wire domain_space = bus_address[15:6] == 10'b0000_0001_00;
+    // Address map. DAC_TRIM sits in the DAC window but is held by the clk_sys
+    // register block, so it answers in every state of the DAC domain.
+    wire trim_hit = bus_address == DAC_TRIM;
+    wire sys_space = bus_address[15] || bus_address[15:8] == 8'h00 || trim_hit;
+    wire domain_space = bus_address[15:6] == 10'b0000_0001_00 && !trim_hit;
     wire [1:0] domain = bus_address[5:4];
     wire [3:0] domain_select = domain_space ? 4'b0001 << domain : 4'b0000;
     wire host_status_hit = bus_address == HOST_STATUS;

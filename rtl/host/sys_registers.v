@@ -1,7 +1,8 @@
 // Register block in clk_sys: system, resets and clocks, interrupt, converter
-// lines, PHY management, acquisition and RLS settings, deskew taps, counters,
-// snapshot control and the snapshot window. Control registers are reset by
-// power-on alone. Status bits, pulses and counters are reset with clk_sys.
+// lines, PHY management, acquisition and RLS settings, deskew taps, DAC trim,
+// counters, snapshot control and the snapshot window. Control registers are
+// reset by power-on alone. Status bits, pulses and counters are reset with
+// clk_sys.
 // Every local register answers one cycle after its request. FIR_DATA reads
 // and snapshot window reads wait for their RAMs.
 module sys_registers #(
@@ -72,6 +73,9 @@ module sys_registers #(
     output reg  [34:0] deskew_adc1,
     output reg  [1:0]  deskew_write,
 
+    // DAC gearbox trim in bits
+    output reg  [2:0]  dac_trim,
+
     // converter and PHY lines, lights, interrupt
     output reg  [1:0]  adc_pdn,
     output reg         dac_reset_n,
@@ -140,6 +144,7 @@ module sys_registers #(
     localparam [7:0] SNAP_CTRL = 8'hC0;
     localparam [7:0] SNAP_POST = 8'hC1;
     localparam [7:0] SNAP_STATUS = 8'hC2;
+    localparam [15:0] DAC_TRIM = 16'h0124;
 
     localparam [31:0] ID_VALUE = 32'h42524D01;
     localparam [31:0] FEATURES_VALUE = 32'h00100010;
@@ -206,24 +211,32 @@ module sys_registers #(
 
     // First decode stage, from the bus itself: the lookup, the registers
     // with checks and the fields outside their ranges, registered beside the
-    // local copy of the request.
+    // local copy of the request. DAC_TRIM (0x0124) shares its low byte with
+    // CARRIER_GAIN, so the lookup, the gain check and the register writes
+    // keep the two apart by bit 8.
     wire [7:0] bus_register = bus_address[7:0];
+    wire bus_low = !bus_address[15] && !bus_address[8];
+    wire bus_trim = bus_address == DAC_TRIM;
     reg decoded_mapped;
-    reg [5:0] decoded_checked;
-    reg [5:0] data_outside;
+    reg decoded_trim;
+    reg [6:0] decoded_checked;
+    reg [6:0] data_outside;
     reg [9:0] decoded_deskew;
     integer lane;
 
     always @(posedge clk) begin
         decoded_fir <= !bus_address[15] && bus_register[7:2] == 6'b0011_00;
-        decoded_mapped <= !bus_address[15] && bus_register[7:2] != 6'b0011_00 && MAPPED[bus_register];
-        decoded_checked <= {bus_register == SNAP_POST, bus_register == CARRIER_GAIN, bus_register == RLS_EXP,
-                            bus_register == RLS_K, bus_register == ACQ_CTRL, bus_register == MDIO_CTRL};
+        decoded_mapped <= (bus_low && bus_register[7:2] != 6'b0011_00 && MAPPED[bus_register]) || bus_trim;
+        decoded_trim <= bus_trim;
+        decoded_checked <= {bus_trim, bus_register == SNAP_POST, bus_low && bus_register == CARRIER_GAIN,
+                            bus_register == RLS_EXP, bus_register == RLS_K, bus_register == ACQ_CTRL,
+                            bus_register == MDIO_CTRL};
         for (lane = 0; lane < 5; lane = lane + 1) begin
             decoded_deskew[lane] <= !bus_address[15] && bus_register == {5'b01000, lane[2:0]};
             decoded_deskew[5 + lane] <= !bus_address[15] && bus_register == {5'b01001, lane[2:0]};
         end
-        data_outside <= {bus_wdata[14:0] == 15'd0 || bus_wdata[14:0] > SNAP_DEPTH,
+        data_outside <= {bus_wdata[2:0] > 3'd4,
+                         bus_wdata[14:0] == 15'd0 || bus_wdata[14:0] > SNAP_DEPTH,
                          bus_wdata[3:0] > 4'd12 || bus_wdata[7:4] > 4'd12 ||
                          bus_wdata[11:8] > 4'd12 || bus_wdata[15:12] > 4'd12,
                          bus_wdata[13:12] == 2'b01,
@@ -235,7 +248,7 @@ module sys_registers #(
     // second stage: START while BUSY, and a field out of its range
     wire mapped = decoded_mapped;
     wire busy = decoded_checked[0] && data_outside[0] && mdio_busy;
-    wire out_of_range = |(decoded_checked[5:1] & data_outside[5:1]);
+    wire out_of_range = |(decoded_checked[6:1] & data_outside[6:1]);
     wire [2:0] check = !held_write ? CODE_NONE : busy ? CODE_BUSY : out_of_range ? CODE_RANGE : CODE_NONE;
 
     // Read values, one group of sixteen addresses each. The system and
@@ -311,6 +324,7 @@ module sys_registers #(
     reg [31:0] acq_early;
     reg [31:0] deskew_early;
     reg [31:0] snap_early;
+    reg trim_early;
     reg [2:0] counter_group;
 
     always @(posedge clk) begin
@@ -322,20 +336,24 @@ module sys_registers #(
         acq_early <= acq_value;
         deskew_early <= deskew_value;
         snap_early <= snap_value;
+        trim_early <= decoded_trim;
         counter_group <= register[5:3];
     end
 
     reg [31:0] read_value;
 
     always @*
-        case (group)
-            4'h0: read_value = system_early;
-            4'h2: read_value = acq_early;
-            4'h4: read_value = deskew_early;
-            4'h8, 4'h9, 4'hA: read_value = counter_data[32*counter_group +: 32];
-            4'hC: read_value = snap_early;
-            default: read_value = 32'h0;
-        endcase
+        if (trim_early)
+            read_value = {29'h0, dac_trim};
+        else
+            case (group)
+                4'h0: read_value = system_early;
+                4'h2: read_value = acq_early;
+                4'h4: read_value = deskew_early;
+                4'h8, 4'h9, 4'hA: read_value = counter_data[32*counter_group +: 32];
+                4'hC: read_value = snap_early;
+                default: read_value = 32'h0;
+            endcase
 
     wire write_ok = bus_request && write_armed;
 
@@ -365,8 +383,11 @@ module sys_registers #(
             snap_post <= 15'h2000;
             deskew_adc0 <= 35'h0;
             deskew_adc1 <= 35'h0;
+            dac_trim <= 3'd0;
         end else begin
-            if (write_ok)
+            if (write_ok && decoded_trim)
+                dac_trim <= held_data[2:0];
+            else if (write_ok)
                 case (register)
                     RESET_CTRL: reset_hold <= held_data[5:2];
                     IRQ_ENABLE: irq_enable <= held_data[7:0];

@@ -143,15 +143,31 @@ module dac_output #(
         end
     endfunction
 
-    // The trim is a quasi-static register setting. A change realigns the
+    // The trim is a quasi-static register setting in clk_sys. While it
+    // changes, its bits can leave the synchronizer one cycle apart, so a value
+    // is taken only when two successive ones agree. A change realigns the
     // gearbox at the next marker edge without counting a marker error.
-    wire [2:0] trim;
+    wire [2:0] trim_synced;
+    reg [2:0] trim_last;
+    reg [2:0] trim;
     reg [2:0] trim_used;
+
+    initial begin
+        trim_last = 3'd0;
+        trim = 3'd0;
+    end
+
     bit_sync #(.WIDTH(3), .STAGES(2)) trim_sync (
         .clk(clk),
-        .in(phase_trim > 3'd4 ? 3'd0 : phase_trim),
-        .out(trim)
+        .in(phase_trim),
+        .out(trim_synced)
     );
+
+    always @(posedge clk) begin
+        trim_last <= trim_synced;
+        if (trim_synced == trim_last)
+            trim <= trim_synced;
+    end
 
     // Call the first cycle that samples the marker high cycle 0. A word
     // starts at pattern bit (3 - D) mod 5 after three highs and (1 - D) mod

@@ -144,6 +144,7 @@ module bedrock_top (
 
     wire [34:0] adc0_deskew;
     wire [34:0] adc1_deskew;
+    wire [2:0] dac_trim;
 
     wire [3:0] adc0_reg_address;
     wire [31:0] adc0_reg_rdata;
@@ -258,6 +259,7 @@ module bedrock_top (
         .adc0_deskew_load(),
         .adc1_deskew(adc1_deskew),
         .adc1_deskew_load(),
+        .dac_trim(dac_trim),
         .adc0_reg_request(),
         .adc0_reg_write(),
         .adc0_reg_address(adc0_reg_address),
@@ -529,7 +531,7 @@ module bedrock_top (
         .eclk_stop(dac_eclk_stop),
         .divider_reset(dac_divider_reset),
         .domain_reset(dac_sequence_reset || rst_dac),
-        .phase_trim(3'd0),
+        .phase_trim(dac_trim),
         .eclk(eclk_dac),
         .clk(clk_dac),
         .rst(rst_dac_logic),

@@ -68,6 +68,7 @@ constexpr uint16_t ADC1_STATUS = 0x0110;
 constexpr uint16_t ADC1_TAP = 0x0111;
 constexpr uint16_t DAC_STATUS = 0x0120;
 constexpr uint16_t INGRESS_LEVEL = 0x0121;
+constexpr uint16_t DAC_TRIM = 0x0124;
 constexpr uint16_t RGMII_STATUS = 0x0130;
 constexpr uint16_t WINDOW = 0x8000;
 
@@ -143,7 +144,7 @@ int test_registers(uint64_t seed) {
         {RLS_FLOOR, 0x400, "RLS_FLOOR"}, {CARRIER_GAIN, 0x6887, "CARRIER_GAIN"},
         {CARRIER_LOCK, 0x06400500, "CARRIER_LOCK"}, {ACQ_STATUS, 0, "ACQ_STATUS"}, {FIR_ADDR, 0, "FIR_ADDR"},
         {FIR_SWAP, 0, "FIR_SWAP"}, {FIR_STATUS, 0, "FIR_STATUS"}, {SNAP_CTRL, 0, "SNAP_CTRL"},
-        {SNAP_POST, 0x2000, "SNAP_POST"}, {SNAP_STATUS, 0, "SNAP_STATUS"},
+        {SNAP_POST, 0x2000, "SNAP_POST"}, {SNAP_STATUS, 0, "SNAP_STATUS"}, {DAC_TRIM, 0, "DAC_TRIM"},
     };
     for (const Reset &reset : resets) expect_read(c, b, reset.address, reset.value, reset.name);
     for (int i = 0; i < 5; ++i) {
@@ -167,7 +168,8 @@ int test_registers(uint64_t seed) {
         {ACQ_CTRL, 0x19, 0x19, "ACQ_CTRL"}, {RLS_K, 0xFFFFFFF5, 5, "RLS_K"}, {RLS_EXP, 0x3F05, 0x3F05, "RLS_EXP"},
         {RLS_FLOOR, 0xFFFFABCD, 0xABCD, "RLS_FLOOR"}, {CARRIER_GAIN, 0xCCCC, 0xCCCC, "CARRIER_GAIN"},
         {CARRIER_LOCK, 0x12345678, 0x12345678, "CARRIER_LOCK"}, {SNAP_CTRL, 0x0C, 0x0C, "SNAP_CTRL"},
-        {SNAP_POST, 0x4000, 0x4000, "SNAP_POST"}, {RESET_CTRL, 0, 0, "RESET_CTRL"},
+        {SNAP_POST, 0x4000, 0x4000, "SNAP_POST"}, {DAC_TRIM, 0xFFFFFFFC, 4, "DAC_TRIM"},
+        {RESET_CTRL, 0, 0, "RESET_CTRL"},
     };
     for (const Field &field : fields) {
         expect_write(c, b, field.address, field.written, 0, field.name);
@@ -184,6 +186,7 @@ int test_registers(uint64_t seed) {
     c.check(b.top->carrier_gain == 0xCCCC && b.top->carrier_lock_on == 0x5678 && b.top->carrier_lock_off == 0x1234,
             "carrier ports do not follow their registers");
     c.check(b.top->snap_source == 3 && b.top->snap_post == 0x4000, "snapshot ports do not follow their registers");
+    c.check(b.top->dac_trim == 4, "dac_trim is %d after writing 4", b.top->dac_trim);
     expect_write(c, b, RLS_EXP, 0x0F3F, 0, "RLS_EXP e_limit 15, e_delta -1");
 
     // out of range, nothing written
@@ -192,13 +195,33 @@ int test_registers(uint64_t seed) {
         {RLS_K, 3, 5, "RLS_K 3"}, {RLS_EXP, 0x1006, 0x0F3F, "RLS_EXP e_limit 16"},
         {CARRIER_GAIN, 0xCCCD, 0xCCCC, "CARRIER_GAIN kp 13"}, {CARRIER_GAIN, 0xDCCC, 0xCCCC, "CARRIER_GAIN ki_pilot 13"},
         {SNAP_POST, 0, 0x4000, "SNAP_POST 0"}, {SNAP_POST, 0x4001, 0x4000, "SNAP_POST 16385"},
-        {ACQ_CTRL, 0x0F, 0x19, "ACQ_CTRL carrier mode 3"},
+        {ACQ_CTRL, 0x0F, 0x19, "ACQ_CTRL carrier mode 3"}, {DAC_TRIM, 5, 4, "DAC_TRIM 5"},
+        {DAC_TRIM, 0xFFFFFFFF, 4, "DAC_TRIM 7 with the other bits set"},
     };
     for (const Range &range : ranges) {
         expect_write(c, b, range.address, range.written, kCodeRange, range.name);
         expect_read(c, b, range.address, range.kept, range.name);
     }
     expect_write(c, b, SNAP_POST, 1, 0, "SNAP_POST 1");
+    c.check(b.top->dac_trim == 4, "dac_trim is %d after the refused writes", b.top->dac_trim);
+
+    // DAC_TRIM and CARRIER_GAIN share their low address byte
+    expect_write(c, b, DAC_TRIM, 2, 0, "DAC_TRIM 2");
+    expect_read(c, b, CARRIER_GAIN, 0xCCCC, "CARRIER_GAIN after a DAC_TRIM write");
+    expect_write(c, b, CARRIER_GAIN, 0x1234, 0, "CARRIER_GAIN beside DAC_TRIM");
+    expect_read(c, b, DAC_TRIM, 2, "DAC_TRIM after a CARRIER_GAIN write");
+    expect_write(c, b, CARRIER_GAIN, 0xCCCC, 0, "CARRIER_GAIN back");
+
+    // DAC_TRIM is held in clk_sys, so it answers while the DAC domain is in reset
+    b.write(RESET_CTRL, 0x10);
+    b.run_sys(20);
+    expect_refused(c, b, DAC_STATUS, kCodeReset, "DAC_STATUS with the DAC domain in reset");
+    expect_write(c, b, DAC_TRIM, 3, 0, "DAC_TRIM with the DAC domain in reset");
+    expect_read(c, b, DAC_TRIM, 3, "DAC_TRIM with the DAC domain in reset");
+    b.write(RESET_CTRL, 0);
+    b.run_sys(20);
+    c.check(b.top->dac_trim == 3, "dac_trim is %d after the DAC domain reset", b.top->dac_trim);
+    b.write(RESET_CAUSE, 0x200);
 
     // HOST_STATUS keeps the first failed write until WRITE_ERROR is cleared
     b.write(RLS_K, 2);
@@ -299,7 +322,7 @@ int test_registers(uint64_t seed) {
 
     // unmapped addresses
     const uint16_t unmapped[] = {0x000E, 0x0011, 0x0027, 0x0034, 0x0045, 0x004D, 0x00A4, 0x00FF,
-                                 0x0107, 0x010F, 0x0117, 0x0124, 0x0131, 0x013F, 0x0140, 0x4000, 0x7FFF};
+                                 0x0107, 0x010F, 0x0117, 0x0125, 0x0131, 0x013F, 0x0140, 0x4000, 0x7FFF};
     for (uint16_t address : unmapped) expect_refused(c, b, address, kCodeUnmapped, "unmapped read");
     expect_write(c, b, 0x0140, 1, kCodeUnmapped, "unmapped write");
 
@@ -1138,7 +1161,8 @@ int test_settings(uint64_t seed) {
             {"RLS enable", ACQ_CTRL, t->acq_rls_enable}, {"k", RLS_K, t->rls_k},
             {"e_delta", RLS_EXP, t->rls_e_delta},        {"e_limit", RLS_EXP, t->rls_e_limit},
             {"floor", RLS_FLOOR, t->rls_floor},          {"carrier gains", CARRIER_GAIN, t->carrier_gain},
-            {"lock_on", CARRIER_LOCK, t->carrier_lock_on}, {"lock_off", CARRIER_LOCK, t->carrier_lock_off}};
+            {"lock_on", CARRIER_LOCK, t->carrier_lock_on}, {"lock_off", CARRIER_LOCK, t->carrier_lock_off},
+            {"DAC trim", DAC_TRIM, t->dac_trim}};
     };
     std::vector<Field> last = fields();
     int written = -1, changes = 0, stray = 0;
@@ -1153,12 +1177,12 @@ int test_settings(uint64_t seed) {
                             static_cast<unsigned long long>(now[i].value), now[i].address);
             }
         last = now;
-        written = DUT(registers__DOT__write_ok) ? DUT(registers__DOT__register) : -1;
+        written = DUT(registers__DOT__write_ok) ? DUT(registers__DOT__held_address) : -1;
     };
 
     // writes of every setting between resets of every kind and writes elsewhere
     for (int round = 0; round < 24; ++round) {
-        switch (b.random() % 9) {
+        switch (b.random() % 10) {
         case 0: b.write(ACQ_CTRL, static_cast<uint32_t>(b.random() % 64) & 0x1D); break;
         case 1: b.write(RLS_K, 4 + static_cast<uint32_t>(b.random() % 5)); break;
         case 2: b.write(RLS_EXP, (static_cast<uint32_t>(b.random() % 16) << 8) | (b.random() % 64)); break;
@@ -1167,6 +1191,7 @@ int test_settings(uint64_t seed) {
         case 5: b.write(CARRIER_LOCK, static_cast<uint32_t>(b.random())); break;
         case 6: b.write(RESET_CTRL, 1); b.run_sys(40); break;
         case 7: b.write(RESET_CTRL, 0x3C); b.run_sys(20); b.write(RESET_CTRL, 0); break;
+        case 8: b.write(DAC_TRIM, static_cast<uint32_t>(b.random() % 8)); break;
         default: b.write(ACQ_CTRL, static_cast<uint32_t>(b.top->acq_manual) | 2); break;
         }
         b.run_sys(5);

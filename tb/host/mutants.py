@@ -131,6 +131,18 @@ MUTANTS = [
      "        if (rst_power_on) begin\n            reset_hold <= 4'h0;",
      "        if (rst_power_on || rst) begin\n            reset_hold <= 4'h0;",
      "settings", "settings cleared by a clk_sys reset"),
+    ("rtl/host/sys_registers.v",
+     "data_outside <= {bus_wdata[2:0] > 3'd4,",
+     "data_outside <= {bus_wdata[2:0] > 3'd5,",
+     "registers", "DAC_TRIM 5 accepted"),
+    ("rtl/host/sys_registers.v",
+     "                dac_trim <= held_data[2:0];\n            else if (write_ok)",
+     "                dac_trim <= held_data[2:0];\n            if (write_ok)",
+     "registers", "a DAC_TRIM write also writes CARRIER_GAIN"),
+    ("rtl/host/sys_registers.v",
+     "            dac_trim <= 3'd0;\n        end else begin",
+     "            dac_trim <= 3'd0;\n        end else if (!domain_in_reset[2]) begin",
+     "registers", "control registers held while the DAC domain is in reset"),
 ]
 
 VERILATE = ["verilator", "--cc", "--exe", "--build", "-j", "1", "--quiet-build", "--top-module", "host_bench",

@@ -227,6 +227,12 @@ module tb_dac_output;
         end
     endtask
 
+    // trim values the gearbox took outside 0 to 4
+    integer trims_over = 0;
+
+    always @(posedge clk_dac)
+        if (dut.trim > 3'd4) trims_over = trims_over + 1;
+
     // divider phase: parity of the CLKOP edge index at a clk_dac rising edge,
     // reset slot: clk_dac edge index modulo 5 within the 50 ns marker period
     always @(posedge clk_dac) begin
@@ -323,6 +329,21 @@ module tb_dac_output;
         open_window;
         #1500;
         close_window("trim back");
+
+        // A value held for one cycle, as when the bits of a change reach
+        // clk_dac a cycle apart, is never taken. Six cycles a round put it
+        // at every slot of the marker period.
+        open_window;
+        for (r = 0; r < 10; r = r + 1) begin
+            @(posedge clk_dac);
+            trim <= 3'd7;
+            @(posedge clk_dac);
+            trim <= base_trim;
+            repeat (4) @(posedge clk_dac);
+        end
+        #1000;
+        close_window("trim of 7 for one cycle");
+        check(trims_over == 0, "no trim outside 0 to 4 taken");
         check(marker_errors == 0, "marker pattern steady after every reset");
 
         $display("%0s: %0d passed, %0d failed", name, passed, failed);
