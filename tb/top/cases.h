@@ -31,6 +31,7 @@ int case_fade(const CaseOptions &options);
 int case_counters(const CaseOptions &options);
 int case_soak(const CaseOptions &options);
 int case_rates(const CaseOptions &options);
+int case_dac_trim(const CaseOptions &options);
 
 // Board settings of every case, with the seed applied
 BoardConfig board_config(const CaseOptions &options);

@@ -51,6 +51,7 @@ const ResetValue kResetValues[] = {
     {reg::ADC1_STATUS, 0x00000001, 0x00000001, "ADC1_STATUS word lock"},
     {reg::ADC0_TAP, 0xFFFFFFFF, 0, "ADC0_TAP_0"},
     {reg::DAC_STATUS, 0xFFFFFFFF, 0x00000001, "DAC_STATUS"},
+    {reg::DAC_TRIM, 0xFFFFFFFF, 0, "DAC_TRIM"},
     {reg::RGMII_STATUS, 0x0000000F, 0x0000000D, "RGMII_STATUS"},
 };
 

@@ -36,6 +36,7 @@ const CaseEntry kCases[] = {
     {"top-counters", case_counters, "every counter of the Interface document counts at the top level"},
     {"top-soak", case_soak, "mixed traffic through re-acquisitions of mixed causes, the mean latency kept (long)"},
     {"top-rates", case_rates, "rates at the ports with line-rate ingress, and the latency (long)"},
+    {"top-dac-trim", case_dac_trim, "edge clocks 3 ns late rotate the DAC words, DAC_TRIM over QSPI restores them"},
 };
 
 void usage() {
