@@ -120,6 +120,12 @@ int case_dac_trim(const CaseOptions &options) {
     checks.check(shifted_early.mismatches > 0, "trim %u: words one bit before dac_clk no longer decode (%d mismatches)",
                  kTrim, shifted_early.mismatches);
     checks.check(drop_before_restart(board.dac, written), "transmit chain restarted on the new gearbox phase");
+    const std::vector<DacWord> &restart = board.dac.words(0);
+    size_t zeros = 0;
+    while (zeros < restart.size() && restart[zeros].sample.re == 0 && restart[zeros].sample.im == 0) ++zeros;
+    if (!restart.empty())
+        checks.note("restart %.3f us after the write, %zu zero words", to_us(board.dac.slot_time(restart[0].slot) - written),
+                    zeros);
     TxDecoder decoder(checks, board.dac);
     TxResult result = board.check_tx(checks, decoder, board.sim.now() - 7 * frame);
     checks.check(decoder.segments() == 1, "one DAC segment after the trim (%d)", decoder.segments());
