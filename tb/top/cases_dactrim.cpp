@@ -95,6 +95,7 @@ int case_dac_trim(const CaseOptions &options) {
     const Time written = board.write(reg::DAC_TRIM, kTrim).handover;
     const HostResult status = board.read(reg::HOST_STATUS);
     checks.check(status.ok() && !(status.data & 2), "DAC_TRIM %u written (HOST_STATUS 0x%08X)", kTrim, status.data);
+    if (status.data & 2) board.write(reg::HOST_STATUS, 2);
     board.expect_value(checks, reg::DAC_TRIM, 0xFFFFFFFF, kTrim, "DAC_TRIM read back");
     board.sim.run_for(2 * kUs);
     board.expect_value(checks, reg::DAC_STATUS, 1, 1, "DAC gearbox aligned after the trim");
