@@ -242,12 +242,22 @@ reports ``aligned``. Later marker edges are checked against the running
 phase and a disagreement counts in ``marker_errors`` and realigns.
 
 ``D`` is the parameter ``OUTPUT_DELAY``. It is 1 for the behavioral models,
-and ``phase_trim`` (0 to 4, quasi-static, from a register) adds whole bits to
-it for the pad, board and DAC delays that the models do not have. The
-testbench run with 3 ns added to every edge clock shows the words rotated by
-a bit, and a trim of 4 restores them. The bring-up must find the trim with
-the DAC, because the silicon latency of ODDRX2F and the pad delays are not
-known here.
+and ``phase_trim`` (0 to 4) adds whole bits to it for the pad, board and DAC
+delays that the models do not have. The testbench run with 3 ns added to
+every edge clock shows the words rotated by a bit, and a trim of 4 restores
+them. The bring-up must find the trim with the DAC, because the silicon
+latency of ODDRX2F and the pad delays are not known here, and writes it to
+``DAC_TRIM`` (*Interface*, section Converter and RGMII domains).
+
+``phase_trim`` is that register, held in ``clk_sys`` and checked there for
+its range, so it enters the two flops of ``trim_sync`` straight from a flop.
+While a write changes it, its bits can leave the synchronizer one
+``clk_dac`` cycle apart, because the crossing delay is bounded by one period
+of ``clk_sys`` in the routed design (*Baseband specification*, Clock
+crossings). A mixed value, 7 between 3 and 4 for example, would load a
+gearbox phase outside 0 to 4, so the gearbox takes a synchronized value only
+when it equals the one of the cycle before, three cycles after the change.
+It then realigns at the next marker edge without counting a marker error.
 
 The sampling of the marker is safe because the marker and ``clk_dac`` come
 from one PLL with a fixed phase relation, so the path is timed by
@@ -376,7 +386,8 @@ From and to                            Signal                                   
 ``clk_adc0`` to ``clk_sys``            sample lags and write cycle              carried in the FIFO entries
 ``clk_adc*`` to ``clk_sys``            ``aligned``                              two flops
 ``clk_sys`` to ``clk_adc*``            ``running``                              two flops
-``clk_sys`` to ``clk_dac``             ``phase_trim``                           two flops, quasi-static
+``clk_sys`` to ``clk_dac``             ``phase_trim``                           two flops, quasi-static, taken when
+                                                                                two successive values agree
 ``clk_sys`` to every domain            domain and shared FIFO resets            asynchronous assert, two-flop release
 ``clk_adc*``, ``clk_dac`` to           clock presence                           top counter bit, two flops
 ``clk_sys``
@@ -470,8 +481,9 @@ Testbench              Checks
                        phases. After each reset: the first word is the first sample
                        taken, 40 words unrotated and contiguous, the take edge plus the
                        phase one fixed time before every word, bit clocks 1 ns clear of every data
-                       edge. A DAC clock loss through the sequencer, an underrun, and a
-                       trim that rotates and restores the words
+                       edge. A DAC clock loss through the sequencer, an underrun, a
+                       trim that rotates and restores the words, and a trim of 7 held for
+                       one cycle at each slot of the marker period, never taken
 =====================  ======================================================================
 
 The planted faults are copies of the RTL or a model with one change, run on
@@ -481,19 +493,19 @@ reset without the other ADC domain, a DAC gearbox that ignores the divider
 phase, a take offered while the DAC domain is in reset, IDDRX2F and ODDRX2F
 models with their bit order reversed, and an unused signal for the lint.
 
-Results of ``make -j2 lint-io test-io`` at commit a8a1c45:
+Results of ``make -j2 lint-io test-io`` at commit 56b0b7a:
 
 =============================  ======  ======
 Suite                          Passed  Failed
 =============================  ======  ======
-io-lint                        18      0
+io-lint                        19      0
 io-models-verilator            18      0
 io-models-icarus               18      0
 io-adc-verilator               824     0
 io-adc-icarus                  824     0
-io-dac-verilator               98      0
-io-dac-verilator-trim          98      0
-io-dac-icarus                  98      0
+io-dac-verilator               101     0
+io-dac-verilator-trim          101     0
+io-dac-icarus                  101     0
 io-selfcheck                   8       0
 =============================  ======  ======
 

@@ -62,8 +62,10 @@ Register bus
 and ``bus_wdata`` from the cycle after it copies a command, two cycles ahead
 of the request, and holds them until the next command. The request is one
 cycle of one bit of ``bus_select``: bit 0 for the ``clk_sys`` register block
-(0x0000 to 0x00FF and 0x8000 to 0xFFFF) and bits 1 to 4 for the bridges of
-``clk_adc0``, ``clk_adc1``, ``clk_dac`` and ``clk_eth_rx``. A target answers
+(0x0000 to 0x00FF, ``DAC_TRIM`` at 0x0124 and 0x8000 to 0xFFFF) and bits 1
+to 4 for the bridges of ``clk_adc0``, ``clk_adc1``, ``clk_dac`` and
+``clk_eth_rx``. ``DAC_TRIM`` shares its low byte with ``CARRIER_GAIN``, so
+the register block decodes bit 8 for the two. A target answers
 with one cycle of ``bus_ack`` together with ``bus_code`` and ``bus_rdata``,
 and drives all three to zero in every other cycle. Its data must be zero with
 any nonzero code, because the bus passes them on as they are.
@@ -562,10 +564,12 @@ tSHSL 20 ns and tCSH 5 or 10 ns. Each test prints its own result line.
 =========================  ======================================================================  ==========
 Test                       Checks                                                                  Result
 =========================  ======================================================================  ==========
-``host-registers``         reset values, RW fields, range and busy refusals with ``HOST_STATUS``,  216 / 0
+``host-registers``         reset values, RW fields, range and busy refusals with ``HOST_STATUS``,  234 / 0
                            WO pulses, W1C with an event in the clearing cycle, status inputs,
                            lights, unmapped addresses, deskew taps read back from the ADC
-                           domains, domain registers, window reads refused while armed
+                           domains, domain registers, window reads refused while armed,
+                           ``DAC_TRIM`` apart from ``CARRIER_GAIN`` and written while the DAC
+                           domain is in reset
 ``host-first``             a command during power-on reset is refused and never run later, the     325 / 0
                            first read after power-on, HOST, SYS and a PLL lock loss, swept in
                            2 ns steps across the release, succeeds from the first cycle out of
@@ -605,7 +609,8 @@ Test                       Checks                                               
                            nothing written, the value kept through SYS and 6 again after
                            power-on
 ``host-settings``          every setting output (MANUAL, carrier mode, RLS enable, ``k``,          3 / 0
-                           ``e_delta``, ``e_limit``, ``floor``, carrier gains and lock levels)
+                           ``e_delta``, ``e_limit``, ``floor``, carrier gains and lock levels,
+                           DAC trim)
                            watched every cycle through 24 random writes, SYS and domain resets
                            and RESTART pulses: each change comes the cycle after a write of its
                            register (fails with 7 stray changes when a SYS reset clears them)
@@ -641,13 +646,18 @@ Test                       Checks                                               
 
 The results are those of ``make test-host`` with seed 1 on the tree of commit
 8644656 with the ``host-cs`` addition, and at 6c7dbb1 seeds 1 to 16 passed as
-well (not run again since). From a clean build on two cores, ``make -j2
+well (not run again since). ``host-registers`` and ``host-settings`` are
+those of 56b0b7a, where every test passed with seed 1 and those two with
+seeds 2 and 3 as well. From a clean build on two cores, ``make -j2
 lint-host test-host test-host-selfcheck`` takes 70 s, of which the snapshot
 test runs about 27 s. ``make test-host-selfcheck`` builds the same
 bench on a port whose hand-over registers CS_n resets and requires
 ``host-cs`` to fail there. ``make host-mutants``,
-outside CI, plants 30 faults one at a time and requires the named test to
-fail on each. On the tree of 2cbecd3 it caught the first 29 (the I/O cells
+outside CI, plants 33 faults one at a time and requires the named test to
+fail on each. The last three, a ``DAC_TRIM`` of 5 accepted, a ``DAC_TRIM``
+write that also writes ``CARRIER_GAIN`` and control registers held while the
+DAC domain is in reset, were run alone at 56b0b7a and each failed
+``host-registers``. On the tree of 2cbecd3 it caught the first 29 (the I/O cells
 taking nibbles after the last edge by ``host-cs``, 8 failures, loss of signal
 counted every cycle and transmit counts taken whole by ``host-counters``),
 and the 30th, settings cleared by SYS, failed ``host-settings`` with 7 stray

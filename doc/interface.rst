@@ -339,7 +339,8 @@ Register map
 
 Addresses are word addresses. Registers in ``clk_sys`` answer in any state
 of the other domains. Registers in a converter or RGMII domain are reached
-through a bridge and end with code 1 while their domain is in reset.
+through a bridge and end with code 1 while their domain is in reset. The one
+``clk_sys`` register inside a domain window is ``DAC_TRIM`` (0x0124).
 
 ================  ===============  ====================================================
 Addresses         Domain           Contents
@@ -348,7 +349,7 @@ Addresses         Domain           Contents
                                    FIR banks, deskew taps, counters, snapshot control
 0x0100 to 0x010F  ``clk_adc0``     ADC0 capture status
 0x0110 to 0x011F  ``clk_adc1``     ADC1 capture status
-0x0120 to 0x012F  ``clk_dac``      transmit status
+0x0120 to 0x012F  ``clk_dac``      transmit status, and ``DAC_TRIM`` in ``clk_sys``
 0x0130 to 0x013F  ``clk_eth_rx``   RGMII receive status
 0x8000 to 0xFFFF  ``clk_sys``      snapshot buffer
 ================  ===============  ====================================================
@@ -604,9 +605,26 @@ Address  Name                   Type    Reset    Fields
 0x0122   ``LAST_WAIT``          RO      0        [15:0] ingress wait sent with the last frame, 12.4
                                                  ``clk_dac`` cycles
 0x0123   ``TRACKER_STATUS``     RO      0        [0] phase tracker locked
+0x0124   ``DAC_TRIM``           RW      0        [2:0] output delay added to the DAC gearbox in bits, 0 to 4
 0x0130   ``RGMII_STATUS``       RO      0        [0] link, [2:1] speed (2 for 1000 Mb/s), [3] full duplex,
                                                  from the PHY's in-band status
 =======  =====================  ======  =======  ============================================================
+
+``DAC_TRIM`` moves the DAC word boundary by whole bits for the delays of the
+ODDRX2F cells, the pads, the board and the DAC that the design cannot know
+(*Converter I/O RTL*, section Alignment to the DAC clock), and the bring-up
+finds its value with the DAC. It is a control register held in ``clk_sys``,
+so it answers in every state of the DAC domain and keeps its value through
+every reset but power-on, which sets 0. A write of [2:0] above 4 ends with
+code 5 and writes nothing. A new value reaches the gearbox three ``clk_dac`` cycles
+after it changes in ``clk_sys`` and moves the word boundary at the next marker
+edge, at most 50 ns later, without counting a marker error. The transmit
+chain takes the new gearbox phase as a phase fault, so the air frame in
+progress is lost, about 40 zero words follow, and the air frames start again
+on the new phase, which counts one ``TX_RESTARTS`` and one
+``TX_PHASE_ERRORS``. The far end then loses frame lock and re-acquires, as
+after a ``clk_dac`` reset. A write of the value already in use changes
+nothing.
 
 ``ADC0_STATUS`` has no divider phase bit, because no logic can see the
 phase. The fabric sees the lanes only through the IDDRX2F words on the
@@ -643,7 +661,8 @@ Target clock stops during an access        The access ends with code 2 after 16 
 Access in the first cycle after a domain   Completes normally. The domain counts as out of reset from the cycle in
 leaves reset                               which ``RESET_STATUS`` shows it released.
 Write to a control register whose domain   Accepted, because control registers live in ``clk_sys``. The domain takes the
-is in reset (deskew taps, ``RESET_CTRL``)  value when it leaves reset.
+is in reset (deskew taps, ``DAC_TRIM``,    value when it leaves reset.
+``RESET_CTRL``)
 Host bit of a domain cleared while the     The bit clears, and the domain stays in reset until its clock returns.
 domain's clock is lost
 Counter read while the counter counts      The read returns the latched copy, which changes only on LATCH or

@@ -294,8 +294,9 @@ Clock crossings
 ---------------
 
 Every signal that crosses between clocks is in this table. Gray pointers,
-toggles and held data paths are constrained by a maximum delay of one period
-of the faster clock and checked in the routed design.
+toggles, held data paths and the DAC gearbox trim are constrained by a
+maximum delay of one period of the faster clock and checked in the routed
+design.
 
 ===============================  =============================  ===========================================================
 From and to                      Signal                         Synchronizer
@@ -324,6 +325,8 @@ From and to                      Signal                         Synchronizer
 ``clk_sys`` to and from          register bridge, deskew taps   request toggle and acknowledge toggle through two flops,
 ``clk_adc*``, ``clk_dac``,                                      address and data held by the sending side
 ``clk_eth_rx``
+``clk_sys`` to ``clk_dac``       DAC gearbox trim               two flops, quasi-static (changed only by a host write),
+                                                                taken when two successive values agree
 ``clk_sys`` to every domain      reset                          asserted asynchronously, released through two flops of
                                                                 the domain's clock
 every domain to ``clk_sys``      reset state                    two flops

@@ -145,7 +145,11 @@ into its stage and out of it, and the LPF holds no timing exception, so
 there is no multicycle argument for a testbench to assert. What a unit may
 assume is that a setting changes only the cycle after a host write to its
 register and never in a reset, which ``host-settings`` in the host
-testbench checks on every cycle. The copies inside
+testbench checks on every cycle. The DAC trim is the one setting that
+crosses into another domain. Its register drives ``phase_trim`` of the DAC
+output with no stage between, so the two flops in ``clk_dac`` take it
+straight from a flop (*Converter I/O RTL*, section Alignment to the DAC
+clock), and ``host-settings`` watches it with the others. The copies inside
 each unit are the unit's own (the front end's and the unmixer's documents
 give theirs).
 
@@ -180,6 +184,9 @@ Address  Register            Source in the domain
 0x0123   ``TRACKER_STATUS``  ``tracker_locked`` of the ingress phase tracker
 0x0130   ``RGMII_STATUS``    ``rgmii_status`` of the MAC receive
 =======  ==================  ===================================================================
+
+``DAC_TRIM`` (0x0124) lies in the DAC window but is a control register of
+the ``clk_sys`` block, which the register bus reaches for that one address.
 
 Symbols to bytes and the decoders
 ---------------------------------
@@ -425,9 +432,6 @@ Known limits
 * The pilot stamps rest on two properties of the receive chain that no
   testbench checks at the top level yet: one demapped symbol per strobe in
   strobe order from reset, and the front end's ``mu`` given with each output.
-* The DAC gearbox trim (``phase_trim`` of the DAC output) is tied to zero,
-  because the *Interface* document has no register for it, so the word
-  boundary cannot be trimmed for the board's delays.
 * A domain counts as released when the reset controller shows it, but the
   DAC domain needs a marker period for its gearbox and the transmit chain
   holds the framer until then, so frames that reach the ingress in the first

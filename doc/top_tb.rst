@@ -281,6 +281,11 @@ Case                   Stimulus                                                 
                                                                                    INGRESS_LEVEL, LAST_WAIT, tracker locked, no broken DAC
                                                                                    word after start-up, no frame at ``eth_tx`` without a
                                                                                    receive lock (R5 and R1, ingress side)
+``top-dac-trim``       Every edge clock 3 ns later (``+eclksync_delay=3.0``),      At trim 0 no DAC word is a shaper output, and a second
+                       idle air frames at trim 0, ``DAC_TRIM`` 5 and then 4        pair of DAC receivers one bit before ``dac_clk`` decodes
+                       written over QSPI, eight frames of 64 to 1,518 bytes        every word. The 5 is refused with code 5. At 4 the chain
+                       after it                                                    restarts once (TX_RESTARTS and TX_PHASE_ERRORS 1), and
+                                                                                   every frame is carried bit-exact in one segment
 ``top-resets``         Background traffic of about 310 Mb/s, and in it: ETH_RX     Register reads in reset end with code 1 and succeed
                        and DAC host-bit resets with a frame in flight and frames   after; one DAC segment per DAC reset, each starting
                        swept across the release, each 48 us before the next        with zero cells; frames with their SFD after the ETH_RX
@@ -449,7 +454,7 @@ Make targets
 ===========================  ====================================================================
 Target                       Runs
 ===========================  ====================================================================
-``test-top``                 CI: the eleven cases above but the soak and the rates, with
+``test-top``                 CI: the twelve cases above but the soak and the rates, with
                              ``--quick``, four at a time and the longest first
 ``test-top-long``            ``top-link`` and the full variants of the other cases, but
                              ``top-lengths``
@@ -536,6 +541,11 @@ Case (``--quick``)               Passed    Failed    Wall time   Failures
 ``top-counters``                 112       5         467.0 s     SEARCH_FAILURES, the transmit counters and
                                                                  FORMAT_ERRORS never count
 ===============================  ========  ========  ==========  ==============================================
+
+``top-dac-trim`` joined CI after that run. With the bench of 22de523 it
+passes 35 checks in 4.2 s on the RTL of 56b0b7a and fails 19 of 36 on the
+RTL of 0e4fb94, which had no ``DAC_TRIM`` (run record *DAC word trim from
+the register bus*).
 
 The link's latency less the air delay is 157.188 us with a spread of 7.9 ns
 over 87 frames in ``top-link`` and 8.1 ns over the 152 frames of

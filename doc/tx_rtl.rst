@@ -313,5 +313,6 @@ What is not covered
   ``dac_output`` together are left to the top-level testbench.
 * The framer bench sends idle frames only. Ethernet frames through the framer
   into the chain are left to the top-level testbench as well.
-* Hold timing, the netlist after synthesis, the placement inside the full
-  device, and a change of the gearbox trim while running.
+* Hold timing, the netlist after synthesis and the placement inside the full
+  device. A change of the gearbox trim while running is left to the
+  top-level testbench (``top-dac-trim``).
