@@ -120,8 +120,11 @@ Each branch writes into its own FIFO of 512 samples in one DP16KD, with Gray
 pointers through two flops. A branch-0 entry holds the sample, its lag and
 the value of a free-running 12-bit ``clk_adc0`` cycle counter at the write,
 and a branch-1 entry the sample and its lag. ``cycle_gray0`` gives the low
-three bits of that counter as a Gray count in ``clk_adc0``, for the phase
-tracker that turns ``clk_adc0`` cycles into ``clk_sys`` time. The stamp of a
+three bits of that counter as a Gray count from a ``clk_adc0`` register of
+its own, for the phase tracker that turns ``clk_adc0`` cycles into
+``clk_sys`` time. The register is loaded with the code of the next count, so
+it shows the counter's value without a cycle of delay, and no logic lies
+between it and the synchronizer in ``clk_sys``. The stamp of a
 sample is then the time of cycle ``write_cycle0`` less ``lag0`` bit periods.
 A sample stays in the FIFO for at most 513 sample periods (about 640
 cycles), well inside the 4,096 cycles of the tag.
@@ -329,7 +332,7 @@ Port                                Dir    Domain    Meaning
 ==================================  =====  ========  ==========================================================
 ``adc*_i/q/lag``, ``adc*_valid``    in     clk_adc*  samples and lags from the captures
 ``adc*_aligned``, ``rst_adc*``      in     clk_adc*  word lock and domain reset of each capture
-``cycle_gray0``                     out    clk_adc0  low three bits of the write-cycle counter, Gray code
+``cycle_gray0``                     out    clk_adc0  low three bits of the write-cycle counter, Gray code, registered
 ``i0``, ``q0``, ``i1``, ``q1``      out    clk_sys   the pair, with ``valid``
 ``lag0``, ``lag1``                  out    clk_sys   lags of the two samples
 ``write_cycle0``                    out    clk_sys   ``clk_adc0`` cycle in which the branch-0 sample was written

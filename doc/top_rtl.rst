@@ -295,6 +295,19 @@ and have no bound. ``flow/timing_report.py`` walks every path of the routed
 design from its SDF and lists each crossing with its longest and shortest
 datapath delay.
 
+The first flop of a synchronizer must take its data straight from a flop of
+the launching clock, because logic in between can put a short pulse on its
+output when several of its inputs change, as a Gray code formed from a binary
+count does. ``flow/crossing_check.py`` checks this on the synthesized
+netlist. It counts a flop as a synchronizer's first flop when its data input
+depends on one other clock only (or on a PLL output), and fails when a LUT or
+carry cell lies in front of it. A flop whose data or clock enable also
+depends on its own clock takes held data under its own control, and a flop
+fed from a distributed RAM written in another clock reads a FIFO behind its
+Gray pointers. These two kinds are counted and left to the routed bounds.
+``make crossings-top`` runs the check in CI, and ``flow/pnr.sh`` runs it
+before placement.
+
 ==============================  ===================================  ====================================  ========
 From and to                     Signal                               Synchronizer                          Routed
 ==============================  ===================================  ====================================  ========
@@ -383,20 +396,22 @@ below, which the run record *Top-level place and route 1* draws.
 Implementation flow
 -------------------
 
-=============  ============================================================================
-Target         Work
-=============  ============================================================================
-``lint-top``   Verilator ``--lint-only -Wall`` of ``bedrock_top`` with every area's waivers
-``synth-top``  ``flow/synth.ys``: ``synth_ecp5 -nowidelut``, ``check -assert``, netlist and
-               statistics in ``build/top``; the log is read for errors, undriven wires and
-               check problems, and the utilization is set against the device
-``pack-top``   nextpnr ``--pack-only`` with the LPF, every clock of ``clocks.csv`` constrained
-``pins-top``   the pin checker on ``rtl/top/bedrock_top.v``
-``pnr``        ``flow/pnr.sh``: synthesis flat and with hierarchy, place and route of the
-               committed seed (or ``PNR_SEEDS``), ecppack, the summary of each seed
-=============  ============================================================================
+=================  ============================================================================
+Target             Work
+=================  ============================================================================
+``lint-top``       Verilator ``--lint-only -Wall`` of ``bedrock_top`` with every area's waivers
+``synth-top``      ``flow/synth.ys``: ``synth_ecp5 -nowidelut``, ``check -assert``, netlist and
+                   statistics in ``build/top``; the log is read for errors, undriven wires and
+                   check problems, and the utilization is set against the device
+``crossings-top``  ``flow/crossing_check.py`` on the netlist, after its own cases in
+                   ``tests/cases/crossings``
+``pack-top``       nextpnr ``--pack-only`` with the LPF, every clock of ``clocks.csv`` constrained
+``pins-top``       the pin checker on ``rtl/top/bedrock_top.v``
+``pnr``            ``flow/pnr.sh``: synthesis flat and with hierarchy, place and route of the
+                   committed seed (or ``PNR_SEEDS``), ecppack, the summary of each seed
+=================  ============================================================================
 
-The first four are in ``make test`` and take about 7 minutes on two cores,
+The first five are in ``make test`` and take about 7 minutes on two cores,
 most of it synthesis. ``make pnr`` runs outside CI. The synthesis log is read
 by ``flow/check_synth.py`` because ``yosys -q`` exits with zero when a check
 inside ``synth_ecp5`` found an undriven wire that the final check no longer

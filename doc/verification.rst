@@ -62,9 +62,11 @@ CI stages
    * - ``lint-common``, ``test-common``
      - the DSP multiplier wrapper against plain products
      - the RTL's author
-   * - ``lint-top``, ``synth-top``, ``pins-top``, ``pack-top``
-     - the whole design: lint, ``synth_ecp5 -nowidelut``, the pin check on
-       its ports, ``nextpnr-ecp5 --pack-only``
+   * - ``lint-top``, ``synth-top``, ``crossings-top``, ``pins-top``,
+       ``pack-top``
+     - the whole design: lint, ``synth_ecp5 -nowidelut``, the first flops of
+       the synchronizers, the pin check on its ports,
+       ``nextpnr-ecp5 --pack-only``
      - the top level's author
    * - ``test-top``
      - the short top-level cases

@@ -17,6 +17,7 @@ python3 flow/stage.py synth --stamp "$out/synth.stamp" --key "$(yosys -V)" \
     --inputs "${rtl[@]}" flow/synth.ys --outputs "$out/bedrock_top.json" "$out/synth_stat.txt" \
     -- yosys -q -l "$out/synth.log" -s flow/synth.ys || exit 1
 python3 flow/check_synth.py "$out/synth.log" || exit 1
+python3 flow/crossing_check.py "$out/bedrock_top.json" || exit 1
 python3 flow/stage.py units --stamp "$out/units.stamp" --key "$(yosys -V)" \
     --inputs "${rtl[@]}" flow/synth_units.ys --outputs "$out/units_stat.txt" \
     -- yosys -q -l "$out/units.log" -s flow/synth_units.ys || exit 1

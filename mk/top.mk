@@ -8,7 +8,7 @@ TOP_CELLS := /usr/local/share/yosys/ecp5/cells_bb.v tb/host/DP16KD.v tb/host/IFS
 TOP_WAIVERS := $(sort $(wildcard rtl/*/lint.vlt)) tb/host/lint.vlt
 NEXTPNR_DEVICE := --85k --package CABGA756 --speed 8 --lpf constraints/bedrock.lpf
 
-.PHONY: lint-top synth-top pack-top pins-top pnr
+.PHONY: lint-top synth-top crossings-top pack-top pins-top pnr
 
 lint-top:
 	@mkdir -p $(TOP_BUILD)
@@ -32,6 +32,15 @@ synth-top:
 	@cat $(TOP_BUILD)/utilization.txt
 	@echo "synth-top: 1 passed, 0 failed"
 
+# The first flop of every synchronizer takes its data straight from a flop of the other clock
+crossings-top: synth-top
+	@$(PYTHON) flow/test_crossing_check.py || { echo "crossings-top: 0 passed, 1 failed"; exit 1; }
+	@if $(PYTHON) flow/crossing_check.py $(TOP_NETLIST); then \
+		echo "crossings-top: 1 passed, 0 failed"; \
+	else \
+		echo "crossings-top: 0 passed, 1 failed"; exit 1; \
+	fi
+
 # Packing must succeed with every clock of the LPF found in the design
 pack-top: synth-top
 	@if nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(TOP_NETLIST) --pack-only --threads 1 \
@@ -45,7 +54,7 @@ pack-top: synth-top
 pins-top:
 	@$(PYTHON) scripts/pins/check_pins.py --top rtl/top/bedrock_top.v
 
-TEST_TARGETS += lint-top synth-top pack-top pins-top
+TEST_TARGETS += lint-top synth-top crossings-top pack-top pins-top
 
 # Full place and route from the committed seed, or PNR_SEEDS="1 2 3 4", outside CI
 PNR_SEEDS ?= $(shell cat flow/seed)

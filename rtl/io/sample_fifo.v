@@ -33,7 +33,7 @@ module sample_fifo #(
     output wire [1:0] lag0,
     output wire [1:0] lag1,
     output wire [11:0] write_cycle0,
-    output wire [2:0] cycle_gray0,
+    output reg  [2:0] cycle_gray0,
     output wire valid,
     input  wire ready,
     input  wire slip_request,
@@ -162,12 +162,22 @@ module sample_fifo #(
         else overflows <= overflows + {12'd0, count0 - seen0} + {12'd0, count1 - seen1};
 
     // The clk_adc0 cycle count runs free, so that a phase tracker can follow
-    // its low bits as a Gray count, and tags every branch-0 write.
+    // its low bits as a Gray count, and tags every branch-0 write. The Gray
+    // count is a register of its own, loaded with the code of the next count,
+    // because logic between the counter and the clk_sys synchronizer could
+    // glitch when several binary bits change.
     reg [11:0] cycle0;
-    initial cycle0 = 12'd0;
-    always @(posedge clk_adc0)
-        cycle0 <= cycle0 + 12'd1;
-    assign cycle_gray0 = cycle0[2:0] ^ (cycle0[2:0] >> 1);
+    wire [11:0] cycle0_next = cycle0 + 12'd1;
+
+    initial begin
+        cycle0 = 12'd0;
+        cycle_gray0 = 3'd0;
+    end
+
+    always @(posedge clk_adc0) begin
+        cycle0 <= cycle0_next;
+        cycle_gray0 <= cycle0_next[2:0] ^ (cycle0_next[2:0] >> 1);
+    end
 
     // FIFOs
     wire [33:0] head0;
