@@ -24,13 +24,34 @@ Target                      What it does
 ``release-smoke``           the top-level bench on the synthesized netlist
 ``release-xcheck``          four-state Icarus run of ``bedrock_top`` after reset
 ``release-summary``         ``build/release-<commit>/summary.md`` from every verdict
-``test-release-selfcheck``  the judges of the three checks on bad inputs, in CI
+``test-release-selfcheck``  the judges of the three checks and of the flow on bad inputs, in CI
 ==========================  ==========================================================
 
 The release summary passes a check only on its exit status and its closing
 line, and the flow only when the committed seed and one other print
 ``PASS`` on their ``Timing``, ``Hold``, ``Crossings`` and ``Floorplan`` lines
 and wrote a bitstream. A missing report counts as a failure.
+
+Each seed's summary (``build/top/seed-N/summary.md``, written by
+``flow/timing_report.py``) ends with these four lines, each giving its
+verdict first and then its figures. The small route of the self-test below
+that meets everything gives::
+
+   Timing: PASS, 6 of 6 clocks at target
+   Hold: PASS, 0 same-clock endpoints below zero with the assumed skew
+   Crossings: PASS, 2 groups, 0 over their bound, DAC marker margin 1.40 ns
+   Floorplan: PASS, 1 regions, 1 cells constrained, 0 outside their region
+
+A line reads ``FAIL`` when a clock misses its target, when any same-clock
+endpoint has a negative hold margin with the assumed skew, when a crossing
+exceeds its bound, when the DAC marker's margin on either side of a
+``clk_dac`` edge is below zero or its path is not found, when a cell lies
+outside its region, or when the routed design could not be analysed. The
+script then exits non-zero, and ``flow/pnr.sh`` packs no bitstream for that
+seed and removes any earlier one. A seed placed without regions
+(``PNR_FLOORPLAN=none``) prints ``Floorplan: PASS, placed without regions``.
+The marker's margins and the assumed insertion of ``clk_dac`` are described
+in the *Top level RTL* document, Clock crossings.
 
 Line coverage
 -------------
@@ -177,7 +198,13 @@ Self-test in CI
 unparsed line and a missing data file, gives the smoke judge a matching
 netlist, a netlist with a failure of its own, an uncaught plant and logs
 without closing lines, and gives ``declare_first.py`` a late wire and a
-declaration it cannot move. Each must get its expected verdict. The planted
+declaration it cannot move. It also writes a small routed design and SDF in
+nextpnr's form, with two same-clock paths, one crossing and the DAC marker,
+runs ``flow/timing_report.py`` on it and the release summary on the result.
+The route that meets everything must be judged a pass, and the same route
+with one same-clock endpoint below zero hold, with a marker margin below
+zero, or without the marker path must make the report exit non-zero and be
+judged a failure. Each must get its expected verdict. The planted
 faults of the smoke test and the four-state run need the full design and run
 in their own targets.
 

@@ -361,9 +361,15 @@ nextpnr's model, so their route is not given.
 The marker is the one path between related clocks. Its edges come 2.5 ns
 after the CLKOP edges of the DAC PLL, so each edge lies half an ``eclk_dac``
 period from the nearest ``clk_dac`` edge in either divider phase. The margin
-on each side is 2.5 ns less the marker's route, plus the insertion delay of
-``clk_dac`` (PLL output, ECLKSYNCB, edge clock, CLKDIVF and primary tree),
-which nextpnr does not model.
+on each side is 2.5 ns less the difference between the marker's route and
+the insertion delay of ``clk_dac`` (PLL output, ECLKSYNCB, edge clock, CLKDIVF
+and primary tree), less the flop's hold or setup time. nextpnr does not model
+the insertion, so the seed summary takes it as 0.6 to 1.5 ns (*assumed*).
+After the edge that the marker follows, the margin is 2.5 ns plus the
+shortest route, less 1.5 ns and the hold time. Before the next possible edge
+it is 2.5 ns plus 0.6 ns, less the longest route and the setup time. The
+summary's ``Crossings`` line gives the smaller of the two and fails the
+route when it is below zero or when no marker path is found.
 
 Floorplan
 ---------
@@ -407,8 +413,9 @@ Target             Work
                    ``tests/cases/crossings``
 ``pack-top``       nextpnr ``--pack-only`` with the LPF, every clock of ``clocks.csv`` constrained
 ``pins-top``       the pin checker on ``rtl/top/bedrock_top.v``
-``pnr``            ``flow/pnr.sh``: synthesis flat and with hierarchy, place and route of the
-                   committed seed (or ``PNR_SEEDS``), ecppack, the summary of each seed
+``pnr``            ``flow/pnr.sh``: synthesis flat and with hierarchy, the crossing check,
+                   place and route of the committed seed (or ``PNR_SEEDS``), the summary of
+                   each seed, and ecppack of each seed whose route and summary pass
 =================  ============================================================================
 
 The first five are in ``make test`` and take about 7 minutes on two cores,

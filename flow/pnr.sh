@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Full place and route of bedrock_top: synthesis, nextpnr for each seed, ecppack and the reports.
+# Full place and route of bedrock_top: synthesis, nextpnr for each seed, the reports and ecppack.
 # Usage: flow/pnr.sh [seed ...], the committed seed in flow/seed by default. nextpnr runs on one
 # core, so at most four seeds are routed side by side. PNR_ROUTER=router2 routes with the second
 # router into seed-N-router2, PNR_FLOORPLAN=none places without the regions of flow/floorplan.py
@@ -65,7 +65,8 @@ for seed in $seeds; do
 done
 wait
 
-# Bitstream and reports of every seed that wrote a routed design
+# Reports of every seed that wrote a routed design, and a bitstream only where nextpnr and the
+# summary both pass, so that a route with a hold or marker failure leaves no bitstream behind
 status=0
 for seed in $seeds; do
     dir=$out/seed-$seed$suffix
@@ -74,18 +75,24 @@ for seed in $seeds; do
         status=1
         continue
     fi
-    if [ "$(cat "$dir/status")" = 0 ]; then
+    python3 flow/timing_report.py --log "$dir/nextpnr.log" --report "$dir/report.json" \
+        --routed "$dir/routed.json" --sdf "$dir/routed.sdf" --units "$out/units_stat.txt" \
+        --seed "$seed" --netlist-sha "$netlist_sha" --floorplan "$floorplan" > "$dir/summary.md"
+    report=$?
+    python3 flow/placement_png.py "$dir/routed.json" "$dir/placement.png" --floorplan "$floorplan" || status=1
+    if [ "$(cat "$dir/status")" != 0 ]; then
+        echo "seed $seed: nextpnr failed, no bitstream"
+        rm -f "$dir/bedrock_top.bit" "$dir/pack.stamp"
+        status=1
+    elif [ "$report" != 0 ]; then
+        echo "seed $seed: the summary fails, no bitstream"
+        rm -f "$dir/bedrock_top.bit" "$dir/pack.stamp"
+        status=1
+    else
         python3 flow/stage.py "ecppack seed $seed" --stamp "$dir/pack.stamp" --inputs "$dir/bedrock_top.config" \
             --outputs "$dir/bedrock_top.bit" -- ecppack --input "$dir/bedrock_top.config" --bit "$dir/bedrock_top.bit" \
             || status=1
-    else
-        echo "seed $seed: nextpnr failed, no bitstream"
-        status=1
     fi
-    python3 flow/timing_report.py --log "$dir/nextpnr.log" --report "$dir/report.json" \
-        --routed "$dir/routed.json" --sdf "$dir/routed.sdf" --units "$out/units_stat.txt" \
-        --seed "$seed" --netlist-sha "$netlist_sha" --floorplan "$floorplan" > "$dir/summary.md" || status=1
-    python3 flow/placement_png.py "$dir/routed.json" "$dir/placement.png" --floorplan "$floorplan" || status=1
     grep -E "^(Timing|Hold|Crossings|Floorplan):" "$dir/summary.md" | sed "s/^/seed $seed: /"
 done
 exit $status

@@ -6,8 +6,10 @@ The summary gives the maximum frequency of every clock against its target in thi
 worst paths, the utilization per unit against the estimates, the datapath delay of
 every clock crossing against its bound, hold margins by calculation and, with --floorplan, the
 cells of each placement region. It ends with the lines Timing:, Hold:, Crossings: and Floorplan:,
-which flow/pnr.sh prints, and exits non-zero when a clock misses its target, a crossing exceeds
-its bound, a constrained cell lies outside its region or an input is missing.
+each PASS or FAIL and then its figures, which flow/pnr.sh prints and the release summary judges. It
+exits non-zero when a clock misses its target, a same-clock endpoint has a negative hold margin, a
+crossing exceeds its bound, the DAC marker has a negative margin, a constrained cell lies outside
+its region or an input is missing.
 """
 import argparse
 import collections
@@ -31,6 +33,13 @@ EDGE_CLOCKS = ("eclk_adc0", "eclk_adc1", "eclk_dac")
 CLOCK_SKEW = 0.300
 LOCAL_SKEW = 0.050
 LOCAL_TILES = 2
+
+
+# The DAC marker edge comes half an eclk_dac period after a CLKOP edge, and clk_dac reaches its
+# flop after an insertion through ECLKSYNCB, CLKDIVF and the primary tree that nextpnr does not
+# model, taken here as 0.6 to 1.5 ns (assumed)
+MARKER_OFFSET = 2.5
+DAC_INSERTION = (0.6, 1.5)
 
 
 def location(cell):
@@ -258,9 +267,10 @@ def main():
               "hierarchy kept, so the total differs a little from the flat netlist.\n")
 
     # crossings and hold
-    crossings_line = "Crossings: not analysed"
-    hold_line = "Hold: not analysed"
-    floorplan_line = "Floorplan: none"
+    crossings_line = "Crossings: FAIL, not analysed"
+    hold_line = "Hold: FAIL, not analysed"
+    floorplan_line = "Floorplan: PASS, placed without regions" if args.floorplan == "none" else \
+        "Floorplan: FAIL, not analysed"
     if args.routed and args.sdf and os.path.exists(args.routed) and os.path.exists(args.sdf):
         clocks = [row["name"] for row in csv.DictReader(open(args.clocks))]
         design = paths.Design(args.routed, args.sdf, clocks)
@@ -274,8 +284,9 @@ def main():
             for region, (x0, y0, x1, y1) in boxes.items():
                 print(f"| {region} | x {x0}-{x1}, y {y0}-{y1} | {cells[region]:,} | {outside[region]} |")
             print()
-            floorplan_line = (f"Floorplan: {len(boxes)} regions, {sum(cells.values()):,} cells constrained, "
-                              f"{sum(outside.values())} outside their region")
+            floorplan_ok = bool(cells) and not sum(outside.values())
+            floorplan_line = (f"Floorplan: {'PASS' if floorplan_ok else 'FAIL'}, {len(boxes)} regions, "
+                              f"{sum(cells.values()):,} cells constrained, {sum(outside.values())} outside their region")
             if not cells:
                 failures.append("no cell carries a region, the floorplan did not run")
             if sum(outside.values()):
@@ -307,7 +318,8 @@ def main():
                 groups[(end["launch"], end["capture"], paths.stem(end["source"]), end["pin"] == "LSR")].append(end)
         print("## Clock crossings\n")
         print("Every path between two clocks, grouped by launching register. The bound is one period of "
-              "the faster clock. Reset assertions (LSR) and the asynchronous primitive inputs have no bound.\n")
+              "the faster clock. Reset assertions (LSR) and the asynchronous primitive inputs have no bound, and "
+              "the DAC marker has its own table below.\n")
         print("| From | To | Launch | Bits | Longest (ns) | Shortest (ns) | Bound (ns) | Result |")
         print("|---|---|---|---|---|---|---|---|")
         over = 0
@@ -324,7 +336,6 @@ def main():
             print(f"| {launch} | {capture} | {source}{' (reset)' if reset else ''} | {len(members)} | "
                   f"{longest:.2f} | {shortest:.2f} | {'-' if bound is None else f'{bound:.1f}'} | {result} |")
         print()
-        crossings_line = f"Crossings: {len(groups)} groups, {over} over their bound"
         if over:
             failures.append(f"{over} crossing groups over their bound")
 
@@ -397,17 +408,42 @@ def main():
                 print(f"| {clock} | {len(members)} | {worst['shortest']:.3f} | {worst['hold']:.3f} | "
                       f"{worst['shortest'] - worst['hold'] - skew_for(design, worst):.3f} |")
             print()
-        hold_line = f"Hold: {negative_total} same-clock endpoints below zero with the assumed skew"
+        hold_line = (f"Hold: {'FAIL' if negative_total else 'PASS'}, {negative_total} same-clock endpoints "
+                     f"below zero with the assumed skew")
+        if negative_total:
+            failures.append(f"{negative_total} same-clock endpoints below zero hold margin")
 
+        # The DAC marker is the one PLL output sampled as data. Its margin after one clk_dac edge
+        # takes the latest insertion and before the next the earliest, less the flop's hold and setup.
         pll = [e for e in ends if e["launch"].startswith("<pll")]
-        if pll:
-            print("PLL outputs sampled as data:\n")
-            print("| Signal | Flop | Clock | Longest (ns) | Shortest (ns) |")
-            print("|---|---|---|---|---|")
-            for end in pll:
+        marker_margin = None
+        print("## PLL outputs sampled as data\n")
+        print(f"The DAC marker changes {MARKER_OFFSET} ns after a CLKOP edge, and the insertion of clk_dac "
+              f"is taken as {DAC_INSERTION[0]} to {DAC_INSERTION[1]} ns.\n")
+        print("| Signal | Flop | Clock | Longest (ns) | Shortest (ns) | After edge (ns) | Before edge (ns) | Result |")
+        print("|---|---|---|---|---|---|---|---|")
+        for end in pll:
+            if end["capture"] != "clk_dac":
                 print(f"| {end['launch']} | {paths.stem(end['cell'])} | {end['capture']} | "
-                      f"{end['longest']:.3f} | {end['shortest']:.3f} |")
-            print()
+                      f"{end['longest']:.3f} | {end['shortest']:.3f} | - | - | FAIL |")
+                failures.append(f"{end['launch']} sampled in {end['capture']}, which has no bound")
+                continue
+            after = MARKER_OFFSET + end["shortest"] - DAC_INSERTION[1] - end["hold"]
+            before = MARKER_OFFSET + DAC_INSERTION[0] - end["longest"] - end["setup"]
+            margin = min(after, before)
+            marker_margin = margin if marker_margin is None else min(marker_margin, margin)
+            print(f"| {end['launch']} | {paths.stem(end['cell'])} | {end['capture']} | {end['longest']:.3f} | "
+                  f"{end['shortest']:.3f} | {after:.3f} | {before:.3f} | {'ok' if margin >= 0 else 'FAIL'} |")
+        print()
+        if marker_margin is None:
+            failures.append("no DAC marker path into clk_dac found")
+        elif marker_margin < 0:
+            failures.append(f"DAC marker margin {marker_margin:.3f} ns")
+        crossings_ok = not over and marker_margin is not None and marker_margin >= 0 and \
+            all(end["capture"] == "clk_dac" for end in pll)
+        marker_text = "no marker path" if marker_margin is None else f"DAC marker margin {marker_margin:.2f} ns"
+        crossings_line = (f"Crossings: {'PASS' if crossings_ok else 'FAIL'}, {len(groups)} groups, {over} over "
+                          f"their bound, {marker_text}")
     else:
         failures.append("routed design or SDF missing, crossings not analysed")
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Each release check's judge on one good input and on bad ones that it must refuse."""
+import json
 import subprocess
 import sys
 import tempfile
@@ -89,11 +90,93 @@ def declare_cases(root):
     yield "declare-first: a declaration it cannot move", status != 0 and "not a single-line" in output, output
 
 
+ROOT = HERE.parent.parent
+TARGETS = {"clk_sys": 125, "clk_adc0": 100, "clk_adc1": 100, "clk_dac": 100, "clk_eth_rx": 125, "clk_host": 50}
+REGIONS = 'REGIONS = [("unit", 0, 0, 20, 20)]\n'
+
+
+def routed_design(hold=0.05, marker=(0.50, 0.55), pll=True):
+    """A routed netlist and SDF in the form nextpnr writes: two same-clock paths, one crossing and the marker."""
+    nets = {"clk_sys": 2, "clk_adc0": 3, "clk_dac": 4, "dac_marker": 10,
+            "sys_a": 11, "sys_b": 12, "adc_a": 13, "sys_c": 14, "sys_d": 15, "dac_m": 16}
+    flops = [("sys_a", "clk_sys", "sys_d", 5, 5), ("sys_b", "clk_sys", "sys_a", 5, 5),
+             ("sys_d", "clk_sys", "sys_b", 6, 5), ("adc_a", "clk_adc0", "adc_a", 2, 9),
+             ("sys_c", "clk_sys", "adc_a", 6, 9), ("dac_m", "clk_dac", "dac_marker", 15, 15)]
+    cells = {}
+    for name, clock, data, x, y in flops:
+        attributes = {"NEXTPNR_BEL": f"X{x}/Y{y}/SLICEA/FF0"}
+        if name == "sys_b":
+            attributes["BEDROCK_REGION"] = "unit"
+        cells[name] = {"type": "TRELLIS_FF", "attributes": attributes, "parameters": {},
+                       "port_directions": {"CLK": "input", "DI": "input", "Q": "output"},
+                       "connections": {"CLK": [nets[clock]], "DI": [nets[data]], "Q": [nets[name]]}}
+    if pll:
+        cells["dac_pll"] = {"type": "EHXPLLL", "attributes": {"NEXTPNR_BEL": "X20/Y20/EHXPLL_LR"}, "parameters": {},
+                            "port_directions": {"CLKOS2": "output"}, "connections": {"CLKOS2": [nets["dac_marker"]]}}
+    design = {"modules": {"bedrock_top": {"cells": cells, "ports": {},
+                                          "netnames": {name: {"bits": [bit]} for name, bit in nets.items()}}}}
+    triple = (lambda value: f"({value * 1000:.0f}:{value * 1000:.0f}:{value * 1000:.0f})")
+    sdf = ["(DELAYFILE"]
+    for name, _, data, _, _ in flops:
+        sdf += ['(CELL (CELLTYPE "TRELLIS_FF")', f"(INSTANCE {name})"]
+        if name != "dac_m":
+            sdf.append(f"(IOPATH CLK Q {triple(0.1 if name == 'sys_a' else 0.4)} {triple(0.4)})")
+        sdf.append(f"(SETUPHOLD (posedge DI) (posedge CLK) {triple(0.1)} {triple(hold if name == 'sys_b' else 0.05)})")
+        sdf.append(")")
+    sdf += ['(CELL (CELLTYPE "bedrock_top")', "(INSTANCE )",
+            f"(INTERCONNECT sys_a/Q sys_b/DI {triple(0.01)} {triple(0.3)})",
+            f"(INTERCONNECT sys_b/Q sys_d/DI {triple(0.3)} {triple(0.3)})",
+            f"(INTERCONNECT sys_d/Q sys_a/DI {triple(0.3)} {triple(0.3)})",
+            f"(INTERCONNECT adc_a/Q sys_c/DI {triple(0.8)} {triple(1.0)})",
+            f"(INTERCONNECT adc_a/Q adc_a/DI {triple(0.3)} {triple(0.3)})",
+            f"(INTERCONNECT dac_pll/CLKOS2 dac_m/DI {triple(marker[0])} {triple(marker[1])})", ")", ")"]
+    log = "".join(f"Info: Max frequency for clock '{clock}': {mhz + 20:.2f} MHz (PASS at {mhz:.2f} MHz)\n"
+                  for clock, mhz in TARGETS.items())
+    return json.dumps(design), "\n".join(sdf) + "\n", log
+
+
+def seed_summary(folder, seed, design):
+    """flow/timing_report.py on one routed design, as flow/pnr.sh runs it, with a bitstream beside it."""
+    routed, sdf, log = design
+    seed_dir = folder / f"seed-{seed}"
+    seed_dir.mkdir(parents=True, exist_ok=True)
+    (seed_dir / "routed.json").write_text(routed)
+    (seed_dir / "routed.sdf").write_text(sdf)
+    (seed_dir / "nextpnr.log").write_text(log)
+    (seed_dir / "bedrock_top.bit").write_text("")
+    (folder / "regions.py").write_text(REGIONS)
+    status, output = run([sys.executable, str(ROOT / "flow" / "timing_report.py"), "--log", str(seed_dir / "nextpnr.log"),
+                          "--routed", str(seed_dir / "routed.json"), "--sdf", str(seed_dir / "routed.sdf"),
+                          "--seed", str(seed), "--netlist-sha", "0" * 64, "--floorplan", str(folder / "regions.py"),
+                          "--clocks", str(ROOT / "constraints" / "clocks.csv")])
+    (seed_dir / "summary.md").write_text(output)
+    return status, output
+
+
+def flow_cases(root):
+    cases = [
+        ("a route that meets everything", routed_design(), 0, "pass"),
+        ("a route with one same-clock endpoint below zero hold", routed_design(hold=0.3), 1, "FAIL"),
+        ("a route with the DAC marker margin below zero", routed_design(marker=(3.10, 3.20)), 1, "FAIL"),
+        ("a route without the DAC marker path", routed_design(pll=False), 1, "FAIL"),
+    ]
+    for number, (label, design, expected, verdict) in enumerate(cases):
+        folder = root / f"flow{number}"
+        seed_summary(folder, 2, routed_design())
+        status, report = seed_summary(folder, 1, design)
+        build = folder / "release"
+        build.mkdir()
+        judged, output = run([sys.executable, str(HERE / "summary.py"), "--build", str(build), "--commit", "0000000",
+                              "--seeds", "1", "2", "--flow-dir", str(folder), "--committed-seed", "1"])
+        ok = status == expected and f"| seed 1 | {verdict} |" in output and f"| flow | {verdict} |" in output
+        yield f"flow: {label}", ok, report + output
+
+
 def main():
     passed = failed = 0
     with tempfile.TemporaryDirectory() as folder:
         root = Path(folder)
-        for group in (coverage_cases(root / "coverage"), smoke_cases(root), declare_cases(root)):
+        for group in (coverage_cases(root / "coverage"), smoke_cases(root), declare_cases(root), flow_cases(root)):
             for label, ok, output in group:
                 if ok:
                     passed += 1
