@@ -95,10 +95,21 @@ Crossings: FAIL, 10 groups, 0 over their bound, no marker path
 Floorplan: PASS, placed without regions
 ```
 
+The gate in `flow/pnr.sh` ran with stand-ins for `nextpnr-ecp5` (writing the self-test's small
+routed design) and `ecppack` first on the path, on the real netlist and unit synthesis, with
+`PNR_FLOORPLAN=none flow/pnr.sh 1` four times in a row. At 0e4fb94 the script packed whenever
+nextpnr exited 0, before the summary was written.
+
+| Routed design | Exit | Bitstream |
+|---|---|---|
+| meets everything | 0 | written |
+| one endpoint below zero hold | 1 | `seed 1: the summary fails, no bitstream`, the earlier one removed |
+| marker margin -0.20 ns | 1 | none |
+| meets everything again | 0 | written |
+
 ## Not checked
 
-No full-device route was made, so the marker margin of the real design and the gate in
-`flow/pnr.sh` (summary before `ecppack`, the bitstream removed when the summary fails) have not run
-on a route. `make ooc-host` could not be used: nextpnr stops at packing because the QSPI input
+No full-device route was made, so the marker margin of the real design has not been computed and
+the gate has not run with the real nextpnr. `make ooc-host` could not be used: nextpnr stops at packing because the QSPI input
 registers carry `syn_useioff` and have no I/O cell out of context. The full top-level CI list was
 not run, only `top-link` and `top-link-fade`.
