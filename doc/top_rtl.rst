@@ -302,6 +302,19 @@ and have no bound. ``flow/timing_report.py`` walks every path of the routed
 design from its SDF and lists each crossing with its longest and shortest
 datapath delay.
 
+The first flop of a synchronizer must take its data straight from a flop of
+the launching clock, because logic in between can put a short pulse on its
+output when several of its inputs change, as a Gray code formed from a binary
+count does. ``flow/crossing_check.py`` checks this on the synthesized
+netlist. It counts a flop as a synchronizer's first flop when its data input
+depends on one other clock only (or on a PLL output), and fails when a LUT or
+carry cell lies in front of it. A flop whose data or clock enable also
+depends on its own clock takes held data under its own control, and a flop
+fed from a distributed RAM written in another clock reads a FIFO behind its
+Gray pointers. These two kinds are counted and left to the routed bounds.
+``make crossings-top`` runs the check in CI, and ``flow/pnr.sh`` runs it
+before placement.
+
 ==============================  ===================================  ====================================  ========
 From and to                     Signal                               Synchronizer                          Routed
 ==============================  ===================================  ====================================  ========
@@ -355,9 +368,15 @@ nextpnr's model, so their route is not given.
 The marker is the one path between related clocks. Its edges come 2.5 ns
 after the CLKOP edges of the DAC PLL, so each edge lies half an ``eclk_dac``
 period from the nearest ``clk_dac`` edge in either divider phase. The margin
-on each side is 2.5 ns less the marker's route, plus the insertion delay of
-``clk_dac`` (PLL output, ECLKSYNCB, edge clock, CLKDIVF and primary tree),
-which nextpnr does not model.
+on each side is 2.5 ns less the difference between the marker's route and
+the insertion delay of ``clk_dac`` (PLL output, ECLKSYNCB, edge clock, CLKDIVF
+and primary tree), less the flop's hold or setup time. nextpnr does not model
+the insertion, so the seed summary takes it as 0.6 to 1.5 ns (*assumed*).
+After the edge that the marker follows, the margin is 2.5 ns plus the
+shortest route, less 1.5 ns and the hold time. Before the next possible edge
+it is 2.5 ns plus 0.6 ns, less the longest route and the setup time. The
+summary's ``Crossings`` line gives the smaller of the two and fails the
+route when it is below zero or when no marker path is found.
 
 Floorplan
 ---------
@@ -390,20 +409,23 @@ below, which the run record *Top-level place and route 1* draws.
 Implementation flow
 -------------------
 
-=============  ============================================================================
-Target         Work
-=============  ============================================================================
-``lint-top``   Verilator ``--lint-only -Wall`` of ``bedrock_top`` with every area's waivers
-``synth-top``  ``flow/synth.ys``: ``synth_ecp5 -nowidelut``, ``check -assert``, netlist and
-               statistics in ``build/top``; the log is read for errors, undriven wires and
-               check problems, and the utilization is set against the device
-``pack-top``   nextpnr ``--pack-only`` with the LPF, every clock of ``clocks.csv`` constrained
-``pins-top``   the pin checker on ``rtl/top/bedrock_top.v``
-``pnr``        ``flow/pnr.sh``: synthesis flat and with hierarchy, place and route of the
-               committed seed (or ``PNR_SEEDS``), ecppack, the summary of each seed
-=============  ============================================================================
+=================  ============================================================================
+Target             Work
+=================  ============================================================================
+``lint-top``       Verilator ``--lint-only -Wall`` of ``bedrock_top`` with every area's waivers
+``synth-top``      ``flow/synth.ys``: ``synth_ecp5 -nowidelut``, ``check -assert``, netlist and
+                   statistics in ``build/top``; the log is read for errors, undriven wires and
+                   check problems, and the utilization is set against the device
+``crossings-top``  ``flow/crossing_check.py`` on the netlist, after its own cases in
+                   ``tests/cases/crossings``
+``pack-top``       nextpnr ``--pack-only`` with the LPF, every clock of ``clocks.csv`` constrained
+``pins-top``       the pin checker on ``rtl/top/bedrock_top.v``
+``pnr``            ``flow/pnr.sh``: synthesis flat and with hierarchy, the crossing check,
+                   place and route of the committed seed (or ``PNR_SEEDS``), the summary of
+                   each seed, and ecppack of each seed whose route and summary pass
+=================  ============================================================================
 
-The first four are in ``make test`` and take about 7 minutes on two cores,
+The first five are in ``make test`` and take about 7 minutes on two cores,
 most of it synthesis. ``make pnr`` runs outside CI. The synthesis log is read
 by ``flow/check_synth.py`` because ``yosys -q`` exits with zero when a check
 inside ``synth_ecp5`` found an undriven wire that the final check no longer
