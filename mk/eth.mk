@@ -37,12 +37,27 @@ $(STAMP_TB_BIN): rtl/top/pilot_stamp.v tb/eth/stamp_tb.cpp mk/eth.mk
 		rtl/top/pilot_stamp.v $(abspath tb/eth/stamp_tb.cpp) > $(ETH_BUILD)/stamp.log 2>&1 || \
 		{ cat $(ETH_BUILD)/stamp.log; exit 1; }
 
-test-eth: $(ETH_TB_BIN) $(STAMP_TB_BIN)
-	@fail=0; for t in $(ETH_TESTS); do $(ETH_TB_BIN) $$t || fail=1; done; $(STAMP_TB_BIN) || fail=1; exit $$fail
+# The ingress phase tracker against the true phase, a bench of its own around rtl/eth/phase_tracker.v
+TRACKER_TB_BIN := $(ETH_BUILD)/tracker/tracker_tb
+$(TRACKER_TB_BIN): rtl/eth/phase_tracker.v rtl/eth/eth_bit_sync.v tb/eth/tracker_tb.cpp mk/eth.mk
+	@mkdir -p $(ETH_BUILD)/tracker
+	verilator --cc --exe --build -j 2 --quiet-build -Wno-fatal --top-module phase_tracker -Mdir $(ETH_BUILD)/tracker \
+		-o tracker_tb -CFLAGS "-std=c++17 -O2" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
+		rtl/eth/phase_tracker.v rtl/eth/eth_bit_sync.v $(abspath tb/eth/tracker_tb.cpp) > $(ETH_BUILD)/tracker.log 2>&1 || \
+		{ cat $(ETH_BUILD)/tracker.log; exit 1; }
+
+test-eth: $(ETH_TB_BIN) $(STAMP_TB_BIN) $(TRACKER_TB_BIN)
+	@fail=0; for t in $(ETH_TESTS); do $(ETH_TB_BIN) $$t || fail=1; done; $(STAMP_TB_BIN) || fail=1; \
+		$(TRACKER_TB_BIN) --quick || fail=1; exit $$fail
 
 # Each testbench must fail once on a planted bad expectation
-test-eth-selfcheck: $(ETH_TB_BIN) $(STAMP_TB_BIN)
+test-eth-selfcheck: $(ETH_TB_BIN) $(STAMP_TB_BIN) $(TRACKER_TB_BIN)
 	@pass=0; fail=0; \
+	if $(TRACKER_TB_BIN) --quick --plant > $(ETH_BUILD)/plant-tracker.log 2>&1; then \
+		echo "  tracker passed with a planted fault"; fail=$$((fail + 1)); \
+	elif grep -q "^tracker_tb: [0-9]* passed, [1-9][0-9]* failed" $(ETH_BUILD)/plant-tracker.log; then \
+		pass=$$((pass + 1)); \
+	else echo "  tracker did not report the planted fault"; fail=$$((fail + 1)); fi; \
 	if $(STAMP_TB_BIN) --plant > $(ETH_BUILD)/plant-stamp.log 2>&1; then \
 		echo "  stamp passed with a planted fault"; fail=$$((fail + 1)); \
 	elif grep -q "^stamp_tb: [0-9]* passed, [1-9][0-9]* failed" $(ETH_BUILD)/plant-stamp.log; then \
