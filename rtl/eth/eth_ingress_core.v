@@ -69,6 +69,7 @@ module eth_ingress_core #(
 
     // FIFO
     wire [15:0] rx_count_gray;
+    wire        rx_count_parity;
     wire        read_reset;
     wire        record_valid;
     wire [24:0] record_data;
@@ -87,6 +88,7 @@ module eth_ingress_core #(
         .frame_good(frame_good),
         .write_ready(write_ready),
         .rx_count_gray(rx_count_gray),
+        .rx_count_parity(rx_count_parity),
         .taken_gray(event_gray[3:0]),
         .runts_gray(event_gray[7:4]),
         .cut_gray(event_gray[11:8]),
@@ -111,6 +113,7 @@ module eth_ingress_core #(
         .clk(clk_dac),
         .rst(read_reset),
         .count_gray(rx_count_gray),
+        .count_parity(rx_count_parity),
         .phase(rx_phase),
         .locked(tracker_locked)
     );

@@ -19,6 +19,7 @@ module ingress_fifo #(
     input  wire        frame_good,
     output wire        write_ready,
     output reg  [15:0] rx_count_gray,
+    output reg         rx_count_parity,
     output reg  [3:0]  taken_gray = 4'd0,
     output reg  [3:0]  runts_gray = 4'd0,
     output reg  [3:0]  cut_gray = 4'd0,
@@ -170,9 +171,11 @@ module ingress_fifo #(
         if (rx_rst) begin
             rx_count <= 16'd0;
             rx_count_gray <= 16'd0;
+            rx_count_parity <= 1'b0;
         end else begin
             rx_count <= rx_count + 16'd1;
             rx_count_gray <= rx_count ^ (rx_count >> 1);
+            rx_count_parity <= rx_count[0];
         end
 
     reg event_taken;

@@ -1,16 +1,18 @@
 // Phase of clk_eth_rx seen from clk_dac, to 1/64 of an RX cycle
 //
-// The Gray count of RX cycles comes through two flops, and a second-order loop pulls a
-// local estimate towards the middle of each sampled bin. At an exact 5:4 ratio the samples
-// fall on four phases a quarter cycle apart, so the error is at most 1/8 cycle (1 ns), and
-// drift between the clocks sweeps the bins and does better. The gains narrow in three
-// steps after reset.
+// The Gray count of RX cycles comes through two flops on the rising edge of clk_dac, and
+// the parity of the same count through two flops on the falling edge. At an exact 5:4 ratio
+// the two samples of four cycles fall on eight phases an eighth of a cycle apart, and a
+// second-order loop pulls a local estimate towards the middle of the eighth-cycle bin that
+// they give, so the error is at most 1/16 cycle (0.5 ns). The gains narrow in three steps
+// after reset.
 module phase_tracker #(
     parameter FRACTION = 24
 ) (
     input  wire        clk,
     input  wire        rst,
     input  wire [15:0] count_gray,
+    input  wire        count_parity,
     output wire [21:0] phase,
     output reg         locked
 );
@@ -30,6 +32,21 @@ module phase_tracker #(
         for (i = 0; i < 16; i = i + 1)
             sampled[i] <= ^(sampled_gray >> i);
 
+    // Parity of the count half a cycle after the rising-edge sample, moved to the rising edge
+    // by a plain flop, so that the only half-cycle path has no logic
+    (* async_reg = "true" *) reg parity_meta = 1'b0;
+    (* async_reg = "true" *) reg parity_stable = 1'b0;
+    reg parity_late = 1'b0;
+    always @(negedge clk) begin
+        parity_meta <= count_parity;
+        parity_stable <= parity_meta;
+    end
+    always @(posedge clk)
+        parity_late <= parity_stable;
+
+    // The count moves on by 0 or 1 in the half cycle between the two samples
+    wire moved = sampled[0] ^ parity_late;
+
     reg [WIDTH-1:0]    estimate;
     reg [FRACTION+1:0] step;
     reg [1:0]          gear;
@@ -38,12 +55,15 @@ module phase_tracker #(
     reg [1:0]          settle;
     reg [10:0]         lock_count;
 
-    // Error to the middle of the sampled bin, as a signed number of RX cycles
+    // Error to the middle of the bin, as a signed number of RX cycles. The rising-edge sample
+    // puts the phase at the count plus 1/2, and the later one, 5/8 of an RX cycle on, at the
+    // count plus the move plus 1/2 - 5/8. The target is the mean of the two, the count plus
+    // 3/16 or 11/16.
     localparam signed [WIDTH-1:0] LIMIT = 8 << FRACTION;
     localparam signed [WIDTH-1:0] ONE = 1 << FRACTION;
     // The error is registered twice, so the loop acts on an error one cycle old, which its
     // narrow gains do not notice
-    wire [WIDTH-1:0] target = {sampled, 1'b1, {FRACTION-1{1'b0}}};
+    wire [WIDTH-1:0] target = {sampled, moved, 3'b011, {FRACTION-4{1'b0}}};
     reg signed [WIDTH-1:0] error;
     reg signed [WIDTH-1:0] error_limited;
     always @(posedge clk) begin

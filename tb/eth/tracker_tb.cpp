@@ -3,9 +3,11 @@
 // Usage: tracker_tb [--plant] [--seed N] [--quick]
 // Each run is a fresh tracker with clk_eth_rx at one offset from the exact 5:4 ratio, from a
 // random starting phase, or from one of eight phases across the 2 ns bins at 5:4 exactly. A
-// sample within 20 ps of a count edge takes the old or the new count at random. Every estimate
-// after lock, in every run, must lie within 1.0 ns of the true phase plus one constant, the mean
-// over all runs, since the latency may not move with the offset or the phase either.
+// build fixes the delay of each crossing path and the clk_dac duty cycle: build 0 has random
+// path delays, builds 1 and 2 move the falling sample by the most that the bound allows either
+// way. A sample within 20 ps of a count edge takes the old or the new count at random. Every
+// estimate after lock must lie within 1.0 ns of the true phase plus one constant for all runs
+// of its build, since the latency may not move with the offset or the phase.
 // TRACKER_TB_TRACE=N prints the error averaged over N clk_dac cycles through each run.
 
 #include <algorithm>
@@ -26,11 +28,21 @@ namespace {
 constexpr double kDacNs = 10.0;
 constexpr double kRxNs = 8.0;
 constexpr double kMetaNs = 0.02;
+constexpr double kPathSpreadNs = 0.3;
 
 struct Run {
     double ppm;        // clk_eth_rx against clk_dac, positive when fast
     double phase_ns;   // first clk_eth_rx edge after the first clk_dac edge
     double ms;
+    int build;         // index into the builds below
+};
+
+// A build fixes the delay of each Gray bit and of the parity to its first flop, within the
+// 0.3 ns that the crossing allows between them, and the falling clk_dac edge's offset from
+// mid-cycle, within 0.1 ns
+struct Build {
+    std::vector<double> delay;   // Gray bits 0 to 15, then the parity
+    double skew_ns;
 };
 
 struct Outcome {
@@ -41,7 +53,7 @@ struct Outcome {
     std::vector<float> errors;   // estimate less true phase after lock, ns, one per clk_dac cycle
 };
 
-Outcome simulate(const Run &run, std::mt19937_64 &rng, long trace) {
+Outcome simulate(const Run &run, const Build &build, std::mt19937_64 &rng, long trace) {
     Outcome outcome;
     outcome.run = run;
     auto context = std::make_unique<VerilatedContext>();
@@ -58,8 +70,19 @@ Outcome simulate(const Run &run, std::mt19937_64 &rng, long trace) {
         else if (rx_ns - from_edge < kMetaNs && coin(rng)) whole += 1.0;
         return uint32_t(int64_t(whole)) & 0xFFFF;
     };
+    const std::vector<double> &delay = build.delay;
+    auto present_at = [&](double t) {
+        uint32_t gray = 0;
+        for (int b = 0; b < 16; ++b) {
+            const uint32_t count = count_at(t - delay[b]);
+            gray |= ((count ^ (count >> 1)) >> b & 1u) << b;
+        }
+        dut->count_gray = gray;
+        dut->count_parity = count_at(t - delay[16]) & 1;
+    };
     auto present = [&](uint32_t count) {
         dut->count_gray = count ^ (count >> 1);
+        dut->count_parity = count & 1;
     };
 
     dut->clk = 0;
@@ -72,10 +95,10 @@ Outcome simulate(const Run &run, std::mt19937_64 &rng, long trace) {
     for (long k = 0; k < cycles; ++k) {
         const double t = kDacNs * double(k);
         if (k == 10) dut->rst = 0;
-        present(count_at(t));
+        present_at(t);
         dut->clk = 1;
         dut->eval();
-        present(count_at(t + kDacNs / 2));
+        present_at(t + kDacNs / 2 + build.skew_ns);
         dut->clk = 0;
         dut->eval();
 
@@ -121,25 +144,47 @@ int main(int argc, char **argv) {
     const long trace = trace_env ? std::atol(trace_env) : 0;
     std::printf("tracker_tb: seed %" PRIu64 "\n", seed);
 
+    // Build 0 with random delays, builds 1 and 2 with the falling sample off by the most the
+    // bound allows either way
+    std::vector<Build> builds(3);
+    std::uniform_real_distribution<double> spread(0.0, kPathSpreadNs);
+    for (int b = 0; b < 17; ++b) builds[0].delay.push_back(spread(rng));
+    builds[0].skew_ns = 0.0;
+    builds[1].delay.assign(17, kPathSpreadNs);
+    builds[1].delay[16] = 0.0;
+    builds[1].skew_ns = 0.1;
+    builds[2].delay.assign(17, 0.0);
+    builds[2].delay[16] = kPathSpreadNs;
+    builds[2].skew_ns = -0.1;
+
     // Offsets across the tracker's range, small ones near 5:4, and eight phases at 5:4 exactly
     std::vector<Run> runs;
     const double length_ms = quick ? 1.0 : 3.0;
-    for (int p = 0; p < 8; ++p) runs.push_back({0.0, 0.25 * p + 0.1, 0.4});
-    const double offsets[] = {0.3, -0.3, 2, -2, 5, -5, 20, -20, 40, -40, 100, -100, 150, -150, 199, -199};
-    for (double ppm : offsets) runs.push_back({ppm, any_phase(rng), length_ms});
-
+    const std::vector<double> offsets[] = {
+        {0.3, -0.3, 2, -2, 5, -5, 20, -20, 40, -40, 100, -100, 150, -150, 200, -200},
+        {2, -2, 20, -20, 200},
+        {2, -2, 20, -20, -200},
+    };
+    for (int b = 0; b < 3; ++b) {
+        for (int p = 0; p < 8; ++p) runs.push_back({0.0, 0.25 * p + 0.1, 0.4, b});
+        for (double ppm : offsets[b]) runs.push_back({ppm, any_phase(rng), length_ms, b});
+    }
     std::vector<Outcome> outcomes;
-    for (const Run &run : runs) outcomes.push_back(simulate(run, rng, trace));
+    for (const Run &run : runs) outcomes.push_back(simulate(run, builds[run.build], rng, trace));
 
-    // One constant for every run
-    double total = 0;
-    size_t count = 0;
-    for (const Outcome &o : outcomes)
-        for (float e : o.errors) {
-            total += e;
-            ++count;
-        }
-    const double constant = count ? total / double(count) : 0.0;
+    // One constant for every run of a build
+    std::vector<double> constant(builds.size(), 0.0);
+    for (size_t b = 0; b < builds.size(); ++b) {
+        double total = 0;
+        size_t count = 0;
+        for (const Outcome &o : outcomes)
+            if (o.run.build == int(b))
+                for (float e : o.errors) {
+                    total += e;
+                    ++count;
+                }
+        constant[b] = count ? total / double(count) : 0.0;
+    }
     if (plant && !outcomes.empty() && !outcomes.back().errors.empty()) outcomes.back().errors.back() += 2.0f;
 
     int passed = 0, failed = 0;
@@ -152,20 +197,22 @@ int main(int argc, char **argv) {
     };
     double worst = 0;
     bool all_locked = true, none_lost = true;
-    std::printf("  constant %.3f ns; error about it after lock, per run:\n", constant);
+    std::printf("  constants of builds 0 to 2: %.3f, %.3f, %.3f ns; error about them after lock, per run:\n",
+                constant[0], constant[1], constant[2]);
     for (const Outcome &o : outcomes) {
         double low = 0, high = 0, mean = 0;
+        const double c = constant[o.run.build];
         if (!o.errors.empty()) {
-            low = *std::min_element(o.errors.begin(), o.errors.end()) - constant;
-            high = *std::max_element(o.errors.begin(), o.errors.end()) - constant;
+            low = *std::min_element(o.errors.begin(), o.errors.end()) - c;
+            high = *std::max_element(o.errors.begin(), o.errors.end()) - c;
             for (float e : o.errors) mean += e;
-            mean = mean / double(o.errors.size()) - constant;
+            mean = mean / double(o.errors.size()) - c;
         }
         worst = std::max({worst, -low, high});
         all_locked &= o.locked;
         none_lost &= !o.lost;
-        std::printf("  %+8.1f ppm, phase %.2f ns: lock at %6.1f us, %+.3f to %+.3f ns, mean %+.3f ns%s\n", o.run.ppm,
-                    o.run.phase_ns, o.lock_us, low, high, mean,
+        std::printf("  build %d, %+6.1f ppm, phase %.2f ns: lock at %5.1f us, %+.3f to %+.3f ns, mean %+.3f ns%s\n",
+                    o.run.build, o.run.ppm, o.run.phase_ns, o.lock_us, low, high, mean,
                     std::max(-low, high) > 1.0 ? "  over 1.0 ns" : "");
     }
     char text[160];
