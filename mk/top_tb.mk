@@ -30,8 +30,9 @@ $(TOP_TB_BUILD)/coverage/top_tb: $(TOP_TB_SRC) $(TOP_TB_DEPS) $(MODEL_LIB)
 # Cases run four at a time, the longest first; each prints its own closing line and the log keeps the rest
 TOP_TB_JOBS := 4
 TOP_TB_CI := top-link-fade top-link-resets top-counters top-link top-lengths top-tx top-r9 top-resets top-host \
-	top-host-first top-adc
-TOP_TB_LONG := top-link-fade top-link-resets top-counters top-link top-tx top-resets top-r9 top-adc top-host-first
+	top-host-first top-adc top-tx-wait
+TOP_TB_LONG := top-link-fade top-link-resets top-counters top-link top-tx top-resets top-r9 top-adc top-host-first \
+	top-tx-wait
 
 define top_tb_run
 	@mkdir -p $(TOP_TB_BUILD)/logs
@@ -67,7 +68,7 @@ test-top-rates: $(TOP_TB_BUILD)/obj/top_tb
 	$(call top_tb_run,$(TOP_TB_BUILD)/obj/top_tb,top-rates,,-long)
 
 # Each planted fault must make its case fail
-TOP_TB_PLANTS := top-host:host-id top-tx:tx-word top-tx:frame
+TOP_TB_PLANTS := top-host:host-id top-tx:tx-word top-tx:frame top-tx-wait:wait-spread
 test-top-selfcheck: $(TOP_TB_BUILD)/obj/top_tb
 	@mkdir -p $(TOP_TB_BUILD)/logs
 	@pass=0; fail=0; for p in $(TOP_TB_PLANTS); do c=$${p%%:*}; f=$${p##*:}; \

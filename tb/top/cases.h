@@ -23,6 +23,7 @@ int case_host_first(const CaseOptions &options);
 int case_r9(const CaseOptions &options);
 int case_adc(const CaseOptions &options);
 int case_tx(const CaseOptions &options);
+int case_tx_wait(const CaseOptions &options);
 int case_resets(const CaseOptions &options);
 int case_link(const CaseOptions &options);
 int case_lengths(const CaseOptions &options);

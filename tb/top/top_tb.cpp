@@ -28,6 +28,7 @@ const CaseEntry kCases[] = {
     {"top-r9", case_r9, "register read whose ADC clock stops mid-access, then normal accesses (R9), DAC clock loss"},
     {"top-adc", case_adc, "ADC samples through the lanes, captures and FIFOs to the snapshot window, bit for bit"},
     {"top-tx", case_tx, "transmit path bit-exact at the DAC pins with frames, errors and waits"},
+    {"top-tx-wait", case_tx_wait, "ingress wait against the SFD with RXC at offsets across +-200 ppm"},
     {"top-resets", case_resets, "each domain reset alone in mid-traffic, access in the first cycle after"},
     {"top-link", case_link, "acquisition over the air and traffic through the whole link (long)"},
     {"top-lengths", case_lengths, "back-to-back frames of every length at line rate, each at the link's latency"},
