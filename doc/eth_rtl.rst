@@ -78,20 +78,66 @@ Phase tracker
 -------------
 
 The tracker in ``clk_dac`` samples the 16-bit Gray count of ``clk_eth_rx``
-cycles through two flops. Each sample plus half a cycle is the middle of the
-bin in which the true phase lies, and a second-order loop (24 fraction bits)
-pulls a local estimate, which advances by about 1.25 cycles per ``clk_dac``
-cycle, towards it. The proportional and integral gains start at 2^-2 and 2^-5
-and narrow every 256 cycles, to 2^-8 and 2^-17 after 768 cycles, which gives
-a damping of 0.7 and a time constant of about 5 us. The error is registered
-twice, so the loop acts on an error one cycle old. The estimate leaves with 6
-fraction bits, that is in units (an ``clk_eth_rx`` cycle is 64 units).
+cycles through two flops on the rising edge, and the parity of the same
+count, a flop beside the Gray count in ``clk_eth_rx``, through two flops on
+the falling edge. A third flop, on the rising edge and without logic in front
+of it, hands the parity on, so the only half-cycle path is a flop to a flop.
+Half a ``clk_dac`` cycle is 5/8 of an ``clk_eth_rx`` cycle, so the count moves
+on by 0 or 1 between the two samples, and the parity tells which. The rising
+sample puts the true phase in the bin from the count to the count plus one,
+with its middle at the count plus 1/2. The falling sample, 5/8 of a cycle
+later, puts it at the count plus the move plus 1/2 - 5/8. The mean of the two
+is the count plus 3/16 if the count did not move and plus 11/16 if it did, and
+a second-order loop (24 fraction bits) pulls a local estimate, which advances
+by about 1.25 cycles per ``clk_dac`` cycle, towards it. The proportional and
+integral gains start at 2^-2 and 2^-5 and narrow every 256 cycles, to 2^-8
+and 2^-17 after 768 cycles, which gives a damping of 0.7, a time constant of
+about 5 us and a noise bandwidth of 147 kHz, so the loop averages its targets
+over about 3.4 us. The error is registered twice, so the loop acts on an
+error one cycle old. The estimate leaves with 6 fraction bits, that is in
+units (an ``clk_eth_rx`` cycle is 64 units). ``TRACKER_STATUS`` is set after
+2,048 cycles in the final gains with every error below one cycle.
 
-At an exact 5:4 ratio successive samples fall on four phases a quarter cycle
-apart, and the loop settles on the middle of the quarter-cycle bin that holds
-the true phase, so its error is at most 1/8 cycle, or ±1 ns. Drift between
-the clocks sweeps the bins and averages the error down. ``TRACKER_STATUS`` is
-set after 2,048 cycles in the final gains with every error below one cycle.
+At an exact 5:4 ratio the rising edges of four cycles fall on four phases a
+quarter cycle apart and the falling edges half-way between them, so the eight
+samples cut the cycle into eighth-cycle (1 ns) bins, and the loop settles on
+the middle of the bin that holds the true phase. The bias is then at most
+1/16 cycle (0.5 ns). When the clocks drift apart, the bins sweep past the
+true phase, but at 20 ppm a sample takes 50 us to cross one bin, far longer
+than the loop averages. The estimate therefore follows the bias as it ramps
+over ±0.5 ns and steps back by 1 ns each time a sample crosses a count edge.
+The bias shrinks only from about 100 ppm on, where a sample crosses a bin in
+10 us, a few times the averaging window. The bound below therefore holds at
+every offset within ±200 ppm.
+
+=================================================================  ==========
+Term                                                               ns
+=================================================================  ==========
+Bias, half an eighth-cycle bin                                     ±0.50
+Overshoot of the loop (21% at damping 0.7) after a 1 ns step       ±0.21
+Estimate truncated to 1/64 cycle, about its mean                   ±0.06
+Falling sample off mid-cycle, half of 0.1 + 0.3 ns                 ±0.20
+Total, against the specification's ±1.0                            ±0.97
+=================================================================  ==========
+
+The last term needs a word. If the falling sample is taken ``e`` later than
+half-way between two rising samples, the eight bins are alternately 1 ns plus
+and minus ``e`` wide, and the bias grows to half the wider one. Two things
+move it. The falling edge of ``clk_dac`` may be off mid-cycle. ``clk_dac`` comes
+from CLKDIVF, which toggles on rising edges of ``eclk_dac``, so its high and
+low times are both one ``eclk_dac`` period, and we assume at most 0.1 ns for
+the difference of the rise and fall delays through the divider and the clock
+tree, which the timing model does not give. And the parity's path to its first
+flop may differ from the Gray bits' paths to theirs. The crossing table of the
+specification allows 0.3 ns between them, and the out-of-context route of the
+ingress core gives at most 0.21 ns (run record *Ingress phase tracker*).
+Differences among the Gray bits themselves only smear the bins' edges, since
+a different bit changes at each count, and do not add to the bound.
+
+The bench ``tracker_tb`` measures at most 0.82 ns, with the falling sample
+moved by the full 0.4 ns either way, and 0.63 ns with path delays drawn at
+random within 0.3 ns. With equal path delays the mean estimate is the same as
+with rising-edge samples alone, so the mean latency does not move.
 
 When the framer takes a start or whole record, it converts the stamp ``S`` to
 ``clk_dac`` time as ``now - (E - S) + DELAY_U``, where ``E`` is the tracker's
@@ -351,6 +397,8 @@ From and to                   Signal                          Synchronizer
 ``clk_dac``                                                   through two flops
 ``clk_eth_rx`` to             cycle count                     16-bit Gray count through two flops
 ``clk_dac``
+``clk_eth_rx`` to             parity of the cycle count       one bit through two flops on the falling edge,
+``clk_dac``                                                   then one on the rising edge
 ``clk_eth_rx`` to             committed write address         Gray pointer through two flops, for ``INGRESS_LEVEL``
 ``clk_dac``                                                   only; it stays out of the first 64 bytes of a frame
 ``clk_dac`` to                read address, record read       Gray pointers through two flops
@@ -363,9 +411,9 @@ either to the other           reset of the FIFO               the other domain's
                                                               released through two flops
 ============================  ==============================  ===================================================
 
-The specification's crossing table gives a 3-bit Gray counter for the
-tracker. We carry the whole 16-bit count, so that a stamp can be converted at
-any age up to 0.5 ms, which a frame queued behind 16 KB needs.
+The tracker takes the whole 16-bit count, and not only the few bits it
+needs for its own phase, so that a stamp can be converted at any age up to
+0.5 ms, which a frame queued behind 16 KB needs.
 
 Depths
 ------
@@ -475,8 +523,8 @@ Verification
 ------------
 
 ``make test-eth`` builds one Verilator harness (``tb/eth``) around both cores
-and runs seven testbenches against the payload model, and an eighth bench around
-the top level's pilot stamps. Each prints its
+and runs seven testbenches against the payload model, an eighth bench around
+the top level's pilot stamps and a ninth around the phase tracker. Each prints its
 ``<name>: N passed, N failed`` line, and ``make test-eth-selfcheck`` runs each
 with ``--plant``, which corrupts one expected value, and requires it to fail.
 ``make lint-eth`` runs Verilator lint on the three tops. The RGMII lines are
@@ -535,6 +583,12 @@ Testbench       What it checks
                 demapped symbols 33 to 50 cycles after their strobes, so a pair is looked up
                 27 to 39 pairs after its write. Every stamp within 1.5 ns of its frame's true
                 pilot time plus a constant, over 1,283 frames after lock
+``tracker``     ``phase_tracker`` on its own (bench ``tracker_tb``, ``--quick`` in
+                ``test-eth``): ``clk_eth_rx`` at 0.3, 2, 5, 20, 40, 100, 150 and 200 ppm either
+                way from a random phase, at eight phases of the exact 5:4 ratio, and at 2 and
+                -20 ppm with the falling ``clk_dac`` edge 0.1 ns either side of mid-cycle. A
+                sample within 20 ps of a count edge takes either count. Every estimate after
+                lock within 1.0 ns of the true phase plus one constant for all runs
 ==============  ================================================================================
 
 The figures below come from ``build/eth/obj/eth_tb`` at commit ``6b6bea4``.

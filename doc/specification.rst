@@ -304,8 +304,12 @@ From and to                      Signal                         Synchronizer
 ``clk_sys``                                                     through two flops, one reset shared by both FIFOs
 ``clk_eth_rx`` to ``clk_dac``    ingress bytes, frame marks,    asynchronous FIFO, 16 KB, Gray pointers through two flops
                                  delimiter time
-``clk_eth_rx`` to ``clk_dac``    cycle count for the phase      3-bit Gray counter through two flops
+``clk_eth_rx`` to ``clk_dac``    cycle count for the phase      16-bit Gray count through two flops
                                  tracker
+``clk_eth_rx`` to ``clk_dac``    parity of that cycle count,    one bit through two flops on the falling edge of
+falling edge                     for the phase tracker          ``clk_dac``, then one flop on the rising edge; its
+                                                                delay to the first flop within 0.3 ns of each Gray
+                                                                bit's (see Latency)
 ``clk_adc0`` to ``clk_sys``      cycle count for the pilot      3-bit Gray counter through two flops
                                  time stamps
 ``clk_dac`` to ``clk_eth_rx``    frames begun by the framer,    Gray count of the ingress FIFO's records through two
@@ -432,18 +436,33 @@ ADC and DAC gearboxes after restarts                               0
 Total                                                              ±6.8
 =================================================================  ==============
 
-This leaves 1.2 ns of margin. The trackers' bound needs a word. Each tracker
-samples a Gray counter of one clock in the other, one at 125 MHz and one at
-100 MHz. Because five cycles of the one span four of the other, successive
-samples fall at different phases, 2 ns apart, and the tracker averages
-them. When the two clocks hold an exact 5:4 ratio the phase is then known to
-within a 2 ns bin, and the tracker reports the middle of the bin, so its
-error is at most ±1 ns. Any drift between the clocks
-sweeps the bins and makes the average finer, so the 1/16-cycle output
-resolution is reached when the clocks drift apart, and ±1 ns is the bound
-when they do not. The tracker's frequency range is ±200 ppm and it averages
-over about 10 us. Note that the model computes the wait and the stamps
-exactly, so the tracker terms are checked only at the top level of the RTL.
+This leaves 1.2 ns of margin. The trackers' bounds need a word. Each
+tracker samples a cycle count of one clock in the other, one at 125 MHz and
+one at 100 MHz, and its loop averages the samples over a few microseconds
+(3.4 us in the ingress tracker). Because
+five cycles of the one span four of the other, the samples fall on a few
+phases spread evenly over the cycle, so they divide it into bins, and at an
+exact 5:4 ratio the tracker settles on the middle of the bin that holds the
+true phase. Drift between the clocks moves the samples across the bins, but
+only slowly. At 20 ppm a sample takes 50 us to cross a 1 ns bin, so below
+about 100 ppm the tracker follows the bias of the bins wherever it lies, and
+the bin width sets the bound at every offset.
+
+The ingress tracker samples the Gray count of ``clk_eth_rx`` on the rising
+edge of ``clk_dac`` and the count's parity on the falling edge, eight phases
+in four ``clk_dac`` cycles, so its bins are 1 ns wide. Its bound is ±0.5 ns
+for the bias, ±0.21 ns for the loop's overshoot when the bias steps back by
+a bin, ±0.06 ns for the truncation of its estimate and ±0.2 ns for the
+falling sample being off mid-cycle, by up to 0.1 ns of ``clk_dac`` duty cycle
+(assumed) and 0.3 ns between the crossing paths (clock-crossing table). That
+is ±0.97 ns in all, within the ±1.0 ns above, and the *Ethernet payload RTL*
+document derives each term. The pilot stamp tracker samples the 100 MHz
+count at 125 MHz, five phases 2 ns apart, so its bias reaches ±1 ns. Its
+bound rests on the loop that smooths the stamps over about 64 frames, which
+is far slower than the tracker's overshoot and leaves the bias. Both
+trackers work over ±200 ppm. Note that the model computes the wait and the stamps exactly, so the
+tracker terms are checked only in the RTL, by the trackers' own testbenches
+and at the top level.
 
 Aborted frames
 ~~~~~~~~~~~~~~

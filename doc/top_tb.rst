@@ -281,6 +281,11 @@ Case                   Stimulus                                                 
                                                                                    INGRESS_LEVEL, LAST_WAIT, tracker locked, no broken DAC
                                                                                    word after start-up, no frame at ``eth_tx`` without a
                                                                                    receive lock (R5 and R1, ingress side)
+``top-tx-wait``        One power-on per RXC offset (0, 2, 20, 40, -20, 200 and     For every frame that did not queue, the take of its
+                       -200 ppm, ``--quick`` 2 and 20 ppm), ``dac_clk`` and        first byte less its SFD less its wait within a spread of
+                       ``ref_clk`` nominal, no wander: 95 frames of 64 to 400      2.625 ns (the tracker's ±1.0 ns and the wait's step),
+                       bytes, each on the air before the next SFD, at random       in each part and over all parts together, and the
+                       positions in the air frame                                  tracker locked
 ``top-resets``         Background traffic of about 310 Mb/s, and in it: ETH_RX     Register reads in reset end with code 1 and succeed
                        and DAC host-bit resets with a frame in flight and frames   after; one DAC segment per DAC reset, each starting
                        swept across the release, each 48 us before the next        with zero cells; frames with their SFD after the ETH_RX
@@ -463,8 +468,9 @@ Target                       Runs
 ===========================  ====================================================================
 
 The planted faults are ``--plant host-id`` (``top-host`` expects another ID),
-``--plant tx-word`` (``top-tx`` flips a bit of one captured DAC word) and
-``--plant frame`` (``top-tx`` changes a byte of its own copy of a frame sent).
+``--plant tx-word`` (``top-tx`` flips a bit of one captured DAC word),
+``--plant frame`` (``top-tx`` changes a byte of its own copy of a frame sent) and
+``--plant wait-spread`` (``top-tx-wait`` adds 3 ns to one measured time).
 ``test-top-selfcheck-long`` runs ``top-link --plant latency``, which adds
 20 ns to the largest measured latency and must fail the latency check.
 
