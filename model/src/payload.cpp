@@ -373,7 +373,11 @@ void Egress::pair(const uint8_t bytes[kPairBytes], bool ok, int64_t stamp_ps) {
             return;
         }
 
-        if (dropping_) {
+        // While dropping, a first chunk starts a frame. Continuation chunks and the cut marker
+        // belong to a frame whose start was lost.
+        if (dropping_ && first && length > 0) {
+            dropping_ = false;
+        } else if (dropping_) {
             ++counters_.chunks_dropped;
             if (last) dropping_ = false;
             after_end = last;

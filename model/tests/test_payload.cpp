@@ -247,14 +247,14 @@ int main() {
                          parsed[1].bytes.size() == 9216,
                      "on the air: the 10,000-byte frame as 9,216 bytes without a last flag, then the cut marker 0x80");
 
-        // egress: the 64-byte frame is the first after lock and is dropped; the cut frame ends with TX_ER
+        // egress: the 64-byte frame, the first after lock, passes; the cut frame ends with TX_ER
         const EgressCounters &e = link.egress.counters();
         int good = 0, cut = 0;
         bool cut_ok = false;
         for (const EgressFrame &f : link.out) {
             if (f.end == EgressEnd::good) {
                 ++good;
-                if (f.bytes != frames[3] && f.bytes != frames[5]) good = -100;
+                if (f.bytes != frames[1] && f.bytes != frames[3] && f.bytes != frames[5]) good = -100;
             }
             if (f.end == EgressEnd::cut) {
                 ++cut;
@@ -265,8 +265,8 @@ int main() {
                 for (int i = 0; i < 4; ++i) cut_ok = cut_ok && f.bytes[9216 + i] == static_cast<uint8_t>(c >> (8 * i));
             }
         }
-        suite.expect(e.chunks_dropped >= 1 && good == 2, "egress: the first frame after lock is dropped, the 9,216 and "
-                                                         "65-byte frames pass whole (" + std::to_string(good) + ")");
+        suite.expect(e.chunks_dropped == 0 && good == 3, "egress: the 64-byte frame, the first after lock, and the 9,216 "
+                                                         "and 65-byte frames pass whole (" + std::to_string(good) + ")");
         suite.expect(cut == 1 && e.cut == 1 && cut_ok,
                      "egress: the cut frame ends after 9,216 bytes with four complement FCS bytes under TX_ER");
         suite.expect(e.format_errors == 0 && e.late == 0, "egress: no format error and nothing late");
@@ -351,8 +351,7 @@ int main() {
         std::vector<size_t> index;
         for (size_t i = 0; i < records.size(); ++i)
             if (records[i].fate == IngressFate::forwarded || records[i].fate == IngressFate::cut) index.push_back(i);
-        // the first forwarded frame is dropped at lock
-        size_t k = 1;
+        size_t k = 0;
         for (const EgressFrame &f : link.out) {
             if (k >= index.size()) break;
             const size_t i = index[k++];
@@ -380,7 +379,7 @@ int main() {
         std::printf("random traffic: %ld good frames at the port, latency 157.2 us + %.4f to %.4f ns\n", good,
                     lowest / 1000.0, highest / 1000.0);
         suite.expect(good > 200 && port_bad == 0 && k == index.size(),
-                     "random traffic: every forwarded frame after the first leaves the port, good ones unchanged (" +
+                     "random traffic: every forwarded frame leaves the port, good ones unchanged (" +
                          std::to_string(port_bad) + " wrong, " + std::to_string(index.size() - k) + " missing)");
         suite.expect(latency_bad == 0, "random traffic: SFD out - start = 157.2 us + [0, 8.625 ns) on a clk_sys edge (" +
                                            std::to_string(latency_bad) + " outside)");
@@ -461,16 +460,16 @@ int main() {
             if (link.ingress.records()[j].start_ps != starts[j]) ++bad;
         for (size_t j = 0; j < link.out.size(); ++j) {
             const EgressFrame &f = link.out[j];
-            const int64_t excess = f.sfd_ps - starts[j + 1] - kFixedLatency;   // frame 0 dropped at lock
+            const int64_t excess = f.sfd_ps - starts[j] - kFixedLatency;
             lowest = std::min(lowest, excess);
             highest = std::max(highest, excess);
             if (excess < 0 || excess >= kSysCyclePs + kWaitLsbPs || f.end != EgressEnd::good) ++bad;
-            if (j + 1 < link.parser.frames.size()) ++branch_count[(link.parser.frames[j + 1].first_byte / 2) % 5];
+            if (j < link.parser.frames.size()) ++branch_count[(link.parser.frames[j].first_byte / 2) % 5];
         }
         std::printf("stepped offsets: %zu frames, latency 157.2 us + %.4f to %.4f ns, branches %d %d %d %d %d\n",
                     link.out.size(), lowest / 1000.0, highest / 1000.0, branch_count[0], branch_count[1],
                     branch_count[2], branch_count[3], branch_count[4]);
-        suite.expect(link.out.size() == static_cast<size_t>(count - 1) && bad == 0,
+        suite.expect(link.out.size() == static_cast<size_t>(count) && bad == 0,
                      "every offset in the air frame: latency 157.2 us + [0, 8.625 ns) (" + std::to_string(bad) +
                          " outside)");
         bool all = true;
@@ -478,15 +477,15 @@ int main() {
         suite.expect(all, "the stepped frames cover all five interleaver branches");
     }
 
-    // Losses: a frame already on the port is aborted, one not yet started is dropped, chunks are
-    // dropped up to the next last chunk, and the frame after that passes
+    // Losses: a frame already on the port is aborted, one not yet started is dropped, continuation
+    // chunks are dropped up to the next last chunk, and the next first chunk starts a frame
     {
         // cases: pair 16 of the long frame (on the port by then), pair 2 (not yet started), and the
         // second pair after the long frame's last one, among medium frames
         for (int which = 0; which < 3; ++which) {
             std::vector<std::vector<uint8_t>> frames;
             std::vector<int64_t> sfds;
-            // a sacrificial frame for the lock drop, then a long frame, then medium frames
+            // a short frame, the first after lock, then a long frame, then medium frames
             int64_t sfd = 1 * kUs;
             const int lengths[] = {100, 9000, 700, 700, 700, 700, 700, 700, 700, 700, 700, 700, 700, 700};
             for (int length : lengths) {
@@ -523,7 +522,7 @@ int main() {
 
             const EgressCounters &e = link.egress.counters();
             suite.expect(e.pairs_lost == 1, tag + ": one pair lost");
-            bool long_seen = false, long_ok = false, long_good = false;
+            bool long_seen = false, long_ok = false, long_good = false, short_good = false;
             int medium_good = 0, partial_good = 0;
             for (const EgressFrame &f : link.out) {
                 if (f.end == EgressEnd::aborted) {
@@ -535,44 +534,27 @@ int main() {
                     for (int i = 0; i < 4 && long_ok; ++i)
                         long_ok = f.bytes[prefix + i] == static_cast<uint8_t>(c >> (8 * i));
                 } else if (f.end == EgressEnd::good) {
-                    if (f.bytes == frames[1]) long_good = true;
+                    if (f.bytes == frames[0]) short_good = true;
+                    else if (f.bytes == frames[1]) long_good = true;
                     else if (std::find(frames.begin() + 2, frames.end(), f.bytes) != frames.end()) ++medium_good;
                     else ++partial_good;
                 }
             }
 
-            // Frames finished before the lost pair pass. The rest that touch it are lost, and from the
-            // lost pair on chunks are dropped up to and including the first last chunk after it.
+            // Frames that end before the lost pair or start after it pass, the rest that touch it are
+            // lost. The chunks of the frame in progress across the lost pair that follow it are dropped.
             int expect_medium = 0, lost_frames = 0;
-            bool dropping = true;
             for (size_t j = 1; j < link.parser.frames.size(); ++j) {
                 const Parsed &q = link.parser.frames[j];
                 if (!q.complete) break;
-                const int64_t last = q.chunk_frames.back();
-                bool passes = false;
-                if (last < lost) {
-                    passes = true;
-                } else if (q.first_frame <= lost) {
-                    ++lost_frames;
-                    if (last > lost) dropping = false;
-                } else if (dropping) {
-                    dropping = false;
-                } else {
-                    passes = true;
-                }
+                const bool passes = q.chunk_frames.back() < lost || q.first_frame > lost;
+                if (!passes) ++lost_frames;
                 if (passes && j >= 2) ++expect_medium;
             }
-            // chunks dropped: the first frame's at lock, then from the lost pair up to the first last chunk
-            uint64_t expect_dropped = link.parser.frames.at(0).chunk_frames.size();
-            bool counting = true;
-            for (size_t j = 1; j < link.parser.frames.size() && counting; ++j) {
-                const Parsed &q = link.parser.frames[j];
-                for (size_t c = 0; c < q.chunk_frames.size() && counting; ++c) {
-                    if (q.chunk_frames[c] <= lost) continue;
-                    ++expect_dropped;
-                    if (c + 1 == q.chunk_frames.size() && q.complete && !q.cut) counting = false;
-                }
-            }
+            uint64_t expect_dropped = 0;
+            for (const Parsed &q : link.parser.frames)
+                if (q.first_frame <= lost)
+                    for (int64_t f : q.chunk_frames) expect_dropped += f > lost;
             suite.expect(e.chunks_dropped == expect_dropped && e.format_errors == 0,
                          tag + ": " + std::to_string(e.chunks_dropped) + " chunks counted as dropped, " +
                              std::to_string(expect_dropped) + " expected, no format error");
@@ -592,25 +574,99 @@ int main() {
                 suite.expect(long_good && e.aborted + e.dropped == 1, tag + ": the long frame passes whole, and the "
                                                                           "medium frame in the lost pair is ended");
             }
+            suite.expect(short_good, tag + ": the first frame after lock passes");
             suite.expect(partial_good == 0, tag + ": no partial frame leaves the port as good");
             suite.expect(medium_good == expect_medium && expect_medium >= 7,
-                         tag + ": chunks dropped up to the next last chunk, later frames pass (" +
+                         tag + ": frames not touching the lost pair pass (" +
                              std::to_string(medium_good) + " of " + std::to_string(expect_medium) + ")");
         }
+    }
+
+    // A first chunk ends the dropping: on an idle link the first frame after reset, after two lost
+    // pairs and after a loss of lock passes whole at the fixed latency, and nothing is dropped
+    {
+        Link link;
+        std::vector<std::vector<uint8_t>> frames;
+        std::vector<int64_t> sfds;
+        auto add = [&](int length, int64_t sfd) {
+            frames.push_back(make_frame(rng, length));
+            sfds.push_back(sfd);
+            link.ingress.push({frames.back(), sfd});
+        };
+        add(200, 2 * kUs);
+        link.lost = {10, 11};
+        int64_t sfd = 12 * kFramePs + 100 * kUs;
+        for (int i = 0; i < 7; ++i) {
+            add(64 + 37 * i, sfd);
+            sfd += (64 + 37 * i + 20) * 8 * kNs + 5 * kUs;
+        }
+        for (int f = 0; f < 60; ++f) link.step();
+        link.egress.lose_lock(link.ingress.air_frame_start_ps(link.ingress.air_frame()) + kFrontEnd + 2 * kFramePs);
+        sfd = link.ingress.air_frame_start_ps(link.ingress.air_frame()) + 40 * kUs;
+        for (int i = 0; i < 2; ++i) {
+            add(300 - 100 * i, sfd);
+            sfd += 20 * kUs;
+        }
+        for (int f = 0; f < 30; ++f) link.step();
+
+        long wrong = 0;
+        for (size_t j = 0; j < link.out.size() && j < frames.size(); ++j) {
+            const EgressFrame &f = link.out[j];
+            const int64_t excess = f.sfd_ps - sfds[j] - kFixedLatency;
+            if (f.end != EgressEnd::good || f.bytes != frames[j] || excess < 0 || excess >= kSysCyclePs + kWaitLsbPs)
+                ++wrong;
+        }
+        const EgressCounters &e = link.egress.counters();
+        suite.expect(link.flag_mismatch == 0 && e.pairs_lost == 2, "first frames: two idle pairs lost");
+        suite.expect(link.out.size() == frames.size() && wrong == 0,
+                     "first frames: " + std::to_string(link.out.size()) + " of " + std::to_string(frames.size()) +
+                         " frames whole at 157.2 us + [0, 8.625 ns), the first after reset, after the lost pairs "
+                         "and after the loss of lock among them (" + std::to_string(wrong) + " wrong)");
+        suite.expect(e.chunks_dropped == 0 && e.dropped == 0 && e.format_errors == 0,
+                     "first frames: no chunk dropped (" + std::to_string(e.chunks_dropped) + ")");
+    }
+
+    // After a lost pair, a chunk at pair byte 0 and a chunk after one without the last flag are
+    // continuation chunks and are dropped, and a first chunk right after the last one starts a frame
+    {
+        Egress egress;
+        const int64_t stamp = 20 * kFramePs;
+        uint8_t pair[kPairBytes] = {};
+        egress.pair(pair, false, stamp);
+        const std::vector<uint8_t> rest = make_frame(rng, 132), frame = make_frame(rng, 64);
+        pair[0] = 0x7F;
+        std::copy(rest.begin(), rest.begin() + 127, pair + 1);
+        pair[128] = 0x85;
+        std::copy(rest.begin() + 127, rest.end(), pair + 129);
+        pair[134] = 0xC0;
+        pair[135] = 0x00;
+        pair[136] = 0x40;
+        std::copy(frame.begin(), frame.end(), pair + 137);
+        egress.pair(pair, true, stamp + kFramePs);
+        const std::vector<EgressFrame> out = egress.take_frames();
+        const int64_t release = stamp + kFramePs + pair_byte_offset_ps(137) - 0x40 * kWaitLsbPs + kReleaseDelayPs;
+        const EgressCounters &e = egress.counters();
+        suite.expect(e.chunks_dropped == 2 && e.format_errors == 0,
+                     "after a lost pair: the two continuation chunks dropped (" + std::to_string(e.chunks_dropped) + ")");
+        suite.expect(out.size() == 1 && out[0].end == EgressEnd::good && out[0].bytes == frame &&
+                         out[0].sfd_ps == ceil_to_cycle(release),
+                     "after a lost pair: the first chunk after the last one starts a frame, released on time");
     }
 
     // Loss of lock ends the frame in progress like a lost pair
     {
         Link link;
-        const std::vector<uint8_t> sacrificial = make_frame(rng, 80), frame = make_frame(rng, 9216);
-        link.ingress.push({sacrificial, 1 * kUs});
+        const std::vector<uint8_t> ahead = make_frame(rng, 80), frame = make_frame(rng, 9216);
+        link.ingress.push({ahead, 1 * kUs});
         link.ingress.push({frame, 5 * kUs});
         for (int f = 0; f < 22; ++f) link.step();
         link.egress.lose_lock(link.ingress.air_frame_start_ps(link.ingress.air_frame()) + kFrontEnd + 2 * kFramePs);
         for (auto &f : link.egress.take_frames()) link.out.push_back(std::move(f));
         const EgressCounters &e = link.egress.counters();
-        suite.expect(link.out.size() == 1 && link.out[0].end == EgressEnd::aborted && e.aborted == 1 &&
-                         link.out[0].error_from == static_cast<int>(link.out[0].bytes.size()) - 4,
+        suite.expect(link.out.size() == 2 && link.out[0].end == EgressEnd::good && link.out[0].bytes == ahead,
+                     "the 80-byte frame ahead of the loss of lock passes");
+        suite.expect(link.out.size() == 2 && link.out[1].end == EgressEnd::aborted && e.aborted == 1 &&
+                         link.out[1].error_from == static_cast<int>(link.out[1].bytes.size()) - 4,
                      "lose_lock aborts the frame on the port with TX_ER on its last four bytes");
     }
 

@@ -278,6 +278,8 @@ module egress #(
     wire       header_fits = cut_marker_due ? current_data == 8'h80 :
                              header_first ? !in_frame && header_length != 7'd0 :
                              in_frame && current_data != 8'h80 && (frame_room_big || header_length <= frame_room[6:0]);
+    // while dropping, a first chunk starts a frame, and continuation chunks and the cut marker are dropped
+    wire       drop_chunk = dropping && !(decoded_first && !decoded_marker);
     wire       consume = current_valid && ((parse_state == PS_HEADER && current_data == 8'h00) ||
                          parse_state == PS_HEADER_ACT || parse_state == PS_WAIT_HIGH ||
                          parse_state == PS_WAIT_LOW || parse_state == PS_DATA || parse_state == PS_SKIP_CHUNK ||
@@ -453,7 +455,7 @@ module egress #(
                         finish_pair_end <= pair_end;
                         finish_kind <= END_CUT;
                         parse_state <= PS_FINISH;
-                    end else if (dropping || !decoded_fits) begin
+                    end else if (drop_chunk || !decoded_fits) begin
                         count_chunks_dropped <= 1'b1;
                         after_end <= chunk_last;
                         if (!dropping) begin
@@ -470,6 +472,7 @@ module egress #(
                         after_end <= 1'b1;
                         parse_state <= pair_end ? PS_SYNC : PS_HEADER;
                     end else if (decoded_first) begin
+                        dropping <= 1'b0;
                         chunk_left <= chunk_left - 8'd2;
                         parse_state <= PS_WAIT_HIGH;
                     end else begin

@@ -356,7 +356,7 @@ void check_egress_counters(Bench &bench, Tally &tally, const bedrock::EgressCoun
 }
 
 // Egress: decoded pairs from the model's ingress, with lost pairs in and before long frames,
-// a loss of lock, a format error and a bad stream on one side only
+// a loss of lock, format errors, a bad stream on one side only and pairs built by hand after a loss
 int test_egress(const Options &options) {
     Tally tally{"eth_egress"};
     std::mt19937_64 rng(options.seed);
@@ -390,7 +390,7 @@ int test_egress(const Options &options) {
     t = (t / kAirFramePsLocal + 2) * kAirFramePsLocal + 7260000;
     const size_t one_byte_first = lengths.size();
     add(600, false, 100000000);
-    // a short frame whose pair is lost, so the dropping covers the first chunk of the next
+    // a short frame whose pair is lost, and the first chunk of the next in a later pair
     const size_t short_lost = lengths.size();
     add(64, false, 12000000);
     add(1000, false, 100000000);
@@ -420,6 +420,43 @@ int test_egress(const Options &options) {
                 std::to_string(records[one_byte_first].first_pair_byte) + ")");
     const int64_t lock_pair = records[jumbo_lock].first_air_frame + 14;
     const int64_t format_pair = air_frames - 10;
+
+    // Pairs built by hand in the idle tail. After a lost pair: a continuation chunk at byte 0, a last
+    // one after it, and a first chunk right behind that. In the next pair: a frame whose first chunk
+    // is followed by another first chunk of 127 bytes (a format error skipped whole, the frame dropped),
+    // a continuation chunk with the last flag, and a first chunk again.
+    const int64_t hand_lost = air_frames - 16;
+    for (int64_t f = hand_lost; f < hand_lost + 3; ++f)
+        tally.check(std::all_of(pair_bytes[f].begin(), pair_bytes[f].end(), [](uint8_t b) { return b == 0; }),
+                    "pair " + std::to_string(f) + " for the hand-built chunks is idle");
+    lost[hand_lost] = 3;
+    const std::vector<uint8_t> after_loss = make_frame(64, rng, false), after_error = make_frame(64, rng, false);
+    {
+        auto &after = pair_bytes[hand_lost + 1];
+        const std::vector<uint8_t> rest = make_frame(132, rng, false);
+        after[0] = 0x7F;
+        std::copy(rest.begin(), rest.begin() + 127, after.begin() + 1);
+        after[128] = 0x85;
+        std::copy(rest.begin() + 127, rest.end(), after.begin() + 129);
+        after[134] = 0xC0;
+        after[136] = 0x40;
+        std::copy(after_loss.begin(), after_loss.end(), after.begin() + 137);
+
+        auto &next = pair_bytes[hand_lost + 2];
+        const std::vector<uint8_t> cut = make_frame(127, rng, false), extra = make_frame(127, rng, false),
+                                   tail = make_frame(5, rng, false);
+        next[1] = 0x7F;
+        next[3] = 0x40;
+        std::copy(cut.begin(), cut.end(), next.begin() + 4);
+        next[132] = 0x7F;
+        next[134] = 0x40;
+        std::copy(extra.begin(), extra.end(), next.begin() + 135);
+        next[262] = 0x85;
+        std::copy(tail.begin(), tail.end(), next.begin() + 263);
+        next[269] = 0xC0;
+        next[271] = 0x40;
+        std::copy(after_error.begin(), after_error.end(), next.begin() + 272);
+    }
     std::printf("  %zu frames over %" PRId64 " air frames; lost pairs at %" PRId64 ", %" PRId64 ", %" PRId64
                 ", lock lost before %" PRId64 ", format error in %" PRId64 "\n", lengths.size(), air_frames,
                 records[jumbo_abort].first_air_frame + 15, records[jumbo_drop].first_air_frame + 5,
@@ -457,8 +494,13 @@ int test_egress(const Options &options) {
     compare_port(bench, tally, expected, 0, base_cycle, options.plant);
     check_egress_counters(bench, tally, egress.counters());
     const auto &c = egress.counters();
-    tally.check(c.aborted >= 2 && c.dropped >= 1 && c.cut == 1 && c.format_errors >= 1 && c.fcs_errors >= 1,
-                "the traffic aborts, drops, cuts, has a format error and a bad FCS");
+    int hand_frames = 0;
+    for (const auto &out : expected)
+        hand_frames += out.end == bedrock::EgressEnd::good && (out.bytes == after_loss || out.bytes == after_error);
+    tally.check(hand_frames == 2, "both hand-built frames after the dropped chunks leave whole (" +
+                std::to_string(hand_frames) + " of 2)");
+    tally.check(c.aborted >= 2 && c.dropped >= 2 && c.cut == 1 && c.format_errors >= 2 && c.fcs_errors >= 1,
+                "the traffic aborts, drops, cuts, has format errors and a bad FCS");
     std::printf("  aborted %" PRIu64 ", dropped %" PRIu64 ", cut %" PRIu64 ", format errors %" PRIu64 ", bad FCS %" PRIu64
                 ", chunks dropped %" PRIu64 ", least slack %.3f us\n", c.aborted, c.dropped, c.cut, c.format_errors,
                 c.fcs_errors, c.chunks_dropped, c.min_slack_ps * 1e-6);
@@ -933,11 +975,15 @@ int test_link(const Options &options) {
     bench.on_dac_cycle = [&]() { far.poll(); };
     start_all(bench);
 
-    // Frames go out only after the egress has dropped up to its first last chunk
-    bench.send(make_frame(64, rng, false), 12);
+    // One frame at the start, the first after the egress reset, which must pass too. The latency
+    // is measured on the frames after it.
+    const auto opening = make_frame(64, rng, false);
+    bench.send(opening, 12);
     bench.run_for(300 * kUs);
     const size_t first_in = bench.in_frames.size();
     const size_t first_out = bench.out_frames.size();
+    tally.check(first_out == 1 && bench.out_frames[0].bytes == opening,
+                "the first frame after the egress reset reaches the far port whole");
 
     // R5: single frames, stepping through the air frame in 92 ns steps
     const int64_t air_fs = bedrock::kAirFramePs * kFs;
@@ -1256,8 +1302,8 @@ int test_reset(const Options &options) {
                 !good_fcs(bench.out_frames.back().bytes), "clk_sys reset: the frame on the port is cut short");
     tally.check(pairs_after == 1, "clk_sys reset: counters restart and the pair in the first cycle is taken (pairs " +
                 std::to_string(pairs_after) + ")");
-    // the egress drops up to the first last chunk after its reset, so the second frame is the test
-    bench.send(make_frame(700, rng, false), 12);
+    auto first_sys = make_frame(700, rng, false);
+    bench.send(first_sys, 12);
     bench.run_for(30 * kUs);
     auto later_sys = make_frame(900, rng, false);
     bench.send(later_sys, 12);
@@ -1294,7 +1340,8 @@ int test_reset(const Options &options) {
         for (size_t k = bench.in_frames.size() - 6; k < bench.in_frames.size(); ++k)
             std::printf("    input %zu: %zu bytes, delimiter %.3f us\n", k, bench.in_frames[k].bytes.size(),
                         bench.in_frames[k].sfd_fs * 1e-9);
-    tally.check(find_out(bench, later_sys) >= 0, "clk_sys reset: frames reach the port again");
+    tally.check(find_out(bench, first_sys, out_before + 1) >= 0 && find_out(bench, later_sys) >= 0,
+                "clk_sys reset: frames reach the port again, the first after the reset included");
     tally.check(bench.dut().in_taken == 2, "clk_sys reset: ingress counters restart (" +
                 std::to_string(bench.dut().in_taken) + " taken since)");
 

@@ -143,7 +143,8 @@ struct EgressConfig {
     int64_t sys_phase_ps = 0;     // a clk_sys edge
 };
 
-// After reset() chunks are dropped up to and including the next last chunk, as at decoder lock
+// After reset() continuation chunks are dropped up to and including the next last chunk, and a
+// first chunk starts a frame
 class Egress {
 public:
     explicit Egress(const EgressConfig &config = {});
@@ -151,7 +152,7 @@ public:
     // One decoded pair in order. stamp_ps is the reference time of the first pilot symbol of
     // the frame in which the pair leaves the deinterleaver.
     void pair(const uint8_t bytes[kPairBytes], bool ok, int64_t stamp_ps);
-    // Decoder lock lost at this time: as an uncorrectable pair, and dropping goes on until a last chunk
+    // Decoder lock lost at this time: as an uncorrectable pair
     void lose_lock(int64_t time_ps);
     // The decoders stopped by an ADC domain reset, seen in the clk_sys cycle that starts at this
     // time: the frame on the port ends with TX_ER after the bytes it has sent, and every frame
