@@ -210,9 +210,11 @@ deinterleaver. The parser keeps the reference time ``r(p) = sigma + 200 (16 +
 floor(4k/3))`` of the byte in hand.
 
 The parser follows the payload document's egress rules: idle bytes, first and
-continuation chunks told apart by the placement rules, dropping after reset,
-after a lost pair, after a loss of lock (``lock_lost``, a pulse) and after a
-format error up to and including the next last chunk, and the cut marker.
+continuation chunks told apart by the placement rules, dropping of
+continuation chunks after reset, after a lost pair, after a loss of lock
+(``lock_lost``, a pulse) and after a format error up to and including the
+next last chunk, a first chunk that ends the dropping and starts a frame, and
+the cut marker.
 The payload document counts a cut marker where no cut frame has ended as a
 format error. A cut marker inside a frame that is still in progress is the
 one exception: it comes from an ingress reset under the frame, and the egress
@@ -286,7 +288,8 @@ frame with two short frames queued behind it and a jumbo frame being parsed
 sends 375 bytes of the first with TX_ER, counts it as aborted, and counts three
 frames as dropped. The flush ends at least eight cycles after it began, once
 ``receive_stop`` is low, the drops are counted and the transmitter is idle.
-The parser then drops chunks up to the next last chunk, as after reset. The
+The parser then drops continuation chunks up to the next last chunk, as after
+reset. The
 model's ``Egress::stop`` applies the same rule to its frames.
 
 Ports
@@ -435,9 +438,10 @@ sees comes 16 to 24 ns after either release, so a frame in the first
 ``clk_sys`` cycle after it is always taken. A reset of
 ``clk_sys`` resets the egress and MAC transmit. Its counters restart, TX_CTL is
 low and TXD zero at once (the data ODDRX1F cells take the reset), TXC keeps
-running, and after the reset the egress drops up to the first last chunk. No
-port takes a transfer while its logic is in reset, and a transfer in the first
-cycle after is taken normally.
+running, and after the reset the egress drops continuation chunks up to the
+first last chunk, so the first frame after the reset passes. No port takes a
+transfer while its logic is in reset, and a transfer in the first cycle after
+is taken normally.
 
 RGMII timing budget
 -------------------
@@ -493,20 +497,27 @@ Testbench       What it checks
                 RTL's delimiter times, the ``clk_sys`` event counters equal the model's, and
                 every delimiter time lies within 1.125 ns of their mean
 ``egress``      pairs from the model's ingress with lost pairs, on one stream only and on both,
-                a loss of lock, a format error, a first chunk with one byte at a pair's end and
-                a dropped 127-byte first chunk: every port frame's bytes, its delimiter cycle
-                and its TX_ER bytes, and every counter, equal the model's
+                a loss of lock, a format error, a first chunk with one byte at a pair's end, a
+                short frame's lost pair with the next first chunk in a later pair, and two
+                pairs built by hand: after a lost pair, continuation chunks at byte 0 and
+                behind a chunk without the last flag, then a first chunk right after the last
+                one, and a 127-byte first chunk inside a frame (a format error skipped whole)
+                with a continuation chunk and a first chunk behind it. Every port frame's
+                bytes, its delimiter cycle and its TX_ER bytes, and every counter, equal the
+                model's, and both hand-built frames leave whole
 ``link``        RGMII to RGMII through the model's RS code, interleaver, scrambler and mapping
                 at ``clk_eth_rx`` +100, ``clk_dac`` -60 and ``clk_sys`` +40 ppm: 97 single
                 frames stepping through the air frame in 92 ns steps and 96 frames in bursts.
-                Ingress and egress against the model as above, every frame at the far port,
-                every latency less its queueing within 8 ns of the mean, first bytes on every
-                interleaver branch, single frames in all 89 100-ns places of the air frame
+                Ingress and egress against the model as above, every frame at the far port
+                including the first after the egress reset, every latency less its queueing
+                within 8 ns of the mean, first bytes on every interleaver branch, single
+                frames in all 89 100-ns places of the air frame
 ``reset``       each domain reset alone in mid-traffic, then a frame or a pair in the first
                 cycle after: nothing taken in reset, the cut frame at the far port cut with
                 TX_ER and counted,
                 dropped frames counted, the frame on the port cut short, TX_CTL and TXD quiet
-                with TXC running, counters restarted, and the model from reset after it.
+                with TXC running, counters restarted, the first frame after a ``clk_sys``
+                reset at the far port, and the model from reset after it.
                 Then a ``clk_eth_rx`` reset with 2 and 10 bytes left in the last chunk of a
                 200-byte frame and 20 left in that of a 100-byte frame (whole at the far port,
                 forwarded), and with 3 left in the first chunk of a 300-byte frame (cut with

@@ -325,10 +325,19 @@ byte ``j`` follows at ``SFD + 8 ns x (j + 1)``. ``D`` is a constant of the
 design. The RTL converts ``W`` to ``clk_sys`` time at the nominal ratio 5/4.
 
 **Dropping.** After reset, after an uncorrectable pair, when the decoder
-loses lock and after a format error, the egress drops chunks up to and
-including the next chunk with the last flag, and counts them. Reset is the
-case of decoder lock, so the first frame after lock is dropped even on an
-idle link.
+loses lock and after a format error, the egress drops continuation chunks up
+to and including the next chunk with the last flag, and counts them. These
+are the rest of a frame whose start was lost. A first chunk ends the dropping
+and starts a frame, because the placement rules tell it apart in any good
+pair. The cut marker is dropped like a continuation chunk. Reset is the case
+of decoder lock, so on an idle link the first frame after lock or after a
+loss passes whole.
+
+For example, after an uncorrectable pair a good pair that begins ``7F`` and
+127 bytes, then ``85`` and 5 bytes, then ``C0 00 40`` and 64 bytes, loses the
+first two chunks, which are continuation chunks, and the egress counts them.
+The third header follows a last chunk, so it begins a first chunk, and its
+64-byte frame is released as usual.
 
 **Loss of a frame in progress.** A pair lost while a frame is in progress
 takes the rest of that frame with it. The loss is known at ``lambda``, the
@@ -344,8 +353,8 @@ the middle of a pair. The egress then ends the frame on the port after the
 bytes it has sent by then, closes it with four bytes of the complement FCS
 under ``TX_ER``, and counts it as aborted. Every frame whose preamble has not
 started is dropped and counted, whether its pairs were decoded or not, and
-the cut pair is discarded. After the stop the egress drops chunks up to and
-including the next last chunk, as after reset. A loss of lock in a fade, with
+the cut pair is discarded. After the stop the egress drops continuation
+chunks up to and including the next last chunk, as after reset. A loss of lock in a fade, with
 the ADC clocks running, follows the rule above instead.
 
 **Cut frames.** Only a cut frame reaches 9,216 bytes without a last chunk. The
@@ -384,7 +393,7 @@ Egress counter      Counts
 ``aborted``         frames ended with ``TX_ER`` after a loss
 ``dropped``         frames in progress dropped before their SFD
 ``cut``             cut frames ended with ``TX_ER``
-``chunks_dropped``  chunks dropped while waiting for a last chunk
+``chunks_dropped``  chunks dropped after a loss or for a format error
 ``format_errors``   chunks that do not fit the frame state
 ``late``            bytes or SFDs behind the release schedule, never expected
 ==================  =========================================================

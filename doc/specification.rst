@@ -456,9 +456,10 @@ codewords have been decoded. When a later codeword of a frame already
 started on the port is uncorrectable, the egress ends that frame with
 ``TX_ER`` asserted and a wrong FCS, and counts it as aborted. A frame that
 has not yet started is dropped without a trace on the port, and counted.
-After an uncorrectable codeword the egress drops chunks up to and including
-the next chunk with the last flag, so no partial frame reaches the port
-either way.
+After an uncorrectable codeword the egress drops continuation chunks up to
+and including the next chunk with the last flag, so no partial frame reaches
+the port either way. A first chunk starts a frame at once, so the next frame
+after a loss or a decoder lock is carried whole.
 
 Acquisition and loss of signal
 ------------------------------
