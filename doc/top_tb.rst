@@ -295,6 +295,12 @@ Case                   Stimulus                                                 
                        reset; 80 us dropout                                        the stop and the SYS reset tracking again within 10 ms
                                                                                    and the same latency to 8 ns; the dropout ridden
                                                                                    through without a restart (R1, R2, R5, R8, R10)
+``top-link-egress``    Power-on, FIR load and acquisition, then a frame of 64 to   The first frame of each batch and the frames behind it
+                       300 bytes 40 us into tracking on the idle link and 4 (8)    delivered whole, the first within 8 ns of the latency of
+                       more behind it; an 80 us dropout at the antennas, 100 us    the frames after power-up, CHUNKS_DROPPED unchanged;
+                       idle, then such a batch; a 300 us fade, re-acquisition and  the dropout lost codewords and was ridden through
+                       such a batch 40 us into tracking                            without loss of signal or restart, the fade counted in
+                                                                                   LOS_EVENTS
 ``top-lengths``        Power-on, FIR load and acquisition, then back-to-back       Every frame carried and delivered intact in order, none
                        frames at line rate in bursts that the FIFO admits whole:   refused, each wait within its tolerance, more than half of
                        the mixed set of ``top-tx`` in its order, then every        them queued behind another, every latency within 8 ns of
@@ -331,13 +337,18 @@ Case                   Stimulus                                                 
 ``top-link`` prints one closing line for each of its parts (``top-link``,
 ``top-link-traffic``, ``top-link-adc-stop``, ``top-link-sys-reset``,
 ``top-link-dropout``), and a part that cannot run because an earlier one
-failed reports itself as not run.
+failed reports itself as not run. ``top-link-egress`` does the same for
+``top-link-egress-lock``, ``top-link-egress-dropout`` and
+``top-link-egress-fade``. It needs its first frame on a link that has carried
+nothing since lock, so its latency reference is the mean of the frames behind
+that first one.
 
 Link cases
 ~~~~~~~~~~
 
-The link cases after ``top-link`` share one procedure. After power-on the FIR
-taps are loaded into bank B and swapped in, and the receiver acquires. Single
+The link cases other than ``top-link`` and ``top-link-egress`` share one
+procedure. After power-on the FIR taps are loaded into bank B and swapped in,
+and the receiver acquires. Single
 frames at stepped offsets in the air frame and a burst then give the
 reference, the mean latency of that traffic. After every event the case
 waits until every frame sent has left the far port (the ingress FIFO empty
@@ -346,8 +357,8 @@ each of its frames against the reference, so a mean that moves shows as
 frames outside the 8 ns. Where the receiver must reacquire, the case first
 waits until it has left tracking, because after a DAC reset the far end only
 notices when the frames no longer fit, and then gives it 10 ms from the end of
-the event. The first frame after decoder lock may be lost, as the *Payload
-path* document says. Each part prints its own closing line
+the event. Every frame of that traffic must arrive, the first after decoder
+lock included. Each part prints its own closing line
 (``top-link-resets-dac``, ``top-link-fade-slips`` and so on).
 
 ``top-link-resets`` checks the rows of the two reset tables of the
@@ -421,8 +432,8 @@ Ingress errors and a burst beyond the FIFO         ETH_IN_FRAMES, ETH_IN_RUNTS, 
                                                    RS_CODEWORDS, RLS_UPDATES
 SNR lowered to 21 dB for 20 frames                 RS_CORRECTED_0, RS_CORRECTED_1, RS_UNCORRECTABLE_0,
                                                    RS_UNCORRECTABLE_1, DECODER_LOSSES
-A frame after each re-acquisition, which the       CHUNKS_DROPPED
-egress may drop after a lock
+A frame after each stimulus, on a tracking link    ETH_OUT_FRAMES by one and CHUNKS_DROPPED unchanged (checked
+                                                   every time)
 A 60 us dropout under a 9,000-byte frame on the    ETH_OUT_ABORTED or ETH_OUT_DROPPED (checked whenever pairs were
 port, with decoded frames behind it                lost), RLS_HELD
 An ADC0 host-bit reset under a 1,500-byte frame    ETH_OUT_ABORTED, ETH_OUT_DROPPED
@@ -435,6 +446,8 @@ RLS run by the host (MANUAL, decision-directed,    RLS_PSD_FIX, RLS_P_LIMIT
 RLS enabled) with stream 1 muted at the far end
 for 1.5 ms, ``e_limit`` 3 below ``e_delta`` and
 an init for the last 0.5 ms
+A 30 us dropout 60 us into a 9,000-byte frame on   CHUNKS_DROPPED, ETH_OUT_DROPPED
+the air
 A 3 us stop of each watched clock                  CLOCK_LOSS_ADC0, CLOCK_LOSS_ADC1, CLOCK_LOSS_DAC,
                                                    CLOCK_LOSS_ETH_RX
 Ten single missing edges of ``dac_clk``            TX_RESTARTS, TX_PHASE_ERRORS, TX_BYTE_ERRORS
@@ -449,7 +462,7 @@ Make targets
 ===========================  ====================================================================
 Target                       Runs
 ===========================  ====================================================================
-``test-top``                 CI: the eleven cases above but the soak and the rates, with
+``test-top``                 CI: the twelve cases above but the soak and the rates, with
                              ``--quick``, four at a time and the longest first
 ``test-top-long``            ``top-link`` and the full variants of the other cases, but
                              ``top-lengths``

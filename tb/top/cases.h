@@ -25,6 +25,7 @@ int case_adc(const CaseOptions &options);
 int case_tx(const CaseOptions &options);
 int case_resets(const CaseOptions &options);
 int case_link(const CaseOptions &options);
+int case_link_egress(const CaseOptions &options);
 int case_lengths(const CaseOptions &options);
 int case_link_resets(const CaseOptions &options);
 int case_fade(const CaseOptions &options);

@@ -317,8 +317,7 @@ int case_link(const CaseOptions &options) {
     TxResult tx = board.check_tx(traffic, decoder, last_sfd, true, {}, true);
     board.check_admission(traffic, tx);
     board.check_waits(traffic, tx);
-    // the egress drops the first frame after decoder lock, even on an idle link
-    Delivery delivery = check_delivery(board, traffic, tx, first_sent, end_sent, last_sfd, {first_sent});
+    Delivery delivery = check_delivery(board, traffic, tx, first_sent, end_sent, last_sfd, {});
     // planted fault: the latest frame 20 ns later still, past the tolerance whatever the spread
     if (options.plant == "latency" && !delivery.latency_ns.empty())
         *std::max_element(delivery.latency_ns.begin(), delivery.latency_ns.end()) += 20.0;
@@ -428,7 +427,7 @@ int case_link(const CaseOptions &options) {
             TxResult tx_after = board.check_tx(stop, after, last, false);
             board.check_waits(stop, tx_after);
             tx_after.constant_ns = tx.constant_ns;
-            const Delivery d = check_delivery(board, stop, tx_after, from, board.rgmii.frames().size(), last, {from});
+            const Delivery d = check_delivery(board, stop, tx_after, from, board.rgmii.frames().size(), last, {});
             check_latency(stop, "after the restart", d.latency_ns, before, &board, &d.latency_frame, &tx_after);
             if (slips.size() == 5) break;
         }
@@ -467,7 +466,7 @@ int case_link(const CaseOptions &options) {
             TxResult tx_after = board.check_tx(sys, after, last, false);
             tx_after.constant_ns = tx.constant_ns;
             tx_after.constant_known = tx.constant_known;
-            const Delivery d = check_delivery(board, sys, tx_after, from, board.rgmii.frames().size(), last, {from});
+            const Delivery d = check_delivery(board, sys, tx_after, from, board.rgmii.frames().size(), last, {});
             check_latency(sys, "after the SYS reset", d.latency_ns, before, &board, &d.latency_frame, &tx_after);
         } else {
             sys.not_run("latency after the SYS reset", "no re-acquisition");

@@ -371,8 +371,7 @@ bool leave_tracking(Board &board, Checks &checks, const char *label, Time from) 
     return false;
 }
 
-// Re-acquisition after an event, then the latency of new traffic against the reference. The egress
-// drops the first frame after decoder lock, so a new acquisition may lose the first frame.
+// Re-acquisition after an event, then the latency of new traffic against the reference
 void recover(LinkRun &link, Checks &checks, const char *label, Time from, bool reacquire, int offsets, int burst) {
     if (reacquire) {
         leave_tracking(link.board, checks, label, from);
@@ -384,9 +383,7 @@ void recover(LinkRun &link, Checks &checks, const char *label, Time from, bool r
     }
     link.drain();
     const size_t from_frame = link.traffic(offsets, burst);
-    std::set<size_t> first;
-    if (reacquire) first.insert(from_frame);
-    link.window(checks, (std::string(label) + ", latency").c_str(), from_frame, false, first);
+    link.window(checks, (std::string(label) + ", latency").c_str(), from_frame);
 }
 
 // Each part starts on a tracking link
@@ -404,8 +401,7 @@ bool reference_traffic(LinkRun &link, Checks &checks, bool quick) {
         return false;
     }
     const size_t from = link.traffic(quick ? 12 : 89, quick ? 12 : 40);
-    // the egress drops the first frame after decoder lock
-    link.window(checks, "reference", from, true, {from});
+    link.window(checks, "reference", from, true);
     return link.reference_ns > 0;
 }
 
@@ -477,14 +473,14 @@ int case_lengths(const CaseOptions &options) {
             std::printf("top-lengths: %zu of %zu frames sent at %.1f ms\n", next, lengths.size(), to_us(board.sim.now()) / 1000);
     }
     checks.note("%zu frames in %d bursts", lengths.size(), bursts);
-    const Delivery delivery = link.window(checks, "every length", first, true, {first}, true);
+    const Delivery delivery = link.window(checks, "every length", first, true, {}, true);
     board.check_admission(checks, link.last_tx);
     int queued = 0;
     for (const Matched &m : link.last_tx.matched)
         queued += m.sent >= first && m.previous_last_take >= 0 && board.rgmii.frames()[m.sent].sfd < m.previous_last_take;
     checks.check(queued > static_cast<int>(lengths.size()) / 2, "%d frames queued behind another at the head of the FIFO",
                  queued);
-    checks.check(delivery.delivered + 1 >= static_cast<int>(lengths.size()), "%d of %zu frames delivered",
+    checks.check(delivery.delivered >= static_cast<int>(lengths.size()), "%d of %zu frames delivered",
                  delivery.delivered, lengths.size());
     return checks.report();
 }
@@ -915,7 +911,7 @@ void outage(LinkRun &link, Checks &checks, const char *label, const std::functio
     }
     link.drain();
     const size_t from = link.traffic(quick ? 8 : 24, 8);
-    link.window(checks, (std::string(label) + ", latency after the return").c_str(), from, false, {from});
+    link.window(checks, (std::string(label) + ", latency after the return").c_str(), from);
     check_on_air(link, checks, start, start + span, (std::string(label) + ": frames sent in the outage").c_str());
 }
 
@@ -984,7 +980,7 @@ int case_fade(const CaseOptions &options) {
             const size_t from = link.traffic(options.quick ? 4 : 12, 6);
             char latency[64];
             std::snprintf(latency, sizeof latency, "restart %d with bit slip %d", r, slip);
-            link.window(slips, latency, from, false, {from});
+            link.window(slips, latency, from);
         }
         if (options.quick)
             slips.note("bit slips seen after %d ADC1 restarts: %zu of the 5 values (all five in the full variant)", restarts,
@@ -1021,13 +1017,20 @@ int case_counters(const CaseOptions &options) {
         checks.note("%s: %s", stimulus, moved.empty() ? "no counter moved" : moved.c_str());
         before = after;
     };
-    // after a re-acquisition the egress drops the first frame, so one goes ahead of the next stimulus
+    // one frame on the tracking link after each stimulus, which must leave the far port
     auto settle = [&]() {
         link.drain();
         ensure_tracking(link, checks);
+        const Counters ahead = before;
         board.send(64, board.sim.now());
         link.drain();
-        record("the frame that follows, which the egress may drop after a lock");
+        record("a frame after the stimulus");
+        checks.check(before[reg::ETH_OUT_FRAMES] == ahead[reg::ETH_OUT_FRAMES] + 1 &&
+                         before[reg::CHUNKS_DROPPED] == ahead[reg::CHUNKS_DROPPED],
+                     "the frame after the stimulus leaves the far port (ETH_OUT_FRAMES %u, CHUNKS_DROPPED %u, %u and %u "
+                     "before)",
+                     before[reg::ETH_OUT_FRAMES], before[reg::CHUNKS_DROPPED], ahead[reg::ETH_OUT_FRAMES],
+                     ahead[reg::CHUNKS_DROPPED]);
     };
 
     // ingress errors, a cut frame and a burst beyond the FIFO
@@ -1141,6 +1144,19 @@ int case_counters(const CaseOptions &options) {
     record("manual RLS with stream 1 muted for 1.5 ms, e_limit 3 for the last 0.5 ms");
     settle();
 
+    // a 30 us dropout in the middle of a 9,000-byte frame on the air: the frame is dropped before its
+    // SFD, and its chunks after the dropout are continuation chunks, which the egress drops
+    {
+        const uint64_t long_frame = board.send(9000, board.sim.now() + 1 * kUs);
+        board.sim.run_until(sfd_of(board, long_frame) + 60 * kUs);
+        board.air.set_fade(true);
+        board.sim.run_for(30 * kUs);
+        board.air.set_fade(false);
+        link.drain();
+    }
+    record("30 us dropout in the middle of a 9,000-byte frame on the air");
+    settle();
+
     // each watched clock stopped for 3 us
     for (int which = 0; which < 4; ++which) {
         std::function<void(bool)> stop;
@@ -1240,7 +1256,7 @@ int case_soak(const CaseOptions &options) {
         link.drain();
         const size_t from = link.traffic(89, 40);
         if (e % 2) board.send(bedrock::kFrameMax, board.sim.now());
-        const Delivery d = link.window(checks, label, from, false, {from});
+        const Delivery d = link.window(checks, label, from);
         means.push_back(mean_of(d.latency_ns));
     }
     checks.check(static_cast<int>(recoveries.size()) == events, "%zu of %d re-acquisitions", recoveries.size(), events);

@@ -30,6 +30,7 @@ const CaseEntry kCases[] = {
     {"top-tx", case_tx, "transmit path bit-exact at the DAC pins with frames, errors and waits"},
     {"top-resets", case_resets, "each domain reset alone in mid-traffic, access in the first cycle after"},
     {"top-link", case_link, "acquisition over the air and traffic through the whole link (long)"},
+    {"top-link-egress", case_link_egress, "the first frame after power-up, a dropout and a fade, whole at the latency"},
     {"top-lengths", case_lengths, "back-to-back frames of every length at line rate, each at the link's latency"},
     {"top-link-resets", case_link_resets, "each domain reset alone on a running link, row by row of the reset table"},
     {"top-link-fade", case_fade, "rain fade and ADC clock stop, re-acquisition and latency, every bit slip"},
