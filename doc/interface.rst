@@ -504,7 +504,8 @@ Address  Name                        Counts
 0x0086   ``ETH_OUT_BAD_FCS``         of those, frames with a wrong FCS
 0x0087   ``ETH_OUT_ABORTED``         frames ended with TX_ER and a wrong FCS
 0x0088   ``ETH_OUT_DROPPED``         frames dropped before they started
-0x0089   ``CHUNKS_DROPPED``          chunks dropped after an uncorrectable codeword or at decoder lock
+0x0089   ``CHUNKS_DROPPED``          continuation chunks dropped after an uncorrectable codeword, a
+                                     loss of lock or decoder lock, and chunks with a format error
 0x008A   ``RS_CODEWORDS``            codeword pairs decoded
 0x008B   ``RS_CORRECTED_0``          bytes corrected, stream 0
 0x008C   ``RS_CORRECTED_1``          bytes corrected, stream 1
