@@ -253,7 +253,7 @@ bool latency(uint64_t seed) {
         report_latency("Single frames on an idle link", r);
         const auto &ec = link.egress.counters();
         if (!r.order || r.unmatched || ec.late || r.unrounded.span_ns() >= kWaitLsbPs / 1000.0 ||
-            r.all.span_ns() >= (kSysCyclePs + kWaitLsbPs) / 1000.0 || r.frames_out + 1 != r.frames_in)
+            r.all.span_ns() >= (kSysCyclePs + kWaitLsbPs) / 1000.0 || r.frames_out != r.frames_in)
             pass = false;
     }
 
@@ -306,20 +306,20 @@ bool long_frames() {
         const int64_t before = egress.counters().min_slack_ps;
         egress.pair(pair, true, ingress.air_frame_start_ps(frame) + decoder_start);
 
-        // One frame is in flight at a time, and the first one is dropped at lock
-        if (egress.counters().min_slack_ps < before && out.size() + 1 < offsets.size())
-            worst_offset = offsets[out.size() + 1];
+        // One frame is in flight at a time
+        if (egress.counters().min_slack_ps < before && out.size() < offsets.size())
+            worst_offset = offsets[out.size()];
         for (auto &f : egress.take_frames()) out.push_back(std::move(f));
     }
     for (const auto &r : ingress.records()) wait_max = std::max<int64_t>(wait_max, r.wait);
     Spread spread;
     const auto &records = ingress.records();
-    for (size_t i = 0; i < out.size() && i + 1 < records.size(); ++i)
-        spread.add(out[i].sfd_ps - records[i + 1].start_ps);
+    for (size_t i = 0; i < out.size() && i < records.size(); ++i)
+        spread.add(out[i].sfd_ps - records[i].start_ps);
     const auto &ec = egress.counters();
     const int64_t residence = release_delay_ps - kDecoderDelayPs - ec.min_slack_ps;
     std::printf("| Figure | Value |\n|---|---|\n");
-    std::printf("| frames | %d (first dropped at lock) |\n", count);
+    std::printf("| frames | %d |\n", count);
     std::printf("| frames out, late bytes or delimiters | %zu, %llu |\n", out.size(), (unsigned long long)ec.late);
     std::printf("| latency, min to max | %.4f to %.4f us, spread %.3f ns |\n", spread.min / 1e6, spread.max / 1e6,
                 spread.span_ns());
@@ -327,7 +327,7 @@ bool long_frames() {
     std::printf("| least slack, decoder output to port | %.3f us, delimiter %.3f us into the air frame |\n",
                 ec.min_slack_ps / 1e6, worst_offset / 1e6);
     std::printf("| longest byte residence it implies | %.3f us |\n", residence / 1e6);
-    return ec.late == 0 && out.size() + 1 == size_t(count) &&
+    return ec.late == 0 && out.size() == size_t(count) &&
            spread.span_ns() < (kSysCyclePs + kWaitLsbPs) / 1000.0;
 }
 

@@ -67,7 +67,11 @@ CHUNKS_DROPPED, which only that drop had moved, gets a stimulus of its own: a 30
 into a 9,000-byte frame on the air. It sits after the manual RLS stimulus, because RLS_PSD_FIX stopped
 counting when the earlier stimuli moved by a few microseconds (a first try read the counters ahead of
 each frame). The model test, `eth_tb link` and `eth_tb reset` also expected the first frame after
-reset to be lost.
+reset to be lost, and so did `fec_payload`, whose latency and long-frame parts then failed
+(frames out 3,000 of 3,000 judged against 2,999, and the long frames' latency taken against the
+next frame's start, -65.3 us). With the tool mended it passes all four parts with the new model, and
+its figures in the payload document stay as they are (8.5 ns spread at the port, 0.6 ns before the
+rounding, 7.0 ns for the queued and the long frames, least slack 1.864 us).
 
 ## Not checked
 
