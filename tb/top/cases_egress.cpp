@@ -2,8 +2,6 @@
 #include <algorithm>
 #include <cmath>
 #include <cstdio>
-#include <memory>
-#include <set>
 #include <vector>
 
 #include "Vtop_tb.h"
@@ -69,23 +67,22 @@ void judge_batch(Board &board, Checks &checks, const char *label, const Batch &b
     checks.check(first > 0, "%s: the first frame (%zu bytes) leaves the far port", label,
                  board.rgmii.frames()[batch.first].bytes.size());
     if (reference_ns < 0 && !rest.empty()) reference_ns = mean_of(rest);
-    if (first > 0 && reference_ns > 0)
+    if (first > 0 && reference_ns > 0) {
         checks.note("%s: first frame latency %.4f us, %+.1f ns from the reference", label, first / 1000,
                     first - reference_ns);
-    if (first > 0 && reference_ns > 0)
         checks.check(std::fabs(first - reference_ns) <= 8.0, "%s: first frame latency %.4f us, %+.1f ns from %.4f us",
                      label, first / 1000, first - reference_ns, reference_ns / 1000);
+    }
     check_latency(checks, label, delivery.latency_ns, reference_ns, &board, &delivery.latency_frame, &tx);
 }
 
-bool wait_untracked(Board &board, Checks &checks, const char *label, Time from) {
+void wait_untracked(Board &board, Checks &checks, const char *label, Time from) {
     while (board.sim.now() < from + 2000 * kUs) {
         const HostResult r = board.read(reg::ACQ_STATUS);
-        if (r.ok() && (r.data & 0xF) != kTracking) return true;
+        if (r.ok() && (r.data & 0xF) != kTracking) return;
         board.sim.run_for(5 * kUs);
     }
     checks.fail("%s: the receiver still tracks 2 ms after the fade began", label);
-    return false;
 }
 
 }  // namespace
