@@ -47,13 +47,34 @@ on-time output leaves ``z`` at 116 and its loop update is the NCO's input at
 117. Slot 13 commits at 118 at full rate and takes that update, and slot 12,
 committed at 115, still steps with the update of slot 6.
 
-The windows of a slot are read before its step is known, on the guess that
-both steps move one sample on, and wait in registers until the pass starts.
-When the count of a step proves the guess wrong, which happens only when the
-phase wraps, the datapath pass of the slot is dropped in the cycle after the
-commit and the slot is issued again from its committed step two grids later.
-Such a repeat costs two grids, and at 100 ppm it comes about once per 10,000
-outputs.
+The windows of a slot are read before its step is known and wait in
+registers until the pass starts. Each window is five samples wide, one more
+than the interpolator needs, so that it holds the four samples of either count
+that the step can give. A step moves the phase by at most ``2^24`` (1/256 of a
+sample), so over the four steps from the last phase the loop knows to a slot's
+on-time output the phase wraps at most once, upwards when it starts in the
+upper half and downwards when it starts in the lower half. A window therefore
+starts at the guess of one sample per output in the upper half and one sample
+below it in the lower half. In the cycle after the commit the counts are in
+registers, and the sub-filters of each window take its first or its last four
+samples, as ``window_count ^ window_flip`` decides. The on-time window is
+prepared while the slot before it may still be committing, so its guess also
+gives that slot two samples, and its flip, registered a cycle later, takes
+that slot's count into account. No slot is ever issued twice, so the front end
+keeps up with the samples whatever the phase does near its wrap.
+
+For example, let slot ``s - 1`` commit at cycle 100 with the phase at 0.998 of
+a sample, and let ``p`` be the position after slot ``s - 2``. The on-time
+window of slot ``s``, read at 101, holds samples ``p + 3`` to ``p + 7``. If
+the phase is still below its wrap after the four steps, the sub-filters take
+``p + 3`` to ``p + 6`` at 104, and if it has passed the wrap, ``p + 4`` to
+``p + 7``.
+
+The sample buffer holds sixteen pairs. A slot is committed only once the
+samples for a count of three are in the buffer, so every slot waits for one
+sample (12.5 ns) more than its four-sample window would need, at every phase.
+Every window read after a commit starts at or above the position before that
+commit, and the buffer frees the samples below it.
 
 Each update, gain and phase is kept per slot, not per cycle, so the results
 do not depend on the spacing of the slots. The timing updates of unheld
@@ -70,8 +91,8 @@ Cycle       Phase  On-time output              Mid output                   Shar
 c0 - 2      1      window read                                              controls sampled, NCO input chosen
 c0 - 1      2      window waits                window read                  NCO input loaded
 c0          0      window waits                window waits                 NCO steps, commit
-c0 + 1      1      sub-filter multiples        window waits                 step counts checked
-c0 + 2      2      sub-filter pair sums        sub-filter multiples         on-time ``mu`` registered
+c0 + 1      1      pick, sub-filter multiples  window waits                 counts registered
+c0 + 2      2      sub-filter pair sums        pick, sub-filter multiples   on-time ``mu`` registered
 c0 + 3      0      sub-filter sums             sub-filter pair sums         pass starts
 c0 + 4      1      ``C3 mu``                   sub-filter sums
 c0 + 5      2      ``V2``                      ``C3 mu``
@@ -112,7 +133,7 @@ cycle ahead into a register, the on-time output's in phase 2 and the mid
 output's in phase 0, so that its multipliers' gain inputs see nothing but
 that register. The entry written at that phase-0 edge is never the one a
 valid pass reads, because the written slot lags the read one by at most two
-and an equal slot number there belongs to a dropped pass. The derotator
+and an equal slot number there belongs to a grid without a pass. The derotator
 phasor comes from a 257-word quarter-wave table in one DP16KD, with the
 negated words at a second offset so that no sign logic is needed.
 
@@ -205,7 +226,7 @@ that its count of 32 strobes and the FIR's are the same strobes.
 The controls pass one register on entry and are sampled in the phase-1
 cycle two cycles before a slot's commit, so a slot takes the values present
 at the port three cycles before its commit, 18 cycles before its mid output
-leaves ``z`` (24 when the slot is issued again). ``timing_hold`` taken with slot ``s`` applies to the
+leaves ``z``. ``timing_hold`` taken with slot ``s`` applies to the
 on-time output of slot ``s - 1`` and to the steps after it and after the mid
 output of slot ``s``. ``timing_track``, ``timing_both``, ``agc_hold`` and
 ``agc_settle`` taken with slot ``s`` apply to its own on-time output. The
@@ -264,8 +285,8 @@ commit of a slot to its on-time output on ``z``    16
 strobe on ``z`` to ``x`` on ``x_valid``            13
 ================================================  ===========
 
-A slot issued again leaves ``z`` six cycles later. A sample pair taken in one
-cycle can serve a slot whose window is read in the next.
+A sample pair taken in one cycle can serve a slot whose window is read in the
+next.
 
 Dispersion FIR
 --------------
@@ -367,8 +388,11 @@ Bench               What it checks
                     first cycle after ``rst`` (refused while the reset copies hold, taken in
                     the cycle after), a bank swap in mid-traffic, the derotator table against the
                     model's phasor for all 1,024 phases, the throughput at full rate, and
-                    that every NCO input source, clamp, saturation, AGC gain limit and
-                    several kinds of repeated slot occurred
+                    the instants on the symbol centres of a clean channel at 0 ppm with a
+                    pair exactly every 1.5625 cycles, where the phase must wrap on more
+                    than 2% of the slots, no pair may be lost and the FIFO must stay below
+                    64 pairs, and that every NCO input source, clamp, saturation, AGC gain
+                    limit and all four kinds of counts other than one per output occurred
 ``fir_tb``          both FIRs behind the register block's coefficient port against
                     ``DispersionFir``: strobes three cycles apart and at random spacing, a
                     swap in mid-traffic at the closest spacing, ``FIR_DATA`` and a second swap

@@ -73,7 +73,7 @@ module agc #(
     // The ring entries of both products are read a cycle ahead into registers: in phase 2 the
     // on-time output's, and in phase 0 the mid output's (ring_b - 1). The entry written at
     // that phase-0 edge is never the mid one of a valid pass, because ring_y lags ring_b by
-    // at most two slots and an equal slot number there is a dropped pass.
+    // at most two slots and an equal slot number there belongs to a grid without a pass.
     reg [17:0] y_ring;
     reg [2:0] code_ring;
     wire [18:0] gain_b = ring[ring_b];

@@ -1,6 +1,7 @@
 // Cubic Farrow interpolator of one branch: sample buffer, sub-filters and two Horner chains.
-// The windows are read as the timing loop commits a slot and wait one grid, until the slot's
-// pass starts. The sub-filter sums C0..C3 of a window are formed by one shift-and-add unit,
+// The windows are read five samples wide as the timing loop commits a slot and wait one grid,
+// until the slot's pass starts; the sub-filters take the first or the last four of them, as
+// the slot's counts decide. The sub-filter sums C0..C3 of a window are formed by one shift-and-add unit,
 // the on-time window in phase 1 and the mid window in phase 2 of the grid. Each output then
 // has its own Horner chain on two multipliers (real and imaginary), which alternate between
 // a product and a rounded, saturated addition. The on-time chain runs one cycle ahead.
@@ -11,10 +12,12 @@ module farrow (
     input  wire         [2:0] phase,
 
     input  wire               write_enable,
-    input  wire         [2:0] write_address,
+    input  wire         [3:0] write_address,
     input  wire signed  [9:0] sample_re,
     input  wire signed  [9:0] sample_im,
-    input  wire         [2:0] window_base,
+    input  wire         [3:0] window_base,
+    input  wire               window_count,
+    input  wire               window_flip,
 
     input  wire        [15:0] mu_b,
     input  wire        [15:0] mu_a,
@@ -44,9 +47,9 @@ module farrow (
     wire ph1 = grid[1];
     wire ph2 = grid[2];
 
-    // sample buffer, eight pairs
-    reg signed [9:0] buffer_re [0:7];
-    reg signed [9:0] buffer_im [0:7];
+    // sample buffer, sixteen pairs
+    reg signed [9:0] buffer_re [0:15];
+    reg signed [9:0] buffer_im [0:15];
 
     always @(posedge clk)
         if (write_enable) begin
@@ -54,22 +57,38 @@ module farrow (
             buffer_im[write_address] <= sample_im;
         end
 
-    // window a(k-1) .. a(k+2), read and then delayed by one grid, of which the sub-filters
-    // take one cycle for a second register stage
-    reg [79:0] window_read;
-    reg [79:0] window_wait;
-    reg signed [9:0] window_re [0:3];
-    reg signed [9:0] window_im [0:3];
+    // Five samples around a(k-1) .. a(k+2), read and then delayed by one grid, of which the
+    // sub-filters take one cycle for a second register stage
+    reg [99:0] window_read;
+    reg [99:0] window_wait;
+    reg signed [9:0] window_re [0:4];
+    reg signed [9:0] window_im [0:4];
 
     always @(posedge clk) begin
-        window_read <= {buffer_im[window_base + 3'd3], buffer_im[window_base + 3'd2],
-                        buffer_im[window_base + 3'd1], buffer_im[window_base],
-                        buffer_re[window_base + 3'd3], buffer_re[window_base + 3'd2],
-                        buffer_re[window_base + 3'd1], buffer_re[window_base]};
+        window_read <= {buffer_im[window_base + 4'd4], buffer_im[window_base + 4'd3],
+                        buffer_im[window_base + 4'd2], buffer_im[window_base + 4'd1],
+                        buffer_im[window_base],
+                        buffer_re[window_base + 4'd4], buffer_re[window_base + 4'd3],
+                        buffer_re[window_base + 4'd2], buffer_re[window_base + 4'd1],
+                        buffer_re[window_base]};
         window_wait <= window_read;
-        {window_im[3], window_im[2], window_im[1], window_im[0],
-         window_re[3], window_re[2], window_re[1], window_re[0]} <= window_wait;
+        {window_im[4], window_im[3], window_im[2], window_im[1], window_im[0],
+         window_re[4], window_re[3], window_re[2], window_re[1], window_re[0]} <= window_wait;
     end
+
+    // The pick of the on-time window rests on the count registered in the cycle before it,
+    // so it is made at the sub-filters' inputs from two registers, one LUT deep.
+    wire later = window_count ^ window_flip;
+    wire signed [9:0] pick_re [0:3];
+    wire signed [9:0] pick_im [0:3];
+
+    genvar i;
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : pick
+            assign pick_re[i] = later ? window_re[i + 1] : window_re[i];
+            assign pick_im[i] = later ? window_im[i + 1] : window_im[i];
+        end
+    endgenerate
 
     // sub-filters
     wire signed [18:0] c0_re, c1_re, c2_re, c3_re;
@@ -77,13 +96,13 @@ module farrow (
 
     farrow_subfilter subfilter_re (
         .clk(clk),
-        .a0(window_re[0]), .a1(window_re[1]), .a2(window_re[2]), .a3(window_re[3]),
+        .a0(pick_re[0]), .a1(pick_re[1]), .a2(pick_re[2]), .a3(pick_re[3]),
         .c0(c0_re), .c1(c1_re), .c2(c2_re), .c3(c3_re)
     );
 
     farrow_subfilter subfilter_im (
         .clk(clk),
-        .a0(window_im[0]), .a1(window_im[1]), .a2(window_im[2]), .a3(window_im[3]),
+        .a0(pick_im[0]), .a1(pick_im[1]), .a2(pick_im[2]), .a3(pick_im[3]),
         .c0(c0_im), .c1(c1_im), .c2(c2_im), .c3(c3_im)
     );
 

@@ -1,6 +1,6 @@
 // C_m = sum of B[m][i] a(k-1+i), the document's constants in units of 2^-7, as shifts and adds
 // on shared multiples: 72 = 8*9, 104 = 8*13, 34 = 2*17, 184 = 8*23, 90 = 2*45, 131 = 128+3,
-// 93 = 96-3, 35 = 32+3 and 39 = 35+4.
+// 93 = 96-3, 35 = 32+3 and 39 = 36+3.
 module farrow_subfilter (
     input  wire               clk,
     input  wire signed  [9:0] a0,
@@ -22,7 +22,7 @@ module farrow_subfilter (
     wire signed [18:0] b5 = x1 + (x1 <<< 2);
     wire signed [18:0] c3x = x2 + (x2 <<< 1);
     wire signed [18:0] d3 = x3 + (x3 <<< 1);
-    wire signed [18:0] d35_next = (x3 <<< 5) + d3;
+    wire signed [18:0] d36 = (x3 <<< 5) + (x3 <<< 2);
     reg signed [18:0] a9, a13, b17, b45, b23, c131, c45, c93, d35, d39, x0_r, x1_r, x3_r;
 
     always @(posedge clk) begin
@@ -34,8 +34,8 @@ module farrow_subfilter (
         c131 <= (x2 <<< 7) + c3x;
         c45 <= (c3x <<< 4) - c3x;
         c93 <= (c3x <<< 5) - c3x;
-        d35 <= d35_next;
-        d39 <= d35_next + (x3 <<< 2);
+        d35 <= (x3 <<< 5) + d3;
+        d39 <= d36 + d3;
         x0_r <= x0;
         x1_r <= x1;
         x3_r <= x3;

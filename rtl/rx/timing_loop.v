@@ -3,9 +3,8 @@
 // NCO step in phase 0 and enters the datapath one grid later, with both mu from registers.
 // Its on-time output's loop update is ready exactly six slots after the commit, the step that
 // the document's 10-output delay gives it. The sample windows of a slot are read before its
-// step is known, on the guess that each output moves one sample on; when a phase wrap proves
-// the guess wrong, the datapath pass is dropped and the slot is issued again from the
-// committed step.
+// step is known, five samples wide, so that they hold the four samples of either count that
+// the half of the NCO phase allows. The interpolators pick the four once the counts are in.
 
 module timing_loop #(
     parameter KP_ACQUIRE = 4,
@@ -27,11 +26,13 @@ module timing_loop #(
     input  wire               pair_valid,
     output wire               pair_ready,
     output wire               write_enable,
-    output wire         [2:0] write_address,
+    output wire         [3:0] write_address,
 
-    // grid and windows
+    // grid and windows, the later four samples of a window taken when count ^ flip is set
     output reg          [2:0] phase,
-    output wire         [2:0] window_base,
+    output wire         [3:0] window_base,
+    output wire               window_count,
+    output reg                window_flip,
 
     // mu for the interpolators' multipliers, valid the cycle before each product
     output reg         [15:0] mu_b,
@@ -92,7 +93,6 @@ module timing_loop #(
     // compare over a few steps.
     reg [31:0] tph;
     reg  [5:0] pos_b;
-    reg  [5:0] rec_pos_a;
     reg  [1:0] rec_ca /* verilator public_flat_rd */;
     reg  [1:0] rec_cab /* verilator public_flat_rd */;
     reg [15:0] rec_mu_a;
@@ -105,61 +105,36 @@ module timing_loop #(
     reg        rec_agc_hold;
     reg        rec_agc_settle;
     reg        committed_r;
-    reg        issued_r;
-    reg        replay_pending;
     reg        valid_c2;
-    wire       issue;
     wire       commit /* verilator public_flat_rd */;
 
-    // The counts of the last commit are checked and its positions advanced in phase 1
-    wire mismatch /* verilator public_flat_rd */ = committed_r && (rec_ca != 2'd1 || rec_cab != 2'd2);
+    // positions of the last commit advanced in phase 1
     wire [5:0] pos_b_now = committed_r ? pos_b + {4'd0, rec_cab} : pos_b;
-    wire [5:0] pos_a_now = committed_r ? pos_b + {4'd0, rec_ca} : rec_pos_a;
-    wire cand_replay = replay_pending;
 
     always @(posedge clk)
-        if (reset) begin
-            pos_b <= 6'd0;
-            rec_pos_a <= 6'd1;
-        end else if (ph1 && committed_r) begin
-            pos_b <= pos_b_now;
-            rec_pos_a <= pos_a_now;
-        end
+        if (reset) pos_b <= 6'd0;
+        else if (ph1 && committed_r) pos_b <= pos_b_now;
 
-    // Sample buffer. The oldest sample still needed is the first of the last slot's on-time
-    // window, or of its mid window while that slot may be issued again; it moves in phase 1.
-    // Ready is registered from the next write count and the next oldest sample.
+    // Sample buffer, sixteen pairs. Every window read after a commit starts at or above the
+    // position before it, so the oldest needed sample moves there in phase 1. Ready is
+    // registered from the next write count and the next oldest sample.
     reg [5:0] write_count;
     reg [5:0] oldest;
     reg       space;
     assign pair_ready = space;
     assign write_enable = pair_valid && pair_ready;
-    assign write_address = write_count[2:0];
-    // After a commit without a mismatch the oldest needed sample moves to pos_B - 1 in
-    // phase 1. After a mismatch it stays, and in phase 2 moves to pos_A - 1 of the slot before,
-    // which is at or below what the repeated slot needs.
-    reg [5:0] pos_b_plus;
-    reg [5:0] pos_b_minus;
-    reg [5:0] pos_a_minus;
-    reg       mismatch_r;
-    reg       replay_issued_r;
+    assign write_address = write_count[3:0];
     wire [5:0] write_count_next = write_count + {5'd0, write_enable};
-    wire [5:0] oldest_next = ph1 && committed_r && !mismatch ? pos_b_plus :
-                             ph1 && replay_issued_r ? pos_b_minus :
-                             ph2 && mismatch_r ? pos_a_minus : oldest;
+    wire [5:0] oldest_next = ph1 && committed_r ? pos_b : oldest;
     wire [5:0] fill_next = write_count_next - oldest_next;
 
     always @(posedge clk)
         if (reset) begin
             write_count <= 6'd0;
             oldest <= 6'd63;
-            mismatch_r <= 1'b0;
-            replay_issued_r <= 1'b0;
         end else begin
             write_count <= write_count_next;
             oldest <= oldest_next;
-            mismatch_r <= mismatch;
-            replay_issued_r <= issue && cand_replay_r;
         end
 
     // Ready is cleared by rst itself, at once, and taken up again from the cycle after rst
@@ -167,37 +142,55 @@ module timing_loop #(
     // net in front of the sample buffers' write enables.
     always @(posedge clk or posedge rst)
         if (rst) space <= 1'b0;
-        else space <= fill_next[5:3] == 3'd0;
+        else space <= fill_next[5:4] == 2'd0;
 
-    always @(posedge clk) begin
-        pos_b_plus <= pos_b + 6'd1;
-        pos_b_minus <= pos_b - 6'd1;
-        pos_a_minus <= rec_pos_a - 6'd1;
-    end
-
-    // Windows of the candidate, from registers: the on-time window in phase 1, prepared in
-    // phase 0 on the guess that a commit there moves two samples on, and the mid window in
-    // phase 2. A slot to be issued again is prepared in the grid after the mismatch.
-    // Samples read beyond the last committed position. In phase 1 after a commit without a
-    // mismatch the commit moved two samples on, so the tests need no adder.
+    // Windows of the candidate, five samples from registers: the on-time window in phase 1,
+    // prepared in phase 0, and the mid window in phase 2, prepared in phase 1. A step moves
+    // the phase by 2^24 at most, so in the four steps up to the candidate's on-time output it
+    // can only wrap upwards from the upper half and downwards from the lower half. A window
+    // starts at the guess of one sample per output in the upper half and one sample below it
+    // in the lower half. The on-time window is prepared while the slot before may still
+    // commit, so its guess also gives that slot two samples, and the flip formed in phase 1
+    // takes that slot's count into account.
+    // Samples written beyond the last committed position, enough for a count of three
     reg [5:0] ahead;
     wire [5:0] ahead_step = ph1 && committed_r ? {4'd0, rec_cab} : 6'd0;
     always @(posedge clk)
         if (reset) ahead <= 6'd0;
         else ahead <= ahead + {5'd0, write_enable} - ahead_step;
 
-    wire ahead3 = ahead >= 6'd3 && !ahead[5];
-    wire ahead5 = ahead >= 6'd5 && !ahead[5];
-    wire ahead7 = ahead >= 6'd7 && !ahead[5];
-    wire have_samples = cand_replay ? ahead3 : committed_r ? ahead7 : ahead5;
-    wire [5:0] base_a_now = cand_replay ? rec_pos_a - 6'd1 : committed_r ? pos_b + 6'd2 : pos_b;
-    reg  [2:0] base_a_r;
-    reg  [2:0] base_b_r;
+    wire ahead6 = ahead >= 6'd6 && !ahead[5];
+    wire ahead8 = ahead >= 6'd8 && !ahead[5];
+    wire have_samples = committed_r ? ahead8 : ahead6;
+    wire [3:0] base_a_now = pos_b_now[3:0] - {3'd0, !tph[31]};
+    reg  [3:0] base_a_r;
+    reg  [3:0] base_b_r;
+    reg        low_a;
+    reg        low_b;
+    reg        flip_b;
     assign window_base = ph1 ? base_b_r : base_a_r;
+    assign window_count = rec_cab[0];
 
     always @(posedge clk)
-        if (reset) base_b_r <= 3'd1;
-        else if (ph0) base_b_r <= replay_pending && !issue ? pos_b[2:0] - 3'd1 : commit ? pos_b[2:0] + 3'd3 : pos_b[2:0] + 3'd1;
+        if (reset) begin
+            base_b_r <= 4'd0;
+            low_b <= 1'b1;
+        end else if (ph0) begin
+            base_b_r <= pos_b[3:0] + {2'd0, commit, tph[31]};
+            low_b <= !tph[31];
+        end
+
+    // Flip of the pick: the on-time window's in phase 0 for its pick in phase 1, the mid
+    // window's in phase 1 for its pick in phase 2. A count of one or three has bit 0 set.
+    always @(posedge clk)
+        if (reset) begin
+            flip_b <= 1'b0;
+            window_flip <= 1'b0;
+        end else begin
+            if (ph1) flip_b <= low_b ^ (committed_r && rec_cab[0]);
+            if (ph0) window_flip <= flip_b;
+            else if (ph1) window_flip <= rec_cab[0] ^ rec_ca[0] ^ !low_a;
+        end
 
     // unheld strobes, per slot number mod 8, and the last five for the step that is due
     reg [7:0] pend_mem;
@@ -250,7 +243,7 @@ module timing_loop #(
 
     // NCO input for the coming phase 0, chosen in phase 1 and loaded in phase 2
     localparam [2:0] N_NONE = 3'd0, N_BYPASS = 3'd1, N_RESTORE = 3'd2, N_TI = 3'd3,
-                     N_PREVIOUS = 3'd4, N_ZERO = 3'd5;
+                     N_PREVIOUS = 3'd4;
     reg  [2:0] n_select /* verilator public_flat_rd */;
     reg  [2:0] n_choice;
     reg        n_pop;
@@ -269,10 +262,8 @@ module timing_loop #(
     always @(*) begin
         n_choice = N_NONE;
         pop_choice = 1'b0;
-        if (have_samples && !mismatch) begin
-            if (cand_replay)
-                n_choice = N_ZERO;
-            else if (hold_local) begin
+        if (have_samples) begin
+            if (hold_local) begin
                 if (inflight == 4'd0 && (!pend6 || head_ready)) begin
                     n_choice = N_TI;
                     pop_choice = pend6;
@@ -288,7 +279,6 @@ module timing_loop #(
         end
     end
 
-    reg cand_replay_r;
     reg avail_r;
     reg hold_r;
     reg track_r;
@@ -298,9 +288,9 @@ module timing_loop #(
 
     always @(posedge clk)
         if (reset) begin
-            cand_replay_r <= 1'b0;
             avail_r <= 1'b0;
-            base_a_r <= 3'd0;
+            base_a_r <= 4'd15;
+            low_a <= 1'b1;
             hold_r <= 1'b0;
             track_r <= 1'b0;
             both_r <= 1'b0;
@@ -309,9 +299,9 @@ module timing_loop #(
             n_select <= N_NONE;
             n_pop <= 1'b0;
         end else if (ph1) begin
-            cand_replay_r <= cand_replay;
-            avail_r <= have_samples && !mismatch;
-            base_a_r <= base_a_now[2:0];
+            avail_r <= have_samples;
+            base_a_r <= base_a_now;
+            low_a <= !tph[31];
             hold_r <= hold_local;
             track_r <= track_local;
             both_r <= both_local;
@@ -420,8 +410,7 @@ module timing_loop #(
     wire [33:0] sa = d_high ? sa_high : d_low ? sa_low : sa_sum;
     wire [33:0] sb = d_high ? sb_high : d_low ? sb_low : sb_sum;
 
-    assign issue = ph0 && avail_r && n_valid;
-    assign commit = issue && !cand_replay_r;
+    assign commit = ph0 && avail_r && n_valid;
 
     always @(posedge clk)
         if (reset) begin
@@ -459,16 +448,8 @@ module timing_loop #(
         end
 
     always @(posedge clk)
-        if (reset) begin
-            committed_r <= 1'b0;
-            issued_r <= 1'b0;
-            replay_pending <= 1'b0;
-        end else begin
-            committed_r <= commit;
-            issued_r <= issue;
-            if (issue && cand_replay_r) replay_pending <= 1'b0;
-            else if (mismatch) replay_pending <= 1'b1;
-        end
+        if (reset) committed_r <= 1'b0;
+        else committed_r <= commit;
 
     // unheld strobes whose update has not run
     always @(posedge clk)
@@ -478,7 +459,7 @@ module timing_loop #(
     // Pass pipeline. The datapath pass of a slot starts at c0+3, one grid after its commit,
     // and stage k of the pipeline holds the slot from c0+3k+4 to c0+3k+6.
     reg [15:3] valid_pipe;
-    wire valid_c1 = issued_r && !mismatch;
+    wire valid_c1 = committed_r;
     reg  [3:0] pass_slot [0:3];
     reg [15:0] pass_mu_a [0:3];
     reg [15:0] pass_mu_b [0:3];

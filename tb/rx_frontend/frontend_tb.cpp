@@ -51,12 +51,31 @@ public:
 class ChannelSource : public Source {
 public:
     ChannelSource(uint64_t seed, double ppm, double snr_db, double adc_gain)
+        : ChannelSource(seed, channel_config(seed, ppm, snr_db), adc_gain) {}
+    ChannelSource(uint64_t seed, const bedrock::ChannelConfig &config, double adc_gain)
         : rng_(seed), adc_(bedrock::AdcConfig{adc_gain}) {
+        channel_ = std::make_unique<bedrock::Channel>(config);
+    }
+
+    static bedrock::ChannelConfig channel_config(uint64_t seed, double ppm, double snr_db) {
         bedrock::ChannelConfig c;
         c.seed = seed;
         c.sample_clock_ppm = ppm;
         c.snr_db = snr_db;
-        channel_ = std::make_unique<bedrock::Channel>(c);
+        return c;
+    }
+
+    // Line of sight alone, no offsets, sway, radio filters or echoes
+    static bedrock::ChannelConfig clean_config(uint64_t seed, double timing_phase, double snr_db) {
+        bedrock::ChannelConfig c = channel_config(seed, 0.0, snr_db);
+        c.sway.sine_axial_mm = c.sway.sine_transverse_mm = 0.0;
+        c.sway.random_axial_mm = c.sway.random_transverse_mm = 0.0;
+        c.tx_offset_hz[0] = c.tx_offset_hz[1] = c.rx_offset_hz[0] = c.rx_offset_hz[1] = 0.0;
+        c.tx_linewidth_hz = c.rx_linewidth_hz = 0.0;
+        c.radio_filters = false;
+        c.echo_db.clear();
+        c.timing_phase = timing_phase;
+        return c;
     }
     Pair next() override {
         while (ready_.empty()) {
@@ -153,6 +172,7 @@ struct Segment {
     Source *source = nullptr;
     int cycles = 0;
     double arrival = 1.0;        // probability that a pair reaches the FIFO in a cycle
+    bool paced = false;          // pairs at exactly the arrival rate instead
     double control_rate = 0.0;   // probability per cycle that a control changes
     int32_t rf_span = 0;         // frequencies drawn within +-rf_span
     Controls start;
@@ -207,14 +227,24 @@ public:
         if (!segment.keep_controls) controls_ = segment.start;
         const uint64_t start_cycle = cycle_;
         const uint64_t start_commits = commits_;
-        const uint64_t start_replays = replays_;
+        const uint64_t start_wraps = wraps_;
+        const uint64_t start_overflows = overflows_;
+        max_level_ = 0;
+        const uint64_t start_strobes = strobes_seen_, start_near = near_wrap_;
+        double credit = 0;
         for (int n = 0; n < segment.cycles; ++n) {
             if (after_reset_ && fifo_.empty()) fifo_.push_back(segment.source->next());
             // Pairs beyond the FIFO's 512 are dropped, as the sample FIFO drops them
-            if (std::uniform_real_distribution<double>(0, 1)(rng_) < segment.arrival) {
+            credit += segment.arrival;
+            const bool arrives = segment.paced ? credit >= 1.0
+                                               : std::uniform_real_distribution<double>(0, 1)(rng_) < segment.arrival;
+            if (segment.paced && arrives) credit -= 1.0;
+            if (arrives) {
                 const Pair p = segment.source->next();
                 if (fifo_.size() < static_cast<size_t>(bedrock::kSampleFifoDepth)) fifo_.push_back(p);
+                else ++overflows_;
             }
+            max_level_ = std::max(max_level_, fifo_.size());
             if (segment.control_rate > 0 && std::uniform_real_distribution<double>(0, 1)(rng_) < segment.control_rate)
                 change_controls(segment.rf_span);
             tick();
@@ -222,10 +252,16 @@ public:
         const double cycles = static_cast<double>(cycle_ - start_cycle);
         const double slots = static_cast<double>(commits_ - start_commits);
         last_rate_ = slots / cycles * 3.0;
+        last_wraps_ = wraps_ - start_wraps;
+        last_overflows_ = overflows_ - start_overflows;
         std::printf("rxfe-frontend: segment %s: %" PRIu64 " cycles, %.0f slots (%.4f per grid), %" PRIu64
-                    " replays, queue %zu, gains %u %u, integrator %d\n",
-                    segment.name.c_str(), cycle_ - start_cycle, slots, last_rate_, replays_ - start_replays,
-                    fifo_.size(), top_->agc_gain0, top_->agc_gain1, static_cast<int>(top_->timing_integrator << 6) >> 6);
+                    " wraps, queue %zu (at most %zu), %" PRIu64 " pairs lost, gains %u %u, integrator %d\n",
+                    segment.name.c_str(), cycle_ - start_cycle, slots, last_rate_, last_wraps_, fifo_.size(),
+                    max_level_, last_overflows_, top_->agc_gain0, top_->agc_gain1,
+                    static_cast<int>(top_->timing_integrator << 6) >> 6);
+        if (segment.paced)
+            std::printf("rxfe-frontend: segment %s: on-time mu within 1/16 of the wrap at %" PRIu64 " of %" PRIu64
+                        " strobes\n", segment.name.c_str(), near_wrap_ - start_near, strobes_seen_ - start_strobes);
     }
 
     // Runs with no new samples until every output has been compared
@@ -274,6 +310,9 @@ public:
     }
 
     double last_rate() const { return last_rate_; }
+    uint64_t last_wraps() const { return last_wraps_; }
+    uint64_t last_overflows() const { return last_overflows_; }
+    size_t max_level() const { return max_level_; }
     uint64_t outputs() const { return compared_; }
     int passed() const { return passed_; }
     int failed() const { return failed_; }
@@ -343,7 +382,6 @@ private:
             slot_controls_.push_back(history_[(cycle_ + kHistory - 3) % kHistory]);
             ++commits_;
         }
-        if (t.rootp->rx_frontend__DOT__resampler__DOT__timing__DOT__mismatch) ++replays_;
         observe_coverage();
 #ifdef RXFE_TRACE
         {
@@ -351,9 +389,9 @@ private:
 #define T(x) r->rx_frontend__DOT__resampler__DOT__timing__DOT__##x
             if (segment_ == "channel-full-rate" && T(phase) == 2 && trace_ < 60 && cycle_ > 110000) {
                 ++trace_;
-                std::printf("c%lu choice%d qc%d wp%d eager%d due%d head%d pend6%d have%d mism%d rp%d hold%d infl%d ek%d ev%d eu%d high%d low%d\n",
+                std::printf("c%lu choice%d qc%d wp%d eager%d due%d head%d pend6%d have%d hold%d infl%d ek%d ev%d eu%d high%d low%d\n",
                             (unsigned long)cycle_, T(n_choice), T(queue_count), T(write_pending), T(eager), T(arriving_due),
-                            T(head_ready), T(pend6), T(have_samples), T(mismatch), T(replay_pending), T(hold_r), T(inflight),
+                            T(head_ready), T(pend6), T(have_samples), T(hold_r), T(inflight),
                             T(e_known), T(e_valid), T(e_unheld), T(f1_high), T(f1_low));
             }
         }
@@ -365,6 +403,10 @@ private:
             o.z[1] = {static_cast<int16_t>(t.z1_re), static_cast<int16_t>(t.z1_im)};
             o.strobe = t.z_strobe;
             o.mu = t.mu;
+            if (o.strobe) {
+                ++strobes_seen_;
+                if (t.mu < 4096 || t.mu >= 61440) ++near_wrap_;
+            }
             const Controls &c = history_[(cycle_ + kHistory - 9) % kHistory];
             o.rf[0] = c.rf[0];
             o.rf[1] = c.rf[1];
@@ -407,7 +449,12 @@ private:
         if (TL(eager) && (TL(f1_high) || TL(f1_low))) ++coverage_["integrator clamp"];
         if (TL(commit) && TL(d_high)) ++coverage_["step clamp high"];
         if (TL(commit) && TL(d_low)) ++coverage_["step clamp low"];
-        if (TL(mismatch)) ++coverage_["repeat ca " + std::to_string(TL(rec_ca)) + " cab " + std::to_string(TL(rec_cab))];
+        // counts of the slot committed in the cycle before, other than one sample per output
+        if (committed_ && (TL(rec_ca) != 1 || TL(rec_cab) != 2)) {
+            ++coverage_["counts ca " + std::to_string(TL(rec_ca)) + " cab " + std::to_string(TL(rec_cab))];
+            ++wraps_;
+        }
+        committed_ = TL(commit);
         if (BR(0, interpolator__DOT__chain_b_re__DOT__overflow) || BR(1, interpolator__DOT__chain_a_im__DOT__overflow))
             ++coverage_["interpolator saturation"];
         if (BR(0, gain_control__DOT__post_r__DOT__overflow) || BR(1, gain_control__DOT__post_i__DOT__overflow))
@@ -426,7 +473,6 @@ public:
             "nco input 2",  // step restored from the queue
             "nco input 3",  // integrator while held
             "nco input 4",  // previous step, the strobe six slots back held
-            "nco input 5",  // slot issued again
             "integrator clamp", "step clamp high", "step clamp low",
             "interpolator saturation", "agc saturation", "derotator saturation",
             "agc gain at zero", "agc gain at maximum",
@@ -436,13 +482,13 @@ public:
             std::printf("rxfe-frontend: coverage %-24s %" PRIu64 "\n", name, n);
             check(n > 0, std::string("path not taken: ") + name);
         }
-        uint64_t repeats = 0;
+        uint64_t kinds = 0;
         for (const auto &k : coverage_)
-            if (k.first.rfind("repeat", 0) == 0) {
+            if (k.first.rfind("counts", 0) == 0) {
                 std::printf("rxfe-frontend: coverage %-24s %" PRIu64 "\n", k.first.c_str(), k.second);
-                ++repeats;
+                ++kinds;
             }
-        check(repeats >= 3, "fewer than three kinds of repeated slots");
+        check(kinds >= 4, "fewer than four kinds of counts other than one sample per output");
     }
 
 private:
@@ -561,7 +607,14 @@ private:
     uint64_t trace_ = 0;
     uint64_t taken_ = 0;
     uint64_t commits_ = 0;
-    uint64_t replays_ = 0;
+    uint64_t wraps_ = 0;
+    uint64_t overflows_ = 0;
+    uint64_t last_wraps_ = 0;
+    uint64_t last_overflows_ = 0;
+    size_t max_level_ = 0;
+    bool committed_ = false;
+    uint64_t strobes_seen_ = 0;
+    uint64_t near_wrap_ = 0;
     uint64_t compared_ = 0;
     uint64_t compared_x_ = 0;
     uint64_t dropped_ = 0;
@@ -643,6 +696,8 @@ int main(int argc, char **argv) {
     RandomSource quiet(seed * 7 + 3, 6);
     ExtremeSource extreme(seed * 7 + 4);
     ZeroSource zero;
+    const double centres_phase = std::getenv("RXFE_CENTRES") ? std::atof(std::getenv("RXFE_CENTRES")) : 0.5;
+    ChannelSource centres(seed * 7 + 6, ChannelSource::clean_config(seed * 7 + 6, centres_phase, 40.0), 0.6);
 
     Controls settle;
     settle.agc_settle = true;
@@ -748,6 +803,37 @@ int main(int argc, char **argv) {
     s.start = lock;
     bench.run(s);
     s.control_rate = 0.01;
+
+    // Instants on the symbol centres of a clean channel at 0 ppm, so that the on-time phase
+    // sits at its wrap and the loop's jitter crosses it on many slots. At 80 MS/s the slots
+    // must keep up with the pairs whatever the counts, so the FIFO must never fill.
+    bench.reset(4);
+    s.name = "centres-settle";
+    s.source = &centres;
+    s.cycles = cycles(40000);
+    s.arrival = 0.64;
+    s.control_rate = 0.0;
+    s.start = settle;
+    s.start.hold = true;
+    bench.run(s);
+
+    s.name = "centres-acquire";
+    s.cycles = cycles(60000);
+    s.start = settle;
+    s.start.agc_settle = false;
+    bench.run(s);
+
+    s.name = "centres-track";
+    s.cycles = cycles(200000);
+    s.paced = true;
+    s.start.track = true;
+    s.start.both = true;
+    bench.run(s);
+    s.paced = false;
+    bench.check(bench.last_overflows() == 0, "centres: " + std::to_string(bench.last_overflows()) + " pairs lost at a full FIFO");
+    bench.check(bench.max_level() < 64, "centres: FIFO level reached " + std::to_string(bench.max_level()));
+    bench.check(bench.last_wraps() * 50 > static_cast<uint64_t>(bench.last_rate() * s.cycles / 3),
+                "centres: phase wrapped on " + std::to_string(bench.last_wraps()) + " slots, 2% or fewer");
 
     bench.reset(3);
     s.name = "random-after-reset";

@@ -5,7 +5,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/rx/timing_loop.v" -match "*'p_total'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rx/timing_loop.v" -match "*'xy*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rx/timing_loop.v" -match "*'sa'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rx/timing_loop.v" -match "*'fill_next'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/rx/timing_loop.v" -match "*'base_a_now'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rx/farrow_chain.v" -match "*'product'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rx/farrow_chain.v" -match "*'dsp_product'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rx/farrow.v" -match "*'c3_*"
