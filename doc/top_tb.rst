@@ -313,6 +313,12 @@ Case                   Stimulus                                                 
                                                                                    lasts, tracking within 10 ms of the return, FIR bank B and
                                                                                    control registers kept, the latency after every return and
                                                                                    every slip within 8 ns of the reference (R2, R8)
+``top-link-centres``   Clean line of sight (``[[1, -j], [-j, 1]] / sqrt(2)``, no   Tracking within 10 ms, then kept at every poll (every
+                       offsets, sway or radio filters, 40 dB SNR) and FIR taps     10 us) until 0.5 ms (2 ms) past the later of the lock and
+                       for it. Part ``slow``: the ADC clock 1 ppm slow, its        the centres, SAMPLE_OVERFLOWS zero, FRAME_LOSSES and
+                       instants 0.36 of a sample after the DAC's, so that they     ACQ_RESTARTS unchanged from the lock, STATUS tracking
+                       cross the far end's symbol centres 1.75 ms later. Part      with both carriers locked at the end
+                       ``on``: 0 ppm with the instants on the centres
 ``top-counters``       A tracking link and the stimuli of the counter table        Every counter of the *Interface* document answers and
                        below, one after another                                    counts under at least one stimulus
 ``top-soak``           Long only: reference traffic, then 12 re-acquisitions       Tracking within 10 ms after every event, every frame
@@ -331,7 +337,9 @@ Case                   Stimulus                                                 
 ``top-link`` prints one closing line for each of its parts (``top-link``,
 ``top-link-traffic``, ``top-link-adc-stop``, ``top-link-sys-reset``,
 ``top-link-dropout``), and a part that cannot run because an earlier one
-failed reports itself as not run.
+failed reports itself as not run. ``top-link-centres`` prints one for each of
+its two parts (``top-link-centres-slow``, ``top-link-centres-on``), and
+``--part slow`` or ``--part on`` runs one of them.
 
 Link cases
 ~~~~~~~~~~

@@ -29,9 +29,10 @@ $(TOP_TB_BUILD)/coverage/top_tb: $(TOP_TB_SRC) $(TOP_TB_DEPS) $(MODEL_LIB)
 
 # Cases run four at a time, the longest first; each prints its own closing line and the log keeps the rest
 TOP_TB_JOBS := 4
-TOP_TB_CI := top-link-fade top-link-resets top-counters top-link top-lengths top-tx top-r9 top-resets top-host \
-	top-host-first top-adc
-TOP_TB_LONG := top-link-fade top-link-resets top-counters top-link top-tx top-resets top-r9 top-adc top-host-first
+TOP_TB_CI := top-link-fade top-link-resets top-counters top-link top-lengths top-tx top-r9 top-resets top-link-centres \
+	top-host top-host-first top-adc
+TOP_TB_LONG := top-link-fade top-link-resets top-counters top-link top-tx top-resets top-r9 top-link-centres top-adc \
+	top-host-first
 
 define top_tb_run
 	@mkdir -p $(TOP_TB_BUILD)/logs

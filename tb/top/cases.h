@@ -28,6 +28,7 @@ int case_link(const CaseOptions &options);
 int case_lengths(const CaseOptions &options);
 int case_link_resets(const CaseOptions &options);
 int case_fade(const CaseOptions &options);
+int case_centres(const CaseOptions &options);
 int case_counters(const CaseOptions &options);
 int case_soak(const CaseOptions &options);
 int case_rates(const CaseOptions &options);

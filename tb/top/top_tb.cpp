@@ -33,6 +33,7 @@ const CaseEntry kCases[] = {
     {"top-lengths", case_lengths, "back-to-back frames of every length at line rate, each at the link's latency"},
     {"top-link-resets", case_link_resets, "each domain reset alone on a running link, row by row of the reset table"},
     {"top-link-fade", case_fade, "rain fade and ADC clock stop, re-acquisition and latency, every bit slip"},
+    {"top-link-centres", case_centres, "ADC instants on the far end's symbol centres, 1 ppm across them and 0 ppm on them"},
     {"top-counters", case_counters, "every counter of the Interface document counts at the top level"},
     {"top-soak", case_soak, "mixed traffic through re-acquisitions of mixed causes, the mean latency kept (long)"},
     {"top-rates", case_rates, "rates at the ports with line-rate ingress, and the latency (long)"},
