@@ -18,6 +18,7 @@ module farrow (
     input  wire         [3:0] window_base,
     input  wire               window_count,
     input  wire               window_flip,
+    input  wire               window_mid,
 
     input  wire        [15:0] mu_b,
     input  wire        [15:0] mu_a,
@@ -61,8 +62,6 @@ module farrow (
     // sub-filters take one cycle for a second register stage
     reg [99:0] window_read;
     reg [99:0] window_wait;
-    reg signed [9:0] window_re [0:4];
-    reg signed [9:0] window_im [0:4];
 
     always @(posedge clk) begin
         window_read <= {buffer_im[window_base + 4'd4], buffer_im[window_base + 4'd3],
@@ -72,21 +71,38 @@ module farrow (
                         buffer_re[window_base + 4'd2], buffer_re[window_base + 4'd1],
                         buffer_re[window_base]};
         window_wait <= window_read;
-        {window_im[4], window_im[3], window_im[2], window_im[1], window_im[0],
-         window_re[4], window_re[3], window_re[2], window_re[1], window_re[0]} <= window_wait;
     end
 
-    // The pick of the on-time window rests on the count registered in the cycle before it,
-    // so it is made at the sub-filters' inputs from two registers, one LUT deep.
-    wire later = window_count ^ window_flip;
+    // The on-time window leaves the wait as two candidates, for an even and an odd count of
+    // its slot, because that count is only registered as the sub-filters start. The pick is
+    // then one LUT on the count register. The mid window's count is known a cycle earlier,
+    // so both of its candidates are the window it needs.
+    wire shift_even = ph0 ? window_flip : window_mid;
+    wire shift_odd = ph0 ? !window_flip : window_mid;
+    reg signed [9:0] even_re [0:3];
+    reg signed [9:0] even_im [0:3];
+    reg signed [9:0] odd_re [0:3];
+    reg signed [9:0] odd_im [0:3];
     wire signed [9:0] pick_re [0:3];
     wire signed [9:0] pick_im [0:3];
 
     genvar i;
     generate
         for (i = 0; i < 4; i = i + 1) begin : pick
-            assign pick_re[i] = later ? window_re[i + 1] : window_re[i];
-            assign pick_im[i] = later ? window_im[i + 1] : window_im[i];
+            wire signed [9:0] low_re = window_wait[10 * i +: 10];
+            wire signed [9:0] high_re = window_wait[10 * i + 10 +: 10];
+            wire signed [9:0] low_im = window_wait[10 * i + 50 +: 10];
+            wire signed [9:0] high_im = window_wait[10 * i + 60 +: 10];
+
+            always @(posedge clk) begin
+                even_re[i] <= shift_even ? high_re : low_re;
+                even_im[i] <= shift_even ? high_im : low_im;
+                odd_re[i] <= shift_odd ? high_re : low_re;
+                odd_im[i] <= shift_odd ? high_im : low_im;
+            end
+
+            assign pick_re[i] = window_count ? odd_re[i] : even_re[i];
+            assign pick_im[i] = window_count ? odd_im[i] : even_im[i];
         end
     endgenerate
 

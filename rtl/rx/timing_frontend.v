@@ -51,7 +51,7 @@ module timing_frontend #(
     wire write_enable;
     wire [3:0] write_address;
     wire [3:0] window_base;
-    wire window_count, window_flip;
+    wire window_count, window_flip, window_mid;
     wire [15:0] mu_b, mu_a;
     wire valid_c7, valid_c8, valid_c14, valid_c15;
     wire [1:0] ring_b, ring_y;
@@ -80,6 +80,7 @@ module timing_frontend #(
         .window_base(window_base),
         .window_count(window_count),
         .window_flip(window_flip),
+        .window_mid(window_mid),
         .mu_b(mu_b),
         .mu_a(mu_a),
         .valid_c7(valid_c7),
@@ -133,6 +134,7 @@ module timing_frontend #(
                 .window_base(window_base),
                 .window_count(window_count),
                 .window_flip(window_flip),
+                .window_mid(window_mid),
                 .mu_b(mu_b),
                 .mu_a(mu_a),
                 .v_b_re(v_b_re),

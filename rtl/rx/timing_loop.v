@@ -28,11 +28,13 @@ module timing_loop #(
     output wire               write_enable,
     output wire         [3:0] write_address,
 
-    // grid and windows, the later four samples of a window taken when count ^ flip is set
+    // grid and windows: the on-time window's later four samples are taken when count ^ flip
+    // is set, the mid window's when mid is set
     output reg          [2:0] phase,
     output wire         [3:0] window_base,
     output wire               window_count,
     output reg                window_flip,
+    output wire               window_mid,
 
     // mu for the interpolators' multipliers, valid the cycle before each product
     output reg         [15:0] mu_b,
@@ -167,9 +169,9 @@ module timing_loop #(
     reg  [3:0] base_b_r;
     reg        low_a;
     reg        low_b;
-    reg        flip_b;
     assign window_base = ph1 ? base_b_r : base_a_r;
     assign window_count = rec_cab[0];
+    assign window_mid = rec_ca[0] ^ !low_a;
 
     always @(posedge clk)
         if (reset) begin
@@ -180,17 +182,12 @@ module timing_loop #(
             low_b <= !tph[31];
         end
 
-    // Flip of the pick: the on-time window's in phase 0 for its pick in phase 1, the mid
-    // window's in phase 1 for its pick in phase 2. A count of one or three has bit 0 set.
+    // Flip of the on-time window's pick, from phase 1 on, with the count of the slot before.
+    // A count of one or three has bit 0 set. The mid window's pick is known in phase 1 after
+    // its commit.
     always @(posedge clk)
-        if (reset) begin
-            flip_b <= 1'b0;
-            window_flip <= 1'b0;
-        end else begin
-            if (ph1) flip_b <= low_b ^ (committed_r && rec_cab[0]);
-            if (ph0) window_flip <= flip_b;
-            else if (ph1) window_flip <= rec_cab[0] ^ rec_ca[0] ^ !low_a;
-        end
+        if (reset) window_flip <= 1'b0;
+        else if (ph1) window_flip <= low_b ^ (committed_r && rec_cab[0]);
 
     // unheld strobes, per slot number mod 8, and the last five for the step that is due
     reg [7:0] pend_mem;
