@@ -55,13 +55,17 @@ sample), so over the four steps from the last phase the loop knows to a slot's
 on-time output the phase wraps at most once, upwards when it starts in the
 upper half and downwards when it starts in the lower half. A window therefore
 starts at the guess of one sample per output in the upper half and one sample
-below it in the lower half. In the cycle after the commit the counts are in
-registers, and the sub-filters of each window take its first or its last four
-samples, as ``window_count ^ window_flip`` decides. The on-time window is
-prepared while the slot before it may still be committing, so its guess also
-gives that slot two samples, and its flip, registered a cycle later, takes
-that slot's count into account. No slot is ever issued twice, so the front end
-keeps up with the samples whatever the phase does near its wrap.
+below it in the lower half. The on-time window is prepared while the slot
+before it may still be committing, so its guess also gives that slot two
+samples, and its flip (``window_flip``), registered a cycle later, takes that
+slot's count into account. The on-time window leaves its wait as two
+candidates of four samples, one for an even and one for an odd count of its
+own slot, each shifted by the flip. In the cycle after the commit that count
+is in a register, and the sub-filters take one candidate on its bit 0
+(``window_count``) alone, one LUT deep. The mid window's counts are in
+registers a cycle before its sub-filters start, so both of its candidates are
+the four samples it needs (``window_mid``). No slot is ever issued twice, so
+the front end keeps up with the samples whatever the phase does near its wrap.
 
 For example, let slot ``s - 1`` commit at cycle 100 with the phase at 0.998 of
 a sample, and let ``p`` be the position after slot ``s - 2``. The on-time
@@ -90,9 +94,9 @@ Cycle       Phase  On-time output              Mid output                   Shar
 ==========  =====  ==========================  ===========================  ==================================
 c0 - 2      1      window read                                              controls sampled, NCO input chosen
 c0 - 1      2      window waits                window read                  NCO input loaded
-c0          0      window waits                window waits                 NCO steps, commit
-c0 + 1      1      pick, sub-filter multiples  window waits                 counts registered
-c0 + 2      2      sub-filter pair sums        pick, sub-filter multiples   on-time ``mu`` registered
+c0          0      two candidates formed       window waits                 NCO steps, commit
+c0 + 1      1      pick, sub-filter multiples  candidates formed            counts registered
+c0 + 2      2      sub-filter pair sums        sub-filter multiples         on-time ``mu`` registered
 c0 + 3      0      sub-filter sums             sub-filter pair sums         pass starts
 c0 + 4      1      ``C3 mu``                   sub-filter sums
 c0 + 5      2      ``V2``                      ``C3 mu``
@@ -316,25 +320,27 @@ register block refuses the request.
 Resources
 ---------
 
-From the out-of-context synthesis at commit b7c25d5 (``synth_ecp5``, the
-commands of ``make ooc-rxfe``):
+From the out-of-context synthesis at commit c864982 (``synth_ecp5``, the
+commands of ``make ooc-rxfe``, run record *Receive front end at the phase
+wrap*):
 
 ====================  ============  ==========  =====  ==========  =====================================
 Design                LUTs (COMB)   FF          RAM    MULT        Estimate
 ====================  ============  ==========  =====  ==========  =====================================
-``timing_frontend``   8,216         4,788       2      24          2 x 2,500 LUTs, 1 RAM, 6 + 3 MULT
+``timing_frontend``   8,795         5,006       2      24          2 x 2,500 LUTs, 1 RAM, 6 + 3 MULT
 ``fir`` (one branch)  2,048         3,887       1      16          4,000 LUTs, 4 RAM, 16 MULT (plan)
 ====================  ============  ==========  =====  ==========  =====================================
 
-The front end's LUTs are 64% above the estimate. The sub-filter sums take
-about 470 LUTs per component and branch, the loop update's carry-save rows
-and the NCO's clamp candidates about 2,000 for both branches, and the
-delay-driven mapping widens the derotator's sums. Its 24 multipliers are 6
-more than planned, as explained above, and 63 LUT RAM cells hold the sample
-buffers and the step queue. About 1,200 of its flip-flops come from the
-schedule of this document: the windows' wait and the sub-filters' second
-stage, the ``mu`` registers and the longer pass pipeline. Each FIR uses half
-the estimated LUTs and one block RAM instead of four, because its 32
+The front end's LUTs are 76% above the estimate. The sub-filter sums take
+about 470 LUTs per component and branch, the loop update's carry-save rows and
+the NCO's clamp candidates about 2,000 for both branches, and the delay-driven
+mapping widens the derotator's sums. The five-sample windows, their candidates
+and the picks add about 580 LUTs and 220 flip-flops. Its 24 multipliers are 6
+more than planned, as explained above, and 75 LUT RAM cells hold the sample
+buffers and the step queue. About 1,400 of its flip-flops come from the
+schedule of this document: the windows' wait and candidates, the sub-filters'
+second stage, the ``mu`` registers and the longer pass pipeline. Each FIR uses
+half the estimated LUTs and one block RAM instead of four, because its 32
 coefficient words fit one DP16KD and the taps in use are registers. The
 operand registers in the DSPs save about 650 flip-flops in the front end and
 540 in each FIR.
@@ -342,9 +348,11 @@ operand registers in the DSPs save about 650 flip-flops in the front end and
 Timing
 ------
 
-Out of context at 166 MHz the front end reaches 147.9 and 144.0 MHz on seeds
-1 and 2 at commit b7c25d5, and the FIR 194.4 and 190.4 MHz (run record
-*Receive front end out of context, fifth runs*). The FIR meets 166 MHz with
+Out of context at 166 MHz the front end reaches 136.8 MHz on seed 1 at commit
+c864982 (run record *Receive front end at the phase wrap*, seed 2 not run),
+and the FIR, whose netlist has not changed since b7c25d5, 194.4 and 190.4 MHz
+on seeds 1 and 2 (run record *Receive front end out of context, fifth
+runs*). The FIR meets 166 MHz with
 0.88 ns to spare. Its worst path is the block RAM's read port into
 ``read_data``, about 4.3 ns of clock to output and a 0.9 to 1.0 ns route. The
 swap copy takes the word from a further register, so that ``read_data`` has
@@ -353,13 +361,16 @@ without a collision check (``no_rw_check``), which is safe because a host
 write reads the word it writes and discards it, and ``coef_write`` and
 ``coef_read`` never come in the same cycle.
 
-The front end misses 166 MHz by 0.74 and 0.92 ns. The NCO no longer drives a
-multiplier, and the remaining failures are all fixed-phase operands into
-multipliers with more than half of each path in routing. The worst is the
-mid output's ``z``, which must enter the Gardner multipliers in the cycle it
-is rounded and saturated (2.3 to 2.7 ns of logic, 4.2 to 4.5 ns of routes).
-The AGC output into the derotation multipliers, the AGC's window pick from
-its own multipliers and the loop update's clamp tests follow within 0.8 ns.
+The front end misses 166 MHz by 1.29 ns. The NCO no longer drives a
+multiplier. The worst path is the mid output's ``z``, which must enter the
+Gardner multipliers in the cycle it is rounded and saturated (2.55 ns of
+logic, 4.76 ns of routes, of which 2.21 ns is the last route to a multiplier
+placed 27 columns away). At b7c25d5 the other register groups over 6.024 ns
+were all fixed-phase operands into multipliers (the AGC output into the
+derotation multipliers, the AGC's window pick from its own multipliers and
+the loop update's clamp tests, within 0.8 ns of the worst). The groups of
+c864982 have not been listed. Its new path from ``window_count`` through the
+pick and two sub-filter adders is shorter than the worst.
 Placement constraints that keep each branch's derotator and AGC beside their
 multiplier columns, or a Gardner stage one grid later with 12 outputs of
 timing loop delay, would be the next steps. The run records *Receive front

@@ -1,0 +1,90 @@
+# Receive front end at the phase wrap: five-sample windows, no slot issued twice
+
+The timing loop read a slot's sample windows before its step was known, on the guess of one
+sample per output. When a count proved the guess wrong it dropped the pass and issued the slot
+again two grids later. That is rare while the phase drifts through its wrap at a clock offset,
+but with the ADC instants on the far end's symbol centres the on-time phase sits at the wrap and
+the loop's jitter crosses it on many slots. The slot rate has 4.2% to spare, so the repeats
+starved the read side and the sample FIFOs overflowed.
+
+3e2db5a reads every window five samples wide. A step moves the phase by 2^24 at most, so from
+the half the phase is in, the four steps up to a slot's on-time output can wrap only one way, and
+the window starts at the guess or one sample below it. The interpolators pick four of the five
+once the counts are in registers, and the replay logic is gone. The sample buffer holds sixteen
+pairs, and a slot waits for the samples of a count of three, one sample (12.5 ns) later than
+before at every phase. The outputs are bit-exact with the model as before.
+
+In 3e2db5a the pick was a multiplexer on `window_count ^ window_flip` at the sub-filter inputs.
+Synthesis made the xor one LUT with a 1.27 ns net to the 160 multiplexers, and that path ended
+the seed-1 route at 139.12 MHz:
+
+```
+  clk-to-q  0.40  0.40 Source timing.window_flip_TRELLIS_FF_Q.Q
+   routing  1.29  1.68 Net window_flip (64,15) -> (53,8)
+     logic  0.18  1.86 Source timing.window_flip_LUT4_D.F
+   routing  1.27  3.14 Net timing.window_flip_LUT4_D_Z[2] (53,8) -> (60,17)
+   ...     (c3x and c131 of branch[1].interpolator.subfilter_im)
+2.42 ns logic, 4.77 ns routing
+ERROR: Max frequency for clock 'clk': 139.12 MHz (FAIL at 166.00 MHz)
+```
+
+c864982 forms two candidates of the on-time window as it leaves its wait, one for an even and one
+for an odd count of its own slot, so that the pick is one LUT on the count register. The mid
+window's counts are known a cycle before its sub-filters start, so it is picked as it leaves its
+wait. The seed-1 route then ends in the derotator again, on the path of the fifth runs, with a
+longer last route:
+
+```
+  clk-to-q  0.40  0.40 Source branch[0].rotation.p_ir_TRELLIS_FF_Q_7.Q
+     logic  0.18  5.05 Source branch[0].rotation.gz_im_L6MUX21_Z_12_D1_L6MUX21_Z_D0_PFUMX_Z_ALUT_LUT4_Z.OFX
+   routing  2.21  7.27 Net branch[0].rotation.gz_im[8] (36,20) -> (9,10)
+     setup  0.04  7.31 Source branch[0].rotation.mult_gardner_im.mult.B8
+2.55 ns logic, 4.76 ns routing
+ERROR: Max frequency for clock 'clk': 136.84 MHz (FAIL at 166.00 MHz)
+```
+
+## Figures
+
+`make ooc-rxfe` (seed 1, yosys 0.69+post, nextpnr 0.11.1), run once on each commit below. The FIR
+netlist is the one of b7c25d5 (73fc02f6...) and gave 194.36 MHz both times.
+
+| Design | Commit | Netlist sha256 | Seed 1 | LUT (COMB) | FF | TRELLIS_RAMW | MULT18X18D | DP16KD |
+|---|---|---|---|---|---|---|---|---|
+| timing_frontend | 03ecc21, b7c25d5 (fifth runs) | fcc74efc09827a2e... | 147.95 | 8,216 | 4,788 | 63 | 24 | 2 |
+| timing_frontend | 3e2db5a | 66526cd35a3e44e6... | 139.12 | 8,362 | 4,887 | 75 | 24 | 2 |
+| timing_frontend | c864982 | e54e1d439437bfc17c17bcd609e7402ac761375c07fde3a5cc7c0cf9f1b7e57a | 136.84 | 8,795 | 5,006 | 75 | 24 | 2 |
+
+A synthesis of each part alone (`synth_ecp5 -noflatten`) puts the growth in the interpolators:
+per branch 564 LUT4 and 236 PFUMX in `farrow` against 159 and 76, because the mapper folds the
+phase choice of each candidate's shift into every candidate multiplexer (two LUT4 and a PFUMX
+each). The timing loop shrinks from 1,617 LUT4, 210 CCU2C and 852 flip-flops to 1,594, 190 and
+826. No logic was added in front of the NCO, the loop filter or `n_valid`; the sample test lost
+its replay term.
+
+## Before and after
+
+| Test | 0e4fb94 | c864982 |
+|---|---|---|
+| `top_tb top-link-centres --quick`, slow (1 ppm, 0.36) | tracking at 1.519 ms, left at 1.841 ms, SAMPLE_OVERFLOWS 1,846, FRAME_LOSSES 0 to 1, ACQ_RESTARTS 1 to 2; 17 passed, 5 failed | tracking at 1.519 ms, kept to 2.25 ms, SAMPLE_OVERFLOWS 0; 22 passed, 0 failed |
+| same, on (0 ppm, 0.5) | frame search to coarse frequency and back to AGC settling for 10 ms, no tracking; 9 passed, 2 failed | tracking at 1.519 ms, kept to 2.02 ms; 22 passed, 0 failed |
+| full variant (keep 2 ms) | not run | both parts 22 passed, 0 failed, 65.2 s |
+| `frontend_tb`, segment centres-track | 1,628 pairs lost, FIFO at 512, 876 wrapped slots; 3 failed | 0 lost, FIFO at most 8, 18,536 wrapped slots of 64,006; 1,320,979 passed |
+| `frontend_tb`, segment channel-acquire (not checked) | 138 pairs lost | 0 lost |
+| `frontend_tb`, channel-full-rate | 0.9952 slots per grid | 1.0000 |
+| `top-link --quick` | | all parts pass, 87 frames at 157.1883 us, spread 7.8 ns |
+| `top-link-fade --quick` | | all four parts pass |
+
+The old figures come from the benches of this change built on the RTL of 0e4fb94:
+`make TOP_TB_RTL=/work/main/rtl TOP_TB_BUILD=build/top-tb-main build/top-tb-main/obj/top_tb`, and
+the front-end bench compiled by hand from `/work/main/rtl` into `build/rxfe-main`. `make test-rxfe`
+and `make lint-rxfe` pass on every commit of this change.
+
+## What went unchecked
+
+Only seed 1 was placed; seed 2 and the SDF listing of register groups over 6.024 ns were not run,
+so the new pick path is known only to be shorter than the worst. The front-end bench with
+`--seed 2` misses the integrator clamp on the new RTL (it took 248 on the old one): the
+clock-offset segment starts on a full FIFO of zeros and drops pairs differently now that the
+slots keep up, and CI runs seed 1. Offsets other than 0, -1 ppm (new case) and the 40 ppm of the
+other link cases were not run at the top level, nor the whole of `make test-top`, the Icarus
+four-state run or the coverage build.
