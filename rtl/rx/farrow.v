@@ -74,11 +74,18 @@ module farrow (
     end
 
     // The on-time window leaves the wait as two candidates, for an even and an odd count of
-    // its slot, because that count is only registered as the sub-filters start. The pick is
-    // then one LUT on the count register. The mid window's count is known a cycle earlier,
-    // so both of its candidates are the window it needs.
-    wire shift_even = ph0 ? window_flip : window_mid;
-    wire shift_odd = ph0 ? !window_flip : window_mid;
+    // its slot and each shifted by the flip, because that count is only registered as the
+    // sub-filters start. The mid window leaves it as its first and its last four samples,
+    // and which of them it needs is known a cycle before its sub-filters start. Either pick
+    // is then one LUT on the count register and on swap_a, which is clear for the on-time
+    // window.
+    reg shift_b;
+    reg swap_a;
+    always @(posedge clk) begin
+        shift_b <= ph2 && window_flip;
+        swap_a <= ph1 && (window_count ^ window_mid);
+    end
+    wire take_odd = window_count ^ swap_a;
     reg signed [9:0] even_re [0:3];
     reg signed [9:0] even_im [0:3];
     reg signed [9:0] odd_re [0:3];
@@ -95,14 +102,14 @@ module farrow (
             wire signed [9:0] high_im = window_wait[10 * i + 60 +: 10];
 
             always @(posedge clk) begin
-                even_re[i] <= shift_even ? high_re : low_re;
-                even_im[i] <= shift_even ? high_im : low_im;
-                odd_re[i] <= shift_odd ? high_re : low_re;
-                odd_im[i] <= shift_odd ? high_im : low_im;
+                even_re[i] <= shift_b ? high_re : low_re;
+                even_im[i] <= shift_b ? high_im : low_im;
+                odd_re[i] <= shift_b ? low_re : high_re;
+                odd_im[i] <= shift_b ? low_im : high_im;
             end
 
-            assign pick_re[i] = window_count ? odd_re[i] : even_re[i];
-            assign pick_im[i] = window_count ? odd_im[i] : even_im[i];
+            assign pick_re[i] = take_odd ? odd_re[i] : even_re[i];
+            assign pick_im[i] = take_odd ? odd_im[i] : even_im[i];
         end
     endgenerate
 
