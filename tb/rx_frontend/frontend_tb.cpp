@@ -696,8 +696,7 @@ int main(int argc, char **argv) {
     RandomSource quiet(seed * 7 + 3, 6);
     ExtremeSource extreme(seed * 7 + 4);
     ZeroSource zero;
-    const double centres_phase = std::getenv("RXFE_CENTRES") ? std::atof(std::getenv("RXFE_CENTRES")) : 0.5;
-    ChannelSource centres(seed * 7 + 6, ChannelSource::clean_config(seed * 7 + 6, centres_phase, 40.0), 0.6);
+    ChannelSource centres(seed * 7 + 6, ChannelSource::clean_config(seed * 7 + 6, 0.5, 40.0), 0.6);
 
     Controls settle;
     settle.agc_settle = true;

@@ -30,8 +30,8 @@ ERROR: Max frequency for clock 'clk': 139.12 MHz (FAIL at 166.00 MHz)
 
 c864982 forms two candidates of the on-time window as it leaves its wait, one for an even and one
 for an odd count of its own slot, so that the pick is one LUT on the count register. The mid
-window's counts are known a cycle before its sub-filters start, so it is picked as it leaves its
-wait. The seed-1 route then ends in the derotator again, on the path of the fifth runs, with a
+window's counts are known a cycle before its sub-filters start, so it was picked as it left its
+wait. The seed-1 route then ended in the derotator again, on the path of the fifth runs, with a
 longer last route:
 
 ```
@@ -43,31 +43,52 @@ longer last route:
 ERROR: Max frequency for clock 'clk': 136.84 MHz (FAIL at 166.00 MHz)
 ```
 
+The candidate multiplexers of c864982 took their shift as `ph0 ? flip : mid`, which the mapper
+folded into every bit as a five-input function (two LUT4 and a PFUMX). 917c0be shifts the
+candidates on a register that holds the flip for the on-time window and is clear for the mid
+window, whose choice is registered a cycle before its sub-filters start and steers the same pick
+LUT. The route of 917c0be ends in the AGC, on a path that the fifth runs listed 0.3 to 0.8 ns over
+the target:
+
+```
+  clk-to-q  3.05  3.05 Source branch[1].gain_control.mult_re.mult.P22
+   routing  2.38  5.42 Net branch[1].gain_control.dsp_re[22] (40,34) -> (20,23)
+     logic  0.18  7.10 Source branch[1].gain_control.post_r.t_next_LUT4_Z_9.F
+     setup  0.00  7.22 Source branch[1].gain_control.post_r.t_TRELLIS_FF_Q_4.DI
+3.59 ns logic, 3.63 ns routing
+ERROR: Max frequency for clock 'clk': 138.58 MHz (FAIL at 166.00 MHz)
+```
+
 ## Figures
 
-`make ooc-rxfe` (seed 1, yosys 0.69+post, nextpnr 0.11.1), run once on each commit below. The FIR
-netlist is the one of b7c25d5 (73fc02f6...) and gave 194.36 MHz both times.
+`make ooc-rxfe` (seed 1, yosys 0.69+post, nextpnr 0.11.1), run once on each commit below, about
+two minutes of nextpnr each. The FIR netlist is the one of b7c25d5 (73fc02f6...) and gave
+194.36 MHz every time.
 
 | Design | Commit | Netlist sha256 | Seed 1 | LUT (COMB) | FF | TRELLIS_RAMW | MULT18X18D | DP16KD |
 |---|---|---|---|---|---|---|---|---|
 | timing_frontend | 03ecc21, b7c25d5 (fifth runs) | fcc74efc09827a2e... | 147.95 | 8,216 | 4,788 | 63 | 24 | 2 |
 | timing_frontend | 3e2db5a | 66526cd35a3e44e6... | 139.12 | 8,362 | 4,887 | 75 | 24 | 2 |
-| timing_frontend | c864982 | e54e1d439437bfc17c17bcd609e7402ac761375c07fde3a5cc7c0cf9f1b7e57a | 136.84 | 8,795 | 5,006 | 75 | 24 | 2 |
+| timing_frontend | c864982 | e54e1d439437bfc1... | 136.84 | 8,795 | 5,006 | 75 | 24 | 2 |
+| timing_frontend | 917c0be | bb244e6afed8b5ec0317aff45072a5444562e2317a33bbb38d7c758e6836c812 | 138.58 | 8,688 | 5,010 | 75 | 24 | 2 |
 
 A synthesis of each part alone (`synth_ecp5 -noflatten`) puts the growth in the interpolators:
-per branch 564 LUT4 and 236 PFUMX in `farrow` against 159 and 76, because the mapper folds the
-phase choice of each candidate's shift into every candidate multiplexer (two LUT4 and a PFUMX
-each). The timing loop shrinks from 1,617 LUT4, 210 CCU2C and 852 flip-flops to 1,594, 190 and
-826. No logic was added in front of the NCO, the loop filter or `n_valid`; the sample test lost
-its replay term.
+per branch `farrow` has 159 LUT4, 76 PFUMX and 548 flip-flops at 0e4fb94, 564, 236 and 668 at
+c864982, and 406, 76 and 670 at 917c0be, where each pick LUT takes `rec_cab[0]` and `swap_a`
+directly (80 loads each), so the xor is not shared as it was in 3e2db5a. The timing loop
+shrinks from 1,617 LUT4, 210 CCU2C and 852 flip-flops to 1,594, 190 and 826. No logic was added
+in front of the NCO, the loop filter or `n_valid`, and the sample test lost its replay term. The
+worst paths of c864982 and 917c0be are the derotator's and the AGC's multiplier operands of the
+fifth runs, with longer routes in a front end that grew by about 470 LUTs and 220 flip-flops.
 
 ## Before and after
 
-| Test | 0e4fb94 | c864982 |
+| Test | 0e4fb94 | 917c0be |
 |---|---|---|
 | `top_tb top-link-centres --quick`, slow (1 ppm, 0.36) | tracking at 1.519 ms, left at 1.841 ms, SAMPLE_OVERFLOWS 1,846, FRAME_LOSSES 0 to 1, ACQ_RESTARTS 1 to 2; 17 passed, 5 failed | tracking at 1.519 ms, kept to 2.25 ms, SAMPLE_OVERFLOWS 0; 22 passed, 0 failed |
 | same, on (0 ppm, 0.5) | frame search to coarse frequency and back to AGC settling for 10 ms, no tracking; 9 passed, 2 failed | tracking at 1.519 ms, kept to 2.02 ms; 22 passed, 0 failed |
-| full variant (keep 2 ms) | not run | both parts 22 passed, 0 failed, 65.2 s |
+| wall time of the quick variant | 117.7 s | 38.5 s |
+| full variant (keep 2 ms) | not run | both parts 22 passed, 0 failed |
 | `frontend_tb`, segment centres-track | 1,628 pairs lost, FIFO at 512, 876 wrapped slots; 3 failed | 0 lost, FIFO at most 8, 18,536 wrapped slots of 64,006; 1,320,979 passed |
 | `frontend_tb`, segment channel-acquire (not checked) | 138 pairs lost | 0 lost |
 | `frontend_tb`, channel-full-rate | 0.9952 slots per grid | 1.0000 |
@@ -82,7 +103,8 @@ and `make lint-rxfe` pass on every commit of this change.
 ## What went unchecked
 
 Only seed 1 was placed; seed 2 and the SDF listing of register groups over 6.024 ns were not run,
-so the new pick path is known only to be shorter than the worst. The front-end bench with
+so the new pick path is known only to be shorter than the worst, and how much of the 9.4 MHz
+below 03ecc21 is placement spread rather than the larger front end is not known. The front-end bench with
 `--seed 2` misses the integrator clamp on the new RTL (it took 248 on the old one): the
 clock-offset segment starts on a full FIFO of zeros and drops pairs differently now that the
 slots keep up, and CI runs seed 1. Offsets other than 0, -1 ppm (new case) and the 40 ppm of the
