@@ -97,7 +97,7 @@ c0 - 2      1      window read                                              cont
 c0 - 1      2      window waits                window read                  NCO input loaded
 c0          0      two candidates formed       window waits                 NCO steps, commit
 c0 + 1      1      pick, sub-filter multiples  candidates formed            counts registered
-c0 + 2      2      sub-filter pair sums        sub-filter multiples         on-time ``mu`` registered
+c0 + 2      2      sub-filter pair sums        pick, sub-filter multiples   on-time ``mu`` registered
 c0 + 3      0      sub-filter sums             sub-filter pair sums         pass starts
 c0 + 4      1      ``C3 mu``                   sub-filter sums
 c0 + 5      2      ``V2``                      ``C3 mu``
