@@ -108,5 +108,8 @@ below 03ecc21 is placement spread rather than the larger front end is not known.
 `--seed 2` misses the integrator clamp on the new RTL (it took 248 on the old one): the
 clock-offset segment starts on a full FIFO of zeros and drops pairs differently now that the
 slots keep up, and CI runs seed 1. Offsets other than 0, -1 ppm (new case) and the 40 ppm of the
-other link cases were not run at the top level, nor the whole of `make test-top`, the Icarus
-four-state run or the coverage build.
+other link cases were not run at the top level. A copy of the front-end bench with the centres
+channel at +100 and -100 ppm (not committed) lost no pair, kept the FIFO at 7 and 8 pairs at most
+and matched the model on every output; only its check that the phase sits at the wrap failed, as
+it must when the phase drifts through it. Not run either: the whole of `make test-top`, the Icarus
+four-state run and the coverage build.
