@@ -16,9 +16,9 @@ module farrow (
     input  wire signed  [9:0] sample_re,
     input  wire signed  [9:0] sample_im,
     input  wire         [3:0] window_base,
+    input  wire               window_swap,
     input  wire               window_count,
-    input  wire               window_flip,
-    input  wire               window_mid,
+    input  wire               window_count_mid,
 
     input  wire        [15:0] mu_b,
     input  wire        [15:0] mu_a,
@@ -59,33 +59,26 @@ module farrow (
         end
 
     // Five samples around a(k-1) .. a(k+2), read and then delayed by one grid, of which the
-    // sub-filters take one cycle for a second register stage
+    // sub-filters take one cycle for a second register stage. Each window enters the wait as
+    // its first and its last four samples, in an order that window_swap sets.
     reg [99:0] window_read;
-    reg [99:0] window_wait;
+    reg [79:0] window_first;
+    reg [79:0] window_second;
 
-    always @(posedge clk) begin
+    always @(posedge clk)
         window_read <= {buffer_im[window_base + 4'd4], buffer_im[window_base + 4'd3],
                         buffer_im[window_base + 4'd2], buffer_im[window_base + 4'd1],
                         buffer_im[window_base],
                         buffer_re[window_base + 4'd4], buffer_re[window_base + 4'd3],
                         buffer_re[window_base + 4'd2], buffer_re[window_base + 4'd1],
                         buffer_re[window_base]};
-        window_wait <= window_read;
-    end
 
     // The on-time window leaves the wait as two candidates, for an even and an odd count of
-    // its slot and each shifted by the flip, because that count is only registered as the
-    // sub-filters start. The mid window leaves it as its first and its last four samples,
-    // and which of them it needs is known a cycle before its sub-filters start. Either pick
-    // is then one LUT on the count register and on swap_a, which is clear for the on-time
-    // window.
-    reg shift_b;
-    reg swap_a;
-    always @(posedge clk) begin
-        shift_b <= ph2 && window_flip;
-        swap_a <= ph1 && (window_count ^ window_mid);
-    end
-    wire take_odd = window_count ^ swap_a;
+    // its slot, because that count is only registered as the sub-filters start, and the pick
+    // is then one LUT on the count register. The mid window's count is registered a cycle
+    // earlier, so both of its candidates are the four samples it needs.
+    wire mid_even = ph1 && window_count_mid;
+    wire mid_odd = ph0 || window_count_mid;
     reg signed [9:0] even_re [0:3];
     reg signed [9:0] even_im [0:3];
     reg signed [9:0] odd_re [0:3];
@@ -96,20 +89,28 @@ module farrow (
     genvar i;
     generate
         for (i = 0; i < 4; i = i + 1) begin : pick
-            wire signed [9:0] low_re = window_wait[10 * i +: 10];
-            wire signed [9:0] high_re = window_wait[10 * i + 10 +: 10];
-            wire signed [9:0] low_im = window_wait[10 * i + 50 +: 10];
-            wire signed [9:0] high_im = window_wait[10 * i + 60 +: 10];
+            wire [9:0] low_re = window_read[10 * i +: 10];
+            wire [9:0] high_re = window_read[10 * i + 10 +: 10];
+            wire [9:0] low_im = window_read[10 * i + 50 +: 10];
+            wire [9:0] high_im = window_read[10 * i + 60 +: 10];
+            wire signed [9:0] first_re = window_first[10 * i +: 10];
+            wire signed [9:0] first_im = window_first[10 * i + 40 +: 10];
+            wire signed [9:0] second_re = window_second[10 * i +: 10];
+            wire signed [9:0] second_im = window_second[10 * i + 40 +: 10];
 
             always @(posedge clk) begin
-                even_re[i] <= shift_b ? high_re : low_re;
-                even_im[i] <= shift_b ? high_im : low_im;
-                odd_re[i] <= shift_b ? low_re : high_re;
-                odd_im[i] <= shift_b ? low_im : high_im;
+                window_first[10 * i +: 10] <= window_swap ? high_re : low_re;
+                window_first[10 * i + 40 +: 10] <= window_swap ? high_im : low_im;
+                window_second[10 * i +: 10] <= window_swap ? low_re : high_re;
+                window_second[10 * i + 40 +: 10] <= window_swap ? low_im : high_im;
+                even_re[i] <= mid_even ? second_re : first_re;
+                even_im[i] <= mid_even ? second_im : first_im;
+                odd_re[i] <= mid_odd ? second_re : first_re;
+                odd_im[i] <= mid_odd ? second_im : first_im;
             end
 
-            assign pick_re[i] = take_odd ? odd_re[i] : even_re[i];
-            assign pick_im[i] = take_odd ? odd_im[i] : even_im[i];
+            assign pick_re[i] = window_count ? odd_re[i] : even_re[i];
+            assign pick_im[i] = window_count ? odd_im[i] : even_im[i];
         end
     endgenerate
 

@@ -51,7 +51,7 @@ module timing_frontend #(
     wire write_enable;
     wire [3:0] write_address;
     wire [3:0] window_base;
-    wire window_count, window_flip, window_mid;
+    wire window_swap, window_count, window_count_mid;
     wire [15:0] mu_b, mu_a;
     wire valid_c7, valid_c8, valid_c14, valid_c15;
     wire [1:0] ring_b, ring_y;
@@ -78,9 +78,9 @@ module timing_frontend #(
         .write_address(write_address),
         .phase(phase),
         .window_base(window_base),
+        .window_swap(window_swap),
         .window_count(window_count),
-        .window_flip(window_flip),
-        .window_mid(window_mid),
+        .window_count_mid(window_count_mid),
         .mu_b(mu_b),
         .mu_a(mu_a),
         .valid_c7(valid_c7),
@@ -132,9 +132,9 @@ module timing_frontend #(
                 .sample_re(sample_re[b]),
                 .sample_im(sample_im[b]),
                 .window_base(window_base),
+                .window_swap(window_swap),
                 .window_count(window_count),
-                .window_flip(window_flip),
-                .window_mid(window_mid),
+                .window_count_mid(window_count_mid),
                 .mu_b(mu_b),
                 .mu_a(mu_a),
                 .v_b_re(v_b_re),

@@ -28,13 +28,12 @@ module timing_loop #(
     output wire               write_enable,
     output wire         [3:0] write_address,
 
-    // grid and windows: the on-time window's later four samples are taken when count ^ flip
-    // is set, the mid window's when mid is set
+    // grid, windows and the count bits that pick four samples of each window
     output reg          [2:0] phase,
     output wire         [3:0] window_base,
+    output reg                window_swap,
     output wire               window_count,
-    output reg                window_flip,
-    output wire               window_mid,
+    output wire               window_count_mid,
 
     // mu for the interpolators' multipliers, valid the cycle before each product
     output reg         [15:0] mu_b,
@@ -171,7 +170,7 @@ module timing_loop #(
     reg        low_b;
     assign window_base = ph1 ? base_b_r : base_a_r;
     assign window_count = rec_cab[0];
-    assign window_mid = rec_ca[0] ^ !low_a;
+    assign window_count_mid = rec_ca[0];
 
     always @(posedge clk)
         if (reset) begin
@@ -182,12 +181,13 @@ module timing_loop #(
             low_b <= !tph[31];
         end
 
-    // Flip of the on-time window's pick, from phase 1 on, with the count of the slot before.
-    // A count of one or three has bit 0 set. The mid window's pick is known in phase 1 after
-    // its commit.
+    // Swap of the window entering the wait: for the on-time window, loaded in phase 1, the
+    // flip that takes the count of the slot before into account (a count of one or three
+    // has bit 0 set); for the mid window, loaded in phase 2, the half of the phase.
     always @(posedge clk)
-        if (reset) window_flip <= 1'b0;
-        else if (ph1) window_flip <= low_b ^ (committed_r && rec_cab[0]);
+        if (reset) window_swap <= 1'b0;
+        else if (ph1) window_swap <= low_b ^ (committed_r && rec_cab[0]);
+        else if (ph2) window_swap <= !low_a;
 
     // unheld strobes, per slot number mod 8, and the last five for the step that is due
     reg [7:0] pend_mem;
