@@ -55,18 +55,19 @@ sample), so over the four steps from the last phase the loop knows to a slot's
 on-time output the phase wraps at most once, upwards when it starts in the
 upper half and downwards when it starts in the lower half. A window therefore
 starts at the guess of one sample per output in the upper half and one sample
-below it in the lower half. The on-time window is prepared while the slot
-before it may still be committing, so its guess also gives that slot two
-samples, and its flip (``window_flip``), registered a cycle later, takes that
-slot's count into account. The on-time window leaves its wait as two
-candidates of four samples, one for an even and one for an odd count of its
-own slot, each shifted by the flip. In the cycle after the commit that count
-is in a register, and the sub-filters take one candidate on its bit 0
-(``window_count``), one LUT deep. The mid window leaves its wait as its first
-and its last four samples. Its counts are in registers a cycle before its
-sub-filters start, so the choice (``window_mid``) is registered then and
-steers the same LUT. No slot is ever issued twice, so the front end keeps up
-with the samples whatever the phase does near its wrap.
+below it in the lower half. Each window enters its wait as its first and its
+last four samples, in an order that ``window_swap`` sets. The on-time window
+is prepared while the slot before it may still be committing, so its guess
+also gives that slot two samples, and its swap, registered a cycle later,
+takes that slot's count into account. It leaves the wait as two candidates,
+one for an even and one for an odd count of its own slot. In the cycle after
+the commit that count is in a register, and the sub-filters take one
+candidate on its bit 0 (``window_count``) alone, one LUT deep. The mid
+window's swap is the half of the phase, and its counts are in registers a
+cycle before its sub-filters start, so both of its candidates are the four
+samples that its own count bit (``window_count_mid``) names. No slot is ever
+issued twice, so the front end keeps up with the samples whatever the phase
+does near its wrap.
 
 For example, let slot ``s - 1`` commit at cycle 100 with the phase at 0.998 of
 a sample, and let ``p`` be the position after slot ``s - 2``. The on-time
@@ -321,24 +322,24 @@ register block refuses the request.
 Resources
 ---------
 
-From the out-of-context synthesis at commit 917c0be (``synth_ecp5``, the
+From the out-of-context synthesis at commit 4835aaf (``synth_ecp5``, the
 commands of ``make ooc-rxfe``, run record *Receive front end at the phase
 wrap*):
 
 ====================  ============  ==========  =====  ==========  =====================================
 Design                LUTs (COMB)   FF          RAM    MULT        Estimate
 ====================  ============  ==========  =====  ==========  =====================================
-``timing_frontend``   8,688         5,010       2      24          2 x 2,500 LUTs, 1 RAM, 6 + 3 MULT
+``timing_frontend``   9,076         5,126       2      24          2 x 2,500 LUTs, 1 RAM, 6 + 3 MULT
 ``fir`` (one branch)  2,048         3,887       1      16          4,000 LUTs, 4 RAM, 16 MULT (plan)
 ====================  ============  ==========  =====  ==========  =====================================
 
-The front end's LUTs are 74% above the estimate. The sub-filter sums take
+The front end's LUTs are 82% above the estimate. The sub-filter sums take
 about 470 LUTs per component and branch, the loop update's carry-save rows and
 the NCO's clamp candidates about 2,000 for both branches, and the delay-driven
 mapping widens the derotator's sums. The five-sample windows, their candidates
-and the picks add about 470 LUTs and 220 flip-flops. Its 24 multipliers are 6
+and the picks take about 860 LUTs and 340 flip-flops. Its 24 multipliers are 6
 more than planned, as explained above, and 75 LUT RAM cells hold the sample
-buffers and the step queue. About 1,400 of its flip-flops come from the
+buffers and the step queue. About 1,500 of its flip-flops come from the
 schedule of this document: the windows' wait and candidates, the sub-filters'
 second stage, the ``mu`` registers and the longer pass pipeline. Each FIR uses
 half the estimated LUTs and one block RAM instead of four, because its 32
@@ -349,8 +350,8 @@ operand registers in the DSPs save about 650 flip-flops in the front end and
 Timing
 ------
 
-Out of context at 166 MHz the front end reaches 138.6 MHz on seed 1 at commit
-917c0be (run record *Receive front end at the phase wrap*, seed 2 not run),
+Out of context at 166 MHz the front end reaches 138.8 MHz on seed 1 at commit
+4835aaf (run record *Receive front end at the phase wrap*, seed 2 not run),
 and the FIR, whose netlist has not changed since b7c25d5, 194.4 and 190.4 MHz
 on seeds 1 and 2 (run record *Receive front end out of context, fifth
 runs*). The FIR meets 166 MHz with
@@ -362,18 +363,17 @@ without a collision check (``no_rw_check``), which is safe because a host
 write reads the word it writes and discards it, and ``coef_write`` and
 ``coef_read`` never come in the same cycle.
 
-The front end misses 166 MHz by 1.19 ns. The NCO no longer drives a
-multiplier. The worst path is the AGC's window pick from its own multiplier's
-output (3.59 ns of logic with the multiplier's 3.05 ns to its output, 3.63 ns
-of routes, of which 2.38 ns is the route from a multiplier placed 20 columns
-away). At b7c25d5 the worst was the mid output's ``z``, which must enter the
-Gardner multipliers in the cycle it is rounded and saturated, and the other
-register groups over 6.024 ns were all fixed-phase operands into multipliers
-(the AGC output into the derotation multipliers, the AGC's window pick and
-the loop update's clamp tests, within 0.8 ns of the worst). The groups of
-917c0be have not been listed, so of its new path from ``window_count``
-through the pick and two sub-filter adders it is only known that it is
-shorter than the worst.
+The front end misses 166 MHz by 1.18 ns. The NCO no longer drives a
+multiplier. The worst path is the mid output's ``z``, which must enter the
+Gardner multipliers in the cycle it is rounded and saturated (2.41 ns of
+logic, 4.79 ns of routes, of which 1.86 ns is the last route to a multiplier
+placed 10 columns and 16 rows away). At b7c25d5 the other register groups
+over 6.024 ns were all fixed-phase operands into multipliers (the AGC output
+into the derotation multipliers, the AGC's window pick from its own
+multipliers and the loop update's clamp tests, within 0.8 ns of the worst).
+The groups of 4835aaf have not been listed, so of its new path from
+``window_count`` through the pick and two sub-filter adders it is only known
+that it is shorter than the worst.
 Placement constraints that keep each branch's derotator and AGC beside their
 multiplier columns, or a Gardner stage one grid later with 12 outputs of
 timing loop delay, would be the next steps. The run records *Receive front
