@@ -1,9 +1,9 @@
-// Cubic Farrow interpolator of one branch: sample buffer, sub-filters and two Horner chains.
-// The windows are read five samples wide as the timing loop commits a slot and wait one grid,
-// until the slot's pass starts; the sub-filters take the first or the last four of them, as
-// the slot's counts decide. The sub-filter sums C0..C3 of a window are formed by one shift-and-add unit,
-// the on-time window in phase 1 and the mid window in phase 2 of the grid. Each output then
-// has its own Horner chain on two multipliers (real and imaginary), which alternate between
+// Cubic Farrow interpolator of one branch: sample buffer, sub-filters and two Horner chains. The
+// windows are read five samples wide as the timing loop commits a slot and wait one grid, until
+// the slot's pass starts, and the sub-filters take the first or the last four of them, as the
+// slot's counts decide. The sub-filter sums C0..C3 of a window are formed by one shift-and-add
+// unit, the on-time window in phase 1 and the mid window in phase 2 of the grid. Each output
+// then has its own Horner chain on two multipliers (real and imaginary), which alternate between
 // a product and a rounded, saturated addition. The on-time chain runs one cycle ahead.
 
 module farrow (
