@@ -57,7 +57,7 @@ runs listed.
 
 `make ooc-rxfe` (seed 1, yosys 0.69+post, nextpnr 0.11.1), run once on each commit below, about
 two minutes of nextpnr each. The FIR netlist is the one of b7c25d5 (73fc02f6...) and gave
-194.36 MHz every time.
+194.36 MHz every time. 304d5b9, which rewraps a comment, synthesizes to the netlist of 4835aaf.
 
 | Design | Commit | Netlist sha256 | Seed 1 | LUT (COMB) | FF | TRELLIS_RAMW | MULT18X18D | DP16KD |
 |---|---|---|---|---|---|---|---|---|
