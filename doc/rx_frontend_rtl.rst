@@ -47,13 +47,40 @@ on-time output leaves ``z`` at 116 and its loop update is the NCO's input at
 117. Slot 13 commits at 118 at full rate and takes that update, and slot 12,
 committed at 115, still steps with the update of slot 6.
 
-The windows of a slot are read before its step is known, on the guess that
-both steps move one sample on, and wait in registers until the pass starts.
-When the count of a step proves the guess wrong, which happens only when the
-phase wraps, the datapath pass of the slot is dropped in the cycle after the
-commit and the slot is issued again from its committed step two grids later.
-Such a repeat costs two grids, and at 100 ppm it comes about once per 10,000
-outputs.
+The windows of a slot are read before its step is known and wait in
+registers until the pass starts. Each window is five samples wide, one more
+than the interpolator needs, so that it holds the four samples of either count
+that the step can give. A step moves the phase by at most ``2^24`` (1/256 of a
+sample), so over the four steps from the last phase the loop knows to a slot's
+on-time output the phase wraps at most once, upwards when it starts in the
+upper half and downwards when it starts in the lower half. A window therefore
+starts at the guess of one sample per output in the upper half and one sample
+below it in the lower half. Each window enters its wait as its first and its
+last four samples, in an order that ``window_swap`` sets. The on-time window
+is prepared while the slot before it may still be committing, so its guess
+also gives that slot two samples, and its swap, registered a cycle later,
+takes that slot's count into account. It leaves the wait as two candidates,
+one for an even and one for an odd count of its own slot. In the cycle after
+the commit that count is in a register, and the sub-filters take one
+candidate on its bit 0 (``window_count``) alone, one LUT deep. The mid
+window's swap is the half of the phase, and its counts are in registers a
+cycle before its sub-filters start, so both of its candidates are the four
+samples that its own count bit (``window_count_mid``) names. No slot is ever
+issued twice, so the front end keeps up with the samples whatever the phase
+does near its wrap.
+
+For example, let slot ``s - 1`` commit at cycle 100 with the phase at 0.998 of
+a sample, and let ``p`` be the position after slot ``s - 2``. The on-time
+window of slot ``s``, read at 101, holds samples ``p + 3`` to ``p + 7``. If
+the phase is still below its wrap after the four steps, the sub-filters take
+``p + 3`` to ``p + 6`` at 104, and if it has passed the wrap, ``p + 4`` to
+``p + 7``.
+
+The sample buffer holds sixteen pairs. A slot is committed only once the
+samples for a count of three are in the buffer, so every slot waits for one
+sample (12.5 ns) more than its four-sample window would need, at every phase.
+Every window read after a commit starts at or above the position before that
+commit, and the buffer frees the samples below it.
 
 Each update, gain and phase is kept per slot, not per cycle, so the results
 do not depend on the spacing of the slots. The timing updates of unheld
@@ -69,9 +96,9 @@ Cycle       Phase  On-time output              Mid output                   Shar
 ==========  =====  ==========================  ===========================  ==================================
 c0 - 2      1      window read                                              controls sampled, NCO input chosen
 c0 - 1      2      window waits                window read                  NCO input loaded
-c0          0      window waits                window waits                 NCO steps, commit
-c0 + 1      1      sub-filter multiples        window waits                 step counts checked
-c0 + 2      2      sub-filter pair sums        sub-filter multiples         on-time ``mu`` registered
+c0          0      two candidates formed       window waits                 NCO steps, commit
+c0 + 1      1      pick, sub-filter multiples  candidates formed            counts registered
+c0 + 2      2      sub-filter pair sums        pick, sub-filter multiples   on-time ``mu`` registered
 c0 + 3      0      sub-filter sums             sub-filter pair sums         pass starts
 c0 + 4      1      ``C3 mu``                   sub-filter sums
 c0 + 5      2      ``V2``                      ``C3 mu``
@@ -112,7 +139,7 @@ cycle ahead into a register, the on-time output's in phase 2 and the mid
 output's in phase 0, so that its multipliers' gain inputs see nothing but
 that register. The entry written at that phase-0 edge is never the one a
 valid pass reads, because the written slot lags the read one by at most two
-and an equal slot number there belongs to a dropped pass. The derotator
+and an equal slot number there belongs to a grid without a pass. The derotator
 phasor comes from a 257-word quarter-wave table in one DP16KD, with the
 negated words at a second offset so that no sign logic is needed.
 
@@ -205,7 +232,7 @@ that its count of 32 strobes and the FIR's are the same strobes.
 The controls pass one register on entry and are sampled in the phase-1
 cycle two cycles before a slot's commit, so a slot takes the values present
 at the port three cycles before its commit, 18 cycles before its mid output
-leaves ``z`` (24 when the slot is issued again). ``timing_hold`` taken with slot ``s`` applies to the
+leaves ``z``. ``timing_hold`` taken with slot ``s`` applies to the
 on-time output of slot ``s - 1`` and to the steps after it and after the mid
 output of slot ``s``. ``timing_track``, ``timing_both``, ``agc_hold`` and
 ``agc_settle`` taken with slot ``s`` apply to its own on-time output. The
@@ -264,8 +291,8 @@ commit of a slot to its on-time output on ``z``    16
 strobe on ``z`` to ``x`` on ``x_valid``            13
 ================================================  ===========
 
-A slot issued again leaves ``z`` six cycles later. A sample pair taken in one
-cycle can serve a slot whose window is read in the next.
+A sample pair taken in one cycle can serve a slot whose window is read in the
+next.
 
 Dispersion FIR
 --------------
@@ -295,25 +322,27 @@ register block refuses the request.
 Resources
 ---------
 
-From the out-of-context synthesis at commit b7c25d5 (``synth_ecp5``, the
-commands of ``make ooc-rxfe``):
+From the out-of-context synthesis at commit 4835aaf (``synth_ecp5``, the
+commands of ``make ooc-rxfe``, run record *Receive front end at the phase
+wrap*):
 
 ====================  ============  ==========  =====  ==========  =====================================
 Design                LUTs (COMB)   FF          RAM    MULT        Estimate
 ====================  ============  ==========  =====  ==========  =====================================
-``timing_frontend``   8,216         4,788       2      24          2 x 2,500 LUTs, 1 RAM, 6 + 3 MULT
+``timing_frontend``   9,076         5,126       2      24          2 x 2,500 LUTs, 1 RAM, 6 + 3 MULT
 ``fir`` (one branch)  2,048         3,887       1      16          4,000 LUTs, 4 RAM, 16 MULT (plan)
 ====================  ============  ==========  =====  ==========  =====================================
 
-The front end's LUTs are 64% above the estimate. The sub-filter sums take
-about 470 LUTs per component and branch, the loop update's carry-save rows
-and the NCO's clamp candidates about 2,000 for both branches, and the
-delay-driven mapping widens the derotator's sums. Its 24 multipliers are 6
-more than planned, as explained above, and 63 LUT RAM cells hold the sample
-buffers and the step queue. About 1,200 of its flip-flops come from the
-schedule of this document: the windows' wait and the sub-filters' second
-stage, the ``mu`` registers and the longer pass pipeline. Each FIR uses half
-the estimated LUTs and one block RAM instead of four, because its 32
+The front end's LUTs are 82% above the estimate. The sub-filter sums take
+about 470 LUTs per component and branch, the loop update's carry-save rows and
+the NCO's clamp candidates about 2,000 for both branches, and the delay-driven
+mapping widens the derotator's sums. The five-sample windows, their candidates
+and the picks take about 860 LUTs and 340 flip-flops. Its 24 multipliers are 6
+more than planned, as explained above, and 75 LUT RAM cells hold the sample
+buffers and the step queue. About 1,500 of its flip-flops come from the
+schedule of this document: the windows' wait and candidates, the sub-filters'
+second stage, the ``mu`` registers and the longer pass pipeline. Each FIR uses
+half the estimated LUTs and one block RAM instead of four, because its 32
 coefficient words fit one DP16KD and the taps in use are registers. The
 operand registers in the DSPs save about 650 flip-flops in the front end and
 540 in each FIR.
@@ -321,9 +350,11 @@ operand registers in the DSPs save about 650 flip-flops in the front end and
 Timing
 ------
 
-Out of context at 166 MHz the front end reaches 147.9 and 144.0 MHz on seeds
-1 and 2 at commit b7c25d5, and the FIR 194.4 and 190.4 MHz (run record
-*Receive front end out of context, fifth runs*). The FIR meets 166 MHz with
+Out of context at 166 MHz the front end reaches 138.8 MHz on seed 1 at commit
+4835aaf (run record *Receive front end at the phase wrap*, seed 2 not run),
+and the FIR, whose netlist has not changed since b7c25d5, 194.4 and 190.4 MHz
+on seeds 1 and 2 (run record *Receive front end out of context, fifth
+runs*). The FIR meets 166 MHz with
 0.88 ns to spare. Its worst path is the block RAM's read port into
 ``read_data``, about 4.3 ns of clock to output and a 0.9 to 1.0 ns route. The
 swap copy takes the word from a further register, so that ``read_data`` has
@@ -332,13 +363,17 @@ without a collision check (``no_rw_check``), which is safe because a host
 write reads the word it writes and discards it, and ``coef_write`` and
 ``coef_read`` never come in the same cycle.
 
-The front end misses 166 MHz by 0.74 and 0.92 ns. The NCO no longer drives a
-multiplier, and the remaining failures are all fixed-phase operands into
-multipliers with more than half of each path in routing. The worst is the
-mid output's ``z``, which must enter the Gardner multipliers in the cycle it
-is rounded and saturated (2.3 to 2.7 ns of logic, 4.2 to 4.5 ns of routes).
-The AGC output into the derotation multipliers, the AGC's window pick from
-its own multipliers and the loop update's clamp tests follow within 0.8 ns.
+The front end misses 166 MHz by 1.18 ns. The NCO no longer drives a
+multiplier. The worst path is the mid output's ``z``, which must enter the
+Gardner multipliers in the cycle it is rounded and saturated (2.41 ns of
+logic, 4.79 ns of routes, of which 1.86 ns is the last route to a multiplier
+placed 10 columns and 16 rows away). At b7c25d5 the other register groups
+over 6.024 ns were all fixed-phase operands into multipliers (the AGC output
+into the derotation multipliers, the AGC's window pick from its own
+multipliers and the loop update's clamp tests, within 0.8 ns of the worst).
+The groups of 4835aaf have not been listed, so of its new path from
+``window_count`` through the pick and two sub-filter adders it is only known
+that it is shorter than the worst.
 Placement constraints that keep each branch's derotator and AGC beside their
 multiplier columns, or a Gardner stage one grid later with 12 outputs of
 timing loop delay, would be the next steps. The run records *Receive front
@@ -367,8 +402,11 @@ Bench               What it checks
                     first cycle after ``rst`` (refused while the reset copies hold, taken in
                     the cycle after), a bank swap in mid-traffic, the derotator table against the
                     model's phasor for all 1,024 phases, the throughput at full rate, and
-                    that every NCO input source, clamp, saturation, AGC gain limit and
-                    several kinds of repeated slot occurred
+                    the instants on the symbol centres of a clean channel at 0 ppm with a
+                    pair exactly every 1.5625 cycles, where the phase must wrap on more
+                    than 2% of the slots, no pair may be lost and the FIFO must stay below
+                    64 pairs, and that every NCO input source, clamp, saturation, AGC gain
+                    limit and all four kinds of counts other than one per output occurred
 ``fir_tb``          both FIRs behind the register block's coefficient port against
                     ``DispersionFir``: strobes three cycles apart and at random spacing, a
                     swap in mid-traffic at the closest spacing, ``FIR_DATA`` and a second swap
