@@ -34,6 +34,7 @@ module sample_fifo #(
     output wire [1:0] lag1,
     output wire [11:0] write_cycle0,
     output reg  [2:0] cycle_gray0,
+    output reg  cycle_parity0,
     output wire valid,
     input  wire ready,
     input  wire slip_request,
@@ -165,19 +166,25 @@ module sample_fifo #(
     // its low bits as a Gray count, and tags every branch-0 write. The Gray
     // count is a register of its own, loaded with the code of the next count,
     // because logic between the counter and the clk_sys synchronizer could
-    // glitch when several binary bits change.
+    // glitch when several binary bits change. The count's parity is also
+    // registered on the falling edge, which gives the tracker half-cycle
+    // steps. Its half-cycle path is a flop to a flop, with no logic.
     reg [11:0] cycle0;
     wire [11:0] cycle0_next = cycle0 + 12'd1;
 
     initial begin
         cycle0 = 12'd0;
         cycle_gray0 = 3'd0;
+        cycle_parity0 = 1'b0;
     end
 
     always @(posedge clk_adc0) begin
         cycle0 <= cycle0_next;
         cycle_gray0 <= cycle0_next[2:0] ^ (cycle0_next[2:0] >> 1);
     end
+
+    always @(negedge clk_adc0)
+        cycle_parity0 <= cycle0[0];
 
     // FIFOs
     wire [33:0] head0;

@@ -162,6 +162,7 @@ module bedrock_top (
     wire [1:0] pair_lag0;
     wire [11:0] pair_cycle0;
     wire [2:0] adc0_cycle_gray;
+    wire adc0_cycle_parity;
     wire pair_valid;
     wire pair_ready;
     wire frame_found;
@@ -453,6 +454,7 @@ module bedrock_top (
         .lag1(),
         .write_cycle0(pair_cycle0),
         .cycle_gray0(adc0_cycle_gray),
+        .cycle_parity0(adc0_cycle_parity),
         .valid(pair_valid),
         .ready(pair_ready),
         .slip_request(slip_request),
@@ -1011,6 +1013,7 @@ module bedrock_top (
         .clk(clk_sys),
         .rst(rst_unit[7]),
         .cycle_gray(adc0_cycle_gray),
+        .cycle_parity(adc0_cycle_parity),
         .clock_present(clock_present[0]),
         .fifo_running(fifo_running),
         .pop(pair_valid && pair_ready),

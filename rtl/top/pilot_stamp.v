@@ -1,7 +1,8 @@
 // Pilot time stamps of the receive frames for the egress, in its time base of 125 ps units
 //
-// A phase tracker follows the clk_adc0 cycle count, which arrives as a 3-bit Gray count, and
-// every pair read from the sample FIFOs gets the clk_sys time at which its branch-0 sample was
+// A phase tracker follows the clk_adc0 cycle count, which arrives as a 3-bit Gray count and a
+// parity taken on the falling clk_adc0 edge, so five clk_sys samples cut the clk_adc0 cycle
+// into tenths (1 ns bins). Every pair read from the sample FIFOs gets the clk_sys time at which its branch-0 sample was
 // written, less the sample's lag. Counting the front end's outputs and the wraps of their mu
 // gives the index of the pair each output interpolates from, so the on-time output of the strobe
 // whose symbol is frame position 0 is stamped with that pair's write time plus mu sample periods. A second-order
@@ -12,8 +13,10 @@ module pilot_stamp (
     input  wire        clk,
     input  wire        rst,
 
-    // clk_adc0 cycle count, Gray code in clk_adc0, and the clock detector of clk_adc0
+    // clk_adc0 cycle count, Gray code and falling-edge parity in clk_adc0, and the clock
+    // detector of clk_adc0
     input  wire [2:0]  cycle_gray,
+    input  wire        cycle_parity,
     input  wire        clock_present,
 
     // pairs read from the sample FIFOs
@@ -37,37 +40,49 @@ module pilot_stamp (
     output reg         locked
 );
     localparam FRACTION = 16;
-    localparam [27:0] RATE = 28'd52429;          // 0.8 clk_adc0 cycles per clk_sys cycle
-    localparam [39:0] FRAME = 40'd71200 << 8;    // 8.9 us in 125 ps units, 8 fraction bits
+    localparam TRACK = 24;
+    localparam [35:0] RATE = 36'd13421773;       // 0.8 clk_adc0 cycles per clk_sys cycle
+    localparam [47:0] FRAME = 48'd71200 << 16;   // 8.9 us in 125 ps units, 16 fraction bits
 
     // Phase tracker of clk_adc0
     (* async_reg = "true" *) reg [2:0] gray_first;
     (* async_reg = "true" *) reg [2:0] gray_second;
+    (* async_reg = "true" *) reg parity_first;
+    (* async_reg = "true" *) reg parity_second;
     reg [2:0] count;
+    reg parity;
 
     always @(posedge clk) begin
         gray_first <= cycle_gray;
         gray_second <= gray_first;
+        parity_first <= cycle_parity;
+        parity_second <= parity_first;
         count <= {gray_second[2], ^gray_second[2:1], ^gray_second};
+        parity <= parity_second;
     end
 
-    // estimate of the count, 12 integer and 16 fraction bits, and its rate per cycle
-    reg [27:0] estimate;
-    reg [27:0] rate;
+    // The parity matches the count from the falling edge in the middle of the count's cycle on
+    wire late_half = ~(count[0] ^ parity);
+
+    // Estimate of the count, 12 integer and 24 fraction bits, and its rate per cycle. The rate
+    // needs the 24 bits, because the integral gain of 2^-17 would truncate every error below
+    // two cycles to 0 or -1 with 16, and so pull the estimate behind the count.
+    reg [35:0] estimate;
+    reg [35:0] rate;
     reg [1:0] gear;
     reg [8:0] gear_count;
     reg tracking;
-    reg signed [27:0] error;
+    reg signed [35:0] error;
 
-    // error to the middle of the sampled count, wrapped into +-4 cycles
-    wire [18:0] target = {count, 1'b1, 15'd0};
-    wire [18:0] difference = target - estimate[18:0];
+    // error to the middle of the sampled half cycle, wrapped into +-4 cycles
+    wire [TRACK+2:0] target = {count, late_half, 1'b1, {TRACK-2{1'b0}}};
+    wire [TRACK+2:0] difference = target - estimate[TRACK+2:0];
 
     always @(posedge clk)
-        error <= {{9{difference[18]}}, difference};
+        error <= {{9{difference[TRACK+2]}}, difference};
 
-    reg signed [27:0] proportional;
-    reg signed [27:0] integral;
+    reg signed [35:0] proportional;
+    reg signed [35:0] integral;
 
     always @*
         case (gear)
@@ -87,14 +102,14 @@ module pilot_stamp (
     reg pop_held;
     reg [11:0] pop_cycle_held;
     reg [1:0] pop_lag_held;
-    wire [2:0] align_gap = estimate[18:16] - pop_cycle_held[2:0];
+    wire [2:0] align_gap = estimate[TRACK+2:TRACK] - pop_cycle_held[2:0];
     wire [11:0] align_count = pop_cycle_held + {9'd0, align_gap} - (align_gap >= 3'd5 ? 12'd8 : 12'd0);
 
     // The tracker starts again whenever clk_adc0 is away, because its rate would wander off on
     // a count that stands still
     always @(posedge clk)
         if (rst || !clock_present) begin
-            estimate <= 28'd0;
+            estimate <= 36'd0;
             rate <= RATE;
             gear <= 2'd0;
             gear_count <= 9'd0;
@@ -106,7 +121,7 @@ module pilot_stamp (
             if (fifo_running && !running_last)
                 align <= 1'b1;
             tracking <= 1'b1;
-            estimate <= estimate + rate + (tracking ? proportional : 28'd0);
+            estimate <= estimate + rate + (tracking ? proportional : 36'd0);
             if (tracking)
                 rate <= rate + integral;
             if (gear != 2'd3) begin
@@ -118,13 +133,16 @@ module pilot_stamp (
             end
             if (align && pop_held) begin
                 align <= 1'b0;
-                estimate[27:16] <= align_count;
+                estimate[35:TRACK] <= align_count;
             end
         end
 
     // Write time of each pair: now less (estimate - write cycle) cycles of 80 units, less the
     // lag in bit periods of 20 units, in four steps. The pop is registered first, which moves
-    // the estimate and the time together and so changes no write time.
+    // the estimate and the time together and so changes no write time. Write times and the
+    // measured stamps keep 4 fraction bits, because a truncation to whole units there would
+    // pass the smoothing loop as a bias of up to 125 ps. Every write time is also taken 50 units
+    // (6.25 ns) late, which holds the link latency at its stated value.
     reg [6:0] pop_index;
     reg [6:0] age_index;
     reg age_valid;
@@ -133,22 +151,23 @@ module pilot_stamp (
     reg [1:0] age_lag;
     // The age is signed, because the tracker lags the count by its synchronizer and a pair read
     // soon after its write can be a fraction of a cycle younger than the estimate
-    wire [31:0] age_cycles = {{20{age[27]}}, age[27:FRACTION]};
-    wire [31:0] age_fraction = {16'd0, age[FRACTION-1:0]};
+    wire [35:0] age_cycles = {{24{age[27]}}, age[27:FRACTION]};
+    wire [35:0] age_fraction = {20'd0, age[FRACTION-1:0]};
+    wire [35:0] lag_units = {34'd0, age_lag} * 36'd320 - 36'd800;
     reg [6:0] part_index;
     reg part_valid;
-    reg [31:0] part_cycles;
-    reg [31:0] part_rest;
+    reg [35:0] part_cycles;
+    reg [35:0] part_rest;
     reg [31:0] part_now;
     reg [6:0] delay_index;
     reg delay_valid;
-    reg [31:0] delay_units;
+    reg [35:0] delay_units;
     reg [31:0] delay_now;
     // The stamp reads its pair 27 to 39 pairs after the write at the top level, because the
     // time from a strobe to its demapped symbol varies with the back end's queues. With 32
     // entries most reads found the pair 32 on and a few found their own, so single stamps
     // jumped by 400 ns; 128 entries keep every read on its own pair.
-    reg [31:0] written [0:127];
+    reg [35:0] written [0:127];
 
     always @(posedge clk) begin
         pop_held <= pop && !rst;
@@ -157,15 +176,15 @@ module pilot_stamp (
 
         age_valid <= pop_held && !rst;
         age_index <= pop_index;
-        age <= {estimate[27:16] - pop_cycle_held, estimate[15:0]};
+        age <= {estimate[35:TRACK] - pop_cycle_held, estimate[TRACK-1:TRACK-FRACTION]};
         age_now <= time_now;
         age_lag <= pop_lag_held;
 
         part_valid <= age_valid && !rst;
         part_index <= age_index;
         part_now <= age_now;
-        part_cycles <= (age_cycles << 6) + (age_cycles << 4);
-        part_rest <= ((age_fraction * 32'd80) >> FRACTION) + {26'd0, age_lag, 4'd0} + {28'd0, age_lag, 2'd0};
+        part_cycles <= (age_cycles << 10) + (age_cycles << 8);
+        part_rest <= ((age_fraction * 36'd80) >> (FRACTION - 4)) + lag_units;
 
         delay_valid <= part_valid && !rst;
         delay_index <= part_index;
@@ -173,7 +192,7 @@ module pilot_stamp (
         delay_units <= part_cycles + part_rest;
 
         if (delay_valid)
-            written[delay_index] <= delay_now - delay_units;
+            written[delay_index] <= {delay_now, 4'd0} - delay_units;
     end
 
     always @(posedge clk)
@@ -230,10 +249,10 @@ module pilot_stamp (
         end
 
     reg read_valid;
-    reg [31:0] read_time;
-    reg [31:0] read_fraction;
+    reg [35:0] read_time;
+    reg [35:0] read_fraction;
     reg measured_valid;
-    reg [31:0] measured;
+    reg [35:0] measured;
 
     // Each step holds its value from the take on, because the loop below reads the measured
     // stamp two cycles after it is valid and the back end can deliver the next symbol before
@@ -241,7 +260,7 @@ module pilot_stamp (
         read_valid <= take && !rst;
         if (take) begin
             read_time <= written[take_pair];
-            read_fraction <= ({16'd0, take_mu} * 32'd100) >> FRACTION;
+            read_fraction <= ({20'd0, take_mu} * 36'd100) >> (FRACTION - 4);
         end
         measured_valid <= read_valid && !rst;
         if (read_valid)
@@ -250,54 +269,55 @@ module pilot_stamp (
 
     // Smoothing loop per frame: prediction from the last stamp and the frame period, whose
     // gains narrow after 8 and 32 frames. Frames are 8.9 us apart, so the loop takes one step
-    // per cycle: prediction, error, scaled steps and the update.
-    reg [39:0] smoothed;
-    reg [39:0] period;
-    reg [5:0] frames;
+    // per cycle: prediction, error, scaled steps and the update. The 16 fraction bits keep the
+    // floor of each shifted error, which leans to minus, far below what the loop moves.
+    reg [47:0] smoothed;
+    reg [47:0] period;
+    reg [6:0] frames;
     reg started;
     reg [3:0] step;
-    reg [39:0] predicted;
-    reg signed [39:0] signed_error;
+    reg [47:0] predicted;
+    reg signed [47:0] signed_error;
 
     // The shifts are taken in signed registers of the full width, so that a negative error
     // stays negative when it is added to the unsigned stamp
-    reg signed [39:0] stamp_step;
-    reg signed [39:0] period_step;
+    reg signed [47:0] stamp_step;
+    reg signed [47:0] period_step;
 
     always @(posedge clk)
         if (rst || !position_valid) begin
             started <= 1'b0;
-            frames <= 6'd0;
+            frames <= 7'd0;
             locked <= 1'b0;
             period <= FRAME;
-            smoothed <= 40'd0;
+            smoothed <= 48'd0;
             step <= 4'd0;
         end else begin
             step <= {step[2:0], measured_valid && started};
             if (measured_valid && !started) begin
                 started <= 1'b1;
-                smoothed <= {measured, 8'd0};
+                smoothed <= {measured, 12'd0};
             end
             if (step[0]) begin
                 predicted <= smoothed + period;
             end
             if (step[1])
-                signed_error <= {measured, 8'd0} - predicted;
+                signed_error <= {measured, 12'd0} - predicted;
             if (step[2]) begin
-                if (frames < 6'd8) begin
+                if (frames < 7'd8) begin
                     stamp_step <= signed_error >>> 1;
                     period_step <= signed_error >>> 2;
-                end else if (frames < 6'd32) begin
+                end else if (frames < 7'd32) begin
                     stamp_step <= signed_error >>> 3;
                     period_step <= signed_error >>> 6;
                 end else begin
-                    stamp_step <= signed_error >>> 5;
+                    stamp_step <= signed_error >>> 4;
                     period_step <= signed_error >>> 10;
                 end
             end
             if (step[3]) begin
-                if (frames != 6'd63)
-                    frames <= frames + 6'd1;
+                if (frames != 7'd127)
+                    frames <= frames + 7'd1;
                 else
                     locked <= 1'b1;
                 smoothed <= predicted + stamp_step;
@@ -315,7 +335,7 @@ module pilot_stamp (
             frame_before <= 32'd0;
             stamp <= 32'd0;
         end else if (frame_bytes) begin
-            last_frame <= smoothed[39:8];
+            last_frame <= smoothed[47:16];
             frame_before <= last_frame;
             stamp <= frame_before;
         end
