@@ -2,13 +2,13 @@
 //
 // A phase tracker follows the clk_adc0 cycle count, which arrives as a 3-bit Gray count and a
 // parity taken on the falling clk_adc0 edge, so five clk_sys samples cut the clk_adc0 cycle
-// into tenths (1 ns bins). Every pair read from the sample FIFOs gets the clk_sys time at which its branch-0 sample was
-// written, less the sample's lag. Counting the front end's outputs and the wraps of their mu
-// gives the index of the pair each output interpolates from, so the on-time output of the strobe
-// whose symbol is frame position 0 is stamped with that pair's write time plus mu sample periods. A second-order
-// loop smooths the stamps over about 64 frames, and the egress gets the stamp of the frame two
-// frames before the one whose bytes enter the decoders, the frame its pair left the
-// deinterleaver in.
+// into tenths (1 ns bins). Every pair read from the sample FIFOs gets the clk_sys time at which
+// its branch-0 sample was written, less the sample's lag. Counting the front end's outputs and
+// the wraps of their mu gives the index of the pair each output interpolates from, so the
+// on-time output of the strobe whose symbol is frame position 0 is stamped with that pair's
+// write time plus mu sample periods. A second-order loop smooths the stamps over about 32
+// frames, and the egress gets the stamp of the frame two frames before the one whose bytes
+// enter the decoders, the frame its pair left the deinterleaver in.
 module pilot_stamp (
     input  wire        clk,
     input  wire        rst,
@@ -268,9 +268,12 @@ module pilot_stamp (
     end
 
     // Smoothing loop per frame: prediction from the last stamp and the frame period, whose
-    // gains narrow after 8 and 32 frames. Frames are 8.9 us apart, so the loop takes one step
-    // per cycle: prediction, error, scaled steps and the update. The 16 fraction bits keep the
-    // floor of each shifted error, which leans to minus, far below what the loop moves.
+    // gains narrow after 8 and 32 frames to a damping of 1.0. Frames are 8.9 us apart, so the
+    // loop takes one step per cycle: prediction, error, scaled steps and the update. The 16
+    // fraction bits keep the floor of each shifted error, which leans to minus, far below what
+    // the loop moves. Lock waits for 128 frames, because a bias step of the tracker just before
+    // the last narrowing leaves a period error that the final gains take about 100 frames to
+    // work off.
     reg [47:0] smoothed;
     reg [47:0] period;
     reg [6:0] frames;
