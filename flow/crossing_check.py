@@ -27,6 +27,12 @@ PAD_CELLS = {"DELAYF", "DELAYG"}
 IGNORED = {"$scopeinfo", "ODDRX1F", "ODDRX2F"}
 
 
+def edge(cell):
+    """Clock edge of a flop: a TRELLIS_FF with its clock inverted takes the falling edge."""
+    return "falling" if cell["type"] == "TRELLIS_FF" and \
+        cell["parameters"].get("CLKMUX", "CLK").strip() == "INV" else "rising"
+
+
 def width(value):
     text = str(value).strip()
     return int(text, 2) if text and set(text) <= {"0", "1"} else int(text or 0)
@@ -183,9 +189,23 @@ def main():
         # another clock reads a FIFO behind its pointers. Both are left to the routed bounds.
         timed = [item for item in sources if item[0] in ("flop", "ram", "pll", "clock") and item[1] is not None]
         other = {clock for kind, clock, _ in timed if clock != own}
+        label = netlist.label(cell["connections"]["Q"][0])
+        driver = netlist.drivers.get(data)
+        direct = driver is not None and len(timed) == 1 and netlist.cells[driver[0]]["type"] not in COMBINATIONAL
+
+        # A flop on the other edge of its own clock has half a cycle, which only a plain flop to
+        # flop path can be trusted to meet
+        half = sorted(source for kind, clock, source in timed
+                      if kind == "flop" and clock == own and edge(netlist.cells[source]) != edge(cell))
+        if half:
+            kinds["half-cycle path"] += 1
+            rows.append((label, f"{own} {edge(cell)}", "half cycle" if direct else "half cycle THROUGH LOGIC",
+                         [f"{own} {edge(netlist.cells[half[0]])}"]))
+            if not direct:
+                failures.append(f"{label} ({own}, {edge(cell)} edge) takes a half-cycle path through logic, from "
+                                f"{', '.join(half[:4])}{' ...' if len(half) > 4 else ''}")
         if not other:
             continue
-        label = netlist.label(cell["connections"]["Q"][0])
         enable = cell["connections"].get("CE", ["1"])[0]
         enabled = cell["parameters"].get("CEMUX", "CE").strip() == "CE" and \
             any(clock == own for kind, clock, _ in netlist.sources(enable) if kind in ("flop", "ram"))
@@ -197,10 +217,9 @@ def main():
             kinds["held data under the own clock"] += 1
             rows.append((label, own, "held", sorted(other)))
             continue
-        driver = netlist.drivers.get(data)
-        direct = driver is not None and len(timed) == 1 and netlist.cells[driver[0]]["type"] not in COMBINATIONAL
         kinds["synchronizer first flop"] += 1
-        rows.append((label, own, "first flop" if direct else "first flop FED THROUGH LOGIC", sorted(other)))
+        rows.append((label, own if edge(cell) == "rising" else f"{own} falling",
+                     "first flop" if direct else "first flop FED THROUGH LOGIC", sorted(other)))
         if not direct:
             launches = sorted({source for _, _, source in timed})
             failures.append(f"{label} ({own}) samples {', '.join(sorted(other))} through logic, from "

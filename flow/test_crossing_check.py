@@ -29,7 +29,9 @@ def main():
         work = Path(folder)
         logic = work / "gray_logic.json"
         registered = work / "gray_registered.json"
-        built = synthesize(CASES / "gray_logic.v", logic) and synthesize(CASES / "gray_registered.v", registered)
+        half_cycle = work / "half_cycle_logic.json"
+        built = synthesize(CASES / "gray_logic.v", logic) and synthesize(CASES / "gray_registered.v", registered) and \
+            synthesize(CASES / "half_cycle_logic.v", half_cycle)
 
         unknown = work / "unknown_cell.json"
         (work / "not_json.json").write_text("crossing_case\n")
@@ -46,7 +48,8 @@ def main():
 
         cases = [
             ("Gray count formed by logic in front of its synchronizer", logic, 1, "through logic"),
-            ("registered Gray count and a held word", registered, 0, "0 problems"),
+            ("registered Gray count, falling-edge parity and a held word", registered, 0, "1 half-cycle path"),
+            ("falling-edge flop fed through logic from its own clock", half_cycle, 1, "half-cycle path through logic"),
             ("a flop fed from a cell type the check does not know", unknown, 1, "does not know"),
             ("a missing netlist", work / "missing.json", 1, "cannot read"),
             ("a file that is not a netlist", work / "not_json.json", 1, "cannot read"),
@@ -54,7 +57,7 @@ def main():
         if not built:
             print("  FAIL test-crossing-check: yosys did not synthesize the cases")
             failed += 1
-            cases = cases[3:]
+            cases = cases[4:]
         for label, netlist, expected, pattern in cases:
             status, output = check(netlist)
             if status == expected and pattern in output:

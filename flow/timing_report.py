@@ -4,12 +4,13 @@ the routed design and its SDF, and the hierarchical synthesis statistics.
 
 The summary gives the maximum frequency of every clock against its target in this route, the
 worst paths, the utilization per unit against the estimates, the datapath delay of
-every clock crossing against its bound, hold margins by calculation and, with --floorplan, the
-cells of each placement region. It ends with the lines Timing:, Hold:, Crossings: and Floorplan:,
-each PASS or FAIL and then its figures, which flow/pnr.sh prints and the release summary judges. It
-exits non-zero when a clock misses its target, a same-clock endpoint has a negative hold margin, a
-crossing exceeds its bound, the DAC marker has a negative margin, a constrained cell lies outside
-its region or an input is missing.
+every clock crossing against its bound, the skew between each tracker's parity and Gray bits, hold
+margins by calculation and, with --floorplan, the cells of each placement region. It ends with the
+lines Timing:, Hold:, Crossings: and Floorplan:, each PASS or FAIL and then its figures, which
+flow/pnr.sh prints and the release summary judges. It exits non-zero when a clock misses its
+target, a same-clock endpoint has a negative hold margin, a crossing exceeds its bound, a parity
+path is not found or lies more than 0.3 ns from a Gray bit's, the DAC marker has a negative margin,
+a constrained cell lies outside its region or an input is missing.
 """
 import argparse
 import collections
@@ -40,6 +41,17 @@ LOCAL_TILES = 2
 # model, taken here as 0.6 to 1.5 ns (assumed)
 MARKER_OFFSET = 2.5
 DAC_INSERTION = (0.6, 1.5)
+
+# Trackers that sample a cycle count's parity beside its Gray bits: the parity's datapath to its
+# first flop must lie within PARITY_SKEW of every Gray bit's, or the tracker's bins widen. Name,
+# launching and capturing clock, register group of the Gray bits' first flops and their number,
+# register group of the parity's first flop.
+PARITY_SKEW = 0.3
+PARITY_CROSSINGS = [
+    ("ingress phase tracker", "clk_eth_rx", "clk_dac", "ingress.core.tracker.count_sync.meta", 16,
+     "ingress.core.tracker.parity_meta"),
+    ("pilot stamp tracker", "clk_adc0", "clk_sys", "stamps.gray_first", 3, "stamps.parity_first"),
+]
 
 
 def location(cell):
@@ -339,6 +351,37 @@ def main():
         if over:
             failures.append(f"{over} crossing groups over their bound")
 
+        print("## Parity crossings\n")
+        print(f"The parity's datapath to its first flop against each Gray bit's, longest against longest and "
+              f"shortest against shortest, within {PARITY_SKEW} ns.\n")
+        print("| Tracker | From | To | Gray bits | Gray longest (ns) | Parity longest (ns) | Skew (ns) | Result |")
+        print("|---|---|---|---|---|---|---|---|")
+        parity_skew = None
+        parity_bad = 0
+        for label, launch, capture, gray_stem, bits, parity_stem in PARITY_CROSSINGS:
+            def first_flops(stem):
+                return [e for e in ends if e["launch"] == launch and e["capture"] == capture and
+                        e["pin"] not in ("LSR", "CE") and paths.stem(e["cell"]) == stem]
+            gray = first_flops(gray_stem)
+            parity = first_flops(parity_stem)
+            if len(gray) != bits or len(parity) != 1:
+                print(f"| {label} | {launch} | {capture} | {len(gray)} of {bits} | - | "
+                      f"{len(parity)} paths | - | FAIL |")
+                failures.append(f"{label}: {len(gray)} of {bits} Gray paths and {len(parity)} parity paths found")
+                parity_bad += 1
+                continue
+            bit = parity[0]
+            skew = max(max(abs(bit["longest"] - g["longest"]), abs(bit["shortest"] - g["shortest"])) for g in gray)
+            parity_skew = skew if parity_skew is None else max(parity_skew, skew)
+            ok = skew <= PARITY_SKEW
+            parity_bad += not ok
+            print(f"| {label} | {launch} | {capture} | {bits} | {min(g['longest'] for g in gray):.3f} to "
+                  f"{max(g['longest'] for g in gray):.3f} | {bit['longest']:.3f} | {skew:.3f} | "
+                  f"{'ok' if ok else 'OVER'} |")
+            if not ok:
+                failures.append(f"{label}: parity {skew:.3f} ns from a Gray bit, over {PARITY_SKEW} ns")
+        print()
+
         # every endpoint over its period, grouped by the unit it sits in and the unit that launches it
         late = collections.defaultdict(list)
         for end in ends:
@@ -439,11 +482,13 @@ def main():
             failures.append("no DAC marker path into clk_dac found")
         elif marker_margin < 0:
             failures.append(f"DAC marker margin {marker_margin:.3f} ns")
-        crossings_ok = not over and marker_margin is not None and marker_margin >= 0 and \
+        crossings_ok = not over and not parity_bad and marker_margin is not None and marker_margin >= 0 and \
             all(end["capture"] == "clk_dac" for end in pll)
         marker_text = "no marker path" if marker_margin is None else f"DAC marker margin {marker_margin:.2f} ns"
+        parity_text = (f"{parity_bad} of {len(PARITY_CROSSINGS)} parity crossings missing or over {PARITY_SKEW} ns"
+                       if parity_bad else f"parity skew {parity_skew:.2f} ns")
         crossings_line = (f"Crossings: {'PASS' if crossings_ok else 'FAIL'}, {len(groups)} groups, {over} over "
-                          f"their bound, {marker_text}")
+                          f"their bound, {parity_text}, {marker_text}")
     else:
         failures.append("routed design or SDF missing, crossings not analysed")
 

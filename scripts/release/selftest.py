@@ -95,13 +95,31 @@ TARGETS = {"clk_sys": 125, "clk_adc0": 100, "clk_adc1": 100, "clk_dac": 100, "cl
 REGIONS = 'REGIONS = [("unit", 0, 0, 20, 20)]\n'
 
 
-def routed_design(hold=0.05, marker=(0.50, 0.55), pll=True):
-    """A routed netlist and SDF in the form nextpnr writes: two same-clock paths, one crossing and the marker."""
-    nets = {"clk_sys": 2, "clk_adc0": 3, "clk_dac": 4, "dac_marker": 10,
+# Parity crossings of the two trackers: launching and capturing clock, the first flops of the Gray
+# bits and of the parity as nextpnr names them, and the number of Gray bits
+TRACKERS = [("clk_eth_rx", "clk_dac", "ingress.core.tracker.count_sync.meta", "ingress.core.tracker.parity_meta", 16),
+            ("clk_adc0", "clk_sys", "stamps.gray_first", "stamps.parity_first", 3)]
+
+
+def routed_design(hold=0.05, marker=(0.50, 0.55), pll=True, parity_skew=0.1, parity=True):
+    """A routed netlist and SDF in the form nextpnr writes: two same-clock paths, one crossing, the
+    marker and the trackers' Gray and parity crossings."""
+    nets = {"clk_sys": 2, "clk_adc0": 3, "clk_dac": 4, "clk_eth_rx": 5, "dac_marker": 10,
             "sys_a": 11, "sys_b": 12, "adc_a": 13, "sys_c": 14, "sys_d": 15, "dac_m": 16}
     flops = [("sys_a", "clk_sys", "sys_d", 5, 5), ("sys_b", "clk_sys", "sys_a", 5, 5),
              ("sys_d", "clk_sys", "sys_b", 6, 5), ("adc_a", "clk_adc0", "adc_a", 2, 9),
              ("sys_c", "clk_sys", "adc_a", 6, 9), ("dac_m", "clk_dac", "dac_marker", 15, 15)]
+    tracker_paths = []
+    for number, (launch, capture, gray, bit, bits) in enumerate(TRACKERS):
+        for index in range(bits + 1):
+            source = f"tracker{number}_count_{index}"
+            first = f"{gray}_TRELLIS_FF_Q_{index}" if index < bits else f"{bit}_TRELLIS_FF_Q"
+            if index == bits and not parity:
+                continue
+            nets[source] = 100 + 40 * number + 2 * index
+            nets[first] = 101 + 40 * number + 2 * index
+            flops += [(source, launch, source, 3, 3), (first, capture, source, 4, 3)]
+            tracker_paths.append((source, first, 0.5 + (parity_skew if index == bits else 0.0)))
     cells = {}
     for name, clock, data, x, y in flops:
         attributes = {"NEXTPNR_BEL": f"X{x}/Y{y}/SLICEA/FF0"}
@@ -118,7 +136,7 @@ def routed_design(hold=0.05, marker=(0.50, 0.55), pll=True):
     triple = (lambda value: f"({value * 1000:.0f}:{value * 1000:.0f}:{value * 1000:.0f})")
     sdf = ["(DELAYFILE"]
     for name, _, data, _, _ in flops:
-        sdf += ['(CELL (CELLTYPE "TRELLIS_FF")', f"(INSTANCE {name})"]
+        sdf += ['(CELL (CELLTYPE "TRELLIS_FF")', f"(INSTANCE {name.replace('.', chr(92) + '.')})"]
         if name != "dac_m":
             sdf.append(f"(IOPATH CLK Q {triple(0.1 if name == 'sys_a' else 0.4)} {triple(0.4)})")
         sdf.append(f"(SETUPHOLD (posedge DI) (posedge CLK) {triple(0.1)} {triple(hold if name == 'sys_b' else 0.05)})")
@@ -129,7 +147,10 @@ def routed_design(hold=0.05, marker=(0.50, 0.55), pll=True):
             f"(INTERCONNECT sys_d/Q sys_a/DI {triple(0.3)} {triple(0.3)})",
             f"(INTERCONNECT adc_a/Q sys_c/DI {triple(0.8)} {triple(1.0)})",
             f"(INTERCONNECT adc_a/Q adc_a/DI {triple(0.3)} {triple(0.3)})",
-            f"(INTERCONNECT dac_pll/CLKOS2 dac_m/DI {triple(marker[0])} {triple(marker[1])})", ")", ")"]
+            f"(INTERCONNECT dac_pll/CLKOS2 dac_m/DI {triple(marker[0])} {triple(marker[1])})"]
+    sdf += [f"(INTERCONNECT {source}/Q {first}/DI {triple(delay)} {triple(delay)})"
+            for source, first, delay in tracker_paths]
+    sdf += [")", ")"]
     log = "".join(f"Info: Max frequency for clock '{clock}': {mhz + 20:.2f} MHz (PASS at {mhz:.2f} MHz)\n"
                   for clock, mhz in TARGETS.items())
     return json.dumps(design), "\n".join(sdf) + "\n", log
@@ -159,6 +180,8 @@ def flow_cases(root):
         ("a route with one same-clock endpoint below zero hold", routed_design(hold=0.3), 1, "FAIL"),
         ("a route with the DAC marker margin below zero", routed_design(marker=(3.10, 3.20)), 1, "FAIL"),
         ("a route without the DAC marker path", routed_design(pll=False), 1, "FAIL"),
+        ("a route with a parity path 0.4 ns from its Gray bits", routed_design(parity_skew=0.4), 1, "FAIL"),
+        ("a route without the trackers' parity paths", routed_design(parity=False), 1, "FAIL"),
     ]
     for number, (label, design, expected, verdict) in enumerate(cases):
         folder = root / f"flow{number}"
