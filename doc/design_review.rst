@@ -248,9 +248,12 @@ Found during design
      - The egress drops up to the next last chunk at every decoder lock, so
        the first frame after each lock is lost even on an idle link.
      - minor
-     - None yet. An idle header at pair byte 0 shows that no frame spans the
-       pair boundary and could end the dropping.
-     - Listed in the known issues.
+     - Fixed. While dropping, the egress drops only continuation chunks, up
+       to and including the next last chunk, and a first chunk starts a
+       frame (*Payload path*, Egress), in the model and the RTL.
+     - ``top-link-egress`` (first frame after lock, after a dropout and after
+       a fade), the model's egress test and the Ethernet bench, run record
+       *Egress drop rule: the first frame after a lock or a loss*.
    * - D5
      - After the derotators the two streams still turn at up to +-860 kHz,
        far beyond the +-78 kHz the carrier loop can pull in, so no run

@@ -99,7 +99,7 @@ pass, *In-place unit checks, first runs*).
 | Unit | Out of context (target 166 MHz on `clk_sys`) | Record |
 |---|---|---|
 | RLS unmixer | 144.74 MHz recorded (static, seed 1), 155.23 MHz best: missed after three closure attempts | *Unmixer out of context, twelfth placement* |
-| Interpolator, AGC, derotator, timing loop | 147.95 and 144.05 MHz, seeds 1 and 2: missed | *Receive front end out of context, fifth runs* |
+| Interpolator, AGC, derotator, timing loop | 138.83 MHz, seed 1, with the five-sample windows that keep up at the phase wrap (147.95 before them): missed | *Receive front end at the phase wrap* |
 | Dispersion FIR, one branch | 194.36 and 190.37 MHz: met | *Receive front end out of context, fifth runs* |
 | Receive back end | acquisition controller 172.41 and 168.18 MHz: met; whole back end 146.48, 122.43, 131.22 and 128.68 MHz, seeds 1 to 4: missed | *Receive back end out of context, third run* |
 | RS decoder / receive FEC chain | 174.1 to 180.5 / 178.5 to 187.6 MHz: met | *FEC out of context, final netlists* |
@@ -113,7 +113,23 @@ pass, *In-place unit checks, first runs*).
 captures, the DAC output, RGMII, QSPI, resets, clock detectors and the whole
 receive and transmit chains at full width. CI lints it, runs the short
 top-level testbench and the in-place checks, synthesizes it with
-`synth_ecp5 -nowidelut`, checks its pins and packs it for the device.
+`synth_ecp5 -nowidelut`, checks that no synchronizer's first flop is fed
+through logic (`crossings-top`), checks its pins and packs it for the
+device.
+
+Short top-level cases added in this round, each seen to fail on the RTL
+before its mend and to pass after:
+
+| Case | Before | After | Record |
+|---|---|---|---|
+| `top-link-centres`: ADC instants 1 ppm slow crossing the far end's symbol centres, and 0 ppm on them | tracking lost at 1.84 ms with 1,846 samples overflowed; never tracking | tracking kept, no overflow | *Receive front end at the phase wrap* |
+| `top-link-egress`: first frame after lock, after an 80 us dropout and after a 300 us fade | each first frame dropped | every frame whole, within 5.3 ns of the latency | *Egress drop rule: the first frame after a lock or a loss* |
+| `top-dac-trim`: edge clocks 3 ns late, `DAC_TRIM` written over QSPI | words stay rotated | words bit-exact at trim 4 | *DAC word trim from the register bus* |
+| `top-tx-wait`: SFD to take less wait, RXC 0 to +-200 ppm | 2.909 ns spread | 1.761 ns (2.625 allowed) | *Ingress phase tracker* |
+
+The bring-up must find the DAC word trim with the DAC and write it to
+`DAC_TRIM` (0x0124), because the behavioral models lack the pad, board and
+DAC delays.
 
 Top-level testbench, long runs (*Top-level testbench, soak, rates and
 lengths*): twelve re-acquisitions of six causes (fades, ADC clock stops,
@@ -172,7 +188,7 @@ Targets missed:
    logic regions that the placer can legalize (a placer run per unit with
    its placement fixed at the top, or regions for HeAP, whose first
    iteration with them did not finish in 19 minutes), and each unit at
-   about 166 MHz alone, which the front end (148 MHz), the back end (146
+   about 166 MHz alone, which the front end (139 MHz), the back end (146
    best) and the unmixer (155 best) miss by 0.4 to 0.9 ns, by one more
    pipeline cycle in the controller's decision, the frame sync's take and
    the AGC's window pick, with the model taking the loop delays.
@@ -181,8 +197,9 @@ Targets missed:
    (regions, multiplier rows, a second shifter). An extra loop cycle is not
    available in the 12-cycle update.
 3. **Receive front end and back end out of context: 166 MHz missed.** Front
-   end 147.95 MHz (fixed-phase operands into the multipliers, more than half
-   routing); back end 146.48 MHz best and 122.43 worst (the frame sync's
+   end 138.83 MHz on seed 1 with the five-sample windows (147.95 before
+   them), limited by the derotator's path into the Gardner multiplier and
+   the AGC window pick, with 860 more LUTs spread wider (seed 2 not run); back end 146.48 MHz best and 122.43 worst (the frame sync's
    take into its best-metric registers, spread over 40 to 60 columns).
 4. **R10 recovery after a 50 to 100 us dropout.** 27 to 112 updates on the
    ensembles with the recovery rule built and wired, worst single run 123,
@@ -199,63 +216,50 @@ Targets missed:
 7. **Path-specific dispersion.** Echoes that differ between the paths into
    one branch cannot be removed by one FIR per branch; above about -20 dB
    the link does not lock (design review D7).
-8. **First frame after each decoder lock is dropped** by the egress rule
-   (design review D4).
-9. **Ingress wait error.** In the 20 ms rate run two waits were 1.80 and
-   1.93 ns off against the 1.6 ns the phase tracker and the wait's step
-   allow, after RXC at 50 ppm with wander and the FIFO full; the latency at
-   the port stayed within 8.8 ns.
+8. **Ingress wait in the 20 ms rate run.** Before the tracker's 1 ns bins,
+   two waits were 1.80 and 1.93 ns off against 1.6 ns, after RXC at 50 ppm
+   with wander and the FIFO full (*Top-level testbench, soak, rates and
+   lengths*). The tracker now meets its bound in `top-tx-wait` (1.761 ns
+   spread over +-200 ppm against 2.625 ns) and in its own bench (0.823 ns
+   worst against 1.0 ns), but the rate run was not repeated.
 
-Tests that fail and stay in (listed misses, `tests/known_misses.txt`):
+Tests that fail and stay in (listed misses, `tests/known_misses.txt`, each
+line waiving the failure messages it names, one each):
 
-10. `top-resets` and `top-link-resets-dac`: frames whose SFD comes 0.6 to
-    11.8 ns before the clk_dac release shows in RESET_STATUS are carried and
-    not counted in ETH_IN_DROPPED, where the specification counts the
-    release from RESET_STATUS and drops and counts every frame that arrives
-    while the domain is in reset. The likely cause, not traced, is that the
-    ingress FIFO leaves reset on the DAC domain's own release, which
-    RESET_STATUS shows only a synchronizer later, in which case either the
-    rule's reference point or the admission has to move. The
-    quick variant of `top-link-resets-dac` passes on its seed and the full
-    variant fails, so the line stays listed.
-11. `top-counters`: no stimulus of the board model made SEARCH_FAILURES,
-    TX_RESTARTS, TX_PHASE_ERRORS, TX_BYTE_ERRORS or FORMAT_ERRORS count
-    (single missing `dac_clk` edges and ADC1 clock holds below the loss
-    detection move none of them, and the pins cannot make a decoder
-    miscorrect), so these counters are not seen to count at the top level.
+9. `top-counters`: no stimulus of this case's board made SEARCH_FAILURES,
+   TX_RESTARTS, TX_PHASE_ERRORS or TX_BYTE_ERRORS count, and FORMAT_ERRORS
+   is reported not run, since only a decoder miscorrection makes a format
+   error and the pins cannot cause one. A `DAC_TRIM` write makes
+   TX_RESTARTS and TX_PHASE_ERRORS count, which `top-dac-trim` checks, but
+   this case makes none because a trim change rotates the DAC words of its
+   looped link. RLS_PSD_FIX counts in this case only on the present timing
+   of the earlier stimuli: on one intermediate tree it did not count and CI
+   failed, so the stimulus is fragile.
 
 Not built, not run or not checked:
 
-12. 256-QAM (the next release).
-13. Frames of every length from 64 to 9,216 bytes in one run: 64 to 1,600
+10. 256-QAM (the next release).
+11. Frames of every length from 64 to 9,216 bytes in one run: 64 to 1,600
     ran in one run and the rest in four slices, because one run needs
-    several hours of simulation.
-14. Release checks on the final tree: coverage (98.3%, 17 files with
-    uncovered lines), the four-state run and the netlist smoke test passed
-    at commit 2061fd7 (*Release checks 1*) and were not run again after the
-    later RTL changes. The smoke test runs the transmit case (`top-tx`)
-    only, because a case through the receiver needs 1.5 ms of acquisition
-    at about eight times the RTL's simulation time. It uses a DP16KD model
-    of our own, because the yosys cell library's DP16KD has no behaviour,
-    and that model's bit order between ports of different widths is our
-    reading of the device, which the transmit case does not exercise. The
-    four-state run compiles a copy of the RTL with 15 declarations moved
-    ahead of their first use, which Icarus requires.
-15. Floorplan: only multipliers, block RAMs, reset copies and settings
+    several hours of simulation. The long top-level cases (`test-top-long`,
+    soak, rates, lengths) were not rerun on the final tree.
+12. RELEASE_CHECKS_PLACEHOLDER
+13. Floorplan: only multipliers, block RAMs, reset copies and settings
     registers are held in regions. Holding a unit's logic stalls the static
     placer's legalizer (over 39 minutes), and with the second floorplan one
     of four seeds of the sixth route stalled in legalization as well. The
     captures, the DAC output and RGMII have no logic region, and RGMII at its
     bank lowered the estimates.
-16. The MULT18X18D simulation model is written from the ECP3 and ECP2
+14. The MULT18X18D simulation model is written from the ECP3 and ECP2
     sysDSP documents (no ECP5 guide was found) and is not compared with a
     vendor library.
-17. Estimates exceeded, neither padded nor cut (LUT4 per unit in the fifth
+15. Estimates exceeded, neither padded nor cut (LUT4 per unit in the fifth
     route): pilot sync, carrier tracking and demapper 13,850 (6,000),
     interpolator and AGC 6,704 (5,000), Ethernet with FIFOs 4,020 (3,000),
     host block 4,904 (3,000); unmixer 5 RAM (4). The total of 54,927 LUT4
-    is within 1% of the 54,400 estimate.
-18. Weaknesses found and not fixed: frames queued in the ingress FIFO at a
+    is within 1% of the 54,400 estimate. The front end grew by about 860
+    LUTs with the five-sample windows.
+16. Weaknesses found and not fixed: frames queued in the ingress FIFO at a
     `clk_eth_rx` reset are lost without a count; a frame slip during a fade
     would let the recovery rule train on wrong pilots, which no run covers;
     a read cut by CS_n exactly on edge 6 behind a write to a slow domain can
@@ -265,6 +269,20 @@ Not built, not run or not checked:
     two-stream test signal delays branch 1 by one sample more than asked;
     the review case for a `clk_eth_rx` reset under a last chunk still
     expects the cut that the specification no longer asks for.
-19. In-place checks leave out the acquisition controller's state sequence
+17. Weaknesses of this round's checks: the first-flop check
+    (`crossings-top`) takes a flop whose data or enable also depend on its
+    own clock as a held-data capture and does not judge it, so a
+    synchronizer gated by an own-clock enable would pass; the DAC marker's
+    margin rests on an assumed 0.6 to 1.5 ns `clk_dac` insertion, and the
+    parity crossings' half-cycle term on an assumed 0.1 ns duty-cycle error;
+    a known-miss waiver is keyed to message text, so a new cause with the
+    same message would be waived; `0x0124` is kept apart from
+    `CARRIER_GAIN` (0x0024) by address bit 8 alone; the front-end bench on
+    seed 2 misses its integrator-clamp coverage check (CI runs seed 1); a
+    cut marker after an idle byte while the egress drops is still dropped
+    with its two bytes, which the ingress never sends and no bench covers;
+    `make ooc-host` fails at packing, because the QSPI input registers carry
+    `syn_useioff` out of context.
+18. In-place checks leave out the acquisition controller's state sequence
     (only its joins are checked), control latencies inside windows, resets,
     clock stops and fades in mid-traffic, and the converters.
