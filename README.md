@@ -61,7 +61,7 @@ content of its inputs changes.
 
 Every figure below names the run record in `runs/` that made it, and holds
 for the commit that record names. This page was written at commit
-11e491e. Release 1.0 is not cut, because `clk_sys` misses 125 MHz on the
+fbbf782. Release 1.0 is not cut, because `clk_sys` misses 125 MHz on the
 device (known issue 1).
 
 ### Documents
@@ -154,6 +154,7 @@ allow-fail or allow-unconstrained option:
 | floorplan 1, seed 1 | 61307d1 | 99.48 | 112.35 | met | *Floorplan 1* |
 | 5, seeds 1, 3, 4 | ac64310 | 92.80 to 99.63 | 85.81 to 98.01 | met | *Top-level place and route 5* |
 | 6, seeds 1, 2, 4 | 4b42d0b | 89.02 to 102.80 | 110.90 to 116.47 | met | *Top-level place and route 6* |
+| 7, seeds 1, 2, 4 (seed 3 unfinished) | fbbf782 | 84.83 to 92.70 | 99.01 to 117.14 | not summarized | nextpnr logs only, no run record written |
 
 In route 6 every clock but `clk_sys` met on all three finished seeds, with
 hold positive under the assumed skew, all 91 crossing groups within their
@@ -243,7 +244,10 @@ Not built, not run or not checked:
     ran in one run and the rest in four slices, because one run needs
     several hours of simulation. The long top-level cases (`test-top-long`,
     soak, rates, lengths) were not rerun on the final tree.
-12. RELEASE_CHECKS_PLACEHOLDER
+12. Release checks on the final tree: line coverage 97.7% against 90% at
+    fbbf782 passed; the four-state run, the netlist smoke test, the seed
+    summaries, hold and crossings of route 7 and its run record were not
+    finished before the session ended. Route 7 was not signed off.
 13. Floorplan: only multipliers, block RAMs, reset copies and settings
     registers are held in regions. Holding a unit's logic stalls the static
     placer's legalizer (over 39 minutes), and with the second floorplan one
