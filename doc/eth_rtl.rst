@@ -578,12 +578,12 @@ Testbench       What it checks
                 bytes and counters equal the model's, the frame on the port ends with TX_ER
                 after 375 bytes, one frame is aborted and three dropped, and all 20 later
                 frames leave whole
-``stamp``       ``pilot_stamp`` of the top level on its own (bench ``stamp_tb``): pairs written
-                at 80 MS/s on ``clk_adc0`` at +70 ppm, a stand-in front end whose ``mu``
-                drifts by 100 ppm of a pair per output and dithers across its wraps, and
-                demapped symbols 33 to 50 cycles after their strobes, so a pair is looked up
-                27 to 39 pairs after its write. Every stamp within 1.5 ns of its frame's true
-                pilot time plus a constant, over 1,283 frames after lock
+``stamp``       ``pilot_stamp`` of the top level on its own (bench ``stamp_tb``): ``clk_adc0`` at
+                0.3, 2, 5, 20, 40, 100, 150 and 200 ppm either way and at ten phases of the
+                exact ratio, samples within 20 ps of an edge taking either count, path delays
+                within 0.3 ns and the parity moved by up to 0.4 ns, a stand-in front end and
+                demapped symbols 33 to 50 cycles after their strobes. Every stamp after lock
+                within 1.0 ns of its frame's true pilot time plus one constant per build
 ``tracker``     ``phase_tracker`` on its own (bench ``tracker_tb``, ``--quick`` in
                 ``test-eth``): ``clk_eth_rx`` at 0.3, 2, 5, 20, 40, 100, 150 and 200 ppm either
                 way from a random phase, at eight phases of the exact 5:4 ratio, and at 2 and

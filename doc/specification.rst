@@ -313,6 +313,10 @@ falling edge                     for the phase tracker          ``clk_dac``, the
                                                                 bit's (see Latency)
 ``clk_adc0`` to ``clk_sys``      cycle count for the pilot      3-bit Gray counter through two flops
                                  time stamps
+``clk_adc0`` falling edge to     parity of that cycle count,    one bit registered on the falling edge of ``clk_adc0``
+``clk_sys``                      for the pilot stamp tracker    from the count's flop, through two flops; its delay to
+                                                                the first flop within 0.3 ns of each Gray bit's (see
+                                                                Latency)
 ``clk_dac`` to ``clk_eth_rx``    frames begun by the framer,    Gray count of the ingress FIFO's records through two
                                  for the frames lost at a       flops, never reset, ``clk_eth_rx`` takes the difference
                                  ``clk_dac`` reset              from the frames it queued
@@ -403,7 +407,7 @@ cannot see, its own wait. Five rules do this.
    frame in ``clk_sys`` time. The stamp is the time at which the first pilot
    sample was written into the sample FIFO of ADC0, from a second phase
    tracker of the same kind between ``clk_adc0`` and ``clk_sys``, plus the
-   interpolator's fractional phase. A second-order loop over 64 frames then
+   interpolator's fractional phase. A second-order loop over 32 frames then
    smooths the stamps and follows the 100 ppm rate offset without a phase
    error. It starts at frame sync and has settled long before tracking
    begins. Taking the write time, and not the read time, keeps the FIFO's
@@ -459,13 +463,26 @@ a bin, ±0.06 ns for the truncation of its estimate and ±0.2 ns for the
 falling sample being off mid-cycle, by up to 0.1 ns of ``clk_dac`` duty cycle
 (assumed) and 0.3 ns between the crossing paths (clock-crossing table). That
 is ±0.97 ns in all, within the ±1.0 ns above, and the *Ethernet payload RTL*
-document derives each term. The pilot stamp tracker samples the 100 MHz
-count at 125 MHz, five phases 2 ns apart, so its bias reaches ±1 ns. Its
-bound rests on the loop that smooths the stamps over about 64 frames, which
-is far slower than the tracker's overshoot and leaves the bias. Both
-trackers work over ±200 ppm. Note that the model computes the wait and the stamps exactly, so the
-tracker terms are checked only in the RTL, by the trackers' own testbenches
-and at the top level.
+document derives each term.
+
+The pilot stamp tracker samples the 100 MHz count at 125 MHz, five phases
+2 ns apart. Its falling ``clk_sys`` edge would add nothing, because half a
+``clk_sys`` cycle is 0.4 ``clk_adc0`` cycles and lands on the same five
+phases. The count's parity is therefore registered on the falling edge of
+``clk_adc0`` and sampled on the rising edge of ``clk_sys`` beside the Gray
+count, which splits each ``clk_adc0`` cycle into halves and gives ten 1 ns
+bins. The stamps then pass a loop over about 32 frames, which follows the
+bias at low offsets and overshoots by 13% when the bias steps back by a
+bin. Its bound, from 128 frames after frame sync, is ±0.65 ns for the bias
+and that overshoot together (including a step just before the loop's last
+gear change), ±0.2 ns for the parity being off mid-cycle (0.1 ns of
+``clk_adc0`` duty cycle, assumed, and 0.3 ns between the crossing paths),
+±0.06 ns for the stamp's truncation to 125 ps and ±0.04 ns for the
+tracker's own ripple and overshoot after the loop, ±0.95 ns in all. The
+*Top-level RTL* document derives each term. Both trackers work over
+±200 ppm. Note that the model computes the wait and the stamps exactly, so
+the tracker terms are checked only in the RTL, by the trackers' own
+testbenches and at the top level.
 
 Aborted frames
 ~~~~~~~~~~~~~~

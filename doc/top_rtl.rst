@@ -259,8 +259,12 @@ of the receive frame in which the pair left the deinterleaver, in its own
 time base of 125 ps units. ``pilot_stamp`` makes it in four steps.
 
 1. **Write times.** A tracker in ``clk_sys`` follows the ``clk_adc0`` cycle
-   count, which reaches it as a three-bit Gray count through two flops. It is
-   a second-order loop with the nominal rate of 0.8 cycles per ``clk_sys``
+   count, which reaches it as a three-bit Gray count through two flops,
+   beside the count's parity, registered on the falling ``clk_adc0`` edge
+   and taken through two flops. Equal parity and count mean the sample came
+   in the second half of its cycle, so the target is the count plus 1/4 or
+   3/4 and the five sample phases give ten 1 ns bins. It is
+   a second-order loop (24 fraction bits) with the nominal rate of 0.8 cycles per ``clk_sys``
    cycle and gains that narrow in four steps of 256 cycles, like the
    ingress tracker of the *Ethernet payload RTL* document. Its integer part
    above bit 2 is set from the first pair after the FIFOs start. That pair
@@ -285,11 +289,26 @@ time base of 125 ps units. ``pilot_stamp`` makes it in four steps.
 4. **Smoothing.** A second-order loop per frame predicts each stamp from the
    last one and the frame period and corrects both, one registered step per
    cycle, since frames are 8.9 us apart. Its gains narrow after 8
-   and 32 frames to a time constant of about 64 frames with damping 0.5, and
-   it starts again whenever the frame position is lost. The stamp of each
+   and 32 frames to 2^-4 and 2^-10, a time constant of about 32 frames with
+   damping 1.0, it reports lock after 128 frames, and it starts again
+   whenever the frame position is lost. Write times and stamps keep 4
+   fraction bits of the 125 ps unit and the loop 16, and every write time is
+   taken 50 units late, which holds the link latency at its stated value. The stamp of each
    frame is pushed when the frame's first byte reaches the decoders, and the
    egress takes the one of two frames before, since the decoders deliver a
    codeword two frames after it left the deinterleaver.
+
+The stamp's error bound, ±0.95 ns against the specification's ±1.0, has
+four terms. The bias of a 1 ns bin and the loop's answer to it give
+±0.65 ns: the loop follows the bias as it ramps over ±0.5 ns at low offsets
+and overshoots by 13% of each 1 ns step back, and from 128 frames on a step
+just before the last gear change has been worked off. A parity sampled
+``e`` off mid-cycle makes the bins alternately 1 ns plus and minus ``e``
+wide and adds ``e/2``, ±0.2 ns for 0.1 ns of ``clk_adc0`` duty cycle
+(assumed) and 0.3 ns between the crossing paths. The stamp's truncation to
+125 ps adds ±0.06 ns, and the tracker's own ripple and 21% overshoot, a few
+microseconds long, add at most ±0.04 ns after the loop. The bench
+``stamp_tb`` measures at most 0.77 ns (run record *Pilot stamp tracker 1*).
 
 Clock crossings
 ---------------
@@ -324,6 +343,8 @@ From and to                     Signal                               Synchronize
 ``clk_adc*`` to ``clk_sys``     word lock                            two flops                             2.23
 ``clk_sys`` to ``clk_adc*``     FIFO running                         two flops                             1.47
 ``clk_adc0`` to ``clk_sys``     cycle count for the pilot stamps     3-bit Gray count, two flops           1.89
+``clk_adc0`` falling edge to    parity of that count                 one bit, two flops, within 0.3 ns of  --
+``clk_sys``                                                          each Gray bit's path
 ``clk_adc0`` to ``clk_sys``     write cycle and lag of each sample   carried in the FIFO entries           --
 ``clk_sys`` to ``clk_adc*``     deskew taps                          held value, change toggle, two flops  1.61
 ``clk_sys`` to each domain      register bridge request              toggle through two flops, address     2.02
