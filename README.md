@@ -192,7 +192,10 @@ Targets missed:
    about 166 MHz alone, which the front end (139 MHz), the back end (146
    best) and the unmixer (155 best) miss by 0.4 to 0.9 ns, by one more
    pipeline cycle in the controller's decision, the frame sync's take and
-   the AGC's window pick, with the model taking the loop delays.
+   the AGC's window pick, with the model taking the loop delays. Route 7,
+   on the netlist with this round's mends (fbbf782), gave 84.83 to 92.70
+   MHz on seeds 1, 2 and 4 from the nextpnr logs, below route 6, and
+   `clk_dac` missed on seed 2 (99.01 MHz); its paths were not analysed.
 2. **Unmixer out of context: 166 MHz missed.** Best 155.23 MHz, recorded
    144.74 MHz, 0.42 to 0.89 ns short, after three closure attempts
    (regions, multiplier rows, a second shifter). An extra loop cycle is not
@@ -200,8 +203,9 @@ Targets missed:
 3. **Receive front end and back end out of context: 166 MHz missed.** Front
    end 138.83 MHz on seed 1 with the five-sample windows (147.95 before
    them), limited by the derotator's path into the Gardner multiplier and
-   the AGC window pick, with 860 more LUTs spread wider (seed 2 not run); back end 146.48 MHz best and 122.43 worst (the frame sync's
-   take into its best-metric registers, spread over 40 to 60 columns).
+   the AGC window pick, with 860 more LUTs spread wider (seed 2 not run);
+   back end 146.48 MHz best and 122.43 worst (the frame sync's take into
+   its best-metric registers, spread over 40 to 60 columns).
 4. **R10 recovery after a 50 to 100 us dropout.** 27 to 112 updates on the
    ensembles with the recovery rule built and wired, worst single run 123,
    against "a few". The first updates wait for the next pilot block, and
@@ -247,7 +251,15 @@ Not built, not run or not checked:
 12. Release checks on the final tree: line coverage 97.7% against 90% at
     fbbf782 passed; the four-state run, the netlist smoke test, the seed
     summaries, hold and crossings of route 7 and its run record were not
-    finished before the session ended. Route 7 was not signed off.
+    finished before the session ended. Route 7 was not signed off. The
+    smoke test runs the transmit case (`top-tx`) only, because a case
+    through the receiver needs 1.5 ms of acquisition at about eight times
+    the RTL's simulation time. It uses a DP16KD model of our own, because
+    the yosys cell library's DP16KD has no behaviour, and that model's bit
+    order between ports of different widths is our reading of the device,
+    which the transmit case does not exercise. The four-state run compiles
+    a copy of the RTL with 15 declarations moved ahead of their first use,
+    which Icarus requires.
 13. Floorplan: only multipliers, block RAMs, reset copies and settings
     registers are held in regions. Holding a unit's logic stalls the static
     placer's legalizer (over 39 minutes), and with the second floorplan one
