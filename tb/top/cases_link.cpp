@@ -2,7 +2,9 @@
 #include <algorithm>
 #include <cmath>
 #include <cstdio>
+#include <map>
 #include <set>
+#include <string>
 
 #include "Vtop_tb.h"
 #include "bedrock/acquisition.h"
@@ -325,6 +327,13 @@ int case_link(const CaseOptions &options) {
     std::set<int> branches;
     for (const Matched &m : tx.matched)
         if (m.sent >= first_sent) branches.insert(m.first_stream * 8 + m.first_branch);
+    std::map<int, int> per_branch;
+    for (const Matched &m : tx.matched)
+        if (m.sent >= first_sent) ++per_branch[m.first_stream * 8 + m.first_branch];
+    std::string per_text;
+    for (int s = 0; s < 2; ++s)
+        for (int b = 0; b < bedrock::kInterleaveBranches; ++b) per_text += " " + std::to_string(per_branch[s * 8 + b]);
+    traffic.note("first bytes per stream and branch (stream 0 branches 0 to 4, then stream 1):%s", per_text.c_str());
     traffic.check(branches.size() == 10, "first bytes on %zu of the 10 stream and branch combinations", branches.size());
     traffic.check(delivery.aborted == 0, "%d frames ended with TX_ER", delivery.aborted);
     traffic.check(delivery.cut == 1, "%d frames cut at 9,216 bytes with TX_ER on the last four", delivery.cut);
