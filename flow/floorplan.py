@@ -1,5 +1,6 @@
 # Placement regions of bedrock_top for nextpnr-ecp5 --pre-place
 import collections
+import re
 
 # Regions as (name, x0, y0, x1, y1), tile coordinates inclusive, y counted from the top edge.
 # Multipliers sit in rows 10, 34 and 58 and block RAMs in rows 22, 46, 70 and 82, so every
@@ -48,6 +49,18 @@ UNITS = [
 CONSTRAINED = {"MULT", "EBR"}
 LOGIC_REGIONS = {"qspi"}
 
+# Registers at fixed sites: each tracker's Gray bits and parity, the sources in one column and
+# their first flops in the next, one per slice and a source beside its first flop, so that the
+# routes between them are alike and the parity's delay stays within 0.3 ns of every Gray bit's
+# (Baseband specification, Clock crossings). A source's driving LUT goes with it, because the
+# packer joins the two and the placer moves them as one; a source fed by a carry chain stays with
+# its chain. Register group of the Gray bits' first flops, of the parity's first flop, column of
+# the sources, first row.
+PINNED = [
+    ("ingress.core.tracker.count_sync.meta", "ingress.core.tracker.parity_meta", 72, 50),
+    ("stamps.gray_first", "stamps.parity_first", 10, 50),
+]
+
 # Highest share of any resource in a region, counting the regions inside it, and in every group
 # of overlapping regions
 LIMIT = 0.80
@@ -57,6 +70,62 @@ KINDS = {"TRELLIS_COMB": "LUT", "TRELLIS_FF": "FF", "TRELLIS_RAMW": "RAMW",
 
 # Ports that join cells into one placement cluster (carry chains, wide muxes, distributed RAM)
 CLUSTER_PORTS = {"FCO", "OFX", "WCKO", "WREO"} | {f"WADO{i}" for i in range(4)} | {f"WDO{i}" for i in range(4)}
+
+
+def register_cells(context, stem):
+    pattern = re.compile(rf"^{re.escape(stem)}(\[\d+\])?_TRELLIS_FF_Q(_\d+)?$")
+    found = []
+    for name, cell in context.cells:
+        if cell.type == "TRELLIS_FF" and pattern.match(name):
+            found.append(name)
+    return sorted(found)
+
+
+def data_driver(cell):
+    for port_name in ("DI", "M"):
+        for name, port in cell.ports:
+            if name == port_name and port.net is not None and port.net.driver.cell is not None:
+                return port.net.driver.cell
+    return None
+
+
+def logic_lut(cell):
+    if cell is None or cell.type != "TRELLIS_COMB":
+        return False
+    for name, value in cell.params:
+        if name == "MODE":
+            return str(value).strip('"') == "LOGIC"
+    return True
+
+
+def pin(context):
+    """Fixed sites of PINNED; the names of the cells placed."""
+    pinned = set()
+    for gray_stem, parity_stem, x, y in PINNED:
+        gray = register_cells(context, gray_stem)
+        parity = register_cells(context, parity_stem)
+        if not gray or len(parity) != 1:
+            raise RuntimeError(f"floorplan: {len(gray)} cells of {gray_stem} and {len(parity)} of {parity_stem}")
+        for index, name in enumerate(gray + parity):
+            site = f"Y{y + index // 4}/SLICE{'ABCD'[index % 4]}"
+            first = context.cells[name]
+            source = data_driver(first)
+            if source is None or source.type != "TRELLIS_FF" or source.name in pinned:
+                raise RuntimeError(f"floorplan: {name} is not fed by a flop of its own")
+            first.setAttr("BEL", f"X{x + 1}/{site}.FF0")
+            pinned.update((name, source.name))
+            lut = data_driver(source)
+            if lut is not None and lut.type == "TRELLIS_COMB" and not logic_lut(lut):
+                # a source that a carry chain feeds is placed with the chain, so the placer puts it
+                print(f"floorplan: {name} at X{x + 1}/{site}.FF0, its source {source.name} with its carry chain")
+                continue
+            source.setAttr("BEL", f"X{x}/{site}.FF0")
+            if logic_lut(lut):
+                lut.setAttr("BEL", f"X{x}/{site}.K0")
+                pinned.add(lut.name)
+            print(f"floorplan: {source.name} at X{x}/{site}.FF0, {name} at X{x + 1}/{site}.FF0"
+                  f"{', its LUT beside it' if logic_lut(lut) else ''}")
+    return pinned
 
 
 def unit_region(name):
@@ -195,7 +264,11 @@ def check(label, demand, sites, problems):
 
 
 def apply(context):
+    pinned = pin(context)
     names, chosen, feeders = assign(context)
+    for name in pinned:
+        chosen.pop(name, None)
+        names.pop(name, None)
     for box in REGIONS:
         context.createRectangularRegion(*box)
 
