@@ -98,6 +98,12 @@ def logic_lut(cell):
     return True
 
 
+def fix(cell, site):
+    # BEL places the cell and the placer drops it; BEDROCK_SITE stays for the check before routing
+    cell.setAttr("BEL", site)
+    cell.setAttr("BEDROCK_SITE", site)
+
+
 def pin(context):
     """Fixed sites of PINNED; the names of the cells placed."""
     pinned = set()
@@ -112,16 +118,16 @@ def pin(context):
             source = data_driver(first)
             if source is None or source.type != "TRELLIS_FF" or source.name in pinned:
                 raise RuntimeError(f"floorplan: {name} is not fed by a flop of its own")
-            first.setAttr("BEL", f"X{x + 1}/{site}.FF0")
+            fix(first, f"X{x + 1}/{site}.FF0")
             pinned.update((name, source.name))
             lut = data_driver(source)
             if lut is not None and lut.type == "TRELLIS_COMB" and not logic_lut(lut):
                 # a source that a carry chain feeds is placed with the chain, so the placer puts it
                 print(f"floorplan: {name} at X{x + 1}/{site}.FF0, its source {source.name} with its carry chain")
                 continue
-            source.setAttr("BEL", f"X{x}/{site}.FF0")
+            fix(source, f"X{x}/{site}.FF0")
             if logic_lut(lut):
-                lut.setAttr("BEL", f"X{x}/{site}.K0")
+                fix(lut, f"X{x}/{site}.K0")
                 pinned.add(lut.name)
             print(f"floorplan: {source.name} at X{x}/{site}.FF0, {name} at X{x + 1}/{site}.FF0"
                   f"{', its LUT beside it' if logic_lut(lut) else ''}")

@@ -33,8 +33,12 @@ floorplan=${PNR_FLOORPLAN:-flow/floorplan.py}
 if [ "$floorplan" = none ]; then
     suffix=$suffix-no-floorplan
     plan=()
+    plan_inputs=()
 else
-    plan=(--pre-place "$floorplan")
+    # the regions before placement, and before routing any held cell that the legaliser left
+    # outside its region moved back in
+    plan=(--pre-place "$floorplan" --pre-route flow/region_repair.py)
+    plan_inputs=("$floorplan" flow/region_repair.py)
 fi
 route() {
     local seed=$1 dir=$out/seed-$1$suffix
@@ -42,7 +46,7 @@ route() {
     # A route that misses timing still writes its results, so the stage keeps them with the
     # exit status of nextpnr and the summary decides the verdict from the log
     python3 flow/stage.py "route seed $seed" --stamp "$dir/route.stamp" --key "$nextpnr_version $router $floorplan" \
-        --inputs "$out/bedrock_top.json" constraints/bedrock.lpf "${plan[@]:1}" \
+        --inputs "$out/bedrock_top.json" constraints/bedrock.lpf "${plan_inputs[@]}" \
         --outputs "$dir/bedrock_top.config" "$dir/routed.json" "$dir/routed.sdf" "$dir/report.json" \
         -- bash -c '/usr/bin/time -f "nextpnr wall %e s, peak %M kB" -o "$1/time.txt" \
             nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/bedrock.lpf \

@@ -1,0 +1,102 @@
+# Before routing, for nextpnr-ecp5 --pre-route: a cell held in a region of flow/floorplan.py that
+# the static placer's legaliser left outside it is moved to the nearest free site inside, where the
+# slice stays valid. A flop fed by a LUT of its own slice moves with that LUT. A cell that cannot
+# be moved stays where it is, and the seed summary's floorplan table reports it.
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.getcwd(), "flow"))
+from floorplan import REGIONS  # noqa: E402
+
+
+def attribute(cell, key):
+    for name, value in cell.attrs:
+        if name == key:
+            return str(value).strip('"')
+    return None
+
+
+def lut_partner(context, cell):
+    """The LUT that feeds a flop's DI from the same slice, or None."""
+    if cell.type != "TRELLIS_FF":
+        return None
+    for name, port in cell.ports:
+        if name == "DI" and port.net is not None and port.net.driver.cell is not None:
+            driver = port.net.driver.cell
+            if driver.type == "TRELLIS_COMB" and driver.bel and cell.bel and \
+                    driver.bel.rsplit(".", 1)[0] == cell.bel.rsplit(".", 1)[0]:
+                return driver
+    return None
+
+
+def try_move(context, cell, target, partner):
+    old = cell.bel
+    old_partner = partner.bel if partner else None
+    partner_target = target.replace(".FF", ".K") if partner else None
+    if not context.checkBelAvail(target) or (partner and not context.checkBelAvail(partner_target)):
+        return False
+    context.unbindBel(old)
+    if partner:
+        context.unbindBel(old_partner)
+    context.bindBel(target, cell, STRENGTH_STRONG)  # noqa: F821
+    if partner:
+        context.bindBel(partner_target, partner, STRENGTH_STRONG)  # noqa: F821
+    if context.isBelLocationValid(target, False):
+        return True
+    context.unbindBel(target)
+    if partner:
+        context.unbindBel(partner_target)
+    context.bindBel(old, cell, STRENGTH_STRONG)  # noqa: F821
+    if partner:
+        context.bindBel(old_partner, partner, STRENGTH_STRONG)  # noqa: F821
+    return False
+
+
+def repair(context):
+    boxes = {box[0]: box[1:] for box in REGIONS}
+    stray = []
+    for name, cell in context.cells:
+        region = attribute(cell, "BEDROCK_REGION")
+        if region is None or not cell.bel:
+            continue
+        x0, y0, x1, y1 = boxes[region]
+        loc = context.getBelLocation(cell.bel)
+        if not (x0 <= loc.x <= x1 and y0 <= loc.y <= y1):
+            stray.append((name, region))
+    # the cells that flow/floorplan.py put at fixed sites must be there
+    for name, cell in context.cells:
+        site = attribute(cell, "BEDROCK_SITE")
+        if site is not None and cell.bel != site:
+            print(f"region repair: {name} is at {cell.bel}, not at its fixed site {site}")
+    if not stray:
+        print("region repair: every held cell lies in its region")
+        return
+    sites = {}
+    for bel in context.getBels():
+        sites.setdefault(context.getBelType(bel), []).append(bel)
+    left = 0
+    for name, region in stray:
+        cell = context.cells[name]
+        x0, y0, x1, y1 = boxes[region]
+        here = context.getBelLocation(cell.bel)
+        partner = lut_partner(context, cell)
+        candidates = []
+        for bel in sites.get(cell.type, []):
+            loc = context.getBelLocation(bel)
+            if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
+                candidates.append((abs(loc.x - here.x) + abs(loc.y - here.y), bel))
+        candidates.sort()
+        old = cell.bel
+        for _, bel in candidates:
+            if try_move(context, cell, bel, partner):
+                print(f"region repair: {name} moved from {old} to {bel} in {region}"
+                      f"{', with its LUT' if partner else ''}")
+                break
+        else:
+            print(f"region repair: {name} at {old} stays outside {region}, no free valid site inside")
+            left += 1
+    print(f"region repair: {len(stray) - left} of {len(stray)} cells outside their region moved in")
+
+
+if "ctx" in globals():
+    repair(ctx)  # noqa: F821
