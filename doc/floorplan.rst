@@ -135,13 +135,58 @@ with a region lies inside it and fails otherwise, and
 ``flow/placement_png.py`` outlines the regions in black on the placement
 picture.
 
+Fixed sites of the trackers' crossings
+--------------------------------------
+
+Each tracker's parity must reach its first flop within 0.3 ns of every
+Gray bit of the same count (*Baseband specification*, Clock crossings).
+Left to the placer, the ingress tracker's 16 first flops spread over 13
+tiles, each pulled towards its own loads, and the Gray bits' routes
+differed by up to 1.05 ns among themselves (run record *Top-level place
+and route 8*). The script therefore places these registers itself, through
+the ``BEL`` attribute, which the placer takes as fixed:
+
+==============================  ================================  ===========  ===========
+Tracker                         First flops                       Sources      First flops
+==============================  ================================  ===========  ===========
+ingress (``clk_eth_rx`` to      ``ingress.core.tracker``          x 72,        x 73,
+``clk_dac``)                    ``count_sync.meta``,              y 50 to 54   y 50 to 54
+                                ``parity_meta``
+pilot stamp (``clk_adc0`` to    ``stamps.gray_first``,            x 10, y 50   x 11, y 50
+``clk_sys``)                    ``parity_first``
+==============================  ================================  ===========  ===========
+
+The Gray bits come first, then the parity, four to a tile in slices A to D
+and one per slice (flop 0), so that no two registers of different clock
+edges share a slice. Each source sits in the same slice position one column
+to the left of its first flop, so every route crosses one tile boundary in
+the same direction. The LUT that feeds a source goes with it (LUT 0 of the
+slice), because the packer joins the two and the placer moves them as one.
+A source that a carry chain feeds is placed with its chain and is not
+fixed: the ingress count's Gray bit 0 and the pilot stamp count's bit 2.
+The fixed cells get the attribute ``BEDROCK_SITE``.
+
+Before routing
+--------------
+
+The static placer's legalizer can leave a held cell outside its region: in
+*Top-level place and route 8* a DP16KD of the first FIR lay three to seven
+columns to the right of its region on every seed, and capture and settings
+registers one to three tiles outside theirs. ``flow/region_repair.py``,
+which nextpnr-ecp5 runs with ``--pre-route``, moves each such cell to the
+nearest free site inside its region where the slice stays valid, a flop
+together with the LUT of its slice, and reports a cell it cannot move. It
+also reports every fixed-site cell that is not at its ``BEDROCK_SITE``. Both
+reports go to ``stage.txt`` of each seed, and the seed summary judges the
+result from the routed design.
+
 Running without the floorplan
 -----------------------------
 
-``PNR_FLOORPLAN=none make pnr`` places with no regions into
-``seed-N-no-floorplan``, and ``PNR_FLOORPLAN=path`` takes another script.
-The stamp of a route includes the floorplan script, so a changed region
-reruns the route.
+``PNR_FLOORPLAN=none make pnr`` places with no regions, fixed sites or
+repair into ``seed-N-no-floorplan``, and ``PNR_FLOORPLAN=path`` takes
+another script. The stamp of a route includes the floorplan script and the
+repair script, so a changed region reruns the route.
 
 Results
 -------
