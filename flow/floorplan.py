@@ -53,8 +53,8 @@ LOGIC_REGIONS = {"qspi"}
 # their first flops in the next, one per slice and a source beside its first flop, so that the
 # routes between them are alike and the parity's delay stays within 0.3 ns of every Gray bit's
 # (Baseband specification, Clock crossings). A source's driving LUT goes with it, because the
-# packer joins the two and the placer moves them as one; a source fed by a carry chain stays with
-# its chain. Register group of the Gray bits' first flops, of the parity's first flop, column of
+# packer joins the two and the placer moves them as one. A source fed by a carry chain stays with
+# its chain, and its first flop is moved beside it before routing. Register group of the Gray bits' first flops, of the parity's first flop, column of
 # the sources, first row.
 PINNED = [
     ("ingress.core.tracker.count_sync.meta", "ingress.core.tracker.parity_meta", 72, 50),
@@ -118,13 +118,15 @@ def pin(context):
             source = data_driver(first)
             if source is None or source.type != "TRELLIS_FF" or source.name in pinned:
                 raise RuntimeError(f"floorplan: {name} is not fed by a flop of its own")
-            fix(first, f"X{x + 1}/{site}.FF0")
             pinned.update((name, source.name))
             lut = data_driver(source)
             if lut is not None and lut.type == "TRELLIS_COMB" and not logic_lut(lut):
-                # a source that a carry chain feeds is placed with the chain, so the placer puts it
-                print(f"floorplan: {name} at X{x + 1}/{site}.FF0, its source {source.name} with its carry chain")
+                # a source that a carry chain feeds is placed with the chain, so its first flop is
+                # moved beside it before routing (flow/region_repair.py)
+                first.setAttr("BEDROCK_NEAR", source.name)
+                print(f"floorplan: {name} beside its source {source.name}, which goes with its carry chain")
                 continue
+            fix(first, f"X{x + 1}/{site}.FF0")
             fix(source, f"X{x}/{site}.FF0")
             if logic_lut(lut):
                 fix(lut, f"X{x}/{site}.K0")

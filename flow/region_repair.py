@@ -1,7 +1,9 @@
 # Before routing, for nextpnr-ecp5 --pre-route: a cell held in a region of flow/floorplan.py that
 # the static placer's legaliser left outside it is moved to the nearest free site inside, where the
 # slice stays valid. A flop fed by a LUT of its own slice moves with that LUT. A cell that cannot
-# be moved stays where it is, and the seed summary's floorplan table reports it.
+# be moved stays where it is, and the seed summary's floorplan table reports it. A tracker's first
+# flop whose source goes with a carry chain (attribute BEDROCK_NEAR) is moved beside its source,
+# one column to the right in the same slice where it can.
 import os
 import sys
 
@@ -52,7 +54,40 @@ def try_move(context, cell, target, partner):
     return False
 
 
+def near_sites(context, source_bel):
+    """Flop sites beside a source: the next column, then the one before, same slice first."""
+    loc = context.getBelLocation(source_bel)
+    slice_name = source_bel.split("/")[2].split(".")[0]
+    order = [slice_name] + [f"SLICE{s}" for s in "ABCD" if f"SLICE{s}" != slice_name]
+    for dx, dy in ((1, 0), (-1, 0), (1, 1), (1, -1), (0, 1), (0, -1)):
+        for name in order:
+            for ff in (0, 1):
+                yield f"X{loc.x + dx}/Y{loc.y + dy}/{name}.FF{ff}"
+
+
+def place_beside(context):
+    for name, cell in context.cells:
+        source_name = attribute(cell, "BEDROCK_NEAR")
+        if source_name is None:
+            continue
+        source = context.cells[source_name]
+        old = cell.bel
+        for site in near_sites(context, source.bel):
+            try:
+                moved = site == old or try_move(context, cell, site, None)
+            except Exception:  # a site beyond the edge of the die
+                moved = False
+            if moved:
+                print(f"region repair: {name} moved from {old} to {cell.bel}, beside its source {source_name} "
+                      f"at {source.bel}")
+                break
+        else:
+            print(f"region repair: {name} stays at {old}, no free valid site beside its source {source_name} "
+                  f"at {source.bel}")
+
+
 def repair(context):
+    place_beside(context)
     boxes = {box[0]: box[1:] for box in REGIONS}
     stray = []
     for name, cell in context.cells:
