@@ -143,34 +143,37 @@ Gray bit of the same count (*Baseband specification*, Clock crossings).
 Left to the placer, the ingress tracker's 16 first flops spread over 13
 tiles, each pulled towards its own loads, and the Gray bits' routes
 differed by up to 1.05 ns among themselves (run record *Top-level place
-and route 8*). With each first flop fixed one tile to the right of its
-source, a hop still took 0.775 to 1.105 ns, depending on the slice and on
-the wires the router chose (*Top-level place and route 9 and 10*). The
-script therefore places each source and its first flop in one tile, through
+and route 8*). The script therefore places these registers itself, through
 the ``BEL`` attribute, which the placer takes as fixed:
 
-==============================  ================================  ===============
-Tracker                         First flops                       Tiles
-==============================  ================================  ===============
-ingress (``clk_eth_rx`` to      ``ingress.core.tracker``          x 72, y 50 to 54
-``clk_dac``)                    ``count_sync.meta``,
+==============================  ================================  ===========  ===========
+Tracker                         First flops                       Sources      First flops
+==============================  ================================  ===========  ===========
+ingress (``clk_eth_rx`` to      ``ingress.core.tracker``          x 72,        x 73,
+``clk_dac``)                    ``count_sync.meta``,              y 50 to 54   y 50 to 54
                                 ``parity_meta``
-pilot stamp (``clk_adc0`` to    ``stamps.gray_first``,            x 10, y 50 and 51
+pilot stamp (``clk_adc0`` to    ``stamps.gray_first``,            x 10, y 50   x 11, y 50
 ``clk_sys``)                    ``parity_first``
-==============================  ================================  ===============
+==============================  ================================  ===========  ===========
 
-Four Gray bits share a tile: their sources in slices A and B and their
-first flops in slices C and D, flop 0 and flop 1 alike, so that a slice
-holds registers of one clock and one edge only. The parity takes the next
-tile (source in slice A, first flop in slice C), because its source or its
-first flop works on the other edge. The LUT that feeds a source goes with
-it, because the packer joins the two and the placer moves them as one. A
-source that a carry chain feeds is placed with its chain and cannot be
-fixed: the ingress count's Gray bit 0, whose next value synthesis takes
-from the counter's adder, and the pilot stamp count's bit 2, which is the
-binary count's bit 2. Its first flop gets the attribute ``BEDROCK_NEAR``
-and is moved into its source's tile, or next to it, before routing. The
-fixed cells get the attribute ``BEDROCK_SITE``.
+The Gray bits come first, then the parity, four to a tile in slices A to D
+and one per slice (flop 0), so that no two registers of different clock
+edges share a slice. Each source sits in the same slice position one column
+to the left of its first flop. The LUT that feeds a source goes with it
+(LUT 0 of the slice), because the packer joins the two and the placer moves
+them as one. A source that a carry chain feeds is placed with its chain and
+cannot be fixed: the ingress count's Gray bit 0, whose next value synthesis
+takes from the counter's adder, and the pilot stamp count's bit 2, which is
+the binary count's bit 2. Its first flop gets the attribute
+``BEDROCK_NEAR`` and is moved next to its source before routing, where a
+free site is left. The fixed cells get the attribute ``BEDROCK_SITE``.
+
+The fixed sites do not bound the skew by themselves, because the router
+has no skew target: a one-tile hop took 0.775 to 1.435 ns depending on the
+wires chosen, and putting each source and its first flop in one tile
+(route 12) gave 0.705 to 1.195 ns. The parity crossings passed on seeds 2
+and 3 of route 11 and failed on seed 1 (*Top-level place and route 11
+and 12*).
 
 Before routing
 --------------
@@ -182,7 +185,7 @@ registers one to three tiles outside theirs. ``flow/region_repair.py``,
 which nextpnr-ecp5 runs with ``--pre-route``, moves each such cell to the
 nearest free site inside its region where the slice stays valid, a flop
 together with the LUT of its slice, and reports a cell it cannot move. It
-first moves each ``BEDROCK_NEAR`` flop beside its source, and it reports
+first moves each ``BEDROCK_NEAR`` flop next to its source, and it reports
 every fixed-site cell that is not at its ``BEDROCK_SITE``. Both
 reports go to ``stage.txt`` of each seed, and the seed summary judges the
 result from the routed design.

@@ -49,14 +49,13 @@ UNITS = [
 CONSTRAINED = {"MULT", "EBR"}
 LOGIC_REGIONS = {"qspi"}
 
-# Registers at fixed sites: each tracker's Gray bits and parity, each source and its first flop
-# in one tile, four bits to a tile (sources in slices A and B, first flops in C and D, flop 0 and
-# 1 alike), so that every route stays inside its tile and the parity's delay stays within 0.3 ns of
-# every Gray bit's (Baseband specification, Clock crossings). The parity takes a tile of its own,
-# since its first flop or source works on the other clock edge. A source's driving LUT goes with
-# it, because the packer joins the two and the placer moves them as one. A source fed by a carry
-# chain stays with its chain, and its first flop is moved beside it before routing. Register group
-# of the Gray bits' first flops, of the parity's first flop, column, first row.
+# Registers at fixed sites: each tracker's Gray bits and parity, the sources in one column and
+# their first flops in the next, one per slice and a source beside its first flop, so that the
+# routes between them are alike and the parity's delay stays within 0.3 ns of every Gray bit's
+# (Baseband specification, Clock crossings). A source's driving LUT goes with it, because the
+# packer joins the two and the placer moves them as one. A source fed by a carry chain stays with
+# its chain, and its first flop is moved beside it before routing. Register group of the Gray
+# bits' first flops, of the parity's first flop, column of the sources, first row.
 PINNED = [
     ("ingress.core.tracker.count_sync.meta", "ingress.core.tracker.parity_meta", 72, 50),
     ("stamps.gray_first", "stamps.parity_first", 10, 50),
@@ -113,12 +112,8 @@ def pin(context):
         parity = register_cells(context, parity_stem)
         if not gray or len(parity) != 1:
             raise RuntimeError(f"floorplan: {len(gray)} cells of {gray_stem} and {len(parity)} of {parity_stem}")
-        slots = list(enumerate(gray)) + [((len(gray) + 3) // 4 * 4, parity[0])]
-        for index, name in slots:
-            tile = f"X{x}/Y{y + index // 4}"
-            flop = index % 2
-            source_site = f"{tile}/SLICE{'AB'[index % 4 // 2]}"
-            first_site = f"{tile}/SLICE{'CD'[index % 4 // 2]}"
+        for index, name in enumerate(gray + parity):
+            site = f"Y{y + index // 4}/SLICE{'ABCD'[index % 4]}"
             first = context.cells[name]
             source = data_driver(first)
             if source is None or source.type != "TRELLIS_FF" or source.name in pinned:
@@ -131,12 +126,12 @@ def pin(context):
                 first.setAttr("BEDROCK_NEAR", source.name)
                 print(f"floorplan: {name} beside its source {source.name}, which goes with its carry chain")
                 continue
-            fix(first, f"{first_site}.FF{flop}")
-            fix(source, f"{source_site}.FF{flop}")
+            fix(first, f"X{x + 1}/{site}.FF0")
+            fix(source, f"X{x}/{site}.FF0")
             if logic_lut(lut):
-                fix(lut, f"{source_site}.K{flop}")
+                fix(lut, f"X{x}/{site}.K0")
                 pinned.add(lut.name)
-            print(f"floorplan: {source.name} at {source_site}.FF{flop}, {name} at {first_site}.FF{flop}"
+            print(f"floorplan: {source.name} at X{x}/{site}.FF0, {name} at X{x + 1}/{site}.FF0"
                   f"{', its LUT beside it' if logic_lut(lut) else ''}")
     return pinned
 

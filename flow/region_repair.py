@@ -3,7 +3,7 @@
 # slice stays valid. A flop fed by a LUT of its own slice moves with that LUT. A cell that cannot
 # be moved stays where it is, and the seed summary's floorplan table reports it. A tracker's first
 # flop whose source goes with a carry chain (attribute BEDROCK_NEAR) is moved beside its source,
-# into the source's tile where it can.
+# one column to the right in the same slice where it can.
 import os
 import sys
 
@@ -55,11 +55,11 @@ def try_move(context, cell, target, partner):
 
 
 def near_sites(context, source_bel):
-    """Flop sites beside a source: its own tile, then the next column and the one before."""
+    """Flop sites beside a source: the next column, then the one before, same slice first."""
     loc = context.getBelLocation(source_bel)
     slice_name = source_bel.split("/")[2].split(".")[0]
     order = [slice_name] + [f"SLICE{s}" for s in "ABCD" if f"SLICE{s}" != slice_name]
-    for dx, dy in ((0, 0), (1, 0), (-1, 0), (1, 1), (1, -1), (0, 1), (0, -1)):
+    for dx, dy in ((1, 0), (-1, 0), (1, 1), (1, -1), (0, 1), (0, -1)):
         for name in order:
             for ff in (0, 1):
                 yield f"X{loc.x + dx}/Y{loc.y + dy}/{name}.FF{ff}"

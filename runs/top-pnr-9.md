@@ -75,4 +75,4 @@ Route 11 (commit 2cf47ec) moves the first flop of a carry-fed source beside the 
 before routing. Route 12 (commit 2220f6d) puts each source and its first flop in one tile,
 sources in slices A and B and first flops in C and D, and the parity in a tile of its own.
 
-Placement picture of route 10, seed 1: `top-pnr-10.png`.
+The placement picture of the flow as kept is in *Top-level place and route 11 and 12*.
