@@ -61,8 +61,9 @@ content of its inputs changes.
 
 Every figure below names the run record in `runs/` that made it, and holds
 for the commit that record names. This page was written at commit
-fbbf782. Release 1.0 is not cut, because `clk_sys` misses 125 MHz on the
-device (known issue 1).
+7d5531f. Release 1.0 is not cut, because `clk_sys` misses 125 MHz on the
+device (known issue 1) and the parity crossings miss on the committed
+seed (known issue 8).
 
 ### Documents
 
@@ -131,16 +132,21 @@ The bring-up must find the DAC word trim with the DAC and write it to
 `DAC_TRIM` (0x0124), because the behavioral models lack the pad, board and
 DAC delays.
 
-Top-level testbench, long runs (*Top-level testbench, soak, rates and
-lengths*): twelve re-acquisitions of six causes (fades, ADC clock stops,
-ADC and clk_sys resets) with 1,803 frames, every frame within 8 ns of a mean
-that moved 0.48 ns at most; 40.00002 MBd per stream at the DAC pins, 80.003
-MS/s read from the sample FIFOs, 429.72 Mb/s data field and 425.29 Mb/s of
+Top-level testbench, long runs on the RTL of this round (*Top-level
+testbench, long runs on the tree of the round's mends*, commit 3176304):
+twelve re-acquisitions of six causes (fades, ADC clock stops, ADC host-bit
+and SYS resets) in 1.214 to 1.523 ms, every frame within 8 ns of its
+window's median and every window's mean within 0.39 ns of the reference
+(1,802 checks pass); 40.00002 MBd per stream at the DAC pins, 80.0032 MS/s
+read from the sample FIFOs, 429.72 Mb/s data field and 425.29 Mb/s of
 1,518-byte frames at line-rate ingress, latency 157.1888 us less the air
-delay; every length from 64 to 1,600 bytes in one run and 1,601 to 9,216 in
-four slices, each within 4.2 ns of the mean; all five bit-slip values with
-the latency after each. The short CI cases reset each domain alone in
-mid-traffic and check the specification's reset tables row by row
+delay, ingress waits of frames that did not queue within 0.742 ns of their
+mean; every length from 64 to 1,600 bytes in one run, spread 8.2 ns;
+`test-top-long` passes every case but `top-counters` and
+`top-link-traffic` (known issue 10). Lengths 1,601 to 9,216 ran in four
+slices on an earlier RTL (*Top-level testbench, soak, rates and lengths*),
+each within 4.2 ns of the mean. The short CI cases reset each domain alone
+in mid-traffic and check the specification's reset tables row by row
 (*Top-level testbench, every domain's reset, fades, counters and lengths on
 the link*).
 
@@ -154,16 +160,33 @@ allow-fail or allow-unconstrained option:
 | floorplan 1, seed 1 | 61307d1 | 99.48 | 112.35 | met | *Floorplan 1* |
 | 5, seeds 1, 3, 4 | ac64310 | 92.80 to 99.63 | 85.81 to 98.01 | met | *Top-level place and route 5* |
 | 6, seeds 1, 2, 4 | 4b42d0b | 89.02 to 102.80 | 110.90 to 116.47 | met | *Top-level place and route 6* |
-| 7, seeds 1, 2, 4 (seed 3 unfinished) | fbbf782 | 84.83 to 92.70 | 99.01 to 117.14 | not summarized | nextpnr logs only, no run record written |
+| 8, seeds 1, 2, 4 | 3176304 | 84.83 to 92.70 | 99.01 to 117.14 | met | *Top-level place and route 8* |
+| 9, seeds 1, 3, 4 | 1f95784 | 92.24 to 98.58 | 115.79 to 124.86 | met | *Top-level place and route 9 and 10* |
+| 10, seeds 1, 3, 4 | de3af4d | 91.98 to 99.20 | 111.32 to 124.78 | met | *Top-level place and route 9 and 10* |
+| 11, seeds 1, 2, 3 | 2cf47ec | 89.09 to 96.60 | 109.25 to 117.61 | met | *Top-level place and route 11 and 12* |
+| 12, seeds 2, 3 | 2220f6d | 86.03 to 99.77 | 119.40 to 119.92 | met | *Top-level place and route 11 and 12* |
 
-In route 6 every clock but `clk_sys` met on all three finished seeds, with
-hold positive under the assumed skew, all 91 crossing groups within their
-bounds and the QSPI data lanes in their I/O registers. Seed 3 stalled in
-the placer's legalization. Utilization is
-57,975 LUT cells (69%), 42,719 FF, 109 MULT18X18D and 80 DP16KD. No
-bitstream is packed, because no route met every clock; `pack-top` packs the
-design in CI. With the floorplan a route takes 18 to 34 minutes; without it
-no seed of either router finished in 1 h 50 min (route 4).
+Routes 8 to 12 take one netlist, that of this round's RTL (fbbf782,
+sha256 `a5e36f5f...`); routes 9 and later change only the flow. Route 7 ran
+the same netlist and settings as route 8 on another machine and gave the
+same clock figures; its logs were lost. The flow as committed is that of
+route 11 (route 12's one-tile arrangement was tried and reverted). In
+routes 8 to 12 every clock but `clk_sys` met on every finished seed except
+`clk_dac` on seed 2 of route 8 (99.01 MHz, the framer's output-time compare
+spread over the die), and hold was positive on every seed with the assumed
+skew (worst 0.091 ns). Seeds 2 and 3 of route 11 pass hold, all crossings
+including the parity crossings, and the floorplan; the committed seed (1)
+fails the parity crossings there (known issue 8). So the layout is not
+signed off: `clk_sys` misses on every seed, and the committed seed misses
+the parity crossings.
+Utilization is 59,065 LUT cells (70%), 43,205 FF, 110 MULT18X18D and 80
+DP16KD. No bitstream is packed, because no route met every clock;
+`pack-top` packs the design in CI. A seed takes 46 to 76 minutes of
+nextpnr with eight seeds side by side, and one seed of four stalls in the
+static placer's legalization in most routes (seed 3 in route 8, seed 2 in
+routes 9 and 10, seed 1 in route 12; seed 4 of routes 11 and 12 had not
+finished routing when this page was written); without the floorplan no seed of either router finished
+in 1 h 50 min (route 4).
 
 ## Known issues
 
@@ -192,10 +215,10 @@ Targets missed:
    about 166 MHz alone, which the front end (139 MHz), the back end (146
    best) and the unmixer (155 best) miss by 0.4 to 0.9 ns, by one more
    pipeline cycle in the controller's decision, the frame sync's take and
-   the AGC's window pick, with the model taking the loop delays. Route 7,
-   on the netlist with this round's mends (fbbf782), gave 84.83 to 92.70
-   MHz on seeds 1, 2 and 4 from the nextpnr logs, below route 6, and
-   `clk_dac` missed on seed 2 (99.01 MHz); its paths were not analysed.
+   the AGC's window pick, with the model taking the loop delays. On the
+   netlist of this round's RTL the best is 99.77 MHz (route 12, seed 3),
+   with the same worst paths (*Top-level place and route 9 and 10*,
+   *Top-level place and route 11 and 12*).
 2. **Unmixer out of context: 166 MHz missed.** Best 155.23 MHz, recorded
    144.74 MHz, 0.42 to 0.89 ns short, after three closure attempts
    (regions, multiplier rows, a second shifter). An extra loop cycle is not
@@ -221,12 +244,23 @@ Targets missed:
 7. **Path-specific dispersion.** Echoes that differ between the paths into
    one branch cannot be removed by one FIR per branch; above about -20 dB
    the link does not lock (design review D7).
-8. **Ingress wait in the 20 ms rate run.** Before the tracker's 1 ns bins,
-   two waits were 1.80 and 1.93 ns off against 1.6 ns, after RXC at 50 ppm
-   with wander and the FIFO full (*Top-level testbench, soak, rates and
-   lengths*). The tracker now meets its bound in `top-tx-wait` (1.761 ns
-   spread over +-200 ppm against 2.625 ns) and in its own bench (0.823 ns
-   worst against 1.0 ns), but the rate run was not repeated.
+8. **The parity crossings of the trackers are not signed off.** The
+   specification asks that each tracker's parity reach its first flop
+   within 0.3 ns of every Gray bit of the same count. With the registers
+   left to the placer (route 8) the skew was 0.278 to 0.571 ns. The
+   floorplan now fixes the sources and first flops side by side, which
+   brought seeds 2 and 3 of route 11 to 0.181 to 0.254 ns, but the
+   committed seed 1 reached 0.745 ns, and route 12's one-tile arrangement
+   0.285 to 0.484 ns. Two causes remain: the router has no skew target
+   (one pinned one-tile hop took 1.435 ns against 0.853 ns in the other
+   rows), and two sources go with carry chains, the ingress count's Gray
+   bit 0 (synthesis takes it from the counter's adder) and the pilot stamp
+   count's bit 2 (the binary bit itself), so their first flops cannot be
+   fixed and the tiles beside the chains are often full. A fix would
+   register those two bits from a LUT of their own in the RTL and route
+   the pairs with a skew check before sign-off; neither was done. Every
+   other crossing is within its bound on every seed (*Top-level place and
+   route 11 and 12*).
 
 Tests that fail and stay in (listed misses, `tests/known_misses.txt`, each
 line waiving the failure messages it names, one each):
@@ -241,41 +275,55 @@ line waiving the failure messages it names, one each):
    of the earlier stimuli: on one intermediate tree it did not count and CI
    failed, so the stimulus is fragile.
 
+10. `top-link-traffic`, long run only (89 air-frame offsets): first bytes
+    on 9 of the 10 stream and branch combinations. All but the first two
+    single frames on the idle link started on odd pair bytes (stream 1),
+    and the 35 frames that started on stream 0 fell on branches 1 to 4
+    only, so no frame of that run started on stream 0, branch 0. The quick
+    run in CI reaches all ten. Seen before in an earlier long run and not
+    listed then (*Top-level testbench, long runs on the tree of the round's
+    mends*).
+
 Not built, not run or not checked:
 
-10. 256-QAM (the next release).
-11. Frames of every length from 64 to 9,216 bytes in one run: 64 to 1,600
+11. 256-QAM (the next release).
+12. Frames of every length from 64 to 9,216 bytes in one run: 64 to 1,600
     ran in one run and the rest in four slices, because one run needs
-    several hours of simulation. The long top-level cases (`test-top-long`,
-    soak, rates, lengths) were not rerun on the final tree.
-12. Release checks on the final tree: line coverage 97.7% against 90% at
-    fbbf782 passed; the four-state run, the netlist smoke test, the seed
-    summaries, hold and crossings of route 7 and its run record were not
-    finished before the session ended. Route 7 was not signed off. The
-    smoke test runs the transmit case (`top-tx`) only, because a case
-    through the receiver needs 1.5 ms of acquisition at about eight times
-    the RTL's simulation time. It uses a DP16KD model of our own, because
-    the yosys cell library's DP16KD has no behaviour, and that model's bit
-    order between ports of different widths is our reading of the device,
-    which the transmit case does not exercise. The four-state run compiles
-    a copy of the RTL with 15 declarations moved ahead of their first use,
-    which Icarus requires.
-13. Floorplan: only multipliers, block RAMs, reset copies and settings
-    registers are held in regions. Holding a unit's logic stalls the static
-    placer's legalizer (over 39 minutes), and with the second floorplan one
-    of four seeds of the sixth route stalled in legalization as well. The
+    several hours of simulation. On the RTL of this round only 64 to 1,600
+    ran; the slices above 1,600 bytes ran on an earlier RTL.
+13. Release checks: on commit 3176304 (the RTL of fbbf782, which is the
+    RTL of every later commit of this round) line coverage 97.7% against
+    90%, the four-state run and the netlist smoke test passed (*Release
+    checks 2*). The release summary and `make release` as one command were
+    not run; no seed meets every clock, which the summary requires. The smoke test runs the transmit case (`top-tx`) only, because
+    a case through the receiver needs 1.5 ms of acquisition at about
+    eight times the RTL's simulation time. It uses a DP16KD model of our
+    own, because the yosys cell library's DP16KD has no behaviour, and
+    that model's bit order between ports of different widths is our
+    reading of the device, which the transmit case does not exercise. The
+    four-state run compiles a copy of the RTL with 15 declarations moved
+    ahead of their first use, which Icarus requires. The release targets
+    share one exported tree, so two of them started side by side in one
+    checkout break each other; `make release` runs them in turn.
+14. Floorplan: only multipliers, block RAMs, reset copies, settings
+    registers and the trackers' crossing registers are held. Holding a
+    unit's logic stalls the static placer's legalizer (over 39 minutes),
+    and with the second floorplan one seed of four stalls in legalization
+    in most routes (35 to 55 minutes, then stopped). The legalizer leaves a
+    few held cells outside their regions, which a step before routing
+    moves back in; the moves are not timing-driven. The
     captures, the DAC output and RGMII have no logic region, and RGMII at its
     bank lowered the estimates.
-14. The MULT18X18D simulation model is written from the ECP3 and ECP2
+15. The MULT18X18D simulation model is written from the ECP3 and ECP2
     sysDSP documents (no ECP5 guide was found) and is not compared with a
     vendor library.
-15. Estimates exceeded, neither padded nor cut (LUT4 per unit in the fifth
+16. Estimates exceeded, neither padded nor cut (LUT4 per unit in the fifth
     route): pilot sync, carrier tracking and demapper 13,850 (6,000),
     interpolator and AGC 6,704 (5,000), Ethernet with FIFOs 4,020 (3,000),
     host block 4,904 (3,000); unmixer 5 RAM (4). The total of 54,927 LUT4
     is within 1% of the 54,400 estimate. The front end grew by about 860
     LUTs with the five-sample windows.
-16. Weaknesses found and not fixed: frames queued in the ingress FIFO at a
+17. Weaknesses found and not fixed: frames queued in the ingress FIFO at a
     `clk_eth_rx` reset are lost without a count; a frame slip during a fade
     would let the recovery rule train on wrong pilots, which no run covers;
     a read cut by CS_n exactly on edge 6 behind a write to a slow domain can
@@ -285,7 +333,7 @@ Not built, not run or not checked:
     two-stream test signal delays branch 1 by one sample more than asked;
     the review case for a `clk_eth_rx` reset under a last chunk still
     expects the cut that the specification no longer asks for.
-17. Weaknesses of this round's checks: the first-flop check
+18. Weaknesses of this round's checks: the first-flop check
     (`crossings-top`) takes a flop whose data or enable also depend on its
     own clock as a held-data capture and does not judge it, so a
     synchronizer gated by an own-clock enable would pass; the DAC marker's
@@ -298,7 +346,11 @@ Not built, not run or not checked:
     cut marker after an idle byte while the egress drops is still dropped
     with its two bytes, which the ingress never sends and no bench covers;
     `make ooc-host` fails at packing, because the QSPI input registers carry
-    `syn_useioff` out of context.
-18. In-place checks leave out the acquisition controller's state sequence
+    `syn_useioff` out of context. The flow's fixed sites for the trackers'
+    crossings are the same tiles on every seed, chosen from the placements
+    of route 8, and the repair before routing moves cells without timing
+    them; neither step was checked on its own beyond small designs and the
+    routes above.
+19. In-place checks leave out the acquisition controller's state sequence
     (only its joins are checked), control latencies inside windows, resets,
     clock stops and fades in mid-traffic, and the converters.
