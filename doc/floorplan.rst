@@ -170,9 +170,9 @@ free site is left. The fixed cells get the attribute ``BEDROCK_SITE``.
 
 The fixed sites do not bound the skew by themselves, because the router
 has no skew target: a one-tile hop took 0.775 to 1.435 ns depending on the
-wires chosen, and putting each source and its first flop in one tile
-(route 12) gave 0.705 to 1.195 ns. The parity crossings passed on seeds 2
-and 3 of route 11 and failed on seed 1 (*Top-level place and route 11
+wires chosen, and with each source and its first flop in one tile
+(route 12) the Gray bits' delays still spread over 0.705 to 1.340 ns. The parity crossings passed on seeds 2
+and 3 of route 11 and failed on seeds 1 and 4 (*Top-level place and route 11
 and 12*).
 
 Before routing

@@ -163,8 +163,8 @@ allow-fail or allow-unconstrained option:
 | 8, seeds 1, 2, 4 | 3176304 | 84.83 to 92.70 | 99.01 to 117.14 | met | *Top-level place and route 8* |
 | 9, seeds 1, 3, 4 | 1f95784 | 92.24 to 98.58 | 115.79 to 124.86 | met | *Top-level place and route 9 and 10* |
 | 10, seeds 1, 3, 4 | de3af4d | 91.98 to 99.20 | 111.32 to 124.78 | met | *Top-level place and route 9 and 10* |
-| 11, seeds 1, 2, 3 | 2cf47ec | 89.09 to 96.60 | 109.25 to 117.61 | met | *Top-level place and route 11 and 12* |
-| 12, seeds 2, 3 | 2220f6d | 86.03 to 99.77 | 119.40 to 119.92 | met | *Top-level place and route 11 and 12* |
+| 11, seeds 1 to 4 | 2cf47ec | 89.09 to 98.00 | 109.25 to 118.19 | met | *Top-level place and route 11 and 12* |
+| 12, seeds 2, 3, 4 | 2220f6d | 86.03 to 99.77 | 106.54 to 119.92 | met | *Top-level place and route 11 and 12* |
 
 Routes 8 to 12 take one netlist, that of this round's RTL (fbbf782,
 sha256 `a5e36f5f...`); routes 9 and later change only the flow. Route 7 ran
@@ -174,18 +174,18 @@ route 11 (route 12's one-tile arrangement was tried and reverted). In
 routes 8 to 12 every clock but `clk_sys` met on every finished seed except
 `clk_dac` on seed 2 of route 8 (99.01 MHz, the framer's output-time compare
 spread over the die), and hold was positive on every seed with the assumed
-skew (worst 0.091 ns). Seeds 2 and 3 of route 11 pass hold, all crossings
+skew (worst 0.025 ns, `clk_dac` on seed 4 of route 12). Seeds 2 and 3 of
+route 11 pass hold, all crossings
 including the parity crossings, and the floorplan; the committed seed (1)
 fails the parity crossings there (known issue 8). So the layout is not
 signed off: `clk_sys` misses on every seed, and the committed seed misses
 the parity crossings.
 Utilization is 59,065 LUT cells (70%), 43,205 FF, 110 MULT18X18D and 80
 DP16KD. No bitstream is packed, because no route met every clock;
-`pack-top` packs the design in CI. A seed takes 46 to 76 minutes of
+`pack-top` packs the design in CI. A seed takes 46 to 98 minutes of
 nextpnr with eight seeds side by side, and one seed of four stalls in the
 static placer's legalization in most routes (seed 3 in route 8, seed 2 in
-routes 9 and 10, seed 1 in route 12; seed 4 of routes 11 and 12 had not
-finished routing when this page was written); without the floorplan no seed of either router finished
+routes 9 and 10, seed 1 in route 12); without the floorplan no seed of either router finished
 in 1 h 50 min (route 4).
 
 ## Known issues
@@ -250,8 +250,9 @@ Targets missed:
    left to the placer (route 8) the skew was 0.278 to 0.571 ns. The
    floorplan now fixes the sources and first flops side by side, which
    brought seeds 2 and 3 of route 11 to 0.181 to 0.254 ns, but the
-   committed seed 1 reached 0.745 ns, and route 12's one-tile arrangement
-   0.285 to 0.484 ns. Two causes remain: the router has no skew target
+   committed seed 1 reached 0.745 ns and seed 4 0.332 ns, and route 12's
+   one-tile arrangement 0.285 to 0.527 ns. Two causes remain: the router
+   has no skew target
    (one pinned one-tile hop took 1.435 ns against 0.853 ns in the other
    rows), and two sources go with carry chains, the ingress count's Gray
    bit 0 (synthesis takes it from the counter's adder) and the pilot stamp

@@ -26,9 +26,15 @@ the parity in a tile of its own. `flow/pnr.sh 1 2 3 4` in two clean clones side 
 | DAC marker margin (ns) | 1.05 | 1.52 | 1.49 | 1.27 | 0.98 |
 | held cells outside their region | 1 | 0 | 0 | 0 | 0 |
 
-nextpnr wall time 3,297 to 4,399 s. Seed 1 of route 12 stalled in the static placer's strict
-legalization (about 40 minutes, then stopped). Seed 4 of both routes had not finished routing when
-this record was written and is not reported.
+Seed 4 of both routes finished later (nextpnr wall 5,884 and 5,095 s):
+
+| Seed 4 | `clk_sys` | `clk_dac` | other clocks | hold, worst | ingress skew | pilot stamp skew | outside |
+|---|---|---|---|---|---|---|---|
+| route 11 | 98.00 FAIL | 118.19 | met | 0.149 ns | 0.250 | 0.332 OVER | 0 |
+| route 12 | 94.57 FAIL | 106.54 | met | 0.025 ns | 0.527 OVER | 0.481 OVER | 0 |
+
+nextpnr wall time 3,297 to 5,884 s. Seed 1 of route 12 stalled in the static placer's strict
+legalization (about 40 minutes, then stopped).
 
 Seeds 2 and 3 of route 11 pass hold, every crossing and the floorplan, and every clock but
 `clk_sys`:
@@ -52,6 +58,5 @@ seed 2: Floorplan: PASS, 13 regions, 508 cells constrained, 0 outside their regi
 - The held DP16KD of the first FIR had no free site in its region on seed 1 of route 11 and stayed
   three columns outside.
 
-Route 11's arrangement did better than route 12's (two of three finished seeds pass against none
-of two) and is the one the flow keeps. Neither makes the committed seed (1) pass.
+Route 11's arrangement did better than route 12's (two of four seeds pass against none of three) and is the one the flow keeps. Neither makes the committed seed (1) pass.
 Placement picture of route 11, seed 2, with the regions outlined: `top-pnr-11.png`.
