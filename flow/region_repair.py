@@ -2,8 +2,8 @@
 # the static placer's legaliser left outside it is moved to the nearest free site inside, where the
 # slice stays valid. A flop fed by a LUT of its own slice moves with that LUT. A cell that cannot
 # be moved stays where it is, and the seed summary's floorplan table reports it. A tracker's first
-# flop whose source goes with a carry chain (attribute BEDROCK_NEAR) is moved beside its source,
-# one column to the right in the same slice where it can.
+# flop whose source goes with a carry chain (attribute BEDROCK_NEAR) is moved next to its source,
+# one column to the right in the source's slice position where it can.
 import os
 import sys
 
@@ -18,7 +18,7 @@ def attribute(cell, key):
     return None
 
 
-def lut_partner(context, cell):
+def lut_partner(cell):
     """The LUT that feeds a flop's DI from the same slice, or None."""
     if cell.type != "TRELLIS_FF":
         return None
@@ -32,25 +32,23 @@ def lut_partner(context, cell):
 
 
 def try_move(context, cell, target, partner):
-    old = cell.bel
-    old_partner = partner.bel if partner else None
-    partner_target = target.replace(".FF", ".K") if partner else None
-    if not context.checkBelAvail(target) or (partner and not context.checkBelAvail(partner_target)):
+    """Move a cell, and its LUT partner to the LUT of the target's slice, if both sites are free
+    and the slice stays valid; otherwise leave both where they were."""
+    moves = [(cell, cell.bel, target)]
+    if partner:
+        moves.append((partner, partner.bel, target.replace(".FF", ".K")))
+    if not all(context.checkBelAvail(new) for _, _, new in moves):
         return False
-    context.unbindBel(old)
-    if partner:
-        context.unbindBel(old_partner)
-    context.bindBel(target, cell, STRENGTH_STRONG)  # noqa: F821
-    if partner:
-        context.bindBel(partner_target, partner, STRENGTH_STRONG)  # noqa: F821
+    for _, old, _ in moves:
+        context.unbindBel(old)
+    for moved, _, new in moves:
+        context.bindBel(new, moved, STRENGTH_STRONG)  # noqa: F821
     if context.isBelLocationValid(target, False):
         return True
-    context.unbindBel(target)
-    if partner:
-        context.unbindBel(partner_target)
-    context.bindBel(old, cell, STRENGTH_STRONG)  # noqa: F821
-    if partner:
-        context.bindBel(old_partner, partner, STRENGTH_STRONG)  # noqa: F821
+    for _, _, new in moves:
+        context.unbindBel(new)
+    for moved, old, _ in moves:
+        context.bindBel(old, moved, STRENGTH_STRONG)  # noqa: F821
     return False
 
 
@@ -65,7 +63,7 @@ def near_sites(context, source_bel):
                 yield f"X{loc.x + dx}/Y{loc.y + dy}/{name}.FF{ff}"
 
 
-def place_beside(context):
+def place_beside(context, flop_sites):
     for name, cell in context.cells:
         source_name = attribute(cell, "BEDROCK_NEAR")
         if source_name is None:
@@ -73,11 +71,8 @@ def place_beside(context):
         source = context.cells[source_name]
         old = cell.bel
         for site in near_sites(context, source.bel):
-            try:
-                moved = site == old or try_move(context, cell, site, None)
-            except Exception:  # a site beyond the edge of the die
-                moved = False
-            if moved:
+            # sites beyond the edge of the die or in a hard-block row do not exist
+            if site in flop_sites and (site == old or try_move(context, cell, site, None)):
                 print(f"region repair: {name} moved from {old} to {cell.bel}, beside its source {source_name} "
                       f"at {source.bel}")
                 break
@@ -87,7 +82,10 @@ def place_beside(context):
 
 
 def repair(context):
-    place_beside(context)
+    sites = {}
+    for bel in context.getBels():
+        sites.setdefault(context.getBelType(bel), []).append(bel)
+    place_beside(context, set(sites.get("TRELLIS_FF", [])))
     boxes = {box[0]: box[1:] for box in REGIONS}
     stray = []
     for name, cell in context.cells:
@@ -106,15 +104,12 @@ def repair(context):
     if not stray:
         print("region repair: every held cell lies in its region")
         return
-    sites = {}
-    for bel in context.getBels():
-        sites.setdefault(context.getBelType(bel), []).append(bel)
     left = 0
     for name, region in stray:
         cell = context.cells[name]
         x0, y0, x1, y1 = boxes[region]
         here = context.getBelLocation(cell.bel)
-        partner = lut_partner(context, cell)
+        partner = lut_partner(cell)
         candidates = []
         for bel in sites.get(cell.type, []):
             loc = context.getBelLocation(bel)
