@@ -59,58 +59,56 @@ module farrow (
         end
 
     // Five samples around a(k-1) .. a(k+2), read and then delayed by one grid, of which the
-    // sub-filters take one cycle for a second register stage. Each window enters the wait as
-    // its first and its last four samples, in an order that window_swap sets.
+    // sub-filters take one cycle for a second register stage.
     reg [99:0] window_read;
-    reg [79:0] window_first;
-    reg [79:0] window_second;
+    reg [99:0] window_wait;
+    reg [99:0] window;
 
-    always @(posedge clk)
+    always @(posedge clk) begin
         window_read <= {buffer_im[window_base + 4'd4], buffer_im[window_base + 4'd3],
                         buffer_im[window_base + 4'd2], buffer_im[window_base + 4'd1],
                         buffer_im[window_base],
                         buffer_re[window_base + 4'd4], buffer_re[window_base + 4'd3],
                         buffer_re[window_base + 4'd2], buffer_re[window_base + 4'd1],
                         buffer_re[window_base]};
+        window_wait <= window_read;
+        window <= window_wait;
+    end
 
-    // The on-time window leaves the wait as two candidates, for an even and an odd count of
-    // its slot, because that count is only registered as the sub-filters start, and the pick
-    // is then one LUT on the count register. The mid window's count is registered a cycle
-    // earlier, so both of its candidates are the four samples it needs.
-    wire mid_even = ph1 && window_count_mid;
-    wire mid_odd = ph0 || window_count_mid;
-    reg signed [9:0] even_re [0:3];
-    reg signed [9:0] even_im [0:3];
-    reg signed [9:0] odd_re [0:3];
-    reg signed [9:0] odd_im [0:3];
+    // The sub-filters take the last four samples of the window when shift xor the count bit
+    // of the on-time output (window_count) is set, else the first four. The on-time window is
+    // picked in phase 1, the cycle after its slot's commit, when window_count has just been
+    // registered: shift holds the swap loaded with that window (window_swap in phase 2). The
+    // mid window is picked in phase 2: its own count bit (window_count_mid) is known a cycle
+    // earlier, so shift holds its swap xor both count bits and window_count cancels out.
+    reg swap_on_time;
+    reg shift;
+
+    always @(posedge clk) begin
+        if (ph2) swap_on_time <= window_swap;
+        shift <= ph0 ? swap_on_time : window_swap ^ window_count_mid ^ window_count;
+    end
+
+    // Each bit of the pick is one LUT4 on shift, window_count and its two samples. Written as
+    // logic, synthesis shares the xor of shift and window_count between the bits, and that
+    // net's fan-out of 80 lengthened the path into the sub-filters.
     wire signed [9:0] pick_re [0:3];
     wire signed [9:0] pick_im [0:3];
 
-    genvar i;
+    genvar i, b;
     generate
         for (i = 0; i < 4; i = i + 1) begin : pick
-            wire [9:0] low_re = window_read[10 * i +: 10];
-            wire [9:0] high_re = window_read[10 * i + 10 +: 10];
-            wire [9:0] low_im = window_read[10 * i + 50 +: 10];
-            wire [9:0] high_im = window_read[10 * i + 60 +: 10];
-            wire signed [9:0] first_re = window_first[10 * i +: 10];
-            wire signed [9:0] first_im = window_first[10 * i + 40 +: 10];
-            wire signed [9:0] second_re = window_second[10 * i +: 10];
-            wire signed [9:0] second_im = window_second[10 * i + 40 +: 10];
-
-            always @(posedge clk) begin
-                window_first[10 * i +: 10] <= window_swap ? high_re : low_re;
-                window_first[10 * i + 40 +: 10] <= window_swap ? high_im : low_im;
-                window_second[10 * i +: 10] <= window_swap ? low_re : high_re;
-                window_second[10 * i + 40 +: 10] <= window_swap ? low_im : high_im;
-                even_re[i] <= mid_even ? second_re : first_re;
-                even_im[i] <= mid_even ? second_im : first_im;
-                odd_re[i] <= mid_odd ? second_re : first_re;
-                odd_im[i] <= mid_odd ? second_im : first_im;
+            for (b = 0; b < 10; b = b + 1) begin : bits
+                // Z = (C ^ D) ? B : A
+                LUT4 #(.INIT(16'hACCA)) pick_re_bit (
+                    .A(window[10 * i + b]), .B(window[10 * i + 10 + b]),
+                    .C(shift), .D(window_count), .Z(pick_re[i][b])
+                );
+                LUT4 #(.INIT(16'hACCA)) pick_im_bit (
+                    .A(window[10 * i + 50 + b]), .B(window[10 * i + 60 + b]),
+                    .C(shift), .D(window_count), .Z(pick_im[i][b])
+                );
             end
-
-            assign pick_re[i] = window_count ? odd_re[i] : even_re[i];
-            assign pick_im[i] = window_count ? odd_im[i] : even_im[i];
         end
     endgenerate
 
