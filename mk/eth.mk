@@ -4,7 +4,7 @@ ETH_BUILD := $(BUILD)/eth
 ETH_RTL := $(sort $(wildcard rtl/eth/*.v))
 ETH_TB_BIN := $(ETH_BUILD)/obj/eth_tb
 ETH_TB_SRC := tb/eth/eth_tb.cpp tb/eth/bench.cpp
-ETH_DDR_MODELS := sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v
+ETH_DDR_MODELS := sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v sim/ecp5/LUT4.v
 ETH_TB_DEPS := tb/eth/bench.h tb/eth/eth_tb.v $(ETH_DDR_MODELS) rtl/eth/eth_crc32.vh \
 	$(wildcard model/include/bedrock/*.h) mk/eth.mk
 ETH_TESTS := ingress egress link reset queue release stop
@@ -14,7 +14,7 @@ lint-eth:
 	@test -n "$(ETH_RTL)" || { echo "lint-eth: 0 passed, 1 failed (no RTL in rtl/eth)"; exit 1; }
 	@pass=0; fail=0; \
 	for top in eth_ingress eth_egress ingress_counters; do \
-		if verilator --lint-only -Wall -Irtl/eth rtl/eth/lint.vlt /usr/local/share/yosys/ecp5/cells_bb.v \
+		if verilator --lint-only -Wall -Irtl/eth rtl/eth/lint.vlt /usr/local/share/yosys/ecp5/cells_bb.v sim/ecp5/LUT4.v \
 			$(ETH_RTL) --top-module $$top; then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
 	done; \
 	echo "lint-eth: $$pass passed, $$fail failed"; test $$fail -eq 0

@@ -167,6 +167,15 @@ module ingress_fifo #(
             room <= fill <= ADMIT_LIMIT && records_used <= RECORDS - 2;
         end
 
+    // Gray bit 0 is the same function as the counter's sum bit 1, and synthesis would feed its
+    // flop from the carry chain, whose placement then decides where the tracker's crossing
+    // starts. A LUT of its own lets the floorplan fix the flop with the other Gray bits.
+    wire rx_count_gray0_next;
+
+    LUT4 #(.INIT(16'h6666)) gray0_lut (  // Z = A ^ B
+        .A(rx_count[0]), .B(rx_count[1]), .C(1'b0), .D(1'b0), .Z(rx_count_gray0_next)
+    );
+
     always @(posedge rx_clk or posedge rx_rst)
         if (rx_rst) begin
             rx_count <= 16'd0;
@@ -174,7 +183,7 @@ module ingress_fifo #(
             rx_count_parity <= 1'b0;
         end else begin
             rx_count <= rx_count + 16'd1;
-            rx_count_gray <= rx_count ^ (rx_count >> 1);
+            rx_count_gray <= {rx_count[15], rx_count[15:2] ^ rx_count[14:1], rx_count_gray0_next};
             rx_count_parity <= rx_count[0];
         end
 

@@ -178,9 +178,25 @@ module sample_fifo #(
         cycle_parity0 = 1'b0;
     end
 
+    // The code of the next count is formed from cycle0 by a LUT per bit. Bit 2 of the code is
+    // the counter's sum bit 2, so written as logic its flop would be fed from the carry chain,
+    // whose placement would then decide where the crossing starts; with LUTs of their own the
+    // floorplan fixes all three flops.
+    wire [2:0] cycle_gray0_next;
+
+    LUT4 #(.INIT(16'h3333)) gray0_lut (  // Z = !B: bit 1 of the count + 1 xor bit 0
+        .A(cycle0[0]), .B(cycle0[1]), .C(cycle0[2]), .D(1'b0), .Z(cycle_gray0_next[0])
+    );
+    LUT4 #(.INIT(16'h1E1E)) gray1_lut (  // Z = C ^ (A & B) ^ A ^ B: bits 2 and 1 of the count + 1
+        .A(cycle0[0]), .B(cycle0[1]), .C(cycle0[2]), .D(1'b0), .Z(cycle_gray0_next[1])
+    );
+    LUT4 #(.INIT(16'h7878)) gray2_lut (  // Z = C ^ (A & B): bit 2 of the count + 1
+        .A(cycle0[0]), .B(cycle0[1]), .C(cycle0[2]), .D(1'b0), .Z(cycle_gray0_next[2])
+    );
+
     always @(posedge clk_adc0) begin
         cycle0 <= cycle0_next;
-        cycle_gray0 <= cycle0_next[2:0] ^ (cycle0_next[2:0] >> 1);
+        cycle_gray0 <= cycle_gray0_next;
     end
 
     always @(negedge clk_adc0)

@@ -26,7 +26,7 @@ if [ ! -f "$cells" ]; then
 fi
 
 for top in adc_capture sample_fifo dac_output clock_monitor clock_restart; do
-    step "verilator -Wall $top" verilator --lint-only -Wall -Wno-PINCONNECTEMPTY tb/io/lint.vlt -v "$cells" \
+    step "verilator -Wall $top" verilator --lint-only -Wall -Wno-PINCONNECTEMPTY tb/io/lint.vlt -v "$cells" -v sim/ecp5/LUT4.v \
         -Irtl/io --top-module "$top" "rtl/io/$top.v"
 done
 
