@@ -17,7 +17,7 @@ module farrow (
     input  wire signed  [9:0] sample_im,
     input  wire         [3:0] window_base,
     input  wire               window_swap,
-    input  wire               window_count,
+    input  wire         [3:0] window_count,
     input  wire               window_count_mid,
 
     input  wire        [15:0] mu_b,
@@ -78,35 +78,41 @@ module farrow (
     // The sub-filters take the last four samples of the window when shift xor the count bit
     // of the on-time output (window_count) is set, else the first four. The on-time window is
     // picked in phase 1, the cycle after its slot's commit, when window_count has just been
-    // registered: shift holds the swap loaded with that window (window_swap in phase 2). The
-    // mid window is picked in phase 2: its own count bit (window_count_mid) is known a cycle
-    // earlier, so shift holds its swap xor both count bits and window_count cancels out.
+    // registered: shift holds the swap that window_swap had for that window in phase 2. The mid
+    // window is picked in phase 2: its own count bit (window_count_mid) is known a cycle
+    // earlier, so shift holds its swap xor both count bits and window_count cancels out. Both
+    // come in four copies, one per sample of the pick (window_count from the timing loop), so
+    // that no copy drives more than 20 LUTs.
     reg swap_on_time;
-    reg shift;
-
-    always @(posedge clk) begin
+    always @(posedge clk)
         if (ph2) swap_on_time <= window_swap;
-        shift <= ph0 ? swap_on_time : window_swap ^ window_count_mid ^ window_count;
-    end
 
-    // Each bit of the pick is one LUT4 on shift, window_count and its two samples. Written as
-    // logic, synthesis shares the xor of shift and window_count between the bits, and that
-    // net's fan-out of 80 lengthened the path into the sub-filters.
+    wire [3:0] shift;
     wire signed [9:0] pick_re [0:3];
     wire signed [9:0] pick_im [0:3];
 
+    // Each bit of the pick is one LUT4 on shift, window_count and its two samples. Written as
+    // logic, synthesis shares the xor of shift and window_count between the bits, and that
+    // net's fan-out lengthened the path into the sub-filters.
     genvar i, b;
     generate
         for (i = 0; i < 4; i = i + 1) begin : pick
+            (* keep *) reg shift_copy;
+            (* keep *)
+            always @(posedge clk)
+                shift_copy <= ph0 ? swap_on_time : window_swap ^ window_count_mid ^ window_count[i];
+
+            assign shift[i] = shift_copy;
+
             for (b = 0; b < 10; b = b + 1) begin : bits
                 // Z = (C ^ D) ? B : A
                 LUT4 #(.INIT(16'hACCA)) pick_re_bit (
                     .A(window[10 * i + b]), .B(window[10 * i + 10 + b]),
-                    .C(shift), .D(window_count), .Z(pick_re[i][b])
+                    .C(shift[i]), .D(window_count[i]), .Z(pick_re[i][b])
                 );
                 LUT4 #(.INIT(16'hACCA)) pick_im_bit (
                     .A(window[10 * i + 50 + b]), .B(window[10 * i + 60 + b]),
-                    .C(shift), .D(window_count), .Z(pick_im[i][b])
+                    .C(shift[i]), .D(window_count[i]), .Z(pick_im[i][b])
                 );
             end
         end

@@ -51,7 +51,8 @@ module timing_frontend #(
     wire write_enable;
     wire [3:0] write_address;
     wire [3:0] window_base;
-    wire window_swap, window_count, window_count_mid;
+    wire window_swap, window_count_mid;
+    wire [7:0] window_count;
     wire [15:0] mu_b, mu_a;
     wire valid_c7, valid_c8, valid_c14, valid_c15;
     wire [1:0] ring_b, ring_y;
@@ -133,7 +134,7 @@ module timing_frontend #(
                 .sample_im(sample_im[b]),
                 .window_base(window_base),
                 .window_swap(window_swap),
-                .window_count(window_count),
+                .window_count(window_count[4 * b +: 4]),
                 .window_count_mid(window_count_mid),
                 .mu_b(mu_b),
                 .mu_a(mu_a),

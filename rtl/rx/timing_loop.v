@@ -32,7 +32,7 @@ module timing_loop #(
     output reg          [2:0] phase,
     output wire         [3:0] window_base,
     output reg                window_swap,
-    output wire               window_count,
+    output wire         [7:0] window_count,
     output wire               window_count_mid,
 
     // mu for the interpolators' multipliers, valid the cycle before each product
@@ -169,7 +169,6 @@ module timing_loop #(
     reg        low_a;
     reg        low_b;
     assign window_base = ph1 ? base_b_r : base_a_r;
-    assign window_count = rec_cab[0];
     assign window_count_mid = rec_ca[0];
 
     always @(posedge clk)
@@ -447,6 +446,21 @@ module timing_loop #(
     always @(posedge clk)
         if (reset) committed_r <= 1'b0;
         else committed_r <= commit;
+
+    // Eight copies of rec_cab[0] for the interpolators' picks, four per branch, so that no copy
+    // drives more than 20 pick LUTs. Keep on each process stops synthesis from merging them.
+    genvar k;
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : count_copies
+            (* keep *) reg copy;
+            (* keep *)
+            always @(posedge clk)
+                if (reset) copy <= 1'b0;
+                else if (commit) copy <= sb[32];
+
+            assign window_count[k] = copy;
+        end
+    endgenerate
 
     // unheld strobes whose update has not run
     always @(posedge clk)
