@@ -1,7 +1,7 @@
 // Cubic Farrow interpolator of one branch: sample buffer, sub-filters and two Horner chains. The
-// windows are read five samples wide as the timing loop commits a slot and wait one grid, until
-// the slot's pass starts, and the sub-filters take the first or the last four of them, as the
-// slot's counts decide. The sub-filter sums C0..C3 of a window are formed by one shift-and-add
+// windows are read five samples wide as the timing loop commits a slot, and in the cycle after
+// the commit the sub-filters take the first or the last four of them, as the slot's counts
+// decide. The sub-filter sums C0..C3 of a window are formed by one shift-and-add
 // unit, the on-time window in phase 1 and the mid window in phase 2 of the grid. Each output
 // then has its own Horner chain on two multipliers (real and imaginary), which alternate between
 // a product and a rounded, saturated addition. The on-time chain runs one cycle ahead.
@@ -58,22 +58,18 @@ module farrow (
             buffer_im[write_address] <= sample_im;
         end
 
-    // Five samples around a(k-1) .. a(k+2), read and then delayed by one grid, of which the
-    // sub-filters take one cycle for a second register stage.
-    reg [99:0] window_read;
-    reg [99:0] window_wait;
+    // Five samples around a(k-1) .. a(k+2), read into registers in the cycle before the
+    // sub-filters take them: the on-time window in phase 0 and the mid window in phase 1. The
+    // timing loop keeps every sample of a window in the buffer until then.
     reg [99:0] window;
 
-    always @(posedge clk) begin
-        window_read <= {buffer_im[window_base + 4'd4], buffer_im[window_base + 4'd3],
-                        buffer_im[window_base + 4'd2], buffer_im[window_base + 4'd1],
-                        buffer_im[window_base],
-                        buffer_re[window_base + 4'd4], buffer_re[window_base + 4'd3],
-                        buffer_re[window_base + 4'd2], buffer_re[window_base + 4'd1],
-                        buffer_re[window_base]};
-        window_wait <= window_read;
-        window <= window_wait;
-    end
+    always @(posedge clk)
+        window <= {buffer_im[window_base + 4'd4], buffer_im[window_base + 4'd3],
+                   buffer_im[window_base + 4'd2], buffer_im[window_base + 4'd1],
+                   buffer_im[window_base],
+                   buffer_re[window_base + 4'd4], buffer_re[window_base + 4'd3],
+                   buffer_re[window_base + 4'd2], buffer_re[window_base + 4'd1],
+                   buffer_re[window_base]};
 
     // The sub-filters take the last four samples of the window when shift xor the count bit
     // of the on-time output (window_count) is set, else the first four. The on-time window is

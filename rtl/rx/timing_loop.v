@@ -168,7 +168,7 @@ module timing_loop #(
     reg  [3:0] base_b_r;
     reg        low_a;
     reg        low_b;
-    assign window_base = ph1 ? base_b_r : base_a_r;
+    assign window_base = ph0 ? base_b_r : base_a_r;
     assign window_count_mid = rec_ca[0];
 
     always @(posedge clk)
