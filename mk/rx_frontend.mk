@@ -9,7 +9,7 @@ RXFE_SIM_MODELS := sim/ecp5/MULT18X18D.v sim/ecp5/LUT4.v
 RXFE_TABLE := rtl/rx/derotator_table.mem
 RXFE_VERILATOR := verilator --default-language 1364-2005 tb/rx_frontend/lint.vlt
 
-.PHONY: lint-rxfe test-rxfe ooc-rxfe
+.PHONY: lint-rxfe test-rxfe ooc-rxfe ooc-rxfe-floor
 lint-rxfe:
 	@passed=0; failed=0; \
 	if $(RXFE_VERILATOR) --lint-only -Wall --top-module rx_frontend $(RXFE_RTL) $(RXFE_DSP) $(RXFE_SIM_MODELS); then \
@@ -67,3 +67,15 @@ ooc-rxfe:
 		grep -E "Max frequency for clock" $(RXFE_OOC)/$$design-$(RXFE_SEED).log | tail -1; \
 		grep -E "^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|MULT18X18D|DP16KD|TRELLIS_RAMW):" $(RXFE_OOC)/$$design-$(RXFE_SEED).log; \
 	done; exit $$status
+
+# The front end against its listed out-of-context figures, seeds 1 and 2 side by side in folders
+# of their own, outside CI: make ooc-rxfe-floor. ooc-rxfe fails on the 166 MHz target, which the
+# front end misses, so the judge decides from the logs alone.
+ooc-rxfe-floor:
+	@mkdir -p $(RXFE_BUILD); \
+	$(MAKE) --no-print-directory ooc-rxfe RXFE_SEED=1 RXFE_OOC=$(RXFE_BUILD)/ooc-seed1 > $(RXFE_BUILD)/ooc-seed1.out 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory ooc-rxfe RXFE_SEED=2 RXFE_OOC=$(RXFE_BUILD)/ooc-seed2 > $(RXFE_BUILD)/ooc-seed2.out 2>&1; \
+	wait $$first; \
+	grep -h "timing_frontend netlist sha256" $(RXFE_BUILD)/ooc-seed1.out $(RXFE_BUILD)/ooc-seed2.out | sort -u; \
+	$(PYTHON) tb/rx_frontend/ooc_floor.py 1=$(RXFE_BUILD)/ooc-seed1/timing_frontend-1.log \
+		2=$(RXFE_BUILD)/ooc-seed2/timing_frontend-2.log
