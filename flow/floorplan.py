@@ -19,6 +19,8 @@ REGIONS = [
     ("capture1", 2, 40, 11, 61),
     ("transmit", 92, 71, 124, 93),
     ("qspi", 66, 2, 86, 7),
+    ("egress", 24, 12, 50, 24),
+    ("estimator", 51, 12, 70, 33),
 ]
 
 # Cell name prefixes to regions, the longest matching prefix wins
@@ -40,6 +42,8 @@ UNITS = [
     ("samples.fifo1.", "capture1"),
     ("transmit.", "transmit"),
     ("host.port.", "qspi"),
+    ("egress.", "egress"),
+    ("backend.estimator.", "estimator"),
 ]
 
 # The multipliers and block RAMs are constrained, and the placer pulls each unit's logic after
@@ -47,7 +51,7 @@ UNITS = [
 # region, because with the logic of whole units in regions the static placer's legalizer, which
 # searches outward from each cell's unconstrained position, ran for over 20 minutes.
 CONSTRAINED = {"MULT", "EBR"}
-LOGIC_REGIONS = {"qspi"}
+LOGIC_REGIONS = {"qspi", "estimator"}
 
 # Registers at fixed sites: each tracker's Gray bits and parity, the sources in one column and
 # their first flops in the next, one per slice and a source beside its first flop, so that the
