@@ -47,40 +47,46 @@ on-time output leaves ``z`` at 116 and its loop update is the NCO's input at
 117. Slot 13 commits at 118 at full rate and takes that update, and slot 12,
 committed at 115, still steps with the update of slot 6.
 
-The windows of a slot are read before its step is known and wait in
-registers until the pass starts. Each window is five samples wide, one more
-than the interpolator needs, so that it holds the four samples of either count
-that the step can give. A step moves the phase by at most ``2^24`` (1/256 of a
+The windows of a slot are read five samples wide, one more than the
+interpolator needs, so that they hold the four samples of either count that
+the step can give. A step moves the phase by at most ``2^24`` (1/256 of a
 sample), so over the four steps from the last phase the loop knows to a slot's
 on-time output the phase wraps at most once, upwards when it starts in the
 upper half and downwards when it starts in the lower half. A window therefore
 starts at the guess of one sample per output in the upper half and one sample
-below it in the lower half. Each window enters its wait as its first and its
-last four samples, in an order that ``window_swap`` sets. The on-time window
-is prepared while the slot before it may still be committing, so its guess
-also gives that slot two samples, and its swap, registered a cycle later,
-takes that slot's count into account. It leaves the wait as two candidates,
-one for an even and one for an odd count of its own slot. In the cycle after
-the commit that count is in a register, and the sub-filters take one
-candidate on its bit 0 (``window_count``) alone, one LUT deep. The mid
-window's swap is the half of the phase, and its counts are in registers a
-cycle before its sub-filters start, so both of its candidates are the four
-samples that its own count bit (``window_count_mid``) names. No slot is ever
-issued twice, so the front end keeps up with the samples whatever the phase
-does near its wrap.
+below it in the lower half. The base of the on-time window is set in phase 0
+of the grid before the commit, while the slot before may still be committing,
+so its guess also gives that slot two samples. The on-time window is read in
+the commit cycle and the mid window in the cycle after, each into one
+register, and in the next cycle the sub-filters take its first or its last
+four samples. The choice is ``shift`` xor ``window_count``, bit 0 of the
+slot's count, registered at the commit. For the on-time window ``shift``
+holds its swap (``window_swap`` in phase 1 of the grid before): the half of
+the phase, turned over when the slot before took one or three samples. For
+the mid window, whose count is in a register a cycle before its pick,
+``shift`` holds its swap (the half of the phase) xor both count bits, so
+that ``window_count`` cancels out. Each bit of the pick is one LUT4 instance
+on ``shift``, ``window_count`` and its two samples, because written as logic
+synthesis shared the xor of the two selects between the bits. The timing loop
+gives eight copies of ``window_count`` and each interpolator keeps four of
+``shift``, so that no copy drives more than 20 LUTs. No slot is ever issued
+twice, so the front end keeps up with the samples whatever the phase does near
+its wrap.
 
 For example, let slot ``s - 1`` commit at cycle 100 with the phase at 0.998 of
 a sample, and let ``p`` be the position after slot ``s - 2``. The on-time
-window of slot ``s``, read at 101, holds samples ``p + 3`` to ``p + 7``. If
-the phase is still below its wrap after the four steps, the sub-filters take
-``p + 3`` to ``p + 6`` at 104, and if it has passed the wrap, ``p + 4`` to
-``p + 7``.
+window of slot ``s``, read at 103 when ``s`` commits, holds samples ``p + 3``
+to ``p + 7``. If the phase is still below its wrap after the four steps, the
+sub-filters take ``p + 3`` to ``p + 6`` at 104, and if it has passed the
+wrap, ``p + 4`` to ``p + 7``.
 
 The sample buffer holds sixteen pairs. A slot is committed only once the
 samples for a count of three are in the buffer, so every slot waits for one
 sample (12.5 ns) more than its four-sample window would need, at every phase.
 Every window read after a commit starts at or above the position before that
-commit, and the buffer frees the samples below it.
+commit. The buffer frees the samples below that position at the end of phase
+1 after the next commit, so the windows read in that commit cycle and the
+cycle after still find theirs.
 
 Each update, gain and phase is kept per slot, not per cycle, so the results
 do not depend on the spacing of the slots. The timing updates of unheld
@@ -94,10 +100,10 @@ Pipeline
 ==========  =====  ==========================  ===========================  ==================================
 Cycle       Phase  On-time output              Mid output                   Shared
 ==========  =====  ==========================  ===========================  ==================================
-c0 - 2      1      window read                                              controls sampled, NCO input chosen
-c0 - 1      2      window waits                window read                  NCO input loaded
-c0          0      two candidates formed       window waits                 NCO steps, commit
-c0 + 1      1      pick, sub-filter multiples  candidates formed            counts registered
+c0 - 2      1                                                               controls sampled, NCO input chosen
+c0 - 1      2                                                               NCO input loaded
+c0          0      window read                                              NCO steps, commit
+c0 + 1      1      pick, sub-filter multiples  window read                  counts registered
 c0 + 2      2      sub-filter pair sums        pick, sub-filter multiples   on-time ``mu`` registered
 c0 + 3      0      sub-filter sums             sub-filter pair sums         pass starts
 c0 + 4      1      ``C3 mu``                   sub-filter sums
@@ -128,8 +134,10 @@ the outputs) follow the same pipeline, in which stage ``k`` holds the slot
 from ``c0 + 3k + 4`` to ``c0 + 3k + 6``.
 
 The sub-filter sums ``C0`` to ``C3`` are shift-and-add sums on shared
-multiples of the window samples, in two register stages (the multiples, then
-the pair sums) that take one of the window's waiting cycles. The AGC shift ``26 - E`` is split: ``E[0]``
+multiples of the window samples, in two register stages after the pick: the
+multiples of one addition (9, 3, 5, 17 and 36 times a sample), so that only
+the pick and one carry chain lie between the window register and the first
+stage, then the pair sums of up to four of them. The AGC shift ``26 - E`` is split: ``E[0]``
 shifts the mantissa operand, and the remaining even shift picks a 17-bit
 window of the product. The window is picked from the multiplier's output and
 registered beside a copy of the whole product, whose bit tests give the
@@ -322,63 +330,68 @@ register block refuses the request.
 Resources
 ---------
 
-From the out-of-context synthesis at commit 4835aaf (``synth_ecp5``, the
+From the out-of-context synthesis at commit 594254f (``synth_ecp5``, the
 commands of ``make ooc-rxfe``, run record *Receive front end at the phase
 wrap*):
 
 ====================  ============  ==========  =====  ==========  =====================================
 Design                LUTs (COMB)   FF          RAM    MULT        Estimate
 ====================  ============  ==========  =====  ==========  =====================================
-``timing_frontend``   9,076         5,126       2      24          2 x 2,500 LUTs, 1 RAM, 6 + 3 MULT
+``timing_frontend``   8,728         4,271       2      24          2 x 2,500 LUTs, 1 RAM, 6 + 3 MULT
 ``fir`` (one branch)  2,048         3,887       1      16          4,000 LUTs, 4 RAM, 16 MULT (plan)
 ====================  ============  ==========  =====  ==========  =====================================
 
-The front end's LUTs are 82% above the estimate. The sub-filter sums take
-about 470 LUTs per component and branch, the loop update's carry-save rows and
+The front end's LUTs are 75% above the estimate. The sub-filter sums take
+about 550 LUTs per component and branch, the loop update's carry-save rows and
 the NCO's clamp candidates about 2,000 for both branches, and the delay-driven
-mapping widens the derotator's sums. The five-sample windows, their candidates
-and the picks take about 860 LUTs and 340 flip-flops. Its 24 multipliers are 6
-more than planned, as explained above, and 75 LUT RAM cells hold the sample
-buffers and the step queue. About 1,500 of its flip-flops come from the
-schedule of this document: the windows' wait and candidates, the sub-filters'
-second stage, the ``mu`` registers and the longer pass pipeline. Each FIR uses
-half the estimated LUTs and one block RAM instead of four, because its 32
-coefficient words fit one DP16KD and the taps in use are registers. The
-operand registers in the DSPs save about 650 flip-flops in the front end and
-540 in each FIR.
+mapping widens the derotator's sums. Against the front end of four-sample
+windows (8,216 LUTs and 4,788 flip-flops), the fifth sample, its pick and the
+copies of the pick's selects add about 160 LUTs (8,372 in a netlist of this
+round with the former sub-filters), and the sub-filters' first stage of single
+additions, whose second stage sums up to four terms as carry-save trees,
+about 400. The windows are read in the cycle before their pick, so they have
+no wait registers, and the front end has 517 fewer flip-flops than with
+four-sample windows that waited one grid. Its 24 multipliers are 6 more than
+planned, as explained above, and 75 LUT RAM cells hold the sample buffers and
+the step queue. Each FIR uses half the estimated LUTs and one block RAM
+instead of four, because its 32 coefficient words fit one DP16KD and the taps
+in use are registers. The operand registers in the DSPs save about 650
+flip-flops in the front end and 540 in each FIR.
 
 Timing
 ------
 
-Out of context at 166 MHz the front end reaches 138.8 MHz on seed 1 at commit
-4835aaf (run record *Receive front end at the phase wrap*, seed 2 not run),
-and the FIR, whose netlist has not changed since b7c25d5, 194.4 and 190.4 MHz
-on seeds 1 and 2 (run record *Receive front end out of context, fifth
-runs*). The FIR meets 166 MHz with
-0.88 ns to spare. Its worst path is the block RAM's read port into
-``read_data``, about 4.3 ns of clock to output and a 0.9 to 1.0 ns route. The
-swap copy takes the word from a further register, so that ``read_data`` has
-only that register and the host's read data as loads. The bank RAM is read
-without a collision check (``no_rw_check``), which is safe because a host
-write reads the word it writes and discards it, and ``coef_write`` and
-``coef_read`` never come in the same cycle.
+Out of context at 166 MHz the front end reaches 146.39 and 147.54 MHz on
+seeds 1 and 2 at commit 594254f (run record *Receive front end at the phase
+wrap*), against 147.95 and 144.05 MHz for the front end of four-sample
+windows, so seed 1 stays 0.07 ns below that figure (``make ooc-rxfe-floor``
+fails). The FIR, whose netlist has not changed since b7c25d5, reaches 194.4
+and 190.4 MHz on seeds 1 and 2 (run record *Receive front end out of
+context, fifth runs*). The FIR meets 166 MHz with 0.88 ns to spare. Its worst
+path is the block RAM's read port into ``read_data``, about 4.3 ns of clock
+to output and a 0.9 to 1.0 ns route. The swap copy takes the word from a
+further register, so that ``read_data`` has only that register and the
+host's read data as loads. The bank RAM is read without a collision check
+(``no_rw_check``), which is safe because a host write reads the word it
+writes and discards it, and ``coef_write`` and ``coef_read`` never come in
+the same cycle.
 
-The front end misses 166 MHz by 1.18 ns. The NCO no longer drives a
-multiplier. The worst path is the mid output's ``z``, which must enter the
-Gardner multipliers in the cycle it is rounded and saturated (2.41 ns of
-logic, 4.79 ns of routes, of which 1.86 ns is the last route to a multiplier
-placed 10 columns and 16 rows away). At b7c25d5 the other register groups
-over 6.024 ns were all fixed-phase operands into multipliers (the AGC output
-into the derotation multipliers, the AGC's window pick from its own
-multipliers and the loop update's clamp tests, within 0.8 ns of the worst).
-The groups of 4835aaf have not been listed, so of its new path from
-``window_count`` through the pick and two sub-filter adders it is only known
-that it is shorter than the worst.
-Placement constraints that keep each branch's derotator and AGC beside their
-multiplier columns, or a Gardner stage one grid later with 12 outputs of
-timing loop delay, would be the next steps. The run records *Receive front
-end out of context* (first to fifth runs) give the critical paths and the
-changes that led here.
+The front end misses 166 MHz by 0.8 to 0.9 ns. The worst paths of the last
+runs are fixed-phase operands into and out of multipliers, the same groups
+as in the front end of four-sample windows: the AGC's window pick from its
+own multipliers (6.83 ns on seed 1, 3.05 ns of it the multiplier's clock to
+output and 2.14 ns the route to the first LUT), the mid output's ``z`` into
+the Gardner multipliers (6.8 to 7.0 ns in runs of neighbouring netlists, of
+which 1.6 to 2.1 ns is the last route to the multiplier), the AGC output into
+the derotation multipliers, and the loop update's clamp tests into
+``n_valid`` (6.78 ns on seed 2, 2.27 ns of it the route to ``n_valid``).
+Several groups lie within 0.3 ns of each other, so which one is worst, and the
+figure, move with the placement: four netlists of this round that differ only
+in the interpolator gave 141.0 to 147.5 MHz. Placement constraints that keep
+each branch's derotator and AGC beside their multiplier columns, or a Gardner
+stage one grid later with 12 outputs of timing loop delay, would be the next
+steps. The run records *Receive front end out of context* (first to fifth
+runs) give the critical paths and the changes that led here.
 
 Verification
 ------------

@@ -145,14 +145,14 @@ module timing_loop #(
         if (rst) space <= 1'b0;
         else space <= fill_next[5:4] == 2'd0;
 
-    // Windows of the candidate, five samples from registers: the on-time window in phase 1,
-    // prepared in phase 0, and the mid window in phase 2, prepared in phase 1. A step moves
-    // the phase by 2^24 at most, so in the four steps up to the candidate's on-time output it
-    // can only wrap upwards from the upper half and downwards from the lower half. A window
-    // starts at the guess of one sample per output in the upper half and one sample below it
-    // in the lower half. The on-time window is prepared while the slot before may still
-    // commit, so its guess also gives that slot two samples, and the flip formed in phase 1
-    // takes that slot's count into account.
+    // Windows of the candidate, five samples wide: bases set in phase 0 (on-time) and phase 1
+    // (mid) of the grid before its commit, windows read in the commit cycle and the one after.
+    // A step moves the phase by 2^24 at most, so in the four steps up to the candidate's
+    // on-time output it can only wrap upwards from the upper half and downwards from the lower
+    // half. A window starts at the guess of one sample per output in the upper half and one
+    // sample below it in the lower half. The on-time base is set while the slot before may
+    // still commit, so its guess also gives that slot two samples, and the swap formed in
+    // phase 1 takes that slot's count into account.
     // Samples written beyond the last committed position, enough for a count of three
     reg [5:0] ahead;
     wire [5:0] ahead_step = ph1 && committed_r ? {4'd0, rec_cab} : 6'd0;
