@@ -376,7 +376,7 @@ host's read data as loads. The bank RAM is read without a collision check
 writes and discards it, and ``coef_write`` and ``coef_read`` never come in
 the same cycle.
 
-The front end misses 166 MHz by 0.8 to 0.9 ns. The worst paths of the last
+The front end misses 166 MHz by 0.81 and 0.76 ns. The worst paths of the last
 runs are fixed-phase operands into and out of multipliers, the same groups
 as in the front end of four-sample windows: the AGC's window pick from its
 own multipliers (6.83 ns on seed 1, 3.05 ns of it the multiplier's clock to
@@ -387,7 +387,7 @@ the derotation multipliers, and the loop update's clamp tests into
 ``n_valid`` (6.78 ns on seed 2, 2.27 ns of it the route to ``n_valid``).
 Several groups lie within 0.3 ns of each other, so which one is worst, and the
 figure, move with the placement: four netlists of this round that differ only
-in the interpolator gave 141.0 to 147.5 MHz. Placement constraints that keep
+in the interpolator gave 139.5 to 147.5 MHz. Placement constraints that keep
 each branch's derotator and AGC beside their multiplier columns, or a Gardner
 stage one grid later with 12 outputs of timing loop delay, would be the next
 steps. The run records *Receive front end out of context* (first to fifth
