@@ -19,8 +19,8 @@ REGIONS = [
     ("capture1", 2, 40, 11, 61),
     ("transmit", 92, 71, 124, 93),
     ("qspi", 66, 2, 86, 7),
-    ("egress", 24, 12, 50, 24),
-    ("estimator", 51, 12, 70, 33),
+    ("egress", 16, 11, 46, 24),
+    ("estimator", 47, 12, 76, 33),
 ]
 
 # Cell name prefixes to regions, the longest matching prefix wins
