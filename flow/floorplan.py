@@ -21,6 +21,7 @@ REGIONS = [
     ("qspi", 66, 2, 86, 7),
     ("egress", 16, 11, 46, 24),
     ("estimator", 47, 12, 76, 33),
+    ("control", 20, 25, 46, 42),
 ]
 
 # Cell name prefixes to regions, the longest matching prefix wins
@@ -44,6 +45,7 @@ UNITS = [
     ("host.port.", "qspi"),
     ("egress.", "egress"),
     ("backend.estimator.", "estimator"),
+    ("backend.control.", "control"),
 ]
 
 # The multipliers and block RAMs are constrained, and the placer pulls each unit's logic after
@@ -51,7 +53,7 @@ UNITS = [
 # region, because with the logic of whole units in regions the static placer's legalizer, which
 # searches outward from each cell's unconstrained position, ran for over 20 minutes.
 CONSTRAINED = {"MULT", "EBR"}
-LOGIC_REGIONS = {"qspi", "estimator"}
+LOGIC_REGIONS = {"qspi", "estimator", "control"}
 
 # Registers at fixed sites: each tracker's Gray bits and parity, the sources in one column and
 # their first flops in the next, one per slice and a source beside its first flop, so that the
