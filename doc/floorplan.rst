@@ -71,7 +71,8 @@ Coordinates are tiles, inclusive. The sites are the multiplier and block
 RAM sites inside the region. The utilization counts every cell of the unit
 against the region, including the cells of any region inside it, although
 most of the logic is not held there. The figures are for the
-netlist of the run record *Floorplan 1*.
+netlist of the run record *Floorplan 1*, those of the egress, the estimator
+and the controller for the netlist of *Top-level place and route 13 to 15*.
 
 ==================================  ==========  ===========  ========  =========  =====  =====
 Unit (cell prefix)                  Region      x            y         Sites M/R  LUT    M/R
@@ -89,13 +90,28 @@ Unit (cell prefix)                  Region      x            y         Sites M/R
 ``capture1``, ``samples.fifo1``     capture1    2 to 11      40 to 61  4 / 4      26%    0 / 1
 ``transmit``                        transmit    92 to 124    71 to 93  0 / 13     35%    0 / 2
 ``host.port``                       qspi        66 to 86     2 to 7    0 / 0      9%     0 / 0
+``egress``                          egress      16 to 46     11 to 24  0 / 14     77%    0 / 8
+``backend.estimator``               estimator   47 to 76     12 to 33  0 / 12     70%    0 / 0
+``backend.control``                 control     20 to 46     25 to 42  12 / 0     63%    0 / 0
 ==================================  ==========  ===========  ========  =========  =====  =====
 
 Both FIRs fill 80% of their multiplier sites, the unmixer 75%. The whole
 back end, with its two stream regions inside, would fill 76% of the LUTs of
-its region. The decoders, the egress and ingress, the host block with the
-snapshot buffer, the pilot stamps and the byte packing have no region and
-take the lower band and whatever the units leave.
+its region. The egress's block RAMs are held under the RGMII pins, so that
+its frame buffer logic, which follows them, lies between them and the MAC at
+the pins; left free they went to row 82, and the buffer's reads into the
+MAC crossed the die (worst ``clk_sys`` path on 4 of the 16 finished seeds of
+routes 8 to 12). The estimator has no multiplier or RAM to hold it, and its
+CORDIC stretched over 60 to 70 rows between its inputs and the controller
+(worst path on 9 of those seeds), so its logic is held in a region of its
+own between the controller and the stream rotators. With those two held,
+the worst path of every seed ran through the acquisition controller's
+decision into ``restart_state``, whose flops the host's status read pulled
+30 columns away from the decision logic (*Top-level place and route 13 to
+15*), so the controller's logic is held too, in a region beside the
+estimator's. The decoders, the ingress, the host block with the snapshot
+buffer, the pilot stamps and the byte packing have no region and take the
+lower band and whatever the units leave.
 
 How cells are assigned
 ----------------------
@@ -106,14 +122,17 @@ synthesis named after a top-level net, and the carry cells that the packer
 makes (``$nextpnr_CCU2C_*``), count for the region that most of their nets
 name. Carry chains, wide multiplexers and distributed RAMs are placed as
 one cluster, so a cluster counts for the region that most of its cells
-have. Three kinds of cells are held in their region and get the attribute
-``BEDROCK_REGION``, 507 in this netlist:
+have. Four kinds of cells are held in their region and get the attribute
+``BEDROCK_REGION``, 507 in the netlist of *Floorplan 1* and 9,618 with the
+estimator and the controller in the netlist of *Top-level place and route
+13 to 15*:
 
 * every MULT18X18D and DP16KD of a unit with a region;
 * every top-level flop with at least 90% of its loads in one region, which
   is what puts each reset copy and each settings register beside the unit
   it serves (131 flops);
-* all cells of the QSPI port, so that its input registers sit under bank 1.
+* all cells of the QSPI port, so that its input registers sit under bank 1;
+* all cells of the frequency estimator and of the acquisition controller.
 
 Other logic is not held, see the known limits. I/O cells, clock buffers and
 everything that the LPF already fixes are left alone.
@@ -161,12 +180,16 @@ and one per slice (flop 0), so that no two registers of different clock
 edges share a slice. Each source sits in the same slice position one column
 to the left of its first flop. The LUT that feeds a source goes with it
 (LUT 0 of the slice), because the packer joins the two and the placer moves
-them as one. A source that a carry chain feeds is placed with its chain and
-cannot be fixed: the ingress count's Gray bit 0, whose next value synthesis
-takes from the counter's adder, and the pilot stamp count's bit 2, which is
-the binary count's bit 2. Its first flop gets the attribute
-``BEDROCK_NEAR`` and is moved next to its source before routing, where a
-free site is left. The fixed cells get the attribute ``BEDROCK_SITE``.
+them as one. Every source is a flop fed by a LUT of its own or by another
+flop: the ingress count's Gray bit 0 and the pilot stamp count's three Gray
+bits come from instantiated LUT4s, because written as logic synthesis fed
+the first from the counter's adder and the stamp's bit 2 from the binary
+count's bit 2, which put those flops with their carry chains, where the
+script cannot fix them. A source that a carry chain feeds would still be
+left with its chain and its first flop given the attribute ``BEDROCK_NEAR``,
+to be moved next to its source before routing where a free site is left;
+no source of this netlist is one. The fixed cells get the attribute
+``BEDROCK_SITE``.
 
 The fixed sites do not bound the skew by themselves, because the router
 has no skew target: a one-tile hop took 0.775 to 1.435 ns depending on the
@@ -227,13 +250,16 @@ floorplan holds in their regions.
 Known limits
 ------------
 
-The logic of whole units is not held. The static placer does not see
+The logic of most units is not held. The static placer does not see
 regions in its analytic phase, and only its legalizer keeps a cell inside
 its region, searching outward from the cell's unconstrained position. With
 the logic of every unit in its region, legalization had not finished after
 39 minutes, and with only the logic of the captures, RGMII, QSPI and DAC
 output in regions it had not finished after 20 minutes, against under three
-minutes with only the hard blocks constrained. The logic therefore follows
+minutes with only the hard blocks constrained. The estimator's and the
+controller's logic, all on ``clk_sys``, legalized in their regions on every
+seed of route 15 and on three of five seeds of route 14, where the other two
+stalled in legalization as one seed of four did in most earlier routes. The logic therefore follows
 its hard blocks only as far as the wire length pulls it. In the placement
 of *Floorplan 1*, 91% of the logic of front end 0 and 92% of back end
 stream 1 lie inside their regions, but only 32% of the back end's shared
