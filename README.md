@@ -51,6 +51,7 @@ Targets outside CI:
 | `make release` | the full-size flow from a clean checkout: synthesis, four seeds, reports and bitstreams, then the release checks |
 | `make release-coverage`, `release-smoke`, `release-xcheck` | line coverage over every testbench against 90%, the netlist smoke test, the four-state Icarus run |
 | `make ooc-unmixer`, `ooc-fec`, `ooc-eth`, `ooc-host`, `ooc-tx`, `ooc-rxfe`, `ooc-rxbe` | out-of-context timing of one unit |
+| `make ooc-rxfe-floor` | the front end out of context on seeds 1 and 2, failing below its listed figures (147.95 and 144.05 MHz) |
 | `make test-top-long`, `test-top-soak`, `test-top-rates`, `test-top-lengths`, `coverage-top` | the long top-level cases (`TOP_TB_RTL=path` runs them on another copy of the RTL) |
 | `make test-inplace-long`, `test-inplace-plants` | the longer in-place run and the check's planted defects |
 
@@ -61,9 +62,9 @@ content of its inputs changes.
 
 Every figure below names the run record in `runs/` that made it, and holds
 for the commit that record names. This page was written at commit
-7d5531f. Release 1.0 is not cut, because `clk_sys` misses 125 MHz on the
-device (known issue 1) and the parity crossings miss on the committed
-seed (known issue 8).
+e71cf6c; the RTL has changed only in a comment since 594254f (the
+netlist of routes 14 and 15). Release 1.0 is not cut, because `clk_sys` misses 125 MHz on the
+device (known issue 1).
 
 ### Documents
 
@@ -100,7 +101,7 @@ pass, *In-place unit checks, first runs*).
 | Unit | Out of context (target 166 MHz on `clk_sys`) | Record |
 |---|---|---|
 | RLS unmixer | 144.74 MHz recorded (static, seed 1), 155.23 MHz best: missed after three closure attempts | *Unmixer out of context, twelfth placement* |
-| Interpolator, AGC, derotator, timing loop | 138.83 MHz, seed 1, with the five-sample windows that keep up at the phase wrap (147.95 before them): missed | *Receive front end at the phase wrap* |
+| Interpolator, AGC, derotator, timing loop | 146.39 and 147.54 MHz, seeds 1 and 2, with the five-sample windows that keep up at the phase wrap (147.95 and 144.05 with four-sample windows, so `make ooc-rxfe-floor` fails on seed 1): missed | *Receive front end at the phase wrap, second round* |
 | Dispersion FIR, one branch | 194.36 and 190.37 MHz: met | *Receive front end out of context, fifth runs* |
 | Receive back end | acquisition controller 172.41 and 168.18 MHz: met; whole back end 146.48, 122.43, 131.22 and 128.68 MHz, seeds 1 to 4: missed | *Receive back end out of context, third run* |
 | RS decoder / receive FEC chain | 174.1 to 180.5 / 178.5 to 187.6 MHz: met | *FEC out of context, final netlists* |
@@ -133,20 +134,22 @@ The bring-up must find the DAC word trim with the DAC and write it to
 DAC delays.
 
 Top-level testbench, long runs on the RTL of this round (*Top-level
-testbench, long runs on the tree of the round's mends*, commit 3176304):
-twelve re-acquisitions of six causes (fades, ADC clock stops, ADC host-bit
-and SYS resets) in 1.214 to 1.523 ms, every frame within 8 ns of its
-window's median and every window's mean within 0.39 ns of the reference
-(1,802 checks pass); 40.00002 MBd per stream at the DAC pins, 80.0032 MS/s
-read from the sample FIFOs, 429.72 Mb/s data field and 425.29 Mb/s of
-1,518-byte frames at line-rate ingress, latency 157.1888 us less the air
-delay, ingress waits of frames that did not queue within 0.742 ns of their
-mean; every length from 64 to 1,600 bytes in one run, spread 8.2 ns;
-`test-top-long` passes every case but `top-counters` and
-`top-link-traffic` (known issue 10). Lengths 1,601 to 9,216 ran in four
-slices on an earlier RTL (*Top-level testbench, soak, rates and lengths*),
-each within 4.2 ns of the mean. The short CI cases reset each domain alone
-in mid-traffic and check the specification's reset tables row by row
+testbench, long runs on the RTL of the front end's second round*, commit
+007759b): `top-link-centres` tracks from 1.519 ms with the ADC instants
+crossing and sitting on the far end's symbol centres, no sample overflow or
+frame loss; twelve re-acquisitions of six causes (fades, ADC clock stops,
+ADC host-bit and SYS resets) in 1.214 to 1.523 ms, every frame within 8 ns
+of its window's median and every window's mean within 0.39 ns of the
+reference (1,802 checks pass); 40.00002 MBd per stream at the DAC pins,
+80.0032 MS/s read from the sample FIFOs, 429.72 Mb/s data field and 425.29
+Mb/s of 1,518-byte frames at line-rate ingress, latency 157.1888 us less
+the air delay, ingress waits of frames that did not queue within 0.742 ns of
+their mean; every length from 64 to 1,600 bytes in one run, spread 8.2 ns;
+`test-top-long` passes every case but `top-counters` and `top-link-traffic`
+(known issues 9 and 10). Lengths 1,601 to 9,216 ran in four slices on an
+earlier RTL (*Top-level testbench, soak, rates and lengths*), each within
+4.2 ns of the mean. The short CI cases reset each domain alone in
+mid-traffic and check the specification's reset tables row by row
 (*Top-level testbench, every domain's reset, fades, counters and lengths on
 the link*).
 
@@ -165,27 +168,33 @@ allow-fail or allow-unconstrained option:
 | 10, seeds 1, 3, 4 | de3af4d | 91.98 to 99.20 | 111.32 to 124.78 | met | *Top-level place and route 9 and 10* |
 | 11, seeds 1 to 4 | 2cf47ec | 89.09 to 98.00 | 109.25 to 118.19 | met | *Top-level place and route 11 and 12* |
 | 12, seeds 2, 3, 4 | 2220f6d | 86.03 to 99.77 | 106.54 to 119.92 | met | *Top-level place and route 11 and 12* |
+| 13, seeds 1 to 4 | 181a0bf | 88.61 to 100.49 | 118.93 to 124.98 | `clk_eth_rx` missed on seeds 3 and 4 | *Top-level place and route 13 to 15* |
+| 14, seeds 1, 2, 4 | 6493e8e | 91.58 to 101.19 | 114.14 to 121.77 | met | *Top-level place and route 13 to 15* |
+| 15, seeds 1 to 4 | 5f06de4 | 98.35 to 105.80 | 113.80 to 119.02 | met | *Top-level place and route 13 to 15* |
 
-Routes 8 to 12 take one netlist, that of this round's RTL (fbbf782,
-sha256 `a5e36f5f...`); routes 9 and later change only the flow. Route 7 ran
-the same netlist and settings as route 8 on another machine and gave the
-same clock figures; its logs were lost. The flow as committed is that of
-route 11 (route 12's one-tile arrangement was tried and reverted). In
-routes 8 to 12 every clock but `clk_sys` met on every finished seed except
-`clk_dac` on seed 2 of route 8 (99.01 MHz, the framer's output-time compare
-spread over the die), and hold was positive on every seed with the assumed
-skew (worst 0.025 ns, `clk_dac` on seed 4 of route 12). Seeds 2 and 3 of
-route 11 pass hold, all crossings
-including the parity crossings, and the floorplan; the committed seed (1)
-fails the parity crossings there (known issue 8). So the layout is not
-signed off: `clk_sys` misses on every seed, and the committed seed misses
-the parity crossings.
-Utilization is 59,065 LUT cells (70%), 43,205 FF, 110 MULT18X18D and 80
-DP16KD. No bitstream is packed, because no route met every clock;
-`pack-top` packs the design in CI. A seed takes 46 to 98 minutes of
-nextpnr with eight seeds side by side, and one seed of four stalls in the
-static placer's legalization in most routes (seed 3 in route 8, seed 2 in
-routes 9 and 10, seed 1 in route 12); without the floorplan no seed of either router finished
+Routes 8 to 12 took the netlist of the RTL of fbbf782 (sha256
+`a5e36f5f...`). Route 13 took this round's trackers with Gray sources from
+LUTs of their own and the first form of the interpolator's pick; routes 14
+and 15 take the RTL of this round (594254f, sha256 `3b8a38c3...`, the same
+netlist for every later commit) and change only the floorplan: route 14
+holds the egress's block RAMs under its pins and the estimator's logic in a
+region, route 15 also the acquisition controller's logic. Route 15 is the
+flow as committed. On it the committed seed (1) and seeds 2 and 4 pass
+hold (worst 0.149 ns with the assumed skew), every crossing including both
+trackers' parity crossings, the DAC marker and the floorplan, and meet every
+clock but `clk_sys`; seed 3 misses the pilot stamp's parity crossing by
+0.030 ns. `clk_sys` reaches 101.49 MHz on the committed seed, 103.43 MHz on
+seed 2, which passes everything else, and 105.80 MHz on seed 3, against the
+102.80 MHz best of route 6. So the layout is not signed off: `clk_sys`
+misses 125 MHz on every seed.
+Utilization in route 15 is 58,735 LUT cells (70%), 42,351 FF, 110
+MULT18X18D and 80 DP16KD (59,065 LUT cells and 43,205 FF on the netlist of
+routes 8 to 12). No bitstream is packed, because no route met every clock;
+`pack-top` packs the design in CI. A seed takes 35 to 98 minutes of
+nextpnr with up to eight seeds side by side, and one seed of four stalls in
+the static placer's legalization in most routes (seed 3 in route 8, seed 2
+in routes 9 and 10, seed 1 in route 12, seeds 3 and 5 in route 14, none in
+routes 13 and 15); without the floorplan no seed of either router finished
 in 1 h 50 min (route 4).
 
 ## Known issues
@@ -194,41 +203,49 @@ Missed targets, failing tests and unbuilt parts, each with its reason.
 
 Targets missed:
 
-1. **`clk_sys` misses 125 MHz on the device.** Best 102.80 MHz (route 6, seed
-   2, commit 4b42d0b), 89.02 and 92.86 MHz on seeds 4 and 1, where every
-   other clock met in the same route, with hold and crossings. The worst
-   paths are the acquisition controller's decision, the frequency
-   estimator's CORDIC, the front end's AGC window pick into the derotator
-   and, on the best seed, the sample FIFO's read handshake, 9 to 11 ns
-   each, of which about 80% is routing. Four full-route attempts (the
-   reset and settings fan-out, the floorplan of multipliers and RAMs, the
-   restructured units, and the second floorplan with the top-level path
-   fixes) took it from 34 to 102.8 MHz. What limits it now is placement:
-   only the multipliers, RAMs, reset copies and settings registers are
-   held in regions, because the static placer's legalizer stalls when a
-   unit's logic is held (*Floorplan 1*), so logic without a hard block
-   drifts (the estimator's CORDIC was placed at the bottom of the die, far
-   from the back end's region, on seed 1 of route 6). Closing it needs two things:
-   logic regions that the placer can legalize (a placer run per unit with
-   its placement fixed at the top, or regions for HeAP, whose first
-   iteration with them did not finish in 19 minutes), and each unit at
-   about 166 MHz alone, which the front end (139 MHz), the back end (146
-   best) and the unmixer (155 best) miss by 0.4 to 0.9 ns, by one more
-   pipeline cycle in the controller's decision, the frame sync's take and
-   the AGC's window pick, with the model taking the loop delays. On the
-   netlist of this round's RTL the best is 99.77 MHz (route 12, seed 3),
-   with the same worst paths (*Top-level place and route 9 and 10*,
-   *Top-level place and route 11 and 12*).
+1. **`clk_sys` misses 125 MHz on the device.** Best 105.80 MHz (route 15,
+   seed 3, which misses a parity crossing) and 103.43 MHz on seed 2 of the
+   same route, which passes hold, every crossing and the floorplan with
+   every other clock met; the committed seed reaches 101.49 MHz (commit
+   5f06de4, *Top-level place and route 13 to 15*). The worst paths are
+   now inside the frame sync (its `phase` register into the `rel1`
+   comparisons, 9.45 to 10.17 ns, about 80% routing) and the controller's
+   decision into `restart_state` (9.40 to 9.49 ns). Five full-route
+   attempts (the reset and settings fan-out, the floorplan of multipliers
+   and RAMs, the restructured units, the second floorplan with the
+   top-level path fixes, and this round's logic regions for the estimator
+   and the controller with the egress's RAMs under its pins) took it from
+   34 to 105.8 MHz. What limits it is placement: only the estimator, the
+   controller and the QSPI port have their logic held, because holding
+   other units' logic stalls the static placer's legalizer (*Floorplan 1*),
+   so the frame sync, the decoders and the pilot stamps still spread over
+   the lower band, away from the back end. Closing it needs more logic
+   regions that the placer can legalize (the frame sync's beside the
+   controller's is the next), and each unit at about 166 MHz alone, which
+   the front end (146 to 148), the back end (146 best) and the unmixer (155
+   best) miss by 0.4 to 0.9 ns, by one more pipeline cycle in the
+   controller's decision, the frame sync's take and the AGC's window pick,
+   with the model taking the loop delays.
 2. **Unmixer out of context: 166 MHz missed.** Best 155.23 MHz, recorded
    144.74 MHz, 0.42 to 0.89 ns short, after three closure attempts
    (regions, multiplier rows, a second shifter). An extra loop cycle is not
    available in the 12-cycle update.
-3. **Receive front end and back end out of context: 166 MHz missed.** Front
-   end 138.83 MHz on seed 1 with the five-sample windows (147.95 before
-   them), limited by the derotator's path into the Gardner multiplier and
-   the AGC window pick, with 860 more LUTs spread wider (seed 2 not run);
-   back end 146.48 MHz best and 122.43 worst (the frame sync's take into
-   its best-metric registers, spread over 40 to 60 columns).
+3. **Receive front end and back end out of context: 166 MHz missed, and
+   the front end below its listed figure on seed 1.** Front end 146.39 and
+   147.54 MHz on seeds 1 and 2 at 594254f against 147.95 and 144.05 MHz
+   with four-sample windows: seed 1 is 0.07 ns short, so
+   `make ooc-rxfe-floor` fails. The interpolator's cost of the five-sample
+   windows is gone (512 LUTs more and 517 flip-flops fewer than with
+   four-sample windows, against 860 and 338 more before), and the worst
+   paths are the AGC's window pick from its multipliers, the derotator's
+   sums into the Gardner multipliers and the loop update's clamp tests,
+   several within 0.3 ns of each other, so the figure moves with the
+   placement (139.5 to 147.5 MHz over four netlists that differ only in
+   the interpolator, and two changes that each shortened one of those
+   groups moved the worst path to another; *Receive front end at the phase
+   wrap, second round*). Back end 146.48 MHz best and 122.43 worst (the
+   frame sync's take into its best-metric registers, spread over 40 to 60
+   columns).
 4. **R10 recovery after a 50 to 100 us dropout.** 27 to 112 updates on the
    ensembles with the recovery rule built and wired, worst single run 123,
    against "a few". The first updates wait for the next pilot block, and
@@ -244,24 +261,19 @@ Targets missed:
 7. **Path-specific dispersion.** Echoes that differ between the paths into
    one branch cannot be removed by one FIR per branch; above about -20 dB
    the link does not lock (design review D7).
-8. **The parity crossings of the trackers are not signed off.** The
-   specification asks that each tracker's parity reach its first flop
-   within 0.3 ns of every Gray bit of the same count. With the registers
-   left to the placer (route 8) the skew was 0.278 to 0.571 ns. The
-   floorplan now fixes the sources and first flops side by side, which
-   brought seeds 2 and 3 of route 11 to 0.181 to 0.254 ns, but the
-   committed seed 1 reached 0.745 ns and seed 4 0.332 ns, and route 12's
-   one-tile arrangement 0.285 to 0.527 ns. Two causes remain: the router
-   has no skew target
-   (one pinned one-tile hop took 1.435 ns against 0.853 ns in the other
-   rows), and two sources go with carry chains, the ingress count's Gray
-   bit 0 (synthesis takes it from the counter's adder) and the pilot stamp
-   count's bit 2 (the binary bit itself), so their first flops cannot be
-   fixed and the tiles beside the chains are often full. A fix would
-   register those two bits from a LUT of their own in the RTL and route
-   the pairs with a skew check before sign-off; neither was done. Every
-   other crossing is within its bound on every seed (*Top-level place and
-   route 11 and 12*).
+8. **The parity crossings of the trackers hold on the committed seed but
+   are not bounded by the flow.** The specification asks that each
+   tracker's parity reach its first flop within 0.3 ns of every Gray bit of
+   the same count. Every Gray source now comes from a LUT of its own (the
+   ingress count's bit 0 and the pilot stamp count's bits came from the
+   counters' carry chains before), so the floorplan fixes all 21 sources
+   and first flops beside each other, and the committed seed passes both
+   crossings in routes 13 to 15 (0.078 to 0.252 ns). The router still has
+   no skew target, so a one-tile hop takes 0.775 to 1.105 ns with the wires
+   it picks: seed 4 of route 13 (0.321 ns) and seed 3 of route 15 (0.330
+   ns) miss, 2 of the 11 finished seeds of routes 13 to 15
+   (*Top-level place and route 13 to 15*). Every other crossing is within
+   its bound on every seed.
 
 Tests that fail and stay in (listed misses, `tests/known_misses.txt`, each
 line waiving the failure messages it names, one each):
@@ -307,14 +319,16 @@ Not built, not run or not checked:
     share one exported tree, so two of them started side by side in one
     checkout break each other; `make release` runs them in turn.
 14. Floorplan: only multipliers, block RAMs, reset copies, settings
-    registers and the trackers' crossing registers are held. Holding a
-    unit's logic stalls the static placer's legalizer (over 39 minutes),
-    and with the second floorplan one seed of four stalls in legalization
-    in most routes (35 to 55 minutes, then stopped). The legalizer leaves a
-    few held cells outside their regions, which a step before routing
-    moves back in; the moves are not timing-driven. The
-    captures, the DAC output and RGMII have no logic region, and RGMII at its
-    bank lowered the estimates.
+    registers, the trackers' crossing registers and the logic of the QSPI
+    port, the estimator and the controller are held. Holding the logic of
+    every unit stalled the static placer's legalizer (over 39 minutes), and
+    one seed of four stalls in legalization in most routes (35 to 55
+    minutes, then stopped; two of five in route 14, none in route 15). The
+    legalizer leaves some held cells just outside their regions (5 to 31
+    per seed in route 15), which a step before routing moves back in; the
+    moves are not timing-driven. The captures, the DAC output, RGMII and the
+    frame sync have no logic region, and RGMII at its bank lowered the
+    estimates.
 15. The MULT18X18D simulation model is written from the ECP3 and ECP2
     sysDSP documents (no ECP5 guide was found) and is not compared with a
     vendor library.
@@ -322,8 +336,9 @@ Not built, not run or not checked:
     route): pilot sync, carrier tracking and demapper 13,850 (6,000),
     interpolator and AGC 6,704 (5,000), Ethernet with FIFOs 4,020 (3,000),
     host block 4,904 (3,000); unmixer 5 RAM (4). The total of 54,927 LUT4
-    is within 1% of the 54,400 estimate. The front end grew by about 860
-    LUTs with the five-sample windows.
+    is within 1% of the 54,400 estimate. The front end has 512 LUTs more
+    than with four-sample windows (*Receive front end at the phase wrap,
+    second round*).
 17. Weaknesses found and not fixed: frames queued in the ingress FIFO at a
     `clk_eth_rx` reset are lost without a count; a frame slip during a fade
     would let the recovery rule train on wrong pilots, which no run covers;
@@ -347,7 +362,9 @@ Not built, not run or not checked:
     cut marker after an idle byte while the egress drops is still dropped
     with its two bytes, which the ingress never sends and no bench covers;
     `make ooc-host` fails at packing, because the QSPI input registers carry
-    `syn_useioff` out of context. The flow's fixed sites for the trackers'
+    `syn_useioff` out of context; `make ooc-rxfe-floor`, which judges the
+    front end against its listed figures, runs outside CI (about 12
+    minutes), and only its judge's self-test runs in CI. The flow's fixed sites for the trackers'
     crossings are the same tiles on every seed, chosen from the placements
     of route 8, and the repair before routing moves cells without timing
     them; neither step was checked on its own beyond small designs and the
