@@ -398,8 +398,12 @@ Verification
 
 ``make test-rxfe`` builds two Verilator benches against the model library
 and runs the planted-input self-check. The benches and the lint read
-``rtl/common/dsp_mult18.v`` and the MULT18X18D model ``sim/ecp5/MULT18X18D.v``,
-and synthesis reads only the wrapper. ``make lint-rxfe`` runs Verilator with
+``rtl/common/dsp_mult18.v``, the MULT18X18D model ``sim/ecp5/MULT18X18D.v``
+and the LUT4 model ``sim/ecp5/LUT4.v`` of the windows' pick, and synthesis
+reads only the wrapper and takes LUT4 from its own cell library. The
+self-check also runs the judge of ``make ooc-rxfe-floor`` on logs of
+``tests/cases/ooc_floor``, which must pass at the floor and fail below it,
+without the figure, on a missing log and on a single seed. ``make lint-rxfe`` runs Verilator with
 ``-Wall``, yosys's hierarchy check and a comparison of the committed derotator
 table with its generator.
 

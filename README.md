@@ -304,20 +304,22 @@ Not built, not run or not checked:
     ran in one run and the rest in four slices, because one run needs
     several hours of simulation. On the RTL of this round only 64 to 1,600
     ran; the slices above 1,600 bytes ran on an earlier RTL.
-13. Release checks: on commit 3176304 (the RTL of fbbf782, which is the
-    RTL of every later commit of this round) line coverage 97.7% against
-    90%, the four-state run and the netlist smoke test passed (*Release
-    checks 2*). The release summary and `make release` as one command were
-    not run; no seed meets every clock, which the summary requires. The smoke test runs the transmit case (`top-tx`) only, because
-    a case through the receiver needs 1.5 ms of acquisition at about
-    eight times the RTL's simulation time. It uses a DP16KD model of our
-    own, because the yosys cell library's DP16KD has no behaviour, and
-    that model's bit order between ports of different widths is our
-    reading of the device, which the transmit case does not exercise. The
-    four-state run compiles a copy of the RTL with 15 declarations moved
-    ahead of their first use, which Icarus requires. The release targets
-    share one exported tree, so two of them started side by side in one
-    checkout break each other; `make release` runs them in turn.
+13. Release checks: on commit 5f06de4 (this round's RTL and the flow of
+    route 15) line coverage 97.7% against 90%, the four-state run and the
+    netlist smoke test pass, and the release summary judges the release
+    FAIL on the flow alone, since no seed meets `clk_sys` (*Release checks
+    3*). The checks ran as separate targets in clones of their own, not as
+    `make release`, and two of their exit codes were taken from their
+    closing lines. The smoke test runs the transmit case (`top-tx`) only,
+    because a case through the receiver needs 1.5 ms of acquisition at
+    about eight times the RTL's simulation time. It uses a DP16KD model of
+    our own, because the yosys cell library's DP16KD has no behaviour, and
+    that model's bit order between ports of different widths is our reading
+    of the device, which the transmit case does not exercise. The four-state
+    run compiles a copy of the RTL with 15 declarations moved ahead of their
+    first use, which Icarus requires. The release targets share one
+    exported tree, so two of them started side by side in one checkout
+    break each other; `make release` runs them in turn.
 14. Floorplan: only multipliers, block RAMs, reset copies, settings
     registers, the trackers' crossing registers and the logic of the QSPI
     port, the estimator and the controller are held. Holding the logic of
