@@ -250,21 +250,21 @@ floorplan holds in their regions.
 Known limits
 ------------
 
-The logic of most units is not held. The static placer does not see
-regions in its analytic phase, and only its legalizer keeps a cell inside
-its region, searching outward from the cell's unconstrained position. With
-the logic of every unit in its region, legalization had not finished after
-39 minutes, and with only the logic of the captures, RGMII, QSPI and DAC
-output in regions it had not finished after 20 minutes, against under three
-minutes with only the hard blocks constrained. The estimator's and the
-controller's logic, all on ``clk_sys``, legalized in their regions on every
-seed of route 15 and on three of five seeds of route 14, where the other two
-stalled in legalization as one seed of four did in most earlier routes. The logic therefore follows
-its hard blocks only as far as the wire length pulls it. In the placement
-of *Floorplan 1*, 91% of the logic of front end 0 and 92% of back end
-stream 1 lie inside their regions, but only 32% of the back end's shared
-logic (frame sync, estimator and controller), which has no multiplier to
-hold it, and 42% to 45% of the FIRs.
+The logic of most units is not held. The static placer does not see regions
+in its analytic phase, and only its legalizer keeps a cell inside its
+region, searching outward from the cell's unconstrained position. With the
+logic of every unit in its region, legalization had not finished after 39
+minutes, and with only the logic of the captures, RGMII, QSPI and DAC output
+in regions it had not finished after 20 minutes, against under three minutes
+with only the hard blocks constrained. The estimator's and the controller's
+logic, all on ``clk_sys``, legalized in their regions on every seed of route
+15 and on three of five seeds of route 14, where the other two stalled in
+legalization as one seed of four did in most earlier routes. The logic
+therefore follows its hard blocks only as far as the wire length pulls it.
+In the placement of *Floorplan 1*, 91% of the logic of front end 0 and 92%
+of back end stream 1 lie inside their regions, but only 32% of the back
+end's shared logic (frame sync, estimator and controller), which has no
+multiplier to hold it, and 42% to 45% of the FIRs.
 
 With the QSPI port and the RGMII pins' logic held, legalization takes the
 usual few minutes, but with the captures' logic held it again did not

@@ -403,9 +403,9 @@ and the LUT4 model ``sim/ecp5/LUT4.v`` of the windows' pick, and synthesis
 reads only the wrapper and takes LUT4 from its own cell library. The
 self-check also runs the judge of ``make ooc-rxfe-floor`` on logs of
 ``tests/cases/ooc_floor``, which must pass at the floor and fail below it,
-without the figure, on a missing log and on a single seed. ``make lint-rxfe`` runs Verilator with
-``-Wall``, yosys's hierarchy check and a comparison of the committed derotator
-table with its generator.
+without the figure, on a missing log and on a single seed. ``make
+lint-rxfe`` runs Verilator with ``-Wall``, yosys's hierarchy check and a
+comparison of the committed derotator table with its generator.
 
 ==================  ==========================================================================
 Bench               What it checks
