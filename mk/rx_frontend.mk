@@ -5,7 +5,7 @@ RXFE_RESAMPLER := rtl/rx/timing_loop.v rtl/rx/farrow.v rtl/rx/farrow_subfilter.v
 	rtl/rx/agc.v rtl/rx/agc_post.v rtl/rx/derotator.v rtl/rx/derotator_table.v rtl/rx/timing_frontend.v
 RXFE_RTL := $(RXFE_RESAMPLER) rtl/rx/fir.v rtl/rx/rx_frontend.v
 RXFE_DSP := rtl/common/dsp_mult18.v
-RXFE_SIM_MODELS := sim/ecp5/MULT18X18D.v sim/ecp5/LUT4.v
+RXFE_SIM_MODELS := sim/ecp5/MULT18X18D.v sim/ecp5/LUT4.v sim/ecp5/PFUMX.v
 RXFE_TABLE := rtl/rx/derotator_table.mem
 RXFE_VERILATOR := verilator --default-language 1364-2005 tb/rx_frontend/lint.vlt
 

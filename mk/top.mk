@@ -4,7 +4,7 @@ TOP_BUILD := $(BUILD)/top
 TOP_RTL := $(sort $(wildcard rtl/*/*.v))
 TOP_DATA := $(sort $(wildcard rtl/*/*.vh rtl/*/*.mem))
 TOP_NETLIST := $(TOP_BUILD)/bedrock_top.json
-TOP_CELLS := /usr/local/share/yosys/ecp5/cells_bb.v tb/host/DP16KD.v tb/host/IFS1P3DX.v sim/ecp5/LUT4.v
+TOP_CELLS := /usr/local/share/yosys/ecp5/cells_bb.v tb/host/DP16KD.v tb/host/IFS1P3DX.v sim/ecp5/LUT4.v sim/ecp5/PFUMX.v
 TOP_WAIVERS := $(sort $(wildcard rtl/*/lint.vlt)) tb/host/lint.vlt
 NEXTPNR_DEVICE := --85k --package CABGA756 --speed 8 --lpf constraints/bedrock.lpf
 

@@ -13,10 +13,10 @@ module agc #(
     input  wire               rst,
     input  wire         [2:0] phase,
 
-    input  wire signed [17:0] v_b_re,
-    input  wire signed [17:0] v_b_im,
-    input  wire signed [17:0] v_a_re,
-    input  wire signed [17:0] v_a_im,
+    input  wire signed [19:0] v_b_re,
+    input  wire signed [19:0] v_b_im,
+    input  wire signed [19:0] v_a_re,
+    input  wire signed [19:0] v_a_im,
 
     input  wire         [1:0] ring_b,
     input  wire         [1:0] ring_y,
@@ -90,28 +90,57 @@ module agc #(
 
     // Multiplier operands, the on-time output's in phase 0 and the mid output's in phase 1,
     // taken into the DSP's input registers
-    reg [7:0] pick_now, pick;
     wire signed [15:0] post_re, post_im;
-    wire signed [17:0] x_re = ph0 ? v_b_re : v_a_re;
-    wire signed [17:0] x_im = ph0 ? v_b_im : v_a_im;
+    wire signed [17:0] x_re, x_im;
     wire [17:0] y = y_ring;
 
-    // pick of the product in the DSP in the next cycle, and of the registered window after it
-    always @(posedge clk) begin
-        if (!ph2) pick_now <= 8'd1 << code_ring;
-        pick <= pick_now;
-    end
+    // pick of the product in the DSP in the next cycle, registered in each output's stage
+    wire [7:0] pick_next = 8'd1 << code_ring;
+
+    // x = sat18(v_b) in phase 0 and sat18(v_a) in phase 1. Each bit below the sign is two LUT4s
+    // of the saturation, one per output, on the bit and bits 17 to 19, and the slice's
+    // multiplexer picks one of them by the phase. The sign of sat18(v) is always bit 19.
+    genvar i;
+    generate
+        for (i = 0; i < 18; i = i + 1) begin : operand
+            wire b_re, a_re, b_im, a_im;
+            if (i < 17) begin : low
+                // Z = (B, C, D alike) ? A : !D
+                LUT4 #(.INIT(16'h80FE)) b_re_bit (
+                    .A(v_b_re[i]), .B(v_b_re[17]), .C(v_b_re[18]), .D(v_b_re[19]), .Z(b_re));
+                LUT4 #(.INIT(16'h80FE)) a_re_bit (
+                    .A(v_a_re[i]), .B(v_a_re[17]), .C(v_a_re[18]), .D(v_a_re[19]), .Z(a_re));
+                LUT4 #(.INIT(16'h80FE)) b_im_bit (
+                    .A(v_b_im[i]), .B(v_b_im[17]), .C(v_b_im[18]), .D(v_b_im[19]), .Z(b_im));
+                LUT4 #(.INIT(16'h80FE)) a_im_bit (
+                    .A(v_a_im[i]), .B(v_a_im[17]), .C(v_a_im[18]), .D(v_a_im[19]), .Z(a_im));
+            end else begin : sign
+                // Z = D
+                LUT4 #(.INIT(16'hFF00)) b_re_bit (
+                    .A(1'b0), .B(1'b0), .C(1'b0), .D(v_b_re[19]), .Z(b_re));
+                LUT4 #(.INIT(16'hFF00)) a_re_bit (
+                    .A(1'b0), .B(1'b0), .C(1'b0), .D(v_a_re[19]), .Z(a_re));
+                LUT4 #(.INIT(16'hFF00)) b_im_bit (
+                    .A(1'b0), .B(1'b0), .C(1'b0), .D(v_b_im[19]), .Z(b_im));
+                LUT4 #(.INIT(16'hFF00)) a_im_bit (
+                    .A(1'b0), .B(1'b0), .C(1'b0), .D(v_a_im[19]), .Z(a_im));
+            end
+            PFUMX pick_re (.ALUT(b_re), .BLUT(a_re), .C0(ph0), .Z(x_re[i]));
+            PFUMX pick_im (.ALUT(b_im), .BLUT(a_im), .C0(ph0), .Z(x_im[i]));
+        end
+    endgenerate
 
     wire [35:0] dsp_re, dsp_im;
     dsp_mult18 mult_re (.clk(clk), .ce(1'b1), .a(x_re), .b(y), .p(dsp_re));
     dsp_mult18 mult_im (.clk(clk), .ce(1'b1), .a(x_im), .b(y), .p(dsp_im));
 
     // g = sat16(rnd(v M', 26 - 2 code)), the on-time output in phase 2, the mid one in phase 0
-    agc_post post_r (.clk(clk), .product(dsp_re), .pick_now(pick_now), .pick(pick), .g(post_re));
-    agc_post post_i (.clk(clk), .product(dsp_im), .pick_now(pick_now), .pick(pick), .g(post_im));
+    agc_post post_r (.clk(clk), .product(dsp_re), .pick_next(pick_next), .pick_load(!ph2), .g(post_re));
+    agc_post post_i (.clk(clk), .product(dsp_im), .pick_next(pick_next), .pick_load(!ph2), .g(post_im));
 
     // g goes straight into the derotator's DSP input registers, and the hold copy serves the
-    // Gardner multipliers.
+    // Gardner multipliers in phase 0. The copy is zero in phases 1 and 2, so that the
+    // derotator can merge it into its output with an or.
     assign g_re = post_re;
     assign g_im = post_im;
 
@@ -119,6 +148,9 @@ module agc #(
         if (ph2) begin
             g_hold_re <= post_re;
             g_hold_im <= post_im;
+        end else begin
+            g_hold_re <= 16'sd0;
+            g_hold_im <= 16'sd0;
         end
 
     // Phase 2: step = (2^27 + 2^(s-1) - gr^2 - gi^2) >> s, the rounded step of the document

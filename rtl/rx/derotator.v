@@ -108,32 +108,38 @@ module derotator #(
     dsp_mult18 mult_ir (.clk(clk), .ce(!ph1), .a(gi), .b(wr), .p(dsp_ir));
     dsp_mult18 mult_ri (.clk(clk), .ce(!ph1), .a(gr), .b(wi), .p(dsp_ri));
 
+    // The rounding half, 2^14, is added to one product of each sum as it is registered, so
+    // that each sum is one two-operand carry chain on registers. The registers are cleared
+    // at the end of phase 2, so that the sums and rot are zero in phase 0, when no output is
+    // formed.
     reg signed [31:0] p_rr, p_ii, p_ir, p_ri;
-    always @(posedge clk) begin
-        p_rr <= dsp_rr[31:0];
-        p_ii <= dsp_ii[31:0];
-        p_ir <= dsp_ir[31:0];
-        p_ri <= dsp_ri[31:0];
-    end
+    always @(posedge clk)
+        if (ph2) begin
+            p_rr <= 32'sd0;
+            p_ii <= 32'sd0;
+            p_ir <= 32'sd0;
+            p_ri <= 32'sd0;
+        end else begin
+            p_rr <= dsp_rr[31:0] + 32'd16384;
+            p_ii <= dsp_ii[31:0];
+            p_ir <= dsp_ir[31:0] + 32'd16384;
+            p_ri <= dsp_ri[31:0];
+        end
 
-    wire [33:0] a_rr = {{2{p_rr[31]}}, p_rr};
-    wire [33:0] a_ii = {{2{p_ii[31]}}, p_ii};
-    wire [33:0] a_ir = {{2{p_ir[31]}}, p_ir};
-    wire [33:0] a_ri = ~{{2{p_ri[31]}}, p_ri};
-    wire [33:0] half = 34'd16384;
-    wire [33:0] half_minus = 34'd16385;
-    wire signed [33:0] sum_re = (a_rr ^ a_ii ^ half) + {(a_rr[32:0] & a_ii[32:0]) | (a_rr[32:0] & half[32:0]) | (a_ii[32:0] & half[32:0]), 1'b0};
-    wire signed [33:0] sum_im = (a_ir ^ a_ri ^ half_minus) +
-                                {(a_ir[32:0] & a_ri[32:0]) | (a_ir[32:0] & half_minus[32:0]) | (a_ri[32:0] & half_minus[32:0]), 1'b0};
-    wire signed [18:0] round_re = sum_re[33:15];
-    wire signed [18:0] round_im = sum_im[33:15];
-    wire over_re /* verilator public_flat_rd */ = round_re[18:15] != {4{round_re[18]}};
-    wire over_im = round_im[18:15] != {4{round_im[18]}};
-    wire signed [15:0] rot_re = over_re ? {round_re[18], {15{!round_re[18]}}} : round_re[15:0];
-    wire signed [15:0] rot_im = over_im ? {round_im[18], {15{!round_im[18]}}} : round_im[15:0];
+    // g lies in -2^15 .. 2^15 - 1 and the table words in -32767 .. 32767, so each product lies
+    // within +-(2^30 - 2^15) and each sum within +-(2^31 - 2^15): 32 bits hold it, and it
+    // overflows 16 bits after the shift by 15 exactly when its bits 31 and 30 differ.
+    wire signed [31:0] sum_re = p_rr + p_ii;
+    wire signed [31:0] sum_im = p_ir - p_ri;
+    wire over_re /* verilator public_flat_rd */ = sum_re[31] ^ sum_re[30];
+    wire over_im = sum_im[31] ^ sum_im[30];
+    wire signed [15:0] rot_re = over_re ? {sum_re[31], {15{!sum_re[31]}}} : sum_re[30:15];
+    wire signed [15:0] rot_im = over_im ? {sum_im[31], {15{!sum_im[31]}}} : sum_im[30:15];
 
     // The Gardner multipliers take z, and in phase 0 the on-time AGC output instead, whose
-    // squares the AGC needs in phase 2. Both operands sit in the DSPs' input registers.
+    // squares the AGC needs in phase 2. Both operands sit in the DSPs' input registers. The
+    // hold copy is zero outside phase 0 and rot is zero in it, so an or of the two is the
+    // operand.
     reg signed [15:0] zr, zi;
     always @(posedge clk) begin
         zr <= rot_re;
@@ -154,8 +160,25 @@ module derotator #(
 
     wire signed [16:0] d_re = ph0 ? $signed({g_hold_re[15], g_hold_re}) : old_re - zr;
     wire signed [16:0] d_im = ph0 ? $signed({g_hold_im[15], g_hold_im}) : old_im - zi;
-    wire signed [15:0] gz_re = ph0 ? g_hold_re : rot_re;
-    wire signed [15:0] gz_im = ph0 ? g_hold_im : rot_im;
+    wire signed [15:0] gz_re, gz_im;
+
+    // Each bit of the Gardner operand below the sign is one LUT4 on the hold copy's bit, the
+    // sum's bit and the sum's bits 30 and 31, so that one LUT level follows the carry chain.
+    // With sum bits 31 and 30 alike the sign of rot is either of them, and with them unlike
+    // it is bit 31, so it is always bit 31.
+    genvar b;
+    generate
+        for (b = 0; b < 15; b = b + 1) begin : operand
+            // Z = A | ((C ^ D) ? !D : B)
+            LUT4 #(.INIT(16'hEAFE)) bit_re (.A(g_hold_re[b]), .B(sum_re[15 + b]), .C(sum_re[30]),
+                                            .D(sum_re[31]), .Z(gz_re[b]));
+            LUT4 #(.INIT(16'hEAFE)) bit_im (.A(g_hold_im[b]), .B(sum_im[15 + b]), .C(sum_im[30]),
+                                            .D(sum_im[31]), .Z(gz_im[b]));
+        end
+    endgenerate
+
+    assign gz_re[15] = g_hold_re[15] | sum_re[31];
+    assign gz_im[15] = g_hold_im[15] | sum_im[31];
     wire [35:0] dsp_gardner_re, dsp_gardner_im;
 
     dsp_mult18 mult_gardner_re (.clk(clk), .ce(!ph1), .a({d_re[16], d_re}), .b({{2{gz_re[15]}}, gz_re}),

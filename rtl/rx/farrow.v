@@ -4,7 +4,8 @@
 // decide. The sub-filter sums C0..C3 of a window are formed by one shift-and-add
 // unit, the on-time window in phase 1 and the mid window in phase 2 of the grid. Each output
 // then has its own Horner chain on two multipliers (real and imaginary), which alternate between
-// a product and a rounded, saturated addition. The on-time chain runs one cycle ahead.
+// a product and a rounded, saturated addition. The on-time chain runs one cycle ahead. The
+// outputs are the last addition before its saturation, which the AGC applies as it takes them.
 
 module farrow (
     input  wire               clk,
@@ -23,10 +24,10 @@ module farrow (
     input  wire        [15:0] mu_b,
     input  wire        [15:0] mu_a,
 
-    output wire signed [17:0] v_b_re,
-    output wire signed [17:0] v_b_im,
-    output wire signed [17:0] v_a_re,
-    output wire signed [17:0] v_a_im
+    output wire signed [19:0] v_b_re,
+    output wire signed [19:0] v_b_im,
+    output wire signed [19:0] v_a_re,
+    output wire signed [19:0] v_a_im
 );
 
     // Local reset copy, asserted at once and released on the clock. Keep on the process, not
@@ -165,28 +166,21 @@ module farrow (
 
     // Operand schedule. On-time chain: product at phases 1, 0, 2 and addition at 2, 1, 0.
     // Mid chain: product at phases 2, 1, 0 and addition at 0, 2, 1.
-    wire signed [17:0] sum_b_re, sum_b_im, sum_a_re, sum_a_im;
-
     wire signed [18:0] cb_re = ph1 ? cb0[2] : ph0 ? cb0[1] : cb1_c0;
     wire signed [18:0] cb_im = ph1 ? cbi0[2] : ph0 ? cbi0[1] : cbi1_c0;
     wire signed [18:0] ca_re = ph2 ? ca0[2] : ph1 ? ca0[1] : ca1_c0;
     wire signed [18:0] ca_im = ph2 ? cai0[2] : ph1 ? cai0[1] : cai1_c0;
 
     farrow_chain chain_b_re (
-        .clk(clk), .load_c3(ph0), .c3(c3_re[17:0]), .mu(mu_b), .c(cb_re), .sum(sum_b_re)
+        .clk(clk), .load_c3(ph0), .c3(c3_re[17:0]), .mu(mu_b), .c(cb_re), .v(v_b_re)
     );
     farrow_chain chain_b_im (
-        .clk(clk), .load_c3(ph0), .c3(c3_im[17:0]), .mu(mu_b), .c(cb_im), .sum(sum_b_im)
+        .clk(clk), .load_c3(ph0), .c3(c3_im[17:0]), .mu(mu_b), .c(cb_im), .v(v_b_im)
     );
     farrow_chain chain_a_re (
-        .clk(clk), .load_c3(ph1), .c3(c3_re[17:0]), .mu(mu_a), .c(ca_re), .sum(sum_a_re)
+        .clk(clk), .load_c3(ph1), .c3(c3_re[17:0]), .mu(mu_a), .c(ca_re), .v(v_a_re)
     );
     farrow_chain chain_a_im (
-        .clk(clk), .load_c3(ph1), .c3(c3_im[17:0]), .mu(mu_a), .c(ca_im), .sum(sum_a_im)
+        .clk(clk), .load_c3(ph1), .c3(c3_im[17:0]), .mu(mu_a), .c(ca_im), .v(v_a_im)
     );
-
-    assign v_b_re = sum_b_re;
-    assign v_b_im = sum_b_im;
-    assign v_a_re = sum_a_re;
-    assign v_a_im = sum_a_im;
 endmodule

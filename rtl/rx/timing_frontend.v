@@ -121,7 +121,7 @@ module timing_frontend #(
     genvar b;
     generate
         for (b = 0; b < 2; b = b + 1) begin : branch
-            wire signed [17:0] v_b_re, v_b_im, v_a_re, v_a_im;
+            wire signed [19:0] v_b_re, v_b_im, v_a_re, v_a_im;
             wire signed [15:0] g_re, g_im, g_hold_re, g_hold_im;
 
             farrow interpolator (

@@ -246,7 +246,6 @@ module timing_loop #(
     reg        pop_choice;
     reg signed [25:0] n_x;
     reg signed [30:0] n_y;
-    reg        n_valid;
 
     // the loop error that arrives at the end of this phase 1, for the bypass
     reg  [3:0] pass_slot4;
@@ -336,6 +335,26 @@ module timing_loop #(
         endcase
     end
 
+    // A copy of N for the clamp tests, so that each copy drives fewer carry chains. Keep on
+    // the process stops synthesis from merging it with N.
+    (* keep *) reg signed [25:0] n_x_test;
+    (* keep *) reg signed [30:0] n_y_test;
+    (* keep *)
+    always @(posedge clk) begin
+        case (n_select)
+            N_BYPASS: n_x_test <= f1_sum;
+            N_RESTORE: n_x_test <= head_x;
+            N_TI: n_x_test <= integrator;
+            N_PREVIOUS: n_x_test <= step;
+            default: n_x_test <= 26'sd0;
+        endcase
+        case (n_select)
+            N_BYPASS: n_y_test <= e_proportional;
+            N_RESTORE: n_y_test <= head_y;
+            default: n_y_test <= 31'sd0;
+        endcase
+    end
+
     reg n_any, n_is_bypass;
     always @(posedge clk)
         if (reset) begin
@@ -346,9 +365,19 @@ module timing_loop #(
             n_is_bypass <= ph1 && n_choice == N_BYPASS;
         end
 
+    // N is valid unless it is a bypass without an update or with a clamped update. The clamp
+    // part has a register of its own, beside the clamp tests' carry chains.
+    reg n_ready, n_unclamped;
     always @(posedge clk)
-        if (reset) n_valid <= 1'b0;
-        else n_valid <= n_any && !(n_is_bypass && (!eager || f1_high || f1_low));
+        if (reset) begin
+            n_ready <= 1'b0;
+            n_unclamped <= 1'b1;
+        end else begin
+            n_ready <= n_any && !(n_is_bypass && !eager);
+            n_unclamped <= !(n_is_bypass && (f1_high || f1_low));
+        end
+
+    wire n_valid = n_ready && n_unclamped;
 
     // queue writes go through a register, the queue is read two cycles later at the earliest
     reg               write_pending;
@@ -385,9 +414,11 @@ module timing_loop #(
     // NCO: both steps of the slot from D = clamp(n_x + n_y), the clamp tests run in parallel
     wire signed [31:0] nx = {{6{n_x[25]}}, n_x};
     wire signed [31:0] ny = {n_y[30], n_y};
-    wire signed [31:0] xy = nx + ny;
-    wire [31:0] xy_over = add3_32(nx, ny, -32'sd16777217);
-    wire [31:0] xy_under = add3_32(nx, ny, 32'sd16777216);
+    wire signed [31:0] nx_test = {{6{n_x_test[25]}}, n_x_test};
+    wire signed [31:0] ny_test = {n_y_test[30], n_y_test};
+    wire signed [31:0] xy = nx_test + ny_test;
+    wire [31:0] xy_over = add3_32(nx_test, ny_test, -32'sd16777217);
+    wire [31:0] xy_under = add3_32(nx_test, ny_test, 32'sd16777216);
     wire d_high /* verilator public_flat_rd */ = !xy_over[31];
     wire d_low /* verilator public_flat_rd */ = xy_under[31];
     wire signed [25:0] d_step = d_high ? LIMIT : d_low ? -LIMIT : xy[25:0];

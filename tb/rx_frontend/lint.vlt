@@ -25,3 +25,7 @@ lint_off -rule SYNCASYNCNET -file "*rtl/rx/rx_frontend.v" -match "*"
 // The benches read the Horner chains' overflow flags by their flattened names
 inline -module "farrow"
 inline -module "farrow_chain"
+// The bench reads the AGC outputs' and the derotator's overflow flags by their flat names
+inline -module "agc"
+inline -module "derotator"
+inline -module "agc_post"
