@@ -137,19 +137,38 @@ The sub-filter sums ``C0`` to ``C3`` are shift-and-add sums on shared
 multiples of the window samples, in two register stages after the pick: the
 multiples of one addition (9, 3, 5, 17 and 36 times a sample), so that only
 the pick and one carry chain lie between the window register and the first
-stage, then the pair sums of up to four of them. The AGC shift ``26 - E`` is split: ``E[0]``
-shifts the mantissa operand, and the remaining even shift picks a 17-bit
-window of the product. The window is picked from the multiplier's output and
-registered beside a copy of the whole product, whose bit tests give the
-overflow in the next cycle, so that only the rounding and the saturation lie
-in front of the derotator's DSP inputs. The AGC reads the ring entry of each gain product a
-cycle ahead into a register, the on-time output's in phase 2 and the mid
-output's in phase 0, so that its multipliers' gain inputs see nothing but
+stage, then the pair sums of up to four of them. Each Horner chain hands the
+AGC its sum before the saturation, which 20 bits hold because ``C`` and the
+shifted product together stay within ±3·2^17. The saturation is one LUT4 per
+bit, and the slice's PFUMX picks between two of them: the on-time and the mid
+output's for the AGC operand, and ``C3`` and the sum for the chain's own
+operand.
+
+The AGC shift ``26 - E`` is split: ``E[0]`` shifts the mantissa operand, and
+the remaining even shift picks bits 24 to 0 of the product's window straight
+from the multiplier's output. Each bit of the pick is two LUT4 levels, pairs
+of terms under the code's one-hot select and then an or of the pairs. The
+window bits that lie above the product for every code up to some ``c`` are the
+sign, and one term under the select "code at most ``c``" takes them all. In
+the next cycle the overflow tests read bits 24 to 17 and 15 to 0 of the
+registered window, so only the tests, the rounding and the saturation lie in
+front of the derotator's DSP inputs. The AGC reads the ring entry of each gain
+product a cycle ahead into a register, the on-time output's in phase 2 and the
+mid output's in phase 0, so that its multipliers' gain inputs see nothing but
 that register. The entry written at that phase-0 edge is never the one a
 valid pass reads, because the written slot lags the read one by at most two
 and an equal slot number there belongs to a grid without a pass. The derotator
 phasor comes from a 257-word quarter-wave table in one DP16KD, with the
 negated words at a second offset so that no sign logic is needed.
+
+Each derotator sum is one 32-bit carry chain on the product registers. The
+rounding half is added to one of the two products as it is registered, and
+because ``g`` lies within -2^15 to 2^15 - 1 and the table words within
+±32767, each sum stays within ±(2^31 - 2^15) and overflows 16 bits after the
+shift exactly when its bits 31 and 30 differ. The product registers are
+cleared at the end of phase 2 and the AGC's hold copy of ``g`` is zero outside
+phase 0, so the Gardner multipliers' second operand is the or of the two, one
+LUT4 per bit after the chain.
 
 The loop error ``e`` is not added up in one stage. At ``c0 + 16`` the four
 Gardner products and the integrator form carry-save rows of
@@ -157,8 +176,11 @@ Gardner products and the integrator form carry-save rows of
 carry chain gives ``TI + (e >> ki)`` and another ``e >> kp``, beside the clamp
 tests. When the slot six on is due at once, this result is the NCO's input
 directly; a result that needs the integrator clamp, or whose slot comes later,
-reaches the NCO from the queue. The NCO forms both steps of a slot from
-``D = clamp(n_x + n_y)`` with the two clamped outcomes prepared a cycle early.
+reaches the NCO from the queue. Whether the NCO input is valid is held in two
+registers, the part that depends on the clamp tests beside their carry chains.
+The NCO forms both steps of a slot from ``D = clamp(n_x + n_y)`` with the two
+clamped outcomes prepared a cycle early, and its clamp tests read a copy of
+``n_x`` and ``n_y`` of their own.
 
 Multipliers
 -----------
@@ -330,68 +352,61 @@ register block refuses the request.
 Resources
 ---------
 
-From the out-of-context synthesis at commit 594254f (``synth_ecp5``, the
+From the out-of-context synthesis at commit df8566a (``synth_ecp5``, the
 commands of ``make ooc-rxfe``, run record *Receive front end at the phase
-wrap*):
+wrap, third round*):
 
 ====================  ============  ==========  =====  ==========  =====================================
 Design                LUTs (COMB)   FF          RAM    MULT        Estimate
 ====================  ============  ==========  =====  ==========  =====================================
-``timing_frontend``   8,728         4,271       2      24          2 x 2,500 LUTs, 1 RAM, 6 + 3 MULT
+``timing_frontend``   7,654         4,202       2      24          2 x 2,500 LUTs, 1 RAM, 6 + 3 MULT
 ``fir`` (one branch)  2,048         3,887       1      16          4,000 LUTs, 4 RAM, 16 MULT (plan)
 ====================  ============  ==========  =====  ==========  =====================================
 
-The front end's LUTs are 75% above the estimate. The sub-filter sums take
-about 550 LUTs per component and branch, the loop update's carry-save rows and
-the NCO's clamp candidates about 2,000 for both branches, and the delay-driven
-mapping widens the derotator's sums. Against the front end of four-sample
-windows (8,216 LUTs and 4,788 flip-flops), the fifth sample, its pick and the
-copies of the pick's selects add about 160 LUTs (8,372 in a netlist of this
-round with the former sub-filters), and the sub-filters' first stage of single
-additions, whose second stage sums up to four terms as carry-save trees,
-about 400. The windows are read in the cycle before their pick, so they have
-no wait registers, and the front end has 517 fewer flip-flops than with
-four-sample windows that waited one grid. Its 24 multipliers are 6 more than
-planned, as explained above, and 75 LUT RAM cells hold the sample buffers and
-the step queue. Each FIR uses half the estimated LUTs and one block RAM
-instead of four, because its 32 coefficient words fit one DP16KD and the taps
-in use are registers. The operand registers in the DSPs save about 650
-flip-flops in the front end and 540 in each FIR.
+The front end's LUTs are 53% above the estimate. The sub-filter sums take
+about 550 LUTs per component and branch, and the loop update's carry-save rows
+and the NCO's clamp candidates about 2,000 for both branches. Against the
+front end of four-sample windows (8,216 LUTs and 4,788 flip-flops), the fifth
+sample, its pick and the copies of the pick's selects add about 160 LUTs, and
+the sub-filters' first stage of single additions, whose second stage sums up
+to four terms as carry-save trees, about 400. The windows are read in the
+cycle before their pick, so they have no wait registers, and the front end has
+586 fewer flip-flops than with four-sample windows that waited one grid. Its
+24 multipliers are 6 more than planned, as explained above, and 75 LUT RAM
+cells hold the sample buffers and the step queue. Each FIR uses half the
+estimated LUTs and one block RAM instead of four, because its 32 coefficient
+words fit one DP16KD and the taps in use are registers. The operand registers
+in the DSPs save about 650 flip-flops in the front end and 540 in each FIR.
 
 Timing
 ------
 
-Out of context at 166 MHz the front end reaches 146.39 and 147.54 MHz on
-seeds 1 and 2 at commit 594254f (run record *Receive front end at the phase
-wrap*), against 147.95 and 144.05 MHz for the front end of four-sample
-windows, so seed 1 stays 0.07 ns below that figure (``make ooc-rxfe-floor``
-fails). The FIR, whose netlist has not changed since b7c25d5, reaches 194.4
-and 190.4 MHz on seeds 1 and 2 (run record *Receive front end out of
-context, fifth runs*). The FIR meets 166 MHz with 0.88 ns to spare. Its worst
-path is the block RAM's read port into ``read_data``, about 4.3 ns of clock
-to output and a 0.9 to 1.0 ns route. The swap copy takes the word from a
-further register, so that ``read_data`` has only that register and the
-host's read data as loads. The bank RAM is read without a collision check
-(``no_rw_check``), which is safe because a host write reads the word it
-writes and discards it, and ``coef_write`` and ``coef_read`` never come in
-the same cycle.
+Out of context at 166 MHz the front end reaches 152.88 and 149.37 MHz on seeds
+1 and 2 at commit df8566a (run record *Receive front end at the phase wrap,
+third round*), above the 147.95 and 144.05 MHz of the front end of four-sample
+windows, and ``make ooc-rxfe-floor`` passes. The FIR, whose netlist has not
+changed since b7c25d5, reaches 194.4 and 190.4 MHz on seeds 1 and 2 (run
+record *Receive front end out of context, fifth runs*). The FIR meets 166 MHz
+with 0.88 ns to spare. Its worst path is the block RAM's read port into
+``read_data``, about 4.3 ns of clock to output and a 0.9 to 1.0 ns route. The
+swap copy takes the word from a further register, so that ``read_data`` has
+only that register and the host's read data as loads. The bank RAM is read
+without a collision check (``no_rw_check``), which is safe because a host
+write reads the word it writes and discards it, and ``coef_write`` and
+``coef_read`` never come in the same cycle.
 
-The front end misses 166 MHz by 0.81 and 0.76 ns. The worst paths of the last
-runs are fixed-phase operands into and out of multipliers, the same groups
-as in the front end of four-sample windows: the AGC's window pick from its
-own multipliers (6.83 ns on seed 1, 3.05 ns of it the multiplier's clock to
-output and 2.14 ns the route to the first LUT), the mid output's ``z`` into
-the Gardner multipliers (6.8 to 7.0 ns in runs of neighbouring netlists, of
-which 1.6 to 2.1 ns is the last route to the multiplier), the AGC output into
-the derotation multipliers, and the loop update's clamp tests into
-``n_valid`` (6.78 ns on seed 2, 2.27 ns of it the route to ``n_valid``).
-Several groups lie within 0.3 ns of each other, so which one is worst, and the
-figure, move with the placement: four netlists of this round that differ only
-in the interpolator gave 139.5 to 147.5 MHz. Placement constraints that keep
-each branch's derotator and AGC beside their multiplier columns, or a Gardner
-stage one grid later with 12 outputs of timing loop delay, would be the next
-steps. The run records *Receive front end out of context* (first to fifth
-runs) give the critical paths and the changes that led here.
+The front end misses 166 MHz by 0.52 and 0.67 ns. Every operand path from a
+carry chain into a multiplier has one LUT level after the chain, and the AGC
+output four after its window register, so that each tolerates the 2.2 to 2.7
+ns route that the placer gives a multiplier a row away from its logic. The
+worst paths of the two seeds are the sample handshake's ``pair_ready`` through
+the buffer's write count (6.54 ns on seed 1, 4.4 ns of it routing) and the
+AGC's window pick from its own multiplier (6.69 ns on seed 2, 3.05 ns of it
+the multiplier's clock to output and 2.52 ns the route to the first LUT).
+Seeds 3 to 6 of the same netlist reach 152.07 to 156.57 MHz. The run records
+*Receive front end out of context* (first to fifth runs) and *Receive front
+end at the phase wrap* (three rounds) give the critical paths and the changes
+that led here.
 
 Verification
 ------------
@@ -399,8 +414,9 @@ Verification
 ``make test-rxfe`` builds two Verilator benches against the model library
 and runs the planted-input self-check. The benches and the lint read
 ``rtl/common/dsp_mult18.v``, the MULT18X18D model ``sim/ecp5/MULT18X18D.v``
-and the LUT4 model ``sim/ecp5/LUT4.v`` of the windows' pick, and synthesis
-reads only the wrapper and takes LUT4 from its own cell library. The
+and the models ``sim/ecp5/LUT4.v`` and ``sim/ecp5/PFUMX.v`` of the
+instantiated LUT4 and PFUMX cells, and synthesis reads only the wrapper and
+takes LUT4 and PFUMX from its own cell library. The
 self-check also runs the judge of ``make ooc-rxfe-floor`` on logs of
 ``tests/cases/ooc_floor``, which must pass at the floor and fail below it,
 without the figure, on a missing log and on a single seed. ``make
