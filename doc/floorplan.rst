@@ -120,12 +120,19 @@ nextpnr names every cell by its flattened hierarchical path, so the script
 matches the prefixes of the table, the longest prefix first. Cells that
 synthesis named after a top-level net, and the carry cells that the packer
 makes (``$nextpnr_CCU2C_*``), count for the region that most of their nets
-name. Carry chains, wide multiplexers and distributed RAMs are placed as
-one cluster, so a cluster counts for the region that most of its cells
+name. Synthesis names a LUT after a net next to it, which may belong to
+another unit: in the netlist of *Top-level place and route 16 to 18* two
+LUTs of the frame sync's next phase, fed by its confirmation and the
+controller's stop, bore the controller's name, and held in the controller's
+region they put two routes of 1.3 ns into the frame sync's worst loop. So a
+LUT whose name gives it a held region, but none of whose input drivers and
+output loads lie in that region, takes the region most of those cells have,
+or none (three LUTs in that netlist). Carry chains, wide multiplexers and
+distributed RAMs are placed as one cluster, so a cluster counts for the region that most of its cells
 have. Four kinds of cells are held in their region and get the attribute
-``BEDROCK_REGION``, 507 in the netlist of *Floorplan 1* and 9,618 with the
+``BEDROCK_REGION``, 507 in the netlist of *Floorplan 1*, 9,618 with the
 estimator and the controller in the netlist of *Top-level place and route
-13 to 15*:
+13 to 15* and 9,779 in that of *Top-level place and route 16 to 18*:
 
 * every MULT18X18D and DP16KD of a unit with a region;
 * every top-level flop with at least 90% of its loads in one region, which
@@ -261,6 +268,10 @@ logic, all on ``clk_sys``, legalized in their regions on every seed of route
 15 and on three of five seeds of route 14, where the other two stalled in
 legalization as one seed of four did in most earlier routes. The logic
 therefore follows its hard blocks only as far as the wire length pulls it.
+A logic region for the frame sync (x 12 to 51, y 71 to 92, where route 15
+had placed most of it) lowered ``clk_sys`` to 89.37 to 96.09 MHz on three
+seeds and one seed failed strict legalization (*Top-level place and route
+16 to 18*), so the frame sync has no region.
 In the placement of *Floorplan 1*, 91% of the logic of front end 0 and 92%
 of back end stream 1 lie inside their regions, but only 32% of the back
 end's shared logic (frame sync, estimator and controller), which has no

@@ -181,6 +181,34 @@ def assign(context):
             if len(ranked) == 1 or ranked[0][1] > ranked[1][1]:
                 chosen[name] = ranked[0][0]
 
+    # A LUT that synthesis named after a net of a held unit may compute another unit's logic (the
+    # frame sync's next phase from its own registers and the controller's stop, say). When none of
+    # the cells it connects to, the drivers of its inputs and the loads of its output, lies in the
+    # region of its name, it takes the region most of them have, or none.
+    for name, cell in names.items():
+        if cell.type != "TRELLIS_COMB" or chosen[name] not in LOGIC_REGIONS:
+            continue
+        votes = collections.Counter()
+        for _, port in cell.ports:
+            net = port.net
+            if net is None or net.name.startswith("$glbnet"):
+                continue
+            driver = net.driver.cell
+            if driver is not None and driver.name == name:
+                # the user vector's iterator is not itself iterable, so no comprehension here
+                others = []
+                for user in net.users:
+                    others.append(user.cell)
+            else:
+                others = [driver]
+            for other in others:
+                if other is not None and other.name != name:
+                    votes[chosen.get(other.name, unit_region(other.name))] += 1
+        if votes and chosen[name] not in votes:
+            region = votes.most_common(1)[0][0]
+            print(f"floorplan: {name} goes with its neighbours to {region or 'no region'}")
+            chosen[name] = region
+
     # A top-level register whose loads nearly all sit in one region (a reset copy, a settings
     # register) is held in that region, so that its long route is the one without logic after it
     feeders = set()
