@@ -62,8 +62,8 @@ content of its inputs changes.
 
 Every figure below names the run record in `runs/` that made it, and holds
 for the commit that record names. This page was written at commit
-e71cf6c; the RTL has changed only in a comment since 594254f (the
-netlist of routes 14 and 15). Release 1.0 is not cut, because `clk_sys` misses 125 MHz on the
+00ae077; the RTL has not changed since df8566a (the netlist of routes 16
+to 18). Release 1.0 is not cut, because `clk_sys` misses 125 MHz on the
 device (known issue 1).
 
 ### Documents
@@ -101,7 +101,7 @@ pass, *In-place unit checks, first runs*).
 | Unit | Out of context (target 166 MHz on `clk_sys`) | Record |
 |---|---|---|
 | RLS unmixer | 144.74 MHz recorded (static, seed 1), 155.23 MHz best: missed after three closure attempts | *Unmixer out of context, twelfth placement* |
-| Interpolator, AGC, derotator, timing loop | 146.39 and 147.54 MHz, seeds 1 and 2, with the five-sample windows that keep up at the phase wrap (147.95 and 144.05 with four-sample windows, so `make ooc-rxfe-floor` fails on seed 1): missed | *Receive front end at the phase wrap, second round* |
+| Interpolator, AGC, derotator, timing loop | 152.88 and 149.37 MHz, seeds 1 and 2, with the five-sample windows that keep up at the phase wrap, above the 147.95 and 144.05 MHz of four-sample windows (`make ooc-rxfe-floor` passes): 166 MHz missed | *Receive front end at the phase wrap, third round* |
 | Dispersion FIR, one branch | 194.36 and 190.37 MHz: met | *Receive front end out of context, fifth runs* |
 | Receive back end | acquisition controller 172.41 and 168.18 MHz: met; whole back end 146.48, 122.43, 131.22 and 128.68 MHz, seeds 1 to 4: missed | *Receive back end out of context, third run* |
 | RS decoder / receive FEC chain | 174.1 to 180.5 / 178.5 to 187.6 MHz: met | *FEC out of context, final netlists* |
@@ -133,9 +133,9 @@ The bring-up must find the DAC word trim with the DAC and write it to
 `DAC_TRIM` (0x0124), because the behavioral models lack the pad, board and
 DAC delays.
 
-Top-level testbench, long runs on the RTL of this round (*Top-level
-testbench, long runs on the RTL of the front end's second round*, commit
-007759b): `top-link-centres` tracks from 1.519 ms with the ADC instants
+Top-level testbench, long runs on the RTL of df8566a (*Top-level
+testbench, long runs on the RTL of the front end's third round*, commit
+809736b): `top-link-centres` tracks from 1.519 ms with the ADC instants
 crossing and sitting on the far end's symbol centres, no sample overflow or
 frame loss; twelve re-acquisitions of six causes (fades, ADC clock stops,
 ADC host-bit and SYS resets) in 1.214 to 1.523 ms, every frame within 8 ns
@@ -171,31 +171,36 @@ allow-fail or allow-unconstrained option:
 | 13, seeds 1 to 4 | 181a0bf | 88.61 to 100.49 | 118.93 to 124.98 | `clk_eth_rx` missed on seeds 3 and 4 | *Top-level place and route 13 to 15* |
 | 14, seeds 1, 2, 4 | 6493e8e | 91.58 to 101.19 | 114.14 to 121.77 | met | *Top-level place and route 13 to 15* |
 | 15, seeds 1 to 4 | 5f06de4 | 98.35 to 105.80 | 113.80 to 119.02 | met | *Top-level place and route 13 to 15* |
+| 16, seeds 1 to 8 | 809736b | 96.60 to 108.35 | 108.35 to 123.05 | met | *Top-level place and route 16 to 18* |
+| 17, seeds 1, 3, 4, frame-sync region (not committed) | 809736b | 89.37 to 96.09 | 115.75 to 124.10 | met | *Top-level place and route 16 to 18* |
+| 18, seeds 1 to 4 | 00ae077 | 106.39 to 109.70 | 112.04 to 120.19 | met | *Top-level place and route 16 to 18* |
 
 Routes 8 to 12 took the netlist of the RTL of fbbf782 (sha256
-`a5e36f5f...`). Route 13 took this round's trackers with Gray sources from
-LUTs of their own and the first form of the interpolator's pick; routes 14
-and 15 take the RTL of this round (594254f, sha256 `3b8a38c3...`, the same
-netlist for every later commit) and change only the floorplan: route 14
-holds the egress's block RAMs under its pins and the estimator's logic in a
-region, route 15 also the acquisition controller's logic. Route 15 is the
-flow as committed. On it the committed seed (1) and seeds 2 and 4 pass
-hold (worst 0.149 ns with the assumed skew), every crossing including both
-trackers' parity crossings, the DAC marker and the floorplan, and meet every
-clock but `clk_sys`; seed 3 misses the pilot stamp's parity crossing by
-0.030 ns. `clk_sys` reaches 101.49 MHz on the committed seed, 103.43 MHz on
-seed 2, which passes everything else, and 105.80 MHz on seed 3, against the
-102.80 MHz best of route 6. So the layout is not signed off: `clk_sys`
-misses 125 MHz on every seed.
-Utilization in route 15 is 58,735 LUT cells (70%), 42,351 FF, 110
-MULT18X18D and 80 DP16KD (59,065 LUT cells and 43,205 FF on the netlist of
-routes 8 to 12). No bitstream is packed, because no route met every clock;
-`pack-top` packs the design in CI. A seed takes 35 to 98 minutes of
-nextpnr with up to eight seeds side by side, and one seed of four stalls in
-the static placer's legalization in most routes (seed 3 in route 8, seed 2
-in routes 9 and 10, seed 1 in route 12, seeds 3 and 5 in route 14, none in
-routes 13 and 15); without the floorplan no seed of either router finished
-in 1 h 50 min (route 4).
+`a5e36f5f...`), routes 14 and 15 that of 594254f (`3b8a38c3...`), and
+routes 16 to 18 that of df8566a (`8697ed8c...`, the front end of *Receive
+front end at the phase wrap, third round*, the same netlist for every later
+commit). Route 16 is the floorplan of route 15; route 17 tried the frame
+sync's logic in a region, which lowered `clk_sys` and was not committed;
+route 18 is the flow as committed, where a LUT that synthesis named after
+another unit's net goes with the cells it connects to, which took two LUTs
+of the frame sync's loop out of the controller's region. On route 18 every
+seed, the committed seed (1) included, passes hold (worst 0.010 ns with the
+assumed skew, on seed 4), every crossing including both trackers' parity
+crossings (0.147 to 0.250 ns against 0.3), the DAC marker (0.79 ns or more)
+and the floorplan, and meets every clock but `clk_sys`, which reaches
+106.39 MHz on the committed seed and 108.41, 109.70 and 108.81 MHz on seeds
+2 to 4. So the layout is not signed off: `clk_sys` misses 125 MHz on every
+seed. The release summary judges the release FAIL on the flow alone
+(*Release checks 4*).
+Utilization in route 18 is 58,506 LUT cells (69%), 42,282 FF, 110
+MULT18X18D and 80 DP16KD. No bitstream is packed, because no route met
+every clock; `pack-top` packs the design in CI. A seed takes 16 to 30
+minutes of nextpnr with up to ten seeds side by side; one seed of four
+failed strict legalization in route 17 and one seed of four stalled in
+the static placer's legalization in most routes before route 15 (seed 3 in
+route 8, seed 2 in routes 9 and 10, seed 1 in route 12, seeds 3 and 5 in
+route 14, none in routes 13, 15, 16 and 18); without the floorplan no seed
+of either router finished in 1 h 50 min (route 4).
 
 ## Known issues
 
@@ -203,48 +208,45 @@ Missed targets, failing tests and unbuilt parts, each with its reason.
 
 Targets missed:
 
-1. **`clk_sys` misses 125 MHz on the device.** Best 105.80 MHz (route 15,
-   seed 3, which misses a parity crossing) and 103.43 MHz on seed 2 of the
-   same route, which passes hold, every crossing and the floorplan with
-   every other clock met; the committed seed reaches 101.49 MHz (commit
-   5f06de4, *Top-level place and route 13 to 15*). The worst paths are
-   now inside the frame sync (its `phase` register into the `rel1`
-   comparisons, 9.45 to 10.17 ns, about 80% routing) and the controller's
-   decision into `restart_state` (9.40 to 9.49 ns). Five full-route
-   attempts (the reset and settings fan-out, the floorplan of multipliers
-   and RAMs, the restructured units, the second floorplan with the
-   top-level path fixes, and this round's logic regions for the estimator
-   and the controller with the egress's RAMs under its pins) took it from
-   34 to 105.8 MHz. What limits it is placement: only the estimator, the
-   controller and the QSPI port have their logic held, because holding
-   other units' logic stalls the static placer's legalizer (*Floorplan 1*),
-   so the frame sync, the decoders and the pilot stamps still spread over
-   the lower band, away from the back end. Closing it needs more logic
-   regions that the placer can legalize (the frame sync's beside the
-   controller's is the next), and each unit at about 166 MHz alone, which
-   the front end (146 to 148), the back end (146 best) and the unmixer (155
-   best) miss by 0.4 to 0.9 ns, by one more pipeline cycle in the
-   controller's decision, the frame sync's take and the AGC's window pick,
-   with the model taking the loop delays.
+1. **`clk_sys` misses 125 MHz on the device.** Best 109.70 MHz (route 18,
+   seed 3), 106.39 MHz on the committed seed, and every seed of that route
+   passes hold, every crossing and the floorplan with every other clock
+   met (commit 00ae077, *Top-level place and route 16 to 18*). The worst
+   paths are the controller's decision into `restart_state` (9.12 to 9.26
+   ns, eleven LUT levels, about 75% routing), the pilot stamps'
+   unregistered multiplier into `part_rest` (9.40 ns on seed 1) and the
+   egress queue selects (9.19 ns on seed 4). Six full-route attempts (the
+   reset and settings fan-out, the floorplan of multipliers and RAMs, the
+   restructured units, the second floorplan with the top-level path fixes,
+   the logic regions for the estimator and the controller with the
+   egress's RAMs under its pins, and this round's front end with the
+   assignment of LUTs named after another unit's net) took it from 34 to
+   109.7 MHz. What limits it is placement and logic depth: only the
+   estimator, the controller and the QSPI port have their logic held,
+   because holding other units' logic stalls the static placer's
+   legalizer (*Floorplan 1*), and a region for the frame sync made it
+   worse (route 17), so the decoders, the pilot stamps and the egress
+   spread over the lower band. Closing it needs each unit at about 166
+   MHz alone, which the unmixer (155 best) and the back end (146 best) miss
+   by 0.4 to 0.9 ns, and one more pipeline cycle in the controller's
+   decision and the pilot stamps' multiplier, with the model taking the
+   loop delays.
 2. **Unmixer out of context: 166 MHz missed.** Best 155.23 MHz, recorded
    144.74 MHz, 0.42 to 0.89 ns short, after three closure attempts
    (regions, multiplier rows, a second shifter). An extra loop cycle is not
    available in the 12-cycle update.
-3. **Receive front end and back end out of context: 166 MHz missed, and
-   the front end below its listed figure on seed 1.** Front end 146.39 and
-   147.54 MHz on seeds 1 and 2 at 594254f against 147.95 and 144.05 MHz
-   with four-sample windows: seed 1 is 0.07 ns short, so
-   `make ooc-rxfe-floor` fails. The interpolator's cost of the five-sample
-   windows is gone (512 LUTs more and 517 flip-flops fewer than with
-   four-sample windows, against 860 and 338 more before), and the worst
-   paths are the AGC's window pick from its multipliers, the derotator's
-   sums into the Gardner multipliers and the loop update's clamp tests,
-   several within 0.3 ns of each other, so the figure moves with the
-   placement (139.5 to 147.5 MHz over four netlists that differ only in
-   the interpolator, and two changes that each shortened one of those
-   groups moved the worst path to another; *Receive front end at the phase
-   wrap, second round*). Back end 146.48 MHz best and 122.43 worst (the
-   frame sync's take into its best-metric registers, spread over 40 to 60
+3. **Receive front end and back end out of context: 166 MHz missed.**
+   Front end 152.88 and 149.37 MHz on seeds 1 and 2 at df8566a, 0.52 and
+   0.67 ns short, above the 147.95 and 144.05 MHz of four-sample windows,
+   so `make ooc-rxfe-floor` passes; seeds 3 to 6 of the same netlist reach
+   152.07 to 156.57 MHz. Every operand path from a carry chain into a
+   multiplier has one LUT level after the chain, and the worst paths are
+   the sample handshake's write count (6.54 ns on seed 1, 4.4 ns of it
+   routing) and the AGC's window pick after its multiplier (6.69 ns on
+   seed 2, 2.52 ns of it one route), so the rest is the placement of
+   multipliers against their logic (*Receive front end at the phase wrap,
+   third round*). Back end 146.48 MHz best and 122.43 worst (the frame
+   sync's take into its best-metric registers, spread over 40 to 60
    columns).
 4. **R10 recovery after a 50 to 100 us dropout.** 27 to 112 updates on the
    ensembles with the recovery rule built and wired, worst single run 123,
@@ -268,11 +270,13 @@ Targets missed:
    ingress count's bit 0 and the pilot stamp count's bits came from the
    counters' carry chains before), so the floorplan fixes all 21 sources
    and first flops beside each other, and the committed seed passes both
-   crossings in routes 13 to 15 (0.078 to 0.252 ns). The router still has
-   no skew target, so a one-tile hop takes 0.775 to 1.105 ns with the wires
-   it picks: seed 4 of route 13 (0.321 ns) and seed 3 of route 15 (0.330
-   ns) miss, 2 of the 11 finished seeds of routes 13 to 15
-   (*Top-level place and route 13 to 15*). Every other crossing is within
+   crossings in routes 13 to 18 (0.078 to 0.252 ns), as does every seed of
+   route 18. The router still has no skew target, so a one-tile hop takes
+   0.775 to 1.105 ns with the wires it picks: seed 4 of route 13 (0.321
+   ns), seed 3 of route 15 (0.330 ns), seeds 4, 5 and 6 of route 16 and
+   seed 4 of route 17 (0.328 ns, the pilot stamp's) miss, 6 of the 26
+   finished seeds of routes 13 to 18 (*Top-level place and route 13 to 15*,
+   *Top-level place and route 16 to 18*). Every other crossing is within
    its bound on every seed.
 
 Tests that fail and stay in (listed misses, `tests/known_misses.txt`, each
@@ -304,13 +308,14 @@ Not built, not run or not checked:
     ran in one run and the rest in four slices, because one run needs
     several hours of simulation. On the RTL of this round only 64 to 1,600
     ran; the slices above 1,600 bytes ran on an earlier RTL.
-13. Release checks: on commit 5f06de4 (this round's RTL and the flow of
-    route 15) line coverage 97.7% against 90%, the four-state run and the
-    netlist smoke test pass, and the release summary judges the release
-    FAIL on the flow alone, since no seed meets `clk_sys` (*Release checks
-    3*). The checks ran as separate targets in clones of their own, not as
-    `make release`, and two of their exit codes were taken from their
-    closing lines. The smoke test runs the transmit case (`top-tx`) only,
+13. Release checks: on commit 809736b (the RTL of df8566a) line coverage
+    97.7% against 90%, the four-state run and the netlist smoke test pass,
+    and the release summary on route 18 judges the release FAIL on the flow
+    alone, since no seed meets `clk_sys` (*Release checks 4*). The checks
+    ran as separate targets in clones of their own, each with its exit code
+    kept, not as `make release`, and the route and the checks ran on two
+    commits with the same RTL, testbenches and models; the checks were not
+    rerun at 00ae077. The smoke test runs the transmit case (`top-tx`) only,
     because a case through the receiver needs 1.5 ms of acquisition at
     about eight times the RTL's simulation time. It uses a DP16KD model of
     our own, because the yosys cell library's DP16KD has no behaviour, and
@@ -325,22 +330,30 @@ Not built, not run or not checked:
     port, the estimator and the controller are held. Holding the logic of
     every unit stalled the static placer's legalizer (over 39 minutes), and
     one seed of four stalls in legalization in most routes (35 to 55
-    minutes, then stopped; two of five in route 14, none in route 15). The
-    legalizer leaves some held cells just outside their regions (5 to 31
-    per seed in route 15), which a step before routing moves back in; the
-    moves are not timing-driven. The captures, the DAC output, RGMII and the
-    frame sync have no logic region, and RGMII at its bank lowered the
-    estimates.
+    minutes, then stopped; two of five in route 14, none in routes 15, 16
+    and 18). The legalizer leaves some held cells just outside their
+    regions (7 to 25 per seed in route 18), which a step before routing
+    moves back in; the moves are not timing-driven. The captures, the DAC
+    output, RGMII and the frame sync have no logic region: RGMII at its
+    bank lowered the estimates, and the frame sync in a region lowered
+    `clk_sys` by 0.5 to 12.1 MHz and failed legalization on one seed (route 17).
+    A LUT is assigned to a region by its name, or by its neighbours where
+    none of them lies in its name's region; a LUT that synthesis named
+    after another unit's net but that also connects to one cell of that
+    unit stays where its name puts it.
 15. The MULT18X18D simulation model is written from the ECP3 and ECP2
     sysDSP documents (no ECP5 guide was found) and is not compared with a
     vendor library.
-16. Estimates exceeded, neither padded nor cut (LUT4 per unit in the fifth
-    route): pilot sync, carrier tracking and demapper 13,850 (6,000),
-    interpolator and AGC 6,704 (5,000), Ethernet with FIFOs 4,020 (3,000),
-    host block 4,904 (3,000); unmixer 5 RAM (4). The total of 54,927 LUT4
-    is within 1% of the 54,400 estimate. The front end has 512 LUTs more
-    than with four-sample windows (*Receive front end at the phase wrap,
-    second round*).
+16. Estimates exceeded, neither padded nor cut (LUT4 per unit in route 18,
+    from the synthesis with the hierarchy kept): pilot sync, carrier
+    tracking and demapper 13,850 (6,000), interpolator and AGC 7,163
+    (5,000), Ethernet with FIFOs 4,039 (3,000), host block 4,937 (3,000);
+    unmixer 5 RAM (4); interpolator and AGC 24 MULT18X18D (12), pilot sync,
+    carrier tracking and demapper 12 (8). The total of 55,617 LUT4 is 2.2%
+    above the 54,400 estimate. Out of context the front end has 7,654 LUTs
+    and 4,202 flip-flops at df8566a, 562 LUTs and 586 flip-flops fewer than
+    with four-sample windows (*Receive front end at the phase wrap, third
+    round*).
 17. Weaknesses found and not fixed: frames queued in the ingress FIFO at a
     `clk_eth_rx` reset are lost without a count; a frame slip during a fade
     would let the recovery rule train on wrong pilots, which no run covers;
