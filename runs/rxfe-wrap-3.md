@@ -57,6 +57,9 @@ ooc-rxfe-floor: seed 2: PASS 149.37 MHz against 144.05 (TRELLIS_COMB 7654, TRELL
 ooc-rxfe-floor: 2 passed, 0 failed
 ```
 
+The same target, run again in a clean clone of 9682c07 (the RTL of df8566a) on another machine of
+the same kind, gave the same netlist hash and the same four lines (exit 0, 135 s).
+
 Worst paths, from nextpnr's critical path report and, for the routes of changes 1 to 3,
 `flow/paths.py` on a second nextpnr run of the same netlist and seed (routes over 0.5 ns):
 
