@@ -61,9 +61,9 @@ content of its inputs changes.
 ## Status
 
 Every figure below names the run record in `runs/` that made it, and holds
-for the commit that record names. This page was written at commit
-00ae077; the RTL has not changed since df8566a (the netlist of routes 16
-to 18). Release 1.0 is not cut, because `clk_sys` misses 125 MHz on the
+for the commit that record names. The figures of the layout
+come from commit 00ae077 (the flow of route 18), and the RTL has not
+changed since df8566a (the netlist of routes 16 to 18). Release 1.0 is not cut, because `clk_sys` misses 125 MHz on the
 device (known issue 1).
 
 ### Documents
